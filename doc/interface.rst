@@ -1,0 +1,177 @@
+Anianiau-CFO interface
+======================
+
+This page gives what is seen at the ports and in the registers, fully enough to verify the block
+from. The arithmetic and the PPDU sequence are in the specification. Where two requests can meet on
+one register or resource, the outcome is given, or the order is said to be free.
+
+Ports
+-----
+
+=====================  ===  =====  ========  ====================================================
+port                   dir  width  clock     function
+=====================  ===  =====  ========  ====================================================
+clk_core               in   1                core clock, 893 ps
+clk_cfg                in   1                configuration clock, 1,786 ps, edges on every other
+                                             clk_core edge
+rst_core_n             in   1      async     core reset, active low
+rst_cfg_n              in   1      async     configuration reset, active low
+tone_tvalid            in   1      clk_core  AXI4-Stream valid
+tone_tready            out  1      clk_core  AXI4-Stream ready: high whenever the core is out of
+                                             reset, low at once when rst_core_n falls
+tone_tdata             in   128    clk_core  one tone of four antennas: I of antenna a in
+                                             [32a+15:32a], Q in [32a+31:32a+16]
+tone_tlast             in   1      clk_core  last tone (1023) of a symbol
+est_valid              out  1      clk_core  estimate valid, low at once when rst_core_n falls
+est_ready              in   1      clk_core  estimate ready
+est_user               out  6      clk_core  user index
+est_cfo                out  16     clk_core  CFO, Q1.15 of the tone spacing
+est_timing             out  12     clk_core  timing offset, eighths of a sample
+est_last               out  1      clk_core  last transfer of a PPDU
+est_error              out  1      clk_core  the PPDU failed; only on a single est_last transfer
+ctl_ppdu_start         in   1      clk_core  one-cycle pulse: a PPDU's HE-LTF follows
+ctl_table_commit       in   1      clk_core  one-cycle pulse: copy the shadow table
+axil_aw*, axil_w*,     -    -      clk_cfg   AXI4-Lite slave, 12-bit byte address, 32-bit data,
+axil_b*, axil_ar*,                           no PROT
+axil_r*
+scan_en                in   1      shift     scan enable, also the clock gates' test enable
+test_mode              in   1      shift     test mode: resets follow the pins
+scan_in, scan_out      -    16     shift     scan chains, chain i from scan_in[i] to scan_out[i]
+=====================  ===  =====  ========  ====================================================
+
+Inputs are sampled on the rising edge. Outputs change only after a rising edge, apart from the
+five ready and valid outputs that a reset pin pulls low.
+
+Tone stream
+~~~~~~~~~~~
+
+A beat is accepted on each edge where ``tone_tvalid`` and ``tone_tready`` are high. The block never
+stalls the stream: ``tone_tready`` is high whenever the core is out of reset, and beats outside a
+capture window are dropped. ``tone_tlast`` is checked only inside a window.
+
+Estimate port
+~~~~~~~~~~~~~
+
+A transfer happens on each edge where ``est_valid`` and ``est_ready`` are high. While
+``est_valid`` is high and ``est_ready`` low, every estimate output holds. ``est_error`` is high
+only together with ``est_last``, and then ``est_user``, ``est_cfo`` and ``est_timing`` are zero.
+
+Control inputs
+~~~~~~~~~~~~~~
+
+``ctl_ppdu_start`` and ``ctl_table_commit`` are single-cycle pulses. A pulse that lasts several
+cycles counts once a cycle.
+
+AXI4-Lite slave
+~~~~~~~~~~~~~~~
+
+The slave accepts one write and one read at a time. Its readies are registered and can be high
+before the valids. ``axil_awready`` and ``axil_wready`` are high while no write is held or waiting
+for its response, and fall in the cycle after the address or the data is taken, so address and data
+can come in either order or together. ``axil_arready`` is high while no read is outstanding. The
+response (``BRESP``, ``RRESP``) is OKAY (``00``) or SLVERR (``10``). ``WSTRB`` selects the bytes
+written; a write with no strobe set changes nothing and is answered OKAY. Address bits [1:0] are
+ignored.
+
+A write and a read are handed to the core in the order in which the slave completed them (address
+and data both taken for a write, the address for a read). When both complete on the same
+``clk_cfg`` edge, the write goes first, so the read returns the written value.
+
+Registers
+---------
+
+Addresses are byte offsets. RW registers read back what was written, RO registers ignore writes
+and answer SLVERR, and an address with no register answers SLVERR on both read and write (reads
+return zero). Every register resets to zero with ``rst_core_n`` unless the table says otherwise.
+
+============  =================  ====  =========================================================
+offset        name               type  fields
+============  =================  ====  =========================================================
+0x000         ID                 RO    [31:0] 0x43464F01
+0x004         CONFIG             RO    [2:0] LANES
+0x008         CTRL               RW    [0] MAP_VALID: set by the host once the tone map is
+                                       loaded; cleared by any tone-map write and by core reset
+0x00C         STATUS             RO    [0] BUSY, [1] COMMIT_PENDING, [2] TABLE_VALID,
+                                       [3] MAP_VALID, [4] COMMIT_REFUSED, [5] SENDING (a burst
+                                       or error transfer is waiting or being sent),
+                                       [7:6] PHASE (0 idle, 1 capture, 2 passes),
+                                       [9:8] PASS (1 to 3 during passes)
+0x010         CAPTURED_COUNT     RO    [11:0] beats captured in the current or last window
+0x014         TLAST_COUNT        RO    [15:0] failures with cause tlast, saturating
+0x018         ABORT_COUNT        RO    [15:0] failures with cause abort, saturating
+0x01C         OVERRUN_COUNT      RO    [15:0] failures with cause overrun, saturating
+0x020         TABLE_ERR_COUNT    RO    [15:0] failures with cause table, saturating
+0x024         REFUSED_COUNT      RO    [15:0] refused commits, saturating
+0x028         LOST_COUNT         RO    [15:0] failures whose error transfer was lost, saturating
+0x02C         LAST_LATENCY       RO    [15:0] cycles from the last HE-LTF beat to the est_last
+                                       transfer, for the last PPDU whose burst completed,
+                                       saturating
+0x030         LOOP_WORST         RO    [7:0] worst loop turnaround of the last PPDU whose passes
+                                       ended, saturating
+0x040         SHADOW_USERS       RW    [5:0] user count N
+0x044         SHADOW_CFO_SCALE   RW    [15:0] CFO scale S
+0x100+4u      SHADOW_RU[u]       RW    u = 0 to 36: [9:0] first tone F, [25:16] last tone E,
+                                       [31] P-matrix sign P
+0x200+4u      SHADOW_TSCALE[u]   RW    u = 0 to 36: [15:0] timing scale T
+0x300+4w      SHADOW_PILOT[w]    RW    w = 0 to 31: bit j is the pilot flag of tone 32w + j
+0x400+4w      TONE_MAP[w]        RW    w = 0 to 63: bits [2j+1:2j] are L of tone 16w + j
+============  =================  ====  =========================================================
+
+Bits not named read as zero and are not stored. The active table is not readable.
+
+Writes that are refused
+~~~~~~~~~~~~~~~~~~~~~~~
+
+* A ``TONE_MAP`` write while a PPDU is busy gets SLVERR and changes nothing, ``MAP_VALID``
+  included. A ``CTRL`` write is always taken.
+* A shadow write (``SHADOW_*``) while ``COMMIT_PENDING`` is set gets SLVERR and changes nothing.
+* Any access while the core is in reset gets SLVERR (reads return zero).
+
+Where requests meet
+-------------------
+
+Shadow write and commit in the same cycle
+  The commit copies the shadow as it was before the write, and the write then lands in the shadow
+  (OKAY). If the commit is held instead, the write lands (OKAY) and the held commit copies it later.
+  The host cannot place a write on a ``clk_core`` cycle, so it must wait for ``BVALID`` of its last
+  shadow write before it pulses ``ctl_table_commit``.
+
+Commit while a PPDU is busy
+  Held, and applied when the PPDU stops being busy or at the next ``ctl_ppdu_start``, whichever
+  comes first. Shadow writes meanwhile get SLVERR.
+
+Commit and ``ctl_ppdu_start`` in the same cycle
+  The commit is applied first (if the check passes), and the new PPDU uses it.
+
+``ctl_ppdu_start`` during capture
+  The PPDU in capture fails with cause abort and closes with an error transfer. The new PPDU's
+  window opens with the next accepted beat.
+
+``ctl_ppdu_start`` during the passes
+  The PPDU fails with cause abort; its partial results are dropped. The new PPDU starts.
+
+``ctl_ppdu_start`` during the estimate burst
+  The burst goes on undisturbed. The new PPDU is captured and processed. If its pass 3 ends while
+  the burst is still sending, it fails with cause overrun and its error transfer follows the burst.
+
+``est_ready`` low across the next PPDU
+  The estimates stay stable under ``est_valid``. The next PPDU fails with cause overrun, and its
+  error transfer follows the held burst, so each PPDU still ends in one ``est_last``.
+
+Tone-map write while busy
+  SLVERR, nothing changes.
+
+Read and write of one register at once
+  The write is handed to the core first when both complete on the same ``clk_cfg`` edge, so the
+  read returns the new value. Otherwise they are served in the order in which they completed.
+
+Access during a core reset
+  An access that the slave had accepted and the core had not answered gets SLVERR (a read returns
+  zero). While the core is in reset the readies are low. The first access after the core leaves
+  reset is served normally.
+
+Access in the first cycle after a reset
+  After ``rst_cfg_n`` the readies rise once the slave's synchronized reset has ended; the first
+  access is then served. After ``rst_core_n`` the readies rise within two ``clk_cfg`` cycles of the
+  core leaving reset. ``tone_tready`` rises on the first ``clk_core`` edge after the core leaves
+  reset, and a beat in that cycle is accepted (and dropped, since no window is open).

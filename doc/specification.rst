@@ -1,0 +1,429 @@
+Anianiau-CFO specification
+==========================
+
+Anianiau-CFO estimates the carrier frequency offset (CFO) and the timing offset of every user of an
+uplink OFDMA trigger-based PPDU, for one 80 MHz segment. It takes the two HE-LTF symbols from the
+FFT, stores them in eight SRAMs, and runs three estimation passes over them. Passes 2 and 3 cancel
+the leakage between neighbouring resource units (RUs) with the CFOs of the pass before. The final
+CFO and timing of up to 37 users leave on a valid/ready port to the demodulator.
+
+The block is one flat hard macro in ASAP7, closed at 1.12 GHz (893 ps) at the SS corner (0.63 V,
+100 C). The baseband places four copies, one per 80 MHz segment of a 320 MHz channel. The clock is
+fourteen times the 80 MHz sample rate, so the FFT delivers on average one tone every 14 cycles and
+can burst at one tone a cycle.
+
+This document is the reference for the RTL, the reference model (``model/cfo_model.py``) and the
+testbench. Ports and registers are listed in the interface description, which also gives the
+outcome wherever two requests can meet.
+
+Operation
+---------
+
+A PPDU is handled in four phases.
+
+1. **Capture.** ``ctl_ppdu_start`` opens a capture window of 2,048 beats of the tone stream:
+   HE-LTF symbol 1 (tones 0 to 1023) and then symbol 2. Each beat carries one tone of each of the
+   four receive chains. Beats outside a window are accepted and dropped, because stalling the FFT
+   would stall the demodulator too.
+2. **Passes.** Three passes run back to back after the last capture write. Each pass reads every
+   tone of every antenna, rounds, cancels leakage at RU boundaries (passes 2 and 3), strips the
+   known signs, forms the conjugate product across the two symbols and the pilot products, sums
+   them per user, and turns the sums into a CFO and a timing offset with a vectoring CORDIC.
+3. **Turnaround.** Between passes the new CFOs are loaded into the canceller set in one cycle.
+4. **Output.** After pass 3 the results are loaded into the output set, and the estimates leave
+   in user order, ``est_last`` on the last user.
+
+Every ``ctl_ppdu_start`` ends in exactly one ``est_last`` transfer, unless a core reset drops the
+PPDU. A PPDU that fails ends in a single transfer with ``est_error`` and ``est_last`` high.
+
+Numbers and formats
+-------------------
+
+All values are two's complement unless called unsigned. We use two rounding helpers throughout.
+
+``rnd(v, n)``
+  Round half up and drop ``n`` bits: ``floor((v + 2^(n-1)) / 2^n)``, an arithmetic shift right
+  after adding half an LSB.
+
+``sat(v, w)``
+  Saturate to a signed ``w``-bit range, ``[-2^(w-1), 2^(w-1)-1]``.
+
+Tone indices run from 0 to 1023 for subcarriers -512 to +511 (index = subcarrier + 512). On
+``tone_tdata``, bits ``[32a+15:32a]`` are the I sample and ``[32a+31:32a+16]`` the Q sample of
+receive chain (antenna) ``a``, each signed 16 bit. Tones arrive in ascending index order.
+
+The CFO is in Q1.15 of the tone spacing (``est_cfo = 16384`` is half a tone spacing). The timing
+offset is in eighths of a sample, signed 12 bit. An angle inside the design is signed 16 bit, with
+``2^15`` standing for pi, and wraps modulo ``2^16``.
+
+Configuration
+-------------
+
+All configuration lives in the ``clk_core`` domain and is written over AXI4-Lite.
+
+Tone map
+  The LTF value ``L[k]`` of each tone: -1, 0 or +1, two bits a tone (``00`` is 0, ``01`` is +1,
+  ``11`` is -1, ``10`` is read as 0). It is static for the segment. A tone with ``L[k] = 0`` (DC,
+  guard and other null tones, such as subcarriers -3 to +3 inside the center RU26) adds nothing to
+  any sum and is never a neighbour or a pilot tone. The map can be written only while no PPDU is
+  busy. Every write to it clears the map-valid flag, and the host sets the flag (``CTRL.MAP_VALID``)
+  once the whole map is loaded.
+
+User table
+  Double-buffered: the host writes the shadow copy, and ``ctl_table_commit`` copies it into the
+  active copy in one cycle. A copy holds the user count ``N`` (1 to 37), for each user ``u`` the
+  first tone ``F[u]``, the last tone ``E[u]``, the P-matrix sign ``P[u]`` and the timing scale
+  ``T[u]`` (unsigned 16 bit), one pilot flag per tone, and the CFO scale ``S`` (unsigned 16 bit).
+
+Commit check
+  A commit is refused unless the map-valid flag is set, ``1 <= N <= 37``, and every user
+  ``u < N`` has ``12 <= F[u]``, ``E[u] <= 1012``, ``E[u] - F[u] >= 25`` (at least 26 tones) and,
+  for ``u > 0``, ``F[u] > E[u-1]``. A refused commit changes nothing in the active copy, sets
+  ``STATUS.COMMIT_REFUSED`` and counts in ``REFUSED_COUNT``. A commit that passes sets
+  ``STATUS.TABLE_VALID`` and clears ``STATUS.COMMIT_REFUSED``.
+
+The tones of user ``u`` are ``F[u]`` to ``E[u]``. A tone is *used* when it lies in the RU of a
+user ``u < N`` and ``L[k] != 0``. A tone is a *pilot* when it is used and its pilot flag is set.
+The used tones, taken in ascending index order, form the *used-tone list*. The position of a tone
+in that list is what the canceller counts in.
+
+The P-matrix sign ``P[u] = 1`` means that the user's HE-LTF symbol 2 is sent with the opposite
+sign to symbol 1, as for the first spatial stream of a two-symbol HE-LTF.
+
+Estimation
+----------
+
+The same arithmetic runs in every pass. ``Y[s][a][k]`` is the 16-bit received I/Q sample of
+symbol ``s`` (1 or 2), antenna ``a`` and tone ``k``, taken component by component. ``eps[u]`` is
+the canceller CFO of user ``u``: zero in pass 1, and in passes 2 and 3 the CFO that the pass before
+gave.
+
+Rounding to 12 bits
+  ``y[s][a][k] = sat(rnd(Y[s][a][k], 4), 12)``, for I and Q alike.
+
+Leakage cancellation
+  Only used tones take part. Let tone ``k`` of user ``u`` stand at position ``i`` of the used-tone
+  list, and let ``user(j)`` and ``tone(j)`` be the user and the tone at position ``j``. The
+  neighbours of ``k`` are chosen as follows, the first rule that applies winning:
+
+  * ``k`` is the last used tone of ``u`` (``user(i+1) != u``): the tones at ``i+1`` and ``i+2``;
+  * ``k`` is the second to last (``user(i+1) = u``, ``user(i+2) != u``): the tones at ``i+2`` and
+    ``i+3``;
+  * ``k`` is the first used tone of ``u`` (``user(i-1) != u``): the tones at ``i-1`` and ``i-2``;
+  * ``k`` is the second (``user(i-1) = u``, ``user(i-2) != u``): the tones at ``i-2`` and ``i-3``.
+
+  Of the chosen positions, only those that exist, whose user is the neighbour user (``u+1`` for the
+  first two rules, ``u-1`` for the other two), and whose distance ``d = tone(j) - k`` has
+  ``|d| <= 63`` contribute. So a tone is corrected against one neighbouring user at most, and a
+  tone in the middle of its RU is not corrected.
+
+  For each contributing neighbour tone ``m`` of user ``v`` at distance ``d``, the coefficient is
+  ``c = rnd(eps[v] * R[|d|], 15)``, negated for ``d < 0`` and then ``sat(c, 16)``. ``R[n]`` is
+  ``32768 / n`` rounded to the nearest integer (table below). The corrected tone is, for each
+  symbol, antenna and component,
+
+  ``z[s][a][k] = sat(y[s][a][k] - t1 - t2, 12)``, with ``t = rnd(c * y[s][a][m], 15)``
+
+  for each contributing neighbour (``t = 0`` for one that does not contribute). Neighbour values are
+  the rounded, uncorrected ``y``.
+
+Sign strip
+  ``x[1][a][k] = z[1][a][k] * L[k]`` and ``x[2][a][k] = z[2][a][k] * L[k] * (P[u] ? -1 : +1)``.
+  Each negation saturates (``-(-2048)`` gives 2047).
+
+Conjugate product
+  With ``x1 = x[1][a][k]`` and ``x2 = x[2][a][k]``, ``conj(x1) * x2`` is
+  ``re = rnd(x1.i * x2.i + x1.q * x2.q, 9)`` and ``im = rnd(x1.i * x2.q - x1.q * x2.i, 9)``.
+
+Pilot product
+  For a pilot tone ``k`` of user ``u`` whose user has an earlier pilot tone, let ``p`` be the
+  nearest earlier pilot tone of ``u``. For each symbol, ``conj(x[s][a][p]) * x[s][a][k]`` is formed
+  and rounded as above, and the pilot product is the sum of the two rounded symbol products. For any
+  other tone the pilot product is zero.
+
+Accumulation
+  Two complex accumulators per user, ``C`` for the conjugate products and ``Q`` for the pilot
+  products, each 24 bits a component and saturating. They start at zero for each user. The used
+  tones of the user are taken in ascending order, and for each tone the antennas are taken in
+  groups of ``LANES``: group ``g`` holds antennas ``g*LANES`` to ``g*LANES+LANES-1``. For each group
+  the products of its antennas are added exactly, and then ``acc = sat(acc + sum, 24)``. (The
+  grouping matters only when an accumulator saturates.)
+
+Vectoring CORDIC
+  ``angle(x, y)`` of a 24-bit vector gives a 16-bit angle. If ``x = 0`` and ``y = 0`` the angle is
+  zero. Otherwise, with ``x``, ``y`` held exactly (27 bits are enough) and ``z`` the angle:
+
+  * if ``x < 0`` and ``y >= 0``: ``(x, y) = (y, -x)``, ``z = 16384``;
+  * if ``x < 0`` and ``y < 0``: ``(x, y) = (-y, x)``, ``z = -16384``;
+  * otherwise ``z = 0``;
+  * then for ``i = 0`` to ``15``: if ``y >= 0``, ``(x, y, z) = (x + (y >> i), y - (x >> i), z + A[i])``,
+    else ``(x, y, z) = (x - (y >> i), y + (x >> i), z - A[i])``, where ``>>`` is an arithmetic
+    shift (floor) and both updates use the old ``x`` and ``y``;
+  * the angle is ``z`` modulo ``2^16``, read as signed.
+
+  ``A[i]`` is ``atan(2^-i) * 32768 / pi`` rounded to the nearest integer (table below).
+
+Post-scale
+  ``cfo[u] = sat(rnd(angle(C) * S, 16), 16)`` and ``timing[u] = sat(rnd(angle(Q) * T[u], 16), 12)``,
+  with ``S`` and ``T[u]`` unsigned.
+
+A user with no used tone gets ``cfo = 0`` and ``timing = 0`` in every pass. The host chooses the
+scales. For a CFO in tone spacings, ``S = 65536 * Tfft / (2 * Tsym)``, where ``Tsym`` is the
+HE-LTF symbol period with its guard interval; the phase of the conjugate product then gives the CFO
+directly. For the timing, ``T[u] = 65536 / (8 * D)`` where ``D`` is the user's pilot spacing in
+tones, because a delay of ``tau`` samples turns adjacent pilots by ``2 * pi * tau * D / 1024``.
+A positive timing means that the pilot phase grows with the tone index.
+
+Tables
+~~~~~~
+
+``A[0..15]``: 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1, 1, 0.
+
+``R[1..63]``: 32768, 16384, 10923, 8192, 6554, 5461, 4681, 4096, 3641, 3277, 2979, 2731, 2521,
+2341, 2185, 2048, 1928, 1820, 1725, 1638, 1560, 1489, 1425, 1365, 1311, 1260, 1214, 1170, 1130,
+1092, 1057, 1024, 993, 964, 936, 910, 886, 862, 840, 819, 799, 780, 762, 745, 728, 712, 697, 683,
+669, 655, 643, 630, 618, 607, 596, 585, 575, 565, 555, 546, 537, 529, 520.
+
+The model prints both tables from their definitions, and its self-test compares them with these
+lists.
+
+Why the canceller works on the used-tone list
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A first plan looked six tones either side of each boundary tone. At the 242-tone RUs of indices
+12-253 and 259-500, tone 253 needs tones 259 and 260 (``d = 6`` and 7), so three of the four terms
+on each side were lost. Working on the used-tone list, the two nearest used tones of the neighbour
+are always within three positions, whatever the gap. The limit of 63 tones covers every gap between
+adjacent RUs of the 80 MHz tone plan (the widest is the 33-tone gap around the center when the
+center RU26 is not allocated). Neighbours further away are left uncorrected; their leakage falls
+as ``1/d``.
+
+Example: two users, user 0 on tones 12 to 37 and user 1 on tones 38 to 63, all tones used. Tone 37
+(user 0, last) is corrected with tones 38 and 39 (``d = 1, 2``) scaled by ``eps[1]``. Tone 36
+(second to last) is corrected with tones 38 and 39 (``d = 2, 3``). Tone 38 is corrected with tones
+37 and 36 (``d = -1, -2``) scaled by ``eps[0]``, and tone 39 with tones 37 and 36 (``d = -2, -3``).
+
+PPDU sequence
+-------------
+
+Capture
+~~~~~~~
+
+The window opens with the first beat accepted after the cycle in which ``ctl_ppdu_start`` is high,
+and takes the next 2,048 accepted beats. Beat ``b`` is tone ``b mod 1024`` of symbol
+``1 + b / 1024``. ``tone_tlast`` must be high on beats 1023 and 2047 of the window and low on every
+other beat of it. A misplaced ``tone_tlast`` (high elsewhere, or low on beat 1023 or 2047) ends the
+capture at that beat: the PPDU fails with cause *tlast*. ``tone_tlast`` outside a window is
+ignored.
+
+Four consecutive tones of one antenna form one 128-bit SRAM word (tone ``4w + t`` in bits
+``[32t+31:32t]``, I in the low half), written at address ``w`` of that antenna's SRAM for the
+current symbol. The four antennas' words are written in one cycle.
+
+``tone_tready`` is high whenever the core is out of reset.
+
+Passes
+~~~~~~
+
+Three passes follow the last capture write. A pass reads tones 0 to 1023 in order. For each tone it
+takes the antennas in ``4 / LANES`` cycles, ``LANES`` antennas a cycle (all lanes always on the
+same tone), so a pass presents 4,096 / ``LANES`` samples: 2,048 cycles at two lanes. The canceller
+set holds zeros in pass 1. After pass 1 and pass 2 the new CFOs are loaded into the canceller set in
+one cycle (the *swap*), and the next pass starts. At the start of every pass the working estimates
+are cleared, so a user with no used tone gives zeros.
+
+After pass 3, when the estimate port is idle (no burst sending and no error transfer waiting), the
+output set is loaded with the working estimates and the user count, and the burst starts. If the
+port is not idle the PPDU fails with cause *overrun*; its results are dropped.
+
+Estimate port
+~~~~~~~~~~~~~
+
+A burst sends users 0 to ``N - 1`` in order, one transfer each (``est_user``, ``est_cfo``,
+``est_timing``), with ``est_last`` high on user ``N - 1`` and ``est_error`` low. ``est_valid``
+stays high and the data stays unchanged until ``est_ready`` is seen high. A failed PPDU sends one
+transfer with ``est_error`` and ``est_last`` high and ``est_user``, ``est_cfo`` and ``est_timing``
+zero. PPDUs close in the order in which they started: error transfers that wait behind a burst
+follow it. Up to 255 error transfers can wait. A failure that finds 255 waiting is counted in
+``LOST_COUNT`` and sends nothing.
+
+Failures
+~~~~~~~~
+
+A PPDU fails, and closes with one error transfer, on any of these causes, each counted in its own
+status counter:
+
+* *tlast*: a misplaced ``tone_tlast`` in the capture window;
+* *abort*: ``ctl_ppdu_start`` while this PPDU is in capture or in its passes (the new start then
+  proceeds);
+* *table*: ``ctl_ppdu_start`` when no valid table is active after any commit that is applied at
+  that start, or the map-valid flag is clear; no capture starts;
+* *overrun*: pass 3 ends while the estimate port is not idle.
+
+A PPDU is *busy* from its ``ctl_ppdu_start`` until its pass 3 ends or it fails. Its estimate burst
+is not part of the busy span.
+
+Table commits
+~~~~~~~~~~~~~
+
+``ctl_table_commit`` is taken at once when no PPDU is busy. While a PPDU is busy, the commit is
+held: ``STATUS.COMMIT_PENDING`` is set, and shadow-table writes get SLVERR and change nothing. A
+held commit is applied on the first cycle in which no PPDU is busy, or at the next
+``ctl_ppdu_start``, before the new PPDU looks at the table (that start ends the busy span of the
+PPDU before it by aborting it). A commit in the same cycle as ``ctl_ppdu_start`` is applied first
+and the new PPDU uses it. The output set keeps its own user count, so a burst that is still sending
+is not disturbed by a commit. Further commit pulses while one is pending change nothing.
+
+A PPDU uses the active table as it stands at its ``ctl_ppdu_start``, and the active table does not
+change while a PPDU is busy.
+
+Latency
+-------
+
+Two bounds hold at the ports and are measured by the testbench on RTL and netlists, with
+``est_ready`` held high.
+
+Loop turnaround
+  From the SRAM read of the last word of a pass (tones 1020 to 1023) to the cycle in which every
+  new CFO has been loaded into the canceller set: at most 32 cycles. The RTL asserts this for
+  every swap, and ``LOOP_WORST`` holds the worst value of the last PPDU whose passes ended.
+
+Deadline
+  From the acceptance of the last HE-LTF beat (beat 2047) to the acceptance of the ``est_last``
+  transfer: at most 13,440 cycles (12 us), before the demodulator's data-symbol buffer fills.
+  ``LAST_LATENCY`` holds this count for the last PPDU whose burst completed.
+
+The loop budget, at two lanes, counts the stages after the last read:
+
+================================================  ======
+step                                              cycles
+================================================  ======
+SRAM read and capture                             2
+tone select, rounding and window                  2
+cancel (coefficient times tone, subtract)         3
+sign strip, conjugate product, rounding           3
+lane sum and accumulate                           2
+CORDIC, two iterations a stage                    9
+post-scale                                        2
+estimate write and swap                           2
+total                                             25
+================================================  ======
+
+The last used tone is at most tone 1012, so it is read at least eleven tone slots before the last
+word. It still needs three more window shifts to reach the window center, and the window shifts on
+every tone slot after the last RU, so the last user's sums close within a few cycles of the last
+read. The turnaround is then set by the pipeline after the accumulators, well inside 32.
+
+The deadline at ``LANES = 2`` is about 3 x 2,048 (passes) + 3 x 25 (turnarounds and drain) + 37
+(burst) + 20 (SRAM write and start) = 6,276 cycles. At one lane it is about 12,400 and at four
+about 3,250, so every legal ``LANES`` meets 13,440.
+
+Clocks
+------
+
+``clk_core`` runs at 893 ps. ``clk_cfg`` runs at 1,786 ps; it is divided by two at the baseband top
+from the same source, and its rising edges line up with every other ``clk_core`` edge at our pins.
+Only the AXI4-Lite slave runs on ``clk_cfg``. The two clocks are timed together, with no clock
+groups, so every path between them gets one core period.
+
+The slave registers each write (address, data and strobes) and each read request and hands it to
+the core through a one-entry request register with a four-phase request and acknowledge. The core
+returns read data and the response through one 34-bit register. Fewer than 100 bits cross, and
+every crossing path is a plain synchronous path.
+
+Both trees are built to one insertion delay, at most 350 ps, with at most 80 ps of skew over the
+sinks of both clocks. The ``clk_core`` registers on port paths sit within 30 ps of the mean clock
+arrival at SS and FF, because the port budgets count from the mean (the FFT and the demodulator are
+balanced to the same insertion delay).
+
+In scan shift mode both clocks run at 10 ns, ``scan_en`` and ``test_mode`` are high, and 16 scan
+chains run from ``scan_in[i]`` to ``scan_out[i]``, each chain on one clock.
+
+Resets
+------
+
+Each reset pin is synchronized in its own clock domain by a two-stage synchronizer
+(``cfo_reset_sync``) that synchronizes both assertion and release, so every internal flop sees a
+reset that changes only at a clock edge. All other flops reset synchronously or not at all. The
+raw pins are used in exactly one other place: they gate the ready and valid outputs of their own
+domain at the ports (``tone_tready`` and ``est_valid`` by ``rst_core_n``; ``axil_awready``,
+``axil_wready`` and ``axil_arready`` by ``rst_cfg_n``), so that no port accepts a transfer once its
+reset pin is low. In ``test_mode`` the synchronized resets follow the pins directly.
+
+=============  ===========================================  ==========================================
+reset alone    what it clears                               what keeps running
+=============  ===========================================  ==========================================
+rst_core_n     ingress, SRAM control, sequencer, lanes,     the AXI4-Lite slave; it answers every
+               accumulators, CORDIC, every estimate set,    access that it has accepted and the core
+               the estimate port, shadow and active         has not answered with SLVERR (reads
+               tables, tone map and map-valid flag, status  return zero), and holds its readies low
+               and counters; a PPDU in progress is dropped  while the core is in reset
+               and the port stops, with no ``est_last``
+rst_cfg_n      the AXI4-Lite slave; an access in flight is  all core processing and every table
+               dropped with no response, and a write that
+               has already been handed to the core
+               completes there
+=============  ===========================================  ==========================================
+
+An access whose handshake the host did not see complete (its valid met a ready that the raw reset
+pin had already pulled low) never reaches the core.
+
+Minimum lengths. ``rst_core_n`` must be held low for at least 8 ``clk_core`` cycles and
+``rst_cfg_n`` for at least 4 ``clk_cfg`` cycles, with both clocks running. That covers the
+two-stage synchronizer, one cycle of internal reset for every synchronously reset flop, and the
+two ``clk_cfg`` cycles in which the slave learns that the core is in reset. Data pipelines without
+reset are qualified by valid bits that do reset. The two resets can be asserted and released in any
+order, alone or together.
+
+After a core reset the host must reload the tone map, set ``CTRL.MAP_VALID``, load the shadow table
+and commit it before the next PPDU. Until then every PPDU fails with cause *table*.
+
+Floorplan
+---------
+
+The outline is a rectangle, 3:2 east-west, sized for 54% utilization (standard cells, scan flops
+included, plus the SRAMs, over the core area) from the first scan netlist. The outline is frozen at
+RTL freeze.
+
+* The eight SRAMs (16.72 by 84 um, all pins on the west edge on M4, clock and address at the top,
+  read data at the bottom) stand in a row along the north edge as four pairs, one pair per antenna,
+  antenna 0 in the west. In each pair the symbol-1 SRAM is mirrored (MY) and the symbol-2 SRAM is in
+  R0, so both pin edges face a shared channel of about 14 um. The backs of the pairs are separated
+  by a placement blockage. The floorplan script places the taps of every channel row itself.
+* ``tone_tdata`` bits of antenna ``a`` stand on the north edge above the channel of pair ``a``, with
+  the packing registers and read capture of that antenna in the channel. ``tone_tvalid``,
+  ``tone_tready`` and ``tone_tlast`` stand at the middle of the north edge.
+* The lanes sit under the pairs they read, with the coefficient unit and the canceller CFO registers
+  between them. The accumulators and the CORDIC are south of the middle, and the estimate sets, the
+  AXI4-Lite slave and the tables are on the east side next to their pins.
+* The clock and reset pins are at the southwest corner, the scan pins on the south edge.
+* The power grid uses M1 and M2 rails, M5 and M6 straps, and M7 straps that are the block's supply
+  pins. M8 and M9 stay empty for the baseband grid. Signals use M1 to M7.
+
+Size
+----
+
+At ``LANES = 2`` we expect about 15,000 flops.
+
+===============================================  =======
+part                                             flops
+===============================================  =======
+tone map (1,024 x 2)                             2,048
+shadow user table                                2,415
+active user table                                2,415
+working, canceller and output estimate sets      2,100
+canceller windows (7 tones, 4 antennas, 2 x 24)  1,344
+SRAM read capture (8 x 128)                      1,024
+ingress packing and port registers               520
+lane pipelines                                   1,500
+coefficient unit and tag window                  300
+accumulators and CORDIC                          1,000
+sequencer, AXI4-Lite, status and control         600
+total                                            about 15,300
+===============================================  =======
+
+A user table copy holds 37 x (10 + 10 + 1 + 16) + 1,024 + 6 + 16 = 2,415 bits. Each lane holds 20
+multipliers of 12 to 16 bits (8 for the canceller, 4 for the conjugate product, 8 for the pilot
+products), and the coefficient unit and post-scale add three more. The cell count is expected near
+50,000 after synthesis. Routing adds hold buffers on the SRAM inputs and scan paths (several
+thousand), which the synthesized count does not include. ``LANES`` is set from the first synthesis.
