@@ -1,0 +1,509 @@
+#!/usr/bin/env python3
+"""Generate the testbench cases in tests/cases/ from the reference model."""
+
+import argparse
+import os
+import sys
+from dataclasses import dataclass, field
+
+import numpy as np
+
+import cfo_model as model
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+DEFAULT_OUT = os.path.join(HERE, os.pardir, "tests", "cases")
+
+# 4x HE-LTF with the 3.2 us guard interval of a trigger-based PPDU
+FFT_PERIOD_US = 12.8
+SYMBOL_PERIOD_US = 16.0
+CFO_SCALE = round(65536 * FFT_PERIOD_US / (2 * SYMBOL_PERIOD_US))
+LEAKAGE_REACH = 3
+
+
+# 80 MHz HE tone plan, in subcarriers
+
+RU26 = [(-499, -474), (-473, -448), (-445, -420), (-419, -394), (-392, -367), (-365, -340),
+        (-339, -314), (-311, -286), (-285, -260), (-257, -232), (-231, -206), (-203, -178),
+        (-177, -152), (-150, -125), (-123, -98), (-97, -72), (-69, -44), (-43, -18),
+        (-16, 16),
+        (18, 43), (44, 69), (72, 97), (98, 123), (125, 150), (152, 177), (178, 203),
+        (206, 231), (232, 257), (260, 285), (286, 311), (314, 339), (340, 365), (367, 392),
+        (394, 419), (420, 445), (448, 473), (474, 499)]
+CENTER_RU26 = 18
+RU242 = [(-500, -259), (-258, -17), (17, 258), (259, 500)]
+RU484 = [(-500, -17), (17, 500)]
+RU996 = (-500, 500)
+
+# pilot offsets from the first tone, and the pilot spacing D
+PILOTS = {
+    "26": ([6, 20], 14),
+    "26c": ([6, 26], 20),
+    "52": ([6, 20, 34, 48], 14),
+    "106": ([11, 39, 67, 95], 28),
+    "242": ([22 + 28 * j for j in range(8)], 28),
+    "484": ([18 + 28 * j for j in range(16)], 28),
+    "996": ([24 + 60 * j for j in range(16)], 60),
+}
+
+
+@dataclass
+class ResourceUnit:
+    first: int
+    last: int
+    kind: str
+
+    @classmethod
+    def from_subcarriers(cls, span, kind):
+        return cls(span[0] + 512, span[1] + 512, kind)
+
+
+def ru26(n):
+    return ResourceUnit.from_subcarriers(RU26[n], "26c" if n == CENTER_RU26 else "26")
+
+
+def ru_pair(a, b, kind):
+    return ResourceUnit(RU26[a][0] + 512, RU26[b][1] + 512, kind)
+
+
+def block_ru26(block, j):
+    return 9 * block + j + (1 if block >= 2 else 0)
+
+
+def split_half(rng, block, base):
+    """One half of a 242-tone block: RU26 positions base to base + 3."""
+    n = [block_ru26(block, base + j) for j in range(4)]
+    layout = rng.choice(["106", "52+52", "52+26+26", "26+26+52", "26x4"])
+    if layout == "106":
+        return [ru_pair(n[0], n[3], "106")]
+    if layout == "52+52":
+        return [ru_pair(n[0], n[1], "52"), ru_pair(n[2], n[3], "52")]
+    if layout == "52+26+26":
+        return [ru_pair(n[0], n[1], "52"), ru26(n[2]), ru26(n[3])]
+    if layout == "26+26+52":
+        return [ru26(n[0]), ru26(n[1]), ru_pair(n[2], n[3], "52")]
+    return [ru26(m) for m in n]
+
+
+def random_allocation(rng, drop):
+    rus = []
+    for half in range(2):
+        if rng.random() < 0.2:
+            rus.append(ResourceUnit.from_subcarriers(RU484[half], "484"))
+        else:
+            for block in (2 * half, 2 * half + 1):
+                if rng.random() < 0.25:
+                    rus.append(ResourceUnit.from_subcarriers(RU242[block], "242"))
+                    continue
+                rus += split_half(rng, block, 0)
+                if rng.random() < 0.7:
+                    rus.append(ru26(block_ru26(block, 4)))
+                rus += split_half(rng, block, 5)
+        if half == 0 and rng.random() < 0.7:
+            rus.append(ru26(CENTER_RU26))
+    kept = [ru for ru in rus if rng.random() >= drop]
+    return sorted(kept or rus[:1], key=lambda ru: ru.first)
+
+
+# Tone map
+
+def prbs9_signs():
+    """LTF signs from PRBS9 (x^9 + x^5 + 1, all-ones seed): bit 1 is +1, bit 0 is -1."""
+    state = 0x1FF
+    signs = []
+    for _ in range(model.TONES):
+        bit = ((state >> 8) ^ (state >> 4)) & 1
+        state = ((state << 1) | bit) & 0x1FF
+        signs.append(1 if bit else -1)
+    return signs
+
+
+def tone_map_for(rus, blank=()):
+    """Guards and DC at zero; -3 to +3 also zero unless a 996-tone RU is allocated."""
+    tone_map = prbs9_signs()
+    dc_half_width = 2 if any(ru.kind == "996" for ru in rus) else 3
+    for k in range(model.TONES):
+        if k < model.LOWEST_TONE or k > model.HIGHEST_TONE or abs(k - 512) <= dc_half_width:
+            tone_map[k] = 0
+    for ru in blank:
+        for k in range(ru.first, ru.last + 1):
+            tone_map[k] = 0
+    return tone_map
+
+
+# User table
+
+def user_table(rus, rng, psign=None, pilot_counts=(), extra_pilots=()):
+    table = model.UserTable(count=len(rus), cfo_scale=CFO_SCALE)
+    for u, ru in enumerate(rus):
+        offsets, spacing = PILOTS[ru.kind]
+        table.first[u] = ru.first
+        table.last[u] = ru.last
+        table.psign[u] = int(rng.integers(2)) if psign is None else psign
+        table.tscale[u] = round(65536 / (8 * spacing))
+        kept = dict(pilot_counts).get(u, len(offsets))
+        for offset in offsets[:kept]:
+            table.pilot[ru.first + offset] = True
+    for k in extra_pilots:
+        table.pilot[k] = True
+    return table
+
+
+# Signal
+
+@dataclass
+class Truth:
+    cfo: list = field(default_factory=list)
+    timing: list = field(default_factory=list)
+
+
+def synthesize(rus, tone_map, table, rng, level_dbfs, snr_db, cfo_limit=0.2,
+               timing_limit=3.0, dc_offset=0.0, interferer=None):
+    """Received HE-LTF symbols (2 x 4 x 1024, complex) with CFO, timing, leakage and noise."""
+    k = np.arange(model.TONES)
+    ltf = np.array(tone_map, dtype=float)
+    amplitude = 32768 * 10 ** (level_dbfs / 20)
+    truth = Truth()
+    total = np.zeros((2, model.ANTENNAS, model.TONES), dtype=complex)
+    leakage = np.zeros_like(total)
+
+    for u, ru in enumerate(rus):
+        eps = rng.uniform(-cfo_limit, cfo_limit)
+        tau = rng.uniform(-timing_limit, timing_limit)
+        truth.cfo.append(eps * 32768)
+        truth.timing.append(8 * tau)
+
+        inside = (k >= ru.first) & (k <= ru.last)
+        gain = amplitude * 10 ** (rng.uniform(-2, 2) / 20)
+        ramp = np.exp(2j * np.pi * k * tau / model.TONES)
+        rotation = np.exp(2j * np.pi * eps * SYMBOL_PERIOD_US / FFT_PERIOD_US)
+        sign = -1.0 if table.psign[u] else 1.0
+
+        signal = np.zeros_like(total)
+        for a in range(model.ANTENNAS):
+            flat = rng.uniform(0.6, 1.2) * np.exp(2j * np.pi * rng.random())
+            echo = 0.15 * rng.random() * np.exp(2j * np.pi * rng.random())
+            delay = rng.uniform(0.5, 2.0)
+            channel = flat + echo * np.exp(-2j * np.pi * k * delay / model.TONES)
+            signal[0, a] = np.where(inside, gain * channel * ramp * ltf, 0)
+            signal[1, a] = signal[0, a] * sign * rotation
+        total += signal
+
+        # first-order leakage of this user into every tone outside its RU
+        spread = np.zeros_like(total)
+        for d in range(1, LEAKAGE_REACH + 1):
+            spread[:, :, :-d] += signal[:, :, d:] / d
+            spread[:, :, d:] -= signal[:, :, :-d] / d
+        leakage += np.where(inside, 0, eps * spread)
+
+    # interferer turning the opposite way to the last user, so a saturated sum comes back down
+    if interferer:
+        first, last, relative_db = interferer
+        tones = slice(first, last + 1)
+        level = amplitude * 10 ** (relative_db / 20)
+        phase = np.exp(2j * np.pi * rng.random((model.ANTENNAS, last + 1 - first)))
+        total[0, :, tones] += level * phase
+        total[1, :, tones] += level * phase * -rotation * sign
+
+    noise_rms = amplitude * 10 ** (-snr_db / 20)
+    noise = rng.normal(size=total.shape) + 1j * rng.normal(size=total.shape)
+    received = total + leakage + noise * noise_rms / np.sqrt(2)
+
+    if dc_offset:
+        offset = dc_offset * np.exp(2j * np.pi * rng.random())
+        for d in range(-3, 4):
+            received[:, :, 512 + d] += offset / (1 + abs(d))
+    return received, truth
+
+
+def quantize(received):
+    parts = np.stack([received.real, received.imag], axis=-1)
+    return np.clip(np.round(parts), -32768, 32767).astype(np.int64)
+
+
+def beats_from(samples):
+    beats = []
+    for s in range(2):
+        for k in range(model.TONES):
+            beats.append(model.pack_beat([(int(samples[s, a, k, 0]), int(samples[s, a, k, 1]))
+                                          for a in range(model.ANTENNAS)]))
+    return beats
+
+
+# Cases
+
+@dataclass
+class Case:
+    name: str
+    purpose: str
+    seed: int
+    rus: list
+    level_dbfs: float = -12.0
+    snr_db: float = 30.0
+    psign: int = None
+    blank: tuple = ()
+    pilot_counts: tuple = ()
+    extra_pilots: tuple = ()
+    dc_offset: float = 0.0
+    cfo_limit: float = 0.2
+    interferer: tuple = None
+    refusal: str = ""
+
+
+def allocation_of(seed, drop):
+    return random_allocation(np.random.default_rng(seed), drop)
+
+
+def four_ru242():
+    return [ResourceUnit(12, 253, "242"), ResourceUnit(259, 500, "242"),
+            ResourceUnit(524, 765, "242"), ResourceUnit(771, 1012, "242")]
+
+
+def center_allocation():
+    return ([ResourceUnit.from_subcarriers(RU242[0], "242"), ru_pair(9, 12, "106"), ru26(13),
+             ru_pair(14, 15, "52")] + [ru26(n) for n in range(16, 21)]
+            + [ru_pair(21, 22, "52"), ru_pair(24, 27, "106"),
+               ResourceUnit.from_subcarriers(RU242[3], "242")])
+
+
+def empty_allocation():
+    return ([ru26(n) for n in range(5)] + [ru_pair(5, 8, "106"),
+            ResourceUnit.from_subcarriers(RU242[1], "242"),
+            ResourceUnit.from_subcarriers(RU484[1], "484")])
+
+
+def ru996():
+    return [ResourceUnit.from_subcarriers(RU996, "996")]
+
+
+def all_ru26():
+    return [ru26(n) for n in range(37)]
+
+
+def case_list():
+    cases = [
+        Case("ru26_all", "37 RU26 users, the full RU26 allocation with the center RU26, "
+             "near full scale", 1, all_ru26(), level_dbfs=-8.0, snr_db=40.0),
+        Case("ru996", "one 996-tone user over tones 12 to 1012 with the DC tones 510 to 514 null",
+             2, ru996(), level_dbfs=-14.0),
+        Case("mixed_a", "RU242, RU106, RU52 and RU26 users with the center RU26 and a few "
+             "unallocated RUs", 3, allocation_of(12, 0.1), level_dbfs=-9.0),
+        Case("mixed_b", "mixed allocation with gaps wider than 63 tones, CFOs up to 0.3 tone "
+             "spacing", 4, allocation_of(17, 0.3), level_dbfs=-12.0, snr_db=25.0,
+             cfo_limit=0.3),
+        Case("mixed_c", "RU484 with RU106, RU52 and RU26 users at low level, a user without "
+             "pilots, a user with one pilot, pilot flags on null and guard tones", 5,
+             allocation_of(29, 0.05), level_dbfs=-24.0, snr_db=20.0,
+             pilot_counts=((1, 0), (3, 1)), extra_pilots=(3, 510, 512, 1020)),
+        Case("center_dc", "center RU26 user and its neighbours with a large DC offset on the "
+             "null tones 509 to 515", 6, center_allocation(), level_dbfs=-12.0,
+             dc_offset=20000.0, extra_pilots=(512,)),
+        Case("ru242_gaps", "four RU242 users at tones 12-253, 259-500, 524-765 and 771-1012, "
+             "5-tone and 23-tone gaps", 7, four_ru242(), level_dbfs=-10.0),
+        Case("ru996_saturate", "one 996-tone user near full scale with P = 1 and an interferer "
+             "on tones 640 to 1012: the CFO sum saturates and comes back, so the antenna grouping "
+             "shows", 36, ru996(), level_dbfs=-1.0, psign=1, interferer=(640, 1012, 0.0)),
+        Case("empty_ru", "mixed allocation in which one RU26 user has no used tone",
+             9, empty_allocation(), level_dbfs=-12.0, blank=(2,)),
+    ]
+    refusals = [
+        ("refuse_count_0", "user count 0", "count0"),
+        ("refuse_count_38", "user count 38", "count38"),
+        ("refuse_first_11", "first tone 11, below 12", "first"),
+        ("refuse_last_1013", "last tone 1013, above 1012", "last"),
+        ("refuse_span_25", "an RU of 25 tones", "span"),
+        ("refuse_overlap", "a user starting on the last tone of the user before", "overlap"),
+        ("refuse_map_invalid", "CTRL.MAP_VALID left clear after the tone map writes", "map"),
+    ]
+    for n, (name, purpose, refusal) in enumerate(refusals):
+        cases.append(Case(name, "commit refused: " + purpose, 20 + n, all_ru26(), refusal=refusal))
+    return cases
+
+
+def refuse(table, refusal):
+    """Break exactly one rule of the commit check in a valid table."""
+    if refusal == "count0":
+        table.count = 0
+    elif refusal == "count38":
+        table.count = 38
+    elif refusal == "first":
+        table.first[0] = 11
+    elif refusal == "last":
+        table.last[table.count - 1] = 1013
+    elif refusal == "span":
+        table.last[5] = table.first[5] + 24
+    elif refusal == "overlap":
+        table.first[8] = table.last[7]
+
+
+def build(case, lanes):
+    rng = np.random.default_rng(case.seed)
+    blank = [case.rus[u] for u in case.blank]
+    tone_map = tone_map_for(case.rus, blank)
+    table = user_table(case.rus, rng, case.psign, case.pilot_counts, case.extra_pilots)
+    received, truth = synthesize(case.rus, tone_map, table, rng, case.level_dbfs, case.snr_db,
+                                 case.cfo_limit, dc_offset=case.dc_offset,
+                                 interferer=case.interferer)
+    beats = beats_from(quantize(received))
+
+    entries = len(case.rus)
+    refuse(table, case.refusal)
+    writes = model.tone_map_writes(tone_map)
+    if case.refusal != "map":
+        writes.append((model.REG_CTRL, 1))
+    writes += model.shadow_writes(table, entries)
+
+    outcome = model.run_case(writes, beats, lanes)
+    case_file = model.CaseFile(lanes, writes, beats, outcome.flags, outcome.results)
+    return case_file, outcome, truth
+
+
+# README
+
+READINGS = """\
+Readings of the specification
+-----------------------------
+
+The model takes these readings where the text leaves a choice.
+
+* In the neighbour rules a list position that does not exist counts as a different user. The
+  last used tone of the last user therefore takes the first rule and is not corrected, and a
+  user with a single used tone is corrected against the next user only.
+* A user with two used tones has its first tone taken by the second rule (second to last), since
+  the first matching rule wins.
+* The sign strip of symbol 2 applies ``L[k]`` first and then the P-matrix sign, each as its own
+  saturating negation. With ``z = -2048``, ``L[k] = -1`` and ``P[u] = 1`` the result is therefore
+  -2047, not -2048. Case ``ru996_saturate`` depends on this reading.
+* The pilot products of a tone are kept per antenna and added into ``Q`` in the same antenna
+  groups as the conjugate products.
+* ``angle(C)`` takes the real part of ``C`` as ``x`` and the imaginary part as ``y``.
+* The expectation of a refused case assumes that no table is active when the case starts (core
+  reset before the case). The refused commit then leaves the block without a valid table, and the
+  PPDU that follows fails with cause *table*. A bench that keeps an earlier valid table active
+  must skip the PPDU of such a case.
+"""
+
+
+def readme(cases, built, lanes, grouping):
+    lines = [
+        ".. Generated by model/gen_cases.py from the reference model; do not edit.",
+        "",
+        "Test cases",
+        "==========",
+        "",
+        f"Each ``case_NN.hex`` holds one PPDU for ``$readmemh`` into ``logic [127:0] mem "
+        f"[0:4095]``, with the results that the reference model expects at ``LANES = {lanes}``. "
+        "``index.hex`` gives the number of cases and then the case numbers, in hex. The set is "
+        "regenerated with ``python3 model/gen_cases.py --lanes N`` for another lane count.",
+        "",
+        "=============  =============================================================================",
+        "words          content",
+        "=============  =============================================================================",
+        "0              [5:0] expected user count (0 when the PPDU fails), [10:8] LANES, [31:16] "
+        "number",
+        "               of configuration writes W, [47:32] flags (bit 0: the PPDU fails with an "
+        "error",
+        "               transfer, bit 1: the commit is refused)",
+        "1 to W         configuration writes in order, [43:32] byte address and [31:0] data, all "
+        "strobes",
+        "256 to 2303    the 2,048 beats of the capture window as ``tone_tdata``",
+        "2304 + u       expected estimate of user u, [15:0] ``est_cfo`` and [27:16] ``est_timing``",
+        "=============  =============================================================================",
+        "",
+        "Every case loads the whole tone map, sets ``CTRL.MAP_VALID`` (except "
+        "``refuse_map_invalid``), and writes the shadow table (user count, CFO scale, the RU and "
+        "timing scale of every user, all pilot words). The bench then pulses "
+        "``ctl_table_commit`` and starts the PPDU. The refused cases carry a 37-user RU26 PPDU "
+        "that is not captured, and ``refuse_count_38`` writes 37 user entries with a count of "
+        "38.",
+        "",
+        "Signals",
+        "-------",
+        "",
+        "Each user gets a CFO of up to 0.2 tone spacing (0.3 in ``mixed_b``), a timing offset of up "
+        "to 3 samples, a flat channel with a weak echo on every antenna, and its own level within "
+        "2 dB of the case level. Symbol 2 carries the CFO rotation over one symbol period and the "
+        "user's P-matrix sign. Every tone of a user leaks into the tones outside its RU, up to "
+        f"{LEAKAGE_REACH} tones away, with the factor ``eps / (m - k)``. Noise is added on every "
+        "tone, and the samples are rounded and clipped to 16 bits.",
+        "",
+        "RU positions follow the 80 MHz HE tone plan (index = subcarrier + 512), except in "
+        "``ru242_gaps``. The LTF values come from PRBS9 (``x^9 + x^5 + 1``, all-ones seed, bit 1 "
+        "gives +1), with the guard tones 0 to 11 and 1013 to 1023 at zero. The DC tones -3 to +3 "
+        "(509 to 515) are zero, or -2 to +2 (510 to 514) when a 996-tone RU is allocated.",
+        "",
+        "The scales assume a 4x HE-LTF (``Tfft`` = 12.8 us) with the 3.2 us guard interval of a "
+        f"trigger-based PPDU, so ``S = 65536 * 12.8 / 32 = {CFO_SCALE}``. Pilots sit at a fixed "
+        "spacing ``D`` inside each RU (14 tones for RU26 and RU52, 20 for the center RU26, 28 for "
+        "RU106 to RU484, 60 for RU996), and ``T[u] = round(65536 / (8 * D))``.",
+        "",
+        "Cases",
+        "-----",
+        "",
+        "====  ==================  =====  =====  ================================================",
+        "case  name                users  flags  exercises",
+        "====  ==================  =====  =====  ================================================",
+    ]
+    for n, (case, (case_file, outcome, truth)) in enumerate(zip(cases, built)):
+        lines.append(f"{n:02d}    {case.name:<18}  {len(case_file.results):>5}  {case_file.flags:>5}  "
+                     f"{case.purpose}")
+    grouped = ", ".join(f"{cfo} at LANES = {lanes}" for lanes, (cfo, _) in grouping.items())
+    lines += [
+        "====  ==================  =====  =====  ================================================",
+        "",
+        "In ``ru996_saturate`` the real part of the CFO sum reaches the 24-bit limit and leaves it "
+        f"again, so the final CFO depends on the antenna grouping: {grouped}. The expected "
+        "results of every case hold for the LANES value in its header only.",
+        "",
+        "Estimation error",
+        "----------------",
+        "",
+        "RMS error of the model's CFO in each pass against the CFO put into the signal, in Q1.15 "
+        "LSB, and of the final timing, in eighths of a sample. Users without used tones or pilots "
+        "are left out. The timing error includes the delay of the echo.",
+        "",
+        "==================  ========  ========  ========  ========",
+        "case                pass 1    pass 2    pass 3    timing",
+        "==================  ========  ========  ========  ========",
+    ]
+    for case, (case_file, outcome, truth) in zip(cases, built):
+        if not outcome.passes:
+            continue
+        live = [u for u in range(len(case.rus)) if u not in case.blank]
+        errors = [np.sqrt(np.mean([(p.cfo[u] - truth.cfo[u]) ** 2 for u in live]))
+                  for p in outcome.passes]
+        timed = [u for u in live if outcome.passes[-1].pilot_sum[u] != [0, 0]]
+        timing = np.sqrt(np.mean([(outcome.passes[-1].timing[u] - truth.timing[u]) ** 2
+                                  for u in timed]))
+        lines.append(f"{case.name:<18}  " + "  ".join(f"{e:8.1f}" for e in errors)
+                     + f"  {timing:8.1f}")
+    lines += [
+        "==================  ========  ========  ========  ========",
+        "",
+        READINGS,
+    ]
+    return "\n".join(lines)
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(description="generate the testbench cases")
+    parser.add_argument("--lanes", type=int, default=2, choices=(1, 2, 4))
+    parser.add_argument("--out", default=DEFAULT_OUT)
+    args = parser.parse_args(argv)
+
+    cases = case_list()
+    built = [build(case, args.lanes) for case in cases]
+    os.makedirs(args.out, exist_ok=True)
+    for n, (case_file, _, _) in enumerate(built):
+        with open(os.path.join(args.out, f"case_{n:02d}.hex"), "w") as handle:
+            handle.write(case_file.text())
+    with open(os.path.join(args.out, "index.hex"), "w") as handle:
+        handle.write(f"{len(cases):02x}\n" + "".join(f"{n:02x}\n" for n in range(len(cases))))
+    saturating = next(case for case in cases if case.name == "ru996_saturate")
+    grouping = {lanes: build(saturating, lanes)[1].results[0] for lanes in (1, 2, 4)}
+    with open(os.path.join(args.out, "README.rst"), "w") as handle:
+        handle.write(readme(cases, built, args.lanes, grouping))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
