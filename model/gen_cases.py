@@ -117,16 +117,18 @@ def prbs9_signs():
     return signs
 
 
-def tone_map_for(rus, blank=()):
-    """Guards and DC at zero; -3 to +3 also zero unless a 996-tone RU is allocated."""
+def tone_map_for(rus, sparse=()):
+    """Guards and DC at zero, -3 to +3 also zero unless a 996-tone RU is allocated."""
     tone_map = prbs9_signs()
     dc_half_width = 2 if any(ru.kind == "996" for ru in rus) else 3
     for k in range(model.TONES):
         if k < model.LOWEST_TONE or k > model.HIGHEST_TONE or abs(k - 512) <= dc_half_width:
             tone_map[k] = 0
-    for ru in blank:
+    # a sparse RU keeps only its few tones from offset 10 on
+    for ru, kept in sparse:
         for k in range(ru.first, ru.last + 1):
-            tone_map[k] = 0
+            if not 10 <= k - ru.first < 10 + kept:
+                tone_map[k] = 0
     return tone_map
 
 
@@ -240,7 +242,7 @@ class Case:
     level_dbfs: float = -12.0
     snr_db: float = 30.0
     psign: int = None
-    blank: tuple = ()
+    sparse: tuple = ()
     pilot_counts: tuple = ()
     extra_pilots: tuple = ()
     code_10_tones: tuple = ()
@@ -304,8 +306,9 @@ def case_list():
         Case("ru996_saturate", "one 996-tone user near full scale with P = 1 and an interferer "
              "on tones 640 to 1012: the CFO sum saturates and comes back, so the antenna grouping "
              "shows", 36, ru996(), level_dbfs=-1.0, psign=1, interferer=(640, 1012, 0.0)),
-        Case("empty_ru", "mixed allocation in which one RU26 user has no used tone",
-             9, empty_allocation(), level_dbfs=-12.0, blank=(2,)),
+        Case("empty_ru", "mixed allocation with RU26 users that have one used tone (user 0), no "
+             "used tone (user 2) and two used tones (user 3)",
+             9, empty_allocation(), level_dbfs=-12.0, sparse=((0, 1), (2, 0), (3, 2))),
     ]
     refusals = [
         ("refuse_count_0", "user count 0", "count0"),
@@ -339,8 +342,7 @@ def refuse(table, refusal):
 
 def build(case, lanes):
     rng = np.random.default_rng(case.seed)
-    blank = [case.rus[u] for u in case.blank]
-    tone_map = tone_map_for(case.rus, blank)
+    tone_map = tone_map_for(case.rus, [(case.rus[u], kept) for u, kept in case.sparse])
     table = user_table(case.rus, rng, case.psign, case.pilot_counts, case.extra_pilots)
     received, truth = synthesize(case.rus, tone_map, table, rng, case.level_dbfs, case.snr_db,
                                  case.cfo_limit, dc_offset=case.dc_offset,
@@ -490,8 +492,8 @@ def readme(cases, built, lanes, grouping, dc_check):
         "----------------",
         "",
         "RMS error of the model's CFO in each pass against the CFO put into the signal, in Q1.15 "
-        "LSB, and of the final timing, in eighths of a sample. Users without used tones or pilots "
-        "are left out. The timing error includes the delay of the echo.",
+        "LSB, and of the final timing, in eighths of a sample. Users with fewer than three used "
+        "tones or without pilots are left out. The timing error includes the delay of the echo.",
         "",
         "==================  ========  ========  ========  ========",
         "case                pass 1    pass 2    pass 3    timing",
@@ -500,7 +502,7 @@ def readme(cases, built, lanes, grouping, dc_check):
     for case, (case_file, outcome, truth) in zip(cases, built):
         if not outcome.passes:
             continue
-        live = [u for u in range(len(case.rus)) if u not in case.blank]
+        live = [u for u in range(len(case.rus)) if u not in dict(case.sparse)]
         errors = [np.sqrt(np.mean([(p.cfo[u] - truth.cfo[u]) ** 2 for u in live]))
                   for p in outcome.passes]
         timed = [u for u in live if outcome.passes[-1].pilot_sum[u] != [0, 0]]

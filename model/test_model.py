@@ -294,6 +294,20 @@ def test_committed_cases_are_current():
                 assert fresh.read() == kept.read(), name
 
 
+def test_case_files_format():
+    with open(os.path.join(CASES, "index.hex")) as handle:
+        index = [int(line, 16) for line in handle.read().split()]
+    assert index[0] == len(index) - 1
+    for number in index[1:]:
+        with open(os.path.join(CASES, f"case_{number:02d}.hex")) as handle:
+            lines = handle.read().split("\n")
+        assert lines[-1] == "" and len(lines) == model.CASE_WORDS + 1
+        assert all(len(line) == 32 and int(line, 16) >= 0 for line in lines[:-1])
+        header = int(lines[0], 16)
+        assert header >> 64 == 0
+        assert (header >> 16) & 0xFFFF <= model.MAX_WRITES
+
+
 def test_case_check_finds_a_wrong_result():
     path = os.path.join(CASES, "case_02.hex")
     assert model.check_files([path], False) == 0
