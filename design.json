@@ -14,6 +14,7 @@
     "rtl/cfo_estimates.sv",
     "rtl/cfo_table.sv",
     "rtl/cfo_axil.sv",
+    "rtl/cfo_datapath.sv",
     "rtl/anianiau_cfo.sv"
   ],
   "inc": [],
