@@ -487,29 +487,36 @@ module cfo_sequencer
   end
 
   // Deadline, counted from the edge that accepted beat 2047. The count of the PPDU in its passes
-  // moves to the burst count when its results are loaded into the idle estimate port.
+  // moves to the burst count when its results are loaded into the idle estimate port. The end of
+  // the burst is taken one cycle late, to keep est_ready off the counter, so the burst count runs
+  // one behind the cycle.
   logic [15:0] pass_latency_q;
   logic [15:0] burst_latency_q;
   logic        burst_active_q;
+  logic        last_done_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       pass_latency_q <= '0;
       burst_latency_q <= '0;
       burst_active_q <= 1'b0;
+      last_done_q <= 1'b0;
       last_latency <= '0;
     end else begin
+      last_done_q <= est_last_done;
       if (first_pass_setup) begin
         pass_latency_q <= 16'd2;
       end else if (in_passes && (pass_latency_q != 16'hffff)) begin
         pass_latency_q <= pass_latency_q + 16'd1;
       end
+      if (burst_active_q && last_done_q) begin
+        last_latency <= burst_latency_q;
+      end
       if (seq_final && !est_sending) begin
         burst_active_q <= 1'b1;
-        burst_latency_q <= (pass_latency_q == 16'hffff) ? pass_latency_q : pass_latency_q + 16'd1;
-      end else if (burst_active_q && est_last_done) begin
+        burst_latency_q <= pass_latency_q;
+      end else if (last_done_q) begin
         burst_active_q <= 1'b0;
-        last_latency <= burst_latency_q;
       end else if (burst_active_q && (burst_latency_q != 16'hffff)) begin
         burst_latency_q <= burst_latency_q + 16'd1;
       end

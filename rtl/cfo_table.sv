@@ -1,6 +1,7 @@
 // Register file of the core: shadow and active user tables, tone map, commit, status and counters.
 // Accesses arrive from the AXI4-Lite slave through a four-phase request and acknowledge. The
-// request is captured in one cycle and executed in the next, which also loads the response.
+// request is captured in one cycle, decoded in the next and executed in the third, which also
+// loads the response.
 // A commit copies the shadow into the active table in one cycle, once the check has passed.
 module cfo_table
   import cfo_pkg::*;
@@ -58,23 +59,26 @@ module cfo_table
   // Request capture
   logic        request_seen_q;
   logic        access_valid_q;
+  logic        execute_q;
   logic        access_write_q;
   logic [9:0]  access_address_q;
   logic [31:0] access_data_q;
   logic [3:0]  access_strobe_q;
   logic        capture;
 
-  assign capture = request_seen_q && !acknowledge && !access_valid_q;
+  assign capture = request_seen_q && !acknowledge && !access_valid_q && !execute_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       request_seen_q <= 1'b0;
       access_valid_q <= 1'b0;
+      execute_q <= 1'b0;
       acknowledge <= 1'b0;
     end else begin
       request_seen_q <= request;
       access_valid_q <= capture;
-      if (access_valid_q) begin
+      execute_q <= access_valid_q;
+      if (execute_q) begin
         acknowledge <= 1'b1;
       end else if (!request_seen_q) begin
         acknowledge <= 1'b0;
@@ -92,29 +96,39 @@ module cfo_table
     end
   end
 
-  // Address decode
-  logic [5:0] word_index;
-  logic       low_hit;
-  logic       ctrl_hit;
-  logic       count_hit;
-  logic       scale_hit;
-  logic       ru_hit;
-  logic       tscale_hit;
-  logic       pilot_hit;
-  logic       map_hit;
-  logic       shadow_hit;
-  logic       read_only_hit;
-  logic       mapped;
+  // Address decode, registered ahead of the execute cycle
+  logic [5:0]  word_index;
+  logic [63:0] word_select_q;
+  logic        low_hit;
+  logic        ctrl_hit;
+  logic        count_hit;
+  logic        scale_hit;
+  logic        ru_hit;
+  logic        tscale_hit;
+  logic        pilot_hit;
+  logic        map_hit;
+  logic        shadow_hit;
+  logic        read_only_hit;
+  logic        mapped;
 
   assign word_index = access_address_q[5:0];
-  assign low_hit = (access_address_q[9:4] == 6'd0) && (access_address_q[3:0] <= 4'd12);
-  assign ctrl_hit = (access_address_q == 10'd2);
-  assign count_hit = (access_address_q == 10'd16);
-  assign scale_hit = (access_address_q == 10'd17);
-  assign ru_hit = (access_address_q[9:6] == 4'd1) && (word_index < 6'd37);
-  assign tscale_hit = (access_address_q[9:6] == 4'd2) && (word_index < 6'd37);
-  assign pilot_hit = (access_address_q[9:5] == 5'd6);
-  assign map_hit = (access_address_q[9:6] == 4'd4);
+
+  always_ff @(posedge clk) begin
+    if (access_valid_q) begin
+      low_hit <= (access_address_q[9:4] == 6'd0) && (access_address_q[3:0] <= 4'd12);
+      ctrl_hit <= (access_address_q == 10'd2);
+      count_hit <= (access_address_q == 10'd16);
+      scale_hit <= (access_address_q == 10'd17);
+      ru_hit <= (access_address_q[9:6] == 4'd1) && (word_index < 6'd37);
+      tscale_hit <= (access_address_q[9:6] == 4'd2) && (word_index < 6'd37);
+      pilot_hit <= (access_address_q[9:5] == 5'd6);
+      map_hit <= (access_address_q[9:6] == 4'd4);
+      for (int word = 0; word < 64; word++) begin
+        word_select_q[word] <= (word_index == 6'(word));
+      end
+    end
+  end
+
   assign shadow_hit = count_hit || scale_hit || ru_hit || tscale_hit || pilot_hit;
   assign read_only_hit = low_hit && !ctrl_hit;
   assign mapped = low_hit || shadow_hit || map_hit;
@@ -129,7 +143,7 @@ module cfo_table
   logic        ctrl_write;
   logic [31:0] write_bus;
 
-  assign write_access = access_valid_q && access_write_q;
+  assign write_access = execute_q && access_write_q;
   assign write_refused = !mapped || read_only_hit || (shadow_hit && commit_pending_q) || (map_hit && (busy || start_q));
   assign shadow_write = write_access && shadow_hit && !commit_pending_q;
   assign map_write = write_access && map_hit && !busy && !start_q;
@@ -174,17 +188,17 @@ module cfo_table
     byte_enable = '0;
     for (int word = 0; word < 64; word++) begin
       for (int lane = 0; lane < 4; lane++) begin
-        byte_enable[word*4 + lane] = rst || (map_write && (word_index == 6'(word)) && access_strobe_q[lane]);
+        byte_enable[word*4 + lane] = rst || (map_write && word_select_q[word] && access_strobe_q[lane]);
       end
     end
     for (int word = 0; word < 32; word++) begin
       for (int lane = 0; lane < 4; lane++) begin
-        byte_enable[MAP_BYTES + word*4 + lane] = rst || (shadow_write && pilot_hit && (word_index[4:0] == 5'(word)) && access_strobe_q[lane]);
+        byte_enable[MAP_BYTES + word*4 + lane] = rst || (shadow_write && pilot_hit && word_select_q[word] && access_strobe_q[lane]);
       end
     end
     for (int user = 0; user < NUM_USERS; user++) begin
       for (int lane = 0; lane < 2; lane++) begin
-        byte_enable[MAP_BYTES + PILOT_BYTES + user*2 + lane] = rst || (shadow_write && tscale_hit && (word_index == 6'(user)) && access_strobe_q[lane]);
+        byte_enable[MAP_BYTES + PILOT_BYTES + user*2 + lane] = rst || (shadow_write && tscale_hit && word_select_q[user] && access_strobe_q[lane]);
       end
     end
   end
@@ -206,7 +220,7 @@ module cfo_table
   always_comb begin
     for (int user = 0; user < NUM_USERS; user++) begin
       for (int lane = 0; lane < 4; lane++) begin
-        ru_lane_load[user][lane] = rst || (shadow_write && ru_hit && (word_index == 6'(user)) && access_strobe_q[lane]);
+        ru_lane_load[user][lane] = rst || (shadow_write && ru_hit && word_select_q[user] && access_strobe_q[lane]);
       end
       first_d[user][7:0] = ru_lane_load[user][0] ? write_bus[7:0] : shadow_first_q[user][7:0];
       first_d[user][9:8] = ru_lane_load[user][1] ? write_bus[9:8] : shadow_first_q[user][9:8];
@@ -396,7 +410,7 @@ module cfo_table
     ru_value = '0;
     tscale_value = '0;
     for (int user = 0; user < NUM_USERS; user++) begin
-      if (word_index == 6'(user)) begin
+      if (word_select_q[user]) begin
         ru_value = {shadow_psign_q[user], 5'd0, shadow_last_q[user], 6'd0, shadow_first_q[user]};
         tscale_value = shadow_tscale[user*16 +: 16];
       end
@@ -433,7 +447,7 @@ module cfo_table
 
   // Response, loaded in the execute cycle together with the acknowledge
   always_ff @(posedge clk) begin
-    if (access_valid_q) begin
+    if (execute_q) begin
       if (access_write_q) begin
         response_data <= 32'd0;
         response_code <= write_refused ? SLVERR : OKAY;
