@@ -149,7 +149,10 @@ module anianiau_cfo #(
   logic [36:0]         act_psign;
   logic [37*16-1:0]    act_tscale;
   logic [1023:0]       act_pilot;
-  logic [2047:0]       tone_map;
+  logic [5:0]          map_index;
+  logic [31:0]         map_word;
+  logic                map_granted;
+  logic [31:0]         map_first_word;
   logic                dp_idle;
   logic                dp_overrun;
   logic                dp_lost;
@@ -192,7 +195,10 @@ module anianiau_cfo #(
     .act_psign        (act_psign),
     .act_tscale       (act_tscale),
     .act_pilot        (act_pilot),
-    .tone_map         (tone_map)
+    .map_index        (map_index),
+    .map_word         (map_word),
+    .map_granted      (map_granted),
+    .map_first_word   (map_first_word)
   );
 
   logic         window_stop;
@@ -268,7 +274,10 @@ module anianiau_cfo #(
     .act_last         (act_last),
     .act_psign        (act_psign),
     .act_pilot        (act_pilot),
-    .tone_map         (tone_map),
+    .map_index        (map_index),
+    .map_word         (map_word),
+    .map_granted      (map_granted),
+    .map_first_word   (map_first_word),
     .ln_valid         (ln_valid),
     .ln_group         (ln_group),
     .ln_slot          (ln_slot),

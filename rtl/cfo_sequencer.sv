@@ -36,7 +36,10 @@ module cfo_sequencer
   input  logic [NUM_USERS*10-1:0] act_last,
   input  logic [36:0]          act_psign,
   input  logic [1023:0]        act_pilot,
-  input  logic [2047:0]        tone_map,
+  output logic [5:0]           map_index,
+  input  logic [31:0]          map_word,
+  input  logic                 map_granted,
+  input  logic [31:0]          map_first_word,
 
   // tone stream to the datapath
   output logic                 ln_valid,
@@ -323,25 +326,27 @@ module cfo_sequencer
   assign in_range = !after_last_q && (tone_q >= first_q) && (tone_q <= last_q);
 
   // Tone map and pilot flags, streamed from their register words. The next word is fetched
-  // while the current one shifts down by one tone a step.
+  // while the current one shifts down by one tone a step. The tone-map read port may be taken by
+  // a register read for a cycle, which is safe because a word lasts at least 16 cycles.
   logic [31:0] map_word_q;
   logic [31:0] map_next_q;
   logic [31:0] pilot_word_q;
   logic [31:0] pilot_next_q;
-  logic [5:0]  map_next_index;
   logic [4:0]  pilot_next_index;
 
-  assign map_next_index = tone_q[9:4] + 6'd1;
+  assign map_index = tone_q[9:4] + 6'd1;
   assign pilot_next_index = tone_q[9:5] + 5'd1;
 
   always_ff @(posedge clk) begin
-    map_next_q <= tone_map[{map_next_index, 5'd0} +: 32];
+    if (map_granted) begin
+      map_next_q <= map_word;
+    end
     pilot_next_q <= act_pilot[{pilot_next_index, 5'd0} +: 32];
   end
 
   always_ff @(posedge clk) begin
     if (pass_setup) begin
-      map_word_q <= tone_map[31:0];
+      map_word_q <= map_first_word;
       pilot_word_q <= act_pilot[31:0];
     end else if ((state_q == STREAM) && tone_step) begin
       if (tone_q[3:0] == 4'd15) begin

@@ -49,7 +49,12 @@ module cfo_table
   output logic [36:0]          act_psign,
   output logic [NUM_USERS*16-1:0] act_tscale,
   output logic [1023:0]        act_pilot,
-  output logic [2047:0]        tone_map
+
+  // tone map read port, shared with register reads
+  input  logic [5:0]           map_index,
+  output logic [31:0]          map_word,
+  output logic                 map_granted,
+  output logic [31:0]          map_first_word
 );
 
   localparam logic [31:0] BLOCK_ID = 32'h43464f01;
@@ -161,6 +166,7 @@ module cfo_table
 
   logic [GATED_BYTES-1:0]   byte_enable;
   logic [GATED_BYTES*8-1:0] byte_value;
+  logic [2047:0]            tone_map;
   logic [1023:0]            shadow_pilot;
   logic [NUM_USERS*16-1:0]  shadow_tscale;
 
@@ -418,7 +424,17 @@ module cfo_table
   end
 
   assign pilot_value = shadow_pilot[{word_index[4:0], 5'd0} +: 32];
-  assign map_value = tone_map[{word_index, 5'd0} +: 32];
+  // One read mux serves the sequencer and register reads. A register read takes it for its
+  // execute cycle, and the sequencer loads its next word in the cycle after.
+  logic       map_read;
+  logic [5:0] map_read_index;
+
+  assign map_read = execute_q && !access_write_q && map_hit;
+  assign map_read_index = map_read ? word_index : map_index;
+  assign map_value = tone_map[{map_read_index, 5'd0} +: 32];
+  assign map_word = map_value;
+  assign map_granted = !map_read;
+  assign map_first_word = tone_map[31:0];
 
   always_comb begin
     read_value = '0;
