@@ -28,8 +28,7 @@ module cfo_coeff
 
   // lane neighbour select
   output logic                           select_process,
-  output logic [2:0]                     select_near_position,
-  output logic [2:0]                     select_far_position,
+  output logic [1:0]                     select_rule,
   output logic                           select_near_used,
   output logic                           select_far_used,
 
@@ -52,7 +51,7 @@ module cfo_coeff
   output logic                           busy
 );
 
-  // Rule codes, as near and far neighbour positions
+  // Rule codes, with the near and far neighbour positions
   localparam logic [1:0] RULE_LAST        = 2'd0;   // +1, +2
   localparam logic [1:0] RULE_SECOND_LAST = 2'd1;   // +2, +3
   localparam logic [1:0] RULE_FIRST       = 2'd2;   // -1, -2
@@ -317,8 +316,7 @@ module cfo_coeff
   end
 
   always_ff @(posedge select_clock) begin
-    select_near_position <= near_position;
-    select_far_position <= far_position;
+    select_rule <= rule;
     select_near_used <= near_used;
     select_far_used <= far_used;
     operand_negate <= rule[1];

@@ -59,8 +59,7 @@ module cfo_datapath
 
   logic [NUM_USERS*CFO_BITS-1:0] canceller_cfo;
   logic                        select_process;
-  logic [2:0]                  select_near_position;
-  logic [2:0]                  select_far_position;
+  logic [1:0]                  select_rule;
   logic                        select_near_used;
   logic                        select_far_used;
   logic signed [15:0]          near_coef;
@@ -74,35 +73,34 @@ module cfo_datapath
   logic                        coeff_busy;
 
   cfo_coeff u_coeff (
-    .clk                  (clk),
-    .rst                  (rst),
-    .scan_en              (scan_en),
-    .ln_valid             (ln_valid),
-    .ln_group             (ln_group),
-    .ln_shift             (ln_shift),
-    .ln_used              (ln_used),
-    .ln_tone              (ln_tone),
-    .ln_user              (ln_user),
-    .ln_ltf_neg           (ln_ltf_neg),
-    .ln_pilot             (ln_pilot),
-    .ln_psign             (ln_psign),
-    .ln_pass_start        (ln_pass_start),
-    .seq_abort            (seq_abort),
-    .canceller_cfo        (canceller_cfo),
-    .select_process       (select_process),
-    .select_near_position (select_near_position),
-    .select_far_position  (select_far_position),
-    .select_near_used     (select_near_used),
-    .select_far_used      (select_far_used),
-    .near_coef            (near_coef),
-    .far_coef             (far_coef),
-    .strip_ltf_neg        (strip_ltf_neg),
-    .strip_psign          (strip_psign),
-    .product_pilot        (product_pilot),
-    .product_first        (product_first),
-    .close_user           (close_user),
-    .close_last           (close_last),
-    .busy                 (coeff_busy)
+    .clk              (clk),
+    .rst              (rst),
+    .scan_en          (scan_en),
+    .ln_valid         (ln_valid),
+    .ln_group         (ln_group),
+    .ln_shift         (ln_shift),
+    .ln_used          (ln_used),
+    .ln_tone          (ln_tone),
+    .ln_user          (ln_user),
+    .ln_ltf_neg       (ln_ltf_neg),
+    .ln_pilot         (ln_pilot),
+    .ln_psign         (ln_psign),
+    .ln_pass_start    (ln_pass_start),
+    .seq_abort        (seq_abort),
+    .canceller_cfo    (canceller_cfo),
+    .select_process   (select_process),
+    .select_rule      (select_rule),
+    .select_near_used (select_near_used),
+    .select_far_used  (select_far_used),
+    .near_coef        (near_coef),
+    .far_coef         (far_coef),
+    .strip_ltf_neg    (strip_ltf_neg),
+    .strip_psign      (strip_psign),
+    .product_pilot    (product_pilot),
+    .product_first    (product_first),
+    .close_user       (close_user),
+    .close_last       (close_last),
+    .busy             (coeff_busy)
   );
 
   // Tone lanes
@@ -129,37 +127,36 @@ module cfo_datapath
     cfo_lane #(
       .LANES (LANES)
     ) u_lane (
-      .clk                  (clk),
-      .rst                  (rst),
-      .scan_en              (scan_en),
-      .ln_valid             (ln_valid),
-      .ln_group             (ln_group),
-      .ln_slot              (ln_slot),
-      .ln_shift             (ln_shift),
-      .ln_pass_start        (ln_pass_start),
-      .seq_abort            (seq_abort),
-      .lane_words           (lane_words),
-      .select_process       (select_process),
-      .select_near_position (select_near_position),
-    .select_far_position  (select_far_position),
-      .select_near_used     (select_near_used),
-      .select_far_used      (select_far_used),
-      .near_coef            (near_coef),
-      .far_coef             (far_coef),
-      .strip_ltf_neg        (strip_ltf_neg),
-      .strip_psign          (strip_psign),
-      .product_pilot        (product_pilot),
-      .product_first        (product_first),
-      .product_valid        (product_valid[j]),
-      .product_group        (product_group[j*2 +: 2]),
-      .conj_re              (conj_re[j*16 +: 16]),
-      .conj_im              (conj_im[j*16 +: 16]),
-      .pilot_active         (pilot_active[j]),
-      .pilot1_re            (pilot1_re[j*16 +: 16]),
-      .pilot1_im            (pilot1_im[j*16 +: 16]),
-      .pilot2_re            (pilot2_re[j*16 +: 16]),
-      .pilot2_im            (pilot2_im[j*16 +: 16]),
-      .busy                 (lane_busy[j])
+      .clk              (clk),
+      .rst              (rst),
+      .scan_en          (scan_en),
+      .ln_valid         (ln_valid),
+      .ln_group         (ln_group),
+      .ln_slot          (ln_slot),
+      .ln_shift         (ln_shift),
+      .ln_pass_start    (ln_pass_start),
+      .seq_abort        (seq_abort),
+      .lane_words       (lane_words),
+      .select_process   (select_process),
+      .select_rule      (select_rule),
+      .select_near_used (select_near_used),
+      .select_far_used  (select_far_used),
+      .near_coef        (near_coef),
+      .far_coef         (far_coef),
+      .strip_ltf_neg    (strip_ltf_neg),
+      .strip_psign      (strip_psign),
+      .product_pilot    (product_pilot),
+      .product_first    (product_first),
+      .product_valid    (product_valid[j]),
+      .product_group    (product_group[j*2 +: 2]),
+      .conj_re          (conj_re[j*16 +: 16]),
+      .conj_im          (conj_im[j*16 +: 16]),
+      .pilot_active     (pilot_active[j]),
+      .pilot1_re        (pilot1_re[j*16 +: 16]),
+      .pilot1_im        (pilot1_im[j*16 +: 16]),
+      .pilot2_re        (pilot2_re[j*16 +: 16]),
+      .pilot2_im        (pilot2_im[j*16 +: 16]),
+      .busy             (lane_busy[j])
     );
   end
 

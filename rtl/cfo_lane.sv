@@ -23,8 +23,7 @@ module cfo_lane
   input  logic [(4/LANES)*2*WORD_BITS-1:0]      lane_words,
 
   input  logic                                  select_process,
-  input  logic [2:0]                            select_near_position,
-  input  logic [2:0]                            select_far_position,
+  input  logic [1:0]                            select_rule,
   input  logic                                  select_near_used,
   input  logic                                  select_far_used,
   input  logic signed [15:0]                    near_coef,
@@ -212,6 +211,15 @@ module cfo_lane
   logic                    select_enable;
   logic                    select_clock;
 
+  // Neighbours by rule: last (+1, +2), second to last (+2, +3), first (-1, -2), second (-2, -3)
+  tone_t                   near_choice [GROUPS][4];
+  tone_t                   far_choice [GROUPS][4];
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_choice
+    assign near_choice[g] = '{window[g][4], window[g][5], window[g][2], window[g][1]};
+    assign far_choice[g] = '{window[g][5], window[g][6], window[g][1], window[g][0]};
+  end
+
   always_comb begin
     picked_center = '0;
     picked_near = '0;
@@ -219,13 +227,11 @@ module cfo_lane
     for (int g = 0; g < GROUPS; g++) begin
       if (window_group == 2'(g)) begin
         picked_center = window[g][3];
-        for (int p = 0; p <= 6; p++) begin
-          if (select_near_used && select_near_position == 3'(p)) begin
-            picked_near = window[g][p];
-          end
-          if (select_far_used && select_far_position == 3'(p)) begin
-            picked_far = window[g][p];
-          end
+        if (select_near_used) begin
+          picked_near = near_choice[g][select_rule];
+        end
+        if (select_far_used) begin
+          picked_far = far_choice[g][select_rule];
         end
       end
     end
