@@ -17,6 +17,9 @@ DEFAULT_OUT = os.path.join(HERE, os.pardir, "tests", "cases")
 FFT_PERIOD_US = 12.8
 SYMBOL_PERIOD_US = 16.0
 CFO_SCALE = round(65536 * FFT_PERIOD_US / (2 * SYMBOL_PERIOD_US))
+
+# Leakage stops at three tones, which the canceller mostly removes. A longer 1/d tail reaches
+# tones inside the RU that are never corrected and hides what passes 2 and 3 gain.
 LEAKAGE_REACH = 3
 
 
@@ -451,8 +454,12 @@ def readme(cases, built, lanes, grouping, dc_check):
         "to 3 samples, a flat channel with a weak echo on every antenna, and its own level within "
         "2 dB of the case level. Symbol 2 carries the CFO rotation over one symbol period and the "
         "user's P-matrix sign. Every tone of a user leaks into the tones outside its RU, up to "
-        f"{LEAKAGE_REACH} tones away, with the factor ``eps / (m - k)``. Noise is added on every "
-        "tone, and the samples are rounded and clipped to 16 bits.",
+        f"{LEAKAGE_REACH} tones away, with the factor ``eps / (m - k)``. We stop the leakage there "
+        "because the canceller corrects only the two tones at each RU edge, and a longer tail "
+        "would hide its effect in the figures below. Noise is added on every tone, and the "
+        "samples are rounded and clipped to 16 bits. ``center_dc`` adds a DC offset on tones 509 "
+        "to 515 that does not rotate between the symbols, and ``ru996_saturate`` adds an "
+        "interferer that turns the opposite way to the user.",
         "",
         "RU positions follow the 80 MHz HE tone plan (index = subcarrier + 512), except in "
         "``ru242_gaps``. The LTF values come from PRBS9 (``x^9 + x^5 + 1``, all-ones seed, bit 1 "
@@ -493,7 +500,9 @@ def readme(cases, built, lanes, grouping, dc_check):
         "",
         "RMS error of the model's CFO in each pass against the CFO put into the signal, in Q1.15 "
         "LSB, and of the final timing, in eighths of a sample. Users with fewer than three used "
-        "tones or without pilots are left out. The timing error includes the delay of the echo.",
+        "tones or without pilots are left out. The timing error includes the delay of the echo. "
+        "At low level, noise on the neighbour tones that the canceller subtracts can outweigh "
+        "the leakage it removes, so the error of a later pass is not always smaller.",
         "",
         "==================  ========  ========  ========  ========",
         "case                pass 1    pass 2    pass 3    timing",
