@@ -201,7 +201,9 @@ module cfo_axil (
   always_ff @(posedge clk) begin
     if (rst) begin
       axil_bvalid <= 1'b0;
+      axil_bresp <= 2'b00;
       axil_rvalid <= 1'b0;
+      axil_rresp <= 2'b00;
     end else begin
       if (response_taken && request_write) begin
         axil_bvalid <= 1'b1;
