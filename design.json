@@ -27,11 +27,12 @@
   "bench": {
     "top": "anianiau_cfo_tb",
     "files": ["tb/anianiau_cfo_tb.sv"],
-    "inc": ["tb"],
+    "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=ppdu_errors", "+test=commits", "+test=refusals",
+                 "+test=axil", "+test=core_reset", "+test=cfg_reset", "+test=reset_sweep"]
   },
   "spec": "doc/specification.rst",
   "model": "model/cfo_model.py",
