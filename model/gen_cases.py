@@ -4,6 +4,7 @@
 import argparse
 import os
 import sys
+import textwrap
 from dataclasses import dataclass, field
 
 import numpy as np
@@ -524,7 +525,11 @@ def readme(cases, built, lanes, grouping, dc_check):
         "",
         READINGS,
     ]
-    return "\n".join(lines)
+    return "\n".join(textwrap.fill(line, 99) if is_prose(line) else line for line in lines)
+
+
+def is_prose(line):
+    return len(line) > 99 and "\n" not in line and line[0] not in "0123456789= "
 
 
 def main(argv=None):
