@@ -404,6 +404,8 @@ The model takes these readings where the text leaves a choice.
 * The pilot products of a tone are kept per antenna and added into ``Q`` in the same antenna
   groups as the conjugate products.
 * ``angle(C)`` takes the real part of ``C`` as ``x`` and the imaginary part as ``y``.
+* ``LANES`` is 1, 2 or 4, the values for which a tone takes a whole number of cycles
+  (``4 / LANES``). The model refuses 3.
 * The expectation of a refused case assumes that no table is active when the case starts (core
   reset before the case). The refused commit then leaves the block without a valid table, and the
   PPDU that follows fails with cause *table*. A bench that keeps an earlier valid table active
