@@ -1,60 +1,59 @@
 // Register file of the core: shadow and active user tables, tone map, commit, status and counters.
-// Accesses arrive from the AXI4-Lite slave through a four-phase request and acknowledge. The
-// request is captured in one cycle, decoded in the next and executed in the third, which also
-// loads the response.
-// A commit copies the shadow into the active table in one cycle, once the check has passed.
+// Accesses arrive from the AXI4-Lite slave through a four-phase request and acknowledge. A request
+// is captured in one cycle, decoded in the next and executed in the third, which also loads the
+// response. A commit copies the shadow into the active table in one cycle once the check passes.
 module cfo_table
   import cfo_pkg::*;
 #(
   parameter int LANES = 2
 ) (
-  input  logic                 clk,
-  input  logic                 rst,
-  input  logic                 scan_en,
+  input  logic                     clk,
+  input  logic                     rst,
+  input  logic                     scan_en,
 
   // core side of the request handshake
-  input  logic                 request,
-  input  logic                 request_write,
-  input  logic [9:0]           request_address,
-  input  logic [31:0]          request_data,
-  input  logic [3:0]           request_strobe,
-  output logic                 acknowledge,
-  output logic [31:0]          response_data,
-  output logic [1:0]           response_code,
+  input  logic                     request,
+  input  logic                     request_write,
+  input  logic [9:0]               request_address,
+  input  logic [31:0]              request_data,
+  input  logic [3:0]               request_strobe,
+  output logic                     acknowledge,
+  output logic [31:0]              response_data,
+  output logic [1:0]               response_code,
 
   // commit and start
-  input  logic                 ctl_table_commit,
-  input  logic                 start_q,
-  output logic                 table_ready,
+  input  logic                     ctl_table_commit,
+  input  logic                     start_q,
+  output logic                     table_ready,
 
   // status sources
-  input  logic                 busy,
-  input  logic [1:0]           phase,
-  input  logic [1:0]           pass,
-  input  logic                 est_sending,
-  input  logic                 fail_tlast,
-  input  logic                 fail_abort,
-  input  logic                 fail_table,
-  input  logic                 dp_overrun,
-  input  logic                 dp_lost,
-  input  logic [11:0]          captured_count,
-  input  logic [7:0]           loop_worst,
-  input  logic [15:0]          last_latency,
+  input  logic                     busy,
+  input  logic [1:0]               phase,
+  input  logic [1:0]               pass,
+  input  logic                     est_sending,
+  input  logic                     fail_tlast,
+  input  logic                     fail_abort,
+  input  logic                     fail_table,
+  input  logic                     dp_overrun,
+  input  logic                     dp_lost,
+  input  logic [11:0]              captured_count,
+  input  logic [7:0]               loop_worst,
+  input  logic [15:0]              last_latency,
 
   // active table and tone map
-  output logic [5:0]           act_count,
-  output logic [15:0]          act_cfo_scale,
-  output logic [NUM_USERS*10-1:0] act_first,
-  output logic [NUM_USERS*10-1:0] act_last,
-  output logic [36:0]          act_psign,
-  output logic [NUM_USERS*16-1:0] act_tscale,
-  output logic [1023:0]        act_pilot,
+  output logic [5:0]               act_count,
+  output logic [15:0]              act_cfo_scale,
+  output logic [NUM_USERS*10-1:0]  act_first,
+  output logic [NUM_USERS*10-1:0]  act_last,
+  output logic [36:0]              act_psign,
+  output logic [NUM_USERS*16-1:0]  act_tscale,
+  output logic [1023:0]            act_pilot,
 
   // tone map read port, shared with register reads
-  input  logic [5:0]           map_index,
-  output logic [31:0]          map_word,
-  output logic                 map_granted,
-  output logic [31:0]          map_first_word
+  input  logic [5:0]               map_index,
+  output logic [31:0]              map_word,
+  output logic                     map_granted,
+  output logic [31:0]              map_first_word
 );
 
   localparam logic [31:0] BLOCK_ID = 32'h43464f01;
