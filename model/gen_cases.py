@@ -262,7 +262,7 @@ def allocation_of(seed, drop):
 
 def four_ru242():
     return [ResourceUnit(12, 253, "242"), ResourceUnit(259, 500, "242"),
-            ResourceUnit(524, 765, "242"), ResourceUnit(771, 1012, "242")]
+            ResourceUnit(506, 747, "242"), ResourceUnit(753, 994, "242")]
 
 
 def center_allocation():
@@ -305,8 +305,8 @@ def case_list():
         Case("center_dc", "center RU26 user and its neighbours with a large DC offset on the "
              "null tones 509 to 515", 6, center_allocation(), level_dbfs=-12.0,
              dc_offset=20000.0, extra_pilots=(512,)),
-        Case("ru242_gaps", "four RU242 users at tones 12-253, 259-500, 524-765 and 771-1012, "
-             "5-tone and 23-tone gaps", 7, four_ru242(), level_dbfs=-10.0),
+        Case("ru242_gaps", "four RU242 users at tones 12-253, 259-500, 506-747 and 753-994 with "
+             "5-tone gaps, the third holding the DC tones", 7, four_ru242(), level_dbfs=-10.0),
         Case("ru996_saturate", "one 996-tone user near full scale with P = 1 and an interferer "
              "on tones 640 to 1012: the CFO sum saturates and comes back, so the antenna grouping "
              "shows", 36, ru996(), level_dbfs=-1.0, psign=1, interferer=(640, 1012, 0.0)),
