@@ -39,9 +39,10 @@ module cfo_accum
 
   localparam int GROUPS = 4 / LANES;
 
-  // At four lanes the flush after the last RU can close four users in four cycles, while each
-  // user holds the CORDIC for two. Three entries are then in use at once; we keep one spare.
-  localparam int DEPTH = 4;
+  // At four lanes the flush after the last RU, or a run of users with one used tone each, can
+  // close four users in four cycles, and the next close comes at least two cycles later. The
+  // CORDIC takes one vector a cycle, so at most five vectors wait at once.
+  localparam int DEPTH = 3;
 
   function automatic logic signed [ACC_BITS-1:0] saturate_sum(input logic signed [ACC_BITS-1:0] sum,
                                                               input logic signed [19:0] group_sum);
@@ -145,74 +146,63 @@ module cfo_accum
   end
 
   // CORDIC queue
+  // A close writes two vectors, CFO then timing, and the CORDIC takes one a cycle from entry 0.
+  // Entries move toward entry 0 as the head leaves, so the CORDIC reads its vector straight
+  // from flops.
 
-  logic [USER_BITS-1:0]              queue_user [DEPTH];
-  logic signed [ACC_BITS-1:0]        queue_conj_re [DEPTH];
-  logic signed [ACC_BITS-1:0]        queue_conj_im [DEPTH];
-  logic signed [ACC_BITS-1:0]        queue_pilot_re [DEPTH];
-  logic signed [ACC_BITS-1:0]        queue_pilot_im [DEPTH];
-  logic [1:0]                        write_pointer;
-  logic [1:0]                        read_pointer;
-  logic [2:0]                        queue_count;
+  localparam int PLACES = 2 * DEPTH;
+  localparam int ENTRY_BITS = USER_BITS + 1 + 2 * ACC_BITS;
+
+  logic [ENTRY_BITS-1:0]             queue [PLACES+1];
+  logic [3:0]                        queue_count;
+  logic [3:0]                        write_place;
   logic                              pop;
 
-  for (genvar e = 0; e < DEPTH; e++) begin : g_entry
-    logic entry_clock;
+  assign vector_valid = queue_count != '0;
+  assign pop = vector_valid;
+  assign write_place = queue_count - 4'(pop);
+
+  // One place past the end, never loaded, so that every entry has a successor to take
+  assign queue[PLACES] = '0;
+
+  for (genvar e = 0; e < PLACES; e++) begin : g_entry
+    logic                  entry_clock;
+    logic                  write_conj;
+    logic                  write_pilot;
+    logic [ENTRY_BITS-1:0] entry;
+
+    assign write_conj = close && write_place == 4'(e);
+    assign write_pilot = close && write_place + 1'b1 == 4'(e);
 
     cfo_clock_gate u_entry_gate (
       .clk         (clk),
-      .enable      (close && write_pointer == 2'(e)),
+      .enable      (write_conj || write_pilot || (pop && queue_count > 4'(e))),
       .test_enable (scan_en),
       .gated_clk   (entry_clock)
     );
 
-    logic [USER_BITS-1:0]       user;
-    logic signed [ACC_BITS-1:0] entry_conj_re;
-    logic signed [ACC_BITS-1:0] entry_conj_im;
-    logic signed [ACC_BITS-1:0] entry_pilot_re;
-    logic signed [ACC_BITS-1:0] entry_pilot_im;
-
     always_ff @(posedge entry_clock) begin
-      user <= sum_user;
-      entry_conj_re <= next_conj_re;
-      entry_conj_im <= next_conj_im;
-      entry_pilot_re <= next_pilot_re;
-      entry_pilot_im <= next_pilot_im;
+      if (write_conj) begin
+        entry <= {sum_user, 1'b0, next_conj_re, next_conj_im};
+      end else if (write_pilot) begin
+        entry <= {sum_user, 1'b1, next_pilot_re, next_pilot_im};
+      end else begin
+        entry <= queue[e + 1];
+      end
     end
 
-    assign queue_user[e] = user;
-    assign queue_conj_re[e] = entry_conj_re;
-    assign queue_conj_im[e] = entry_conj_im;
-    assign queue_pilot_re[e] = entry_pilot_re;
-    assign queue_pilot_im[e] = entry_pilot_im;
+    assign queue[e] = entry;
   end
-
-  assign vector_valid = queue_count != '0;
-  assign pop = vector_valid && vector_timing;
 
   always_ff @(posedge clk) begin
     if (rst || seq_abort) begin
-      write_pointer <= '0;
-      read_pointer <= '0;
       queue_count <= '0;
-      vector_timing <= 1'b0;
     end else begin
-      if (close) begin
-        write_pointer <= write_pointer + 1'b1;
-      end
-      if (vector_valid) begin
-        vector_timing <= !vector_timing;
-      end
-      if (pop) begin
-        read_pointer <= read_pointer + 1'b1;
-      end
-      queue_count <= queue_count + 3'(close) - 3'(pop);
+      queue_count <= queue_count + (close ? 4'd2 : 4'd0) - 4'(pop);
     end
   end
 
-  assign vector_user = queue_user[read_pointer];
-  assign vector_x = vector_timing ? queue_pilot_re[read_pointer] : queue_conj_re[read_pointer];
-  assign vector_y = vector_timing ? queue_pilot_im[read_pointer] : queue_conj_im[read_pointer];
+  assign {vector_user, vector_timing, vector_x, vector_y} = queue[0];
 
   assign busy = sum_valid || vector_valid;
 
@@ -224,7 +214,7 @@ module cfo_accum
                 && (!product_valid[0] || product_group[j*2 +: 2] == product_group[1:0]))
           else $error("lane %0d out of step with lane 0", j);
       end
-      assert (!(close && !pop && queue_count == 3'(DEPTH)))
+      assert (!(close && write_place > 4'(PLACES - 2)))
         else $error("CORDIC queue overflow");
     end
   end

@@ -7,7 +7,9 @@
 // its own sample, so that one set serves every antenna group of the slot.
 module cfo_coeff
   import cfo_pkg::*;
-(
+#(
+  parameter int LANES = 2
+) (
   input  logic                           clk,
   input  logic                           rst,
   input  logic                           scan_en,
@@ -26,15 +28,15 @@ module cfo_coeff
 
   input  logic [NUM_USERS*CFO_BITS-1:0]  canceller_cfo,
 
-  // lane neighbour select
-  output logic                           select_process,
-  output logic [1:0]                     select_rule,
-  output logic                           select_near_used,
-  output logic                           select_far_used,
+  // lane neighbour select, one copy a lane
+  output logic [LANES-1:0]               select_process,
+  output logic [LANES*2-1:0]             select_rule,
+  output logic [LANES-1:0]               select_near_used,
+  output logic [LANES-1:0]               select_far_used,
 
-  // lane multiply
-  output logic signed [15:0]             near_coef,
-  output logic signed [15:0]             far_coef,
+  // lane multiply, one copy a lane
+  output logic [LANES*16-1:0]            near_coef,
+  output logic [LANES*16-1:0]            far_coef,
 
   // lane sign strip
   output logic                           strip_ltf_neg,
@@ -307,18 +309,24 @@ module cfo_coeff
     .gated_clk   (select_clock)
   );
 
+  // The select and coefficient registers reach every multiplier and neighbour select of a lane,
+  // so each lane gets its own copy.
+  logic                  coef_enable;
+
   always_ff @(posedge clk) begin
     if (rst || seq_abort) begin
-      select_process <= 1'b0;
+      select_process <= '0;
+      coef_enable <= 1'b0;
     end else begin
-      select_process <= center_process;
+      select_process <= {LANES{center_process}};
+      coef_enable <= center_process;
     end
   end
 
   always_ff @(posedge select_clock) begin
-    select_rule <= rule;
-    select_near_used <= near_used;
-    select_far_used <= far_used;
+    select_rule <= {LANES{rule}};
+    select_near_used <= {LANES{near_used}};
+    select_far_used <= {LANES{far_used}};
     operand_negate <= rule[1];
     operand_cfo <= rule[1] ? ~neighbour_cfo : neighbour_cfo;
     operand_near <= near_used ? near_reciprocal : '0;
@@ -347,14 +355,14 @@ module cfo_coeff
 
   cfo_clock_gate u_coef_gate (
     .clk         (clk),
-    .enable      (select_process),
+    .enable      (coef_enable),
     .test_enable (scan_en),
     .gated_clk   (coef_clock)
   );
 
   always_ff @(posedge coef_clock) begin
-    near_coef <= near_saturates ? 16'sh7FFF : 16'(near_product >>> 15);
-    far_coef <= 16'(far_product >>> 15);
+    near_coef <= {LANES{near_saturates ? 16'sh7FFF : 16'(near_product >>> 15)}};
+    far_coef <= {LANES{16'(far_product >>> 15)}};
   end
 
   // Center flags, delayed to the lane stage that reads them
@@ -412,7 +420,7 @@ module cfo_coeff
   // Status
 
   always_comb begin
-    busy = tag_in_valid || center_process || select_process;
+    busy = tag_in_valid || center_process || coef_enable;
     for (int p = 0; p <= 6; p++) begin
       busy = busy || tag_valid[p];
     end

@@ -1,5 +1,5 @@
 // Vectoring CORDIC shared by the CFO and timing vectors of every user, with its post-scale.
-// A vector is first rotated into the right half plane, then runs sixteen iterations at two a
+// A vector is first rotated into the right half plane, then runs sixteen iterations, two a
 // stage. The angle is multiplied by the CFO scale or by the user's timing scale, rounded by 16
 // bits and saturated to the width of its estimate. A zero vector gives a zero angle, which we
 // get by forcing its scale to zero.
@@ -59,7 +59,8 @@ module cfo_cordic
     return result;
   endfunction
 
-  // Pre-rotation
+  // Pre-rotation and iteration 0
+  // Both only add or subtract x and y, so we form the four sums at once and pick by the signs.
 
   logic                    stage_valid [0:STAGES];
   logic                    stage_timing [0:STAGES];
@@ -67,20 +68,33 @@ module cfo_cordic
   logic                    stage_zero [0:STAGES-1];
   vector_t                 stage_vector [0:STAGES-1];
   vector_t                 entry;
+  logic signed [WIDTH-1:0] sum;
+  logic signed [WIDTH-1:0] difference;
+  logic signed [WIDTH-1:0] reverse_difference;
+  logic signed [WIDTH-1:0] negative_sum;
+
+  assign sum = WIDTH'(vector_x) + WIDTH'(vector_y);
+  assign difference = WIDTH'(vector_x) - WIDTH'(vector_y);
+  assign reverse_difference = WIDTH'(vector_y) - WIDTH'(vector_x);
+  assign negative_sum = -WIDTH'(vector_x) - WIDTH'(vector_y);
 
   always_comb begin
-    entry.z = '0;
-    if (vector_x < 0 && vector_y >= 0) begin
-      entry.x = WIDTH'(vector_y);
-      entry.y = -WIDTH'(vector_x);
-      entry.z = 16'd16384;
-    end else if (vector_x < 0) begin
-      entry.x = -WIDTH'(vector_y);
-      entry.y = WIDTH'(vector_x);
-      entry.z = 16'hC000;
+    if (vector_x >= 0 && vector_y >= 0) begin
+      entry.x = sum;
+      entry.y = reverse_difference;
+      entry.z = 16'd8192;
+    end else if (vector_x >= 0) begin
+      entry.x = difference;
+      entry.y = sum;
+      entry.z = -16'sd8192;
+    end else if (vector_y >= 0) begin
+      entry.x = reverse_difference;
+      entry.y = negative_sum;
+      entry.z = 16'd24576;
     end else begin
-      entry.x = WIDTH'(vector_x);
-      entry.y = WIDTH'(vector_y);
+      entry.x = negative_sum;
+      entry.y = difference;
+      entry.z = -16'sd24576;
     end
   end
 
@@ -97,7 +111,7 @@ module cfo_cordic
     end
   end
 
-  // Iterations 2s-2 and 2s-1 in stage s
+  // Stage s runs iterations 2s-1 and 2s
 
   for (genvar s = 0; s < STAGES; s++) begin : g_stage
     logic                 stage_clock;
@@ -125,7 +139,7 @@ module cfo_cordic
         timing <= stage_timing[s - 1];
         user <= stage_user[s - 1];
         zero <= stage_zero[s - 1];
-        vector <= rotate(rotate(stage_vector[s - 1], 2*s - 2), 2*s - 1);
+        vector <= rotate(rotate(stage_vector[s - 1], 2*s - 1), 2*s);
       end
     end
 
@@ -135,8 +149,8 @@ module cfo_cordic
     assign stage_vector[s] = vector;
   end
 
-  // The last stage runs iterations 12 and 13, and iteration 14, of which only z is needed.
-  // Iteration 15 is dropped because its angle step is zero.
+  // The last stage runs iteration 13 and iteration 14, of which only z is needed, and picks the
+  // scale. Iteration 15 is dropped because its angle step is zero.
 
   vector_t                 before_last;
   logic signed [WIDTH-1:0] last_y;
@@ -147,8 +161,10 @@ module cfo_cordic
   logic [ANGLE_BITS-1:0]   angle;
   logic [SCALE_BITS-1:0]   scale;
   logic                    last_clock;
+  logic                    last_timing;
+  logic [USER_BITS-1:0]    last_user;
 
-  assign before_last = rotate(stage_vector[STAGES - 1], 2*STAGES - 2);
+  assign before_last = stage_vector[STAGES - 1];
   assign last_y = before_last.y < 0 ? before_last.y + (before_last.x >>> (2*STAGES - 1))
                                     : before_last.y - (before_last.x >>> (2*STAGES - 1));
   assign last_z = before_last.y < 0 ? before_last.z - ARCTAN[2*STAGES - 1] : before_last.z + ARCTAN[2*STAGES - 1];
@@ -172,9 +188,6 @@ module cfo_cordic
     .gated_clk   (last_clock)
   );
 
-  logic                    last_timing;
-  logic [USER_BITS-1:0]    last_user;
-
   always_ff @(posedge last_clock) begin
     last_timing <= stage_timing[STAGES - 1];
     last_user <= stage_user[STAGES - 1];
@@ -185,15 +198,15 @@ module cfo_cordic
   assign stage_timing[STAGES] = last_timing;
   assign stage_user[STAGES] = last_user;
 
-  // Post-scale. The product rounded by 16 bits always fits 16 bits, so only the timing
-  // offset saturates.
+  // Post-scale, as two 16 x 8 products that the write stage adds and rounds by 16 bits.
+  // The rounded product always fits 16 bits, so only the timing offset saturates.
 
+  logic signed [24:0]      low_product;
+  logic signed [24:0]      high_product;
   logic signed [33:0]      scaled;
   logic signed [CFO_BITS-1:0] rounded;
   logic                    scale_valid;
   logic                    scale_clock;
-
-  assign scaled = 34'($signed(angle)) * $signed({18'd0, scale}) + 34'sd32768;
 
   cfo_clock_gate u_scale_gate (
     .clk         (clk),
@@ -213,9 +226,12 @@ module cfo_cordic
   always_ff @(posedge scale_clock) begin
     result_timing <= stage_timing[STAGES];
     result_user <= stage_user[STAGES];
-    rounded <= 16'(scaled >>> 16);
+    low_product <= 25'($signed(angle)) * $signed({17'd0, scale[7:0]});
+    high_product <= 25'($signed(angle)) * $signed({17'd0, scale[15:8]});
   end
 
+  assign scaled = (34'(high_product) <<< 8) + 34'(low_product) + 34'sd32768;
+  assign rounded = 16'(scaled >>> 16);
   assign result_valid = scale_valid;
   assign result_cfo = rounded;
 

@@ -58,12 +58,12 @@ module cfo_datapath
   // Coefficient unit
 
   logic [NUM_USERS*CFO_BITS-1:0] canceller_cfo;
-  logic                        select_process;
-  logic [1:0]                  select_rule;
-  logic                        select_near_used;
-  logic                        select_far_used;
-  logic signed [15:0]          near_coef;
-  logic signed [15:0]          far_coef;
+  logic [LANES-1:0]            select_process;
+  logic [LANES*2-1:0]          select_rule;
+  logic [LANES-1:0]            select_near_used;
+  logic [LANES-1:0]            select_far_used;
+  logic [LANES*16-1:0]         near_coef;
+  logic [LANES*16-1:0]         far_coef;
   logic                        strip_ltf_neg;
   logic                        strip_psign;
   logic                        product_pilot;
@@ -72,7 +72,9 @@ module cfo_datapath
   logic                        close_last;
   logic                        coeff_busy;
 
-  cfo_coeff u_coeff (
+  cfo_coeff #(
+    .LANES (LANES)
+  ) u_coeff (
     .clk              (clk),
     .rst              (rst),
     .scan_en          (scan_en),
@@ -137,12 +139,12 @@ module cfo_datapath
       .ln_pass_start    (ln_pass_start),
       .seq_abort        (seq_abort),
       .lane_words       (lane_words),
-      .select_process   (select_process),
-      .select_rule      (select_rule),
-      .select_near_used (select_near_used),
-      .select_far_used  (select_far_used),
-      .near_coef        (near_coef),
-      .far_coef         (far_coef),
+      .select_process   (select_process[j]),
+      .select_rule      (select_rule[j*2 +: 2]),
+      .select_near_used (select_near_used[j]),
+      .select_far_used  (select_far_used[j]),
+      .near_coef        (near_coef[j*16 +: 16]),
+      .far_coef         (far_coef[j*16 +: 16]),
       .strip_ltf_neg    (strip_ltf_neg),
       .strip_psign      (strip_psign),
       .product_pilot    (product_pilot),
