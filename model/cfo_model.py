@@ -246,7 +246,7 @@ def used_tones(tone_map, table):
     return tones, users
 
 
-def neighbour_taps(tones, users):
+def neighbour_taps(tones, users, reach=NEIGHBOUR_REACH):
     """For each position of the used-tone list, the (position, distance) pairs that correct it."""
     count = len(tones)
 
@@ -266,7 +266,7 @@ def neighbour_taps(tones, users):
         else:
             chosen, other = (), None
         taps.append([(j, tones[j] - k) for j in chosen
-                     if user_at(j) == other and abs(tones[j] - k) <= NEIGHBOUR_REACH])
+                     if user_at(j) == other and abs(tones[j] - k) <= reach])
     return taps
 
 
@@ -355,14 +355,17 @@ def run_pass(rounded, tone_map, table, lanes, eps, tones, users, taps):
     return PassResult(cfo, timing, conj_sum, pilot_sum)
 
 
-def estimate(samples, tone_map, table, lanes):
-    """Run the three passes on the captured samples; returns the result of every pass."""
+def estimate(samples, tone_map, table, lanes, reach=NEIGHBOUR_REACH):
+    """Run the three passes on the captured samples and return the result of every pass.
+
+    A smaller reach shows what a case gains from its farthest neighbour tones.
+    """
     if lanes not in (1, 2, 4):
         raise ValueError(f"LANES must be 1, 2 or 4, not {lanes}")
     rounded = [[[(sat(rnd(i, 4), TONE_SAMPLE_BITS), sat(rnd(q, 4), TONE_SAMPLE_BITS))
                  for i, q in antenna] for antenna in symbol] for symbol in samples]
     tones, users = used_tones(tone_map, table)
-    taps = neighbour_taps(tones, users)
+    taps = neighbour_taps(tones, users, reach)
 
     results = []
     eps = [0] * table.count
