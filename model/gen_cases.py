@@ -128,10 +128,10 @@ def tone_map_for(rus, sparse=()):
     for k in range(model.TONES):
         if k < model.LOWEST_TONE or k > model.HIGHEST_TONE or abs(k - 512) <= dc_half_width:
             tone_map[k] = 0
-    # a sparse RU keeps only its few tones from offset 10 on
-    for ru, kept in sparse:
+    # a sparse RU keeps only a few tones from the given offset on
+    for ru, kept, offset in sparse:
         for k in range(ru.first, ru.last + 1):
-            if not 10 <= k - ru.first < 10 + kept:
+            if not offset <= k - ru.first < offset + kept:
                 tone_map[k] = 0
     return tone_map
 
@@ -163,7 +163,7 @@ class Truth:
 
 
 def synthesize(rus, tone_map, table, rng, level_dbfs, snr_db, cfo_limit=0.2,
-               timing_limit=3.0, dc_offset=0.0, interferer=None):
+               timing_limit=3.0, dc_offset=0.0, interferer=None, user_gains_db=()):
     """Received HE-LTF symbols (2 x 4 x 1024, complex) with CFO, timing, leakage and noise."""
     k = np.arange(model.TONES)
     ltf = np.array(tone_map, dtype=float)
@@ -179,7 +179,7 @@ def synthesize(rus, tone_map, table, rng, level_dbfs, snr_db, cfo_limit=0.2,
         truth.timing.append(8 * tau)
 
         inside = (k >= ru.first) & (k <= ru.last)
-        gain = amplitude * 10 ** (rng.uniform(-2, 2) / 20)
+        gain = amplitude * 10 ** ((rng.uniform(-2, 2) + dict(user_gains_db).get(u, 0.0)) / 20)
         ramp = np.exp(2j * np.pi * k * tau / model.TONES)
         rotation = np.exp(2j * np.pi * eps * SYMBOL_PERIOD_US / FFT_PERIOD_US)
         sign = -1.0 if table.psign[u] else 1.0
@@ -253,6 +253,7 @@ class Case:
     dc_offset: float = 0.0
     cfo_limit: float = 0.2
     interferer: tuple = None
+    user_gains_db: tuple = ()
     refusal: str = ""
 
 
@@ -272,10 +273,11 @@ def center_allocation():
                ResourceUnit.from_subcarriers(RU242[3], "242")])
 
 
-def empty_allocation():
+def short_allocation():
+    # the last user starts 63 tones after the RU242 ends, at the canceller's reach
+    start = RU242[1][1] + 512 + 63
     return ([ru26(n) for n in range(5)] + [ru_pair(5, 8, "106"),
-            ResourceUnit.from_subcarriers(RU242[1], "242"),
-            ResourceUnit.from_subcarriers(RU484[1], "484")])
+             ResourceUnit.from_subcarriers(RU242[1], "242"), ResourceUnit(start, start + 25, "26")])
 
 
 def ru996():
@@ -310,9 +312,11 @@ def case_list():
         Case("ru996_saturate", "one 996-tone user near full scale with P = 1 and an interferer "
              "on tones 640 to 1012: the CFO sum saturates and comes back, so the antenna grouping "
              "shows", 36, ru996(), level_dbfs=-1.0, psign=1, interferer=(640, 1012, 0.0)),
-        Case("empty_ru", "mixed allocation with RU26 users that have one used tone (user 0), no "
-             "used tone (user 2) and two used tones (user 3)",
-             9, empty_allocation(), level_dbfs=-12.0, sparse=((0, 1), (2, 0), (3, 2))),
+        Case("empty_ru", "RU26 users with one used tone (user 0), no used tone (user 2) and two "
+             "used tones (user 3), and a user with three used tones 63 tones above a stronger "
+             "RU242 user, at the canceller's reach", 9, short_allocation(), level_dbfs=-12.0,
+             cfo_limit=0.3, sparse=((0, 1, 10), (2, 0, 10), (3, 2, 10), (7, 3, 0)),
+             user_gains_db=((6, 9.0), (7, 4.0))),
     ]
     refusals = [
         ("refuse_count_0", "user count 0", "count0"),
@@ -346,11 +350,12 @@ def refuse(table, refusal):
 
 def build(case, lanes):
     rng = np.random.default_rng(case.seed)
-    tone_map = tone_map_for(case.rus, [(case.rus[u], kept) for u, kept in case.sparse])
+    tone_map = tone_map_for(case.rus, [(case.rus[u], kept, offset)
+                                       for u, kept, offset in case.sparse])
     table = user_table(case.rus, rng, case.psign, case.pilot_counts, case.extra_pilots)
     received, truth = synthesize(case.rus, tone_map, table, rng, case.level_dbfs, case.snr_db,
                                  case.cfo_limit, dc_offset=case.dc_offset,
-                                 interferer=case.interferer)
+                                 interferer=case.interferer, user_gains_db=case.user_gains_db)
     beats = beats_from(quantize(received))
 
     entries = len(case.rus)
@@ -370,21 +375,36 @@ def build(case, lanes):
 
 # README
 
+def committed(case_file):
+    configuration = model.Configuration()
+    for address, data in case_file.writes:
+        configuration.write(address, data)
+    configuration.commit()
+    return configuration
+
+
 def dc_check(cases, built):
     """CFO of the center RU26 user in center_dc, as it is and with the null tones summed."""
     n = next(n for n, case in enumerate(cases) if case.name == "center_dc")
     case_file, outcome, _ = built[n]
     center = next(u for u, ru in enumerate(cases[n].rus) if ru.kind == "26c")
-    configuration = model.Configuration()
-    for address, data in case_file.writes:
-        configuration.write(address, data)
-    configuration.commit()
+    configuration = committed(case_file)
     tone_map = list(configuration.tone_map)
     for k in range(509, 516):
         tone_map[k] = 1
     passes = model.estimate(model.unpack_beats(case_file.beats), tone_map, configuration.active,
                             case_file.lanes)
     return outcome.results[center][0], passes[-1].cfo[center]
+
+
+def reach_check(cases, built):
+    """CFO of the last user of empty_ru, as it is and with the canceller's reach cut to 62."""
+    n = next(n for n, case in enumerate(cases) if case.name == "empty_ru")
+    case_file, outcome, _ = built[n]
+    configuration = committed(case_file)
+    passes = model.estimate(model.unpack_beats(case_file.beats), configuration.tone_map,
+                            configuration.active, case_file.lanes, model.NEIGHBOUR_REACH - 1)
+    return outcome.results[-1][0], passes[-1].cfo[-1]
 
 
 READINGS = """\
@@ -413,7 +433,7 @@ The model takes these readings where the text leaves a choice.
 """
 
 
-def readme(cases, built, lanes, grouping, dc_check):
+def readme(cases, built, lanes, grouping, dc_check, reach_check):
     lines = [
         ".. Generated by model/gen_cases.py from the reference model; do not edit.",
         "",
@@ -494,6 +514,9 @@ def readme(cases, built, lanes, grouping, dc_check):
         f"In ``center_dc`` the center RU26 user gets a CFO of {dc_check[0]}. If the null tones 509 "
         f"to 515 were summed, the DC offset would pull it to {dc_check[1]}.",
         "",
+        f"In ``empty_ru`` the last user gets a CFO of {reach_check[0]}. Without its neighbour "
+        f"tone at d = -63 it would get {reach_check[1]}.",
+        "",
         "In ``ru996_saturate`` the real part of the CFO sum reaches the 24-bit limit and leaves it "
         f"again, so the final CFO depends on the antenna grouping: {grouped}. The expected "
         "results of every case hold for the LANES value in its header only.",
@@ -514,7 +537,7 @@ def readme(cases, built, lanes, grouping, dc_check):
     for case, (case_file, outcome, truth) in zip(cases, built):
         if not outcome.passes:
             continue
-        live = [u for u in range(len(case.rus)) if u not in dict(case.sparse)]
+        live = [u for u in range(len(case.rus)) if u not in [entry[0] for entry in case.sparse]]
         errors = [np.sqrt(np.mean([(p.cfo[u] - truth.cfo[u]) ** 2 for u in live]))
                   for p in outcome.passes]
         timed = [u for u in live if outcome.passes[-1].pilot_sum[u] != [0, 0]]
@@ -551,7 +574,8 @@ def main(argv=None):
     saturating = next(case for case in cases if case.name == "ru996_saturate")
     grouping = {lanes: build(saturating, lanes)[1].results[0] for lanes in (1, 2, 4)}
     with open(os.path.join(args.out, "README.rst"), "w") as handle:
-        handle.write(readme(cases, built, args.lanes, grouping, dc_check(cases, built)))
+        handle.write(readme(cases, built, args.lanes, grouping, dc_check(cases, built),
+                            reach_check(cases, built)))
     return 0
 
 
