@@ -198,7 +198,7 @@ def test_commit_check_rules():
 # Arithmetic of one pass
 
 def test_sign_strip_saturates_each_negation():
-    # z = -2048 with L = -1 and P = 1 gives -2047; with x1 = -2047 the product is 2047 * 2047
+    # z = -2048 with L = -1 and P = 1 gives -2047, and x1 = -2047, so each product is 2047 * 2047
     table, tone_map = single_user(12, 37, tone_map_value=-1)
     table.psign[0] = 1
     samples = flat_samples((32752, 0), (-32768, 0))
