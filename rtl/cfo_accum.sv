@@ -41,7 +41,8 @@ module cfo_accum
 
   // At four lanes the flush after the last RU, or a run of users with one used tone each, can
   // close four users in four cycles, and the next close comes at least two cycles later. The
-  // CORDIC takes one vector a cycle, so at most five vectors wait at once.
+  // CORDIC takes one vector a cycle, so at most five vectors wait at once, and three users
+  // fill six places.
   localparam int DEPTH = 3;
 
   function automatic logic signed [ACC_BITS-1:0] saturate_sum(input logic signed [ACC_BITS-1:0] sum,
