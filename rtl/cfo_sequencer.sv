@@ -362,71 +362,53 @@ module cfo_sequencer
     end
   end
 
-  // Tag stage
-  logic       tone_used;
-  logic       tag_valid_q;
-  logic       tag_first_q;
-  logic [9:0] tag_tone_q;
-  logic [1:0] tag_group_q;
-  logic       tag_used_q;
-  logic       tag_shift_q;
-  logic [5:0] tag_user_q;
-  logic       tag_ltf_neg_q;
-  logic       tag_pilot_q;
-  logic       tag_psign_q;
+  // Tag stage, then an alignment stage that covers the second cycle of the SRAM read
+  typedef struct packed {
+    logic [9:0] tone;
+    logic [1:0] group;
+    logic       used;
+    logic       shift;
+    logic [5:0] user;
+    logic       ltf_neg;
+    logic       pilot;
+    logic       psign;
+  } tag_t;
+
+  logic tone_used;
+  tag_t tag_d;
+  tag_t tag_q;
+  tag_t align_q;
+  logic tag_valid_q;
+  logic tag_first_q;
+  logic align_valid_q;
 
   // L[k] is 00 for 0, 01 for +1 and 11 for -1; 10 reads as 0
   assign tone_used = in_range && map_word_q[0];
+
+  assign tag_d.tone = tone_q;
+  assign tag_d.group = group_q;
+  assign tag_d.used = tone_used;
+  assign tag_d.shift = tone_used || after_last_q;
+  assign tag_d.user = user_q;
+  assign tag_d.ltf_neg = tone_used && map_word_q[1];
+  assign tag_d.pilot = tone_used && pilot_word_q[0];
+  assign tag_d.psign = psign_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       tag_valid_q <= 1'b0;
       tag_first_q <= 1'b0;
+      align_valid_q <= 1'b0;
     end else begin
       tag_valid_q <= (state_q == STREAM) && !start_q;
       tag_first_q <= (state_q == STREAM) && !start_q && (tone_q == 10'd0) && (group_q == 2'd0);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    tag_tone_q <= tone_q;
-    tag_group_q <= group_q;
-    tag_used_q <= tone_used;
-    tag_shift_q <= tone_used || after_last_q;
-    tag_user_q <= user_q;
-    tag_ltf_neg_q <= tone_used && map_word_q[1];
-    tag_pilot_q <= tone_used && pilot_word_q[0];
-    tag_psign_q <= psign_q;
-  end
-
-  // Alignment stage, which covers the second cycle of the SRAM read
-  logic       align_valid_q;
-  logic [9:0] align_tone_q;
-  logic [1:0] align_group_q;
-  logic       align_used_q;
-  logic       align_shift_q;
-  logic [5:0] align_user_q;
-  logic       align_ltf_neg_q;
-  logic       align_pilot_q;
-  logic       align_psign_q;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      align_valid_q <= 1'b0;
-    end else begin
       align_valid_q <= tag_valid_q && !start_q;
     end
   end
 
   always_ff @(posedge clk) begin
-    align_tone_q <= tag_tone_q;
-    align_group_q <= tag_group_q;
-    align_used_q <= tag_used_q;
-    align_shift_q <= tag_shift_q;
-    align_user_q <= tag_user_q;
-    align_ltf_neg_q <= tag_ltf_neg_q;
-    align_pilot_q <= tag_pilot_q;
-    align_psign_q <= tag_psign_q;
+    tag_q <= tag_d;
+    align_q <= tag_q;
   end
 
   // Tone stream registers
@@ -447,15 +429,15 @@ module cfo_sequencer
   end
 
   always_ff @(posedge clk) begin
-    ln_tone <= align_tone_q;
-    ln_group <= align_group_q;
-    ln_slot <= align_tone_q[1:0];
-    ln_used <= align_used_q;
-    ln_shift <= align_shift_q;
-    ln_user <= align_user_q;
-    ln_ltf_neg <= align_ltf_neg_q;
-    ln_pilot <= align_pilot_q;
-    ln_psign <= align_psign_q;
+    ln_tone <= align_q.tone;
+    ln_group <= align_q.group;
+    ln_slot <= align_q.tone[1:0];
+    ln_used <= align_q.used;
+    ln_shift <= align_q.shift;
+    ln_user <= align_q.user;
+    ln_ltf_neg <= align_q.ltf_neg;
+    ln_pilot <= align_q.pilot;
+    ln_psign <= align_q.psign;
   end
 
   // Loop turnaround, counted from the read of word 255 to the swap
