@@ -135,19 +135,33 @@ module cfo_estimates
 
   logic [7:0]              error_count;
   logic [9:0]              error_total;
+  logic [1:0]              lost_now;
+  logic [2:0]              lost_waiting;
   logic                    error_accepted;
   logic                    error_next;
 
   assign dp_overrun = seq_final && est_sending;
   assign error_total = 10'(error_count) + 10'(close_errors) + 10'(dp_overrun);
-  assign dp_lost = error_total > 10'd255;
+  assign lost_now = error_total > 10'd255 ? 2'(error_total - 10'd255) : 2'd0;
   assign error_accepted = est_valid_q && est_ready && est_error;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       error_count <= '0;
     end else begin
-      error_count <= (dp_lost ? 8'd255 : error_total[7:0]) - 8'(error_accepted);
+      error_count <= (lost_now != '0 ? 8'd255 : error_total[7:0]) - 8'(error_accepted);
+    end
+  end
+
+  // Up to three closes can be lost in one cycle, and dp_lost counts one a cycle, so the others
+  // wait and follow in the next cycles.
+  assign dp_lost = lost_now != '0 || lost_waiting != '0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lost_waiting <= '0;
+    end else begin
+      lost_waiting <= lost_waiting + 3'(lost_now) - 3'(dp_lost);
     end
   end
 
@@ -237,6 +251,8 @@ module cfo_estimates
         else $error("swap or final while the datapath is busy");
       assert (!output_load || act_count != '0)
         else $error("output set loaded with no users");
+      assert (!(lost_waiting == 3'd7 && lost_now != '0))
+        else $error("lost closes arrive faster than they are counted");
     end
   end
 
