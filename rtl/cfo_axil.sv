@@ -1,6 +1,7 @@
-// AXI4-Lite slave on clk_cfg, addressed by 32-bit word. It holds one write and one read, hands them one at a time to the
+// AXI4-Lite slave on clk_cfg. It holds one write and one read, hands them one at a time to the
 // core through a request register with a four-phase handshake, and returns the core's response
-// on B or R. While the core is in reset it answers every held access with SLVERR.
+// on B or R. While the core is in reset it answers every held access with SLVERR. Addresses are
+// word addresses, because the byte lanes are ignored.
 module cfo_axil (
   input  logic        clk,
   input  logic        rst,
