@@ -1,0 +1,86 @@
+# Anianiau-CFO build. Tool commands come from tools/tools.mk (see tools/README.rst).
+
+TOP := anianiau_cfo
+LANES ?= 2
+BUILD := build/flow
+RTL_FILES = $(shell tclsh flow/design_files.tcl design.json)
+SDC := constraints/anianiau_cfo.sdc
+SETUP := flow/settings.tcl flow/setup.tcl $(SDC)
+
+.PHONY: all synth floorplan global-place place early check-floorplan eqcheck ci-flow ci picture clean-flow FORCE
+all: place
+
+include tools/tools.mk
+
+# Each stage has an input stamp that changes only when the content of its
+# inputs does, so a rebuilt netlist that came out the same redoes nothing.
+# $(call stamp,STAMP,FILES,WORDS)
+stamp = mkdir -p $(dir $(1)) && { echo "$(3)"; sha256sum $(2); } > $(1).new && \
+  if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+
+# Synthesis
+$(BUILD)/synth/inputs.sha256: FORCE
+	@$(call stamp,$@,design.json $(RTL_FILES) tools/synth.tcl $(SDC),LANES=$(LANES))
+
+$(BUILD)/synth/$(TOP).synth.v: $(BUILD)/synth/inputs.sha256
+	rm -rf $(BUILD)/synth/stages
+	$(SYNTHESIZE) $(BUILD)/synth $(LANES) $(RTL_FILES) > $(BUILD)/synth/synth.log 2>&1 || { tail -20 $(BUILD)/synth/synth.log; exit 1; }
+	tclsh flow/cell_count.tcl $@ $(BUILD)/synth/cell_count.rpt
+	cat $(BUILD)/synth/cell_count.rpt
+
+synth: $(BUILD)/synth/$(TOP).synth.v
+
+# Floorplan, pins, power grid and scan swap
+$(BUILD)/floorplan/inputs.sha256: $(BUILD)/synth/$(TOP).synth.v FORCE
+	@$(call stamp,$@,$(BUILD)/synth/$(TOP).synth.v $(SETUP) flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl)
+
+$(BUILD)/floorplan/$(TOP).def: $(BUILD)/floorplan/inputs.sha256
+	$(LAYOUT) flow/floorplan.tcl > $(BUILD)/floorplan/floorplan.log 2>&1 || { tail -20 $(BUILD)/floorplan/floorplan.log; exit 1; }
+
+floorplan: $(BUILD)/floorplan/$(TOP).def
+
+# Global placement and scan stitching, with the CI checks of the placed design
+$(BUILD)/global_place/inputs.sha256: $(BUILD)/floorplan/$(TOP).def FORCE
+	@$(call stamp,$@,$(BUILD)/floorplan/$(TOP).def $(SETUP) flow/global_place.tcl flow/scan_stitch.tcl flow/ci_checks.tcl)
+
+$(BUILD)/global_place/$(TOP).def: $(BUILD)/global_place/inputs.sha256
+	$(LAYOUT) flow/global_place.tcl > $(BUILD)/global_place/global_place.log 2>&1 || { tail -20 $(BUILD)/global_place/global_place.log; exit 1; }
+
+$(BUILD)/global_place/$(TOP).v: $(BUILD)/global_place/$(TOP).def
+
+global-place: $(BUILD)/global_place/$(TOP).def
+
+# Repair and detailed placement
+$(BUILD)/place/inputs.sha256: $(BUILD)/global_place/$(TOP).def FORCE
+	@$(call stamp,$@,$(BUILD)/global_place/$(TOP).def $(SETUP) flow/place.tcl)
+
+$(BUILD)/place/$(TOP).def: $(BUILD)/place/inputs.sha256
+	$(LAYOUT) flow/place.tcl > $(BUILD)/place/place.log 2>&1 || { tail -20 $(BUILD)/place/place.log; exit 1; }
+	grep -E "^(worst slack|tns)" $(BUILD)/place/place.log
+
+place: $(BUILD)/place/$(TOP).def
+
+# Checks
+EARLY_DEF ?= $(BUILD)/place/$(TOP).def
+early: $(EARLY_DEF)
+	signoff run signoff/$(TOP).toml --early $(EARLY_DEF) --out build/signoff/early
+
+CHECK_STAGE ?= place
+check-floorplan: $(BUILD)/$(CHECK_STAGE)/$(TOP).def $(BUILD)/floorplan/$(TOP).def
+	$(LAYOUT) scripts/check_floorplan.tcl $(CHECK_STAGE)
+
+ci-flow: global-place
+
+ci:
+	signoff run signoff/$(TOP).toml --only lock,design,bench --out build/signoff/ci
+	$(MAKE) ci-flow
+	$(MAKE) eqcheck
+	$(MAKE) early EARLY_DEF=$(BUILD)/global_place/$(TOP).def
+	$(MAKE) check-floorplan CHECK_STAGE=global_place
+
+# Layout picture of the placed design
+picture: $(BUILD)/place/$(TOP).def
+	PICTURE_DEF=$< PICTURE_PNG=runs/place.png QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl
+
+clean-flow:
+	rm -rf $(BUILD)

@@ -1,0 +1,163 @@
+# Floorplan: outline, SRAM row, keep-outs, taps, pins, power grid, scan swap
+
+source flow/setup.tcl
+load_netlist build/flow/synth/$top.synth.v
+read_constraints
+
+set dbu [$block getDefUnits]
+
+# Size the core
+# Every flop but the synchronizers' becomes its scan twin, so the twin's area
+# is counted here. The outline is then fixed before any repair buffers exist.
+set twin_of [dict create {*}$scan_twins]
+set cell_area 0.0
+set macro_area 0.0
+set srams {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    if {[$master getName] eq $sram_master} {
+      lappend srams $inst
+    }
+    continue
+  }
+  set name [$master getName]
+  if {[regexp {^(DFFHQNx[0-9])_ASAP7_75t_(.*)$} $name -> flop vt] && [dict exists $twin_of $flop]} {
+    set twin [$db findMaster [dict get $twin_of $flop]_ASAP7_75t_$vt]
+    set area [expr {[$twin getWidth] * [$twin getHeight] / double($dbu * $dbu)}]
+  }
+  set cell_area [expr {$cell_area + $area}]
+}
+if {[llength $srams] != 8} {
+  error "expected 8 SRAM macros, found [llength $srams]"
+}
+
+set row_height 0.27
+set site_width 0.054
+set core_area [expr {($cell_area + $macro_area) / $utilization}]
+set core_width [expr {sqrt($core_area * $aspect)}]
+set core_height [expr {$core_area / $core_width}]
+set rows [expr {int(ceil($core_height / $row_height))}]
+set sites [expr {int(ceil($core_width / $site_width))}]
+set core_width [expr {$sites * $site_width}]
+set core_height [expr {$rows * $row_height}]
+puts [format "core %.2f x %.2f um, cells %.0f um2, macros %.0f um2, utilization %.3f" \
+  $core_width $core_height $cell_area $macro_area \
+  [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]]
+
+set die_width [expr {$core_width + 2 * $core_margin}]
+set die_height [expr {$core_height + 2 * $core_margin}]
+initialize_floorplan -site $site \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
+source $tracks_script
+set_routing_layers -signal M2-M7
+
+# SRAM row
+# Four pairs along the north edge, antenna 0 in the west. In each pair the
+# symbol 1 SRAM is mirrored so that both pin edges face the channel between them.
+set sram_master_db [$db findMaster $sram_master]
+set sram_width [expr {[$sram_master_db getWidth] / double($dbu)}]
+set sram_height [expr {[$sram_master_db getHeight] / double($dbu)}]
+set pair_width [expr {2 * $sram_width + $sram_channel}]
+set pitch [expr {$core_width / 4.0}]
+if {$pitch < $pair_width + 2 * $sram_halo} {
+  error [format "core width %.2f um leaves no room for four SRAM pairs of %.2f um" $core_width $pair_width]
+}
+set core_left $core_margin
+set core_top [expr {$core_margin + $core_height}]
+set sram_y [expr {round(($core_top - $sram_height) * 1000) / 1000.0}]
+set channels {}
+foreach inst $srams {
+  set name [$inst getName]
+  if {![regexp {u_sram_a([0-3])_s([12])} $name -> antenna symbol]} {
+    error "SRAM $name does not follow u_sram_a<A>_s<S>"
+  }
+  set pair_left [expr {$core_left + ($antenna + 0.5) * $pitch - $pair_width / 2.0}]
+  set pair_left [expr {round($pair_left / $site_width) * $site_width}]
+  if {$symbol == 1} {
+    place_macro -macro_name $name -location [list $pair_left $sram_y] -orientation MY -exact
+  } else {
+    place_macro -macro_name $name -location [list [expr {$pair_left + $sram_width + $sram_channel}] $sram_y] -orientation R0 -exact
+  }
+  $inst setPlacementStatus FIRM
+  dict set channels $antenna [list [expr {$pair_left + $sram_width}] [expr {$pair_left + $sram_width + $sram_channel}]]
+}
+
+# Keep-outs
+# The strips between the backs of the pairs, and at the core ends, are blocked
+# down to the halo below the SRAMs. Only the channels hold cells.
+set keepout_bottom [expr {$core_margin + floor(($sram_y - $sram_halo - $core_margin) / $row_height) * $row_height}]
+set strip_left $core_left
+foreach antenna {0 1 2 3} {
+  lassign [dict get $channels $antenna] channel_left channel_right
+  set pair_left [expr {$channel_left - $sram_width}]
+  odb::dbBlockage_create $block \
+    [expr {round($strip_left * $dbu)}] [expr {round($keepout_bottom * $dbu)}] \
+    [expr {round($pair_left * $dbu)}] [expr {round($core_top * $dbu)}]
+  set strip_left [expr {$channel_right + $sram_width}]
+}
+odb::dbBlockage_create $block \
+  [expr {round($strip_left * $dbu)}] [expr {round($keepout_bottom * $dbu)}] \
+  [expr {round(($core_left + $core_width) * $dbu)}] [expr {round($core_top * $dbu)}]
+cut_rows -halo_width_x $sram_halo -halo_width_y $sram_halo
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  foreach blockage [$block getBlockages] {
+    set keepout [$blockage getBBox]
+    if {[$box xMin] >= [$keepout xMin] && [$box xMax] <= [$keepout xMax] && [$box yMin] >= [$keepout yMin] && [$box yMax] <= [$keepout yMax]} {
+      odb::dbRow_destroy $row
+      break
+    }
+  }
+}
+
+# Taps
+# Every row piece gets a tap at both ends and every tap_pitch between them, so
+# the short rows of the SRAM channels are covered too.
+set tap [$db findMaster $tap_master]
+set tap_width [$tap getWidth]
+set site_dbu [expr {round($site_width * $dbu)}]
+set pitch_sites [expr {int($tap_pitch / $site_width)}]
+set tap_count 0
+set blockages {}
+foreach blockage [$block getBlockages] {
+  lappend blockages [$blockage getBBox]
+}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_left [$box xMin]
+  set row_right [$box xMax]
+  set row_bottom [$box yMin]
+  set row_sites [expr {($row_right - $row_left) / $site_dbu}]
+  set tap_sites [expr {[$tap getWidth] / $site_dbu}]
+  set places {}
+  for {set s 0} {$s < $row_sites - $tap_sites} {incr s $pitch_sites} {
+    lappend places $s
+  }
+  lappend places [expr {$row_sites - $tap_sites}]
+  foreach s [lsort -integer -unique $places] {
+    set x [expr {$row_left + $s * $site_dbu}]
+    set blocked 0
+    foreach bbox $blockages {
+      if {$x + $tap_width > [$bbox xMin] && $x < [$bbox xMax] && $row_bottom < [$bbox yMax] && [$box yMax] > [$bbox yMin]} {
+        set blocked 1
+      }
+    }
+    if {$blocked} continue
+    set inst [odb::dbInst_create $block $tap TAP_[incr tap_count]]
+    $inst setOrient [$row getOrient]
+    $inst setLocation $x $row_bottom
+    $inst setPlacementStatus FIRM
+  }
+}
+puts "taps placed: $tap_count"
+
+source flow/pins.tcl
+source flow/pdn.tcl
+source flow/scan_swap.tcl
+
+global_connect
+save_stage floorplan

@@ -1,0 +1,22 @@
+# Port buffers, design repair, detailed placement and placed timing
+
+source flow/setup.tcl
+load_stage global_place
+read_constraints
+estimate_parasitics -placement
+
+buffer_ports
+repair_design
+detailed_placement
+improve_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+file mkdir build/flow/place
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {fanout cap slew} -digits 1 > build/flow/place/setup.rpt
+report_checks -path_delay min -group_path_count 5 -digits 1 > build/flow/place/hold.rpt
+report_worst_slack -max
+report_tns
+report_check_types -max_slew -max_capacitance -max_fanout -violators > build/flow/place/electrical.rpt
+report_design_area
+save_stage place

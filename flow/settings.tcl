@@ -1,0 +1,53 @@
+# Flow settings for anianiau_cfo, by stage
+
+# Kit
+set platform $::env(FLOW_HOME)/platforms/asap7
+set nldm $platform/lib/NLDM
+set tech_lef $platform/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+  $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+  $platform/lef/fakeram_256x128.lef]
+set slow_libs {}
+foreach vt {LVT SLVT} {
+  foreach group {INVBUF SIMPLE AO OA} {
+    lappend slow_libs {*}[glob $nldm/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*]
+  }
+  lappend slow_libs $nldm/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+}
+lappend slow_libs $nldm/fakeram_256x128.lib
+set rc_script $platform/setRC.tcl
+set tracks_script $platform/openRoad/make_tracks.tcl
+set threads 8
+
+# Design
+set top anianiau_cfo
+set sdc_file constraints/anianiau_cfo.sdc
+set sram_master fakeram_256x128
+
+# Floorplan
+set site asap7sc7p5t
+set utilization 0.54
+set aspect 1.5
+set core_margin 2.16
+set sram_channel 14.0
+set sram_halo 2.0
+set tap_master TAPCELL_ASAP7_75t_L
+set tap_pitch 25.0
+set tap_reach 30.0
+
+# Scan
+set scan_chains 16
+set scan_twins {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set scan_excluded {u_core_reset_sync.* u_cfg_reset_sync.*}
+
+# Pins and routing
+set signal_layers M1-M7
+set north_pin_layer M5
+set south_pin_layer M5
+set east_pin_layer M4
+set clock_pin_layer M5
+
+# Placement
+set place_density 0.70
+set repair_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* DFFL* DFFHQx4* ICG* DHL* DLL*}

@@ -1,0 +1,36 @@
+# Read the kit, the netlist or a saved stage, and the constraints
+
+source flow/settings.tcl
+set_thread_count $threads
+set db [ord::get_db]
+
+read_lef -tech $tech_lef
+foreach lef $cell_lefs {
+  read_lef -library $lef
+}
+foreach lib $slow_libs {
+  read_liberty $lib
+}
+
+proc load_stage {stage} {
+  read_db build/flow/$stage/$::top.odb
+  set ::block [ord::get_db_block]
+}
+
+proc load_netlist {netlist} {
+  read_verilog $netlist
+  link_design $::top
+  set ::block [ord::get_db_block]
+}
+
+proc read_constraints {} {
+  read_sdc $::sdc_file
+  source $::rc_script
+  set_dont_use $::repair_dont_use
+}
+
+proc save_stage {stage} {
+  file mkdir build/flow/$stage
+  write_db build/flow/$stage/$::top.odb
+  write_def build/flow/$stage/$::top.def
+}
