@@ -110,14 +110,15 @@ if {$mode eq "flow"} {
 
 # Resets
 # The reset pins are asynchronous. Each ready or valid output that a pin gates
-# must fall within 300 ps of the pin beyond the port's own output budget.
+# must fall within 450 ps of the pin beyond the port's own output budget. The
+# pins stand at the southwest corner, up to 330 um of wire from these ports.
 set reset_ports [get_ports {rst_core_n rst_cfg_n}]
-# Bound on rst_core_n to tone_tready, 300 ps beyond the tone budget.
-set_max_delay -ignore_clock_latency -from [get_ports rst_core_n] -to [get_ports tone_tready] [expr {$tone_budget + 300}]
-# Bound on rst_core_n to est_valid, 300 ps beyond the estimate budget.
-set_max_delay -ignore_clock_latency -from [get_ports rst_core_n] -to [get_ports est_valid] [expr {$est_budget + 300}]
-# Bound on rst_cfg_n to the AXI4-Lite readies, 300 ps beyond their budget.
-set_max_delay -ignore_clock_latency -from [get_ports rst_cfg_n] -to [get_ports {axil_awready axil_wready axil_arready}] [expr {$axil_budget + 300}]
+# Bound on rst_core_n to tone_tready, 450 ps beyond the tone budget.
+set_max_delay -ignore_clock_latency -from [get_ports rst_core_n] -to [get_ports tone_tready] [expr {$tone_budget + 450}]
+# Bound on rst_core_n to est_valid, 450 ps beyond the estimate budget.
+set_max_delay -ignore_clock_latency -from [get_ports rst_core_n] -to [get_ports est_valid] [expr {$est_budget + 450}]
+# Bound on rst_cfg_n to the AXI4-Lite readies, 450 ps beyond their budget.
+set_max_delay -ignore_clock_latency -from [get_ports rst_cfg_n] -to [get_ports {axil_awready axil_wready axil_arready}] [expr {$axil_budget + 450}]
 # Bound on each reset pin to the first stage of its synchronizer, one period of
 # the synchronizer's clock.
 set_max_delay -ignore_clock_latency -from [get_ports rst_core_n] -to [get_pins {u_core_reset_sync.stage1*/D}] [get_property [get_clocks clk_core] period]
