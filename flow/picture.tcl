@@ -6,8 +6,9 @@ foreach lef $cell_lefs {
   read_lef $lef
 }
 read_def $::env(PICTURE_DEF)
-gui::set_display_controls "Layers/*" visible false
-gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Misc/Instances/*" visible true
-save_image -width 800 $::env(PICTURE_PNG)
+save_image -width 800 \
+  -display_option {Nets/Power false} -display_option {Nets/Ground false} -display_option {{Heat Maps/Placement Density} true} \
+  -display_option {Layers/M2 false} -display_option {Layers/M3 false} \
+  -display_option {Layers/M5 false} -display_option {Layers/M6 false} -display_option {Layers/M7 false} \
+  $::env(PICTURE_PNG)
 exit
