@@ -117,6 +117,13 @@ foreach strip $strips {
     fail [format "strip from %.2f to %.2f um beside the SRAMs is not blocked" [um $strip_left] [um $strip_right]]
   }
 }
+# Global placement leaves cells off the rows, so for that stage the cell
+# checks below run on a trial legalization, which is then taken back.
+set trial [expr {$stage eq "global_place"}]
+if {$trial} {
+  begin_trial
+  detailed_placement
+}
 set placed_cells 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -143,13 +150,6 @@ foreach inst [$block getInsts] {
 }
 
 # Taps
-# Global placement leaves cells off the rows, so they are legalized for this
-# check alone and then put back.
-set trial [expr {$stage eq "global_place"}]
-if {$trial} {
-  begin_trial
-  detailed_placement
-}
 set taps {}
 foreach inst [$block getInsts] {
   if {![string match TAPCELL* [[$inst getMaster] getName]]} continue
