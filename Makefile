@@ -67,7 +67,8 @@ early: $(EARLY_DEF)
 
 CHECK_STAGE ?= place
 check-floorplan: $(BUILD)/$(CHECK_STAGE)/$(TOP).def $(BUILD)/floorplan/$(TOP).def
-	$(LAYOUT) scripts/check_floorplan.tcl $(CHECK_STAGE)
+	CHECK_STAGE=$(CHECK_STAGE) $(LAYOUT) scripts/check_floorplan.tcl > $(BUILD)/check_floorplan_$(CHECK_STAGE).log 2>&1 || { grep -E "^(FAIL|Error)" $(BUILD)/check_floorplan_$(CHECK_STAGE).log | head -40; exit 1; }
+	grep -E "^(stage|floorplan check)" $(BUILD)/check_floorplan_$(CHECK_STAGE).log
 
 ci-flow: global-place
 
