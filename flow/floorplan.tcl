@@ -68,7 +68,10 @@ if {$pitch < $pair_width + 2 * $sram_halo} {
 }
 set core_left $core_margin
 set core_top [expr {$core_margin + $core_height}]
-set sram_y [expr {round(($core_top - $sram_height) * 1000) / 1000.0}]
+# The SRAM pins are M4 bars on the macro's 48 nm grid, so the macros stand on
+# multiples of the M4 and M5 track pitch, or the router finds no way into them.
+set track_pitch 0.048
+set sram_y [expr {floor(($core_top - $sram_height) / $track_pitch) * $track_pitch}]
 set channels {}
 foreach inst $srams {
   set name [$inst getName]
@@ -76,14 +79,16 @@ foreach inst $srams {
     error "SRAM $name does not follow u_sram_a<A>_s<S>"
   }
   set pair_left [expr {$core_left + ($antenna + 0.5) * $pitch - $pair_width / 2.0}]
-  set pair_left [expr {round($pair_left / $site_width) * $site_width}]
+  set pair_left [expr {round($pair_left / $track_pitch) * $track_pitch}]
   if {$symbol == 1} {
     place_macro -macro_name $name -location [list $pair_left $sram_y] -orientation MY -exact
   } else {
-    place_macro -macro_name $name -location [list [expr {$pair_left + $sram_width + $sram_channel}] $sram_y] -orientation R0 -exact
+    set second_left [expr {round(($pair_left + $sram_width + $sram_channel) / $track_pitch) * $track_pitch}]
+    place_macro -macro_name $name -location [list $second_left $sram_y] -orientation R0 -exact
   }
   $inst setPlacementStatus FIRM
-  dict set channels $antenna [list [expr {$pair_left + $sram_width}] [expr {$pair_left + $sram_width + $sram_channel}]]
+  set second_left [expr {round(($pair_left + $sram_width + $sram_channel) / $track_pitch) * $track_pitch}]
+  dict set channels $antenna [list [expr {$pair_left + $sram_width}] $second_left]
 }
 
 # Keep-outs
