@@ -7,7 +7,7 @@ RTL_FILES = $(shell tclsh flow/design_files.tcl design.json)
 SDC := constraints/anianiau_cfo.sdc
 SETUP := flow/settings.tcl flow/setup.tcl $(SDC)
 
-.PHONY: all synth floorplan global-place place early check-floorplan eqcheck ci-flow ci picture clean-flow FORCE
+.PHONY: all synth floorplan global-place place cts route early check-floorplan eqcheck ci-flow ci picture clean-flow FORCE
 all: place
 
 include tools/tools.mk
@@ -59,6 +59,26 @@ $(BUILD)/place/$(TOP).def: $(BUILD)/place/inputs.sha256
 	grep -E "^(worst slack|tns)" $(BUILD)/place/place.log
 
 place: $(BUILD)/place/$(TOP).def
+
+# Clock trees and repair behind them
+$(BUILD)/cts/inputs.sha256: $(BUILD)/place/$(TOP).def FORCE
+	@$(call stamp,$@,$(BUILD)/place/$(TOP).def $(SETUP) flow/cts.tcl)
+
+$(BUILD)/cts/$(TOP).def: $(BUILD)/cts/inputs.sha256
+	$(LAYOUT) flow/cts.tcl > $(BUILD)/cts/cts.log 2>&1 || { tail -20 $(BUILD)/cts/cts.log; exit 1; }
+	grep -E "^(worst slack|tns)" $(BUILD)/cts/cts.log
+
+cts: $(BUILD)/cts/$(TOP).def
+
+# Routing, fill and GDS
+$(BUILD)/route/inputs.sha256: $(BUILD)/cts/$(TOP).def FORCE
+	@$(call stamp,$@,$(BUILD)/cts/$(TOP).def $(SETUP) flow/route.tcl)
+
+$(BUILD)/route/$(TOP).def: $(BUILD)/route/inputs.sha256
+	$(LAYOUT) flow/route.tcl > $(BUILD)/route/route.log 2>&1 || { tail -20 $(BUILD)/route/route.log; exit 1; }
+	grep -E "^(worst slack|tns)" $(BUILD)/route/route.log
+
+route: $(BUILD)/route/$(TOP).def
 
 # Checks
 EARLY_DEF ?= $(BUILD)/place/$(TOP).def

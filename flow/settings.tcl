@@ -52,3 +52,6 @@ set clock_pin_layer M5
 set place_density 0.70
 # Repair adds LVT cells only, so the SLVT share stays where synthesis left it.
 set repair_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* DFFL* DFFHQx4* ICG* DHL* DLL* *_ASAP7_75t_SL}
+
+# Routing
+set route_time_limit 3600
