@@ -57,11 +57,43 @@ foreach sram $sram_clocks {
   $pin connect $best
 }
 
+# Balance clk_cfg to clk_core
+# Both trees must share one insertion delay, since crossing paths get one
+# core period and skew counts over the sinks of both clocks. clk_cfg has a
+# small tree, so buffers at its root make up the difference.
+set ::clock_tree_built 1
+read_sdc $sdc_file
+estimate_parasitics -placement
+set root [[$block findBTerm clk_cfg] getNet]
+set root_box [[lindex [[$block findBTerm clk_cfg] getBPins] 0] getBBox]
+set delay_master [$db findMaster BUFx2_ASAP7_75t_L]
+set delay_count 0
+set gap [expr {[mean_clock_arrival clk_core slow] - [mean_clock_arrival clk_cfg slow]}]
+while {$gap > 10 && $delay_count < 16} {
+  incr delay_count
+  set loads [$root getITerms]
+  set net [odb::dbNet_create $block clk_cfg_delay_$delay_count]
+  $net setSigType CLOCK
+  set buffer [odb::dbInst_create $block $delay_master clk_cfg_delay_$delay_count]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  [$buffer findITerm A] connect $root
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation [$root_box xMin] [expr {[$root_box yMax] + 2000}]
+  $buffer setPlacementStatus PLACED
+  global_connect
+  estimate_parasitics -placement
+  set gap [expr {[mean_clock_arrival clk_core slow] - [mean_clock_arrival clk_cfg slow]}]
+}
+puts [format "clk_cfg delay buffers: %d, mean arrival clk_core minus clk_cfg %.1f ps" $delay_count $gap]
+detailed_placement
+
 # Timing behind the tree
 # The SDC is read again with the tree built, so that the port budgets count
 # from the mean clock arrival. Hold repair may use the HB delay cells, which
 # the general list bars.
-set ::clock_tree_built 1
 read_sdc $sdc_file
 estimate_parasitics -placement
 repair_timing -setup

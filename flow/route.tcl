@@ -13,6 +13,18 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 
+# Repair on global-route wires at both corners, then route again
+unset_dont_use {HB*_ASAP7_75t_L}
+repair_timing -setup
+repair_timing -hold -hold_margin 10
+detailed_placement
+check_placement
+global_route -congestion_report_file build/flow/route/congestion.rpt
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
 # The router is given a wall-time limit so that a run ends with its
 # violations reported rather than running on.
 detailed_route -output_drc build/flow/route/drc.rpt -droute_time_limit $route_time_limit

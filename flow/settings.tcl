@@ -16,6 +16,16 @@ foreach vt {LVT SLVT} {
   lappend slow_libs $nldm/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
 }
 lappend slow_libs $nldm/fakeram_256x128.lib
+# The fast corner is loaded for hold repair. The SRAM has one typical view,
+# which serves both corners.
+set fast_libs {}
+foreach vt {LVT SLVT} {
+  foreach group {INVBUF SIMPLE AO OA} {
+    lappend fast_libs {*}[glob $nldm/asap7sc7p5t_${group}_${vt}_FF_nldm_2*.lib*]
+  }
+  lappend fast_libs $nldm/asap7sc7p5t_SEQ_${vt}_FF_nldm_220123.lib
+}
+lappend fast_libs $nldm/fakeram_256x128.lib
 set rc_script $platform/setRC.tcl
 set tracks_script $platform/openRoad/make_tracks.tcl
 set threads 8

@@ -8,8 +8,12 @@ read_lef -tech $tech_lef
 foreach lef $cell_lefs {
   read_lef -library $lef
 }
+define_corners slow fast
 foreach lib $slow_libs {
-  read_liberty $lib
+  read_liberty -corner slow $lib
+}
+foreach lib $fast_libs {
+  read_liberty -corner fast $lib
 }
 
 proc load_stage {stage} {
