@@ -21,9 +21,11 @@ foreach inst [$block getInsts] {
 # The trunk from the southwest pins is routed on M5 and M6 at double width
 # and spacing, and the skew bound leaves room within the specification's 80 ps.
 create_ndr -name clock_trunk -width {M5:M6 *2} -spacing {M5:M6 *2}
+# Leaf clusters are held to 30 um across: in the tall SRAM channels wider
+# clusters left 110 ps of clock slew at TT on the ingress registers.
 clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-  -max_skew 40 -apply_ndr none
+  -sink_clustering_max_diameter 30 -max_skew 40 -apply_ndr none
 foreach port {clk_core clk_cfg} {
   set trunk [[$block findBTerm $port] getNet]
   assign_ndr -ndr clock_trunk -net [$trunk getName]
@@ -93,11 +95,12 @@ detailed_placement
 # Timing behind the tree
 # The SDC is read again with the tree built, so that the port budgets count
 # from the mean clock arrival. Hold repair may use the HB delay cells, which
-# the general list bars.
+# the general list bars, but for HB4xp67, whose input pin left M1 corner
+# spacing faults in the SRAM channels after routing.
 read_sdc $sdc_file
 estimate_parasitics -placement
 repair_timing -setup
-unset_dont_use {HB*_ASAP7_75t_L}
+unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L}
 repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement

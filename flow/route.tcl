@@ -14,7 +14,7 @@ report_worst_slack -max
 report_worst_slack -min
 
 # Repair on global-route wires at both corners, then route again
-unset_dont_use {HB*_ASAP7_75t_L}
+unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L}
 repair_timing -setup
 repair_timing -hold -hold_margin 10
 detailed_placement
@@ -27,7 +27,7 @@ report_tns
 
 # The router is given a wall-time limit so that a run ends with its
 # violations reported rather than running on.
-detailed_route -output_drc build/flow/route/drc.rpt -droute_time_limit $route_time_limit
+detailed_route -output_drc build/flow/route/drc.rpt -droute_time_limit $route_time_limit -or_seed $route_seed
 filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
 global_connect
 check_placement

@@ -65,3 +65,4 @@ set repair_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* DFFL* DFFHQx4* ICG* DHL* DLL
 
 # Routing
 set route_time_limit 3600
+set route_seed 1
