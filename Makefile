@@ -1,7 +1,7 @@
 # Anianiau-CFO build. Tool commands come from tools/tools.mk (see tools/README.rst).
 
 TOP := anianiau_cfo
-LANES ?= 2
+LANES ?= 1
 BUILD := build/flow
 RTL_FILES = $(shell tclsh flow/design_files.tcl design.json)
 SDC := constraints/anianiau_cfo.sdc

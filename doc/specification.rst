@@ -227,7 +227,8 @@ Passes
 
 Three passes follow the last capture write. A pass reads tones 0 to 1023 in order. For each tone it
 takes the antennas in ``4 / LANES`` cycles, ``LANES`` antennas a cycle (all lanes always on the
-same tone), so a pass presents 4,096 / ``LANES`` samples: 2,048 cycles at two lanes. The canceller
+same tone), so a pass presents 4,096 / ``LANES`` samples. The design is built with ``LANES = 1``
+(see Size), so a pass takes 4,096 cycles. The canceller
 set holds zeros in pass 1. After pass 1 and pass 2 the new CFOs are loaded into the canceller set in
 one cycle (the *swap*), and the next pass starts. At the start of every pass the working estimates
 are cleared, so a user with no used tone gives zeros.
@@ -293,7 +294,7 @@ Deadline
   transfer: at most 13,440 cycles (12 us), before the demodulator's data-symbol buffer fills.
   ``LAST_LATENCY`` holds this count for the last PPDU whose burst completed.
 
-The loop budget, at two lanes, counts the stages after the last read:
+The loop budget counts the stages after the last read:
 
 ================================================  ======
 step                                              cycles
@@ -314,9 +315,11 @@ word. It still needs three more window shifts to reach the window center, and th
 every tone slot after the last RU, so the last user's sums close within a few cycles of the last
 read. The turnaround is then set by the pipeline after the accumulators, well inside 32.
 
-The deadline at ``LANES = 2`` is about 3 x 2,048 (passes) + 3 x 25 (turnarounds and drain) + 37
-(burst) + 20 (SRAM write and start) = 6,276 cycles. At one lane it is about 12,400 and at four
-about 3,250, so every legal ``LANES`` meets 13,440.
+The deadline at ``LANES = 1`` is about 3 x 4,096 (passes) + 3 x 25 (turnarounds and drain) + 37
+(burst) + 20 (SRAM write and start) = 12,420 cycles, and 12,352 were measured on the RTL. That
+leaves about 1,000 cycles, 8%, below 13,440. At two lanes it would be about 6,200 and at four about
+3,150. At one lane the last word of a pass is presented over 16 cycles, so the turnaround measured
+from its read is longer than at two lanes (23 cycles against 15 on the RTL), still well inside 32.
 
 Clocks
 ------
@@ -393,8 +396,8 @@ RTL freeze.
 * ``tone_tdata`` bits of antenna ``a`` stand on the north edge above the channel of pair ``a``, with
   the packing registers and read capture of that antenna in the channel. ``tone_tvalid``,
   ``tone_tready`` and ``tone_tlast`` stand at the middle of the north edge.
-* The lanes sit under the pairs they read, with the coefficient unit and the canceller CFO registers
-  between them. The accumulators and the CORDIC are south of the middle, and the estimate sets, the
+* The lane sits under the middle of the SRAM row, since it reads every pair, with the coefficient
+  unit and the canceller CFO registers beside it. The accumulators and the CORDIC are south of the middle, and the estimate sets, the
   AXI4-Lite slave and the tables are on the east side next to their pins.
 * The clock and reset pins are at the southwest corner, the scan pins on the south edge.
 * The power grid uses M1 and M2 rails, M5 and M6 straps, and M7 straps that are the block's supply
@@ -403,7 +406,13 @@ RTL freeze.
 Size
 ----
 
-At ``LANES = 2`` we expect about 15,000 flops.
+``LANES`` was set from the first synthesis of the whole design, which gave 56,434 cells at one
+lane, 67,776 at two and 85,618 at four (SRAMs aside, buffers included). One lane comes nearest the
+planned 50,000 cells, and the deadline holds at one lane, so the design is built with ``LANES = 1``
+and the planned size is about 56,000 synthesized cells. The run record of that synthesis gives the
+counts by unit.
+
+At one lane there are about 15,700 flops.
 
 ===============================================  =======
 part                                             flops
@@ -411,19 +420,20 @@ part                                             flops
 tone map (1,024 x 2)                             2,048
 shadow user table                                2,415
 active user table                                2,415
-working, canceller and output estimate sets      2,100
+working, canceller and output estimate sets      2,700
 canceller windows (7 tones, 4 antennas, 2 x 24)  1,344
 SRAM read capture (8 x 128)                      1,024
-ingress packing and port registers               520
-lane pipelines                                   1,500
-coefficient unit and tag window                  300
-accumulators and CORDIC                          1,000
-sequencer, AXI4-Lite, status and control         600
-total                                            about 15,300
+ingress packing and port registers               670
+lane pipeline and pilot registers                800
+coefficient unit and tag window                  470
+accumulators and CORDIC                          1,130
+sequencer, AXI4-Lite, status and control         700
+total                                            about 15,700
 ===============================================  =======
 
-A user table copy holds 37 x (10 + 10 + 1 + 16) + 1,024 + 6 + 16 = 2,415 bits. Each lane holds 20
+A user table copy holds 37 x (10 + 10 + 1 + 16) + 1,024 + 6 + 16 = 2,415 bits. A lane holds 20
 multipliers of 12 to 16 bits (8 for the canceller, 4 for the conjugate product, 8 for the pilot
-products), and the coefficient unit and post-scale add three more. The cell count is expected near
-50,000 after synthesis. Routing adds hold buffers on the SRAM inputs and scan paths (several
-thousand), which the synthesized count does not include. ``LANES`` is set from the first synthesis.
+products), and the coefficient unit and post-scale add more. The largest single unit is the
+register file with its tables and tone map (about 17,000 cells), then the lane (about 12,800) and
+the CORDIC with its post-scale (about 7,800). Routing adds hold buffers on the SRAM inputs and scan
+paths, which the synthesized count does not include.

@@ -560,7 +560,7 @@ def is_prose(line):
 
 def main(argv=None):
     parser = argparse.ArgumentParser(description="generate the testbench cases")
-    parser.add_argument("--lanes", type=int, default=2, choices=(1, 2, 4))
+    parser.add_argument("--lanes", type=int, default=1, choices=(1, 2, 4))
     parser.add_argument("--out", default=DEFAULT_OUT)
     args = parser.parse_args(argv)
 

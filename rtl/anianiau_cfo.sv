@@ -1,6 +1,6 @@
 // Anianiau-CFO top level
 module anianiau_cfo #(
-  parameter int LANES = 2
+  parameter int LANES = 1
 ) (
   input  logic         clk_core,
   input  logic         clk_cfg,
