@@ -8,8 +8,8 @@ set_routing_layers -signal $signal_layers -clock M5-M6
 
 # SRAM clock pins
 # The SRAMs leave the clock nets while the trees are built, so that the
-# builder does not put them on a macro tree of their own. Each is hung later on
-# the leaf net of its own read-capture flops, which it must match for hold.
+# builder does not put them on a macro tree of their own. Each is hung later
+# beside the leaf of its own read-capture flops, which it must match for hold.
 set sram_clocks {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $sram_master} continue
@@ -56,8 +56,27 @@ foreach sram $sram_clocks {
   if {$best eq ""} {
     error "no read-capture flop found for [$sram getName]"
   }
-  $pin connect $best
+  # The macro's clock pin gets a buffer of its own beside the leaf buffer of
+  # its capture flops, since its load on the leaf net slowed their clock edge.
+  set leaf ""
+  foreach iterm [$best getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set leaf [$iterm getInst]
+    }
+  }
+  set parent [[$leaf findITerm A] getNet]
+  set net [odb::dbNet_create $block "[$sram getName]_clk"]
+  $net setSigType CLOCK
+  set buffer [odb::dbInst_create $block [$db findMaster BUFx6f_ASAP7_75t_L] "[$sram getName]_clkbuf"]
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  set leaf_box [$leaf getBBox]
+  $buffer setLocation [$leaf_box xMin] [$leaf_box yMin]
+  $buffer setPlacementStatus PLACED
 }
+global_connect
+detailed_placement
 
 # Balance clk_cfg to clk_core
 # Both trees must share one insertion delay, since crossing paths get one
