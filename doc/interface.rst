@@ -55,6 +55,8 @@ Estimate port
 A transfer happens on each edge where ``est_valid`` and ``est_ready`` are high. While
 ``est_valid`` is high and ``est_ready`` low, every estimate output holds. ``est_error`` is high
 only together with ``est_last``, and then ``est_user``, ``est_cfo`` and ``est_timing`` are zero.
+While ``est_valid`` is low, ``est_user``, ``est_cfo``, ``est_timing``, ``est_last`` and
+``est_error`` are all zero.
 
 Control inputs
 ~~~~~~~~~~~~~~
@@ -96,7 +98,8 @@ offset        name               type  fields
                                        or error transfer is waiting or being sent),
                                        [7:6] PHASE (0 idle, 1 capture, 2 passes),
                                        [9:8] PASS (1 to 3 during passes)
-0x010         CAPTURED_COUNT     RO    [11:0] beats captured in the current or last window
+0x010         CAPTURED_COUNT     RO    [11:0] beats captured in the current or last window, up to
+                                       and including a beat with a misplaced tone_tlast
 0x014         TLAST_COUNT        RO    [15:0] failures with cause tlast, saturating
 0x018         ABORT_COUNT        RO    [15:0] failures with cause abort, saturating
 0x01C         OVERRUN_COUNT      RO    [15:0] failures with cause overrun, saturating

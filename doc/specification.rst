@@ -245,8 +245,8 @@ A burst sends users 0 to ``N - 1`` in order, one transfer each (``est_user``, ``
 stays high and the data stays unchanged until ``est_ready`` is seen high. A failed PPDU sends one
 transfer with ``est_error`` and ``est_last`` high and ``est_user``, ``est_cfo`` and ``est_timing``
 zero. PPDUs close in the order in which they started: error transfers that wait behind a burst
-follow it. Up to 255 error transfers can wait. A failure that finds 255 waiting is counted in
-``LOST_COUNT`` and sends nothing.
+follow it. Up to 255 error transfers can wait, the one offered on the port included. A failure
+that finds 255 waiting is counted in ``LOST_COUNT`` and sends nothing.
 
 Failures
 ~~~~~~~~
