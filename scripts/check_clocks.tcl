@@ -1,0 +1,186 @@
+# Clock insertion delay, skew and port-register arrival on the routed design:
+#   CLOCK_MODE=func|shift CLOCK_CORNER=SS|FF CLOCK_REPORT=FILE laypnr -exit scripts/check_clocks.tcl
+
+source flow/settings.tcl
+set_thread_count 2
+set mode $::env(CLOCK_MODE)
+set corner $::env(CLOCK_CORNER)
+set report $::env(CLOCK_REPORT)
+
+set max_insertion 350.0
+set max_skew 80.0
+set max_port_offset 30.0
+
+set libs [dict get [dict create SS $slow_libs FF $fast_libs] $corner]
+foreach lib $libs {
+  read_liberty $lib
+}
+read_db build/flow/route/$top.odb
+set ::SIGNOFF_MODE $mode
+set ::clock_tree_built 1
+read_sdc $sdc_file
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+
+set failures {}
+set rows {}
+proc row {item value limit verdict} {
+  lappend ::rows [format "%-6s %-3s %-44s %9s %9s  %s" $::mode $::corner $item $value $limit $verdict]
+  if {$verdict eq "FAIL"} {
+    lappend ::failures "$item $value ps against $limit"
+  }
+}
+proc judge {value limit} {
+  expr {$value <= $limit ? "ok" : "FAIL"}
+}
+
+# Sink arrivals
+# Each register clock pin takes the late arrival of its rising edge, with the
+# SDC's derate, counted from the arrival of that edge at the clock's port.
+set arrivals {}
+set clock_pin_of {}
+foreach pin [all_registers -clock_pins] {
+  dict set clock_pin_of [get_full_name [get_property $pin instance]] [get_full_name $pin]
+  set clocks [get_property $pin clocks]
+  if {[llength $clocks] != 1} {
+    error "[get_full_name $pin] is reached by [llength $clocks] clocks"
+  }
+  set clock [lindex $clocks 0]
+  set edge [get_property [get_property $clock sources] arrival_max_rise]
+  set arrival [get_property $pin arrival_max_rise]
+  if {![string is double -strict $arrival]} {
+    error "[get_full_name $pin] has no rising arrival"
+  }
+  dict set arrivals [get_name $clock] [get_full_name $pin] [expr {$arrival - $edge}]
+}
+foreach name {clk_core clk_cfg} {
+  if {![dict exists $arrivals $name] || [dict size [dict get $arrivals $name]] == 0} {
+    error "no register is clocked by $name"
+  }
+}
+
+# Insertion delay by clock
+set every {}
+foreach name {clk_core clk_cfg} {
+  set times [dict values [dict get $arrivals $name]]
+  lappend every {*}$times
+  set latest [tcl::mathfunc::max {*}$times]
+  row "$name insertion delay ([llength $times] sinks)" [format %.1f $latest] $max_insertion [judge $latest $max_insertion]
+}
+
+# Skew over both clocks
+set skew [expr {[tcl::mathfunc::max {*}$every] - [tcl::mathfunc::min {*}$every]}]
+row "skew over the sinks of both clocks" [format %.1f $skew] $max_skew [judge $skew $max_skew]
+
+# Port registers of clk_core
+# Registers that take an input port of the clock's interfaces through logic, or
+# that drive an output port. The reset pins are asynchronous and left out.
+set core_ports [get_ports {tone_* est_* ctl_* scan_in* scan_out*}]
+set inputs {}
+set outputs {}
+foreach port $core_ports {
+  if {[get_property $port direction] eq "input"} {
+    lappend inputs $port
+  } else {
+    lappend outputs $port
+  }
+}
+set port_registers {}
+foreach pin [get_fanout -from $inputs -endpoints_only -trace_arcs enabled] {
+  if {[get_property $pin is_port]} continue
+  set instance [get_full_name [get_property $pin instance]]
+  if {[dict exists $clock_pin_of $instance]} {
+    dict set port_registers [dict get $clock_pin_of $instance] 1
+  }
+}
+foreach pin [get_fanin -to $outputs -startpoints_only -trace_arcs enabled] {
+  if {[get_property $pin is_port]} continue
+  dict set port_registers [get_full_name $pin] 1
+}
+set core [dict get $arrivals clk_core]
+set mean [expr {[tcl::mathop::+ {*}[dict values $core]] / [dict size $core]}]
+set worst_offset 0.0
+set worst_register ""
+set port_count 0
+foreach pin [dict keys $port_registers] {
+  if {![dict exists $core $pin]} continue
+  incr port_count
+  set offset [expr {abs([dict get $core $pin] - $mean)}]
+  if {$offset > $max_port_offset} {
+    puts [format "port register %s at %.1f ps, %.1f ps from the mean" $pin [dict get $core $pin] $offset]
+  }
+  if {$offset > $worst_offset} {
+    set worst_offset $offset
+    set worst_register $pin
+  }
+}
+if {$port_count == 0} {
+  error "no clk_core register found on a port path"
+}
+row [format "clk_core mean arrival %.1f ps" $mean] - - -
+row "port registers from the mean ($port_count sinks)" [format %.1f $worst_offset] $max_port_offset [judge $worst_offset $max_port_offset]
+puts "farthest port register from the mean: $worst_register"
+
+# Clock-tree slew
+# Measured only where the SDC bounds it with set_max_transition -clock_path,
+# against the tightest such limit.
+set sdc_handle [open $sdc_file]
+set sdc_text [read $sdc_handle]
+close $sdc_handle
+set slew_limit ""
+foreach line [split $sdc_text "\n"] {
+  if {[regexp {^\s*set_max_transition\s+(.*)$} $line -> words] && [string match "*-clock_path*" $words]} {
+    if {![regexp {(?:^|\s)([0-9.]+)(?:\s|$)} $words -> value]} {
+      error "unparsed set_max_transition line: $line"
+    }
+    if {$slew_limit eq "" || $value < $slew_limit} {
+      set slew_limit $value
+    }
+  }
+}
+if {$slew_limit eq ""} {
+  row "clock-tree slew: no -clock_path limit in SDC" - - "not measured"
+} else {
+  set tree_pins {}
+  set front [get_ports {clk_core clk_cfg}]
+  set seen [dict create]
+  while {[llength $front]} {
+    set next {}
+    foreach net [get_nets -of_objects $front] {
+      foreach load [get_pins -of_objects $net -filter "direction==input"] {
+        set name [get_full_name $load]
+        if {[dict exists $seen $name]} continue
+        dict set seen $name 1
+        lappend tree_pins $load
+        if {[dict exists $clock_pin_of [get_full_name [get_property $load instance]]]} continue
+        foreach out [get_pins -of_objects [get_property $load instance] -filter "direction==output"] {
+          dict set seen [get_full_name $out] 1
+          lappend tree_pins $out
+          lappend next $out
+        }
+      }
+    }
+    set front $next
+  }
+  set worst_slew 0.0
+  set worst_pin ""
+  foreach pin $tree_pins {
+    set slew [get_property $pin slew_max]
+    if {$slew > $worst_slew} {
+      set worst_slew $slew
+      set worst_pin [get_full_name $pin]
+    }
+  }
+  puts "worst clock-tree slew at $worst_pin"
+  row "clock-tree slew ([llength $tree_pins] pins)" [format %.1f $worst_slew] $slew_limit [judge $worst_slew $slew_limit]
+}
+
+set out [open $report w]
+foreach line $rows {
+  puts $out $line
+  puts $line
+}
+close $out
+if {[llength $failures]} {
+  error "clock check failed in $mode at $corner: [join $failures {; }]"
+}
