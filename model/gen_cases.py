@@ -255,6 +255,7 @@ class Case:
     interferer: tuple = None
     user_gains_db: tuple = ()
     refusal: str = ""
+    craft: object = None
 
 
 def allocation_of(seed, drop):
@@ -329,7 +330,80 @@ def case_list():
     ]
     for n, (name, purpose, refusal) in enumerate(refusals):
         cases.append(Case(name, "commit refused: " + purpose, 20 + n, all_ru26(), refusal=refusal))
+    cases += [
+        Case("strip_extremes", "35 RU26 users at low level, with two tones in the middle of "
+             "every RU set to values from -2048 to -1024 on one component, on both symbols and "
+             "every antenna", 40, all_ru26()[:35], level_dbfs=-30.0, craft=craft_extremes),
+        Case("saturate_negative", "one 996-tone user whose conjugate sum saturates at -2^23 on "
+             "both components, steps just inside and just past the bound and comes back to a "
+             "small vector, and whose pilot sum saturates at -2^23 on both components", 41,
+             ru996(), psign=1, craft=craft_negative_saturation),
+    ]
     return cases
+
+
+# Crafted samples. Both set the 12-bit value v of a sample as 16 * v, which rounds back to v.
+
+# 0x800 and 0x800 with one more bit set, so a compare with -2048 that ignores a bit shows
+EXTREMES = [-2048] + [-2048 + (1 << b) for b in range(11)]
+
+
+def set_tone(samples, symbol, antenna, tone, value):
+    samples[symbol, antenna, tone] = [16 * value[0], 16 * value[1]]
+
+
+def craft_extremes(samples, tone_map, table):
+    """Two middle tones of each RU take an extreme value on one component and a moderate one
+    on the other, so that the angle of the conjugate sum follows the extreme value."""
+    slot = 0
+    for u in range(table.count):
+        used = [k for k in range(table.first[u], table.last[u] + 1) if tone_map[k] != 0]
+        for k in (used[5], used[-6]):
+            for s in range(2):
+                for a in range(model.ANTENNAS):
+                    extreme = EXTREMES[(slot // 2) % len(EXTREMES)]
+                    moderate = 300 + 97 * (slot % 13) - 900 * (slot % 3 == 0)
+                    value = (extreme, moderate) if slot % 2 == 0 else (moderate, extreme)
+                    set_tone(samples, s, a, k, value)
+                    slot += 1
+
+
+def craft_negative_saturation(samples, tone_map, table):
+    """With x2 = (b, 0) after the sign strip, a tone adds rnd(x1.i * b, 9) to the real part of
+    the conjugate sum and rnd(-x1.q * b, 9) to the imaginary part, so the sum follows a planned
+    path. Every tone after the path is a pilot with x1 = 0 and x2 turning by -3 pi / 4 a tone."""
+    u = 0
+    used = [k for k in range(table.first[u], table.last[u] + 1) if tone_map[k] != 0]
+    second_sign = -1 if table.psign[u] else 1
+
+    # (b, x1.i, x1.q): 1,026 steps of -8,184 go past -2^23, +2 and -1 stay inside the bound,
+    # -3 takes the imaginary part 2 past it, and 1,024 steps of +8,184 and five fine steps end
+    # at (137, -211). A bound off by a few LSB changes the real part or the imaginary part.
+    coarse = 2047
+    assert model.rnd(coarse * coarse, 9) == 8184
+    steps = [(coarse, -coarse, coarse)] * 1026 + [(512, 2, -2), (512, -1, 1), (512, 0, 3)]
+    steps += [(coarse, coarse, -coarse)] * 1024
+    real_adds = [2047, 2047, 2047, 2047, 140]
+    imaginary_adds = [2047, 2047, 2047, 1840, 0]
+    steps += [(512, re, -im) for re, im in zip(real_adds, imaginary_adds)]
+
+    samples[:, :, :] = 0
+    slot = 0
+    for position, k in enumerate(used):
+        sign = tone_map[k]
+        table.pilot[k] = slot + model.ANTENNAS > len(steps)
+        for a in range(model.ANTENNAS):
+            if slot < len(steps):
+                b, first_i, first_q = steps[slot]
+                x1 = (first_i, first_q)
+                x2 = (b, 0)
+            else:
+                turn = 2047 * np.exp(-0.75j * np.pi * position)
+                x1 = (0, 0)
+                x2 = (int(round(turn.real)), int(round(turn.imag)))
+            set_tone(samples, 0, a, k, (sign * x1[0], sign * x1[1]))
+            set_tone(samples, 1, a, k, (sign * second_sign * x2[0], sign * second_sign * x2[1]))
+            slot += 1
 
 
 def refuse(table, refusal):
@@ -356,7 +430,10 @@ def build(case, lanes):
     received, truth = synthesize(case.rus, tone_map, table, rng, case.level_dbfs, case.snr_db,
                                  case.cfo_limit, dc_offset=case.dc_offset,
                                  interferer=case.interferer, user_gains_db=case.user_gains_db)
-    beats = beats_from(quantize(received))
+    samples = quantize(received)
+    if case.craft:
+        case.craft(samples, tone_map, table)
+    beats = beats_from(samples)
 
     entries = len(case.rus)
     refuse(table, case.refusal)
@@ -522,6 +599,19 @@ def readme(cases, built, lanes, grouping, dc_check, reach_check):
         f"again, so the final CFO depends on the antenna grouping: {grouped}. The expected "
         "results of every case hold for the LANES value in its header only.",
         "",
+        "The last two cases overwrite the synthesized samples with planned values. In "
+        "``strip_extremes`` two middle tones of every RU, which the canceller never corrects, "
+        "carry -2048 or -2048 with one more bit set on one component and a moderate value on "
+        "the other, on both symbols and every antenna. The other tones are at -30 dBFS, so the "
+        "angle of each user's conjugate sum follows the extreme values through the sign strip, "
+        "and a negation that saturates the wrong value moves the CFO by several LSB. The table "
+        "has 35 users, so user 34 is the last. In ``saturate_negative`` the conjugate sum of the "
+        "one user goes past -2^23 on both components, steps up by 2 and down by 1 inside the "
+        "saturation bound, and comes back to (137, -211). On the way the imaginary part also "
+        "steps 2 past the bound. A bound that is a few LSB off therefore changes the CFO. Its pilot sum saturates at -2^23 on both components. The path is "
+        "planned for LANES = 1, where every antenna is its own group. Neither case is in the "
+        "table below, because their samples no longer follow the signal model.",
+        "",
         "Estimation error",
         "----------------",
         "",
@@ -536,7 +626,7 @@ def readme(cases, built, lanes, grouping, dc_check, reach_check):
         "==================  ========  ========  ========  ========",
     ]
     for case, (case_file, outcome, truth) in zip(cases, built):
-        if not outcome.passes:
+        if not outcome.passes or case.craft:
             continue
         live = [u for u in range(len(case.rus)) if u not in [entry[0] for entry in case.sparse]]
         errors = [np.sqrt(np.mean([(p.cfo[u] - truth.cfo[u]) ** 2 for u in live]))
