@@ -105,3 +105,4 @@ picture: $(BUILD)/place/$(TOP).def
 
 clean-flow:
 	rm -rf $(BUILD)
+include scripts/checks.mk

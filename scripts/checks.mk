@@ -1,0 +1,88 @@
+# Own checks of the routed design, included by the Makefile
+
+include tools/simulate.mk
+
+.PHONY: own-checks check-scan check-four-state check-clocks check-vt check-utilization netlist-workload
+
+CHECKS := build/checks
+ROUTED := $(BUILD)/route/$(TOP).odb
+NLDM = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+CELL_LIBERTY = $(foreach vt,LVT SLVT,$(foreach group,INVBUF SIMPLE AO OA SEQ,$(wildcard $(NLDM)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))
+SRAM_MODEL := tb/models/fakeram_256x128.sv
+
+# A fault can be planted in a copy of the netlist or chain list under
+# build/checks/ and given here, e.g. CHECK_NETLIST=build/checks/faults/cut.v.
+CHECK_NETLIST ?= $(CHECKS)/$(TOP).v
+SCAN_CHAINS ?= $(BUILD)/global_place/scan_chains.txt
+
+own-checks: check-scan check-four-state check-clocks check-vt check-utilization netlist-workload
+
+# Routed netlist and cell models
+$(CHECKS)/$(TOP).v: $(ROUTED) scripts/write_netlist.tcl
+	mkdir -p $(CHECKS)
+	NETLIST=$@ $(LAYOUT) scripts/write_netlist.tcl > $(CHECKS)/write_netlist.log 2>&1 || { tail -5 $(CHECKS)/write_netlist.log; exit 1; }
+
+$(CHECKS)/cells.v: $(CHECK_NETLIST) scripts/liberty_models.py
+	python3 scripts/liberty_models.py --netlist $(CHECK_NETLIST) --output $@ $(CELL_LIBERTY)
+
+# Scan shift through every chain
+check-scan: $(CHECK_NETLIST) $(CHECKS)/cells.v $(SCAN_CHAINS) scripts/scan_bench.py
+	mkdir -p $(CHECKS)/scan
+	python3 scripts/scan_bench.py --chains $(SCAN_CHAINS) --netlist $(CHECK_NETLIST) --output $(CHECKS)/scan/scan_tb.sv
+	cd $(CHECKS)/scan && $(SIMULATE) $(abspath $(CHECKS)/cells.v $(SRAM_MODEL) $(CHECK_NETLIST)) scan_tb.sv \
+	  --top scan_tb > scan.log 2>&1; status=$$?; \
+	  grep -E "^(chain|SCAN FAIL|scan check)" scan.log | tail -40; \
+	  test $$status -eq 0 && grep -q "^scan check:" scan.log || { echo "check-scan: FAIL, see $(CHECKS)/scan/scan.log"; exit 1; }
+
+# Control outputs known after the resets
+check-four-state: $(CHECK_NETLIST) $(CHECKS)/cells.v scripts/four_state_tb.sv
+	mkdir -p $(CHECKS)/four_state
+	cd $(CHECKS)/four_state && $(SIMULATE) $(abspath $(CHECKS)/cells.v $(SRAM_MODEL) $(CHECK_NETLIST) scripts/four_state_tb.sv) \
+	  --top four_state_tb > four_state.log 2>&1; status=$$?; \
+	  grep -E "^(four-state|FOUR-STATE FAIL)" four_state.log | tail -30; \
+	  test $$status -eq 0 && grep -q "^four-state check:" four_state.log || { echo "check-four-state: FAIL, see $(CHECKS)/four_state/four_state.log"; exit 1; }
+
+# Clock insertion delay, skew and port registers, by mode and corner
+CLOCK_RUNS := func_SS func_FF shift_SS shift_FF
+check-clocks: $(ROUTED) scripts/check_clocks.tcl
+	mkdir -p $(CHECKS)/clocks
+	rm -f $(CHECKS)/clocks/*.rpt
+	status=0; for run in $(CLOCK_RUNS); do \
+	  CLOCK_MODE=$${run%_*} CLOCK_CORNER=$${run#*_} CLOCK_REPORT=$(CHECKS)/clocks/$$run.rpt \
+	    $(LAYOUT) scripts/check_clocks.tcl > $(CHECKS)/clocks/$$run.log 2>&1 || { status=1; grep -E "^Error" $(CHECKS)/clocks/$$run.log; }; \
+	  test -s $(CHECKS)/clocks/$$run.rpt || { status=1; echo "check-clocks: no report for $$run"; }; \
+	done; \
+	printf "%-6s %-3s %-44s %9s %9s\n" mode "" "clock figure (late arrival, ps)" measured limit; \
+	cat $(CHECKS)/clocks/*.rpt; \
+	test $$status -eq 0 || { echo "check-clocks: FAIL"; exit 1; }
+
+# Threshold-voltage mix
+check-vt: $(ROUTED) scripts/check_vt.tcl
+	mkdir -p $(CHECKS)
+	$(LAYOUT) scripts/check_vt.tcl > $(CHECKS)/vt.log 2>&1; status=$$?; \
+	  grep -E "^(cells|logic|all|vt check|Error)" $(CHECKS)/vt.log; \
+	  test $$status -eq 0 && grep -q "^vt check:" $(CHECKS)/vt.log || { echo "check-vt: FAIL"; exit 1; }
+
+# Outline and starting utilization
+check-utilization: $(ROUTED) $(BUILD)/floorplan/$(TOP).odb scripts/check_outline.tcl scripts/check_utilization.tcl
+	mkdir -p $(CHECKS)
+	status=0; \
+	$(LAYOUT) scripts/check_outline.tcl > $(CHECKS)/outline.log 2>&1 || status=1; \
+	grep -E "^(die|Error)" $(CHECKS)/outline.log || status=1; \
+	$(LAYOUT) scripts/check_utilization.tcl > $(CHECKS)/utilization.log 2>&1 || status=1; \
+	grep -E "^(floorplan|Error)" $(CHECKS)/utilization.log || status=1; \
+	test $$status -eq 0 || { echo "check-utilization: FAIL"; exit 1; }
+
+# Sustained workload of the testbench on the routed netlist
+netlist-workload: $(CHECK_NETLIST) $(CHECKS)/cells.v tb/anianiau_cfo_tb.sv $(SRAM_MODEL)
+	mkdir -p $(CHECKS)/workload
+	$(VERILATE) --top-module anianiau_cfo_tb --Mdir $(CHECKS)/workload/obj \
+	  $(CHECKS)/cells.v $(SRAM_MODEL) $(CHECK_NETLIST) tb/anianiau_cfo_tb.sv > $(CHECKS)/workload/build.log 2>&1 || \
+	  { tail -20 $(CHECKS)/workload/build.log; echo "netlist-workload: FAIL, build"; exit 1; }
+	$(CHECKS)/workload/obj/Vanianiau_cfo_tb +test=workload $(VERILATED_ARGS) > $(CHECKS)/workload/workload.log 2>&1; status=$$?; \
+	  grep -E "^(workload|FIGURE|BENCH)" $(CHECKS)/workload/workload.log > $(CHECKS)/netlist_workload.txt; \
+	  cat $(CHECKS)/netlist_workload.txt | tail -30; \
+	  test $$status -eq 0 && test "$$(grep -E '^BENCH' $(CHECKS)/workload/workload.log | tail -1)" = "BENCH PASS" && \
+	  grep -q "^FIGURE estimate_latency_cycles [0-9]" $(CHECKS)/workload/workload.log && \
+	  grep -q "^FIGURE loop_turnaround_cycles [0-9]" $(CHECKS)/workload/workload.log || \
+	  { echo "netlist-workload: FAIL, see $(CHECKS)/workload/workload.log"; exit 1; }

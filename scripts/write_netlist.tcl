@@ -1,0 +1,15 @@
+# Routed netlist without fill and taps: NETLIST=FILE laypnr -exit scripts/write_netlist.tcl
+
+source flow/settings.tcl
+set_thread_count 1
+read_db build/flow/route/$top.odb
+
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[$master getType] in {CORE_SPACER CORE_WELLTAP}} {
+      lappend physical [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical $::env(NETLIST)
