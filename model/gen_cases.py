@@ -331,9 +331,9 @@ def case_list():
     for n, (name, purpose, refusal) in enumerate(refusals):
         cases.append(Case(name, "commit refused: " + purpose, 20 + n, all_ru26(), refusal=refusal))
     cases += [
-        Case("strip_extremes", "35 RU26 users at low level, with two tones in the middle of "
-             "every RU set to values from -2048 to -1024 on one component, on both symbols and "
-             "every antenna", 40, all_ru26()[:35], level_dbfs=-30.0, craft=craft_extremes),
+        Case("strip_extremes", "35 RU26 users at low level, with one antenna of two tones in "
+             "the middle of every RU set to values from -2048 to -1024 on all four components",
+             40, all_ru26()[:35], level_dbfs=-30.0, craft=craft_extremes),
         Case("saturate_negative", "one 996-tone user whose conjugate sum saturates at -2^23 on "
              "both components, steps just inside and just past the bound and comes back to a "
              "small vector, and whose pilot sum saturates at -2^23 on both components", 41,
@@ -353,19 +353,25 @@ def set_tone(samples, symbol, antenna, tone, value):
 
 
 def craft_extremes(samples, tone_map, table):
-    """Two middle tones of each RU take an extreme value on one component and a moderate one
-    on the other, so that the angle of the conjugate sum follows the extreme value."""
-    slot = 0
+    """One antenna of two middle tones of each RU, which the canceller never corrects, takes
+    extreme values on all four components, so that the angle of the user's conjugate sum
+    follows each of them. For a user with P = 0 they sit on tones with L = -1 and reach the LTF
+    negation. For a user with P = 1 symbol 2 takes them after the LTF sign, so that they reach
+    the P-matrix negation as they are."""
+    count = 0
     for u in range(table.count):
         used = [k for k in range(table.first[u], table.last[u] + 1) if tone_map[k] != 0]
-        for k in (used[5], used[-6]):
-            for s in range(2):
-                for a in range(model.ANTENNAS):
-                    extreme = EXTREMES[(slot // 2) % len(EXTREMES)]
-                    moderate = 300 + 97 * (slot % 13) - 900 * (slot % 3 == 0)
-                    value = (extreme, moderate) if slot % 2 == 0 else (moderate, extreme)
-                    set_tone(samples, s, a, k, value)
-                    slot += 1
+        middle = used[3:-3]
+        if not table.psign[u]:
+            middle = [k for k in middle if tone_map[k] < 0]
+        for n, k in enumerate((middle[0], middle[-1])):
+            a = (u + 2 * n) % model.ANTENNAS
+            values = [EXTREMES[(count + 5 * e) % len(EXTREMES)] for e in range(4)]
+            count += 1
+            if table.psign[u]:
+                values[2:] = [min(v * tone_map[k], 2047) for v in values[2:]]
+            set_tone(samples, 0, a, k, values[:2])
+            set_tone(samples, 1, a, k, values[2:])
 
 
 def craft_negative_saturation(samples, tone_map, table):
@@ -600,12 +606,13 @@ def readme(cases, built, lanes, grouping, dc_check, reach_check):
         "results of every case hold for the LANES value in its header only.",
         "",
         "The last two cases overwrite the synthesized samples with planned values. In "
-        "``strip_extremes`` two middle tones of every RU, which the canceller never corrects, "
-        "carry -2048 or -2048 with one more bit set on one component and a moderate value on "
-        "the other, on both symbols and every antenna. The other tones are at -30 dBFS, so the "
-        "angle of each user's conjugate sum follows the extreme values through the sign strip, "
-        "and a negation that saturates the wrong value moves the CFO by several LSB. The table "
-        "has 35 users, so user 34 is the last. In ``saturate_negative`` the conjugate sum of the "
+        "``strip_extremes`` one antenna of two middle tones of every RU, which the canceller "
+        "never corrects, carries -2048 or -2048 with one more bit set on all four components. "
+        "For a user with P = 0 these tones have L = -1, and for a user with P = 1 symbol 2 "
+        "carries the values after the LTF sign, so each negation of the sign strip sees every "
+        "value. The other tones are at -30 dBFS, so the angle of each user's conjugate sum "
+        "follows the extreme values, and a negation that saturates the wrong value moves the "
+        "CFO by several LSB. The table has 35 users, so user 34 is the last. In ``saturate_negative`` the conjugate sum of the "
         "one user goes past -2^23 on both components, steps up by 2 and down by 1 inside the "
         "saturation bound, and comes back to (137, -211). On the way the imaginary part also "
         "steps 2 past the bound. A bound that is a few LSB off therefore changes the CFO. Its pilot sum saturates at -2^23 on both components. The path is "
