@@ -106,3 +106,4 @@ picture: $(BUILD)/place/$(TOP).def
 clean-flow:
 	rm -rf $(BUILD)
 include scripts/checks.mk
+include tb/bench.mk

@@ -31,8 +31,9 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload", "+test=ppdu_errors", "+test=commits", "+test=refusals",
-                 "+test=axil", "+test=core_reset", "+test=cfg_reset", "+test=reset_sweep"]
+    "plusargs": ["+test=workload", "+test=ppdu_errors", "+test=aborts", "+test=commits",
+                 "+test=refusals", "+test=axil", "+test=core_reset", "+test=cfg_reset",
+                 "+test=reset_sweep"]
   },
   "spec": "doc/specification.rst",
   "model": "model/cfo_model.py",

@@ -1,0 +1,29 @@
+# Reset runs of the testbench from a random start state, outside sign-off
+
+include tools/random_start.mk
+
+.PHONY: bench-random
+
+BENCH_RANDOM := build/bench_random
+BENCH_FILES = tb/models/ICGx1_ASAP7_75t_L.sv tb/models/fakeram_256x128.sv $(RTL_FILES) \
+  tb/anianiau_cfo_tb.sv
+RANDOM_SEEDS := 1 2 3
+RESET_RUNS := core_reset cfg_reset reset_sweep
+
+# A run passes when the simulator exits 0 and the bench prints BENCH PASS and no BENCH FAIL.
+bench-random:
+	mkdir -p $(BENCH_RANDOM)
+	@failed=0; \
+	for seed in $(RANDOM_SEEDS); do \
+	  for run in $(RESET_RUNS); do \
+	    log=$(BENCH_RANDOM)/$$run.seed$$seed.log; \
+	    if $(RANDOM_START_SIMULATE) $(call random_start,$$seed) $(BENCH_FILES) \
+	         +test=$$run +seed=$$seed > $$log 2>&1 && \
+	       grep -qx "BENCH PASS" $$log && ! grep -q "BENCH FAIL" $$log; then \
+	      echo "pass $$run seed $$seed"; \
+	    else \
+	      echo "FAIL $$run seed $$seed ($$log)"; grep -m 3 -E "BENCH FAIL|ERROR|rror" $$log; failed=1; \
+	    fi; \
+	  done; \
+	done; \
+	exit $$failed
