@@ -12,6 +12,8 @@ first placement, run 1     detailed place    -7.0      -7.0      not read  not r
                                                                                      run
 first placement, run 2     detailed place    +1.8      0         +24.6     not run   not    22,243
                                                                                      run
+own checks, one lane       route             not read  not read  not read  not read  not    not read
+                                                                                     read
 =========================  ================  ========  ========  ========  ========  =====  =============
 
-Records: ``first_placement.rst``.
+Records: ``first_placement.rst``, ``own_checks.rst``.
