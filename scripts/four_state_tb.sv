@@ -12,13 +12,19 @@ module four_state_tb;
   logic clk_cfg = 1'b0;
   logic rst_core_n = 1'b0;
   logic rst_cfg_n = 1'b0;
+  logic tone_tvalid = 1'b0;
   logic tone_tready;
+  logic [127:0] tone_tdata = '0;
+  logic tone_tlast = 1'b0;
   logic est_valid;
+  logic est_ready = 1'b1;
   logic [5:0] est_user;
   logic [15:0] est_cfo;
   logic [11:0] est_timing;
   logic est_last;
   logic est_error;
+  logic ctl_ppdu_start = 1'b0;
+  logic ctl_table_commit = 1'b0;
   logic axil_awvalid = 1'b0;
   logic axil_awready;
   logic [11:0] axil_awaddr = '0;
@@ -27,55 +33,21 @@ module four_state_tb;
   logic [31:0] axil_wdata = '0;
   logic [3:0] axil_wstrb = '0;
   logic axil_bvalid;
+  logic axil_bready = 1'b1;
   logic [1:0] axil_bresp;
   logic axil_arvalid = 1'b0;
   logic axil_arready;
   logic [11:0] axil_araddr = '0;
   logic axil_rvalid;
+  logic axil_rready = 1'b1;
   logic [31:0] axil_rdata;
   logic [1:0] axil_rresp;
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+  logic [15:0] scan_in = '0;
   logic [15:0] scan_out;
 
-  anianiau_cfo dut (
-    .clk_core (clk_core),
-    .clk_cfg (clk_cfg),
-    .rst_core_n (rst_core_n),
-    .rst_cfg_n (rst_cfg_n),
-    .tone_tvalid (1'b0),
-    .tone_tready (tone_tready),
-    .tone_tdata ('0),
-    .tone_tlast (1'b0),
-    .est_valid (est_valid),
-    .est_ready (1'b1),
-    .est_user (est_user),
-    .est_cfo (est_cfo),
-    .est_timing (est_timing),
-    .est_last (est_last),
-    .est_error (est_error),
-    .ctl_ppdu_start (1'b0),
-    .ctl_table_commit (1'b0),
-    .axil_awvalid (axil_awvalid),
-    .axil_awready (axil_awready),
-    .axil_awaddr (axil_awaddr),
-    .axil_wvalid (axil_wvalid),
-    .axil_wready (axil_wready),
-    .axil_wdata (axil_wdata),
-    .axil_wstrb (axil_wstrb),
-    .axil_bvalid (axil_bvalid),
-    .axil_bready (1'b1),
-    .axil_bresp (axil_bresp),
-    .axil_arvalid (axil_arvalid),
-    .axil_arready (axil_arready),
-    .axil_araddr (axil_araddr),
-    .axil_rvalid (axil_rvalid),
-    .axil_rready (1'b1),
-    .axil_rdata (axil_rdata),
-    .axil_rresp (axil_rresp),
-    .scan_en (1'b0),
-    .test_mode (1'b0),
-    .scan_in ('0),
-    .scan_out (scan_out)
-  );
+  anianiau_cfo dut (.*);
 
   // Clocks
   // clk_cfg toggles on every rising edge of clk_core, so both rise in one time step.
