@@ -81,7 +81,8 @@ detailed_placement
 # Balance clk_cfg to clk_core
 # Both trees must share one insertion delay, since crossing paths get one
 # core period and skew counts over the sinks of both clocks. clk_cfg has a
-# small tree, so buffers at its root make up the difference.
+# small tree, so buffers at its root make up the difference. They stand 3 um
+# apart, since abutted pins left nets that extraction found no wire on.
 set ::clock_tree_built 1
 read_sdc $sdc_file
 estimate_parasitics -placement
@@ -102,7 +103,7 @@ while {$gap > 10 && $delay_count < 16} {
   }
   [$buffer findITerm A] connect $root
   [$buffer findITerm Y] connect $net
-  $buffer setLocation [$root_box xMin] [expr {[$root_box yMax] + 2000}]
+  $buffer setLocation [expr {[$root_box xMin] + 3000 * $delay_count}] [expr {[$root_box yMax] + 3000}]
   $buffer setPlacementStatus PLACED
   global_connect
   estimate_parasitics -placement
