@@ -2,9 +2,11 @@ Own checks on the first one-lane routed design
 ==============================================
 
 We ran the project's own checks (``make -k own-checks``, scripts of commit
-6339873) on the routed database that the flow wrote at 23:49 UTC from the
-one-lane build, with the flow files of commit 7ea2ae5. That database has
-76,294 cells besides fill and taps, 15,729 flops and the eight SRAMs. The
+b6ca329) on the routed database that the flow wrote at 00:21 UTC from the
+one-lane build, with the flow files of commit 1c3fc41. That database has
+76,447 cells besides fill and taps, 15,729 flops and the eight SRAMs. The
+database before it (23:49 UTC, commit 7ea2ae5) gave the same verdicts, with
+figures within 2.3 ps and 0.05 points of these. The
 netlist checks simulate the netlist that the layout tool writes from it,
 with zero-delay cell models generated from the kit's Liberty functions
 (the kit's Verilog models name RVT cells only) and the behavioural SRAM of
@@ -26,13 +28,13 @@ figure                                          measured            limit       
 ==============================================  ==================  ====================  ===========
 scan chains shifted, flops in listed order      16, 15,725          every chain           pass
 control-output samples unknown after reset      0 of 1,804          0                     pass
-clk_core insertion delay, SS / FF               338.4 / 210.9 ps    350 ps                pass
-clk_cfg insertion delay, SS / FF                316.7 / 194.3 ps    350 ps                pass
-skew over the sinks of both clocks, SS / FF     41.1 / 29.2 ps      80 ps                 pass
-port registers from the mean, SS / FF (213)     21.6 / 13.5 ps      30 ps                 pass
+clk_core insertion delay, SS / FF               338.2 / 210.9 ps    350 ps                pass
+clk_cfg insertion delay, SS / FF                319.0 / 193.9 ps    350 ps                pass
+skew over the sinks of both clocks, SS / FF     41.7 / 29.6 ps      80 ps                 pass
+port registers from the mean, SS / FF (213)     21.0 / 13.4 ps      30 ps                 pass
 clock-tree slew                                 not measured        none in the SDC       not checked
-SLVT share, logic cells (4,359 of 76,294)       5.71%               25%                   pass
-SLVT share, with fill and taps                  2.05%               25%                   pass
+SLVT share, logic cells (4,404 of 76,447)       5.76%               25%                   pass
+SLVT share, with fill and taps                  2.08%               25%                   pass
 die, width over height                          1.4863              1.5 within a site     **fail**
 starting utilization of the floorplan           53.96%              54% within 1 point    pass
 estimate latency, netlist workload              12,352 cycles       13,440 cycles         pass
@@ -69,7 +71,8 @@ How each check was seen to fail
 -------------------------------
 
 Every fault was planted in a copy under ``build/checks/faults``, never in
-the design.
+the design. The faults were run on the database of 23:49 UTC, so their
+figures are from that database.
 
 =====================  ===============================================  ================================================
 check                  fault                                            seen
