@@ -338,6 +338,9 @@ def case_list():
              "both components, steps just inside and just past the bound and comes back to a "
              "small vector, and whose pilot sum saturates at -2^23 on both components", 41,
              ru996(), psign=1, craft=craft_negative_saturation),
+        Case("saturate_pilot", "one 996-tone user with every tone a pilot, whose pilot sum "
+             "saturates at -2^23 on both components, steps just inside and just past the bound "
+             "and comes back to a small vector", 42, ru996(), craft=craft_pilot_saturation),
     ]
     return cases
 
@@ -454,6 +457,59 @@ def build(case, lanes):
     outcome = model.run_case(writes, beats, lanes)
     case_file = model.CaseFile(lanes, writes, beats, outcome.flags, outcome.results)
     return case_file, outcome, truth
+
+
+def craft_pilot_saturation(samples, tone_map, table):
+    """Symbol 1 is zero, so only the symbol 2 products of adjacent pilots add into the pilot
+    sum. A coarse tone turns every antenna's x2 = (+-2047, +-2047) by -90 or 180 degrees on the
+    way down and by 0 or +90 degrees on the way up, adding 16,368 to one component. A fine
+    tone puts the step f on antenna 0 between a tone with x2 = (512, 0) and a tone with
+    x2 = 0, so that f is added exactly."""
+    u = 0
+    used = [k for k in range(table.first[u], table.last[u] + 1) if tone_map[k] != 0]
+    second_sign = -1 if table.psign[u] else 1
+    zero = [(0, 0)] * model.ANTENNAS
+    tones = []
+    pilot_sum = [0, 0]
+
+    def add(product):
+        for part in range(2):
+            pilot_sum[part] = model.sat(pilot_sum[part] + product[part], model.ACC_BITS)
+
+    def coarse(turns):
+        x, y = 2047, 2047
+        tones.append([(x, y)] * model.ANTENNAS)
+        for turn in turns:
+            x, y = {-90: (y, -x), 180: (-x, -y), 0: (x, y), 90: (-y, x)}[turn]
+            tones.append([(x, y)] * model.ANTENNAS)
+            product = {-90: (0, -16368), 180: (-16368, 0), 0: (16368, 0), 90: (0, 16368)}[turn]
+            for _ in range(model.ANTENNAS):
+                add(product)
+
+    def fine(step):
+        tones.extend([zero, [(512, 0)] + zero[1:], [step] + zero[1:], zero])
+        add(step)
+
+    # down past -2^23, +2 on the real part inside the bound, -2 on the imaginary part past it
+    coarse([-90, 180] * 130)
+    fine((2, 0))
+    fine((0, -2))
+
+    # back up, then fine steps to (5, -3), small enough that a 2 LSB change moves the timing
+    coarse([0, 90] * 128)
+    while pilot_sum != [5, -3]:
+        fine(tuple(max(-2047, min(2047, target - now))
+                   for target, now in zip((5, -3), pilot_sum)))
+    assert len(tones) <= len(used)
+
+    samples[:, :, :] = 0
+    for k, values in zip(used, tones):
+        table.pilot[k] = True
+        for a, x2 in enumerate(values):
+            sign = tone_map[k] * second_sign
+            set_tone(samples, 1, a, k, (sign * x2[0], sign * x2[1]))
+    for k in used[len(tones):]:
+        table.pilot[k] = False
 
 
 # README
@@ -605,7 +661,7 @@ def readme(cases, built, lanes, grouping, dc_check, reach_check):
         f"again, so the final CFO depends on the antenna grouping: {grouped}. The expected "
         "results of every case hold for the LANES value in its header only.",
         "",
-        "The last two cases overwrite the synthesized samples with planned values. In "
+        "The last three cases overwrite the synthesized samples with planned values. In "
         "``strip_extremes`` one antenna of two middle tones of every RU, which the canceller "
         "never corrects, carries -2048 or -2048 with one more bit set on all four components. "
         "For a user with P = 0 these tones have L = -1, and for a user with P = 1 symbol 2 "
@@ -615,9 +671,13 @@ def readme(cases, built, lanes, grouping, dc_check, reach_check):
         "CFO by several LSB. The table has 35 users, so user 34 is the last. In ``saturate_negative`` the conjugate sum of the "
         "one user goes past -2^23 on both components, steps up by 2 and down by 1 inside the "
         "saturation bound, and comes back to (137, -211). On the way the imaginary part also "
-        "steps 2 past the bound. A bound that is a few LSB off therefore changes the CFO. Its pilot sum saturates at -2^23 on both components. The path is "
-        "planned for LANES = 1, where every antenna is its own group. Neither case is in the "
-        "table below, because their samples no longer follow the signal model.",
+        "steps 2 past the bound. A bound that is a few LSB off therefore changes the CFO. Its "
+        "pilot sum saturates at -2^23 on both components. ``saturate_pilot`` takes the pilot "
+        "sum of one user along the same kind of path, with every tone a pilot and symbol 1 at "
+        "zero, and brings it back to (5, -3), so that a 2 LSB change moves the timing. The "
+        "paths are planned for LANES = 1, where every antenna is its own group. None of the "
+        "three cases is in the table below, because their samples no longer follow the signal "
+        "model.",
         "",
         "Estimation error",
         "----------------",
