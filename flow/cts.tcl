@@ -81,8 +81,9 @@ detailed_placement
 # Balance clk_cfg to clk_core
 # Both trees must share one insertion delay, since crossing paths get one
 # core period and skew counts over the sinks of both clocks. clk_cfg has a
-# small tree, so buffers at its root make up the difference. They stand 3 um
-# apart, since abutted pins left nets that extraction found no wire on.
+# small tree, so buffers at its root make up the difference. Buffers and nets
+# get names of their own: sign-off extraction found no wire on nets that had
+# the name of an instance.
 set ::clock_tree_built 1
 read_sdc $sdc_file
 estimate_parasitics -placement
@@ -94,9 +95,9 @@ set gap [expr {[mean_clock_arrival clk_core slow] - [mean_clock_arrival clk_cfg 
 while {$gap > 10 && $delay_count < 16} {
   incr delay_count
   set loads [$root getITerms]
-  set net [odb::dbNet_create $block clk_cfg_delay_$delay_count]
+  set net [odb::dbNet_create $block clk_cfg_delayed_$delay_count]
   $net setSigType CLOCK
-  set buffer [odb::dbInst_create $block $delay_master clk_cfg_delay_$delay_count]
+  set buffer [odb::dbInst_create $block $delay_master clk_cfg_delay_buffer_$delay_count]
   foreach iterm $loads {
     $iterm disconnect
     $iterm connect $net
