@@ -22,8 +22,12 @@ read_liberty $nldm/fakeram_256x128.lib
 
 # Cells
 # Only flops with a scan twin are mapped (DFFHQNx1..x3 become SDFHx1..x3 after
-# the floorplan). The asynchronous-clear flop stays for the reset synchronizers.
-set_dont_use {*DFFHQx4* *DFFLQ* *SDF* *DHL* *DLL* *DFFHQNV* *DFFHQNH2V*}
+# the floorplan).
+set_dont_use {*DFFHQx4* *DFFLQ* *SDF* *DHL* *DLL*}
+
+# SLVT is held to logic gates. Buffers, inverters and flops stay LVT, which
+# keeps the SLVT share under the specification's 25% with room for repair.
+set_dont_use {INV*_ASAP7_75t_SL BUF*_ASAP7_75t_SL HB*_ASAP7_75t_SL CKINV*_ASAP7_75t_SL *DFF*_ASAP7_75t_SL}
 
 # Registers
 # Equal registers are kept apart so that the cloned sequencer and CFO
