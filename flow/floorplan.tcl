@@ -36,22 +36,30 @@ if {[llength $srams] != 8} {
 
 set row_height 0.27
 set site_width 0.054
+
+# The die is the 3:2 outline. With a margin m on every side and aspect r the
+# core obeys w = r h + c with c = 2 m (r - 1), and w h = A, which gives h.
+# The rows then set
+# the die's height, the die's width follows it exactly, and the east and west
+# margins take up what the site grid leaves.
 set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_width [expr {sqrt($core_area * $aspect)}]
-set core_height [expr {$core_area / $core_width}]
-set rows [expr {int(ceil($core_height / $row_height))}]
-set sites [expr {int(ceil($core_width / $site_width))}]
-set core_width [expr {$sites * $site_width}]
+set offset [expr {2 * $core_margin * ($aspect - 1)}]
+set core_height [expr {(sqrt($offset * $offset + 4 * $aspect * $core_area) - $offset) / (2 * $aspect)}]
+set rows [expr {int(round($core_height / $row_height))}]
 set core_height [expr {$rows * $row_height}]
-puts [format "core %.2f x %.2f um, cells %.0f um2, macros %.0f um2, utilization %.3f" \
-  $core_width $core_height $cell_area $macro_area \
+set die_height [expr {$core_height + 2 * $core_margin}]
+set die_width [expr {round($aspect * $die_height * 1000) / 1000.0}]
+set sites [expr {int(floor(($die_width - 2 * $core_margin) / $site_width))}]
+set core_width [expr {$sites * $site_width}]
+set side_margin [expr {round(($die_width - $core_width) / 2 * 1000) / 1000.0}]
+set die_width [expr {$core_width + 2 * $side_margin}]
+puts [format "die %.3f x %.3f um, core %.2f x %.2f um, cells %.0f um2, macros %.0f um2, utilization %.3f" \
+  $die_width $die_height $core_width $core_height $cell_area $macro_area \
   [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
-set die_width [expr {$core_width + 2 * $core_margin}]
-set die_height [expr {$core_height + 2 * $core_margin}]
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
+  -core_area [list $side_margin $core_margin [expr {$side_margin + $core_width}] [expr {$core_margin + $core_height}]]
 source $tracks_script
 set_routing_layers -signal M2-M7
 
@@ -66,7 +74,7 @@ set pitch [expr {$core_width / 4.0}]
 if {$pitch < $pair_width + 2 * $sram_halo} {
   error [format "core width %.2f um leaves no room for four SRAM pairs of %.2f um" $core_width $pair_width]
 }
-set core_left $core_margin
+set core_left $side_margin
 set core_top [expr {$core_margin + $core_height}]
 # The SRAM pins are M4 bars on the macro's 48 nm grid, so the macros stand on
 # multiples of the M4 and M5 track pitch, or the router finds no way into them.

@@ -42,8 +42,10 @@ if {abs($start_utilization - $utilization) > 0.01} {
 }
 set core_width [um [$core dx]]
 set core_height [um [$core dy]]
-if {abs($core_width / $core_height - $aspect) > 0.02} {
-  fail [format "core %.2f x %.2f um is not %.1f to 1" $core_width $core_height $aspect]
+set die_width [um [$die dx]]
+set die_height [um [$die dy]]
+if {abs($die_width - $aspect * $die_height) > 0.054} {
+  fail [format "die %.3f x %.3f um is not %.1f to 1 within a site" $die_width $die_height $aspect]
 }
 
 # SRAMs
@@ -415,8 +417,8 @@ if {$stage ne "floorplan"} {
   }
 }
 
-puts [format "stage %s: starting utilization %.3f, core %.2f x %.2f um, %d placed cells" \
-  $stage $start_utilization $core_width $core_height $placed_cells]
+puts [format "stage %s: starting utilization %.3f, die %.3f x %.3f um, core %.2f x %.2f um, %d placed cells" \
+  $stage $start_utilization $die_width $die_height $core_width $core_height $placed_cells]
 if {[llength $failures]} {
   foreach failure $failures {
     puts "FAIL $failure"
