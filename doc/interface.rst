@@ -56,7 +56,10 @@ A transfer happens on each edge where ``est_valid`` and ``est_ready`` are high. 
 ``est_valid`` is high and ``est_ready`` low, every estimate output holds. ``est_error`` is high
 only together with ``est_last``, and then ``est_user``, ``est_cfo`` and ``est_timing`` are zero.
 While ``est_valid`` is low, ``est_user``, ``est_cfo``, ``est_timing``, ``est_last`` and
-``est_error`` are all zero.
+``est_error`` are all zero. The one exception is the entry into a core reset: ``est_valid`` falls
+with the ``rst_core_n`` pin, but the other estimate outputs can keep the values of the transfer
+that was being offered until the core's synchronized reset clears them, at most three ``clk_core``
+edges after the pin fell.
 
 Control inputs
 ~~~~~~~~~~~~~~
