@@ -1,0 +1,79 @@
+# Hand-off views of the routed design, included by the Makefile
+
+.PHONY: views views-check clean-views
+
+VIEWS := build/views
+VIEWS_THREADS ?= 4
+# The views come from the last stage after routing. A later stage that keeps
+# the same file names can be named here, e.g. make views VIEWS_STAGE=final.
+VIEWS_STAGE ?= route
+VIEWS_DEF = $(BUILD)/$(VIEWS_STAGE)/$(TOP).def
+VIEWS_DB = $(BUILD)/$(VIEWS_STAGE)/$(TOP).odb
+VIEWS_FILES = $(addprefix $(VIEWS)/$(TOP),.gds .lef .v .ss.lib .ff.lib .ss.spef .ff.spef .ss.sdc .ff.sdc)
+VIEWS_ENV = VIEWS_DIR=$(VIEWS) VIEWS_DB=$(VIEWS_DB) VIEWS_THREADS=$(VIEWS_THREADS)
+
+views: views-check
+
+# The sessions run one at a time, so the views never take more than
+# VIEWS_THREADS threads, even under make -j.
+.NOTPARALLEL: views-check
+
+# Constraints without the input drivers
+$(VIEWS)/views_input.sdc: $(SDC)
+	mkdir -p $(VIEWS)
+	grep -v -E '^[[:space:]]*set_driving_cell' $(SDC) > $@
+	! grep -q set_driving_cell $@
+
+# GDS, as the flow streamed it with the SRAMs as empty references
+$(VIEWS)/$(TOP).gds: $(VIEWS_DEF)
+	mkdir -p $(VIEWS)
+	cp $(BUILD)/$(VIEWS_STAGE)/$(TOP).gds $@
+
+# Abstract LEF, netlist and port list
+$(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEWS)/ports.txt &: $(VIEWS_DEF) flow/views_abstract.tcl flow/settings.tcl
+	mkdir -p $(VIEWS)
+	$(VIEWS_ENV) $(LAYOUT) flow/views_abstract.tcl > $(VIEWS)/abstract.log 2>&1 || { tail -20 $(VIEWS)/abstract.log; exit 1; }
+
+# Liberty, SPEF and SDC, one session for each corner
+$(VIEWS)/$(TOP).%.lib $(VIEWS)/$(TOP).%.spef $(VIEWS)/$(TOP).%.sdc: $(VIEWS_DEF) $(VIEWS)/views_input.sdc flow/views.tcl flow/settings.tcl
+	$(VIEWS_ENV) VIEWS_CORNER=$* VIEWS_SDC=$(VIEWS)/views_input.sdc \
+	  $(LAYOUT) flow/views.tcl > $(VIEWS)/timing_$*.log 2>&1 || { tail -20 $(VIEWS)/timing_$*.log; exit 1; }
+	grep -E "^(corner|worst slack|tns)" $(VIEWS)/timing_$*.log
+
+# Checks of every view. Both corners use the kit's one RC model. The extractor
+# reduces a few nets differently with each corner's libraries, but every net's
+# total capacitance must agree between the two SPEF files. A fault can be planted in a copy of a view under
+# build/views/ and given here, e.g. VIEWS_CHECK_LEF=build/views/faults/cut.lef.
+VIEWS_CHECK_LEF ?= $(VIEWS)/$(TOP).lef
+VIEWS_CHECK_SS_LIB ?= $(VIEWS)/$(TOP).ss.lib
+VIEWS_CHECK_FF_LIB ?= $(VIEWS)/$(TOP).ff.lib
+VIEWS_CHECK_NETLIST ?= $(VIEWS)/$(TOP).v
+VIEWS_CHECK_GDS ?= $(VIEWS)/$(TOP).gds
+# The corner stands for % in the SPEF's name.
+VIEWS_CHECK_SPEF ?= $(VIEWS)/$(TOP).%.spef
+VIEWS_PYTHON ?= $(or $(PYTHON_EXE),python3)
+views-check: $(VIEWS_FILES) $(VIEWS)/ports.txt flow/views_check.tcl flow/views_check_netlist.tcl flow/views_gds.py
+	mkdir -p $(VIEWS)/check
+	$(VIEWS_PYTHON) flow/views_gds.py --gds $(VIEWS_CHECK_GDS) --ports $(VIEWS)/ports.txt --top $(TOP) \
+	  --macro fakeram_256x128 --macro-count 8
+	VIEWS_DIR=$(VIEWS) VIEWS_LEF=$(VIEWS_CHECK_LEF) VIEWS_SS_LIB=$(VIEWS_CHECK_SS_LIB) VIEWS_FF_LIB=$(VIEWS_CHECK_FF_LIB) \
+	  openroad -no_init -exit flow/views_check.tcl > $(VIEWS)/check/views.log 2>&1 || { grep -E "^(FAIL|Error)" $(VIEWS)/check/views.log | head -40; exit 1; }
+	grep -E "^(design|lef|unconnected|liberty|clock-to-output|inputs|views check)" $(VIEWS)/check/views.log
+	for corner in ss ff; do \
+	  log=$(VIEWS)/check/netlist_$$corner.log; \
+	  VIEWS_DIR=$(VIEWS) VIEWS_CORNER=$$corner VIEWS_NETLIST=$(VIEWS_CHECK_NETLIST) \
+	    VIEWS_SPEF=$(subst %,$$corner,$(VIEWS_CHECK_SPEF)) VIEWS_SDC_OUT=$(VIEWS)/$(TOP).$$corner.sdc \
+	    openroad -no_init -exit flow/views_check_netlist.tcl > $$log 2>&1 || { grep -E "^(FAIL|Error)" $$log | head -40; exit 1; }; \
+	  grep -E "^(netlist|spef|worst slack|views netlist)" $$log; \
+	done
+	for corner in ss ff; do \
+	  awk '/^\*D_NET/ {print $$2, $$3}' $(subst %,$$corner,$(VIEWS_CHECK_SPEF)) > $(VIEWS)/check/net_caps_$$corner.txt; \
+	done
+	paste -d' ' $(VIEWS)/check/net_caps_ss.txt $(VIEWS)/check/net_caps_ff.txt | awk ' \
+	  $$1 != $$3 { print "spef corners: net " $$1 " against " $$3; bad++; next } \
+	  { nets++; limit = 0.001 * ($$2 > $$4 ? $$2 : $$4); if ($$2 - $$4 > limit || $$4 - $$2 > limit) { print "spef corners: " $$1 " " $$2 " against " $$4; bad++ } } \
+	  END { print "spef corners: " nets + 0 " nets, " bad + 0 " differ in total capacitance"; exit (bad || !nets) }'
+	@echo "views: ok, in $(VIEWS)/"
+
+clean-views:
+	rm -rf $(VIEWS)
