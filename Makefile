@@ -107,3 +107,4 @@ clean-flow:
 	rm -rf $(BUILD)
 include scripts/checks.mk
 include tb/bench.mk
+include flow/views.mk
