@@ -1,19 +1,20 @@
 Runs
 ====
 
-Setup and hold at SS with ideal clocks (no clock tree yet), 5% OCV and 27 ps
-of setup uncertainty. Overflow and DRC need global and detailed routing,
-which have not been run. Area is the placed cell and SRAM area.
+Placed runs give setup and hold at SS with ideal clocks, 5% OCV and 27 ps of
+setup uncertainty. The routed run gives sign-off's worst setup and hold over
+SS, TT and FF with extracted parasitics. Area is the cell and SRAM area
+without fill.
 
-=========================  ================  ========  ========  ========  ========  =====  =============
-run                        stage reached     WNS (ps)  TNS (ps)  hold (ps) overflow  DRC    area (um2)
-=========================  ================  ========  ========  ========  ========  =====  =============
-first placement, run 1     detailed place    -7.0      -7.0      not read  not run   not    22,272
-                                                                                     run
-first placement, run 2     detailed place    +1.8      0         +24.6     not run   not    22,243
-                                                                                     run
-own checks, one lane       route             not read  not read  not read  not read  not    not read
-                                                                                     read
-=========================  ================  ========  ========  ========  ========  =====  =============
+======================  ==============  ========  ========  =========  ========  ========  ==========
+run                     stage reached   WNS (ps)  TNS (ps)  hold (ps)  overflow  DRC       area (um2)
+======================  ==============  ========  ========  =========  ========  ========  ==========
+first placement, run 1  detailed place  -7.0      -7.0      not read   not run   not run   22,272
+first placement, run 2  detailed place  +1.8      0         +24.6      not run   not run   22,243
+own checks, one lane    route           not read  not read  not read   not read  not read  not read
+routed, one lane        route and fill  +36.9     0         +8.4       none      0         22,242
+======================  ==============  ========  ========  =========  ========  ========  ==========
 
-Records: ``first_placement.rst``, ``own_checks.rst``.
+The routed run's overflow is what the global router reported, which was none.
+
+Records: ``first_placement.rst``, ``own_checks.rst``, ``routed_one_lane.rst``.
