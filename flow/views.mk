@@ -49,8 +49,9 @@ VIEWS_CHECK_SS_LIB ?= $(VIEWS)/$(TOP).ss.lib
 VIEWS_CHECK_FF_LIB ?= $(VIEWS)/$(TOP).ff.lib
 VIEWS_CHECK_NETLIST ?= $(VIEWS)/$(TOP).v
 VIEWS_CHECK_GDS ?= $(VIEWS)/$(TOP).gds
-# The corner stands for % in the SPEF's name.
+# The corner stands for % in the names of the SPEF and SDC.
 VIEWS_CHECK_SPEF ?= $(VIEWS)/$(TOP).%.spef
+VIEWS_CHECK_SDC ?= $(VIEWS)/$(TOP).%.sdc
 VIEWS_PYTHON ?= $(or $(PYTHON_EXE),python3)
 views-check: $(VIEWS_FILES) $(VIEWS)/ports.txt flow/views_check.tcl flow/views_check_netlist.tcl flow/views_gds.py
 	mkdir -p $(VIEWS)/check
@@ -62,8 +63,9 @@ views-check: $(VIEWS_FILES) $(VIEWS)/ports.txt flow/views_check.tcl flow/views_c
 	for corner in ss ff; do \
 	  log=$(VIEWS)/check/netlist_$$corner.log; \
 	  VIEWS_DIR=$(VIEWS) VIEWS_CORNER=$$corner VIEWS_NETLIST=$(VIEWS_CHECK_NETLIST) \
-	    VIEWS_SPEF=$(subst %,$$corner,$(VIEWS_CHECK_SPEF)) VIEWS_SDC_OUT=$(VIEWS)/$(TOP).$$corner.sdc \
+	    VIEWS_SPEF=$(subst %,$$corner,$(VIEWS_CHECK_SPEF)) VIEWS_SDC_OUT=$(subst %,$$corner,$(VIEWS_CHECK_SDC)) \
 	    openroad -no_init -exit flow/views_check_netlist.tcl > $$log 2>&1 || { grep -E "^(FAIL|Error)" $$log | head -40; exit 1; }; \
+	  ! grep -E "^\[WARNING STA-[0-9]+\] .* not found" $$log || { echo "views: the $$corner SDC names objects that the netlist lacks"; exit 1; }; \
 	  grep -E "^(netlist|spef|worst slack|views netlist)" $$log; \
 	done
 	for corner in ss ff; do \

@@ -206,7 +206,7 @@ foreach port [lsort -dictionary [lmap output [all_outputs] {get_name $output}]] 
     }
   }
   if {[dict size $arrival] < 2} {
-    fail "$port has a clocked arc at [dict keys $arrival] of ss and ff"
+    fail "$port lacks a clocked arc at a corner (found at: [expr {[dict size $arrival] ? [dict keys $arrival] : "none"}])"
     continue
   }
   incr compared
