@@ -42,8 +42,9 @@ $(VIEWS)/$(TOP).%.lib $(VIEWS)/$(TOP).%.spef $(VIEWS)/$(TOP).%.sdc: $(VIEWS_DEF)
 
 # Checks of every view. Both corners use the kit's one RC model. The extractor
 # reduces a few nets differently with each corner's libraries, but every net's
-# total capacitance must agree between the two SPEF files. A fault can be planted in a copy of a view under
-# build/views/ and given here, e.g. VIEWS_CHECK_LEF=build/views/faults/cut.lef.
+# total capacitance must agree between the two SPEF files.
+# A fault can be planted in a copy of a view under build/views/ and given
+# here, e.g. VIEWS_CHECK_LEF=build/views/faults/cut.lef.
 VIEWS_CHECK_LEF ?= $(VIEWS)/$(TOP).lef
 VIEWS_CHECK_SS_LIB ?= $(VIEWS)/$(TOP).ss.lib
 VIEWS_CHECK_FF_LIB ?= $(VIEWS)/$(TOP).ff.lib
