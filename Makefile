@@ -7,7 +7,7 @@ RTL_FILES = $(shell tclsh flow/design_files.tcl design.json)
 SDC := constraints/anianiau_cfo.sdc
 SETUP := flow/settings.tcl flow/setup.tcl $(SDC)
 
-.PHONY: all synth floorplan global-place place cts route early check-floorplan eqcheck ci-flow ci picture clean-flow FORCE
+.PHONY: all model-test cases signoff synth floorplan global-place place cts route early check-floorplan eqcheck ci-flow ci picture clean-flow FORCE
 all: place
 
 include tools/tools.mk
@@ -92,12 +92,27 @@ check-floorplan: $(BUILD)/$(CHECK_STAGE)/$(TOP).def $(BUILD)/floorplan/$(TOP).de
 
 ci-flow: global-place
 
-ci:
-	signoff run signoff/$(TOP).toml --only lock,design,bench --out build/signoff/ci
+ci: model-test
+	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage --out build/signoff/ci
 	$(MAKE) ci-flow
 	$(MAKE) eqcheck
 	$(MAKE) early EARLY_DEF=$(BUILD)/global_place/$(TOP).def
 	$(MAKE) check-floorplan CHECK_STAGE=global_place
+
+# Reference model and its cases
+model-test:
+	python3 model/test_model.py
+
+cases:
+	python3 model/gen_cases.py --lanes $(LANES)
+
+# Whole sign-off: every stage to GDS, the views, the sign-off command and the
+# project's own checks. Every part runs, and any failure fails the target.
+signoff: route
+	status=0; \
+	signoff run signoff/$(TOP).toml --out build/signoff/$(TOP) || status=1; \
+	$(MAKE) -k own-checks views || status=1; \
+	exit $$status
 
 # Layout picture of the placed design
 picture: $(BUILD)/place/$(TOP).def
