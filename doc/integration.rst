@@ -56,6 +56,8 @@ Power
 -----
 
 The macro's supply pins are its M7 straps (VDD and VSS). The baseband's M8 straps cross them and
-feed the macro through vias at the crossings. The static IR-drop figure of the macro's sign-off
+feed the macro through vias at the crossings. The macro's IR-drop analysis assumes baseband M8
+straps of each rail at a pitch of 21.6 um over the whole macro; a coarser baseband grid feeds the
+macro at fewer points and raises its drop. The static IR-drop figure of the macro's sign-off
 takes those crossings as its feed points, with each SRAM at 1.5 mW, and is held to 2% per rail.
 The baseband's own drop down to M8 adds to it, so the baseband must budget its share of the total.
