@@ -56,7 +56,7 @@ VIEWS_CHECK_SDC ?= $(VIEWS)/$(TOP).%.sdc
 VIEWS_PYTHON ?= $(or $(PYTHON_EXE),python3)
 views-check: $(VIEWS_FILES) $(VIEWS)/ports.txt flow/views_check.tcl flow/views_check_netlist.tcl flow/views_gds.py
 	mkdir -p $(VIEWS)/check
-	$(VIEWS_PYTHON) flow/views_gds.py --gds $(VIEWS_CHECK_GDS) --ports $(VIEWS)/ports.txt --top $(TOP) \
+	$(VIEWS_PYTHON) flow/views_gds.py --gds $(VIEWS_CHECK_GDS) --lef $(VIEWS_CHECK_LEF) --ports $(VIEWS)/ports.txt --top $(TOP) \
 	  --macro fakeram_256x128 --macro-count 8
 	VIEWS_DIR=$(VIEWS) VIEWS_LEF=$(VIEWS_CHECK_LEF) VIEWS_SS_LIB=$(VIEWS_CHECK_SS_LIB) VIEWS_FF_LIB=$(VIEWS_CHECK_FF_LIB) \
 	  openroad -no_init -exit flow/views_check.tcl > $(VIEWS)/check/views.log 2>&1 || { grep -E "^(FAIL|Error)" $(VIEWS)/check/views.log | head -40; exit 1; }

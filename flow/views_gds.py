@@ -1,12 +1,15 @@
-"""Check of the hand-off GDS against the routed design's outline and ports."""
+"""Hand-off GDS against the design's outline and ports and the abstract's pins."""
 
 import argparse
+import re
 import sys
 
 import klayout.db as kdb
 
 # GDS layers of M8, M9 and the vias to them, which the top keeps for its grid
 TOP_LAYERS = {75: "V7", 80: "M8", 85: "V8", 90: "M9"}
+# GDS layers of the block's own metals, whose labels name the pins
+SIGNAL_LAYERS = {19: "M1", 20: "M2", 30: "M3", 40: "M4", 50: "M5", 60: "M6", 70: "M7"}
 
 
 def read_ports(path):
@@ -26,10 +29,31 @@ def read_ports(path):
     return outline, ports
 
 
+def read_lef_pins(path):
+    """Pin rectangles of the abstract, as {pin: [(layer, x1, y1, x2, y2)]}."""
+    with open(path) as handle:
+        text = handle.read()
+    pins = {}
+    for match in re.finditer(r"^  PIN (\S+)\n(.*?)^  END \1$", text, re.S | re.M):
+        rects = []
+        layer = None
+        for line in match.group(2).splitlines():
+            words = line.replace(";", " ").split()
+            if words[:1] == ["LAYER"]:
+                layer = words[1]
+            elif words[:1] == ["RECT"]:
+                rects.append((layer, *map(float, words[1:5])))
+        pins[match.group(1)] = rects
+    if not pins:
+        raise ValueError(f"{path}: no pins")
+    return pins
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--gds", required=True)
     parser.add_argument("--ports", required=True)
+    parser.add_argument("--lef", required=True)
     parser.add_argument("--top", required=True)
     parser.add_argument("--macro", required=True)
     parser.add_argument("--macro-count", type=int, required=True)
@@ -75,15 +99,30 @@ def main():
         if count:
             failures.append(f"{count} shapes on {TOP_LAYERS[info.layer]} ({info.layer}/{info.datatype})")
 
-    # Port labels
-    labels = set()
+    # Port labels, each inside a pin shape of the abstract on its own metal
+    labels = {}
     for index in layout.layer_indexes():
+        metal = SIGNAL_LAYERS.get(layout.get_info(index).layer, "other")
         for shape in top.shapes(index).each(kdb.Shapes.STexts):
-            labels.add(shape.text_string)
+            position = shape.dtext.position()
+            labels.setdefault(shape.text_string, []).append((metal, position.x, position.y))
     missing = sorted(name for name in ports if name not in labels)
     print(f"port labels: {len(ports) - len(missing)} of {len(ports)} ports")
     if missing:
         failures.append(f"{len(missing)} ports without a label, first {missing[:5]}")
+    lef_pins = read_lef_pins(args.lef)
+    astray = []
+    for name in ports:
+        rects = lef_pins.get(name, [])
+        inside = any(
+            metal == layer and x1 - 0.001 <= x <= x2 + 0.001 and y1 - 0.001 <= y <= y2 + 0.001
+            for metal, x, y in labels.get(name, [])
+            for layer, x1, y1, x2, y2 in rects)
+        if not inside:
+            astray.append(name)
+    print(f"labels on a LEF pin shape: {len(ports) - len(astray)} of {len(ports)} ports")
+    if astray:
+        failures.append(f"{len(astray)} ports whose label lies on no LEF pin shape, first {sorted(astray)[:5]}")
 
     for failure in failures:
         print(f"views gds: {failure}")
