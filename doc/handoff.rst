@@ -72,8 +72,9 @@ that wrote it and fails on any mismatch.
 ==================================================================  =========================
 check                                                               result
 ==================================================================  =========================
-GDS: one top cell, nothing outside the outline, 8 empty SRAM        pass
+GDS: one top cell, nothing outside the outline, 8 empty SRAM        pass, 317 labels
 references, nothing on V7, M8, V8 or M9, a label for each port
+on that port's LEF pin shape and metal
 LEF: class BLOCK, size equal to the outline, one pin for each       pass, 315 pins
 signal port with the same direction, each pin on M1 to M7 at an
 edge, VDD and VSS, obstructions on M1 to M7 and nowhere above
@@ -83,18 +84,19 @@ propagated clocks: SS slower than FF
 setup arc at both corners on every connected functional input       pass, 194 inputs
 netlist: the same ports as the routed design, linked with the kit   pass, 75,698 instances
 SDC of each corner: read on the netlist, every object found         pass
-SPEF of each corner: parasitics on every driver of a loaded net     pass (209 unloaded adder
-                                                                    outputs have none)
+SPEF of each corner: parasitics on every driver of a loaded net     pass (209 drivers of
+                                                                    unloaded nets have none)
 SPEF at SS and FF: same nets, same total capacitance within 0.1%    pass, 78,609 nets
 ==================================================================  =========================
 
 Each check was seen to fail on a planted fault, given through the ``VIEWS_CHECK_*`` variables of
-``flow/views.mk``. The faults were a LEF without the ``est_valid`` pin, an SS model without the
-``est_last`` pin, SS and FF models swapped (95 outputs reported as faster at SS), a GDS with a shape
-on M8, a netlist without the ``est_error`` port, an SDC with a false path to a register that does
-not exist, a SPEF with one net's capacitance doubled, and a SPEF without one loaded net. The
-setup-arc check failed first on the four AXI4-Lite address bits below the word, which the design
-leaves unconnected, and now skips every input that has no cell pin behind it.
+``flow/views.mk``. The faults were a LEF without the ``est_valid`` pin, a LEF with that pin moved
+by 1 um, an SS model without the ``est_last`` pin, SS and FF models swapped (all 95 outputs
+reported as faster at SS), a GDS with a shape on M8, a netlist without the ``est_error`` port, an
+SDC with a false path to a register that does not exist, a SPEF with one net's capacitance
+doubled, and a SPEF without one loaded net. The setup-arc check failed first on the four AXI4-Lite
+address bits below the word, which the design leaves unconnected, and now skips every input that
+has no cell pin behind it.
 
 Figures of the run
 ------------------
@@ -118,9 +120,8 @@ The two timers do not rank the setup paths alike at SS. On the endpoint that bot
 a CORDIC stage-1 path at 6.36 ps that the read-back does not list first. The models come from the
 writing session.
 
-Not checked here: the LEF against the GDS beyond the outline and port labels, the model's arcs
-against flat timing of a top, and the IR drop and DRC of the GDS, which belong to the block's
-sign-off.
+Not checked here: the LEF's obstructions against the GDS, the model's arcs against flat timing of
+a top, and the IR drop and DRC of the GDS, which belong to the block's sign-off.
 
 Rebuilding
 ----------
