@@ -47,8 +47,8 @@ The constraints are ``constraints/anianiau_cfo.sdc`` in functional mode (``scan_
 ``build/views/views_input.sdc`` without its ``set_driving_cell`` line, because the model would
 otherwise count the driver of the clock port into every arc. The ``.sdc`` views are written by
 the timer after reading that copy, so the port delays already name the register that sits at the
-mean clock arrival of that corner. That register differs between SS and FF, which is the only
-difference between the two files.
+mean clock arrival of that corner. That register differs between SS and FF, and apart from the
+list of libraries in the header it is the only difference between the two files.
 
 The kit has a single set of RC rules, so both SPEF files carry the same nominal extraction. The
 extractor reduces a few nets in a different way with each corner's libraries, so the files are not
