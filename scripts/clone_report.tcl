@@ -1,0 +1,150 @@
+# Fanout and worst setup slack of the cloned and broadcast registers
+
+set stage $::env(CLONE_STAGE)
+set report_file $::env(CLONE_REPORT)
+if {$stage ni {place route}} {
+  error "CLONE_STAGE must be place or route, not $stage"
+}
+
+source flow/setup.tcl
+load_stage $stage
+
+# Functional mode at SS
+set ::SIGNOFF_MODE func
+if {$stage eq "route"} {
+  set ::clock_tree_built 1
+}
+read_constraints
+
+# Extracted wires on the routed stage, estimates on the placed one
+if {$stage eq "route"} {
+  set rules $platform/rcx_patterns.rules
+  if {![file exists $rules]} {
+    error "no extraction rules at $rules"
+  }
+  extract_parasitics -ext_model_file $rules
+} else {
+  estimate_parasitics -placement
+}
+
+# Register groups, as regular expressions on the flat instance name. The
+# _single names are those of the one-register variant that the clone record
+# compares against.
+set groups {
+  sram_control {^u_sequencer\.sram_(enable_sym[12]|write|address)_(pair[0-3]|single)(\\?\[[0-9]+\\?\])?\$}
+  canceller_cfo {^u_datapath\.u_estimates\.g_user\\?\[[0-9]+\\?\]\.cancel_cfo\\?\[[0-9]+\\?\]\$}
+  tone_stream {^u_sequencer\.ln_[a-z_]+(\\?\[[0-9]+\\?\])?\$}
+}
+
+# Buffers, inverters and hold cells are walked through to the leaf sinks
+set repeater_pattern {^(BUF|INV|HB)}
+
+proc driven_net {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend nets [$iterm getNet]
+    }
+  }
+  if {[llength $nets] != 1} {
+    error "[$inst getName] has [llength $nets] driven outputs"
+  }
+  return [lindex $nets 0]
+}
+
+proc sink_iterms {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lappend sinks $iterm
+  }
+  return $sinks
+}
+
+# Leaf sinks as {function scan macro}: scan counts the scan inputs of flops,
+# macro the SRAM pins among the function sinks
+proc leaf_count {net depth} {
+  if {$depth > 32} {
+    error "repeater chain deeper than 32 on [$net getName]"
+  }
+  set function [llength [$net getBTerms]]
+  set scan 0
+  set macro 0
+  foreach iterm [sink_iterms $net] {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp $::repeater_pattern $master]} {
+      lassign [leaf_count [driven_net $inst] [expr {$depth + 1}]] more_function more_scan more_macro
+      incr function $more_function
+      incr scan $more_scan
+      incr macro $more_macro
+    } elseif {[[$iterm getMTerm] getName] eq "SI"} {
+      incr scan
+    } else {
+      incr function
+      if {[[$inst getMaster] isBlock]} {
+        incr macro
+      }
+    }
+  }
+  return [list $function $scan $macro]
+}
+
+proc worst_slack {args} {
+  set worst ""
+  foreach path_end [find_timing_paths -path_delay max {*}$args] {
+    set slack [get_property $path_end slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+# Slack in ps, and a register without a timed path is a constraint fault
+proc format_slack {name slack} {
+  if {$slack eq ""} {
+    error "$name has no timed path"
+  }
+  return [format "%.1f" $slack]
+}
+
+# One line per flop
+if {[sta::unit_scaled_suffix time] ne "ps"} {
+  error "time unit is [sta::unit_scaled_suffix time], not ps"
+}
+set dbu [$block getDbUnitsPerMicron]
+set out [open $report_file w]
+puts $out [format "%-14s %-64s %5s %6s %5s %5s %8s %8s %7s %7s" group instance sinks leaves sram scan from_ps to_ps x_um y_um]
+set totals {}
+foreach {group pattern} $groups {
+  set found 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![regexp $pattern $name]} continue
+    incr found
+
+    set net [driven_net $inst]
+    set sinks [expr {[llength [sink_iterms $net]] + [llength [$net getBTerms]]}]
+    lassign [leaf_count $net 0] leaves scan_leaves macro_leaves
+
+    set cell [sta::find_instance $name]
+    set data_pin [sta::find_pin "$name/D"]
+    if {$cell eq "NULL" || $data_pin eq "NULL"} {
+      error "$name not found in the timing graph"
+    }
+    set from [format_slack "$name (from)" [worst_slack -from $cell]]
+    set to [format_slack "$name (to)" [worst_slack -to $data_pin]]
+    set box [$inst getBBox]
+    set x [format "%.1f" [expr {[$box xMin] / double($dbu)}]]
+    set y [format "%.1f" [expr {[$box yMin] / double($dbu)}]]
+    puts $out [format "%-14s %-64s %5d %6d %5d %5d %8s %8s %7s %7s" $group $name $sinks $leaves $macro_leaves $scan_leaves $from $to $x $y]
+  }
+  if {$found == 0} {
+    error "no register matches group $group"
+  }
+  dict set totals $group $found
+}
+close $out
+
+puts "clone report: $stage, [dict get $totals sram_control] SRAM control, [dict get $totals canceller_cfo] canceller CFO, [dict get $totals tone_stream] tone stream flops in $report_file"
