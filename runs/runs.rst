@@ -13,8 +13,14 @@ first placement, run 1  detailed place  -7.0      -7.0      not read   not run  
 first placement, run 2  detailed place  +1.8      0         +24.6      not run   not run   22,243
 own checks, one lane    route           not read  not read  not read   not read  not read  not read
 routed, one lane        route and fill  +36.9     0         +8.4       none      0         22,242
+clones, after           route and fill  +21.5     0         +8.8       none      0         22,242
+clones, before          route and fill  +15.8     0         +9.0       none      0         22,317
 ======================  ==============  ========  ========  =========  ========  ========  ==========
 
 The routed run's overflow is what the global router reported, which was none.
+The two clone runs give the flow's own figures after repair on global-route
+wires (setup at SS, hold at SS and FF), since sign-off was not run on them.
+Their global router also reported no overflow.
 
-Records: ``first_placement.rst``, ``own_checks.rst``, ``routed_one_lane.rst``.
+Records: ``first_placement.rst``, ``own_checks.rst``, ``routed_one_lane.rst``,
+``register_clones.rst``.
