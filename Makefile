@@ -7,7 +7,7 @@ RTL_FILES = $(shell tclsh flow/design_files.tcl design.json)
 SDC := constraints/anianiau_cfo.sdc
 SETUP := flow/settings.tcl flow/setup.tcl $(SDC)
 
-.PHONY: all model-test cases signoff synth floorplan global-place place cts route early check-floorplan eqcheck ci-flow ci picture clean-flow FORCE
+.PHONY: all model-test cases signoff synth floorplan global-place place cts route early check-floorplan eqcheck ci-flow ci picture layout-picture clean-flow FORCE
 all: place
 
 include tools/tools.mk
@@ -117,6 +117,10 @@ signoff: route
 # Layout picture of the placed design
 picture: $(BUILD)/place/$(TOP).def
 	PICTURE_DEF=$< PICTURE_PNG=runs/place.png QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl
+
+# Layout picture of the routed design
+layout-picture: $(BUILD)/route/$(TOP).def
+	LAYOUT_DEF=$< LAYOUT_PNG=runs/layout.png QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/layout_picture.tcl
 
 clean-flow:
 	rm -rf $(BUILD)
