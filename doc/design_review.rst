@@ -22,21 +22,21 @@ specification was written, by working cases through it.
      - high
      - Separate output set, loaded after pass 3 only when the port is idle. Every start ends in
        one ``est_last`` transfer; a failure sends one transfer with ``est_error``.
-     - bench runs ``errors`` and ``workload``
+     - bench runs ``ppdu_errors`` and ``workload``
    * - DR-2
      - The commit check compared neighbours only: a count of 0 or 38 to 63, an RU with its last
        tone before its first, and 37 one-tone users at four lanes all broke the design.
      - high
      - Commit refused unless 1 to 37 users, every RU within 12 to 1012, at least 26 tones, and
        after the one before. A start with no valid table fails.
-     - bench run ``table``
+     - bench run ``refusals``
    * - DR-3
      - A commit held until the passes ended landed while the last users were in the CORDIC and
        the port was sending, and copied shadow writes made after the pulse.
      - high
      - A commit is held while a PPDU is busy, shadow writes get SLVERR while it is pending, and
        the output set keeps its own user count.
-     - bench run ``table``
+     - bench run ``commits``
    * - DR-4
      - Ready outputs were synchronously reset flops, so a transfer could be taken on the edge after
        a reset pin fell, into logic that was resetting.
@@ -44,20 +44,21 @@ specification was written, by working cases through it.
      - The five ready and valid outputs are gated by their own domain's reset pin at the port; the
        paths have a bounded ``set_max_delay``. An access that the host did not see accepted never
        reaches the core.
-     - bench reset runs; ``constrained`` and ``exceptions`` in sign-off
+     - bench runs ``core_reset``, ``cfg_reset`` and ``reset_sweep``; ``constrained`` and
+       ``exceptions`` in sign-off
    * - DR-5
      - Null tones could not be marked, so the center RU26 summed the DC bin and its receiver offset
        pulled the CFO toward zero.
      - high
      - The tone map holds the LTF value of each tone; a zero tone adds nothing and is never a
        neighbour or pilot.
-     - model case with a DC offset; bench run ``workload``
+     - case ``center_dc``; bench run ``workload``
    * - DR-6
      - The 3,400-bit shadow table on ``clk_cfg`` was copied into the core domain on one edge, with
        no common-path credit, and every bit missed hold at FF.
      - medium
      - All configuration lives in the core domain; fewer than 100 bits cross.
-     - FF hold report of the first routed run
+     - FF hold of the whole sign-off run (+8.4 ps)
    * - DR-7
      - The stock tap rule left the 14 um SRAM channels without taps, up to 84 um from one.
      - high
@@ -68,19 +69,19 @@ specification was written, by working cases through it.
        the skew limit held.
      - medium
      - The ``clk_core`` port registers form their own skew group within 30 ps of the mean.
-     - clock script after the tree; ``clocks`` in sign-off
+     - ``make check-clocks``; ``clocks`` in sign-off
    * - DR-9
      - The flop budget left out the canceller windows and undercounted the table copies.
      - low
      - Size recounted in the specification; ``LANES`` set from the synthesized count.
-     - first synthesis run record
+     - run record of the lane count
    * - R2-1
      - A held commit was not applied at the next ``ctl_ppdu_start`` that aborted the PPDU before
        it, so the new PPDU used the old table with ``est_error`` low.
      - high
      - A held commit is applied at the next start (also in the same cycle) before the new PPDU
        looks at the table. The busy span ends at pass 3, not at ``est_last``.
-     - bench run ``table``
+     - bench run ``commits``
    * - R2-2
      - The synchronizer asserted its output asynchronously into the D logic of synchronously reset
        flops, so some could clear a cycle before others, and the core could read a half-cleared
@@ -88,14 +89,14 @@ specification was written, by working cases through it.
      - high
      - The synchronizers time both assertion and release; the raw pins reach only the port gates.
        The crossing payload has no reset.
-     - ``crossings`` in sign-off; bench reset runs
+     - ``crossings`` in sign-off; bench run ``reset_sweep`` and ``make bench-random``
    * - R2-3
      - Dropping neighbours more than six tones away lost three of four terms at the 5-tone gaps
        between 242-tone RUs, and all of them at the center gap.
      - high
      - The canceller works on the used-tone list, three positions either side, with distances up
        to 63 tones.
-     - model case with 242-tone RUs; bench run ``workload``
+     - case ``ru242_gaps``; bench run ``workload``
    * - R2-4
      - A core reset while the core held an access left the slave waiting for an answer forever, and
        the readies ignored the core reset.
@@ -104,20 +105,20 @@ specification was written, by working cases through it.
        while the core is in reset. The readies are gated by the core's reset through a
        ``clk_cfg`` register and not by the raw core pin, because the slave keeps running through a
        core reset and would otherwise take a handshake that the host never saw.
-     - bench reset runs
+     - bench runs ``core_reset`` and ``reset_sweep``
    * - R2-5
      - After a core reset the tone map was all zero but commits passed, so every user's sums were
        zero and the estimates left with ``est_error`` low.
      - high
      - ``CTRL.MAP_VALID``, cleared by core reset and by any tone-map write, is needed for a commit
        and for a start.
-     - bench run ``table``
+     - bench runs ``commits`` and ``refusals``
    * - O-1
      - *own*: a user whose RU holds no used tone never reached its last tone in the window, so its
        sums never closed and its estimate kept the value of the PPDU before.
      - medium
      - The working set is cleared at the start of every pass, so such a user reports zeros.
-     - model case with an empty RU; bench run ``workload``
+     - case ``empty_ru``; bench runs ``workload`` and ``refusals``
    * - O-2
      - *own*: a user with three used tones or fewer has a tone among both its first two and its
        last two, which would need correction against both neighbours and twice the canceller
@@ -132,4 +133,4 @@ specification was written, by working cases through it.
      - medium
      - The sequencer alone decides the end of a pass; an abort and a pass-3 completion never
        happen for the same PPDU.
-     - bench run ``errors``
+     - bench runs ``ppdu_errors`` and ``aborts``

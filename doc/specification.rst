@@ -403,6 +403,14 @@ RTL freeze.
 * The power grid uses M1 and M2 rails, M5 and M6 straps, and M7 straps that are the block's supply
   pins. M8 and M9 stay empty for the baseband grid. Signals use M1 to M7.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen as of commit a33251d, and with it the outline that the first scan netlist gave
+at 54% starting utilization: a die of 243.81 by 162.54 um (39,629 um2, exactly 3:2) and a core of
+239.49 by 158.22 um. From here on an RTL change needs a reason from a report, a review or a failing
+test, named in its commit message.
+
 Size
 ----
 

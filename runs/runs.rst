@@ -15,12 +15,17 @@ own checks, one lane    route           not read  not read  not read   not read 
 routed, one lane        route and fill  +36.9     0         +8.4       none      0         22,242
 clones, after           route and fill  +21.5     0         +8.8       none      0         22,242
 clones, before          route and fill  +15.8     0         +9.0       none      0         22,317
+sign-off, first         route and fill  +36.9     0         +8.4       none      0         22,081
+sign-off, second        route and fill  +36.9     0         +8.4       none      0         22,081
 ======================  ==============  ========  ========  =========  ========  ========  ==========
 
 The routed run's overflow is what the global router reported, which was none.
+The two sign-off rows are the whole sign-off runs on the same routed database; the
+first failed structure, crossings, IR drop and record on the configuration, and the
+second passed. Their area is sign-off's cell area plus the SRAMs.
 The two clone runs give the flow's own figures after repair on global-route
 wires (setup at SS, hold at SS and FF), since sign-off was not run on them.
 Their global router also reported no overflow.
 
 Records: ``first_placement.rst``, ``own_checks.rst``, ``routed_one_lane.rst``,
-``register_clones.rst``.
+``register_clones.rst``, ``signoff_whole.rst``.
