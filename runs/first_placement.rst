@@ -32,20 +32,20 @@ left to the logic gates that synthesis picks for speed.
 Result
 ------
 
-=================================  ==============  ==============
-figure                             first run       second run
-=================================  ==============  ==============
-synthesized cells                  68,235          67,776
-registers                          16,379          16,379
-SLVT share, synthesized            24.9%           16.8%
-SLVT share, placed (taps aside)    29.2%           11.4%
-core                               245.97 x 164.16 245.75 x 163.89 um
-starting utilization               53.9%           54.0%
-placed utilization                 55%             55%
-setup WNS, placed                  -7.0 ps         +1.8 ps
-setup TNS, placed                  -7.0 ps         0
-hold WNS, placed                   not read        +24.6 ps
-=================================  ==============  ==============
+=================================  ===============  ===============
+figure                             first run        second run
+=================================  ===============  ===============
+synthesized cells                  68,235           67,776
+registers                          16,379           16,379
+SLVT share, synthesized            24.9%            16.8%
+SLVT share, placed (taps aside)    29.2%            11.4%
+core (um)                          245.97 x 164.16  245.75 x 163.89
+starting utilization               53.9%            54.0%
+placed utilization                 55%              55%
+setup WNS, placed                  -7.0 ps          +1.8 ps
+setup TNS, placed                  -7.0 ps          0
+hold WNS, placed                   not read         +24.6 ps
+=================================  ===============  ===============
 
 The worst functional path of the second run runs in lane 0, from
 ``stripped_group[0]`` to ``pilot1_re[14]`` through 24 cells, mostly full

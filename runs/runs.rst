@@ -17,6 +17,7 @@ clones, after           route and fill  +21.5     0         +8.8       none     
 clones, before          route and fill  +15.8     0         +9.0       none      0         22,317
 sign-off, first         route and fill  +36.9     0         +8.4       none      0         22,081
 sign-off, second        route and fill  +36.9     0         +8.4       none      0         22,081
+clean make signoff      route and fill  +36.9     0         +8.4       none      0         22,081
 ======================  ==============  ========  ========  =========  ========  ========  ==========
 
 The routed run's overflow is what the global router reported, which was none.
@@ -28,4 +29,5 @@ wires (setup at SS, hold at SS and FF), since sign-off was not run on them.
 Their global router also reported no overflow.
 
 Records: ``first_placement.rst``, ``own_checks.rst``, ``routed_one_lane.rst``,
-``register_clones.rst``, ``signoff_whole.rst``.
+``register_clones.rst``, ``signoff_whole.rst``,
+``clean_signoff.rst``.

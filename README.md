@@ -19,12 +19,12 @@ The design is signed off: the whole sign-off run on the routed database gave `SI
 both modes at SS, TT and FF (`runs/signoff_whole.rst`), and the project's own checks pass on the
 same database (`runs/own_checks.rst`). The RTL is frozen (commit a33251d). The figures below come
 from the sign-off run at commit c03b9fa and the own checks at commit 898d8da, on the routed
-database of 00:37 UTC that `make route` rebuilds from those commits.
+database of 00:37 UTC. `make signoff` in a fresh clone of commit c8d86f5 rebuilt the same design
+from nothing and passed the whole sign-off, the own checks and the views in 16 minutes
+(`runs/clean_signoff.rst`).
 
 Open:
 
-* `make signoff` from a clean checkout is being checked; see the closing entry of
-  `runs/runs.rst` for its outcome.
 * The SRAM has a typical timing view only, so every figure on an SRAM path, the power and the IR
   drop are estimates.
 * Sign-off's DRC ran on 85 of the die's 425 windows, as the command does for a die of this size.
