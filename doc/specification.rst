@@ -406,6 +406,11 @@ RTL freeze.
 RTL freeze
 ~~~~~~~~~~
 
+The outline follows from the scan netlist: 9,229 um2 of standard cells and 11,236 um2 of SRAMs
+(8 x 16.72 x 84 um) make 20,465 um2, which at 54% needs a core of 37,898 um2. A 3:2 die with a
+2.16 um core margin on every side and rows and sites on their grids gives a core of 239.49 by
+158.22 um (37,892 um2, 54.0%) inside a die of 243.81 by 162.54 um.
+
 The RTL is frozen as of commit a33251d, and with it the outline that the first scan netlist gave
 at 54% starting utilization: a die of 243.81 by 162.54 um (39,629 um2, exactly 3:2) and a core of
 239.49 by 158.22 um. From here on an RTL change needs a reason from a report, a review or a failing
