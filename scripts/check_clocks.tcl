@@ -60,51 +60,78 @@ foreach name {clk_core clk_cfg} {
 }
 
 # Insertion delay by clock
+# The earliest and mean arrivals are figures for the integration notes.
+proc mean_of {times} {
+  expr {[tcl::mathop::+ {*}$times] / [llength $times]}
+}
 set every {}
 foreach name {clk_core clk_cfg} {
   set times [dict values [dict get $arrivals $name]]
   lappend every {*}$times
   set latest [tcl::mathfunc::max {*}$times]
   row "$name insertion delay ([llength $times] sinks)" [format %.1f $latest] $max_insertion [judge $latest $max_insertion]
+  row "$name earliest arrival" [format %.1f [tcl::mathfunc::min {*}$times]] - -
+  row "$name mean arrival" [format %.1f [mean_of $times]] - -
 }
 
 # Skew over both clocks
 set skew [expr {[tcl::mathfunc::max {*}$every] - [tcl::mathfunc::min {*}$every]}]
 row "skew over the sinks of both clocks" [format %.1f $skew] $max_skew [judge $skew $max_skew]
 
-# Port registers of clk_core
+# Port registers
 # Registers that take an input port of the clock's interfaces through logic, or
 # that drive an output port. The reset pins are asynchronous and left out.
-set core_ports [get_ports {tone_* est_* ctl_* scan_in* scan_out*}]
-set inputs {}
-set outputs {}
-foreach port $core_ports {
-  if {[get_property $port direction] eq "input"} {
-    lappend inputs $port
-  } else {
-    lappend outputs $port
+proc port_registers {patterns} {
+  set inputs {}
+  set outputs {}
+  foreach port [get_ports $patterns] {
+    if {[get_property $port direction] eq "input"} {
+      lappend inputs $port
+    } else {
+      lappend outputs $port
+    }
+  }
+  set registers {}
+  foreach pin [get_fanout -from $inputs -endpoints_only -trace_arcs enabled] {
+    if {[get_property $pin is_port]} continue
+    set instance [get_full_name [get_property $pin instance]]
+    if {[dict exists $::clock_pin_of $instance]} {
+      dict set registers [dict get $::clock_pin_of $instance] 1
+    }
+  }
+  foreach pin [get_fanin -to $outputs -startpoints_only -trace_arcs enabled] {
+    if {[get_property $pin is_port]} continue
+    dict set registers [get_full_name $pin] 1
+  }
+  return [dict keys $registers]
+}
+
+# AXI4-Lite port registers on clk_cfg, figures only
+set cfg [dict get $arrivals clk_cfg]
+set cfg_times {}
+foreach pin [port_registers {axil_*}] {
+  if {[dict exists $cfg $pin]} {
+    lappend cfg_times [dict get $cfg $pin]
   }
 }
-set port_registers {}
-foreach pin [get_fanout -from $inputs -endpoints_only -trace_arcs enabled] {
-  if {[get_property $pin is_port]} continue
-  set instance [get_full_name [get_property $pin instance]]
-  if {[dict exists $clock_pin_of $instance]} {
-    dict set port_registers [dict get $clock_pin_of $instance] 1
-  }
+if {[llength $cfg_times] == 0} {
+  error "no clk_cfg register found on a port path"
 }
-foreach pin [get_fanin -to $outputs -startpoints_only -trace_arcs enabled] {
-  if {[get_property $pin is_port]} continue
-  dict set port_registers [get_full_name $pin] 1
-}
+row "clk_cfg port registers earliest ([llength $cfg_times])" [format %.1f [tcl::mathfunc::min {*}$cfg_times]] - -
+row "clk_cfg port registers latest" [format %.1f [tcl::mathfunc::max {*}$cfg_times]] - -
+
+# Port registers of clk_core, held to the mean arrival
+set port_registers [port_registers {tone_* est_* ctl_* scan_in* scan_out*}]
 set core [dict get $arrivals clk_core]
-set mean [expr {[tcl::mathop::+ {*}[dict values $core]] / [dict size $core]}]
+set mean [mean_of [dict values $core]]
 set worst_offset 0.0
 set worst_register ""
 set port_count 0
-foreach pin [dict keys $port_registers] {
+set core_times {}
+foreach pin $port_registers {
   if {![dict exists $core $pin]} continue
   incr port_count
+  lappend core_times [dict get $core $pin]
   set offset [expr {abs([dict get $core $pin] - $mean)}]
   if {$offset > $max_port_offset} {
     puts [format "port register %s at %.1f ps, %.1f ps from the mean" $pin [dict get $core $pin] $offset]
@@ -117,7 +144,8 @@ foreach pin [dict keys $port_registers] {
 if {$port_count == 0} {
   error "no clk_core register found on a port path"
 }
-row [format "clk_core mean arrival %.1f ps" $mean] - - -
+row "clk_core port registers earliest ($port_count)" [format %.1f [tcl::mathfunc::min {*}$core_times]] - -
+row "clk_core port registers latest" [format %.1f [tcl::mathfunc::max {*}$core_times]] - -
 row "port registers from the mean ($port_count sinks)" [format %.1f $worst_offset] $max_port_offset [judge $worst_offset $max_port_offset]
 puts "farthest port register from the mean: $worst_register"
 
