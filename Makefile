@@ -90,6 +90,15 @@ check-floorplan: $(BUILD)/$(CHECK_STAGE)/$(TOP).def $(BUILD)/floorplan/$(TOP).de
 	CHECK_STAGE=$(CHECK_STAGE) $(LAYOUT) scripts/check_floorplan.tcl > $(BUILD)/check_floorplan_$(CHECK_STAGE).log 2>&1 || { grep -E "^(FAIL|Error)" $(BUILD)/check_floorplan_$(CHECK_STAGE).log | head -40; exit 1; }
 	grep -E "^(stage|floorplan check)" $(BUILD)/check_floorplan_$(CHECK_STAGE).log
 
+# IR feed points of the sign-off configuration, rewritten from the floorplan
+.PHONY: power-sources
+FEED_POINTS := build/checks/power_sources
+
+power-sources: $(BUILD)/floorplan/$(TOP).def
+	mkdir -p $(dir $(FEED_POINTS))
+	POWER_SOURCES=signoff/power_sources.toml $(LAYOUT) flow/power_sources.tcl > $(FEED_POINTS).log 2>&1 || { grep -E "^(Error|\[ERROR)" $(FEED_POINTS).log; exit 1; }
+	grep -E "feed points$$" $(FEED_POINTS).log
+
 ci-flow: global-place
 
 ci: model-test
