@@ -91,7 +91,7 @@ check-floorplan: $(BUILD)/$(CHECK_STAGE)/$(TOP).def $(BUILD)/floorplan/$(TOP).de
 	grep -E "^(stage|floorplan check)" $(BUILD)/check_floorplan_$(CHECK_STAGE).log
 
 # IR feed points of the sign-off configuration, rewritten from the floorplan
-.PHONY: power-sources
+.PHONY: power-sources check-power-sources
 FEED_POINTS := build/checks/power_sources
 
 power-sources: $(BUILD)/floorplan/$(TOP).def
@@ -99,11 +99,25 @@ power-sources: $(BUILD)/floorplan/$(TOP).def
 	POWER_SOURCES=signoff/power_sources.toml $(LAYOUT) flow/power_sources.tcl > $(FEED_POINTS).log 2>&1 || { grep -E "^(Error|\[ERROR)" $(FEED_POINTS).log; exit 1; }
 	grep -E "feed points$$" $(FEED_POINTS).log
 
+# The committed feed points against the current floorplan's. An edited copy
+# given as POWER_SOURCES_REF shows the check failing.
+POWER_SOURCES_REF ?= signoff/power_sources.toml
+check-power-sources: $(BUILD)/floorplan/$(TOP).def
+	mkdir -p $(dir $(FEED_POINTS))
+	rm -f $(FEED_POINTS).toml
+	POWER_SOURCES=$(FEED_POINTS).toml $(LAYOUT) flow/power_sources.tcl > $(FEED_POINTS).log 2>&1 || \
+	  { grep -E "^(Error|\[ERROR)" $(FEED_POINTS).log; echo "check-power-sources: FAIL, no feed points from the floorplan, see $(FEED_POINTS).log"; exit 1; }
+	test -s $(FEED_POINTS).toml || { echo "check-power-sources: FAIL, $(FEED_POINTS).toml is empty"; exit 1; }
+	diff -u $(POWER_SOURCES_REF) $(FEED_POINTS).toml > $(FEED_POINTS).diff || \
+	  { head -40 $(FEED_POINTS).diff; echo "check-power-sources: FAIL, $(POWER_SOURCES_REF) differs from the floorplan's feed points (make power-sources rewrites it)"; exit 1; }
+	echo "check-power-sources: $(POWER_SOURCES_REF) equals the floorplan's feed points ($$(grep -c '"M7"' $(FEED_POINTS).toml) points)"
+
 ci-flow: global-place
 
 ci: model-test
 	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage --out build/signoff/ci
 	$(MAKE) ci-flow
+	$(MAKE) check-power-sources
 	$(MAKE) eqcheck
 	$(MAKE) early EARLY_DEF=$(BUILD)/global_place/$(TOP).def
 	$(MAKE) check-floorplan CHECK_STAGE=global_place
