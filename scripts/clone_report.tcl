@@ -39,17 +39,21 @@ set groups {
 # Buffers, inverters and hold cells are walked through to the leaf sinks
 set repeater_pattern {^(BUF|INV|HB)}
 
-proc driven_net {inst} {
-  set nets {}
+proc driven_output {inst} {
+  set outputs {}
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-      lappend nets [$iterm getNet]
+      lappend outputs $iterm
     }
   }
-  if {[llength $nets] != 1} {
-    error "[$inst getName] has [llength $nets] driven outputs"
+  if {[llength $outputs] != 1} {
+    error "[$inst getName] has [llength $outputs] driven outputs"
   }
-  return [lindex $nets 0]
+  return [lindex $outputs 0]
+}
+
+proc driven_net {inst} {
+  [driven_output $inst] getNet
 }
 
 proc sink_iterms {net} {
@@ -61,33 +65,53 @@ proc sink_iterms {net} {
   return $sinks
 }
 
-# Leaf sinks as {function scan macro}: scan counts the scan inputs of flops,
-# macro the SRAM pins among the function sinks
-proc leaf_count {net depth} {
+# Leaf sinks as {function scan macro_pins}: scan counts the scan inputs of
+# flops, macro_pins lists the SRAM pins among the function sinks
+proc leaf_sinks {net depth} {
   if {$depth > 32} {
     error "repeater chain deeper than 32 on [$net getName]"
   }
   set function [llength [$net getBTerms]]
   set scan 0
-  set macro 0
+  set macro_pins {}
   foreach iterm [sink_iterms $net] {
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
     if {[regexp $::repeater_pattern $master]} {
-      lassign [leaf_count [driven_net $inst] [expr {$depth + 1}]] more_function more_scan more_macro
+      lassign [leaf_sinks [driven_net $inst] [expr {$depth + 1}]] more_function more_scan more_pins
       incr function $more_function
       incr scan $more_scan
-      incr macro $more_macro
+      lappend macro_pins {*}$more_pins
     } elseif {[[$iterm getMTerm] getName] eq "SI"} {
       incr scan
     } else {
       incr function
       if {[[$inst getMaster] isBlock]} {
-        incr macro
+        lappend macro_pins $iterm
       }
     }
   }
-  return [list $function $scan $macro]
+  return [list $function $scan $macro_pins]
+}
+
+# Farthest SRAM pin from the flop's output, Manhattan, in um
+proc pin_distance {output macro_pins} {
+  if {[llength $macro_pins] == 0} {
+    return "-"
+  }
+  lassign [$output getAvgXY] found x y
+  if {!$found} {
+    error "[[$output getInst] getName] output has no location"
+  }
+  set farthest 0
+  foreach pin $macro_pins {
+    lassign [$pin getAvgXY] found pin_x pin_y
+    if {!$found} {
+      error "[[$pin getInst] getName]/[[$pin getMTerm] getName] has no location"
+    }
+    set farthest [expr {max($farthest, abs($pin_x - $x) + abs($pin_y - $y))}]
+  }
+  return [format "%.1f" [expr {$farthest / double($::dbu)}]]
 }
 
 proc worst_slack {args} {
@@ -115,7 +139,7 @@ if {[sta::unit_scaled_suffix time] ne "ps"} {
 }
 set dbu [$block getDbUnitsPerMicron]
 set out [open $report_file w]
-puts $out [format "%-14s %-64s %5s %6s %5s %5s %8s %8s %7s %7s" group instance sinks leaves sram scan from_ps to_ps x_um y_um]
+puts $out [format "%-14s %-64s %5s %6s %5s %5s %8s %8s %7s %7s %7s" group instance sinks leaves sram scan from_ps to_ps x_um y_um sram_um]
 set totals {}
 foreach {group pattern} $groups {
   set found 0
@@ -124,9 +148,11 @@ foreach {group pattern} $groups {
     if {![regexp $pattern $name]} continue
     incr found
 
-    set net [driven_net $inst]
+    set output [driven_output $inst]
+    set net [$output getNet]
     set sinks [expr {[llength [sink_iterms $net]] + [llength [$net getBTerms]]}]
-    lassign [leaf_count $net 0] leaves scan_leaves macro_leaves
+    lassign [leaf_sinks $net 0] leaves scan_leaves macro_pins
+    set distance [pin_distance $output $macro_pins]
 
     set cell [sta::find_instance $name]
     set data_pin [sta::find_pin "$name/D"]
@@ -138,7 +164,7 @@ foreach {group pattern} $groups {
     set box [$inst getBBox]
     set x [format "%.1f" [expr {[$box xMin] / double($dbu)}]]
     set y [format "%.1f" [expr {[$box yMin] / double($dbu)}]]
-    puts $out [format "%-14s %-64s %5d %6d %5d %5d %8s %8s %7s %7s" $group $name $sinks $leaves $macro_leaves $scan_leaves $from $to $x $y]
+    puts $out [format "%-14s %-64s %5d %6d %5d %5d %8s %8s %7s %7s %7s" $group $name $sinks $leaves [llength $macro_pins] $scan_leaves $from $to $x $y $distance]
   }
   if {$found == 0} {
     error "no register matches group $group"
