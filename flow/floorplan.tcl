@@ -172,5 +172,74 @@ source flow/pins.tcl
 source flow/pdn.tcl
 source flow/scan_swap.tcl
 
+# SRAM control copies
+# Each pair's address, write and enable copies, with the inverters behind
+# them, are traced back from its SRAMs' control pins and held in a region at
+# the top of the pair's own channel. Without it the placer left some copies
+# in the next channel, up to 79 um from their SRAMs. The scan swap makes new
+# instances, so this must follow it. The placer keeps every other cell out of
+# a region, inclusive or not, so the region takes only the middle of the
+# channel and leaves its sides to the port and hold buffers.
+proc control_cells {pin} {
+  set cells {}
+  set net [$pin getNet]
+  for {set depth 0} {$depth < 4} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      error "[$net getName] on [[$pin getInst] getName] has no driving cell"
+    }
+    lappend cells $driver
+    set master [[$driver getMaster] getName]
+    if {[string match SDF* $master]} {
+      return $cells
+    }
+    if {![regexp {^(BUF|INV)} $master]} {
+      error "[[$pin getInst] getName]/[[$pin getMTerm] getName] is driven by $master, not a flop"
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  error "no flop within $depth cells of [[$pin getInst] getName]/[[$pin getMTerm] getName]"
+}
+
+foreach antenna {0 1 2 3} {
+  lassign [dict get $channels $antenna] channel_left channel_right
+  set cells {}
+  set pin_bottom inf
+  foreach inst $srams {
+    if {![string match "u_sram_a${antenna}_s*" [$inst getName]]} continue
+    foreach pin [$inst getITerms] {
+      if {![regexp {^(ce_in|we_in|addr_in)} [[$pin getMTerm] getName]]} continue
+      lappend cells {*}[control_cells $pin]
+      set pin_bottom [expr {min($pin_bottom, [[$pin getBBox] yMin] / double($dbu))}]
+    }
+  }
+  set cells [lsort -unique $cells]
+  set flops [llength [lsearch -all [lmap cell $cells {[$cell getMaster] getName}] SDF*]]
+  if {$flops != 11} {
+    error "pair $antenna has $flops control flops, not 11"
+  }
+
+  set middle [expr {($channel_left + $channel_right) / 2}]
+  set region_left [expr {round(($middle - $control_width / 2) / $site_width) * $site_width}]
+  set region_right [expr {$region_left + $control_width}]
+  set region_bottom [expr {$core_margin + floor(($pin_bottom - $control_margin - $core_margin) / $row_height) * $row_height}]
+  set region [odb::dbRegion_create $block sram_control_pair$antenna]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region \
+    [expr {round($region_left * $dbu)}] [expr {round($region_bottom * $dbu)}] \
+    [expr {round($region_right * $dbu)}] [expr {round($core_top * $dbu)}]
+  set group [odb::dbGroup_create $region sram_control_pair$antenna]
+  foreach cell $cells {
+    $group addInst $cell
+  }
+  puts [format "pair %d: %d control cells in x %.2f to %.2f, y %.2f to %.2f um" \
+    $antenna [llength $cells] $region_left $region_right $region_bottom $core_top]
+}
+
 global_connect
 save_stage floorplan

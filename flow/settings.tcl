@@ -45,6 +45,9 @@ set sram_halo 2.0
 set tap_master TAPCELL_ASAP7_75t_L
 set tap_pitch 25.0
 set tap_reach 30.0
+# SRAM control regions: width, and reach below the lowest control pin
+set control_width 5.0
+set control_margin 3.0
 
 # Scan
 set scan_chains 16
