@@ -184,6 +184,9 @@ proc control_cells {pin} {
   set cells {}
   set net [$pin getNet]
   for {set depth 0} {$depth < 4} {incr depth} {
+    if {$net eq "NULL"} {
+      error "no net on the way back from [[$pin getInst] getName]/[[$pin getMTerm] getName]"
+    }
     set driver ""
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
