@@ -42,7 +42,9 @@ it gives:
 * leaves: the function inputs reached through buffers, inverters and hold
   cells (scan inputs left out), and how many of them are SRAM pins,
 * the worst setup slack of the paths that start at the flop, and of the
-  paths that end at its ``D`` pin.
+  paths that end at its ``D`` pin,
+* its place, and the Manhattan distance from its output pin to the farthest
+  SRAM pin among its leaves.
 
 The tables give, for each register, the worst slack over its bits. Fanout is
 read on the routed database and differs from the placed one only where
@@ -172,13 +174,148 @@ Repair after the clock tree and on global-route wires brings these paths to
 count, so ``ln_group``, ``ln_slot`` and ``ln_pass_start`` are the registers
 to clone per lane if the design moves to two or four lanes.
 
+Copies held in their own channels
+---------------------------------
+
+The study above left 7 address bits and the write copy of pair 0 in the
+channel of pair 1, and 5 address bits, the write copy and the symbol 1
+enable of pair 3 in the channel of pair 2. The floorplan script now holds
+each pair's copies in a placement region of its own (commit ``e8602cf``). It
+traces the ``ce_in``, ``we_in`` and ``addr_in`` pins of the pair's two SRAMs
+back through their inverters to the 11 flops, and puts the flops and the
+inverters, 22 cells, into a region 5 um wide in the middle of the channel,
+from 3 um below the lowest control pin up to the top of the core. The SRAM
+control pins lie in the top 6 um of each SRAM, so the region stands right
+beside them::
+
+    pair 0: 22 control cells in x 29.65 to 34.65, y 151.74 to 160.38 um
+    pair 1: 22 control cells in x 89.48 to 94.48, y 151.74 to 160.38 um
+    pair 2: 22 control cells in x 149.31 to 154.31, y 151.74 to 160.38 um
+    pair 3: 22 control cells in x 209.25 to 214.25, y 151.74 to 160.38 um
+
+The region is inclusive, but the placer keeps every other cell out of a
+region of any type. We tried a suggested region as well and got the same
+placement. A first try that spanned the whole free width of the channel
+(10 um) pushed the tone-stream port buffers (``input*``) out of the top of
+every channel. It routed with 14.6 ps of setup slack at the end of the flow,
+against 20.6 ps for the 5 um region, which leaves both sides of the channel
+to the port and hold buffers.
+
+``before`` is the routed database of commit ``0c689ec``, the one that the
+whole sign-off passed on. It gives the same figures as ``after`` in the study
+above. ``after`` is the same flow with the regions, built from synthesis to
+fill at commit ``e8602cf``. Commit ``0005073``, which only adds a message to
+the trace, gives the same floorplan. Both were built with the flow's 8
+threads. The channel column names the pair whose channel holds the bits, and
+"to SRAM pin" is the farthest SRAM pin of any bit, in um.
+
+======================  ======  =======  ======  ======  ===========  ============  ============  ==========  ==========
+register                run     channel  sinks   leaves  to SRAM pin  from, placed  from, routed  to, placed  to, routed
+======================  ======  =======  ======  ======  ===========  ============  ============  ==========  ==========
+sram_address_pair0      before  0, 1     1 to 2  2       72.2         644.7         576.5         219.3       377.0
+sram_address_pair0      after   0        1 to 2  2       12.3         666.3         536.0         224.1       441.7
+sram_address_pair1      before  1        1 to 2  2       14.9         669.4         516.3         219.4       374.9
+sram_address_pair1      after   1        1 to 2  2       12.6         672.7         451.4         234.9       434.9
+sram_address_pair2      before  2        1 to 2  2       14.0         669.0         556.3         230.1       378.4
+sram_address_pair2      after   2        1 to 2  2       9.1          673.1         527.0         306.3       466.2
+sram_address_pair3      before  2, 3     1 to 2  2       74.7         658.6         550.4         233.4       383.8
+sram_address_pair3      after   3        2       2       13.1         669.0         540.9         282.7       433.1
+sram_enable_sym1_pair0  before  0        3       2       9.5          700.6         547.5         253.4       437.3
+sram_enable_sym1_pair0  after   0        3       2       6.4          701.0         545.7         210.4       473.6
+sram_enable_sym1_pair1  before  1        3       2       3.2          709.8         522.1         263.3       438.8
+sram_enable_sym1_pair1  after   1        3       2       5.0          706.5         454.5         221.6       466.8
+sram_enable_sym1_pair2  before  2        3       2       5.1          706.4         567.7         332.1       466.6
+sram_enable_sym1_pair2  after   2        3       2       5.4          708.4         532.7         294.3       498.4
+sram_enable_sym1_pair3  before  2        2       2       51.2         608.0         603.9         334.5       466.6
+sram_enable_sym1_pair3  after   3        3       2       5.0          706.0         529.5         286.9       480.8
+sram_enable_sym2_pair0  before  0        3       2       4.0          653.5         523.1         240.8       391.9
+sram_enable_sym2_pair0  after   0        3       2       6.6          697.1         549.3         268.3       434.9
+sram_enable_sym2_pair1  before  1        3       2       2.9          655.3         477.8         252.7       392.6
+sram_enable_sym2_pair1  after   1        3       2       5.3          707.2         467.7         279.9       428.5
+sram_enable_sym2_pair2  before  2        3       2       3.5          653.3         557.4         323.2       414.0
+sram_enable_sym2_pair2  after   2        3       2       8.5          698.7         532.3         350.0       461.0
+sram_enable_sym2_pair3  before  3        3       2       7.1          704.4         550.8         314.3       410.2
+sram_enable_sym2_pair3  after   3        3       2       5.5          707.3         532.0         341.9       443.5
+sram_write_pair0        before  1        2       4       67.7         634.2         597.6         346.6       444.1
+sram_write_pair0        after   0        2       4       8.0          604.5         529.6         368.0       514.4
+sram_write_pair1        before  1        2       4       9.3          647.5         511.1         346.6       444.1
+sram_write_pair1        after   1        1       4       8.0          655.3         467.8         379.9       507.2
+sram_write_pair2        before  2        1       4       10.0         642.0         553.6         359.8       449.0
+sram_write_pair2        after   2        2       4       8.4          617.4         521.8         449.7       539.2
+sram_write_pair3        before  2        1       4       78.8         545.8         621.8         431.3       469.0
+sram_write_pair3        after   3        2       4       8.9          618.1         535.5         441.5       521.6
+======================  ======  =======  ======  ======  ===========  ============  ============  ==========  ==========
+
+Every copy now sits in its own channel, and no copy is farther than 13.1 um
+from an SRAM pin that it drives, against 78.8 um before. The fanout did not
+change. Each address bit drives two SRAM pins, each enable one SRAM pin and
+the read-pending gate in its wrapper, and each write copy two SRAM pins and
+two wrapper gates.
+
+The slack out of the copies does not follow the distance. Every path from a
+copy to an SRAM is set by hold, since the SRAM view asks for 50 ps of hold at
+its pins, and a short net gets more hold cells than a long one. The output
+trees of the 44 copy flops held 111 hold cells before and 142 after, and the
+worst routed slack out of the copies fell from 477.8 to 451.4 ps. A typical
+path after the change is four hold cells long::
+
+    Startpoint: u_sequencer.sram_address_pair1[6]$_DFF_P_
+      65.0  265.2 ^ u_sequencer.sram_address_pair1[6]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
+      10.8  275.9 v _09265_/Y (INVx1_ASAP7_75t_L)
+      56.8  332.7 v hold5627/Y (HB3xp67_ASAP7_75t_L)
+      59.3  392.0 v hold5628/Y (HB3xp67_ASAP7_75t_L)
+      56.0  448.1 v hold5629/Y (HB3xp67_ASAP7_75t_L)
+      84.8  532.9 v hold5630/Y (HB1xp67_ASAP7_75t_L)
+       0.0  532.9 v u_sram_a1_s1.u_macro/addr_in[6] (fakeram_256x128)
+     470.0   slack (MET)
+
+Into the copies, the worst routed slack rose from 374.9 to 428.5 ps, and the
+worst placed slack moved from 219.3 to 210.4 ps. The address mux and the
+enable and write logic each drive one copy in every channel, 60 um apart,
+and their repair buffers join no region, so the input side still sees the
+spread of the copies.
+
+So at one lane the copies still buy nothing, now with each of them beside its
+SRAMs. The least slack on any path into or out of them is 210 ps placed and
+428 ps routed, and the paths that limit the design lie elsewhere. The regions
+cost nothing that shows either. The flow and a sign-off timing run
+(``signoff run signoff/anianiau_cfo.toml --only slack``, into
+``build/signoff/slack_clones``) on the new database gave:
+
+======================================  ============  ============
+figure                                  before        after
+======================================  ============  ============
+flow, setup at SS after routing repair  +21.5 ps      +20.6 ps
+flow, hold at SS and FF                 +8.8 ps       +8.6 ps
+sign-off, worst setup                   +36.9 ps      +42.0 ps
+sign-off, worst hold                    +8.4 ps       +7.8 ps
+router DRC violations                   0             0
+cell and SRAM area, without fill        22,081 um2    22,140 um2
+======================================  ============  ============
+
+The ``before`` sign-off figures come from the whole sign-off run on that
+database. Both areas equal sign-off's cell area plus the SRAMs. In the
+``after`` run the worst setup path runs inside the lane (``stripped[25]`` to
+``pilot2_im[14]``) and the worst hold path from the ``axil_wstrb[1]`` port
+at FF, and none of the 12 setup and hold items of the two modes names a
+copy. Both differences lie within the spread between two placements.
+
+The same database passed the floorplan and scan check at global placement
+and after detailed placement (``make check-floorplan``), the early sign-off
+run on the globally placed DEF (placement, exceptions, constrained and sdc
+pass, lock not applicable in this checkout), sign-off's placement and
+electrical checks (``--only placement,electrical``, 4 and 13 items), and the
+equivalence check of the globally placed netlist against the RTL.
+
 Not measured
 ------------
 
 Only ``LANES = 1`` was built. The script reads setup at SS in functional
 mode only, so the hold, TT, FF and shift-mode slack of these registers was
 not measured. The runs table gives the flow's own setup and hold figures for
-the two builds. Sign-off's extraction and timing were not run on either
-database, so the routed slack comes from the layout tool's extraction. The slack of paths
-into and out of the SRAMs rests on the typical-only SRAM Liberty view and is
-an estimate.
+the builds. Sign-off's extraction and timing were not run on the two builds
+of the single-register study, and for the regions only the sign-off timing
+run above was made, so the per-register slack comes from the layout tool's
+extraction. The whole sign-off was not run on the database with the
+regions. The slack of paths into and out of the SRAMs rests on the
+typical-only SRAM Liberty view and is an estimate.
