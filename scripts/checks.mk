@@ -2,7 +2,7 @@
 
 include tools/simulate.mk
 
-.PHONY: own-checks check-scan check-four-state check-clocks check-vt check-utilization netlist-workload
+.PHONY: own-checks check-scan check-four-state check-clocks check-vt check-utilization netlist-workload hold-cells
 
 CHECKS := build/checks
 ROUTED := $(BUILD)/route/$(TOP).odb
@@ -86,3 +86,13 @@ netlist-workload: $(CHECK_NETLIST) $(CHECKS)/cells.v tb/anianiau_cfo_tb.sv $(SRA
 	  grep -q "^FIGURE estimate_latency_cycles [0-9]" $(CHECKS)/workload/workload.log && \
 	  grep -q "^FIGURE loop_turnaround_cycles [0-9]" $(CHECKS)/workload/workload.log || \
 	  { echo "netlist-workload: FAIL, see $(CHECKS)/workload/workload.log"; exit 1; }
+
+# Hold cells of the routed design by class, with the workload power of a
+# sign-off power run on the same database (HOLD_SIGNOFF= leaves power out)
+HOLD_SIGNOFF ?= build/signoff/power
+hold-cells: $(ROUTED) scripts/hold_cells.tcl
+	mkdir -p $(CHECKS)
+	HOLD_DATABASE=$(ROUTED) HOLD_SIGNOFF=$(HOLD_SIGNOFF) HOLD_LIST=$(CHECKS)/hold_cells.tsv \
+	  $(LAYOUT) scripts/hold_cells.tcl > $(CHECKS)/hold_cells.log 2>&1; status=$$?; \
+	  grep -E "^(database|design|class|hold|scan links|Error)" $(CHECKS)/hold_cells.log; \
+	  test $$status -eq 0 && grep -q "^scan links" $(CHECKS)/hold_cells.log || { echo "hold-cells: FAIL, see $(CHECKS)/hold_cells.log"; exit 1; }
