@@ -113,6 +113,245 @@ while {$gap > 10 && $delay_count < 16} {
 puts [format "clk_cfg delay buffers: %d, mean arrival clk_core minus clk_cfg %.1f ps" $delay_count $gap]
 detailed_placement
 
+# Scan chains in clock-tree order
+# Stitched by location, two in three scan neighbours hung on different clock
+# leaves, and nearly every scan hold cell sat on such a link, since the clock
+# path that two flops do not share carries the full OCV derate at FF. Each
+# chain keeps its flops and ports but is stitched again here in the order of
+# the tree, one subtree after another, so that neighbours share a leaf or a
+# branch close to it. Subtrees follow the order of the location stitch.
+proc scan_repeater {inst} {
+  regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  error "[$inst getName] has no output"
+}
+
+proc input_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {A CLK}} {
+      return $iterm
+    }
+  }
+  error "[$inst getName] has no input A or CLK"
+}
+
+# The one scan input or scan_out port that a net reaches through repeaters
+proc scan_load {net} {
+  set found {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[scan_repeater $inst]} {
+        lappend nets [output_net $inst]
+      } elseif {[[$iterm getMTerm] getName] eq "SI"} {
+        lappend found $iterm
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      if {[string match scan_out* [$bterm getName]]} {
+        lappend found $bterm
+      }
+    }
+  }
+  if {[llength $found] != 1} {
+    error "net [$net getName] reaches [llength $found] scan inputs"
+  }
+  return [lindex $found 0]
+}
+
+# Clock port and cells from the root down to a flop
+proc clock_path {flop} {
+  set net [[$flop findITerm CLK] getNet]
+  set path {}
+  while {![llength [$net getBTerms]]} {
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      error "clock of [$flop getName] has no driver"
+    }
+    set path [linsert $path 0 [$driver getName]]
+    set net [[input_of $driver] getNet]
+  }
+  return [linsert $path 0 [[lindex [$net getBTerms] 0] getName]]
+}
+
+# Entries {flop position path}, ordered subtree by subtree
+proc tree_order {entries depth} {
+  set groups [dict create]
+  set sinks {}
+  foreach entry $entries {
+    set node [lindex $entry 2 $depth]
+    if {$node eq ""} {
+      lappend sinks $entry
+    } else {
+      dict lappend groups $node $entry
+    }
+  }
+  set order [lmap entry [lsort -integer -index 1 $sinks] { lindex $entry 0 }]
+  set ranked [lmap {node members} $groups { list [tcl::mathfunc::min {*}[lmap entry $members { lindex $entry 1 }]] $members }]
+  foreach group [lsort -integer -index 0 $ranked] {
+    lappend order {*}[tree_order [lindex $group 1] [expr {$depth + 1}]]
+  }
+  return $order
+}
+
+# Within a leaf, nearest neighbour first
+proc distance {a b} {
+  set box_a [$a getBBox]
+  set box_b [$b getBBox]
+  expr {abs([$box_a xMin] - [$box_b xMin]) + abs([$box_a yMin] - [$box_b yMin])}
+}
+
+proc leaf_walk {flops} {
+  set runs {}
+  set leaf ""
+  foreach flop $flops {
+    set next [driver_of [[$flop findITerm CLK] getNet]]
+    if {$next ne $leaf} {
+      lappend runs {}
+      set leaf $next
+    }
+    lset runs end [linsert [lindex $runs end] end $flop]
+  }
+  set order {}
+  foreach run $runs {
+    while {[llength $run]} {
+      set best 0
+      if {[llength $order]} {
+        set distances [lmap candidate $run { distance [lindex $order end] $candidate }]
+        set best [lsearch -exact $distances [tcl::mathfunc::min {*}$distances]]
+      }
+      lappend order [lindex $run $best]
+      set run [lreplace $run $best $best]
+    }
+  }
+  return $order
+}
+
+proc scan_wire {flops} {
+  set length 0
+  foreach from [lrange $flops 0 end-1] to [lrange $flops 1 end] {
+    incr length [distance $from $to]
+  }
+  return $length
+}
+
+proc shared_links {flops} {
+  set count 0
+  foreach from [lrange $flops 0 end-1] to [lrange $flops 1 end] {
+    incr count [expr {[driver_of [[$from findITerm CLK] getNet]] eq [driver_of [[$to findITerm CLK] getNet]]}]
+  }
+  return $count
+}
+
+set links 0
+set shared_before 0
+set shared_after 0
+set wire_before 0
+set wire_after 0
+set loose_nets {}
+file mkdir build/flow/cts
+set chain_file [open build/flow/cts/scan_chains.txt w]
+puts $chain_file "# scan chains of $top, stitched again in clock-tree order by flow/cts.tcl: chain, clock, ports, length, then the flops from scan_in to scan_out; every stage inverts"
+for {set i 0} {$i < $scan_chains} {incr i} {
+  set port [$block findBTerm "scan_out\[$i\]"]
+  set flops {}
+  set end [scan_load [[$block findBTerm "scan_in\[$i\]"] getNet]]
+  while {$end ne $port} {
+    if {[string match *dbBTerm* $end]} {
+      error "chain $i ends on [$end getName]"
+    }
+    lappend flops [$end getInst]
+    set end [scan_load [[[$end getInst] findITerm QN] getNet]]
+  }
+
+  # The scan_out side is cut where the path leaves the functional loads of
+  # the last flop, so that no repeater they share is moved with it.
+  set exit $port
+  set net [$port getNet]
+  while {[driver_of $net] ne [lindex $flops end]} {
+    set driver [driver_of $net]
+    if {$driver eq "" || ![scan_repeater $driver]} {
+      error "scan_out\[$i\] is not driven through repeaters"
+    }
+    set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+    if {[llength $loads] + [llength [$net getBTerms]] > 1} break
+    set exit [input_of $driver]
+    set net [$exit getNet]
+  }
+
+  set entries {}
+  set position 0
+  foreach flop $flops {
+    lappend entries [list $flop $position [clock_path $flop]]
+    incr position
+  }
+  set order [leaf_walk [tree_order $entries 0]]
+
+  set from [[[lindex $flops 0] findITerm SI] getNet]
+  foreach flop $order {
+    set si [$flop findITerm SI]
+    lappend loose_nets [[$si getNet] getName]
+    $si disconnect
+  }
+  foreach flop $order {
+    [$flop findITerm SI] connect $from
+    set from [[$flop findITerm QN] getNet]
+  }
+  lappend loose_nets [[$exit getNet] getName]
+  $exit disconnect
+  $exit connect $from
+
+  incr links [expr {[llength $flops] - 1}]
+  incr shared_before [shared_links $flops]
+  incr shared_after [shared_links $order]
+  incr wire_before [scan_wire $flops]
+  incr wire_after [scan_wire $order]
+  set clock [lindex $entries 0 2 0]
+  puts $chain_file "chain $i $clock scan_in\[$i\] scan_out\[$i\] [llength $order]"
+  foreach flop $order {
+    puts $chain_file "  [string map {\\ {}} [$flop getName]]"
+  }
+}
+close $chain_file
+
+# Repeaters that fed only the old scan inputs
+set dropped 0
+foreach name [lsort -unique $loose_nets] {
+  set net [$block findNet $name]
+  while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+    if {[llength [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]]} break
+    set driver [driver_of $net]
+    if {$driver eq "" || ![scan_repeater $driver]} break
+    set input [[input_of $driver] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    incr dropped
+    set net $input
+  }
+}
+set microns [$block getDbUnitsPerMicron]
+puts [format "scan links on one clock leaf: %d of %d, was %d; scan wire %.0f um, was %.0f; repeaters dropped %d" \
+  $shared_after $links $shared_before [expr {double($wire_after) / $microns}] [expr {double($wire_before) / $microns}] $dropped]
+
 # Timing behind the tree
 # The SDC is read again with the tree built, so that the port budgets count
 # from the mean clock arrival. Hold repair may use the HB delay cells, which
@@ -127,7 +366,6 @@ detailed_placement
 check_placement
 estimate_parasitics -placement
 
-file mkdir build/flow/cts
 report_clock_skew > build/flow/cts/skew.rpt
 report_clock_latency -include_internal_latency > build/flow/cts/latency.rpt
 report_checks -path_delay max -group_path_count 10 -sort_by_slack -format end > build/flow/cts/setup_end.rpt

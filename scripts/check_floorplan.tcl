@@ -353,7 +353,11 @@ proc driver_port {net} {
 }
 
 if {$stage ne "floorplan"} {
+  # The tree stage stitches the chains again in clock order.
   set chain_file build/flow/global_place/scan_chains.txt
+  if {$stage in {cts route}} {
+    set chain_file build/flow/cts/scan_chains.txt
+  }
   set in [open $chain_file]
   set chains {}
   while {[gets $in line] >= 0} {

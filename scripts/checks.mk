@@ -13,7 +13,7 @@ SRAM_MODEL := tb/models/fakeram_256x128.sv
 # A fault can be planted in a copy of the netlist or chain list under
 # build/checks/ and given here, e.g. CHECK_NETLIST=build/checks/faults/cut.v.
 CHECK_NETLIST ?= $(CHECKS)/$(TOP).v
-SCAN_CHAINS ?= $(BUILD)/global_place/scan_chains.txt
+SCAN_CHAINS ?= $(BUILD)/cts/scan_chains.txt
 
 own-checks: check-scan check-four-state check-clocks check-vt check-utilization netlist-workload
 
