@@ -3,7 +3,8 @@
 # strips from west to east, one strip a chain, and each chain runs north
 # through the west half of its strip and back south through the east half, so
 # it starts and ends near its pins on the south edge. SDFH has only QN, so
-# every stage inverts the shifted bit.
+# every stage inverts the shifted bit. The tree stage keeps these chains but
+# stitches each again in the order of its clock leaves.
 
 proc clock_sinks {net} {
   set sinks {}
