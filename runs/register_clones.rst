@@ -303,9 +303,19 @@ copy. Both differences lie within the spread between two placements.
 The same database passed the floorplan and scan check at global placement
 and after detailed placement (``make check-floorplan``), the early sign-off
 run on the globally placed DEF (placement, exceptions, constrained and sdc
-pass, lock not applicable in this checkout), sign-off's placement and
+pass), sign-off's placement and
 electrical checks (``--only placement,electrical``, 4 and 13 items), and the
 equivalence check of the globally placed netlist against the RTL.
+
+The floorplan and scan check (``scripts/check_floorplan.tcl``, run in CI on
+the globally placed design) now also holds each pair's 11 control registers,
+found by their RTL names, to that pair's channel and to the top 12 um of the
+core. It passed on the placed stage of commit ``9344c35``. On a copy of that
+stage with ``sram_write_pair0`` moved to x = 90 um, in the channel of pair 1,
+it failed::
+
+    FAIL u_sequencer.sram_write_pair0$_DFF_P_ at (90.00, 159.30) um is not beside the SRAMs of pair 0
+    Error: check_floorplan.tcl, 453 floorplan check failed: 1 misses
 
 Not measured
 ------------

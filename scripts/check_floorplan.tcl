@@ -151,6 +151,28 @@ foreach inst [$block getInsts] {
   }
 }
 
+# SRAM control copies
+# Each pair's address, write and enable registers must stand in that pair's
+# own channel, at most control_reach below the top of the core, beside the
+# SRAM control pins.
+set control_reach 12.0
+foreach antenna {0 1 2 3} {
+  if {![dict exists $channels $antenna]} continue
+  lassign [dict get $channels $antenna] channel_left channel_right
+  set copies 0
+  foreach inst [$block getInsts] {
+    if {![regexp "^u_sequencer\\.sram_(address|write|enable_sym1|enable_sym2)_pair${antenna}\\M" [$inst getName]]} continue
+    incr copies
+    set box [$inst getBBox]
+    if {[$box xMin] < $channel_left || [$box xMax] > $channel_right || [um [$box yMin]] < [um [$core yMax]] - $control_reach} {
+      fail [format "%s at (%.2f, %.2f) um is not beside the SRAMs of pair %d" [$inst getName] [um [$box xMin]] [um [$box yMin]] $antenna]
+    }
+  }
+  if {$copies != 11} {
+    fail "pair $antenna has $copies SRAM control registers, not 11"
+  }
+}
+
 # Taps
 set taps {}
 foreach inst [$block getInsts] {
