@@ -340,7 +340,10 @@ arrival at SS and FF, because the port budgets count from the mean (the FFT and 
 balanced to the same insertion delay).
 
 In scan shift mode both clocks run at 10 ns, ``scan_en`` and ``test_mode`` are high, and 16 scan
-chains run from ``scan_in[i]`` to ``scan_out[i]``, each chain on one clock.
+chains run from ``scan_in[i]`` to ``scan_out[i]``, each chain on one clock. The chains are first
+stitched by location after global placement, and stitched again in the order of the clock tree
+once it is built, each chain keeping its flops. Neighbours on a chain then mostly share a leaf
+buffer, so a scan path gets the common clock path back as credit and rarely needs a hold cell.
 
 Resets
 ------
@@ -393,6 +396,10 @@ RTL freeze.
   antenna 0 in the west. In each pair the symbol-1 SRAM is mirrored (MY) and the symbol-2 SRAM is in
   R0, so both pin edges face a shared channel of about 14 um. The backs of the pairs are separated
   by a placement blockage. The floorplan script places the taps of every channel row itself.
+* The sequencer's SRAM control copies of each pair (address, write and both enables) are held in a
+  placement region 5 um wide in the middle of that pair's channel, at the level of the SRAM
+  control pins. The floorplan script finds them by tracing the SRAMs' control pins back to their
+  flops.
 * ``tone_tdata`` bits of antenna ``a`` stand on the north edge above the channel of pair ``a``, with
   the packing registers and read capture of that antenna in the channel. ``tone_tvalid``,
   ``tone_tready`` and ``tone_tlast`` stand at the middle of the north edge.
@@ -448,5 +455,6 @@ A user table copy holds 37 x (10 + 10 + 1 + 16) + 1,024 + 6 + 16 = 2,415 bits. A
 multipliers of 12 to 16 bits (8 for the canceller, 4 for the conjugate product, 8 for the pilot
 products), and the coefficient unit and post-scale add more. The largest single unit is the
 register file with its tables and tone map (about 17,000 cells), then the lane (about 12,800) and
-the CORDIC with its post-scale (about 7,800). Routing adds hold buffers on the SRAM inputs and scan
-paths, which the synthesized count does not include.
+the CORDIC with its post-scale (about 7,800). Hold repair after the clock tree and routing adds
+delay cells on register-to-register paths and the SRAM inputs (about 6,000 in all), which the
+synthesized count does not include.
