@@ -264,6 +264,22 @@ status counter:
 A PPDU is *busy* from its ``ctl_ppdu_start`` until its pass 3 ends or it fails. Its estimate burst
 is not part of the busy span.
 
+Abort and reset in the lanes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sequencer hands each tone lane one sample a cycle with a valid flag, and the lane hands its
+products to the accumulators with a product valid flag. The lane's busy flag is high while any of
+its stages holds a sample, and the drain at the end of a pass waits for it to fall.
+
+When a PPDU is aborted in its passes, the sequencer stops the samples and signals the abort to the
+datapath for one cycle. Every lane drops all that it holds at the end of that cycle, a sample
+offered in it included. From the next cycle on the busy flag is low, and no product of the aborted
+PPDU reaches the accumulators. The first cycle of a core reset empties the lane in the same way,
+because every valid flag of the lane resets.
+
+No port shows this rule, because the accumulators and the working estimates are cleared at the
+next pass start anyway. It is checked at the flags above by the lane's own unit testbench.
+
 Table commits
 ~~~~~~~~~~~~~
 
