@@ -289,6 +289,11 @@ def all_ru26():
     return [ru26(n) for n in range(37)]
 
 
+def spaced_ru26():
+    # 37 RUs of 26 tones from tone 13 on, each after one tone that no user holds
+    return [ResourceUnit(13 + 27 * u, 38 + 27 * u, "26") for u in range(37)]
+
+
 def case_list():
     cases = [
         Case("ru26_all", "37 RU26 users, the full RU26 allocation with the center RU26, "
@@ -341,6 +346,8 @@ def case_list():
         Case("saturate_pilot", "one 996-tone user with every tone a pilot, whose pilot sum "
              "saturates at -2^23 on both components, steps just inside and just past the bound "
              "and comes back to a small vector", 42, ru996(), craft=craft_pilot_saturation),
+        Case("ru26_spaced", "37 users of 26 tones at tones 13 + 27u to 38 + 27u, each after one "
+             "tone with a nonzero LTF value that no user holds", 43, spaced_ru26()),
     ]
     return cases
 
@@ -625,7 +632,7 @@ def readme(cases, built, lanes, grouping, dc_check, reach_check):
         "interferer that turns the opposite way to the user.",
         "",
         "RU positions follow the 80 MHz HE tone plan (index = subcarrier + 512), except in "
-        "``ru242_gaps``. The LTF values come from PRBS9 (``x^9 + x^5 + 1``, all-ones seed, bit 1 "
+        "``ru242_gaps`` and ``ru26_spaced``. The LTF values come from PRBS9 (``x^9 + x^5 + 1``, all-ones seed, bit 1 "
         "gives +1), with the guard tones 0 to 11 and 1013 to 1023 at zero. The DC tones -3 to +3 "
         "(509 to 515) are zero, or -2 to +2 (510 to 514) when a 996-tone RU is allocated.",
         "",
@@ -661,7 +668,10 @@ def readme(cases, built, lanes, grouping, dc_check, reach_check):
         f"again, so the final CFO depends on the antenna grouping: {grouped}. The expected "
         "results of every case hold for the LANES value in its header only.",
         "",
-        "The last three cases overwrite the synthesized samples with planned values. In "
+        "In ``ru26_spaced`` the tone before every RU is held by no user but has a nonzero LTF "
+        "value, so a user whose first tone were taken too low would sum it.",
+        "",
+        "Three cases overwrite the synthesized samples with planned values. In "
         "``strip_extremes`` one antenna of two middle tones of every RU, which the canceller "
         "never corrects, carries -2048 or -2048 with one more bit set on all four components. "
         "For a user with P = 0 these tones have L = -1, and for a user with P = 1 symbol 2 "
