@@ -116,6 +116,7 @@ ci-flow: global-place
 
 ci: model-test
 	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage --out build/signoff/ci
+	$(MAKE) bench-lane
 	$(MAKE) ci-flow
 	$(MAKE) check-power-sources
 	$(MAKE) eqcheck
