@@ -7,7 +7,7 @@ RTL_FILES = $(shell tclsh flow/design_files.tcl design.json)
 SDC := constraints/anianiau_cfo.sdc
 SETUP := flow/settings.tcl flow/setup.tcl $(SDC)
 
-.PHONY: all model-test cases signoff synth floorplan global-place place cts route early check-floorplan eqcheck ci-flow ci picture layout-picture clean-flow FORCE
+.PHONY: all model-test cases signoff synth floorplan global-place place cts route eco early check-floorplan eqcheck ci-flow ci picture layout-picture clean-flow FORCE
 all: place
 
 include tools/tools.mk
@@ -72,13 +72,35 @@ cts: $(BUILD)/cts/$(TOP).def
 
 # Routing, fill and GDS
 $(BUILD)/route/inputs.sha256: $(BUILD)/cts/$(TOP).def FORCE
-	@$(call stamp,$@,$(BUILD)/cts/$(TOP).def $(SETUP) flow/route.tcl)
+	@$(call stamp,$@,$(BUILD)/cts/$(TOP).def $(SETUP) flow/route.tcl flow/routed.tcl tools/layout_hooks.tcl)
 
 $(BUILD)/route/$(TOP).def: $(BUILD)/route/inputs.sha256
 	$(LAYOUT) flow/route.tcl > $(BUILD)/route/route.log 2>&1 || { tail -20 $(BUILD)/route/route.log; exit 1; }
 	grep -E "^(worst slack|tns)" $(BUILD)/route/route.log
 
 route: $(BUILD)/route/$(TOP).def
+
+# ECO on sign-off's parasitics. The extraction runs in OpenROAD, as in
+# sign-off, since the layout tool's own extraction read 11% more wire
+# capacitance. A hold miss can be planted with ECO_EXTRA_HOLD (ps).
+ECO_EXTRA_HOLD ?= 0
+ECO := $(BUILD)/eco
+$(ECO)/inputs.sha256: $(BUILD)/route/$(TOP).def FORCE
+	@$(call stamp,$@,$(BUILD)/route/$(TOP).def $(SETUP) flow/eco.tcl flow/eco_check.tcl flow/routed.tcl flow/extract.tcl tools/layout_hooks.tcl,ECO_EXTRA_HOLD=$(ECO_EXTRA_HOLD))
+
+$(ECO)/$(TOP).def: $(ECO)/inputs.sha256
+	rm -f $(ECO)/$(TOP).*
+	EXTRACT_DEF=$(BUILD)/route/$(TOP).def EXTRACT_SPEF=$(ECO)/route.spef \
+	  openroad -no_init -exit flow/extract.tcl > $(ECO)/extract_route.log 2>&1 || { tail -20 $(ECO)/extract_route.log; exit 1; }
+	ECO_SPEF=$(ECO)/route.spef ECO_EXTRA_HOLD=$(ECO_EXTRA_HOLD) \
+	  $(LAYOUT) flow/eco.tcl > $(ECO)/eco.log 2>&1 || { tail -20 $(ECO)/eco.log; exit 1; }
+	if grep -q "^eco: unchanged" $(ECO)/eco.log; then cp $(ECO)/route.spef $(ECO)/eco.spef; else \
+	  EXTRACT_DEF=$(ECO)/$(TOP).def EXTRACT_SPEF=$(ECO)/eco.spef \
+	    openroad -no_init -exit flow/extract.tcl > $(ECO)/extract_eco.log 2>&1 || { tail -20 $(ECO)/extract_eco.log; rm -f $(ECO)/$(TOP).*; exit 1; }; fi
+	ECO_SPEF=$(ECO)/eco.spef $(LAYOUT) flow/eco_check.tcl > $(ECO)/eco_check.log 2>&1 || { tail -20 $(ECO)/eco_check.log; rm -f $(ECO)/$(TOP).*; exit 1; }
+	grep -E "^(eco|corner|electrical)" $(ECO)/eco.log $(ECO)/eco_check.log
+
+eco: $(ECO)/$(TOP).def
 
 # Checks
 EARLY_DEF ?= $(BUILD)/place/$(TOP).def
@@ -108,7 +130,7 @@ cases:
 
 # Whole sign-off: every stage to GDS, the views, the sign-off command and the
 # project's own checks. Every part runs, and any failure fails the target.
-signoff: route
+signoff: eco
 	status=0; \
 	signoff run signoff/$(TOP).toml --out build/signoff/$(TOP) || status=1; \
 	$(MAKE) -k own-checks views || status=1; \

@@ -1,6 +1,7 @@
 # Global and detailed routing on M2 to M7, fill and GDS
 
 source flow/setup.tcl
+source flow/routed.tcl
 load_stage cts
 read_constraints
 set ::clock_tree_built 1
@@ -25,14 +26,13 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-# The router is given a wall-time limit so that a run ends with its
-# violations reported rather than running on.
-detailed_route -output_drc build/flow/route/drc.rpt -droute_time_limit $route_time_limit -or_seed $route_seed
-filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
+set violations [detail_route route]
+if {$violations > 0} {
+  error "route: the router left $violations violations, see build/flow/route/drc.rpt"
+}
+filler_placement $filler_masters
 global_connect
 check_placement
 save_stage route
 
-write_gds -tech $platform/KLayout/asap7.lyt \
-  -cells [list $platform/gds/asap7sc7p5t_28_L_220121a.gds $platform/gds/asap7sc7p5t_28_SL_220121a.gds] \
-  -allow_empty {fakeram.*} build/flow/route/$top.gds
+stream_gds $platform build/flow/route/$top.gds

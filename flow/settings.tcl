@@ -64,5 +64,23 @@ set place_density 0.70
 set repair_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* DFFL* DFFHQx4* ICG* DHL* DLL* *_ASAP7_75t_SL}
 
 # Routing
-set route_time_limit 3600
+# The detailed router takes about 9 s of wall time on this design at 8
+# threads, and the whole stage about 20 s. The limit only stops a run that
+# has gone wrong, and the stage fails on any violation that the router leaves.
+set route_time_limit 600
 set route_seed 1
+set filler_masters {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
+
+# Extraction
+# The kit has one set of RC rules, which serves every corner. Via resistance
+# is in ohms per cut, from the platform's RC script (which gives kohm).
+set rcx_rules $platform/rcx_patterns.rules
+set via_resistance {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3}
+
+# ECO
+# The stage acts on any endpoint under the guard and on any slew, capacitance
+# or fanout violation. The guard covers the 0.35 ps by which the flow's
+# routed timing was seen to differ from sign-off's. Hold is then repaired to
+# the margin of the clock-tree and route stages.
+set eco_guard 1.0
+set eco_hold_margin 10

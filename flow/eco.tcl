@@ -1,0 +1,115 @@
+# Timing repair on the routed design, on the parasitics that sign-off extracts
+
+source flow/setup.tcl
+source flow/routed.tcl
+load_stage route
+source $rc_script
+set_dont_use $repair_dont_use
+unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L}
+set_routing_layers -signal $signal_layers -clock M5-M6
+read_routed_timing $::env(ECO_SPEF)
+file mkdir build/flow/eco
+
+# What sign-off would fail
+# An extra hold guard can be given to plant a miss that the stage must mend.
+set hold_guard [expr {$eco_guard + $::env(ECO_EXTRA_HOLD)}]
+set hold_margin [expr {max($eco_hold_margin, $hold_guard)}]
+set setup_ends 0
+set hold_ends 0
+foreach corner {slow fast} {
+  incr setup_ends [count_endpoints $corner max $eco_guard]
+  incr hold_ends [count_endpoints $corner min $hold_guard]
+}
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
+puts "eco before"
+timing_summary
+puts [format "eco found: %d setup endpoints under %.1f ps, %d hold endpoints under %.1f ps, %d electrical violations" \
+        $setup_ends $eco_guard $hold_ends $hold_guard $electrical]
+report_endpoints build/flow/eco/before.tsv 20
+
+if {$setup_ends == 0 && $hold_ends == 0 && $electrical == 0} {
+  puts "eco: unchanged, nothing to repair, the route stage's database and GDS are kept as they are"
+  foreach suffix {odb def gds} {
+    file copy -force build/flow/route/$top.$suffix build/flow/eco/$top.$suffix
+  }
+  exit
+}
+
+# Net pins and cells before repair
+remove_fillers
+set pins_before {}
+foreach net [$block getNets] {
+  dict set pins_before [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getName}]]
+}
+set place_before {}
+foreach inst [$block getInsts] {
+  dict set place_before [$inst getName] [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+}
+
+# Repair on the routed wires
+global_route -start_incremental
+if {$electrical > 0} {
+  repair_design
+}
+if {$setup_ends > 0} {
+  repair_timing -setup -setup_margin $eco_guard
+}
+if {$hold_ends > 0} {
+  repair_hold_misses $hold_margin
+}
+detailed_placement
+check_placement
+
+# Nets whose pins changed or moved lose their wires and are routed again.
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+  if {![dict exists $place_before $name] || [dict get $place_before $name] ne $now} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set changed [$net getName] 1
+      }
+    }
+  }
+}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net isSpecial]} continue
+  if {![dict exists $pins_before $name] ||
+      [dict get $pins_before $name] ne [lsort [lmap iterm [$net getITerms] {$iterm getName}]]} {
+    dict set changed $name 1
+  }
+}
+set added [expr {[llength [$block getInsts]] - [dict size $place_before]}]
+puts "eco changed: $added cells added, [dict size $changed] nets routed again"
+dict for {name _} $changed {
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental -congestion_report_file build/flow/eco/congestion.rpt
+
+set violations [detail_route eco]
+
+# A marker that the router leaves after an ECO has cleared once the wires of
+# its nets were removed and routed afresh, so that is tried once.
+if {$violations > 0} {
+  foreach name [marker_nets build/flow/eco/drc.rpt] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  set violations [detail_route eco]
+}
+if {$violations > 0} {
+  error "eco: the router left $violations violations, see build/flow/eco/drc.rpt"
+}
+filler_placement $filler_masters
+global_connect
+check_placement
+save_stage eco
+stream_gds $platform build/flow/eco/$top.gds

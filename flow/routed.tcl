@@ -1,0 +1,101 @@
+# Procedures of the routed stages: timing as sign-off reads it, router markers
+
+source tools/layout_hooks.tcl
+
+# The SPEF is read before the constraints, because the port budgets name the
+# register at the mean clock arrival, and that register must be chosen on
+# extracted wires. It is read again after them, as sign-off does. The kit has
+# one set of RC rules, so both corners get the same file.
+proc read_routed_timing {spef} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+  set ::clock_tree_built 1
+  read_sdc $::sdc_file
+  set_operating_conditions -analysis_type on_chip_variation
+  set ::sta_recovery_removal_checks_enabled 1
+  set ::sta_gated_clock_checks_enabled 1
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+  time_inputs_alone
+}
+
+# Worst setup and hold endpoints of each corner, one line each
+proc report_endpoints {file count} {
+  set out [open $file w]
+  puts $out "corner\tcheck\tslack_ps\tendpoint"
+  foreach corner {slow fast} {
+    foreach {side check} {max setup min hold} {
+      set ends {}
+      foreach end [sta::find_timing_paths -path_delay $side -corner [sta::find_corner $corner] \
+                     -group_path_count $count -endpoint_path_count 1 -sort_by_slack] {
+        lappend ends [list [sta::time_sta_ui [$end slack]] [get_full_name [$end pin]]]
+      }
+      foreach end [lrange [lsort -real -index 0 $ends] 0 [expr {$count - 1}]] {
+        puts $out [format "%s\t%s\t%.2f\t%s" $corner $check {*}$end]
+      }
+    }
+  }
+  close $out
+}
+
+# Endpoints of one corner and side under a slack, in ps
+proc count_endpoints {corner side limit} {
+  set count 0
+  foreach end [sta::find_timing_paths -path_delay $side -corner [sta::find_corner $corner] \
+                 -group_path_count 100000 -endpoint_path_count 1 -slack_max $limit] {
+    incr count
+  }
+  return $count
+}
+
+proc timing_summary {} {
+  foreach corner {slow fast} {
+    puts [format "corner %s: worst setup slack %.2f ps, worst hold slack %.2f ps" $corner \
+            [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
+  }
+  puts [format "electrical violations: slew %d, capacitance %d, fanout %d" \
+          [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
+}
+
+# Detailed routing of a stage, which gives the number of markers left
+proc detail_route {stage} {
+  detailed_route -output_drc build/flow/$stage/drc.rpt -droute_time_limit $::route_time_limit -or_seed $::route_seed
+  set violations [router_violations build/flow/$stage/drc.rpt]
+  puts "$stage router violations: $violations"
+  return $violations
+}
+
+# Router markers left in a report of detailed_route -output_drc
+proc router_violations {file} {
+  if {![file exists $file]} {
+    error "no router report $file"
+  }
+  set count 0
+  set in [open $file]
+  foreach line [split [read $in] \n] {
+    if {[string match "violation type*" [string trim $line]]} {
+      incr count
+    }
+  }
+  close $in
+  return $count
+}
+
+# Nets named by the markers of such a report
+proc marker_nets {file} {
+  set nets {}
+  set in [open $file]
+  foreach line [split [read $in] \n] {
+    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      foreach source $sources {
+        if {[regexp {^net:(.+)$} $source -> name]} {
+          dict set nets $name 1
+        }
+      }
+    }
+  }
+  close $in
+  return [dict keys $nets]
+}
