@@ -10,14 +10,14 @@ checkout and the kit, and the figures below come from the run that this page nam
 Views
 -----
 
-Every view comes from the last stage after routing, which is ``route`` today
-(``build/flow/route/anianiau_cfo.odb`` and the GDS that the same stage streams). A later stage
-with the same file names is taken with ``make views VIEWS_STAGE=NAME``.
+Every view comes from the last stage after routing, which is ``eco``
+(``build/flow/eco/anianiau_cfo.odb`` and the GDS that the same stage streams or keeps). Another
+stage with the same file names is taken with ``make views VIEWS_STAGE=NAME``.
 
 ========================  ==========================================================  ===========
 file                      view                                                        corner
 ========================  ==========================================================  ===========
-``anianiau_cfo.gds``      layout, a copy of the one the route stage streams, with     none
+``anianiau_cfo.gds``      layout, a copy of the one the eco stage streams, with       none
                           the SRAMs as empty references to ``fakeram_256x128``
                           that the top fills with the SRAM layout
 ``anianiau_cfo.lef``      abstract with the outline, the pins on their layers (M4     none

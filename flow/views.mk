@@ -4,9 +4,9 @@
 
 VIEWS := build/views
 VIEWS_THREADS ?= 4
-# The views come from the last stage after routing. A later stage that keeps
-# the same file names can be named here, e.g. make views VIEWS_STAGE=final.
-VIEWS_STAGE ?= route
+# The views come from the last stage after routing. An earlier stage that keeps
+# the same file names can be named here, e.g. make views VIEWS_STAGE=route.
+VIEWS_STAGE ?= eco
 VIEWS_DEF = $(BUILD)/$(VIEWS_STAGE)/$(TOP).def
 VIEWS_DB = $(BUILD)/$(VIEWS_STAGE)/$(TOP).odb
 VIEWS_FILES = $(addprefix $(VIEWS)/$(TOP),.gds .lef .v .ss.lib .ff.lib .ss.spef .ff.spef .ss.sdc .ff.sdc)

@@ -15,7 +15,7 @@ set libs [dict get [dict create SS $slow_libs FF $fast_libs] $corner]
 foreach lib $libs {
   read_liberty $lib
 }
-read_db build/flow/route/$top.odb
+read_db build/flow/eco/$top.odb
 set ::SIGNOFF_MODE $mode
 set ::clock_tree_built 1
 read_sdc $sdc_file

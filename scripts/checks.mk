@@ -5,7 +5,7 @@ include tools/simulate.mk
 .PHONY: own-checks check-scan check-four-state check-clocks check-vt check-utilization netlist-workload
 
 CHECKS := build/checks
-ROUTED := $(BUILD)/route/$(TOP).odb
+ROUTED := $(BUILD)/eco/$(TOP).odb
 NLDM = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 CELL_LIBERTY = $(foreach vt,LVT SLVT,$(foreach group,INVBUF SIMPLE AO OA SEQ,$(wildcard $(NLDM)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))
 SRAM_MODEL := tb/models/fakeram_256x128.sv
