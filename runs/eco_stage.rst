@@ -126,6 +126,10 @@ The eco columns are the stage's own figures from its log. The stage times the fl
 SDC, in which ``scan_en`` and ``test_mode`` are free, so its worst figures cover both of sign-off's
 modes at SS and FF. It does not time TT.
 
+``make views`` then built and checked every hand-off view from the eco stage (``views: ok``), and
+``make check-vt check-utilization check-clocks`` passed on its database. The scan, four-state and
+workload checks were not run on it, since its netlist is the route stage's.
+
 Not checked
 -----------
 
