@@ -82,17 +82,18 @@ route: $(BUILD)/route/$(TOP).def
 
 # ECO on sign-off's parasitics. The extraction runs in OpenROAD, as in
 # sign-off, since the layout tool's own extraction read 11% more wire
-# capacitance. A hold miss can be planted with ECO_EXTRA_HOLD (ps).
+# capacitance. A miss can be planted with ECO_EXTRA_SETUP or ECO_EXTRA_HOLD (ps).
+ECO_EXTRA_SETUP ?= 0
 ECO_EXTRA_HOLD ?= 0
 ECO := $(BUILD)/eco
 $(ECO)/inputs.sha256: $(BUILD)/route/$(TOP).def FORCE
-	@$(call stamp,$@,$(BUILD)/route/$(TOP).def $(SETUP) flow/eco.tcl flow/eco_check.tcl flow/routed.tcl flow/extract.tcl tools/layout_hooks.tcl,ECO_EXTRA_HOLD=$(ECO_EXTRA_HOLD))
+	@$(call stamp,$@,$(BUILD)/route/$(TOP).def $(SETUP) flow/eco.tcl flow/eco_check.tcl flow/routed.tcl flow/extract.tcl tools/layout_hooks.tcl,ECO_EXTRA_SETUP=$(ECO_EXTRA_SETUP) ECO_EXTRA_HOLD=$(ECO_EXTRA_HOLD))
 
 $(ECO)/$(TOP).def: $(ECO)/inputs.sha256
 	rm -f $(ECO)/$(TOP).*
 	EXTRACT_DEF=$(BUILD)/route/$(TOP).def EXTRACT_SPEF=$(ECO)/route.spef \
 	  openroad -no_init -exit flow/extract.tcl > $(ECO)/extract_route.log 2>&1 || { tail -20 $(ECO)/extract_route.log; exit 1; }
-	ECO_SPEF=$(ECO)/route.spef ECO_EXTRA_HOLD=$(ECO_EXTRA_HOLD) \
+	ECO_SPEF=$(ECO)/route.spef ECO_EXTRA_SETUP=$(ECO_EXTRA_SETUP) ECO_EXTRA_HOLD=$(ECO_EXTRA_HOLD) \
 	  $(LAYOUT) flow/eco.tcl > $(ECO)/eco.log 2>&1 || { tail -20 $(ECO)/eco.log; exit 1; }
 	if grep -q "^eco: unchanged" $(ECO)/eco.log; then cp $(ECO)/route.spef $(ECO)/eco.spef; else \
 	  EXTRACT_DEF=$(ECO)/$(TOP).def EXTRACT_SPEF=$(ECO)/eco.spef \

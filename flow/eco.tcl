@@ -11,20 +11,22 @@ read_routed_timing $::env(ECO_SPEF)
 file mkdir build/flow/eco
 
 # What sign-off would fail
-# An extra hold guard can be given to plant a miss that the stage must mend.
+# An extra setup or hold guard can be given to plant a miss that the stage
+# must mend.
+set setup_guard [expr {$eco_guard + $::env(ECO_EXTRA_SETUP)}]
 set hold_guard [expr {$eco_guard + $::env(ECO_EXTRA_HOLD)}]
 set hold_margin [expr {max($eco_hold_margin, $hold_guard)}]
 set setup_ends 0
 set hold_ends 0
 foreach corner {slow fast} {
-  incr setup_ends [count_endpoints $corner max $eco_guard]
+  incr setup_ends [count_endpoints $corner max $setup_guard]
   incr hold_ends [count_endpoints $corner min $hold_guard]
 }
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
 puts "eco before"
 timing_summary
 puts [format "eco found: %d setup endpoints under %.1f ps, %d hold endpoints under %.1f ps, %d electrical violations" \
-        $setup_ends $eco_guard $hold_ends $hold_guard $electrical]
+        $setup_ends $setup_guard $hold_ends $hold_guard $electrical]
 report_endpoints build/flow/eco/before.tsv 20
 
 if {$setup_ends == 0 && $hold_ends == 0 && $electrical == 0} {
@@ -52,7 +54,7 @@ if {$electrical > 0} {
   repair_design
 }
 if {$setup_ends > 0} {
-  repair_timing -setup -setup_margin $eco_guard
+  repair_timing -setup -setup_margin $setup_guard
 }
 if {$hold_ends > 0} {
   repair_hold_misses $hold_margin

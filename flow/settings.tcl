@@ -79,8 +79,10 @@ set via_resistance {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3
 
 # ECO
 # The stage acts on any endpoint under the guard and on any slew, capacitance
-# or fanout violation. The guard covers the 0.35 ps by which the flow's
-# routed timing was seen to differ from sign-off's. Hold is then repaired to
-# the margin of the clock-tree and route stages.
-set eco_guard 1.0
+# or fanout violation. Hold is then repaired to the margin of the clock-tree
+# and route stages. The guard covers the 1.3 ps by which the stage's port
+# paths were seen to differ from sign-off's. With both corners in one session
+# the port budgets count from one register for both, where sign-off picks the
+# register nearest the mean at each corner alone.
+set eco_guard 2.0
 set eco_hold_margin 10
