@@ -45,8 +45,9 @@ Several other differences had no effect on this design. Setting the via resistan
 tool before its own extraction changed no slack, so that extractor does not read it. Reading the
 SPEF once for both corners or once for each, on-chip variation as the analysis type, recovery and
 removal checks and gated-clock checks all left the 80 endpoints as they were. The net derate, the
-SRAM derate and the propagated clocks come from the SDC in both timers. Two corners in one session
-agree with sign-off's one corner a session because the design has no generated clock.
+SRAM derate and the propagated clocks come from the SDC in both timers. The design has no generated
+clock, so two corners in one session agree with sign-off's one corner a session but for the port
+budgets (see below).
 
 Results
 -------
@@ -184,11 +185,16 @@ What is left
 ------------
 
 On all 80 endpoints the eco stage reads within 0.35 ps of sign-off (0.25 ps for setup at SS, 0.05
-ps for hold at SS, 0.35 ps for setup at FF and 0.11 ps for hold at FF). Both read the same SPEF
-and the same constraints, so the rest lies in the two timers' own delay calculation, which we did
-not trace further. The eco stage acts on any endpoint under 1.0 ps (``eco_guard`` in
-``flow/settings.tcl``), which keeps about three times that difference. The stage's hold repair
-still aims at the 10 ps margin of the earlier stages.
+ps for hold at SS, 0.35 ps for setup at FF and 0.11 ps for hold at FF). Paths between registers
+agree within 0.11 ps. The larger part of the rest is on paths from input ports, and its cause is
+the session itself. With both corners loaded, the SDC's port budgets count from one register that
+lies nearest the mean arrival at both corners, while sign-off times each corner alone and picks the
+nearest register at that corner. That cannot be removed while the stage repairs both corners in one
+session. It grew after the planted ECOs of ``runs/eco_stage.rst``, to 1.31 ps for setup at FF after
+the hold repair and 0.99 ps after the setup repair, always on the ``est_ready`` paths, which have
+over 240 ps of slack there. The eco stage therefore acts on any endpoint under 2.0 ps
+(``eco_guard`` in ``flow/settings.tcl``), above the largest difference seen. Its hold repair still
+aims at the 10 ps margin of the earlier stages.
 
 Not done here: the hand-off views (``flow/views.tcl``) still time with the layout tool's
 extraction and defaults, so the SS model's session reads +6.4 ps as before. The shift mode was not
