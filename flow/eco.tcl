@@ -31,8 +31,11 @@ report_endpoints build/flow/eco/before.tsv 20
 
 if {$setup_ends == 0 && $hold_ends == 0 && $electrical == 0} {
   puts "eco: unchanged, nothing to repair, the route stage's database and GDS are kept as they are"
+  # The copies get the time of now, since a copy keeps its source's time and
+  # make would then take the stage as older than its inputs.
   foreach suffix {odb def gds} {
     file copy -force build/flow/route/$top.$suffix build/flow/eco/$top.$suffix
+    file mtime build/flow/eco/$top.$suffix [clock seconds]
   }
   exit
 }
