@@ -9,8 +9,8 @@ related_clocks = [["clk_cfg", "clk_core"]]
 
 [files]
 synth = "build/flow/synth/anianiau_cfo.synth.v"
-def = "build/flow/route/anianiau_cfo.def"
-gds = "build/flow/route/anianiau_cfo.gds"
+def = "build/flow/eco/anianiau_cfo.def"
+gds = "build/flow/eco/anianiau_cfo.gds"
 
 [[macro]]
 name = "fakeram_256x128"
