@@ -9,7 +9,7 @@ VIEWS_THREADS ?= 4
 VIEWS_STAGE ?= eco
 VIEWS_DEF = $(BUILD)/$(VIEWS_STAGE)/$(TOP).def
 VIEWS_DB = $(BUILD)/$(VIEWS_STAGE)/$(TOP).odb
-VIEWS_FILES = $(addprefix $(VIEWS)/$(TOP),.gds .lef .v .ss.lib .ff.lib .ss.spef .ff.spef .ss.sdc .ff.sdc)
+VIEWS_FILES = $(addprefix $(VIEWS)/$(TOP),.gds .lef .v .spef .ss.lib .ff.lib .ss.sdc .ff.sdc)
 VIEWS_ENV = VIEWS_DIR=$(VIEWS) VIEWS_DB=$(VIEWS_DB) VIEWS_THREADS=$(VIEWS_THREADS)
 
 views: views-check
@@ -34,15 +34,19 @@ $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEWS)/ports.txt &: $(VIEWS_DEF) flow/vi
 	mkdir -p $(VIEWS)
 	$(VIEWS_ENV) $(LAYOUT) flow/views_abstract.tcl > $(VIEWS)/abstract.log 2>&1 || { tail -20 $(VIEWS)/abstract.log; exit 1; }
 
-# Liberty, SPEF and SDC, one session for each corner
-$(VIEWS)/$(TOP).%.lib $(VIEWS)/$(TOP).%.spef $(VIEWS)/$(TOP).%.sdc: $(VIEWS_DEF) $(VIEWS)/views_input.sdc flow/views.tcl flow/settings.tcl
-	$(VIEWS_ENV) VIEWS_CORNER=$* VIEWS_SDC=$(VIEWS)/views_input.sdc \
+# Parasitics, extracted in OpenROAD as in the eco stage and in sign-off. The kit
+# has one set of RC rules, so both corners take this one file.
+$(VIEWS)/$(TOP).spef: $(VIEWS_DEF) flow/extract.tcl flow/settings.tcl
+	mkdir -p $(VIEWS)
+	EXTRACT_DEF=$(VIEWS_DEF) EXTRACT_SPEF=$@ openroad -no_init -exit flow/extract.tcl > $(VIEWS)/extract.log 2>&1 || { tail -20 $(VIEWS)/extract.log; rm -f $@; exit 1; }
+
+# Liberty and SDC, one session for each corner
+$(VIEWS)/$(TOP).%.lib $(VIEWS)/$(TOP).%.sdc: $(VIEWS_DEF) $(VIEWS)/$(TOP).spef $(VIEWS)/views_input.sdc flow/views.tcl flow/settings.tcl tools/layout_hooks.tcl
+	$(VIEWS_ENV) VIEWS_CORNER=$* VIEWS_SDC=$(VIEWS)/views_input.sdc VIEWS_SPEF=$(VIEWS)/$(TOP).spef \
 	  $(LAYOUT) flow/views.tcl > $(VIEWS)/timing_$*.log 2>&1 || { tail -20 $(VIEWS)/timing_$*.log; exit 1; }
 	grep -E "^(corner|worst slack|tns)" $(VIEWS)/timing_$*.log
 
-# Checks of every view. Both corners use the kit's one RC model. The extractor
-# reduces a few nets differently with each corner's libraries, but every net's
-# total capacitance must agree between the two SPEF files.
+# Checks of every view.
 # A fault can be planted in a copy of a view under build/views/ and given
 # here, e.g. VIEWS_CHECK_LEF=build/views/faults/cut.lef.
 VIEWS_CHECK_LEF ?= $(VIEWS)/$(TOP).lef
@@ -50,8 +54,8 @@ VIEWS_CHECK_SS_LIB ?= $(VIEWS)/$(TOP).ss.lib
 VIEWS_CHECK_FF_LIB ?= $(VIEWS)/$(TOP).ff.lib
 VIEWS_CHECK_NETLIST ?= $(VIEWS)/$(TOP).v
 VIEWS_CHECK_GDS ?= $(VIEWS)/$(TOP).gds
-# The corner stands for % in the names of the SPEF and SDC.
-VIEWS_CHECK_SPEF ?= $(VIEWS)/$(TOP).%.spef
+# The corner stands for % in the names of the SDC.
+VIEWS_CHECK_SPEF ?= $(VIEWS)/$(TOP).spef
 VIEWS_CHECK_SDC ?= $(VIEWS)/$(TOP).%.sdc
 VIEWS_PYTHON ?= $(or $(PYTHON_EXE),python3)
 views-check: $(VIEWS_FILES) $(VIEWS)/ports.txt flow/views_check.tcl flow/views_check_netlist.tcl flow/views_gds.py
@@ -64,18 +68,11 @@ views-check: $(VIEWS_FILES) $(VIEWS)/ports.txt flow/views_check.tcl flow/views_c
 	for corner in ss ff; do \
 	  log=$(VIEWS)/check/netlist_$$corner.log; \
 	  VIEWS_DIR=$(VIEWS) VIEWS_CORNER=$$corner VIEWS_NETLIST=$(VIEWS_CHECK_NETLIST) \
-	    VIEWS_SPEF=$(subst %,$$corner,$(VIEWS_CHECK_SPEF)) VIEWS_SDC_OUT=$(subst %,$$corner,$(VIEWS_CHECK_SDC)) \
+	    VIEWS_SPEF=$(VIEWS_CHECK_SPEF) VIEWS_SDC_OUT=$(subst %,$$corner,$(VIEWS_CHECK_SDC)) \
 	    openroad -no_init -exit flow/views_check_netlist.tcl > $$log 2>&1 || { grep -E "^(FAIL|Error)" $$log | head -40; exit 1; }; \
 	  ! grep -E "^\[WARNING STA-[0-9]+\] .* not found" $$log || { echo "views: the $$corner SDC names objects that the netlist lacks"; exit 1; }; \
 	  grep -E "^(netlist|spef|worst slack|views netlist)" $$log; \
 	done
-	for corner in ss ff; do \
-	  awk '/^\*D_NET/ {print $$2, $$3}' $(subst %,$$corner,$(VIEWS_CHECK_SPEF)) > $(VIEWS)/check/net_caps_$$corner.txt; \
-	done
-	paste -d' ' $(VIEWS)/check/net_caps_ss.txt $(VIEWS)/check/net_caps_ff.txt | awk ' \
-	  $$1 != $$3 { print "spef corners: net " $$1 " against " $$3; bad++; next } \
-	  { nets++; limit = 0.001 * ($$2 > $$4 ? $$2 : $$4); if ($$2 - $$4 > limit || $$4 - $$2 > limit) { print "spef corners: " $$1 " " $$2 " against " $$4; bad++ } } \
-	  END { print "spef corners: " nets + 0 " nets, " bad + 0 " differ in total capacitance"; exit (bad || !nets) }'
 	@echo "views: ok, in $(VIEWS)/"
 
 clean-views:

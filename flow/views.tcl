@@ -1,6 +1,7 @@
 # Timing views of the routed design at one corner
 
 source flow/settings.tcl
+source tools/layout_hooks.tcl
 set_thread_count $::env(VIEWS_THREADS)
 set corner $::env(VIEWS_CORNER)
 set database $::env(VIEWS_DB)
@@ -17,18 +18,15 @@ read_db $database
 
 # Functional mode with the tree built, so clocks are propagated. This SDC is a
 # copy without set_driving_cell, because the model would otherwise count the
-# clock port's driver into every arc.
+# clock port's driver into every arc. The SPEF is read before the constraints
+# as well as after, since the port budgets name the register at the mean clock
+# arrival, which must be found on extracted wires.
+read_spef $::env(VIEWS_SPEF)
 set ::SIGNOFF_MODE func
 set ::clock_tree_built 1
 read_sdc $::env(VIEWS_SDC)
-
-# Parasitics
-# The kit ships one RC model (the nominal one), so both corners get the same
-# extraction and differ only in their cell libraries.
-define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out/$top.$corner.spef
-read_spef $out/$top.$corner.spef
+read_spef $::env(VIEWS_SPEF)
+time_inputs_alone
 
 puts "corner $corner"
 report_worst_slack -max

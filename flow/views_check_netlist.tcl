@@ -61,12 +61,16 @@ foreach line [split $text "\n"] {
   if {![string match " *" $line]} continue
   set name [string trim $line]
   incr listed
+  # Unread input ports (the low address bits) are drivers too.
   set pin [get_pins -quiet $name]
-  if {$pin eq ""} {
+  if {$pin ne ""} {
+    set net [get_nets -quiet -of_objects $pin]
+  } elseif {[get_ports -quiet $name] ne ""} {
+    set net [get_nets -quiet $name]
+  } else {
     fail "unparsed driver $name in the annotation report"
     continue
   }
-  set net [get_nets -quiet -of_objects $pin]
   if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction==input"]]} {
     fail "$name drives a loaded net without parasitics"
   } else {

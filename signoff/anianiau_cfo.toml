@@ -45,7 +45,7 @@ reason = "test_mode takes the reset pins past the synchronizers, and the tester 
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the scan chains are stitched by location after the first global placement"
+reason = "the scan chains are stitched by location after the first global placement, and again in clock-tree order once the tree is built"
 
 # Budgets for the modes that the locked limits leave open. In functional mode
 # the scan ports get the tone stream's budget. In shift mode every other port
