@@ -284,9 +284,13 @@ for {set i 0} {$i < $scan_chains} {incr i} {
   }
 
   # The scan_out side is cut where the path leaves the functional loads of
-  # the last flop, so that no repeater they share is moved with it.
+  # the last flop, so that no repeater they share is moved with it. The cut
+  # must leave an even number of inverters before the port: repair can feed
+  # scan_out through an inverter from a net that the functional logic had
+  # already inverted once.
   set exit $port
   set net [$port getNet]
+  set inverted 0
   while {[driver_of $net] ne [lindex $flops end]} {
     set driver [driver_of $net]
     if {$driver eq "" || ![scan_repeater $driver]} {
@@ -294,8 +298,14 @@ for {set i 0} {$i < $scan_chains} {incr i} {
     }
     set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
     if {[llength $loads] + [llength [$net getBTerms]] > 1} break
-    set exit [input_of $driver]
-    set net [$exit getNet]
+    set input [input_of $driver]
+    if {[string match INV* [[$driver getMaster] getName]]} {
+      set inverted [expr {!$inverted}]
+    }
+    if {!$inverted} {
+      set exit $input
+    }
+    set net [$input getNet]
   }
 
   set entries {}
