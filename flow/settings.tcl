@@ -55,7 +55,10 @@ set scan_twins {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set scan_excluded {u_core_reset_sync.* u_cfg_reset_sync.*}
 
 # Pins and routing
-set signal_layers M1-M7
+# Signals are routed from M2 up. An M1 wire that the router laid over a cell's
+# M1 pin, joining two vias on it, broke the kit's V0.M1.AUX.3 rule in the GDS
+# at a V0 of the cell, so M1 is left to the cells and pin access.
+set signal_layers M2-M7
 set north_pin_layer M5
 set south_pin_layer M5
 set east_pin_layer M4

@@ -16,11 +16,15 @@ foreach lib $libs {
   read_liberty $lib
 }
 read_db build/flow/eco/$top.odb
+
+# Parasitics of the eco stage, extracted in OpenROAD as sign-off extracts them,
+# read before the constraints too, since the port budgets pick their register
+# on extracted wires
+read_spef build/flow/eco/eco.spef
 set ::SIGNOFF_MODE $mode
 set ::clock_tree_built 1
 read_sdc $sdc_file
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+read_spef build/flow/eco/eco.spef
 
 set failures {}
 set rows {}

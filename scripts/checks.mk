@@ -44,7 +44,7 @@ check-four-state: $(CHECK_NETLIST) $(CHECKS)/cells.v scripts/four_state_tb.sv
 
 # Clock insertion delay, skew and port registers, by mode and corner
 CLOCK_RUNS := func_SS func_FF shift_SS shift_FF
-check-clocks: $(ROUTED) scripts/check_clocks.tcl
+check-clocks: $(ROUTED) $(BUILD)/eco/eco.spef scripts/check_clocks.tcl
 	mkdir -p $(CHECKS)/clocks
 	rm -f $(CHECKS)/clocks/*.rpt
 	status=0; for run in $(CLOCK_RUNS); do \
