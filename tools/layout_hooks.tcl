@@ -1,4 +1,4 @@
-# Layout tool commands that OpenROAD lacks, for the route and eco stages
+# Layout tool commands that OpenROAD lacks, for the clock-tree, route and eco stages
 
 # Inputs of a gate that carry one signal are timed one at a time, as the
 # sign-off timer does. Timed as switching together they read up to 25 ps
