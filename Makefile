@@ -62,7 +62,7 @@ place: $(BUILD)/place/$(TOP).def
 
 # Clock trees and repair behind them
 $(BUILD)/cts/inputs.sha256: $(BUILD)/place/$(TOP).def FORCE
-	@$(call stamp,$@,$(BUILD)/place/$(TOP).def $(SETUP) flow/cts.tcl)
+	@$(call stamp,$@,$(BUILD)/place/$(TOP).def $(SETUP) flow/cts.tcl tools/layout_hooks.tcl)
 
 $(BUILD)/cts/$(TOP).def: $(BUILD)/cts/inputs.sha256
 	$(LAYOUT) flow/cts.tcl > $(BUILD)/cts/cts.log 2>&1 || { tail -20 $(BUILD)/cts/cts.log; exit 1; }

@@ -1,6 +1,7 @@
 # Clock trees, SRAM clocks on the register tree, timing repair behind the tree
 
 source flow/setup.tcl
+source tools/layout_hooks.tcl
 load_stage place
 read_constraints
 set_wire_rc -clock -layer M5
@@ -371,7 +372,7 @@ read_sdc $sdc_file
 estimate_parasitics -placement
 repair_timing -setup
 unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L}
-repair_timing -hold -hold_margin 10
+repair_hold_misses $hold_margin
 detailed_placement
 check_placement
 estimate_parasitics -placement

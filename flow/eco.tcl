@@ -13,9 +13,9 @@ file mkdir build/flow/eco
 # What sign-off would fail
 # An extra setup or hold guard can be given to plant a miss that the stage
 # must mend.
-set setup_guard [expr {$eco_guard + $::env(ECO_EXTRA_SETUP)}]
-set hold_guard [expr {$eco_guard + $::env(ECO_EXTRA_HOLD)}]
-set hold_margin [expr {max($eco_hold_margin, $hold_guard)}]
+set setup_guard [expr {$eco_setup_guard + $::env(ECO_EXTRA_SETUP)}]
+set hold_guard [expr {$eco_hold_guard + $::env(ECO_EXTRA_HOLD)}]
+set hold_margin [expr {max($hold_margin, $hold_guard)}]
 set setup_ends 0
 set hold_ends 0
 foreach corner {slow fast} {

@@ -17,7 +17,7 @@ report_worst_slack -min
 # Repair on global-route wires at both corners, then route again
 unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L}
 repair_timing -setup
-repair_timing -hold -hold_margin 10
+repair_hold_misses $hold_margin
 detailed_placement
 check_placement
 global_route -congestion_report_file build/flow/route/congestion.rpt

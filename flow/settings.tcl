@@ -69,6 +69,13 @@ set place_density 0.70
 # Repair adds LVT cells only, so the SLVT share stays where synthesis left it.
 set repair_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* DFFL* DFFHQx4* ICG* DHL* DLL* *_ASAP7_75t_SL}
 
+# Hold repair
+# The clock-tree, route and eco stages pad only the ends under the margin,
+# which stands on top of the SDC's 8 ps hold uncertainty. Padding every end
+# near it as well had left 4,924 hold cells on register-to-register paths,
+# twice the 2,496 that the ends under the margin need.
+set hold_margin 10
+
 # Routing
 # The detailed router takes about 9 s of wall time on this design at 8
 # threads, and the whole stage about 20 s. The limit only stops a run that
@@ -84,11 +91,13 @@ set rcx_rules $platform/rcx_patterns.rules
 set via_resistance {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3}
 
 # ECO
-# The stage acts on any endpoint under the guard and on any slew, capacitance
-# or fanout violation. Hold is then repaired to the margin of the clock-tree
-# and route stages. The guard covers the 1.3 ps by which the stage's port
-# paths were seen to differ from sign-off's. With both corners in one session
-# the port budgets count from one register for both, where sign-off picks the
-# register nearest the mean at each corner alone.
-set eco_guard 2.0
-set eco_hold_margin 10
+# The stage acts on any setup end under the setup guard, any hold end under
+# the hold guard and any slew, capacitance or fanout violation, and repairs
+# hold to the hold margin above. The setup guard covers the 1.3 ps by which
+# the stage's port paths were seen to differ from sign-off's: with both
+# corners in one session the port budgets count from one register for both,
+# where sign-off picks the register nearest the mean at each corner alone.
+# The block keeps 6 ps of hold, because flat timing at a top can read hold
+# inside a block a few ps worse than the block's own timing does.
+set eco_setup_guard 2.0
+set eco_hold_guard 6.0
