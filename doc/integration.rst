@@ -19,6 +19,29 @@ skew. The port budgets count from the mean clock arrival at the macro's register
 demodulator are balanced to that same insertion delay; the Liberty views of the macro give the
 arrival at each port.
 
+The table gives the clock arrival at the registers, counted from the clock pin, on the database
+that the flow of commit 0e85454 builds. The first columns are the late arrival with the SDC's 5%
+derate, as the project's clock check reads it (``make check-clocks``). The last column is the mean
+arrival that sign-off computes for the port budgets, without derate, in its whole run on the same
+database. The port registers are those that take a port of the clock's interface through logic or
+drive one.
+
+========  ======  ================  ========  ========  ========  =================  =============
+clock     corner  sinks             earliest  mean      latest    port registers     sign-off mean
+========  ======  ================  ========  ========  ========  =================  =============
+clk_core  SS      15,578 registers  292.4 ps  315.0 ps  334.9 ps  292.5 to 332.9 ps  290.4 ps
+clk_core  FF      15,578 registers  179.3 ps  190.4 ps  212.3 ps  179.9 to 200.2 ps  176.6 ps
+clk_cfg   SS      159 registers     306.4 ps  307.3 ps  308.0 ps  306.4 to 307.9 ps  286.4 ps
+clk_cfg   FF      159 registers     188.5 ps  190.0 ps  190.9 ps  188.5 to 190.8 ps  178.0 ps
+========  ======  ================  ========  ========  ========  =================  =============
+
+The skew over the sinks of both clocks is 42.6 ps at SS and 33.0 ps at FF, and the ``clk_core``
+port registers lie within 22.5 ps (SS) and 10.5 ps (FF) of their clock's mean. Sign-off reads a
+skew of 36.0 ps and port registers within 18.9 ps of the mean. At SS the clock check reads the
+``clk_core`` mean about 25 ps later than sign-off does. The 5% derate accounts for about 15 ps of
+that, and the rest has not been traced, so the balancing of the FFT and the demodulator should
+take the arrival at each port from the Liberty views.
+
 Resets
 ------
 
@@ -29,6 +52,21 @@ The block leaves reset two cycles of its own clock after the pin rises.
 
 After ``rst_core_n`` the host must reload the tone map, set ``CTRL.MAP_VALID``, load the shadow
 table and commit it before the next PPDU; until then every PPDU fails with cause *table*.
+
+A reset pin reaches its domain's ready or valid outputs through logic alone, so that they fall as
+soon as the reset is asserted. The top must bound these paths itself, because the Liberty models
+keep them only as plain arcs. The delays below are the longest through the macro, from sign-off's
+timing of the same database (pin to pin, with the SDC's input driver and 5% derate).
+
+==============  ================  ========  ========
+reset pin       output            SS        FF
+==============  ================  ========  ========
+``rst_core_n``  ``est_valid``     252.4 ps  141.2 ps
+``rst_core_n``  ``tone_tready``   226.5 ps  127.4 ps
+``rst_cfg_n``   ``axil_wready``   186.1 ps  114.5 ps
+``rst_cfg_n``   ``axil_awready``  170.5 ps  105.5 ps
+``rst_cfg_n``   ``axil_arready``  168.3 ps  104.1 ps
+==============  ================  ========  ========
 
 Host programming
 ----------------
@@ -61,3 +99,9 @@ straps of each rail at a pitch of 21.6 um over the whole macro; a coarser baseba
 macro at fewer points and raises its drop. The static IR-drop figure of the macro's sign-off
 takes those crossings as its feed points, with each SRAM at 1.5 mW, and is held to 2% per rail.
 The baseband's own drop down to M8 adds to it, so the baseband must budget its share of the total.
+
+In sign-off's whole run on the database of commit 0e85454 the macro's own drop is 0.58% on VDD
+(4.04 mV) and 0.62% on VSS (4.31 mV) of the 0.7 V typical supply, with the workload's power and
+each SRAM at 1.5 mW. That is 31% of the 2% budget on the worse rail, so the baseband's grid down to
+the M8 straps may drop 1.38% at most. The figure rests on the SRAM's stated power and is an
+estimate.

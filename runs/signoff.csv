@@ -1,16 +1,16 @@
 name,figure,value
 anianiau_cfo,bench_estimate_latency_cycles,12352
 anianiau_cfo,bench_loop_turnaround_cycles,23
-anianiau_cfo,cell_area_um2,10845.7
+anianiau_cfo,cell_area_um2,10255
 anianiau_cfo,core_area_um2,37892.1
 anianiau_cfo,die_area_um2,39628.9
 anianiau_cfo,excepted_endpoints,28
 anianiau_cfo,exceptions,11
-anianiau_cfo,hold_slack_ns,0.008365
+anianiau_cfo,hold_slack_ns,0.010026
 anianiau_cfo,max_delays_ns,21.129
 anianiau_cfo,period_ns,0.893
-anianiau_cfo,power_mw,49.4674
-anianiau_cfo,setup_slack_ns,0.036949
+anianiau_cfo,power_mw,49.4272
+anianiau_cfo,setup_slack_ns,0.039433
 anianiau_cfo,synth_cells,56915
 anianiau_cfo,timed_endpoints,66590
-anianiau_cfo,wire_length_um,352005
+anianiau_cfo,wire_length_um,360906
