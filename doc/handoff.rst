@@ -27,8 +27,7 @@ file                      view                                                  
 ``anianiau_cfo.v``        final netlist, without fill and tap cells                   none
 ``anianiau_cfo.ss.lib``   timing model, library ``anianiau_cfo_ss``                   SS, 0.63 V, 100 C
 ``anianiau_cfo.ff.lib``   timing model, library ``anianiau_cfo_ff``                   FF, 0.77 V, 0 C
-``anianiau_cfo.ss.spef``  parasitics of the session that wrote the SS model           nominal RC
-``anianiau_cfo.ff.spef``  parasitics of the session that wrote the FF model           nominal RC
+``anianiau_cfo.spef``     parasitics that both timing sessions read                   nominal RC
 ``anianiau_cfo.ss.sdc``   functional-mode constraints as the SS session applied them  SS
 ``anianiau_cfo.ff.sdc``   the same for the FF session                                 FF
 ========================  ==========================================================  ===========
@@ -38,9 +37,12 @@ How the timing views are made
 
 Each corner is timed in a session of its own that loads only that corner's cell libraries. With
 both corners loaded in one session, the fast model would carry the slow clock-to-output delays and
-hide hold misses at the top. The session reads the routed database, extracts parasitics with the
-kit's rules (``rcx_patterns.rules``), writes the SPEF and reads it back, and then writes the model
-and the constraints.
+hide hold misses at the top. Both sessions read one SPEF, which OpenROAD extracts from the eco
+stage's DEF with the kit's rules (``rcx_patterns.rules``) and the platform's via resistance, as the
+eco stage and sign-off do (``runs/flow_correlation.rst``). Each session reads the SPEF, the
+constraints and the SPEF again, so that the port budgets pick their register on extracted wires,
+times the inputs of a gate that carry one signal one at a time, as sign-off's timer does, and then
+writes the model and the constraints.
 
 The constraints are ``constraints/anianiau_cfo.sdc`` in functional mode (``scan_en`` and
 ``test_mode`` held at 0) with the clock trees propagated. The build copies that file to
@@ -50,9 +52,7 @@ the timer after reading that copy, so the port delays already name the register 
 mean clock arrival of that corner. That register differs between SS and FF, and apart from the
 list of libraries in the header it is the only difference between the two files.
 
-The kit has a single set of RC rules, so both SPEF files carry the same nominal extraction. The
-extractor reduces a few nets in a different way with each corner's libraries, so the files are not
-identical byte for byte, but every net has the same total capacitance in both.
+The kit has a single set of RC rules, so one nominal extraction serves both corners.
 
 Some points the top must allow for:
 
@@ -61,6 +61,8 @@ Some points the top must allow for:
   the top must bound those paths itself, as the block's SDC does.
 * The SRAM has a typical Liberty view only, derated by 10% in both sessions. Model arcs that pass
   through an SRAM are estimates.
+* The views' SDC has no driver on the inputs, so the FF session reads input hold against ideal
+  edges (+7.2 ps against sign-off's +10.0 ps with the SDC's driver).
 * There is no model of the scan shift mode.
 
 Checks
@@ -82,43 +84,46 @@ Liberty at SS and FF: one pin for each port with its direction      pass, 315 pi
 clock-to-output of every output, model in a wrapper at 8 fF with    pass, 95 of 95 outputs
 propagated clocks: SS slower than FF
 setup arc at both corners on every connected functional input       pass, 194 inputs
-netlist: the same ports as the routed design, linked with the kit   pass, 75,698 instances
+netlist: the same ports as the routed design, linked with the kit   pass, 66,592 instances
 SDC of each corner: read on the netlist, every object found         pass
-SPEF of each corner: parasitics on every driver of a loaded net     pass (209 drivers of
-                                                                    unloaded nets have none)
-SPEF at SS and FF: same nets, same total capacitance within 0.1%    pass, 78,609 nets
+SPEF, read at each corner: parasitics on every driver of a loaded   pass (212 drivers of
+net, unread input ports included                                    unloaded nets have none)
 ==================================================================  =========================
 
 Each check was seen to fail on a planted fault, given through the ``VIEWS_CHECK_*`` variables of
 ``flow/views.mk``. The faults were a LEF without the ``est_valid`` pin, a LEF with that pin moved
 by 1 um, an SS model without the ``est_last`` pin, SS and FF models swapped (all 95 outputs
 reported as faster at SS), a GDS with a shape on M8, a netlist without the ``est_error`` port, an
-SDC with a false path to a register that does not exist, a SPEF with one net's capacitance
-doubled, and a SPEF without one loaded net. The setup-arc check failed first on the four AXI4-Lite
+SDC with a false path to a register that does not exist, and a SPEF without one loaded net. With
+the single SPEF of the eco stage, the SPEF fault was planted again on the net of the input port
+``axil_araddr[10]``, and the check failed with ``FAIL axil_araddr[10] drives a loaded net without
+parasitics``. The comparison of two corner SPEF files, and its fault of one doubled net capacitance,
+went with the second file. The setup-arc check failed first on the four AXI4-Lite
 address bits below the word, which the design leaves unconnected, and now skips every input that
 has no cell pin behind it.
 
 Figures of the run
 ------------------
 
-These come from the route database written at 00:37 UTC on 24 December 2026. The slack is the
-worst over all path groups, with the SPEF of the same session.
+These come from ``make views`` on the eco stage that the flow of commit 0e85454 builds, the
+database of the ``whole3`` sign-off run (``runs/closure_signoff.rst``). The slack is the worst over
+all path groups.
 
 ======================================  ============  ============
 figure                                  SS            FF
 ======================================  ============  ============
-setup slack, writing session            6.36 ps       249.87 ps
-hold slack, writing session             18.70 ps      3.82 ps
-setup slack, read back on the netlist   27.73 ps      249.88 ps
-hold slack, read back on the netlist    18.75 ps      6.95 ps
-slowest clock-to-output (tone_tready)   542.3 ps      307.2 ps
-model area                              21,853 um2    21,853 um2
+setup slack, writing session            39.41 ps      260.38 ps
+hold slack, writing session             27.33 ps      7.16 ps
+setup slack, read back on the netlist   39.43 ps      260.48 ps
+hold slack, read back on the netlist    27.37 ps      7.19 ps
+setup slack, sign-off                   39.43 ps      251.46 ps
+hold slack, sign-off                    27.57 ps      10.03 ps
+model area                              21,263 um2    21,263 um2
 ======================================  ============  ============
 
-The two timers do not rank the setup paths alike at SS. On the endpoint that both report
-(``u_datapath.u_coeff.near_coef[6]``) they agree within 0.5 ps, but the writing session also finds
-a CORDIC stage-1 path at 6.36 ps that the read-back does not list first. The models come from the
-writing session.
+The writing session and the read-back now agree within 0.1 ps, and the SS setup slack equals
+sign-off's. The worst FF hold path of the views starts at ``tone_tlast``, whose input has no
+driver in the views' SDC, and FF setup differs for the same reason.
 
 Not checked here: the LEF's obstructions against the GDS, the model's arcs against flat timing of
 a top, and the IR drop and DRC of the GDS, which belong to the block's sign-off.
@@ -132,6 +137,4 @@ the checks. The sessions run one at a time with ``VIEWS_THREADS`` threads (4 by 
 to the checks alone, for example::
 
     make views-check VIEWS_CHECK_LEF=build/views/faults/no_pin.lef
-    make views-check VIEWS_CHECK_SPEF=build/views/faults/cut_%.spef
-
-where ``%`` stands for the corner in the SPEF's name.
+    make views-check VIEWS_CHECK_SPEF=build/views/faults/cut.spef

@@ -5,10 +5,11 @@ The eco stage follows ``route`` and is now the last stage of the flow. Sign-off,
 and the own checks read its DEF, GDS and database, and ``make signoff`` builds it first. It reads
 the routed database, extracts parasitics in OpenROAD with the kit's rules and the platform's via
 resistance, as sign-off does, and times SS and FF in one session on that SPEF, set up as
-``runs/flow_correlation.rst`` describes. It then acts on any setup or hold endpoint under a guard of
-2.0 ps and on any slew, capacitance or fanout violation. Setup is repaired to the guard and hold to
-the 10 ps margin of the clock-tree and route stages, both on the routed wires inside an incremental
-global route. The nets whose pins changed or moved lose their wires and are routed again. Fill, the
+``runs/flow_correlation.rst`` describes. It then acts on any setup endpoint under a guard of
+2.0 ps, any hold endpoint under a guard of 6.0 ps and any slew, capacitance or fanout violation.
+Setup is repaired to its guard and hold to the 10 ps margin of the clock-tree and route stages,
+both on the routed wires inside an incremental global route. The hold guard was 2.0 ps in the
+planted runs below and was raised to 6.0 ps for the final database (see its section). The nets whose pins changed or moved lose their wires and are routed again. Fill, the
 supply connections and the GDS follow. A second session extracts the saved stage again and fails
 the stage if any endpoint misses setup or hold at either corner or any electrical limit is broken.
 Where the first session finds nothing, the stage keeps the route stage's database, DEF and GDS as
@@ -34,6 +35,26 @@ Today's database
 
 The eco DEF is byte for byte the route DEF of 00:37 UTC. Sign-off's timing on it is in the last
 section.
+
+The final database
+------------------
+
+On the closure database of commit 0e85454, whose tree and route stages pad only the ends under
+the hold margin, the stage found six hold ends under its guard and mended them::
+
+    eco before
+    corner slow: worst setup slack 39.41 ps, worst hold slack 19.58 ps
+    corner fast: worst setup slack 251.60 ps, worst hold slack 3.81 ps
+    eco found: 0 setup endpoints under 2.0 ps, 6 hold endpoints under 6.0 ps, 0 electrical violations
+    eco changed: 108 cells added, 228 nets routed again
+    eco router violations: 0
+    eco after
+    corner fast: worst setup slack 251.59 ps, worst hold slack 10.07 ps
+    eco check: every endpoint meets setup and hold at both corners, no electrical violation
+
+The hold margin of 10 ps applies to every end below it, so the repair padded more ends than the
+six under the guard. The whole sign-off on the saved stage read +10.03 ps of hold at FF and +39.43 ps
+of setup at SS, against the stage's +10.07 and +39.41 ps (``whole3`` in ``closure_signoff.rst``).
 
 Planted hold miss
 -----------------

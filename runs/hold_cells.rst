@@ -6,7 +6,10 @@ held 13,828 cells that hold repair had inserted, against 15,729 flops. We
 sorted them by what each one delays, found that two in three of them sat on
 scan links between flops on different clock leaves, and moved the scan chain
 order after the clock tree so that neighbours on a chain share a leaf. The
-rebuilt design has 6,004 hold cells and meets hold at FF in both modes.
+rebuilt design has 6,004 hold cells and meets hold at FF in both modes. On
+the closure database, register to register became the largest class, and
+there the cause was the hold repair itself, which padded ends that already
+met its margin. With that mended the final database has 5,018 hold cells.
 
 Method
 ------
@@ -194,7 +197,74 @@ Runs
   both modes at SS and FF), Vt mix, outline and the workload on the routed
   netlist (``BENCH PASS``, latency 12,352 cycles, loop turnaround 23).
 
-Not run on the new layout: the whole sign-off, and with it the equivalence
+Not run on that layout: the whole sign-off, and with it the equivalence
 check of the routed netlist, DRC, LVS, IR drop, antenna and the crossing
 check. Sign-off's slack, power, electrical and clocks checks are the only
-ones that saw it.
+ones that saw it. The whole sign-off ran on the closure databases below.
+
+Register to register, on the closure database
+---------------------------------------------
+
+With the SRAM control regions, the eco stage and routing from M2 up merged
+as well, the database of commit 299df81 (``whole2`` in
+``closure_signoff.rst``) gave::
+
+    hold scan path                 633       37.8      0.001     0.00
+    hold SRAM input               1600      130.5      0.037     0.07
+    hold register to register     4924      295.4      0.013     0.03
+    hold port                      323       24.8      0.008     0.02
+    hold all hold cells           7480      488.5      0.059     0.12
+
+Register to register was now the largest class, and had grown from 2,708 to
+4,924 cells. The eco stage's work had already shown why: the layout tool's
+hold repair, as the tree and route stages called it, pads every end near the
+margin and not only the ends under it (2,372 cells for 92 ends on one
+database, against 94 with the ends under the margin alone). The tree and
+route stages now pad only the ends under the margin, through the same hook
+as the eco stage (commit 0e85454).
+
+That leaves less hold slack after detailed routing: the eco stage found
++3.81 ps at FF and 6 ends under its hold guard of 6 ps, which it keeps so
+that flat timing at a top, which can read hold inside a block a few ps
+worse, still meets it. It padded them to the 10 ps margin with 108 cells,
+routed 228 nets again with no violation, and left +10.07 ps::
+
+    eco found: 0 setup endpoints under 2.0 ps, 6 hold endpoints under 6.0 ps, 0 electrical violations
+    eco changed: 108 cells added, 228 nets routed again
+    eco router violations: 0
+    corner fast: worst setup slack 251.59 ps, worst hold slack 10.07 ps
+
+=====================  ========  ========  ===========  ===========  =========  =========
+class                  cells     cells     area um2     area um2     power, mW  power, mW
+                       whole2    whole3    whole2       whole3       whole2     whole3
+=====================  ========  ========  ===========  ===========  =========  =========
+scan path              633       596       37.8         35.7         0.001      0.001
+SRAM input             1,600     1,600     130.5        130.5        0.037      0.037
+register to register   4,924     2,563     295.4        158.1        0.013      0.004
+port                   323       259       24.8         21.1         0.008      0.006
+all                    7,480     5,018     488.5        345.3        0.059      0.048
+=====================  ========  ========  ===========  ===========  =========  =========
+
+==============================================  ===============  ===============
+figure (sign-off, whole run)                    whole2           whole3
+==============================================  ===============  ===============
+placed cells                                    69,046           66,584
+cell area, SRAMs aside                          10,401 um2       10,255 um2
+utilization                                     57.5%            57.1%
+workload power, TT                              49.45 mW         49.43 mW
+worst hold slack, FF, func and shift            +8.8 ps          +10.0 ps
+worst setup slack, SS                           +38.0 ps         +39.4 ps
+==============================================  ===============  ===============
+
+Against the database that the first sign-off passed, the hold cells fell
+from 13,828 to 5,018, the placed cells from 75,698 to 66,584, and the cell
+area from 10,846 to 10,255 um2. The largest class is now register to
+register (2,563 cells). By the register that launches into them, 1,767 sit
+on the commit's one-cycle copy of the shadow user table into the active one
+(1,150 from the gated shadow bytes into ``act_pilot`` and ``act_tscale``,
+617 from ``shadow_first_q`` and ``shadow_last_q``), and 523 on the copies
+between the estimate sets in ``u_estimates``. These are flop-to-flop paths
+with a mux at most, and the shadow and active banks have clock gates of
+their own, so launch and capture never share a leaf. We did not try to cut the
+class further: the cells take 0.004 mW, and hold is the check that a top
+reads worse.

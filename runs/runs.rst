@@ -18,6 +18,15 @@ clones, before          route and fill  +15.8     0         +9.0       none     
 sign-off, first         route and fill  +36.9     0         +8.4       none      0         22,081
 sign-off, second        route and fill  +36.9     0         +8.4       none      0         22,081
 clean make signoff      route and fill  +36.9     0         +8.4       none      0         22,081
+IR feed points          route and fill  +21.5     0         +8.8       not read  0         not read
+clones, own channels    route and fill  +42.0     0         +7.8       none      0         22,140
+hold cells, after       route and fill  +36.2     0         +9.2       none      0         21,545
+eco, unchanged          eco             +36.9     0         +8.4       none      0         22,081
+eco, planted hold       eco             +37.2     0         +10.0      not read  0         22,087
+eco, planted setup      eco             +41.4     0         +8.4       not read  0         22,082
+closure, whole1         eco             +31.9     0         +8.6       none      1         21,625
+closure, whole2         eco             +38.0     0         +8.8       none      0         21,637
+closure, whole3         eco             +39.4     0         +10.0      none      0         21,491
 ======================  ==============  ========  ========  =========  ========  ========  ==========
 
 The routed run's overflow is what the global router reported, which was none.
@@ -28,6 +37,14 @@ The two clone runs give the flow's own figures after repair on global-route
 wires (setup at SS, hold at SS and FF), since sign-off was not run on them.
 Their global router also reported no overflow.
 
+The rows from ``IR feed points`` on belong to the closure round. The IR feed points row gives the
+flow's own figures at the end of routing, and its DRC is the router's count. The clones, hold
+cells and eco rows give sign-off's slack from ``--only slack`` runs on their databases, the router's
+count as DRC, and cells plus SRAMs as area. The three closure rows are whole sign-off runs on the
+eco stage, with sign-off's DRC markers in its 85 windows and sign-off's cell area plus the SRAMs.
+Where the global router wrote no congestion report, the overflow is given as none.
+
 Records: ``first_placement.rst``, ``own_checks.rst``, ``routed_one_lane.rst``,
-``register_clones.rst``, ``signoff_whole.rst``,
-``clean_signoff.rst``.
+``register_clones.rst``, ``signoff_whole.rst``, ``clean_signoff.rst``, ``power_sources.rst``,
+``hold_cells.rst``, ``flow_correlation.rst``, ``eco_stage.rst``, ``closure_signoff.rst``,
+``drc_draws.rst``.
