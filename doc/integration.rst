@@ -87,8 +87,8 @@ Pins and layers
 
 The tone stream is on the north edge, with the 32 bits of each antenna above the SRAM pair that
 stores it. The estimate port, the control inputs and AXI4-Lite are on the east edge, clocks and
-resets at the southwest corner, and the scan ports on the south edge. Signals use M1 to M7. M8 and
-M9 are left free over the whole macro for the baseband's grid.
+resets at the southwest corner, and the scan ports on the south edge. Signals use M2 to M7, and M1
+only inside the cells. M8 and M9 are left free over the whole macro for the baseband's grid.
 
 Power
 -----

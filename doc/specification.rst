@@ -424,7 +424,8 @@ RTL freeze.
   AXI4-Lite slave and the tables are on the east side next to their pins.
 * The clock and reset pins are at the southwest corner, the scan pins on the south edge.
 * The power grid uses M1 and M2 rails, M5 and M6 straps, and M7 straps that are the block's supply
-  pins. M8 and M9 stay empty for the baseband grid. Signals use M1 to M7.
+  pins. M8 and M9 stay empty for the baseband grid. Signals are routed on M2 to M7, and M1 is
+  left to the cells, because an M1 wire over a cell's pin can break the kit's V0 rules.
 
 RTL freeze
 ~~~~~~~~~~
