@@ -165,8 +165,8 @@ signoff: eco
 picture: $(BUILD)/place/$(TOP).def
 	PICTURE_DEF=$< PICTURE_PNG=runs/place.png QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl
 
-# Layout picture of the routed design
-layout-picture: $(BUILD)/route/$(TOP).def
+# Layout picture of the final routed design
+layout-picture: $(BUILD)/eco/$(TOP).def
 	LAYOUT_DEF=$< LAYOUT_PNG=runs/layout.png QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/layout_picture.tcl
 
 clean-flow:
