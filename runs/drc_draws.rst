@@ -1,0 +1,47 @@
+DRC draws on the final database
+===============================
+
+Sign-off runs the kit's DRC deck on 85 of the die's 425 windows, and ``--seed N`` draws another
+85. On the final database (the eco stage that the flow of commit 0e85454 builds, the ``whole3``
+run of ``closure_signoff.rst``) we ran the default draw, inside the whole run, and four further
+draws, two at a time with three cores each::
+
+    signoff run signoff/anianiau_cfo.toml --only drc --seed N -j 3 --out build/signoff/drc_final_seedN
+
+=========  =======  ============  ===============  ==========================  =======
+draw       windows  markers       markers in       rules with stock markers    time
+                    judged        stock rules
+=========  =======  ============  ===============  ==========================  =======
+default    85       0             47,320           13                          1,301 s
+seed 1     85       0             47,246           12                          1,215 s
+seed 2     85       0             47,687           12                          1,220 s
+seed 3     85       0             48,462           13                          1,652 s
+seed 4     85       0             48,208           13                          1,577 s
+=========  =======  ============  ===============  ==========================  =======
+
+Every draw passed its three items (the GDS against the database, its cells, and the deck)::
+
+    PASS  drc          3 of 3 items passed, 1215 s
+            note: black boxes with no layout, taken as their LEF pins: fakeram_256x128
+            note: the deck ran on 85 of the die's 425 windows; --seed draws others
+            note: 47246 markers lie in 12 rules that stock blocks break too, and are not judged
+
+The markers in stock rules are those that the kit's own cells and a stock block also give, which
+sign-off does not judge.
+
+One marker before
+-----------------
+
+The default draw of the first closure run (``whole1``) found one marker that no stock block has,
+``V0.M1.AUX.3`` on the B pin of an OR2x2, where the router had joined two vias with an M1 wire over
+a V0 of the cell. Since then signals are routed from M2 up (``closure_signoff.rst``). Before that
+change, a seed-1 draw on the database of commit 0c689ec had also passed, so the marker was rare,
+and no draw since has found it or any other rule outside the stock ones.
+
+Not checked
+-----------
+
+The draws may overlap, and the windows are not cut on a fixed grid, so we did not count how many
+of the 425 windows the five draws covered together. Five draws of 85 would cover the die only if
+no two overlapped, so some of it was never checked by the deck. The SRAMs are black boxes with their LEF pins only, so
+nothing inside them and no spacing to their layout was checked.

@@ -34,8 +34,8 @@ Open:
 * The SRAM has a typical timing view only, so every figure on an SRAM path, the power and the IR
   drop are estimates.
 * Sign-off's DRC runs on 85 of the die's 425 windows a draw. The default draw and four more
-  (`--seed 1` to `4`) passed on the final database and together covered the windows that
-  `runs/drc_draws.rst` counts; the others were never checked.
+  (`--seed 1` to `4`) passed on the final database (`runs/drc_draws.rst`), but the draws overlap,
+  so part of the die was never checked by the deck.
 * One control mutant survives in sign-off's draw (`cfo_lane.sv` line 362, the lane's valid flag not
   cleared on an abort). No port shows it; the specification now states the rule at the lane's
   flags, and the lane's unit testbench (`make bench-lane`, in CI) catches it, but sign-off runs only
