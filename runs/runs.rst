@@ -27,6 +27,7 @@ eco, planted setup      eco             +41.4     0         +8.4       not read 
 closure, whole1         eco             +31.9     0         +8.6       none      1         21,625
 closure, whole2         eco             +38.0     0         +8.8       none      0         21,637
 closure, whole3         eco             +39.4     0         +10.0      none      0         21,491
+clean make signoff, 2   eco             +39.4     0         +10.0      none      0         21,491
 ======================  ==============  ========  ========  =========  ========  ========  ==========
 
 The routed run's overflow is what the global router reported, which was none.
