@@ -58,7 +58,7 @@ specification was written, by working cases through it.
        no common-path credit, and every bit missed hold at FF.
      - medium
      - All configuration lives in the core domain; fewer than 100 bits cross.
-     - FF hold of the whole sign-off run (+8.4 ps)
+     - FF hold of the whole sign-off run on the eco stage (+10.0 ps, ``runs/closure_signoff.rst``)
    * - DR-7
      - The stock tap rule left the 14 um SRAM channels without taps, up to 84 um from one.
      - high
