@@ -37,10 +37,11 @@ clk_cfg   FF      159 registers     188.5 ps  190.0 ps  190.9 ps  188.5 to 190.8
 
 The skew over the sinks of both clocks is 42.6 ps at SS and 33.0 ps at FF, and the ``clk_core``
 port registers lie within 22.5 ps (SS) and 10.5 ps (FF) of their clock's mean. Sign-off reads a
-skew of 36.0 ps and port registers within 18.9 ps of the mean. At SS the clock check reads the
-``clk_core`` mean about 25 ps later than sign-off does. The 5% derate accounts for about 15 ps of
-that, and the rest has not been traced, so the balancing of the FFT and the demodulator should
-take the arrival at each port from the Liberty views.
+skew of 36.0 ps and port registers within 18.9 ps of the mean. Sign-off's mean is the midpoint of
+the early and the late arrival, each with its 5% derate (at SS 265.7 and 315.0 ps for
+``clk_core``, read in the layout tool on the same parasitics), which is also what the SDC's port
+budgets count from. The balancing of the FFT and the demodulator should take that mean, or the
+arrival at each port from the Liberty views.
 
 Resets
 ------

@@ -52,8 +52,6 @@ Open:
 * The eco stage's slew, capacitance and fanout repair has never had work to do, so it is untried.
   The stage times both corners in one session, where its port paths read up to 1.3 ps apart from
   sign-off; its 2 ps setup guard covers that.
-* The project's clock check reads the `clk_core` mean arrival at SS about 25 ps later than sign-off;
-  the 5% derate explains about 15 ps of it (`doc/integration.rst`).
 
 ## Targets and results
 
