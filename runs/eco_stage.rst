@@ -22,7 +22,7 @@ the stage's input stamp, so a later plain ``make eco`` rebuilds the normal stage
 Today's database
 ----------------
 
-``make eco`` on the route stage of commit 0c689ec (rebuilt on this branch with the same DEF) took
+``make eco`` on the route stage of commit 0c689ec (rebuilt from that commit with the same DEF) took
 39 s and changed nothing::
 
     eco before

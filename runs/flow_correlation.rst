@@ -7,7 +7,7 @@ stage that times the design its own way would mend paths that sign-off does not 
 the 20 worst setup and the 20 worst hold endpoints of sign-off at SS and FF and timed them in the
 layout tool, changing one thing at a time until the two agreed.
 
-The database is the route stage of commit 0c689ec, rebuilt on this branch with the same DEF (the
+The database is the route stage of commit 0c689ec, rebuilt from that commit with the same DEF (the
 flow repeats exactly at its eight threads) and kept unchanged by the eco stage. Sign-off's figures
 come from ``signoff run signoff/anianiau_cfo.toml --only slack -j 4`` on it (``slack_route``, and
 again ``slack_eco`` once the configuration named the eco stage). Its functional mode is the

@@ -22,7 +22,7 @@ it right after the CI flow, which builds the floorplan.
 Runs
 ----
 
-All runs used the flow of commit 0c689ec, rebuilt in this checkout's build folder from synthesis
+All runs used the flow of commit 0c689ec, rebuilt in a build folder of its own from synthesis
 to the routed, filled GDS, with the configuration and generator of commit 50cd570 and the check
 of commit 3bd712f.
 
