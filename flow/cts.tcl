@@ -59,12 +59,7 @@ foreach sram $sram_clocks {
   }
   # The macro's clock pin gets a buffer of its own beside the leaf buffer of
   # its capture flops, since its load on the leaf net slowed their clock edge.
-  set leaf ""
-  foreach iterm [$best getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set leaf [$iterm getInst]
-    }
-  }
+  set leaf [driver_of $best]
   set parent [[$leaf findITerm A] getNet]
   set net [odb::dbNet_create $block "[$sram getName]_clk"]
   $net setSigType CLOCK
@@ -123,15 +118,6 @@ detailed_placement
 # branch close to it. Subtrees follow the order of the location stitch.
 proc scan_repeater {inst} {
   regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]
-}
-
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return ""
 }
 
 proc output_net {inst} {

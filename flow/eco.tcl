@@ -22,7 +22,7 @@ foreach corner {slow fast} {
   incr setup_ends [count_endpoints $corner max $setup_guard]
   incr hold_ends [count_endpoints $corner min $hold_guard]
 }
-set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
+set electrical [electrical_violations]
 puts "eco before"
 timing_summary
 puts [format "eco found: %d setup endpoints under %.1f ps, %d hold endpoints under %.1f ps, %d electrical violations" \

@@ -17,7 +17,7 @@ foreach corner {slow fast} {
     incr misses [count_endpoints $corner $side 0]
   }
 }
-set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
+set electrical [electrical_violations]
 if {$misses > 0 || $electrical > 0} {
   error "eco check: $misses endpoints miss setup or hold, $electrical electrical violations"
 }

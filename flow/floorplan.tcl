@@ -187,12 +187,7 @@ proc control_cells {pin} {
     if {$net eq "NULL"} {
       error "no net on the way back from [[$pin getInst] getName]/[[$pin getMTerm] getName]"
     }
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
+    set driver [driver_of $net]
     if {$driver eq ""} {
       error "[$net getName] on [[$pin getInst] getName] has no driving cell"
     }

@@ -50,6 +50,10 @@ proc count_endpoints {corner side limit} {
   return $count
 }
 
+proc electrical_violations {} {
+  expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}
+}
+
 proc timing_summary {} {
   foreach corner {slow fast} {
     puts [format "corner %s: worst setup slack %.2f ps, worst hold slack %.2f ps" $corner \

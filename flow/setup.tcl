@@ -33,6 +33,16 @@ proc read_constraints {} {
   set_dont_use $::repair_dont_use
 }
 
+# The cell that drives a net, or "" where none does
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
 proc save_stage {stage} {
   file mkdir build/flow/$stage
   write_db build/flow/$stage/$::top.odb
