@@ -154,11 +154,13 @@ cases:
 	python3 model/gen_cases.py --lanes $(LANES)
 
 # Whole sign-off: every stage to GDS, the views, the sign-off command and the
-# project's own checks. Every part runs, and any failure fails the target.
+# project's own checks. The views come first, because sign-off holds the
+# committed ones to them. Every part runs, and any failure fails the target.
 signoff: eco
 	status=0; \
+	$(MAKE) views || status=1; \
 	signoff run signoff/$(TOP).toml --out build/signoff/$(TOP) || status=1; \
-	$(MAKE) -k own-checks views || status=1; \
+	$(MAKE) -k own-checks || status=1; \
 	exit $$status
 
 # Layout picture of the placed design

@@ -1,4 +1,6 @@
-# Hand-off views of the routed design, included by the Makefile
+# Hand-off views of the routed design, included by the Makefile. The LEF, the
+# Liberty models and the SDC files are committed under views/ as well, and
+# sign-off's rebuilt check holds those copies to the ones built here.
 
 .PHONY: views views-check clean-views
 
@@ -33,6 +35,7 @@ $(VIEWS)/$(TOP).gds: $(VIEWS_DEF)
 $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEWS)/ports.txt &: $(VIEWS_DEF) flow/views_abstract.tcl flow/settings.tcl
 	mkdir -p $(VIEWS)
 	$(VIEWS_ENV) $(LAYOUT) flow/views_abstract.tcl > $(VIEWS)/abstract.log 2>&1 || { tail -20 $(VIEWS)/abstract.log; exit 1; }
+	$(call mark_generated,$(VIEWS)/$(TOP).lef,make views (flow/views_abstract.tcl) from the routed database)
 
 # Parasitics, extracted in OpenROAD as in the eco stage and in sign-off. The kit
 # has one set of RC rules, so both corners take this one file.
@@ -44,6 +47,8 @@ $(VIEWS)/$(TOP).spef: $(VIEWS_DEF) flow/extract.tcl flow/settings.tcl
 $(VIEWS)/$(TOP).%.lib $(VIEWS)/$(TOP).%.sdc: $(VIEWS_DEF) $(VIEWS)/$(TOP).spef $(VIEWS)/views_input.sdc flow/views.tcl flow/settings.tcl tools/layout_hooks.tcl
 	$(VIEWS_ENV) VIEWS_CORNER=$* VIEWS_SDC=$(VIEWS)/views_input.sdc VIEWS_SPEF=$(VIEWS)/$(TOP).spef \
 	  $(LAYOUT) flow/views.tcl > $(VIEWS)/timing_$*.log 2>&1 || { tail -20 $(VIEWS)/timing_$*.log; exit 1; }
+	$(call mark_generated,$(VIEWS)/$(TOP).$*.lib,make views (flow/views.tcl) from the routed database)
+	$(call mark_generated,$(VIEWS)/$(TOP).$*.sdc,make views (flow/views.tcl) from the routed database)
 	grep -E "^(corner|worst slack|tns)" $(VIEWS)/timing_$*.log
 
 # Checks of every view.
@@ -77,3 +82,10 @@ views-check: $(VIEWS_FILES) $(VIEWS)/ports.txt flow/views_check.tcl flow/views_c
 
 clean-views:
 	rm -rf $(VIEWS)
+
+# Committed copies of the LEF, Liberty and SDC views, rewritten from a build
+COMMITTED_VIEWS := $(addprefix views/$(TOP),.lef .ss.lib .ff.lib .ss.sdc .ff.sdc)
+.PHONY: update-views
+update-views: views
+	mkdir -p views
+	cp $(addprefix $(VIEWS)/,$(notdir $(COMMITTED_VIEWS))) views/

@@ -15,6 +15,28 @@ gds = "build/flow/eco/anianiau_cfo.gds"
 [[macro]]
 name = "fakeram_256x128"
 
+# Hand-off views committed under views/ (make update-views), held to the ones
+# that make views builds from the routed database
+[[rebuilt]]
+committed = "views/anianiau_cfo.lef"
+built = "build/views/anianiau_cfo.lef"
+
+[[rebuilt]]
+committed = "views/anianiau_cfo.ss.lib"
+built = "build/views/anianiau_cfo.ss.lib"
+
+[[rebuilt]]
+committed = "views/anianiau_cfo.ff.lib"
+built = "build/views/anianiau_cfo.ff.lib"
+
+[[rebuilt]]
+committed = "views/anianiau_cfo.ss.sdc"
+built = "build/views/anianiau_cfo.ss.sdc"
+
+[[rebuilt]]
+committed = "views/anianiau_cfo.ff.sdc"
+built = "build/views/anianiau_cfo.ff.sdc"
+
 [[allow]]
 what = "unread_input"
 names = ["axil_awaddr[0]", "axil_awaddr[1]", "axil_araddr[0]", "axil_araddr[1]"]
