@@ -38,10 +38,31 @@ a V0 of the cell. Since then signals are routed from M2 up (``closure_signoff.rs
 change, a seed-1 draw on the database of commit 0c689ec had also passed, so the marker was rare,
 and no draw since has found it or any other rule outside the stock ones.
 
+Windows never checked
+---------------------
+
+The windows are 9.75 by 9.56 um, a grid of 25 columns and 17 rows. ``scripts/drc_windows.py`` reads
+the window GDS files of each draw, takes a window's extent from its front-end shapes (a window keeps
+whole every cell that it touches) and gives it to the grid cell that it overlaps most::
+
+    $PYTHON_EXE scripts/drc_windows.py --width 243.81 --height 162.54 --columns 25 --rows 17 \
+      build/signoff/whole3 build/signoff/drc_final_seed1 build/signoff/drc_final_seed2 \
+      build/signoff/drc_final_seed3 build/signoff/drc_final_seed4
+
+    draw build/signoff/whole3: 85 windows on 85 grid cells, 85 new, 85 so far
+    draw build/signoff/drc_final_seed1: 85 windows on 85 grid cells, 48 new, 133 so far
+    draw build/signoff/drc_final_seed2: 85 windows on 84 grid cells, 25 new, 158 so far
+    draw build/signoff/drc_final_seed3: 85 windows on 85 grid cells, 16 new, 174 so far
+    draw build/signoff/drc_final_seed4: 85 windows on 84 grid cells, 10 new, 184 so far
+    drc windows: 184 of 425 covered (43.3%), 241 never checked
+
+So the five draws together checked 184 of the 425 windows, and 241 windows (57%) were never checked
+by the deck. The draws overlap far more than independent draws would, and each new draw adds fewer
+windows (48, 25, 16, 10), so more draws would close little of the gap. In two draws two windows fell
+on one grid cell, so the count may be low by two.
+
 Not checked
 -----------
 
-The draws may overlap, and the windows are not cut on a fixed grid, so we did not count how many
-of the 425 windows the five draws covered together. Five draws of 85 would cover the die only if
-no two overlapped, so some of it was never checked by the deck. The SRAMs are black boxes with their LEF pins only, so
-nothing inside them and no spacing to their layout was checked.
+The 241 windows above. The SRAMs are black boxes with their LEF pins only, so nothing inside them
+and no spacing to their layout was checked.
