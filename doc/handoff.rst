@@ -4,8 +4,9 @@ Hand-off views
 The baseband places Anianiau-CFO as a hard macro, so it needs the macro's layout, an abstract
 for its router, timing models for its timer and the block-level netlist, parasitics and
 constraints for flat timing. ``make views`` builds all of them from the routed database into
-``build/views/`` and then checks each one. None of them is committed. They are rebuilt from the
-checkout and the kit, and the figures below come from the run that this page names.
+``build/views/`` and then checks each one. The LEF, both Liberty models and both SDC files are
+committed under ``views/``. The GDS, the netlist and the SPEF are not committed, and are rebuilt
+from the checkout and the kit. The figures below come from the runs that this page names.
 
 Views
 -----
@@ -59,17 +60,18 @@ Some points the top must allow for:
 * The models keep no exception with ``-to`` or ``-through``. The reset pins therefore appear as
   plain combinational arcs to ``tone_tready``, ``est_valid`` and the AXI4-Lite ready outputs, and
   the top must bound those paths itself, as the block's SDC does.
-* The SRAM has a typical Liberty view only, derated by 10% in both sessions. Model arcs that pass
-  through an SRAM are estimates.
+* The SRAM has a typical Liberty view only, which the SDC derates by 10% in both sessions, as in
+  sign-off. Model arcs that pass through an SRAM are estimates, and so are the macro's power and
+  IR drop.
 * The views' SDC has no driver on the inputs, so the FF session reads input hold against ideal
-  edges (+7.2 ps against sign-off's +10.0 ps with the SDC's driver).
+  edges (+7.2 ps against the release run's +10.0 ps with the SDC's driver).
 * There is no model of the scan shift mode.
 
 Checks
 ------
 
 ``make views`` ends with ``views-check``, which reads every view back with tools other than the one
-that wrote it and fails on any mismatch.
+that wrote it and fails on any mismatch. The results below are those of the release database.
 
 ==================================================================  =========================
 check                                                               result
@@ -102,28 +104,55 @@ went with the second file. The setup-arc check failed first on the four AXI4-Lit
 address bits below the word, which the design leaves unconnected, and now skips every input that
 has no cell pin behind it.
 
-Figures of the run
-------------------
+Figures of the release database
+-------------------------------
 
-These come from ``make views`` on the eco stage that the flow of commit 0e85454 builds, the
-database of the ``whole3`` sign-off run (``runs/closure_signoff.rst``). The slack is the worst over
-all path groups.
+Release 1.0 is the database of the eco stage that the flow of commit 9566f08 builds. The release
+run (``runs/release_1_0.rst``) is sign-off's judgement of it, and it is byte for byte the database
+that the closure sign-off ``whole3`` judged (``runs/closure_signoff.rst``). The views' figures come
+from ``make views`` on it, and the slack is the worst over all path groups.
 
 ======================================  ============  ============
 figure                                  SS            FF
 ======================================  ============  ============
-setup slack, writing session            39.41 ps      260.38 ps
-hold slack, writing session             27.33 ps      7.16 ps
-setup slack, read back on the netlist   39.43 ps      260.48 ps
-hold slack, read back on the netlist    27.37 ps      7.19 ps
-setup slack, sign-off                   39.43 ps      251.46 ps
-hold slack, sign-off                    27.57 ps      10.03 ps
+setup slack, writing session            +39.41 ps     +260.38 ps
+hold slack, writing session             +27.33 ps     +7.16 ps
+setup slack, read back on the netlist   +39.43 ps     +260.48 ps
+hold slack, read back on the netlist    +27.37 ps     +7.19 ps
+setup slack, release run                +39.43 ps     +251.46 ps
+hold slack, release run                 +27.57 ps     +10.03 ps
 model area                              21,263 um2    21,263 um2
 ======================================  ============  ============
 
-The writing session and the read-back now agree within 0.1 ps, and the SS setup slack equals
-sign-off's. The worst FF hold path of the views starts at ``tone_tlast``, whose input has no
+The writing session and the read-back agree within 0.1 ps, and the SS setup slack equals the
+release run's. The worst FF hold path of the views starts at ``tone_tlast``, whose input has no
 driver in the views' SDC, and FF setup differs for the same reason.
+
+The baseband top also needs the clock arrival and the reset-to-ready delays of this database. The
+clock arrivals are late arrivals with the SDC's 5% derate, read by the project's clock check
+(``make check-clocks``), and the sign-off means and the reset delays come from the release run.
+
+=============================================  ===========================  ===========================
+figure                                         SS                           FF
+=============================================  ===========================  ===========================
+``clk_core`` arrival, earliest, mean, latest   292.4, 315.0, 334.9 ps       179.3, 190.4, 212.3 ps
+``clk_core`` port registers                    292.5 to 332.9 ps            179.9 to 200.2 ps
+``clk_core`` mean, release run                 290.4 ps                     176.6 ps
+``clk_cfg`` arrival, earliest, mean, latest    306.4, 307.3, 308.0 ps       188.5, 190.0, 190.9 ps
+``clk_cfg`` port registers                     306.4 to 307.9 ps            188.5 to 190.8 ps
+``clk_cfg`` mean, release run                  286.4 ps                     178.0 ps
+``rst_core_n`` to ``est_valid``                252.4 ps                     141.2 ps
+``rst_core_n`` to ``tone_tready``              226.5 ps                     127.4 ps
+``rst_cfg_n`` to ``axil_wready``               186.1 ps                     114.5 ps
+``rst_cfg_n`` to ``axil_awready``              170.5 ps                     105.5 ps
+``rst_cfg_n`` to ``axil_arready``              168.3 ps                     104.1 ps
+=============================================  ===========================  ===========================
+
+The LEF places the 146 pins of the east edge on M4 and the 131 north and 38 south pins on M5. The
+release run's static IR drop of 0.62% on the worse rail (VSS, 4.31 mV) assumes baseband M8 straps
+of each rail every 21.6 um over the whole macro. It takes 31% of the 2% budget, so the baseband's
+grid down to M8 may drop 1.38% at most. It rests on the SRAM's stated 1.5 mW and is an estimate.
+The integration notes explain each of these figures.
 
 Not checked here: the LEF's obstructions against the GDS, the model's arcs against flat timing of
 a top, and the IR drop and DRC of the GDS, which belong to the block's sign-off.

@@ -16,32 +16,34 @@ southwest corner, where the segment's clock spine lands.
 
 Inside the macro both trees are built to one insertion delay of at most 350 ps with at most 80 ps of
 skew. The port budgets count from the mean clock arrival at the macro's registers. The FFT and the
-demodulator are balanced to that same insertion delay; the Liberty views of the macro give the
+demodulator are balanced to that same insertion delay, and the Liberty views of the macro give the
 arrival at each port.
 
-The table gives the clock arrival at the registers, counted from the clock pin, on the database
-that the flow of commit 0e85454 builds. The first columns are the late arrival with the SDC's 5%
-derate, as the project's clock check reads it (``make check-clocks``). The last column is the mean
-arrival that sign-off computes for the port budgets, without derate, in its whole run on the same
-database. The port registers are those that take a port of the clock's interface through logic or
-drive one.
+The figures on this page belong to release 1.0, the database of the eco stage that the flow of
+commit 9566f08 builds. The release run (``runs/release_1_0.rst``) is sign-off's judgement of that
+database, which is byte for byte the one that the closure sign-off ``whole3`` judged. The table
+gives the clock arrival at the registers, counted from the clock pin. The first columns are the
+late arrival with the SDC's 5% derate, as the project's clock check reads it on the release
+database (``make check-clocks``). The last column is the mean arrival that the release run computes
+for the port budgets. The port registers are those that take a port of the clock's interface
+through logic or drive one. The ``clk_core`` sinks include the clock pins of the eight SRAMs.
 
 ========  ======  ================  ========  ========  ========  =================  =============
 clock     corner  sinks             earliest  mean      latest    port registers     sign-off mean
 ========  ======  ================  ========  ========  ========  =================  =============
-clk_core  SS      15,578 registers  292.4 ps  315.0 ps  334.9 ps  292.5 to 332.9 ps  290.4 ps
-clk_core  FF      15,578 registers  179.3 ps  190.4 ps  212.3 ps  179.9 to 200.2 ps  176.6 ps
-clk_cfg   SS      159 registers     306.4 ps  307.3 ps  308.0 ps  306.4 to 307.9 ps  286.4 ps
-clk_cfg   FF      159 registers     188.5 ps  190.0 ps  190.9 ps  188.5 to 190.8 ps  178.0 ps
+clk_core  SS      15,578            292.4 ps  315.0 ps  334.9 ps  292.5 to 332.9 ps  290.4 ps
+clk_core  FF      15,578            179.3 ps  190.4 ps  212.3 ps  179.9 to 200.2 ps  176.6 ps
+clk_cfg   SS      159               306.4 ps  307.3 ps  308.0 ps  306.4 to 307.9 ps  286.4 ps
+clk_cfg   FF      159               188.5 ps  190.0 ps  190.9 ps  188.5 to 190.8 ps  178.0 ps
 ========  ======  ================  ========  ========  ========  =================  =============
 
-The skew over the sinks of both clocks is 42.6 ps at SS and 33.0 ps at FF, and the ``clk_core``
-port registers lie within 22.5 ps (SS) and 10.5 ps (FF) of their clock's mean. Sign-off reads a
-skew of 36.0 ps and port registers within 18.9 ps of the mean. Sign-off's mean is the midpoint of
-the early and the late arrival, each with its 5% derate (at SS 265.7 and 315.0 ps for
-``clk_core``, read in the layout tool on the same parasitics), which is also what the SDC's port
-budgets count from. The balancing of the FFT and the demodulator should take that mean, or the
-arrival at each port from the Liberty views.
+In the clock check the skew over the sinks of both clocks is 42.6 ps at SS and 33.0 ps at FF, and
+the ``clk_core`` port registers lie within 22.5 ps (SS) and 10.5 ps (FF) of their clock's mean. The
+release run reads a skew of 36.0 ps and ``clk_core`` port registers within 18.9 ps of the mean at
+SS. Sign-off's mean is the midpoint of the early and the late arrival, each with its 5% derate, so
+it lies below the clock check's mean of the late arrivals. The SDC's port budgets count from that
+midpoint too, and the balancing of the FFT and the demodulator should take it, or the arrival at
+each port from the Liberty views.
 
 Resets
 ------
@@ -49,15 +51,17 @@ Resets
 ``rst_core_n`` and ``rst_cfg_n`` are active low and can be asserted at any time, without regard to
 the clocks, and released at any time. Both clocks must run while a reset is low. The minimum
 lengths are 8 ``clk_core`` cycles for ``rst_core_n`` and 4 ``clk_cfg`` cycles for ``rst_cfg_n``.
-The block leaves reset two cycles of its own clock after the pin rises.
+The block leaves reset two cycles of its own clock after the pin rises. The bench's
+``reset_sweep`` run applies both resets at these lengths, alone and together, and passes on the RTL
+and on the synthesized and final netlists in the release run.
 
 After ``rst_core_n`` the host must reload the tone map, set ``CTRL.MAP_VALID``, load the shadow
-table and commit it before the next PPDU; until then every PPDU fails with cause *table*.
+table and commit it before the next PPDU. Until then every PPDU fails with cause *table*.
 
 A reset pin reaches its domain's ready or valid outputs through logic alone, so that they fall as
 soon as the reset is asserted. The top must bound these paths itself, because the Liberty models
-keep them only as plain arcs. The delays below are the longest through the macro, from sign-off's
-timing of the same database (pin to pin, with the SDC's input driver and 5% derate).
+keep them only as plain arcs. The delays below are the longest through the macro in the release
+run's timing, pin to pin, with the SDC's input driver and 5% derate.
 
 ==============  ================  ========  ========
 reset pin       output            SS        FF
@@ -69,6 +73,27 @@ reset pin       output            SS        FF
 ``rst_cfg_n``   ``axil_arready``  168.3 ps  104.1 ps
 ==============  ================  ========  ========
 
+Timing views
+------------
+
+The Liberty models at SS and FF and their SDC files come from ``make views`` on the release
+database. The worst slack over all path groups is:
+
+==================================  ==========  ==========
+figure                              SS          FF
+==================================  ==========  ==========
+setup slack, Liberty view session   +39.41 ps   +260.38 ps
+hold slack, Liberty view session    +27.33 ps   +7.16 ps
+setup slack, release run            +39.43 ps   +251.46 ps
+hold slack, release run             +27.57 ps   +10.03 ps
+==================================  ==========  ==========
+
+The views' SDC has no driver on the inputs, so the FF figures of the views differ from sign-off's.
+
+The SRAM has a typical Liberty view only. The SDC derates its arcs by 10% (0.90 early, 1.10 late)
+at every corner, in the views as in sign-off. Every figure on an SRAM path, the power and the IR
+drop are therefore estimates.
+
 Host programming
 ----------------
 
@@ -77,7 +102,7 @@ Host programming
    ``SHADOW_TSCALE[u]`` and the ``SHADOW_PILOT`` words.
 3. Wait for ``BVALID`` of the last shadow write, then pulse ``ctl_table_commit``.
 4. Check ``STATUS``: ``TABLE_VALID`` set and ``COMMIT_REFUSED`` clear (or ``COMMIT_PENDING`` set if
-   a PPDU was still busy; the commit is then applied at the next start).
+   a PPDU was still busy, in which case the commit is applied at the next start).
 5. Pulse ``ctl_ppdu_start`` before the first HE-LTF tone of the PPDU leaves the FFT.
 
 Every ``ctl_ppdu_start`` ends in exactly one ``est_last`` transfer on the estimate port, unless a
@@ -88,21 +113,23 @@ Pins and layers
 
 The tone stream is on the north edge, with the 32 bits of each antenna above the SRAM pair that
 stores it. The estimate port, the control inputs and AXI4-Lite are on the east edge, clocks and
-resets at the southwest corner, and the scan ports on the south edge. Signals use M2 to M7, and M1
-only inside the cells. M8 and M9 are left free over the whole macro for the baseband's grid.
+resets at the southwest corner, and the scan ports on the south edge. In the LEF view
+(``anianiau_cfo.lef``) the 146 east pins are on M4 and the 131 north and 38 south pins on M5.
+Signals use M2 to M7, and M1 only inside the cells. M8 and M9 are left free over the whole macro
+for the baseband's grid.
 
 Power
 -----
 
 The macro's supply pins are its M7 straps (VDD and VSS). The baseband's M8 straps cross them and
 feed the macro through vias at the crossings. The macro's IR-drop analysis assumes baseband M8
-straps of each rail at a pitch of 21.6 um over the whole macro; a coarser baseband grid feeds the
-macro at fewer points and raises its drop. The static IR-drop figure of the macro's sign-off
-takes those crossings as its feed points, with each SRAM at 1.5 mW, and is held to 2% per rail.
-The baseband's own drop down to M8 adds to it, so the baseband must budget its share of the total.
+straps of each rail at a pitch of 21.6 um over the whole macro, with VSS half a pitch above VDD,
+which gives 154 feed points a rail. A coarser baseband grid feeds the macro at fewer points and
+raises its drop. The static IR-drop figure of the macro's sign-off takes those crossings as its
+feed points, with each SRAM at 1.5 mW, and is held to 2% per rail. The baseband's own drop down to
+M8 adds to it, so the baseband must budget its share of the total.
 
-In sign-off's whole run on the database of commit 0e85454 the macro's own drop is 0.58% on VDD
-(4.04 mV) and 0.62% on VSS (4.31 mV) of the 0.7 V typical supply, with the workload's power and
-each SRAM at 1.5 mW. That is 31% of the 2% budget on the worse rail, so the baseband's grid down to
-the M8 straps may drop 1.38% at most. The figure rests on the SRAM's stated power and is an
-estimate.
+In the release run the macro's own drop is 0.58% on VDD (4.04 mV) and 0.62% on VSS (4.31 mV) of
+the 0.7 V typical supply, with the workload's power and each SRAM at 1.5 mW. That is 31% of the 2%
+budget on the worse rail, so the baseband's grid down to the M8 straps may drop 1.38% at most. The
+figure rests on the SRAM's stated power and is an estimate.
