@@ -3,7 +3,9 @@ Anianiau-CFO interface
 
 This page gives what is seen at the ports and in the registers, fully enough to verify the block
 from. The arithmetic and the PPDU sequence are in the specification. Where two requests can meet on
-one register or resource, the outcome is given, or the order is said to be free.
+one register or resource, the outcome is given, or the order is said to be free. The top-level
+testbench is written from this page and the specification, and its nine runs pass on the RTL and on
+the synthesized and final netlists in the release run (``runs/release_1_0.rst``).
 
 Ports
 -----

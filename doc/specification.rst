@@ -332,10 +332,15 @@ every tone slot after the last RU, so the last user's sums close within a few cy
 read. The turnaround is then set by the pipeline after the accumulators, well inside 32.
 
 The deadline at ``LANES = 1`` is about 3 x 4,096 (passes) + 3 x 25 (turnarounds and drain) + 37
-(burst) + 20 (SRAM write and start) = 12,420 cycles, and 12,352 were measured on the RTL. That
-leaves about 1,000 cycles, 8%, below 13,440. At two lanes it would be about 6,200 and at four about
-3,150. At one lane the last word of a pass is presented over 16 cycles, so the turnaround measured
-from its read is longer than at two lanes (23 cycles against 15 on the RTL), still well inside 32.
+(burst) + 20 (SRAM write and start) = 12,420 cycles. The testbench's ``workload`` run measures
+12,352 cycles at worst and a loop turnaround of 23 cycles, on the RTL in the release run
+(``runs/release_1_0.rst``) and on the routed netlist of the same database with
+``make netlist-workload`` (the netlist workload record, ``runs/workload_cycles.rst``). That leaves
+1,088 cycles, 8%, below 13,440. At two lanes the deadline would be about 6,200 cycles and at four
+about 3,150. At one lane the last word of a pass is presented over 16 cycles, so the turnaround
+measured from its read is longer than at two lanes, still well inside 32. On the RTL of commit
+64516ad the run record "Lane count from the first synthesis" measured 23 cycles at one lane
+against 15 at two.
 
 Clocks
 ------
@@ -353,7 +358,8 @@ every crossing path is a plain synchronous path.
 Both trees are built to one insertion delay, at most 350 ps, with at most 80 ps of skew over the
 sinks of both clocks. The ``clk_core`` registers on port paths sit within 30 ps of the mean clock
 arrival at SS and FF, because the port budgets count from the mean (the FFT and the demodulator are
-balanced to the same insertion delay).
+balanced to the same insertion delay). The integration notes give the figures measured on the
+release database in their section on clocks.
 
 In scan shift mode both clocks run at 10 ns, ``scan_en`` and ``test_mode`` are high, and 16 scan
 chains run from ``scan_in[i]`` to ``scan_out[i]``, each chain on one clock. The chains are first
@@ -395,7 +401,9 @@ Minimum lengths. ``rst_core_n`` must be held low for at least 8 ``clk_core`` cyc
 two-stage synchronizer, one cycle of internal reset for every synchronously reset flop, and the
 two ``clk_cfg`` cycles in which the slave learns that the core is in reset. Data pipelines without
 reset are qualified by valid bits that do reset. The two resets can be asserted and released in any
-order, alone or together.
+order, alone or together. The testbench's ``reset_sweep`` run tests both resets at these lengths,
+alone and together, and passes on the RTL and on the synthesized and final netlists in the release
+run.
 
 After a core reset the host must reload the tone map, set ``CTRL.MAP_VALID``, load the shadow table
 and commit it before the next PPDU. Until then every PPDU fails with cause *table*.
@@ -433,7 +441,9 @@ RTL freeze
 The outline follows from the scan netlist: 9,229 um2 of standard cells and 11,236 um2 of SRAMs
 (8 x 16.72 x 84 um) make 20,465 um2, which at 54% needs a core of 37,898 um2. A 3:2 die with a
 2.16 um core margin on every side and rows and sites on their grids gives a core of 239.49 by
-158.22 um (37,892 um2, 54.0%) inside a die of 243.81 by 162.54 um.
+158.22 um (37,892 um2, 54.0%) inside a die of 243.81 by 162.54 um. The project's outline and
+utilization checks read these figures on the release database (width over height 1.5000, starting
+utilization 54.01%), and the release run measures the same die and core.
 
 The RTL is frozen as of commit a33251d, and with it the outline that the first scan netlist gave
 at 54% starting utilization: a die of 243.81 by 162.54 um (39,629 um2, exactly 3:2) and a core of
@@ -444,12 +454,14 @@ Size
 ----
 
 ``LANES`` was set from the first synthesis of the whole design, which gave 56,434 cells at one
-lane, 67,776 at two and 85,618 at four (SRAMs aside, buffers included). One lane comes nearest the
-planned 50,000 cells, and the deadline holds at one lane, so the design is built with ``LANES = 1``
-and the planned size is about 56,000 synthesized cells. The run record of that synthesis gives the
-counts by unit.
+lane, 67,776 at two and 85,618 at four (SRAMs aside, buffers included, RTL of commit 64516ad). One
+lane comes nearest the planned 50,000 cells, and the deadline holds at one lane, so the design is
+built with ``LANES = 1`` and the planned size is about 56,000 synthesized cells. The run record
+"Lane count from the first synthesis" gives the counts by unit. The release database has 56,915
+synthesized cells (release run).
 
-At one lane there are about 15,700 flops.
+At one lane there are about 15,700 flops. The release run counts 15,729 registers, which are the
+15,725 flops of the scan chains (``make check-scan``) and the four flops of the two reset synchronizers.
 
 ===============================================  =======
 part                                             flops
@@ -470,8 +482,21 @@ total                                            about 15,700
 
 A user table copy holds 37 x (10 + 10 + 1 + 16) + 1,024 + 6 + 16 = 2,415 bits. A lane holds 20
 multipliers of 12 to 16 bits (8 for the canceller, 4 for the conjugate product, 8 for the pilot
-products), and the coefficient unit and post-scale add more. The largest single unit is the
-register file with its tables and tone map (about 17,000 cells), then the lane (about 12,800) and
-the CORDIC with its post-scale (about 7,800). Hold repair after the clock tree and routing adds
-delay cells on register-to-register paths and the SRAM inputs (about 6,000 in all), which the
-synthesized count does not include.
+products), and the coefficient unit and post-scale add more. In the first synthesis the largest
+single unit is the register file with its tables and tone map (about 17,000 cells), then the lane
+(about 12,800) and the CORDIC with its post-scale (about 7,800).
+
+Hold repair in the clock-tree, route and eco stages adds delay cells, which the synthesized count
+does not include. The release database holds 5,018 of them (``make hold-cells``):
+
+===============================  =====
+hold cells                       cells
+===============================  =====
+register to register             2,563
+SRAM inputs                      1,600
+scan paths                       596
+ports                            259
+total                            5,018
+===============================  =====
+
+With them the release run counts 66,584 placed cells besides fill and taps.
