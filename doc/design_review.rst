@@ -4,8 +4,11 @@ Design review
 The plan was reviewed before design work by reviewers who had only the requirements and the plan.
 A second set of cases came from a later reading of the plan and the requirements. Each row gives a
 failing case that was shown against the plan, its severity, the fix now in the specification, and
-the testbench run or sign-off step that covers it. Rows marked *own* were found while the
-specification was written, by working cases through it.
+the testbench run or sign-off check that covers it. Rows marked *own* were found while the
+specification was written, by working cases through it. Every bench run named below passes on the
+RTL and on the synthesized and final netlists in the release run (``runs/release_1_0.rst``), and
+every sign-off check named below passes in that run as well. Each case named below is one of the
+"Test cases", which the ``workload`` run plays.
 
 .. list-table::
    :header-rows: 1
@@ -45,7 +48,7 @@ specification was written, by working cases through it.
        paths have a bounded ``set_max_delay``. An access that the host did not see accepted never
        reaches the core.
      - bench runs ``core_reset``, ``cfg_reset`` and ``reset_sweep``; ``constrained`` and
-       ``exceptions`` in sign-off
+       ``exceptions`` in the release run
    * - DR-5
      - Null tones could not be marked, so the center RU26 summed the DC bin and its receiver offset
        pulled the CFO toward zero.
@@ -58,23 +61,23 @@ specification was written, by working cases through it.
        no common-path credit, and every bit missed hold at FF.
      - medium
      - All configuration lives in the core domain; fewer than 100 bits cross.
-     - FF hold of the whole sign-off run on the eco stage (+10.0 ps, ``runs/closure_signoff.rst``)
+     - FF hold in the release run (+10.0 ps)
    * - DR-7
      - The stock tap rule left the 14 um SRAM channels without taps, up to 84 um from one.
      - high
      - The floorplan script places the channel taps itself.
-     - ``signoff run --early`` and the floorplan check in CI
+     - ``make early`` and ``make check-floorplan`` in CI; ``placement`` taps in the release run
    * - DR-8
      - The tone registers at the far north end could sit 50 ps after the mean clock arrival while
        the skew limit held.
      - medium
      - The ``clk_core`` port registers form their own skew group within 30 ps of the mean.
-     - ``make check-clocks``; ``clocks`` in sign-off
+     - ``make check-clocks`` (22.5 ps at SS); ``clocks`` in the release run (18.9 ps at SS)
    * - DR-9
      - The flop budget left out the canceller windows and undercounted the table copies.
      - low
      - Size recounted in the specification; ``LANES`` set from the synthesized count.
-     - run record of the lane count
+     - run record "Lane count from the first synthesis"; 15,729 registers in the release run
    * - R2-1
      - A held commit was not applied at the next ``ctl_ppdu_start`` that aborted the PPDU before
        it, so the new PPDU used the old table with ``est_error`` low.
@@ -89,7 +92,7 @@ specification was written, by working cases through it.
      - high
      - The synchronizers time both assertion and release; the raw pins reach only the port gates.
        The crossing payload has no reset.
-     - ``crossings`` in sign-off; bench run ``reset_sweep`` and ``make bench-random``
+     - ``crossings`` in the release run; bench run ``reset_sweep``; ``make bench-random``
    * - R2-3
      - Dropping neighbours more than six tones away lost three of four terms at the 5-tone gaps
        between 242-tone RUs, and all of them at the center gap.
@@ -126,7 +129,7 @@ specification was written, by working cases through it.
      - low
      - A tone is corrected against one neighbour at most, the next user first. Real allocations
        have at least 24 used tones a user.
-     - model self-test
+     - model self-test (``make model-test``)
    * - O-3
      - *own*: ``ctl_ppdu_start`` in the cycle in which pass 3 finished could both abort the PPDU
        and start its burst, giving two ``est_last`` transfers.
