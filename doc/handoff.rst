@@ -93,16 +93,17 @@ net, unread input ports included                                    unloaded net
 ==================================================================  =========================
 
 Each check was seen to fail on a planted fault, given through the ``VIEWS_CHECK_*`` variables of
-``flow/views.mk``. The faults were a LEF without the ``est_valid`` pin, a LEF with that pin moved
+``flow/views.mk``. These faults were planted in the views of an older routed database, when the
+checks were written. They were a LEF without the ``est_valid`` pin, a LEF with that pin moved
 by 1 um, an SS model without the ``est_last`` pin, SS and FF models swapped (all 95 outputs
 reported as faster at SS), a GDS with a shape on M8, a netlist without the ``est_error`` port, an
-SDC with a false path to a register that does not exist, and a SPEF without one loaded net. With
-the single SPEF of the eco stage, the SPEF fault was planted again on the net of the input port
-``axil_araddr[10]``, and the check failed with ``FAIL axil_araddr[10] drives a loaded net without
-parasitics``. The comparison of two corner SPEF files, and its fault of one doubled net capacitance,
-went with the second file. The setup-arc check failed first on the four AXI4-Lite
-address bits below the word, which the design leaves unconnected, and now skips every input that
-has no cell pin behind it.
+SDC with a false path to a register that does not exist, and a SPEF without one loaded net. On the
+release database, with the single SPEF of the eco stage, the SPEF fault was planted again on the
+net of the input port ``axil_araddr[10]``, and the check failed with ``FAIL axil_araddr[10] drives
+a loaded net without parasitics``. The comparison of two corner SPEF files, and its fault of one
+doubled net capacitance, went with the second file. The setup-arc check failed first on the four
+AXI4-Lite address bits below the word, which the design leaves unconnected, and now skips every
+input that has no cell pin behind it.
 
 Figures of the release database
 -------------------------------
@@ -132,21 +133,21 @@ The baseband top also needs the clock arrival and the reset-to-ready delays of t
 clock arrivals are late arrivals with the SDC's 5% derate, read by the project's clock check
 (``make check-clocks``), and the sign-off means and the reset delays come from the release run.
 
-=============================================  ===========================  ===========================
-figure                                         SS                           FF
-=============================================  ===========================  ===========================
-``clk_core`` arrival, earliest, mean, latest   292.4, 315.0, 334.9 ps       179.3, 190.4, 212.3 ps
-``clk_core`` port registers                    292.5 to 332.9 ps            179.9 to 200.2 ps
-``clk_core`` mean, release run                 290.4 ps                     176.6 ps
-``clk_cfg`` arrival, earliest, mean, latest    306.4, 307.3, 308.0 ps       188.5, 190.0, 190.9 ps
-``clk_cfg`` port registers                     306.4 to 307.9 ps            188.5 to 190.8 ps
-``clk_cfg`` mean, release run                  286.4 ps                     178.0 ps
-``rst_core_n`` to ``est_valid``                252.4 ps                     141.2 ps
-``rst_core_n`` to ``tone_tready``              226.5 ps                     127.4 ps
-``rst_cfg_n`` to ``axil_wready``               186.1 ps                     114.5 ps
-``rst_cfg_n`` to ``axil_awready``              170.5 ps                     105.5 ps
-``rst_cfg_n`` to ``axil_arready``              168.3 ps                     104.1 ps
-=============================================  ===========================  ===========================
+=============================================  ========================  ========================
+figure                                         SS                        FF
+=============================================  ========================  ========================
+``clk_core`` arrival, earliest, mean, latest   292.4, 315.0, 334.9 ps    179.3, 190.4, 212.3 ps
+``clk_core`` port registers                    292.5 to 332.9 ps         179.9 to 200.2 ps
+``clk_core`` mean, release run                 290.4 ps                  176.6 ps
+``clk_cfg`` arrival, earliest, mean, latest    306.4, 307.3, 308.0 ps    188.5, 190.0, 190.9 ps
+``clk_cfg`` port registers                     306.4 to 307.9 ps         188.5 to 190.8 ps
+``clk_cfg`` mean, release run                  286.4 ps                  178.0 ps
+``rst_core_n`` to ``est_valid``                252.4 ps                  141.2 ps
+``rst_core_n`` to ``tone_tready``              226.5 ps                  127.4 ps
+``rst_cfg_n`` to ``axil_wready``               186.1 ps                  114.5 ps
+``rst_cfg_n`` to ``axil_awready``              170.5 ps                  105.5 ps
+``rst_cfg_n`` to ``axil_arready``              168.3 ps                  104.1 ps
+=============================================  ========================  ========================
 
 The LEF places the 146 pins of the east edge on M4 and the 131 north and 38 south pins on M5. The
 release run's static IR drop of 0.62% on the worse rail (VSS, 4.31 mV) assumes baseband M8 straps
