@@ -461,7 +461,8 @@ built with ``LANES = 1`` and the planned size is about 56,000 synthesized cells.
 synthesized cells (release run).
 
 At one lane there are about 15,700 flops. The release run counts 15,729 registers, which are the
-15,725 flops of the scan chains (``make check-scan``) and the four flops of the two reset synchronizers.
+15,725 flops of the scan chains (``make check-scan``) and the four flops of the two reset
+synchronizers.
 
 ===============================================  =======
 part                                             flops
