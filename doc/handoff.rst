@@ -108,9 +108,9 @@ input that has no cell pin behind it.
 Figures of the release database
 -------------------------------
 
-Release 1.0 is the database of the eco stage that the flow of commit 9566f08 builds. The release
-run (``runs/release_1_0.rst``) is sign-off's judgement of it, and it is byte for byte the database
-that the closure sign-off ``whole3`` judged (``runs/closure_signoff.rst``). The views' figures come
+Release 1.0 is the database of the eco stage that the flow of commit 9566f08 builds, and its
+sign-off run is the release run (``runs/release_1_0.rst``). It is byte for byte the database that
+the closure sign-off ``whole3`` judged (``runs/closure_signoff.rst``). The views' figures come
 from ``make views`` on it, and the slack is the worst over all path groups.
 
 ======================================  ============  ============

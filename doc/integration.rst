@@ -20,13 +20,13 @@ demodulator are balanced to that same insertion delay, and the Liberty views of 
 arrival at each port.
 
 The figures on this page belong to release 1.0, the database of the eco stage that the flow of
-commit 9566f08 builds. The release run (``runs/release_1_0.rst``) is sign-off's judgement of that
-database, which is byte for byte the one that the closure sign-off ``whole3`` judged. The table
-gives the clock arrival at the registers, counted from the clock pin. The first columns are the
-late arrival with the SDC's 5% derate, as the project's clock check reads it on the release
-database (``make check-clocks``). The last column is the mean arrival that the release run computes
-for the port budgets. The port registers are those that take a port of the clock's interface
-through logic or drive one. The ``clk_core`` sinks include the clock pins of the eight SRAMs.
+commit 9566f08 builds. Its sign-off run is the release run (``runs/release_1_0.rst``), and it is
+byte for byte the database that the closure sign-off ``whole3`` judged. The table gives the clock
+arrival at the registers, counted from the clock pin. The first columns are the late arrival with
+the SDC's 5% derate, as the project's clock check reads it on the release database
+(``make check-clocks``). The last column is the mean arrival that the release run computes for the
+port budgets. The port registers are those that take a port of the clock's interface through logic
+or drive one. The ``clk_core`` sinks include the clock pins of the eight SRAMs.
 
 ========  ======  ================  ========  ========  ========  =================  =============
 clock     corner  sinks             earliest  mean      latest    port registers     sign-off mean
