@@ -96,3 +96,18 @@ hold-cells: $(ROUTED) scripts/hold_cells.tcl
 	  $(LAYOUT) scripts/hold_cells.tcl > $(CHECKS)/hold_cells.log 2>&1; status=$$?; \
 	  grep -E "^(database|design|class|hold|scan links|Error)" $(CHECKS)/hold_cells.log; \
 	  test $$status -eq 0 && grep -q "^scan links" $(CHECKS)/hold_cells.log || { echo "hold-cells: FAIL, see $(CHECKS)/hold_cells.log"; exit 1; }
+
+# Fanout and slack of the cloned and broadcast registers on the eco stage:
+# setup at SS and hold at FF, one corner a session
+.PHONY: clone-report
+CLONE_CORNERS := SS FF
+clone-report: $(ROUTED) $(BUILD)/eco/eco.spef scripts/clone_report.tcl
+	mkdir -p $(CHECKS)/clones
+	rm -f $(CHECKS)/clones/*.rpt
+	status=0; for corner in $(CLONE_CORNERS); do \
+	  CLONE_STAGE=eco CLONE_CORNER=$$corner CLONE_SPEF=$(BUILD)/eco/eco.spef CLONE_REPORT=$(CHECKS)/clones/$$corner.rpt \
+	    $(LAYOUT) scripts/clone_report.tcl > $(CHECKS)/clones/$$corner.log 2>&1 || { status=1; grep -E "^Error" $(CHECKS)/clones/$$corner.log; }; \
+	  grep -E "^clone report" $(CHECKS)/clones/$$corner.log || { status=1; echo "clone-report: no report at $$corner, see $(CHECKS)/clones/$$corner.log"; }; \
+	done; \
+	test $$status -eq 0 || { echo "clone-report: FAIL"; exit 1; }
+	grep -h -E "^(stage|worst|register)" $(CHECKS)/clones/SS.rpt $(CHECKS)/clones/FF.rpt

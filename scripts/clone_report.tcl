@@ -1,31 +1,67 @@
-# Fanout and worst setup slack of the cloned and broadcast registers
+# Fanout and worst slack of the cloned and broadcast registers
 
 set stage $::env(CLONE_STAGE)
 set report_file $::env(CLONE_REPORT)
-if {$stage ni {place route}} {
-  error "CLONE_STAGE must be place or route, not $stage"
+if {$stage ni {place route eco}} {
+  error "CLONE_STAGE must be place, route or eco, not $stage"
 }
 
-source flow/setup.tcl
-load_stage $stage
-
-# Functional mode at SS
-set ::SIGNOFF_MODE func
-if {$stage eq "route"} {
-  set ::clock_tree_built 1
-}
-read_constraints
-
-# Extracted wires on the routed stage, estimates on the placed one
-if {$stage eq "route"} {
-  set rules $platform/rcx_patterns.rules
-  if {![file exists $rules]} {
-    error "no extraction rules at $rules"
+# The eco stage is timed on its OpenROAD SPEF at one corner a session, read as
+# sign-off reads it: SPEF, SDC, SPEF again, gate inputs one at a time. With
+# both corners loaded the fast corner took the slow corner's delays.
+if {$stage eq "eco"} {
+  source flow/settings.tcl
+  source tools/layout_hooks.tcl
+  set_thread_count 4
+  set corner $::env(CLONE_CORNER)
+  set spef $::env(CLONE_SPEF)
+  if {$corner ni {SS FF}} {
+    error "CLONE_CORNER must be SS or FF, not $corner"
   }
-  extract_parasitics -ext_model_file $rules
+  foreach lib [dict get [dict create SS $slow_libs FF $fast_libs] $corner] {
+    read_liberty $lib
+  }
+  read_db build/flow/eco/$top.odb
+  set block [ord::get_db_block]
+
+  read_spef $spef
+  set ::SIGNOFF_MODE func
+  set ::clock_tree_built 1
+  read_sdc $sdc_file
+  read_spef $spef
+  time_inputs_alone
 } else {
-  estimate_parasitics -placement
+  source flow/setup.tcl
+  load_stage $stage
+  set corner SS
+
+  # Functional mode at SS
+  set ::SIGNOFF_MODE func
+  if {$stage eq "route"} {
+    set ::clock_tree_built 1
+  }
+  read_constraints
+
+  # Extracted wires on the routed stage, estimates on the placed one. The
+  # extraction lands in the database only, so the timer gets it through a SPEF.
+  # Without that it timed pin loads alone.
+  if {$stage eq "route"} {
+    set rules $platform/rcx_patterns.rules
+    if {![file exists $rules]} {
+      error "no extraction rules at $rules"
+    }
+    extract_parasitics -ext_model_file $rules
+    set spef [file rootname $report_file].spef
+    write_spef $spef
+    read_spef $spef
+  } else {
+    estimate_parasitics -placement
+  }
 }
+
+# Setup at SS, hold at FF
+set path_delay [dict get {SS max FF min} $corner]
+set check [dict get {SS setup FF hold} $corner]
 
 # Register groups, as regular expressions on the flat instance name. The
 # _single names are those of the one-register variant that the clone record
@@ -114,9 +150,12 @@ proc pin_distance {output macro_pins} {
   return [format "%.1f" [expr {$farthest / double($::dbu)}]]
 }
 
+# Hold paths into the next flop's scan input are left out, because the chain
+# link, not the register's load, sets their slack.
 proc worst_slack {args} {
   set worst ""
-  foreach path_end [find_timing_paths -path_delay max {*}$args] {
+  foreach path_end [find_timing_paths -path_delay $::path_delay -group_path_count 20 -endpoint_path_count 1 {*}$args] {
+    if {$::check eq "hold" && [string match */SI [get_full_name [$path_end pin]]]} continue
     set slack [get_property $path_end slack]
     if {$worst eq "" || $slack < $worst} {
       set worst $slack
@@ -128,9 +167,26 @@ proc worst_slack {args} {
 # Slack in ps, and a register without a timed path is a constraint fault
 proc format_slack {name slack} {
   if {$slack eq ""} {
-    error "$name has no timed path"
+    error "$name has no timed $::check path"
   }
   return [format "%.1f" $slack]
+}
+
+# Register of a flop: bit index and cell suffix dropped, users folded
+proc register_of {group name} {
+  regsub {\$.*$} $name {} name
+  regsub {\\?\[[0-9]+\\?\]$} $name {} name
+  regsub {^(u_sequencer|u_datapath\.u_estimates)\.} $name {} name
+  if {$group eq "canceller_cfo"} {
+    regsub {g_user\\?\[[0-9]+\\?\]} $name {g_user[*]} name
+  }
+  return $name
+}
+
+proc span {values} {
+  set low [tcl::mathfunc::min {*}$values]
+  set high [tcl::mathfunc::max {*}$values]
+  expr {$low == $high ? $low : "$low-$high"}
 }
 
 # One line per flop
@@ -139,8 +195,13 @@ if {[sta::unit_scaled_suffix time] ne "ps"} {
 }
 set dbu [$block getDbUnitsPerMicron]
 set out [open $report_file w]
+puts $out "stage $stage, functional mode, $corner, $check slack"
+set worst_end [lindex [find_timing_paths -path_delay $path_delay -sort_by_slack] 0]
+puts $out [format "worst %s slack of the design: %.2f ps at %s" $check [get_property $worst_end slack] [get_full_name [$worst_end pin]]]
 puts $out [format "%-14s %-64s %5s %6s %5s %5s %8s %8s %7s %7s %7s" group instance sinks leaves sram scan from_ps to_ps x_um y_um sram_um]
 set totals {}
+set registers {}
+set bits {}
 foreach {group pattern} $groups {
   set found 0
   foreach inst [$block getInsts] {
@@ -165,12 +226,32 @@ foreach {group pattern} $groups {
     set x [format "%.1f" [expr {[$box xMin] / double($dbu)}]]
     set y [format "%.1f" [expr {[$box yMin] / double($dbu)}]]
     puts $out [format "%-14s %-64s %5d %6d %5d %5d %8s %8s %7s %7s %7s" $group $name $sinks $leaves [llength $macro_pins] $scan_leaves $from $to $x $y $distance]
+
+    set register [register_of $group $name]
+    dict set registers $register $group
+    foreach {field value} [list sinks $sinks leaves $leaves sram [llength $macro_pins] from $from to $to distance $distance] {
+      dict lappend bits [list $register $field] $value
+    }
   }
   if {$found == 0} {
     error "no register matches group $group"
   }
   dict set totals $group $found
 }
+
+# One line per register: fanout ranges over its bits, the farthest SRAM pin
+# and the worst slack of any bit
+puts $out ""
+puts $out [format "%-8s %-14s %-34s %4s %6s %6s %5s %7s %8s %8s" register group name bits sinks leaves sram sram_um from_ps to_ps]
+dict for {register group} $registers {
+  foreach field {sinks leaves sram from to distance} {
+    set $field [dict get $bits [list $register $field]]
+  }
+  set distances [lsearch -all -inline -not -exact $distance -]
+  set farthest [expr {[llength $distances] ? [tcl::mathfunc::max {*}$distances] : "-"}]
+  puts $out [format "%-8s %-14s %-34s %4d %6s %6s %5s %7s %8s %8s" register $group $register [llength $sinks] \
+    [span $sinks] [span $leaves] [span $sram] $farthest [tcl::mathfunc::min {*}$from] [tcl::mathfunc::min {*}$to]]
+}
 close $out
 
-puts "clone report: $stage, [dict get $totals sram_control] SRAM control, [dict get $totals canceller_cfo] canceller CFO, [dict get $totals tone_stream] tone stream flops in $report_file"
+puts "clone report: $stage at $corner ($check), [dict get $totals sram_control] SRAM control, [dict get $totals canceller_cfo] canceller CFO, [dict get $totals tone_stream] tone stream flops, [dict size $registers] registers in $report_file"
