@@ -1,331 +1,232 @@
 Cloned registers
 ================
 
-The sequencer keeps one copy of each SRAM control register per SRAM pair
-(``sram_enable_sym1_pair0`` to ``pair3``, likewise ``sram_enable_sym2``,
-``sram_write`` and the 8-bit ``sram_address``), so each copy drives only the
-two SRAMs on either side of its channel. To see what the copies buy, we
-built the design twice at ``LANES = 1`` from commit ``9c1e14d`` through
-routing and fill, and measured the same registers in both databases:
+The sequencer keeps one copy of each SRAM control register per SRAM pair: the 8-bit
+``sram_address_pairN``, ``sram_enable_sym1_pairN``, ``sram_enable_sym2_pairN`` and
+``sram_write_pairN`` for pairs 0 to 3, 44 flops in all. Each copy drives only the two SRAMs of its
+pair, and the floorplan holds it in a region 5 um wide in that pair's channel, beside the SRAM
+control pins. Two other register sets reach many loads and were candidates for copies: the
+canceller CFO set (``g_user[*].cancel_cfo`` in ``cfo_estimates``, read by ``cfo_coeff``) and the
+sequencer's tone-stream registers (``ln_*``). At one lane they are broadcast registers with a single
+copy each.
 
-* ``after`` is the design as committed.
-* ``before`` is the same checkout with one patch to ``cfo_sequencer.sv``,
-  which replaces the four copies of each control register by one register
-  (``sram_enable_sym1_single``, ``sram_enable_sym2_single``,
-  ``sram_write_single``, ``sram_address_single``) and feeds it to all four
-  pairs. The patch was applied in a scratch checkout only and is not
-  committed.
-
-Both builds ran with the synthesis and layout thread counts at 4 instead of
-8. The ``after`` build gave the same placed WNS (+28.7 ps) and routed cell
-area (22,242 um2) as the routed one-lane record.
-
-We also measured the canceller CFO set (``g_user[*].cancel_cfo`` in
-``cfo_estimates``, read by ``cfo_coeff``) and the sequencer's tone-stream
-registers (``ln_*``). Both were expected to need copies, because at two or
-more lanes each of them reaches every lane.
+The figures below come from the release database, the eco stage as the flow of commit ``9566f08``
+builds it (``build/flow/eco/anianiau_cfo.odb``, eco DEF SHA-256 ``ebe83d86554beb0e``), timed on
+the stage's own SPEF (``eco.spef``), which is extracted in OpenROAD as sign-off extracts it. The
+flow of that commit rebuilds the eco DEF byte for byte, so this is the database that the release
+sign-off judges. The ``before`` figures are those of the single-register study of commit
+``9c1e14d`` (see History below).
 
 Method
 ------
 
-``scripts/clone_report.tcl`` reads a saved stage in the layout tool (see
-``tools/README.rst``), with ``CLONE_STAGE`` set to ``place`` or ``route`` and
-``CLONE_REPORT`` naming its output, and writes one line per flop. It reads
-``constraints/anianiau_cfo.sdc`` in functional mode at SS with the
-platform's ``setRC.tcl``. The placed stage uses ``estimate_parasitics
--placement`` and ideal clocks. The routed stage uses the layout tool's
-extraction with the platform's RC rules and propagated clocks. For each flop
-it gives:
+``make clone-report`` runs ``scripts/clone_report.tcl`` with ``CLONE_STAGE=eco`` in two layout-tool
+sessions, one corner each, and writes ``build/checks/clones/SS.rpt`` and ``FF.rpt``. We keep one
+corner to a session because with both corners loaded the fast corner took the slow corner's
+delays. Each session reads the SPEF, then ``constraints/anianiau_cfo.sdc`` in functional mode with
+the tree built (propagated clocks), then the SPEF again, and times the inputs of a gate one at a
+time. The hand-off views read the design in the same way, and the record *Flow timing against
+sign-off* shows why each step is needed for slack that agrees with sign-off. The SS session
+gives setup slack and the FF session hold slack.
 
-* sinks: every input pin on its output net, including the scan input of the
-  next flop on its chain,
-* leaves: the function inputs reached through buffers, inverters and hold
-  cells (scan inputs left out), and how many of them are SRAM pins,
-* the worst setup slack of the paths that start at the flop, and of the
-  paths that end at its ``D`` pin,
-* its place, and the Manhattan distance from its output pin to the farthest
-  SRAM pin among its leaves.
+For each flop the report gives:
 
-The tables give, for each register, the worst slack over its bits. Fanout is
-read on the routed database and differs from the placed one only where
-repair added buffers. Slack is in ps.
+* sinks: every input pin on its output net, including the scan input of the next flop on its chain,
+* leaves: the function inputs reached through buffers, inverters and hold cells (scan inputs left
+  out), and how many of them are SRAM pins,
+* the Manhattan distance from its output pin to the farthest SRAM pin among its leaves, in um,
+* the worst slack of the paths that start at the flop ("out") and of the paths that end at its
+  ``D`` pin ("in").
+
+Hold paths out of a flop that end at a scan input are left out, because the chain link sets their
+slack and not the register's load. A second block of the report gives one line per register, with
+the fanout ranges over its bits, the farthest SRAM pin and the worst slack of any bit. The tables
+below copy those lines. Slack is in ps. The target fails where a session stops on an error or
+writes no report. Given a corner that it does not know, it ended with::
+
+    Error: clone_report.tcl, 55 CLONE_CORNER must be SS or FF, not TT
+    clone-report: no report at TT, see build/checks/clones/TT.log
+    clone-report: FAIL
 
 SRAM control
 ------------
 
-=======================  ======  ====  ======  ======  =========  ============  ============  ==========  ==========
-register                 run     bits  sinks   leaves  SRAM pins  from, placed  from, routed  to, placed  to, routed
-=======================  ======  ====  ======  ======  =========  ============  ============  ==========  ==========
-sram_address_single      before  8     1 to 2  8       8          464.9         487.9         367.0       495.4
-sram_address_pair0       after   8     1 to 2  2       2          644.7         576.5         219.3       377.0
-sram_address_pair1       after   8     1 to 2  2       2          669.4         516.3         219.4       374.9
-sram_address_pair2       after   8     1 to 2  2       2          669.0         556.3         230.1       378.4
-sram_address_pair3       after   8     1 to 2  2       2          658.6         550.4         233.4       383.8
-sram_enable_sym1_single  before  1     3       5       4          516.1         548.8         425.7       499.6
-sram_enable_sym1_pair0   after   1     3       2       1          700.6         547.5         253.4       437.3
-sram_enable_sym1_pair1   after   1     3       2       1          709.8         522.1         263.3       438.8
-sram_enable_sym1_pair2   after   1     3       2       1          706.4         567.7         332.1       466.6
-sram_enable_sym1_pair3   after   1     2       2       1          608.0         603.9         334.5       466.6
-sram_enable_sym2_single  before  1     3       5       4          521.1         593.4         477.0       525.7
-sram_enable_sym2_pair0   after   1     3       2       1          653.5         523.1         240.8       391.9
-sram_enable_sym2_pair1   after   1     3       2       1          655.3         477.8         252.7       392.6
-sram_enable_sym2_pair2   after   1     3       2       1          653.3         557.4         323.2       414.0
-sram_enable_sym2_pair3   after   1     3       2       1          704.4         550.8         314.3       410.2
-sram_write_single        before  1     3       10      8          456.3         625.5         458.7       526.1
-sram_write_pair0         after   1     2       4       2          634.2         597.6         346.6       444.1
-sram_write_pair1         after   1     2       4       2          647.5         511.1         346.6       444.1
-sram_write_pair2         after   1     1       4       2          642.0         553.6         359.8       449.0
-sram_write_pair3         after   1     1       4       2          545.8         621.8         431.3       469.0
-=======================  ======  ====  ======  ======  =========  ============  ============  ==========  ==========
+The ``before`` rows are the one-register variant of commit ``9c1e14d``, in which one
+``sram_*_single`` register fed all four pairs. Its ``placed`` figures were timed with estimated
+wires and ideal clocks, and its ``routed`` figures with propagated clocks but without wire
+parasitics (see History). Neither is on the footing of the release rows, so only the fanout
+compares directly. That study did not measure distance or hold.
 
-The copies cut the load of each control bit from eight SRAM pins to two
-(address and write) and from four to one (enables). The leaves beyond the
-SRAM pins are gates in the SRAM wrappers. At one lane this buys no margin
-that is needed. The worst path out of the control registers had 456.3 ps of
-slack with one register and 545.8 ps with the copies when placed. Routed,
-it had 487.9 ps and 477.8 ps, which is within the spread between two
-placements.
+=======================  ==============  ====  ======  ======  =========  ===========  =========  ========  ========  =======
+register                 run             bits  sinks   leaves  SRAM pins  to SRAM pin  setup out  setup in  hold out  hold in
+=======================  ==============  ====  ======  ======  =========  ===========  =========  ========  ========  =======
+sram_address_single      before, placed  8     1 to 2  8       8          not read     464.9      367.0     not run   not run
+sram_address_single      before, routed  8     1 to 2  8       8          not read     487.9      495.4     not run   not run
+sram_address_pair0       release         8     2       2       2          12.3         515.9      191.1     43.6      79.1
+sram_address_pair1       release         8     2       2       2          12.6         460.8      190.4     40.3      75.0
+sram_address_pair2       release         8     2       2       2          9.1          509.9      256.3     45.1      54.8
+sram_address_pair3       release         8     2       2       2          13.1         513.3      232.9     42.6      56.3
+sram_enable_sym1_single  before, placed  1     3       5       4          not read     516.1      425.7     not run   not run
+sram_enable_sym1_single  before, routed  1     3       5       4          not read     548.8      499.6     not run   not run
+sram_enable_sym1_pair0   release         1     3       2       1          6.4          522.5      307.1     35.0      96.4
+sram_enable_sym1_pair1   release         1     3       2       1          5.0          479.7      300.6     35.5      99.4
+sram_enable_sym1_pair2   release         1     3       2       1          5.4          521.6      357.4     39.5      71.2
+sram_enable_sym1_pair3   release         1     3       2       1          5.0          531.1      352.6     29.8      72.5
+sram_enable_sym2_single  before, placed  1     3       5       4          not read     521.1      477.0     not run   not run
+sram_enable_sym2_single  before, routed  1     3       5       4          not read     593.4      525.7     not run   not run
+sram_enable_sym2_pair0   release         1     3       2       1          6.6          544.4      266.3     33.7      95.3
+sram_enable_sym2_pair1   release         1     3       2       1          5.3          472.2      262.1     29.7      96.5
+sram_enable_sym2_pair2   release         1     3       2       1          8.5          533.5      328.6     30.3      64.7
+sram_enable_sym2_pair3   release         1     3       2       1          5.5          534.9      324.7     33.6      65.3
+sram_write_single        before, placed  1     3       10      8          not read     456.3      458.7     not run   not run
+sram_write_single        before, routed  1     3       10      8          not read     625.5      526.1     not run   not run
+sram_write_pair0         release         1     2       4       2          8.0          520.6      298.2     39.1      119.0
+sram_write_pair1         release         1     2       4       2          8.0          451.8      337.9     37.8      101.0
+sram_write_pair2         release         1     2       4       2          8.4          511.8      346.3     35.1      94.5
+sram_write_pair3         release         1     2       4       2          8.9          522.9      341.6     44.5      95.8
+=======================  ==============  ====  ======  ======  =========  ===========  =========  ========  ========  =======
 
-The copies cost slack on their input side. The address mux (write address
-or tone counter) now loads 32 flops spread along the north edge instead of
-8 in one spot, and repair buffered it. The worst path into the address
-registers fell from 367.0 to 219.3 ps when placed and from 495.4 to
-374.9 ps routed::
+At one lane the copies buy no timing margin that the design needs. The worst setup path out of any
+copy has 451.8 ps of slack at SS, and the design's worst path, +39.4 ps, lies in the CORDIC. What
+the copies do buy is short, light SRAM control nets. Each address and write bit drives two SRAM
+pins instead of eight, each enable one instead of four, and no copy is farther than 13.1 um from
+an SRAM pin that it drives. In the one-register variant the registers sat together at about (151,
+75) um, below the SRAM row, and reached every SRAM of the row, from x = 25 to 219 um. The
+distances and leaf counts of the release equal those of the channel study of commit ``e8602cf`` to
+the tenth of a micron, so the copies have not moved since. A few sink counts differ by one from that
+study, which we did not trace.
 
-    Endpoint: u_sequencer.sram_address_pair0[3]$_DFF_P_
-      54.5  346.2 ^ rebuffer1935/Y (INVx1_ASAP7_75t_L)
-      27.4  373.6 v rebuffer4881/Y (INVx1_ASAP7_75t_L)
-      37.9  411.5 ^ u_sequencer._2739_/Y (OAI22xp33_ASAP7_75t_L)
-      27.9  439.4 v rebuffer2357/Y (INVx2_ASAP7_75t_L)
-      45.1  484.5 ^ rebuffer2358/Y (INVx1_ASAP7_75t_L)
-      74.4  559.0 ^ load_slew5243/Y (BUFx2_ASAP7_75t_L)
-      37.1  596.1 ^ u_sequencer.sram_address_pair0[3]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
-     219.3   slack (MET)
+Out of the copies, setup is set by hold padding. The SRAM view asks for 50 ps of hold at its
+pins, so every path from a copy to its SRAMs carries a chain of hold cells. A typical path is::
 
-Not every copy sits in its own channel. The channels lie at x = 25 to 39,
-85 to 99, 145 to 159 and 205 to 219 um, and every copy is placed near the
-top of a channel (y = 142 to 160 um), next to the SRAM address pins. But 7
-of the 8 address bits of pair 0 and ``sram_write_pair0`` are in the
-channel of pair 1, and 5 address bits of pair 3, ``sram_enable_sym1_pair3``
-and ``sram_write_pair3`` are in the channel of pair 2. Those copies reach
-their SRAMs across the backs of two SRAMs, 50 to 65 um away. The flow holds
-no copy to its pair, and with this much slack the placer has no reason to
-move them. In ``before`` the single registers sit together at about
-(151, 75) um, at the foot of the channel of pair 2 just below the SRAM
-row.
+    Startpoint: u_sequencer.sram_write_pair1$_DFF_P_
+     2    1.3   67.0  360.6 ^ u_sequencer.sram_write_pair1$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
+     3    2.6   21.8  382.3 v _09615_/Y (INVx1_ASAP7_75t_L)
+     1    0.8   63.3  445.7 v hold5698/Y (HB3xp67_ASAP7_75t_L)
+     1    0.7   61.2  506.8 v hold5699/Y (HB3xp67_ASAP7_75t_L)
+     1    0.6   59.3  566.1 v hold5700/Y (HB3xp67_ASAP7_75t_L)
+     2   11.9   95.9  662.0 v hold5701/Y (HB1xp67_ASAP7_75t_L)
+                 1.1  663.1 v u_sram_a1_s2.u_macro/we_in (fakeram_256x128)
+                      451.8   slack (MET)
 
-Canceller CFO set
------------------
+At FF the hold out of the copies is 29.7 ps or more. For the enables it is set by the
+``read_pending`` flop in the SRAM wrapper (29.7 ps for ``sram_enable_sym2_pair1``) and not by the
+SRAM pin (39.5 ps on the same copy).
 
-====================  ======  ====  ======  ======  =========  ============  ============  ==========  ==========
-register              run     bits  sinks   leaves  SRAM pins  from, placed  from, routed  to, placed  to, routed
-====================  ======  ====  ======  ======  =========  ============  ============  ==========  ==========
-g_user[*].cancel_cfo  before  592   2 to 3  1 to 2  0          462.8         546.3         287.3       345.5
-g_user[*].cancel_cfo  after   592   2       1       0          457.0         544.7         442.2       505.0
-====================  ======  ====  ======  ======  =========  ============  ============  ==========  ==========
+The tightest paths of the control set run into the address copies, at 190.4 ps. The write address
+comes from the ingress beat counter and fans out through the address mux and repair buffers to a
+copy in each of the four channels. The copy's clock also arrives 57 ps before the launching
+flop's (251.2 against 308.4 ps)::
 
-With one lane and one ``cfo_coeff`` each of the 592 CFO bits feeds one
-function input (a gate of the neighbor-CFO mux in ``cfo_coeff``) plus the
-scan input of its chain neighbor. In ``before``, 5 bits also feed a second
-gate. There is nothing to clone at this lane count. The RTL behind these
-registers is the same in both runs, so their differences come from two
-placements of synthesized netlists that differ by 334 cells (56,923 against
-56,589), mostly outside the sequencer.
+    Startpoint: u_ingress.beat_index_q[0]$_DFFE_PP_
+    Endpoint: u_sequencer.sram_address_pair1[3]$_DFF_P_
+      0.0  308.4 ^ u_ingress.beat_index_q[0]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_L)
+     30.7  717.6 ^ u_sequencer._2739_/Y (OAI22xp33_ASAP7_75t_L)
+     52.1  769.7 ^ rebuffer2237/Y (BUFx2_ASAP7_75t_L)
+     63.9  833.6 ^ rebuffer4673/Y (BUFx3_ASAP7_75t_L)
+     28.4  862.0 v rebuffer4148/Y (INVx1_ASAP7_75t_L)
+     43.6  905.6 ^ rebuffer4149/Y (INVx2_ASAP7_75t_L)
+      1.5  907.1 ^ u_sequencer.sram_address_pair1[3]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
+    251.2 1144.2   clock network delay (propagated)
+    190.4   slack (MET)
 
-Tone-stream registers
----------------------
+That still leaves 150 ps more than the design's worst path, so the copies cost nothing that
+limits the block at one lane.
 
-=============  ======  ====  ======  ======  =========  ============  ============  ==========  ==========
-register       run     bits  sinks   leaves  SRAM pins  from, placed  from, routed  to, placed  to, routed
-=============  ======  ====  ======  ======  =========  ============  ============  ==========  ==========
-ln_valid       before  1     2       3       0          587.2         631.6         454.1       508.1
-ln_valid       after   1     1       3       0          571.6         652.7         450.4       545.3
-ln_pass_start  before  1     1       95      0          205.0         399.0         527.2       564.9
-ln_pass_start  after   1     6       95      0          260.9         428.3         551.7       576.6
-ln_pass        before  2     2 to 3  2       0          415.3         455.7         450.9       503.1
-ln_pass        after   2     1       2       0          476.9         527.1         420.5       510.0
-ln_group       before  2     1 to 2  15      0          163.4         363.2         749.4       758.3
-ln_group       after   2     1       12      0          127.1         416.7         741.0       751.0
-ln_slot        before  2     1 to 3  16      0          185.1         403.2         699.1       700.0
-ln_slot        after   2     2 to 3  10      0          134.9         407.0         699.9       735.5
-ln_tone        before  10    2       1       0          742.4         724.0         699.5       700.0
-ln_tone        after   10    2       1       0          747.8         749.8         700.1       735.5
-ln_user        before  6     2       1       0          735.7         749.8         734.7       749.8
-ln_user        after   6     2       1       0          737.9         743.1         727.5       742.6
-=============  ======  ====  ======  ======  =========  ============  ============  ==========  ==========
+Broadcast registers
+-------------------
 
-All 29 ``ln_*`` flops were measured, and the table shows the ones with the
-most load and the two widest fields. The tone, user, sign and flag registers
-feed one or two inputs each. ``ln_pass_start`` reaches 95 inputs through a
-buffer tree, and ``ln_group`` and ``ln_slot`` steer the lane's mux that
-picks its tone out of the SRAM words. Of all the registers measured here,
-the tightest placed paths start at ``ln_group`` and ``ln_slot`` and end in
-the lane's raw sample register, through a buffer that drives 50 loads::
+====================  ====  ======  ======  =========  ========  ========  =======
+register              bits  sinks   leaves  setup out  setup in  hold out  hold in
+====================  ====  ======  ======  =========  ========  ========  =======
+g_user[*].cancel_cfo  592   2       1       444.6      382.6     32.9      10.1
+ln_group              2     8 to 9  11      186.8      734.7     39.7      24.1
+ln_ltf_neg            1     2       1       749.7      731.6     26.3      25.2
+ln_pass               2     3       2       345.6      371.3     33.0      33.0
+ln_pass_start         1     4       95      307.3      454.6     54.4      24.9
+ln_pilot              1     2       1       752.6      739.0     25.1      22.3
+ln_psign              1     2       1       732.8      752.0     25.5      25.0
+ln_shift              1     2       2       711.3      744.3     19.7      28.0
+ln_slot               2     6 to 7  10      190.6      704.4     80.5      26.3
+ln_tone               10    2       1       713.4      704.4     19.0      13.0
+ln_used               1     2       1       713.3      711.1     29.2      24.4
+ln_user               6     2       1       696.4      738.7     23.4      22.7
+ln_valid              1     3       3       514.8      468.2     59.9      16.8
+====================  ====  ======  ======  =========  ========  ========  =======
 
-    Startpoint: u_sequencer.ln_group[1]$_DFF_P_
-    Endpoint: u_datapath.g_lane[0].u_lane.raw_sample[63]$_DFF_P_
-    Fanout    Cap  Delay   Time   Description
-        50   28.5   91.6  336.3 ^ load_slew5232/Y (BUFx3_ASAP7_75t_L)
-         1   10.6  125.0  695.1 v u_datapath.g_lane[0].u_lane._18356_/Y (OR5x1_ASAP7_75t_L)
-                          127.1   slack (MET)
+With one lane and one ``cfo_coeff``, each of the 592 CFO bits feeds one function input (a gate of
+the neighbor-CFO mux) and the scan input of its chain neighbor, so there is nothing to clone. The
+hold into ``g_user[29].cancel_cfo[9]`` (10.1 ps at FF) is sign-off's worst hold path of the whole
+design. It runs from ``work_cfo[9]`` of the same user through one gate, and the capture clock,
+behind the user's canceller clock gate, arrives 33 ps after the launch clock. It is a short path
+between two registers of one user, not a sign of load.
 
-Repair after the clock tree and on global-route wires brings these paths to
-363 ps or more in the routed databases. These loads grow with the lane
-count, so ``ln_group``, ``ln_slot`` and ``ln_pass_start`` are the registers
-to clone per lane if the design moves to two or four lanes.
+All 29 ``ln_*`` flops were measured. ``ln_pass_start`` reaches 95 inputs through a buffer tree,
+and ``ln_group`` and ``ln_slot`` steer the lane's mux that picks a tone out of the SRAM words. The
+paths out of these two are the tightest of the registers here. The worst one out of ``ln_group``
+(186.8 ps) ends in the lane's raw sample register, through two buffers of 21 loads each, and
+``ln_slot`` follows at 190.6 ps. These loads grow with the lane count, so ``ln_group``,
+``ln_slot`` and ``ln_pass_start`` are the registers to clone per lane if the design moves to two or
+four lanes.
 
-Copies held in their own channels
----------------------------------
+Sign-off cross-check
+--------------------
 
-The study above left 7 address bits and the write copy of pair 0 in the
-channel of pair 1, and 5 address bits, the write copy and the symbol 1
-enable of pair 3 in the channel of pair 2. The floorplan script now holds
-each pair's copies in a placement region of its own (commit ``e8602cf``). It
-traces the ``ce_in``, ``we_in`` and ``addr_in`` pins of the pair's two SRAMs
-back through their inverters to the 11 flops, and puts the flops and the
-inverters, 22 cells, into a region 5 um wide in the middle of the channel,
-from 3 um below the lowest control pin up to the top of the core. The SRAM
-control pins lie in the top 6 um of each SRAM, so the region stands right
-beside them::
+We ran ``signoff run signoff/anianiau_cfo.toml --only slack -j 4 --out build/signoff/slack_clones``
+on the same database::
 
-    pair 0: 22 control cells in x 29.65 to 34.65, y 151.74 to 160.38 um
-    pair 1: 22 control cells in x 89.48 to 94.48, y 151.74 to 160.38 um
-    pair 2: 22 control cells in x 149.31 to 154.31, y 151.74 to 160.38 um
-    pair 3: 22 control cells in x 209.25 to 214.25, y 151.74 to 160.38 um
+    PASS  slack        36 of 36 items passed, 339 s
+    figures: period_ns=0.893 setup_slack_ns=0.039433 hold_slack_ns=0.010026
 
-The region is inclusive, but the placer keeps every other cell out of a
-region of any type. We tried a suggested region as well and got the same
-placement. A first try that spanned the whole free width of the channel
-(10 um) pushed the tone-stream port buffers (``input*``) out of the top of
-every channel. It routed with 14.6 ps of setup slack at the end of the flow,
-against 20.6 ps for the 5 um region, which leaves both sides of the channel
-to the port and hold buffers.
+The report's SS session finds the same worst setup endpoint as sign-off, 0.02 ps apart::
 
-``before`` is the routed database of commit ``0c689ec``, the one that the
-whole sign-off passed on. It gives the same figures as ``after`` in the study
-above. ``after`` is the same flow with the regions, built from synthesis to
-fill at commit ``e8602cf``. Commit ``0005073``, which only adds a message to
-the trace, gives the same floorplan. Both were built with the flow's 8
-threads. The channel column names the pair whose channel holds the bits, and
-"to SRAM pin" is the farthest SRAM pin of any bit, in um.
+    worst setup slack of the design: 39.41 ps at u_datapath.u_cordic.g_stage[6].vector[34]$_DFF_P_/D
 
-======================  ======  =======  ======  ======  ===========  ============  ============  ==========  ==========
-register                run     channel  sinks   leaves  to SRAM pin  from, placed  from, routed  to, placed  to, routed
-======================  ======  =======  ======  ======  ===========  ============  ============  ==========  ==========
-sram_address_pair0      before  0, 1     1 to 2  2       72.2         644.7         576.5         219.3       377.0
-sram_address_pair0      after   0        1 to 2  2       12.3         666.3         536.0         224.1       441.7
-sram_address_pair1      before  1        1 to 2  2       14.9         669.4         516.3         219.4       374.9
-sram_address_pair1      after   1        1 to 2  2       12.6         672.7         451.4         234.9       434.9
-sram_address_pair2      before  2        1 to 2  2       14.0         669.0         556.3         230.1       378.4
-sram_address_pair2      after   2        1 to 2  2       9.1          673.1         527.0         306.3       466.2
-sram_address_pair3      before  2, 3     1 to 2  2       74.7         658.6         550.4         233.4       383.8
-sram_address_pair3      after   3        2       2       13.1         669.0         540.9         282.7       433.1
-sram_enable_sym1_pair0  before  0        3       2       9.5          700.6         547.5         253.4       437.3
-sram_enable_sym1_pair0  after   0        3       2       6.4          701.0         545.7         210.4       473.6
-sram_enable_sym1_pair1  before  1        3       2       3.2          709.8         522.1         263.3       438.8
-sram_enable_sym1_pair1  after   1        3       2       5.0          706.5         454.5         221.6       466.8
-sram_enable_sym1_pair2  before  2        3       2       5.1          706.4         567.7         332.1       466.6
-sram_enable_sym1_pair2  after   2        3       2       5.4          708.4         532.7         294.3       498.4
-sram_enable_sym1_pair3  before  2        2       2       51.2         608.0         603.9         334.5       466.6
-sram_enable_sym1_pair3  after   3        3       2       5.0          706.0         529.5         286.9       480.8
-sram_enable_sym2_pair0  before  0        3       2       4.0          653.5         523.1         240.8       391.9
-sram_enable_sym2_pair0  after   0        3       2       6.6          697.1         549.3         268.3       434.9
-sram_enable_sym2_pair1  before  1        3       2       2.9          655.3         477.8         252.7       392.6
-sram_enable_sym2_pair1  after   1        3       2       5.3          707.2         467.7         279.9       428.5
-sram_enable_sym2_pair2  before  2        3       2       3.5          653.3         557.4         323.2       414.0
-sram_enable_sym2_pair2  after   2        3       2       8.5          698.7         532.3         350.0       461.0
-sram_enable_sym2_pair3  before  3        3       2       7.1          704.4         550.8         314.3       410.2
-sram_enable_sym2_pair3  after   3        3       2       5.5          707.3         532.0         341.9       443.5
-sram_write_pair0        before  1        2       4       67.7         634.2         597.6         346.6       444.1
-sram_write_pair0        after   0        2       4       8.0          604.5         529.6         368.0       514.4
-sram_write_pair1        before  1        2       4       9.3          647.5         511.1         346.6       444.1
-sram_write_pair1        after   1        1       4       8.0          655.3         467.8         379.9       507.2
-sram_write_pair2        before  2        1       4       10.0         642.0         553.6         359.8       449.0
-sram_write_pair2        after   2        2       4       8.4          617.4         521.8         449.7       539.2
-sram_write_pair3        before  2        1       4       78.8         545.8         621.8         431.3       469.0
-sram_write_pair3        after   3        2       4       8.9          618.1         535.5         441.5       521.6
-======================  ======  =======  ======  ======  ===========  ============  ============  ==========  ==========
+Sign-off's worst hold path ends at a measured register, ``g_user[29].cancel_cfo[9]/D`` at FF, with
+10.03 ps. The report gives 10.1 ps for that flop and a probe session with the report's set-up gave
+10.10 ps, so the two agree within 0.07 ps. We then compared the slack into every one of the 665
+measured flops with sign-off's slack at the same ``D`` endpoint, from that run's endpoint list.
+At SS the report read between 0.14 ps less and 0.27 ps more setup slack than sign-off, and at FF
+between 0.10 ps less and 0.21 ps more hold slack, which includes the report's rounding to 0.1 ps.
+The comparison was made once with a short script that is not kept. The slack out of a flop has
+no single endpoint in sign-off's list, so it was not compared.
 
-Every copy now sits in its own channel, and no copy is farther than 13.1 um
-from an SRAM pin that it drives, against 78.8 um before. The fanout did not
-change. Each address bit drives two SRAM pins, each enable one SRAM pin and
-the read-pending gate in its wrapper, and each write copy two SRAM pins and
-two wrapper gates.
+History
+-------
 
-The slack out of the copies does not follow the distance. Every path from a
-copy to an SRAM is set by hold, since the SRAM view asks for 50 ps of hold at
-its pins, and a short net gets more hold cells than a long one. The output
-trees of the 44 copy flops held 111 hold cells before and 142 after, and the
-worst routed slack out of the copies fell from 477.8 to 451.4 ps. A typical
-path after the change is four hold cells long::
+The single-register study (commit ``9c1e14d``) built the design twice at ``LANES = 1`` through
+routing and fill, once as committed and once with a patch to ``cfo_sequencer.sv`` that fed one
+register to all four pairs. The patch lived in a scratch checkout and was never committed. The
+copies cut the SRAM pins per control bit from eight to two and from four to one. At one lane they
+bought no margin that was needed, and they cost slack on the input side, where the address mux
+fed 32 flops instead of 8. That study also found 7 address bits and the write copy of pair 0 in the
+channel of pair 1, and 5 address bits and two one-bit copies of pair 3 in the channel of pair 2, up
+to 78.8 um from their SRAMs.
 
-    Startpoint: u_sequencer.sram_address_pair1[6]$_DFF_P_
-      65.0  265.2 ^ u_sequencer.sram_address_pair1[6]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
-      10.8  275.9 v _09265_/Y (INVx1_ASAP7_75t_L)
-      56.8  332.7 v hold5627/Y (HB3xp67_ASAP7_75t_L)
-      59.3  392.0 v hold5628/Y (HB3xp67_ASAP7_75t_L)
-      56.0  448.1 v hold5629/Y (HB3xp67_ASAP7_75t_L)
-      84.8  532.9 v hold5630/Y (HB1xp67_ASAP7_75t_L)
-       0.0  532.9 v u_sram_a1_s1.u_macro/addr_in[6] (fakeram_256x128)
-     470.0   slack (MET)
+The channel study (commit ``e8602cf``) gave each pair's 22 control cells (the 11 flops and their
+inverters) a placement region in the middle of its own channel. The farthest copy came to 13.1 um
+from its SRAM pins, the fanout did not change, and the sign-off timing run on that database gave
++42.0 ps of setup and +7.8 ps of hold. The floorplan and scan check has held each pair's copies to
+its channel since, and it was seen to fail on a copy moved into the next channel (commit
+``9344c35``).
 
-Into the copies, the worst routed slack rose from 374.9 to 428.5 ps, and the
-worst placed slack moved from 219.3 to 210.4 ps. The address mux and the
-enable and write logic each drive one copy in every channel, 60 um apart,
-and their repair buffers join no region, so the input side still sees the
-spread of the copies.
-
-So at one lane the copies still buy nothing, now with each of them beside its
-SRAMs. The least slack on any path into or out of them is 210 ps placed and
-428 ps routed, and the paths that limit the design lie elsewhere. The regions
-cost nothing that shows either. The flow and a sign-off timing run
-(``signoff run signoff/anianiau_cfo.toml --only slack``, into
-``build/signoff/slack_clones``) on the new database gave:
-
-======================================  ============  ============
-figure                                  before        after
-======================================  ============  ============
-flow, setup at SS after routing repair  +21.5 ps      +20.6 ps
-flow, hold at SS and FF                 +8.8 ps       +8.6 ps
-sign-off, worst setup                   +36.9 ps      +42.0 ps
-sign-off, worst hold                    +8.4 ps       +7.8 ps
-router DRC violations                   0             0
-cell and SRAM area, without fill        22,081 um2    22,140 um2
-======================================  ============  ============
-
-The ``before`` sign-off figures come from the whole sign-off run on that
-database. Both areas equal sign-off's cell area plus the SRAMs. In the
-``after`` run the worst setup path runs inside the lane (``stripped[25]`` to
-``pilot2_im[14]``) and the worst hold path from the ``axil_wstrb[1]`` port
-at FF, and none of the 12 setup and hold items of the two modes names a
-copy. Both differences lie within the spread between two placements.
-
-The same database passed the floorplan and scan check at global placement
-and after detailed placement (``make check-floorplan``), the early sign-off
-run on the globally placed DEF (placement, exceptions, constrained and sdc
-pass), sign-off's placement and
-electrical checks (``--only placement,electrical``, 4 and 13 items), and the
-equivalence check of the globally placed netlist against the RTL.
-
-The floorplan and scan check (``scripts/check_floorplan.tcl``, run in CI on
-the globally placed design) now also holds each pair's 11 control registers,
-found by their RTL names, to that pair's channel and to the top 12 um of the
-core. It passed on the placed stage of commit ``9344c35``. On a copy of that
-stage with ``sram_write_pair0`` moved to x = 90 um, in the channel of pair 1,
-it failed::
-
-    FAIL u_sequencer.sram_write_pair0$_DFF_P_ at (90.00, 159.30) um is not beside the SRAMs of pair 0
-    Error: check_floorplan.tcl, 453 floorplan check failed: 1 misses
+Both studies timed their routed databases with the layout tool's extraction, which stays in the
+database unless it is written out and read back as a SPEF. The report script did not do that, so
+its "routed" figures were timed on pin loads alone. Run on the route stage of this build with that
+step as it was, the script warned ``The design is placed, but its wires have no parasitics`` and
+gave 421.9 ps into ``sram_address_pair1``. With the extraction read back it gave 181.8 ps, and the
+eco stage on sign-off's parasitics gives 190.4 ps. So the routed slack of both studies rests on no
+wire load at all, and on this path it read 240 ps too much. The release figures above replace it.
+The fanout and distance figures of both studies do not depend on timing and stand. The script's
+route stage now reads its extraction back through a SPEF.
 
 Not measured
 ------------
 
-Only ``LANES = 1`` was built. The script reads setup at SS in functional
-mode only, so the hold, TT, FF and shift-mode slack of these registers was
-not measured. The runs table gives the flow's own setup and hold figures for
-the builds. Sign-off's extraction and timing were not run on the two builds
-of the single-register study, and for the regions only the sign-off timing
-run above was made, so the per-register slack comes from the layout tool's
-extraction. The whole sign-off was not run on the database with the
-regions. The slack of paths into and out of the SRAMs rests on the
-typical-only SRAM Liberty view and is an estimate.
+Only ``LANES = 1`` was built, so the case for copies of the tone-stream registers at two or four
+lanes rests on the loads seen here. The report times functional mode only, setup at SS and hold at
+FF, so hold at SS, setup at FF, the TT corner and shift mode were not measured per register. The
+one-register variant was not rebuilt, so its slack could not be measured on the release's footing
+and its distance and hold were never read. The whole sign-off was not run for this record. The
+slack of paths into and out of the SRAMs rests on the typical-only SRAM Liberty view and is an
+estimate.
