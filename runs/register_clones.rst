@@ -44,7 +44,7 @@ the fanout ranges over its bits, the farthest SRAM pin and the worst slack of an
 below copy those lines. Slack is in ps. The target fails where a session stops on an error or
 writes no report. Given a corner that it does not know, it ended with::
 
-    Error: clone_report.tcl, 55 CLONE_CORNER must be SS or FF, not TT
+    Error: clone_report.tcl, 60 CLONE_CORNER must be SS or FF, not TT
     clone-report: no report at TT, see build/checks/clones/TT.log
     clone-report: FAIL
 
