@@ -702,6 +702,17 @@ def readme(cases, built, lanes, grouping, dc_check, reach_check):
         "case                pass 1    pass 2    pass 3    timing",
         "==================  ========  ========  ========  ========",
     ]
+    lines += error_rows(cases, built)
+    lines += [
+        "==================  ========  ========  ========  ========",
+        "",
+        READINGS,
+    ]
+    return "\n".join(textwrap.fill(line, 99) if is_prose(line) else line for line in lines)
+
+
+def error_rows(cases, built):
+    rows = []
     for case, (case_file, outcome, truth) in zip(cases, built):
         if not outcome.passes or case.craft:
             continue
@@ -711,14 +722,9 @@ def readme(cases, built, lanes, grouping, dc_check, reach_check):
         timed = [u for u in live if outcome.passes[-1].pilot_sum[u] != [0, 0]]
         timing = np.sqrt(np.mean([(outcome.passes[-1].timing[u] - truth.timing[u]) ** 2
                                   for u in timed]))
-        lines.append(f"{case.name:<18}  " + "  ".join(f"{e:8.1f}" for e in errors)
-                     + f"  {timing:8.1f}")
-    lines += [
-        "==================  ========  ========  ========  ========",
-        "",
-        READINGS,
-    ]
-    return "\n".join(textwrap.fill(line, 99) if is_prose(line) else line for line in lines)
+        rows.append(f"{case.name:<18}  " + "  ".join(f"{e:8.1f}" for e in errors)
+                    + f"  {timing:8.1f}")
+    return rows
 
 
 def is_prose(line):
@@ -726,13 +732,27 @@ def is_prose(line):
 
 
 def main(argv=None):
+    global LEAKAGE_REACH
     parser = argparse.ArgumentParser(description="generate the testbench cases")
     parser.add_argument("--lanes", type=int, default=1, choices=(1, 2, 4))
     parser.add_argument("--out", default=DEFAULT_OUT)
+    parser.add_argument("--leakage-reach", type=int, default=LEAKAGE_REACH,
+                        help="tones on either side that each user leaks into")
+    parser.add_argument("--errors", action="store_true",
+                        help="print the estimation error of each case, and write no file")
     args = parser.parse_args(argv)
 
+    # The committed cases keep the default reach. A wider one only serves --errors.
+    if args.leakage_reach != LEAKAGE_REACH and not args.errors:
+        parser.error("--leakage-reach other than the default needs --errors")
+    LEAKAGE_REACH = args.leakage_reach
     cases = case_list()
     built = [build(case, args.lanes) for case in cases]
+    if args.errors:
+        print(f"leakage reach {LEAKAGE_REACH} tones, RMS error in Q1.15 LSB and eighths of a sample")
+        print("case                pass 1    pass 2    pass 3    timing")
+        print("\n".join(error_rows(cases, built)))
+        return 0
     os.makedirs(args.out, exist_ok=True)
     for n, (case_file, _, _) in enumerate(built):
         with open(os.path.join(args.out, f"case_{n:02d}.hex"), "w") as handle:
