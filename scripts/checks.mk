@@ -73,19 +73,25 @@ check-utilization: $(ROUTED) $(BUILD)/floorplan/$(TOP).odb scripts/check_outline
 	grep -E "^(floorplan|Error)" $(CHECKS)/utilization.log || status=1; \
 	test $$status -eq 0 || { echo "check-utilization: FAIL"; exit 1; }
 
-# Sustained workload of the testbench on the routed netlist
-netlist-workload: $(CHECK_NETLIST) $(CHECKS)/cells.v tb/anianiau_cfo_tb.sv $(SRAM_MODEL)
-	mkdir -p $(CHECKS)/workload
-	$(VERILATE) --top-module anianiau_cfo_tb --Mdir $(CHECKS)/workload/obj \
-	  $(CHECKS)/cells.v $(SRAM_MODEL) $(CHECK_NETLIST) tb/anianiau_cfo_tb.sv > $(CHECKS)/workload/build.log 2>&1 || \
-	  { tail -20 $(CHECKS)/workload/build.log; echo "netlist-workload: FAIL, build"; exit 1; }
-	$(CHECKS)/workload/obj/Vanianiau_cfo_tb +test=workload $(VERILATED_ARGS) > $(CHECKS)/workload/workload.log 2>&1; status=$$?; \
-	  grep -E "^(workload|FIGURE|BENCH)" $(CHECKS)/workload/workload.log > $(CHECKS)/netlist_workload.txt; \
-	  cat $(CHECKS)/netlist_workload.txt | tail -30; \
-	  test $$status -eq 0 && test "$$(grep -E '^BENCH' $(CHECKS)/workload/workload.log | tail -1)" = "BENCH PASS" && \
-	  grep -q "^FIGURE estimate_latency_cycles [0-9]" $(CHECKS)/workload/workload.log && \
-	  grep -q "^FIGURE loop_turnaround_cycles [0-9]" $(CHECKS)/workload/workload.log || \
-	  { echo "netlist-workload: FAIL, see $(CHECKS)/workload/workload.log"; exit 1; }
+# Sustained workload of the testbench on the routed netlist, with the cycle probe bound into the
+# netlist. A fault run gives its own WORKLOAD_DIR and WORKLOAD_TABLE to keep the real ones.
+WORKLOAD_DIR ?= $(CHECKS)/workload
+WORKLOAD_TABLE ?= $(CHECKS)/workload_cycles.txt
+netlist-workload: $(CHECK_NETLIST) $(CHECKS)/cells.v tb/anianiau_cfo_tb.sv $(SRAM_MODEL) \
+  scripts/loop_probe.sv scripts/workload_cycles.py
+	mkdir -p $(WORKLOAD_DIR)
+	$(VERILATE) --top-module anianiau_cfo_tb --Mdir $(WORKLOAD_DIR)/obj \
+	  $(CHECKS)/cells.v $(SRAM_MODEL) $(CHECK_NETLIST) tb/anianiau_cfo_tb.sv scripts/loop_probe.sv \
+	  > $(WORKLOAD_DIR)/build.log 2>&1 || \
+	  { tail -20 $(WORKLOAD_DIR)/build.log; echo "netlist-workload: FAIL, build"; exit 1; }
+	$(WORKLOAD_DIR)/obj/Vanianiau_cfo_tb +test=workload $(VERILATED_ARGS) > $(WORKLOAD_DIR)/workload.log 2>&1; status=$$?; \
+	  grep -E "^(workload|FIGURE|BENCH)" $(WORKLOAD_DIR)/workload.log > $(WORKLOAD_DIR)/bench_lines.txt; \
+	  cat $(WORKLOAD_DIR)/bench_lines.txt | tail -30; \
+	  python3 scripts/workload_cycles.py --log $(WORKLOAD_DIR)/workload.log --table $(WORKLOAD_TABLE) || status=1; \
+	  test $$status -eq 0 && test "$$(grep -E '^BENCH' $(WORKLOAD_DIR)/workload.log | tail -1)" = "BENCH PASS" && \
+	  grep -q "^FIGURE estimate_latency_cycles [0-9]" $(WORKLOAD_DIR)/workload.log && \
+	  grep -q "^FIGURE loop_turnaround_cycles [0-9]" $(WORKLOAD_DIR)/workload.log || \
+	  { echo "netlist-workload: FAIL, see $(WORKLOAD_DIR)/workload.log"; exit 1; }
 
 # Hold cells of the routed design by class, with the workload power of a
 # sign-off power run on the same database (HOLD_SIGNOFF= leaves power out)
