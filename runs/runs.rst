@@ -28,6 +28,8 @@ closure, whole1         eco             +31.9     0         +8.6       none     
 closure, whole2         eco             +38.0     0         +8.8       none      0         21,637
 closure, whole3         eco             +39.4     0         +10.0      none      0         21,491
 clean make signoff, 2   eco             +39.4     0         +10.0      none      0         21,491
+clones, release         eco             +39.4     0         +10.0      not read  0         not read
+netlist workload        eco             not read  not read  not read   not read  not read  not read
 ======================  ==============  ========  ========  =========  ========  ========  ==========
 
 The routed run's overflow is what the global router reported, which was none.
@@ -45,7 +47,12 @@ count as DRC, and cells plus SRAMs as area. The three closure rows are whole sig
 eco stage, with sign-off's DRC markers in its 85 windows and sign-off's cell area plus the SRAMs.
 Where the global router wrote no congestion report, the overflow is given as none.
 
+The two rows after them are runs on the release database. The clones row gives a slack-only
+sign-off run (``build/signoff/slack_clones``) beside the clone report, with the router's count as
+DRC. The netlist workload row is the cycle table of ``make netlist-workload`` on the routed
+netlist, which reads no layout figure.
+
 Records: ``first_placement.rst``, ``own_checks.rst``, ``routed_one_lane.rst``,
 ``register_clones.rst``, ``signoff_whole.rst``, ``clean_signoff.rst``, ``power_sources.rst``,
 ``hold_cells.rst``, ``flow_correlation.rst``, ``eco_stage.rst``, ``closure_signoff.rst``,
-``drc_draws.rst``.
+``drc_draws.rst``, ``workload_cycles.rst``, ``cancellation_gain.rst``.

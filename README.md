@@ -13,80 +13,98 @@ four copies.
 The routed layout: the four SRAM pairs along the north edge with their channels, the logic below,
 the estimate and AXI4-Lite pins on the east edge (`make layout-picture`).
 
-## Status
+## Release 1.0
 
-The design is signed off: the whole sign-off run on the database of the eco stage, the last stage
-of the flow, gave `SIGNOFF PASS` in both modes at SS, TT and FF (`whole3` in
-`runs/closure_signoff.rst`), and the project's own checks and the hand-off views pass on the same
-database. The RTL is frozen (commit a33251d) and the outline is a locked goal of the specification.
-The figures below come from that run and from the own checks on the database that the flow of
-commit 0e85454 builds; the records that give them were written at commit 10d7082.
+This is release 1.0 of Anianiau-CFO, the block as chip integration receives it. The design is one
+flat level with no hardened partitions, so sign-off judges it whole, and no flat-timing run across
+a hierarchy applies. The release database is the eco stage that `make signoff` builds from a clean
+checkout (synthesis, floorplan, placement, clock trees, routing, eco and GDS). Its release sign-off
+run, `signoff run signoff/anianiau_cfo.toml --release`, and the whole `make signoff` in a fresh
+clone are recorded in `runs/release_1_0.rst`, together with the commit they were run on. The RTL
+is frozen (commit a33251d) and the outline is a locked goal of the specification. The figures
+below come from those runs, from the project's own checks and from `make views` on the same
+database. That database is byte for byte the one that the closure sign-off `whole3` judged
+(`runs/closure_signoff.rst`), built by the flow of commit 9566f08.
 
-The closure round after the first sign-off held each SRAM control copy beside its SRAMs, stitched
-the scan chains again in clock-tree order and padded only the hold ends under the margin (hold
-cells from 13,828 to 5,018, `runs/hold_cells.rst`), added the eco stage with timing that agrees
-with sign-off within 0.35 ps (`runs/eco_stage.rst`, `runs/flow_correlation.rst`), moved signal
-routing to M2 and up after sign-off's DRC found a V0 rule broken by an M1 wire, and made the IR
-feed points a generated file that CI holds to the floorplan (`runs/power_sources.rst`).
+The hand-off package is built by `make views`: GDS, abstract LEF, Liberty models at SS and FF,
+netlist, SPEF, and the SDC of each corner (`doc/handoff.rst`). The LEF, both Liberty models and both
+SDC files are committed under `views/`, and sign-off's `rebuilt` check holds them to the ones just
+built. `doc/integration.rst` gives what the baseband top must provide and the figures it needs.
 
-Open:
+Closed at release 1.0:
 
-* The SRAM has a typical timing view only, so every figure on an SRAM path, the power and the IR
-  drop are estimates.
-* Sign-off's DRC runs on 85 of the die's 425 windows a draw. The default draw and four more
-  (`--seed 1` to `4`) passed on the final database (`runs/drc_draws.rst`), but the draws overlap,
-  so part of the die was never checked by the deck.
-* One control mutant survives in sign-off's draw (`cfo_lane.sv` line 362, the lane's valid flag not
-  cleared on an abort). No port shows it; the specification now states the rule at the lane's
-  flags, and the lane's unit testbench (`make bench-lane`, in CI) catches it, but sign-off runs only
-  the top-level bench. Two mutants of the `--seed 1` draw stay with written reasons (a status
-  counter that saturates only after 65,536 events, and the drain's count, which no input reaches),
-  see `tb/README.rst`.
-* With realistic leakage over many tones, the model shows that passes 2 and 3 gain little: the
-  canceller corrects only the two tones at each RU edge, with a real coefficient
-  (`tests/cases/README.rst`). The block does what the requirements ask; the gain is a question for
-  the architecture.
-* The deadline margin at one lane is 8% (12,352 of 13,440 cycles).
-* At one lane the SRAM control copies buy no slack, even beside their SRAMs, because SRAM hold
-  padding sets their paths (`runs/register_clones.rst`).
+* Sign-off at every target of the specification, in both modes at SS, TT and FF, with SIGNOFF
+  PASS in the release run and nothing in `signoff/pending` or `tb/pending`.
+* Both latency bounds on the routed netlist: every loop turnaround of the 15 PPDUs of the
+  sustained workload is 23 of 32 cycles, and the deadline is 12,352 of 13,440 cycles with
+  `est_ready` held high (12,407 with it random), `runs/workload_cycles.rst`.
+* The record of each cloned register on the release database, with fanout and worst slack before
+  and after (`runs/register_clones.rst`).
+* The own checks: scan shift through all 16 chains, four-state reset, clock insertion and port
+  registers by corner, Vt mix, outline and utilization, and the workload on the routed netlist.
+
+Open at release 1.0:
+
+* The SRAM has a typical timing view only, derated by 10%, so every figure on an SRAM path, the
+  power (37.2 of 49.4 mW in the SRAMs) and the IR drop (0.62%) are estimates.
+* Sign-off's DRC runs the deck on 85 of the die's 425 windows a draw. The default draw and four
+  more (`--seed 1` to `4`) passed on this database, but together they covered 184 windows, so 241
+  windows (57% of the die) were never checked by the deck (`runs/drc_draws.rst`).
+* One control mutant survives in sign-off's draw (`cfo_lane.sv` line 362, the lane's valid flag
+  not cleared on an abort). No port shows it. The lane's unit testbench (`make bench-lane`, in CI)
+  catches it, but sign-off runs only the top-level bench, so it scores 19 of 20. Two mutants of
+  the `--seed 1` draw stay with written reasons in `tb/README.rst` (a status counter that
+  saturates only after 65,536 events, and the drain's count, which no input reaches).
+* The deadline margin at one lane is 8%: 1,088 cycles below 13,440 with `est_ready` held high,
+  and 1,033 with the workload's random `est_ready`.
+* With leakage over the whole symbol, the reference model shows that the edge cancellation of
+  passes 2 and 3 gains at most 17% of the CFO error (39.7 to 33.0 LSB RMS in `ru26_spaced`), and
+  makes the 37-user RU26 case 0.7 LSB worse (23.2 to 23.9), since it corrects only two tones at
+  each RU edge with a real coefficient (`runs/cancellation_gain.rst`). The block does what the
+  specification asks, and whether a wider correction is worth its cost is a question for the
+  architecture.
+* At one lane the SRAM control copies buy no slack. Out of them, 451.8 ps or more is set by SRAM
+  hold padding, and into the address copies the write address broadcast to four channels leaves
+  190.4 ps (`runs/register_clones.rst`).
 * The eco stage's slew, capacitance and fanout repair has never had work to do, so it is untried.
-  The stage times both corners in one session, where its port paths read up to 1.3 ps apart from
-  sign-off; its 2 ps setup guard covers that.
+* Not run: the flow on any other machine, `LANES` 2 and 4 beyond synthesis and the RTL bench,
+  equivalence in shift mode (the scan shift simulation stands in), and netlist simulation with
+  timing (the netlist workload is zero-delay and two-state).
 
 ## Targets and results
 
 | target | specification | measured | from |
 | --- | --- | --- | --- |
-| clk_core period, SS 0.63 V 100 C, 5% OCV | 893 ps | setup slack +39.4 ps | sign-off run |
-| clk_cfg period | 1,786 ps | met (same run) | sign-off run |
-| hold, FF and SS | 0 ps | +10.0 ps at FF | sign-off run |
-| scan shift mode, 100 MHz | met | setup +197.6 ps, hold +10.0 ps | sign-off run |
-| uncertainty setup / hold | 27 / 8 ps | in the SDC, checked by `sdc` | sign-off run |
-| port budgets (360, 400, 890 ps) | from the mean arrival | met, `sdc` and `slack` pass | sign-off run |
-| clock insertion delay | at most 350 ps | 290 ps mean at SS; 335 ps latest, with 5% derate | sign-off run; own checks |
-| clock skew, both clocks | at most 80 ps | 36 ps | sign-off run |
-| port registers from the mean | within 30 ps | 19 ps | sign-off run |
-| outline | 3:2, 54% start | 243.81 x 162.54 um (39,629 um2), 54.0% | own checks; sign-off `goals` |
-| signal layers | M1 to M7 | M2 to M7, M8 and M9 empty | sign-off run |
-| static IR drop, SRAMs at 1.5 mW | 2% a rail | 0.62% | sign-off run (estimate) |
-| SLVT share | at most 25% of cells | 8.2% of logic cells | own checks |
-| loop turnaround | at most 32 cycles | 23 | bench on RTL and netlists |
-| deadline, last tone to last estimate | at most 13,440 cycles | 12,352 | bench on RTL and netlists |
-| synthesized size | about 50,000 cells | 56,915 | sign-off run |
-| placed cells, hold cells | none | 66,584, of them 5,018 hold cells | sign-off run; `make hold-cells` |
-| power, workload, typical corner | none | 49.4 mW (37.2 in the SRAMs) | sign-off run (estimate) |
-| DRC, LVS, routing | clean | 0, pass, 0 violations | sign-off run |
+| clk_core period, SS 0.63 V 100 C, 5% OCV | 893 ps | setup slack +39.4 ps | release run |
+| clk_cfg period | 1,786 ps | met (same run) | release run |
+| hold, FF and SS | 0 ps | +10.0 ps at FF | release run |
+| scan shift mode, 100 MHz | met | setup +197.6 ps, hold +10.0 ps | release run |
+| uncertainty setup / hold | 27 / 8 ps | in the SDC, checked by `sdc` | release run |
+| port budgets (360, 400, 890 ps) | from the mean arrival | met, `sdc` and `slack` pass | release run |
+| clock insertion delay | at most 350 ps | 290 ps mean at SS; 335 ps latest, with 5% derate | release run; `make check-clocks` |
+| clock skew, both clocks | at most 80 ps | 36 ps | release run |
+| port registers from the mean | within 30 ps | 19 ps | release run |
+| outline | 3:2, 54% start | 243.81 x 162.54 um (39,629 um2), 54.0% | `make check-utilization`; release run `goals` |
+| signal layers | M1 to M7 | M2 to M7, M8 and M9 empty | release run |
+| static IR drop, SRAMs at 1.5 mW | 2% a rail | 0.62% | release run (estimate) |
+| SLVT share | at most 25% of cells | 8.2% of logic cells | `make check-vt` |
+| loop turnaround | at most 32 cycles | 23 in every swap | release run (RTL); `make netlist-workload` |
+| deadline, last tone to last estimate | at most 13,440 cycles | 12,352 | release run (RTL); `make netlist-workload` |
+| synthesized size | about 50,000 cells | 56,915 | release run |
+| placed cells, hold cells | none | 66,584, of them 5,018 hold cells | release run; `make hold-cells` |
+| power, workload, typical corner | none | 49.4 mW (37.2 in the SRAMs) | release run (estimate) |
+| DRC, LVS, routing | clean | 0, pass, 0 violations | release run |
+| Liberty views, worst slack SS / FF | none | setup +39.41 / +260.38 ps, hold +27.33 / +7.16 ps | `make views` |
 
-The register clones of the SRAM control are measured in `runs/register_clones.rst`, the choice of
-one lane in `runs/lane_count.rst`, and the figures that the baseband needs (clock arrival by
-corner, reset-to-ready delays, the share of the IR budget) are in `doc/integration.rst`.
+The choice of one lane is measured in `runs/lane_count.rst`, and the runs table with a record of
+each run that decided something is `runs/runs.rst`.
 
 ## Documents
 
 * `doc/specification.rst`: the specification, with the floorplan and clocking.
 * `doc/interface.rst`: ports and registers, and the outcome where requests meet.
 * `doc/integration.rst`: what the baseband top must provide.
-* `doc/handoff.rst`: the hand-off views and how they are built.
+* `doc/handoff.rst`: the hand-off views, the ones committed under `views/`, and the release figures.
 * `doc/design_review.rst`: the review findings and their fixes.
 * `runs/runs.rst`: the table of runs, and a record of each run that decided something.
 * `tools/README.rst`: the tools, their versions and which tool runs each step.
@@ -108,9 +126,10 @@ the check of the committed IR feed points against the floorplan, the equivalence
 placed netlist against the RTL, the early sign-off run on the placed design, and the floorplan and
 scan check.
 
-`make signoff` builds every stage from a clean checkout to the eco stage and its GDS, runs the
-whole sign-off, the project's own checks (`make own-checks`: scan shift, four-state reset, clocks,
-Vt mix, outline, workload on the routed netlist) and the hand-off views (`make views`). Other
-targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`,
-`make hold-cells`, `make power-sources`, `make model-test`, `make cases`, `make bench-random`,
-`make bench-lane`.
+`make signoff` builds every stage from a clean checkout to the eco stage and its GDS, then the
+hand-off views (`make views`), the whole sign-off and the project's own checks (`make own-checks`:
+scan shift, four-state reset, clocks, Vt mix, outline, and the workload on the routed netlist with
+its per-PPDU cycle table). A release run is `signoff run signoff/anianiau_cfo.toml --release` on
+that build. Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make route`,
+`make eco`, `make views`, `make update-views`, `make hold-cells`, `make clone-report`,
+`make power-sources`, `make model-test`, `make cases`, `make bench-random`, `make bench-lane`.
