@@ -33,6 +33,32 @@ file                      view                                                  
 ``anianiau_cfo.ff.sdc``   the same for the FF session                                 FF
 ========================  ==========================================================  ===========
 
+Committed views and checksums
+-----------------------------
+
+The LEF, both Liberty models and both SDC files are committed under ``views/``. ``make
+update-views`` copies them there from ``build/views/``, and their first line names the generator.
+Sign-off's ``rebuilt`` check compares each committed file with the one that ``make views`` has
+just built (the Liberty figures within 1% or 0.5 ps, the other files as text), so a sign-off run
+fails when the committed views no longer belong to the database. In the release run all five were
+equal to the rebuilt ones (``runs/release_1_0.rst``).
+
+The GDS, the netlist and the SPEF are not committed. The release build of commit af798a9 (the
+release 1.0 commit, ``make signoff`` in a fresh clone with an empty build folder) gave:
+
+=====================  ===========  ================================================================
+file                   bytes        SHA-256
+=====================  ===========  ================================================================
+``anianiau_cfo.gds``   117,520,652  ``8e64c09bd6d520743d2c52f48521a455e2c0ed93c4df1eda0c49743692a5b928``
+``anianiau_cfo.v``     13,537,138   ``7fcda1bfbd535c6b3807bfa7ca34d61bd04263057fcb2c01624ffd3cfa5c88fa``
+``anianiau_cfo.spef``  111,425,760  ``714c88f217acd21f1cef99e5168263c71f9cbf471f51962f28e37a879c14dee7``
+=====================  ===========  ================================================================
+
+The working build of the same flow gave the same GDS and netlist byte for byte. The SPEF carries
+the time of its extraction in its ``*DATE`` line, so its checksum holds for that one file. Without
+that line (``grep -v '^\*DATE' anianiau_cfo.spef | sha256sum``) it is
+``dbc7ae9dcb71316c6a9278c347b9b6568196614d0aaccf42574276e558a60d1d`` in both builds.
+
 How the timing views are made
 -----------------------------
 

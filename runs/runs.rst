@@ -30,6 +30,7 @@ closure, whole3         eco             +39.4     0         +10.0      none     
 clean make signoff, 2   eco             +39.4     0         +10.0      none      0         21,491
 clones, release         eco             +39.4     0         +10.0      not read  0         not read
 netlist workload        eco             not read  not read  not read   not read  not read  not read
+release 1.0             eco             +39.4     0         +10.0      none      0         21,491
 ======================  ==============  ========  ========  =========  ========  ========  ==========
 
 The routed run's overflow is what the global router reported, which was none.
@@ -47,12 +48,14 @@ count as DRC, and cells plus SRAMs as area. The three closure rows are whole sig
 eco stage, with sign-off's DRC markers in its 85 windows and sign-off's cell area plus the SRAMs.
 Where the global router wrote no congestion report, the overflow is given as none.
 
-The two rows after them are runs on the release database. The clones row gives a slack-only
+The three rows after them are runs on the release database. The clones row gives a slack-only
 sign-off run (``build/signoff/slack_clones``) beside the clone report, with the router's count as
 DRC. The netlist workload row is the cycle table of ``make netlist-workload`` on the routed
-netlist, which reads no layout figure.
+netlist, which reads no layout figure. The release row is the ``--release`` run on a fresh clone
+of commit af798a9 (``release_1_0.rst``), with sign-off's DRC markers in its 85 windows and
+sign-off's cell area plus the SRAMs.
 
 Records: ``first_placement.rst``, ``own_checks.rst``, ``routed_one_lane.rst``,
 ``register_clones.rst``, ``signoff_whole.rst``, ``clean_signoff.rst``, ``power_sources.rst``,
 ``hold_cells.rst``, ``flow_correlation.rst``, ``eco_stage.rst``, ``closure_signoff.rst``,
-``drc_draws.rst``, ``workload_cycles.rst``, ``cancellation_gain.rst``.
+``drc_draws.rst``, ``workload_cycles.rst``, ``cancellation_gain.rst``, ``release_1_0.rst``.

@@ -15,16 +15,17 @@ the estimate and AXI4-Lite pins on the east edge (`make layout-picture`).
 
 ## Release 1.0
 
-This is release 1.0 of Anianiau-CFO, the block as chip integration receives it. The design is one
-flat level with no hardened partitions, so sign-off judges it whole, and no flat-timing run across
-a hierarchy applies. The release database is the eco stage that `make signoff` builds from a clean
-checkout (synthesis, floorplan, placement, clock trees, routing, eco and GDS). Its release sign-off
-run, `signoff run signoff/anianiau_cfo.toml --release`, and the whole `make signoff` in a fresh
-clone are recorded in `runs/release_1_0.rst`, together with the commit they were run on. The RTL
-is frozen (commit a33251d) and the outline is a locked goal of the specification. The figures
-below come from those runs, from the project's own checks and from `make views` on the same
-database. That database is byte for byte the one that the closure sign-off `whole3` judged
-(`runs/closure_signoff.rst`), built by the flow of commit 9566f08.
+Release 1.0 of Anianiau-CFO, the block as chip integration receives it, is commit af798a9. The
+commits after it add only the release's run records and the figures of its documents. The design
+is one flat level with no hardened partitions, so sign-off judges it whole, and no flat-timing run
+across a hierarchy applies. `make signoff` in a fresh clone of af798a9 with an empty build folder
+rebuilt the design through the eco stage to GDS, the views, the whole sign-off and the own checks,
+all passing, in 19 minutes. `signoff run signoff/anianiau_cfo.toml --release` on that build gave
+`SIGNOFF PASS` with nothing open (`runs/release_1_0.rst`). The RTL is frozen (commit a33251d) and
+the outline is a locked goal of the specification. The figures below come from those runs, from
+the project's own checks and from `make views` on the same database. That database is byte for
+byte the one that the closure sign-off `whole3` judged (`runs/closure_signoff.rst`), built by the
+flow of commit 9566f08.
 
 The hand-off package is built by `make views`: GDS, abstract LEF, Liberty models at SS and FF,
 netlist, SPEF, and the SDC of each corner (`doc/handoff.rst`). The LEF, both Liberty models and both
