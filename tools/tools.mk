@@ -19,7 +19,7 @@ EQ_DIR = $(realpath build)/flow/eqcheck
 EQ_NETLIST = $(BUILD)/global_place/$(TOP).v
 EQ_LIBS = $(shell tclsh tools/eqcheck_libs.tcl)
 
-eqcheck: $(EQ_NETLIST) $(BUILD)/synth/$(TOP).synth.v
+equivalence: $(EQ_NETLIST) $(BUILD)/synth/$(TOP).synth.v
 	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
 	gatesyn ref --top $(TOP) -G LANES=$(LANES) $(addprefix --lib ,$(EQ_LIBS)) \
 	  --remove-port scan_out --findings $(EQ_DIR)/in/findings.txt -o $(EQ_DIR)/in/ref.v $(RTL_FILES) \
