@@ -7,7 +7,7 @@ RTL_FILES = $(shell tclsh flow/design_files.tcl design.json)
 SDC := constraints/anianiau_cfo.sdc
 SETUP := flow/settings.tcl flow/setup.tcl $(SDC)
 
-.PHONY: all model-test cases signoff synth floorplan global-place place cts route eco early check-floorplan eqcheck ci-flow ci picture layout-picture clean-flow FORCE
+.PHONY: all model-test cases signoff synth floorplan global-place place cts route eco early check-floorplan equivalence ci-flow ci picture layout-picture clean-flow FORCE
 all: place
 
 include tools/tools.mk
@@ -142,7 +142,7 @@ ci: model-test
 	$(MAKE) bench-lane
 	$(MAKE) ci-flow
 	$(MAKE) check-power-sources
-	$(MAKE) eqcheck
+	$(MAKE) equivalence
 	$(MAKE) early EARLY_DEF=$(BUILD)/global_place/$(TOP).def
 	$(MAKE) check-floorplan CHECK_STAGE=global_place
 

@@ -1,5 +1,5 @@
 # Clock insertion delay, skew and port-register arrival on the routed design:
-#   CLOCK_MODE=func|shift CLOCK_CORNER=SS|FF CLOCK_REPORT=FILE laypnr -exit scripts/check_clocks.tcl
+#   CLOCK_MODE=func|shift CLOCK_CORNER=SS|FF CLOCK_REPORT=FILE, in the layout tool (make check-clocks)
 
 source flow/settings.tcl
 set_thread_count 2

@@ -1,4 +1,4 @@
-# Holds a placed stage to the floorplan and scan targets: CHECK_STAGE=place laypnr -exit scripts/check_floorplan.tcl
+# Holds a placed stage to the floorplan and scan targets (make check-floorplan CHECK_STAGE=place)
 # Checked: starting utilization, keep-outs, taps, pin edges, SRAM placement and
 # orientation, scan chains and routing layers. Every miss is listed, and any
 # miss, or a file or figure that can't be read, ends the run with an error.

@@ -1,4 +1,4 @@
-# Outline of the routed design, 3:2 east-west: laypnr -exit scripts/check_outline.tcl
+# Outline of the routed design, 3:2 east-west (make check-utilization)
 
 source flow/settings.tcl
 set target_aspect 1.5

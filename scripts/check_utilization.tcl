@@ -1,4 +1,4 @@
-# Starting utilization of the floorplan stage: laypnr -exit scripts/check_utilization.tcl
+# Starting utilization of the floorplan stage (make check-utilization)
 
 source flow/settings.tcl
 set target_utilization 0.54

@@ -1,4 +1,4 @@
-# SLVT share of the standard cells of the routed design: laypnr -exit scripts/check_vt.tcl
+# SLVT share of the standard cells of the routed design (make check-vt)
 
 source flow/settings.tcl
 set max_slvt_share 0.25

@@ -1,4 +1,4 @@
-# Routed netlist without fill and taps: NETLIST=FILE laypnr -exit scripts/write_netlist.tcl
+# Routed netlist without fill and taps, written to NETLIST in the layout tool
 
 source flow/settings.tcl
 set_thread_count 1
