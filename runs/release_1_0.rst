@@ -131,7 +131,8 @@ Not run or open
 ---------------
 
 * The DRC deck ran on the default draw of 85 windows. Four further draws on this database were
-  run before (``drc_draws.rst``), and 241 of the 425 windows were never checked.
+  run before and four more on this build after it (``drc_draws.rst``). All passed, and 214 of the
+  425 windows, 134 of them mostly over the SRAMs, were never checked.
 * The SRAM has a typical-only timing view, so SRAM paths, power and IR drop are estimates.
 * The ``rtl`` check proved 48,095 of 48,378 compare points (15,446 of 15,729 register next
   states) against the RTL. The other 283, of which the note names bits of the lane's conjugate

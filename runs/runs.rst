@@ -31,6 +31,7 @@ clean make signoff, 2   eco             +39.4     0         +10.0      none     
 clones, release         eco             +39.4     0         +10.0      not read  0         not read
 netlist workload        eco             not read  not read  not read   not read  not read  not read
 release 1.0             eco             +39.4     0         +10.0      none      0         21,491
+DRC draws, seeds 5-8    eco             not read  not read  not read   not read  0         not read
 ======================  ==============  ========  ========  =========  ========  ========  ==========
 
 The routed run's overflow is what the global router reported, which was none.
@@ -48,12 +49,13 @@ count as DRC, and cells plus SRAMs as area. The three closure rows are whole sig
 eco stage, with sign-off's DRC markers in its 85 windows and sign-off's cell area plus the SRAMs.
 Where the global router wrote no congestion report, the overflow is given as none.
 
-The three rows after them are runs on the release database. The clones row gives a slack-only
+The rows after them are runs on the release database. The clones row gives a slack-only
 sign-off run (``build/signoff/slack_clones``) beside the clone report, with the router's count as
 DRC. The netlist workload row is the cycle table of ``make netlist-workload`` on the routed
 netlist, which reads no layout figure. The release row is the ``--release`` run on a fresh clone
 of commit af798a9 (``release_1_0.rst``), with sign-off's DRC markers in its 85 windows and
-sign-off's cell area plus the SRAMs.
+sign-off's cell area plus the SRAMs. The last row is four DRC draws on the same build
+(``drc_draws.rst``), with the markers outside the stock rules as DRC.
 
 Records: ``first_placement.rst``, ``own_checks.rst``, ``routed_one_lane.rst``,
 ``register_clones.rst``, ``signoff_whole.rst``, ``clean_signoff.rst``, ``power_sources.rst``,

@@ -10,6 +10,7 @@ most.
 import argparse
 import glob
 import os
+import re
 import sys
 
 import klayout.db as db
@@ -43,12 +44,42 @@ def grid_cell(box, pitch_x, pitch_y, columns, rows):
     return best[1], best[2]
 
 
+def macro_boxes(def_path, master, width, height):
+    units = None
+    boxes = []
+    placed = re.compile(r"^\s*- (\S+) " + re.escape(master) + r" \+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) (N|FN|S|FS) ;")
+    with open(def_path) as handle:
+        for line in handle:
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                units = int(line.split()[3])
+            match = placed.match(line)
+            if match:
+                x, y = int(match.group(2)) / units, int(match.group(3)) / units
+                boxes.append(db.DBox(x, y, x + width, y + height))
+    if not boxes:
+        sys.exit(f"drc windows: FAIL, no placed {master} in {def_path}")
+    return boxes
+
+
+def macro_share(column, row, pitch_x, pitch_y, boxes):
+    cell = db.DBox(column * pitch_x, row * pitch_y, (column + 1) * pitch_x, (row + 1) * pitch_y)
+    covered = 0.0
+    for box in boxes:
+        overlap = cell & box
+        if not overlap.empty():
+            covered += overlap.area()
+    return covered / cell.area()
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--width", type=float, required=True, help="die width, um")
     parser.add_argument("--height", type=float, required=True, help="die height, um")
     parser.add_argument("--columns", type=int, required=True)
     parser.add_argument("--rows", type=int, required=True)
+    parser.add_argument("--def", dest="def_path", help="routed DEF, to count windows over the macros")
+    parser.add_argument("--macro", help="macro master whose windows are counted apart")
+    parser.add_argument("--macro-size", type=float, nargs=2, metavar=("WIDTH", "HEIGHT"))
     parser.add_argument("runs", nargs="+", help="sign-off output folders, each with a drc folder")
     args = parser.parse_args()
 
@@ -67,6 +98,16 @@ def main():
 
     print(f"drc windows: {len(covered)} of {total} covered ({100.0 * len(covered) / total:.1f}%), "
           f"{total - len(covered)} never checked")
+
+    # Windows more than half over a macro hold little but its pins
+    if args.def_path:
+        boxes = macro_boxes(args.def_path, args.macro, *args.macro_size)
+        never = [(column, row) for column in range(args.columns) for row in range(args.rows)
+                 if (column, row) not in covered]
+        over = [cell for cell in never if macro_share(*cell, pitch_x, pitch_y, boxes) > 0.5]
+        drawn = [cell for cell in covered if macro_share(*cell, pitch_x, pitch_y, boxes) > 0.5]
+        print(f"drc windows: {len(boxes)} {args.macro}, {len(over)} of the {len(never)} never checked "
+              f"and {len(drawn)} of the {len(covered)} checked lie more than half over them")
 
 
 if __name__ == "__main__":

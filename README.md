@@ -50,9 +50,10 @@ Open at release 1.0:
 
 * The SRAM has a typical timing view only, derated by 10%, so every figure on an SRAM path, the
   power (37.2 of 49.4 mW in the SRAMs) and the IR drop (0.62%) are estimates.
-* Sign-off's DRC runs the deck on 85 of the die's 425 windows a draw. The default draw and four
-  more (`--seed 1` to `4`) passed on this database, but together they covered 184 windows, so 241
-  windows (57% of the die) were never checked by the deck (`runs/drc_draws.rst`).
+* Sign-off's DRC runs the deck on 85 of the die's 425 windows a draw. The default draw and eight
+  more (`--seed 1` to `8`) passed on this database, but together they covered 211 windows, so 214
+  windows (50% of the die) were never checked by the deck. Of those, 134 lie mostly over the
+  SRAMs, which are black boxes, and 80 over standard cells (`runs/drc_draws.rst`).
 * One control mutant survives in sign-off's draw (`cfo_lane.sv` line 362, the lane's valid flag
   not cleared on an abort). No port shows it. The lane's unit testbench (`make bench-lane`, in CI)
   catches it, but sign-off runs only the top-level bench, so it scores 19 of 20. Two mutants of
