@@ -21,6 +21,23 @@ proc read_routed_timing {spef} {
   time_inputs_alone
 }
 
+# A session of one corner, functional mode with the tree built: only that
+# corner's libraries, the SPEF before and after the constraints as above, and
+# gate inputs timed one at a time. With both corners loaded the fast corner
+# took the slow corner's delays, which hides hold misses.
+proc read_corner_timing {corner database spef sdc} {
+  foreach lib [dict get [dict create SS $::slow_libs FF $::fast_libs] [string toupper $corner]] {
+    read_liberty $lib
+  }
+  read_db $database
+  read_spef $spef
+  set ::SIGNOFF_MODE func
+  set ::clock_tree_built 1
+  read_sdc $sdc
+  read_spef $spef
+  time_inputs_alone
+}
+
 # Worst setup and hold endpoints of each corner, one line each
 proc report_endpoints {file count} {
   set out [open $file w]

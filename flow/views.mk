@@ -44,7 +44,7 @@ $(VIEWS)/$(TOP).spef: $(VIEWS_DEF) flow/extract.tcl flow/settings.tcl
 	EXTRACT_DEF=$(VIEWS_DEF) EXTRACT_SPEF=$@ openroad -no_init -exit flow/extract.tcl > $(VIEWS)/extract.log 2>&1 || { tail -20 $(VIEWS)/extract.log; rm -f $@; exit 1; }
 
 # Liberty and SDC, one session for each corner
-$(VIEWS)/$(TOP).%.lib $(VIEWS)/$(TOP).%.sdc: $(VIEWS_DEF) $(VIEWS)/$(TOP).spef $(VIEWS)/views_input.sdc flow/views.tcl flow/settings.tcl tools/layout_hooks.tcl
+$(VIEWS)/$(TOP).%.lib $(VIEWS)/$(TOP).%.sdc: $(VIEWS_DEF) $(VIEWS)/$(TOP).spef $(VIEWS)/views_input.sdc flow/views.tcl flow/routed.tcl flow/settings.tcl tools/layout_hooks.tcl
 	$(VIEWS_ENV) VIEWS_CORNER=$* VIEWS_SDC=$(VIEWS)/views_input.sdc VIEWS_SPEF=$(VIEWS)/$(TOP).spef \
 	  $(LAYOUT) flow/views.tcl > $(VIEWS)/timing_$*.log 2>&1 || { tail -20 $(VIEWS)/timing_$*.log; exit 1; }
 	$(call mark_generated,$(VIEWS)/$(TOP).$*.lib,make views (flow/views.tcl) from the routed database)

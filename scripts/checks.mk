@@ -107,7 +107,7 @@ hold-cells: $(ROUTED) scripts/hold_cells.tcl
 # setup at SS and hold at FF, one corner a session
 .PHONY: clone-report
 CLONE_CORNERS := SS FF
-clone-report: $(ROUTED) $(BUILD)/eco/eco.spef scripts/clone_report.tcl
+clone-report: $(ROUTED) $(BUILD)/eco/eco.spef scripts/clone_report.tcl flow/routed.tcl
 	mkdir -p $(CHECKS)/clones
 	rm -f $(CHECKS)/clones/*.rpt
 	status=0; for corner in $(CLONE_CORNERS); do \

@@ -7,29 +7,17 @@ if {$stage ni {place route eco}} {
 }
 
 # The eco stage is timed on its OpenROAD SPEF at one corner a session, read as
-# sign-off reads it: SPEF, SDC, SPEF again, gate inputs one at a time. With
-# both corners loaded the fast corner took the slow corner's delays.
+# sign-off reads it.
 if {$stage eq "eco"} {
   source flow/settings.tcl
-  source tools/layout_hooks.tcl
+  source flow/routed.tcl
   set_thread_count 4
   set corner $::env(CLONE_CORNER)
-  set spef $::env(CLONE_SPEF)
   if {$corner ni {SS FF}} {
     error "CLONE_CORNER must be SS or FF, not $corner"
   }
-  foreach lib [dict get [dict create SS $slow_libs FF $fast_libs] $corner] {
-    read_liberty $lib
-  }
-  read_db build/flow/eco/$top.odb
+  read_corner_timing $corner build/flow/eco/$top.odb $::env(CLONE_SPEF) $sdc_file
   set block [ord::get_db_block]
-
-  read_spef $spef
-  set ::SIGNOFF_MODE func
-  set ::clock_tree_built 1
-  read_sdc $sdc_file
-  read_spef $spef
-  time_inputs_alone
 } else {
   source flow/setup.tcl
   load_stage $stage
