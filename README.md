@@ -17,8 +17,10 @@ the estimate and AXI4-Lite pins on the east edge (`make layout-picture`).
 
 Release 1.0 of Anianiau-CFO, the block as chip integration receives it, is commit af798a9. The
 commits after it add the release's run records and the figures of its documents, rename the
-equivalence check's make target (`make equivalence`) and reword six script headers, so that only
-`tools/` names the tools. None of them changes what the build makes. The design
+equivalence check's make target (`make equivalence`), reword six script headers so that only
+`tools/` names the tools, and let the timing views and the clone report share one procedure for a
+one-corner timing session. None of them changes what the build makes: the eco DEF, the committed
+views and the clone reports came out the same byte for byte. The design
 is one flat level with no hardened partitions, so sign-off judges it whole, and no flat-timing run
 across a hierarchy applies. `make signoff` in a fresh clone of af798a9 with an empty build folder
 rebuilt the design through the eco stage to GDS, the views, the whole sign-off and the own checks,
