@@ -1,0 +1,91 @@
+// Anianiau-CFO two-lane derivative
+module anianiau_cfo_l2 (
+  input  logic         clk_core,
+  input  logic         clk_cfg,
+  input  logic         rst_core_n,
+  input  logic         rst_cfg_n,
+
+  input  logic         tone_tvalid,
+  output logic         tone_tready,
+  input  logic [127:0] tone_tdata,
+  input  logic         tone_tlast,
+
+  output logic         est_valid,
+  input  logic         est_ready,
+  output logic [5:0]   est_user,
+  output logic [15:0]  est_cfo,
+  output logic [11:0]  est_timing,
+  output logic         est_last,
+  output logic         est_error,
+
+  input  logic         ctl_ppdu_start,
+  input  logic         ctl_table_commit,
+
+  input  logic         axil_awvalid,
+  output logic         axil_awready,
+  input  logic [11:0]  axil_awaddr,
+  input  logic         axil_wvalid,
+  output logic         axil_wready,
+  input  logic [31:0]  axil_wdata,
+  input  logic [3:0]   axil_wstrb,
+  output logic         axil_bvalid,
+  input  logic         axil_bready,
+  output logic [1:0]   axil_bresp,
+  input  logic         axil_arvalid,
+  output logic         axil_arready,
+  input  logic [11:0]  axil_araddr,
+  output logic         axil_rvalid,
+  input  logic         axil_rready,
+  output logic [1:0]   axil_rresp,
+  output logic [31:0]  axil_rdata,
+
+  input  logic         scan_en,
+  input  logic         test_mode,
+  input  logic [15:0]  scan_in,
+  output logic [15:0]  scan_out
+);
+
+  anianiau_cfo #(
+    .LANES (2)
+  ) u_cfo (
+    .clk_core         (clk_core),
+    .clk_cfg          (clk_cfg),
+    .rst_core_n       (rst_core_n),
+    .rst_cfg_n        (rst_cfg_n),
+    .tone_tvalid      (tone_tvalid),
+    .tone_tready      (tone_tready),
+    .tone_tdata       (tone_tdata),
+    .tone_tlast       (tone_tlast),
+    .est_valid        (est_valid),
+    .est_ready        (est_ready),
+    .est_user         (est_user),
+    .est_cfo          (est_cfo),
+    .est_timing       (est_timing),
+    .est_last         (est_last),
+    .est_error        (est_error),
+    .ctl_ppdu_start   (ctl_ppdu_start),
+    .ctl_table_commit (ctl_table_commit),
+    .axil_awvalid     (axil_awvalid),
+    .axil_awready     (axil_awready),
+    .axil_awaddr      (axil_awaddr),
+    .axil_wvalid      (axil_wvalid),
+    .axil_wready      (axil_wready),
+    .axil_wdata       (axil_wdata),
+    .axil_wstrb       (axil_wstrb),
+    .axil_bvalid      (axil_bvalid),
+    .axil_bready      (axil_bready),
+    .axil_bresp       (axil_bresp),
+    .axil_arvalid     (axil_arvalid),
+    .axil_arready     (axil_arready),
+    .axil_araddr      (axil_araddr),
+    .axil_rvalid      (axil_rvalid),
+    .axil_rready      (axil_rready),
+    .axil_rresp       (axil_rresp),
+    .axil_rdata       (axil_rdata),
+    .scan_en          (scan_en),
+    .test_mode        (test_mode),
+    .scan_in          (scan_in),
+    .scan_out         (scan_out)
+  );
+
+endmodule
