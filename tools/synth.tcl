@@ -1,8 +1,9 @@
-# Synthesis of anianiau_cfo by gatesyn
-# Run from the repository root: gatesyn tools/synth.tcl OUT_DIR LANES FILE...
+# Synthesis by gatesyn
+# Run from the repository root: gatesyn tools/synth.tcl OUT_DIR TOP PARAMETERS FILE...
+# PARAMETERS is a list of NAME=VALUE, empty for the derivative's top.
 
-lassign $argv out_dir lanes
-set sources [lrange $argv 2 end]
+lassign $argv out_dir top parameters
+set sources [lrange $argv 3 end]
 set platform $::env(FLOW_HOME)/platforms/asap7
 set nldm $platform/lib/NLDM
 
@@ -38,8 +39,12 @@ set_design_rules -same_polarity
 set_keep_hierarchy -all -min_size 20 -across
 
 # Design
-read_rtl -top anianiau_cfo -parameter LANES=$lanes {*}$sources
-link_design anianiau_cfo
+set options {}
+foreach parameter $parameters {
+  lappend options -parameter $parameter
+}
+read_rtl -top $top {*}$options {*}$sources
+link_design $top
 set_dont_touch [get_cells -hierarchical *u_icg*]
 
 read_sdc -read_dir /opt/signoff constraints/anianiau_cfo.sdc
@@ -47,7 +52,7 @@ read_sdc -read_dir /opt/signoff constraints/anianiau_cfo.sdc
 set_thread_count 8
 synthesize -effort medium -stages $out_dir/stages
 
-write_netlist -flat -paths $out_dir/anianiau_cfo.synth.v
+write_netlist -flat -paths $out_dir/$top.synth.v
 report_results > $out_dir/results.rpt
 report_cell_usage -flat > $out_dir/cell_usage.rpt
 report_checks -path_count 20 > $out_dir/checks.rpt
