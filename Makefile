@@ -1,9 +1,27 @@
 # Anianiau-CFO build. Tool commands come from tools/tools.mk (see tools/README.rst).
 
-TOP := anianiau_cfo
+# DESIGN selects release 1.0 (anianiau_cfo, one lane) or the two-lane
+# derivative (anianiau_cfo_l2), which builds in a folder of its own.
+DESIGN ?= anianiau_cfo
+ifeq ($(DESIGN),anianiau_cfo)
+DESIGN_FILE := design.json
+OUT := build
 LANES ?= 1
-BUILD := build/flow
-RTL_FILES = $(shell tclsh flow/design_files.tcl design.json)
+SYNTH_PARAMETERS := LANES=$(LANES)
+else ifeq ($(DESIGN),anianiau_cfo_l2)
+DESIGN_FILE := design_l2.json
+OUT := build/anianiau_cfo_l2
+LANES := 2
+SYNTH_PARAMETERS :=
+else
+$(error DESIGN is anianiau_cfo or anianiau_cfo_l2, not $(DESIGN))
+endif
+TOP := $(DESIGN)
+BUILD := $(OUT)/flow
+RTL_FILES = $(shell tclsh flow/design_files.tcl $(DESIGN_FILE))
+# The layout scripts take the top and the build folder from these.
+export FLOW_TOP := $(TOP)
+export FLOW_DIR := $(BUILD)
 SDC := constraints/anianiau_cfo.sdc
 SETUP := flow/settings.tcl flow/setup.tcl $(SDC)
 
@@ -20,11 +38,11 @@ stamp = mkdir -p $(dir $(1)) && { echo "$(3)"; sha256sum $(2); } > $(1).new && \
 
 # Synthesis
 $(BUILD)/synth/inputs.sha256: FORCE
-	@$(call stamp,$@,design.json $(RTL_FILES) tools/synth.tcl $(SDC),LANES=$(LANES))
+	@$(call stamp,$@,$(DESIGN_FILE) $(RTL_FILES) tools/synth.tcl $(SDC),$(TOP) $(SYNTH_PARAMETERS))
 
 $(BUILD)/synth/$(TOP).synth.v: $(BUILD)/synth/inputs.sha256
 	rm -rf $(BUILD)/synth/stages
-	$(SYNTHESIZE) $(BUILD)/synth $(LANES) $(RTL_FILES) > $(BUILD)/synth/synth.log 2>&1 || { tail -20 $(BUILD)/synth/synth.log; exit 1; }
+	$(SYNTHESIZE) $(BUILD)/synth $(TOP) "$(SYNTH_PARAMETERS)" $(RTL_FILES) > $(BUILD)/synth/synth.log 2>&1 || { tail -20 $(BUILD)/synth/synth.log; exit 1; }
 	tclsh flow/cell_count.tcl $@ $(BUILD)/synth/cell_count.rpt
 	cat $(BUILD)/synth/cell_count.rpt
 
@@ -106,7 +124,7 @@ eco: $(ECO)/$(TOP).def
 # Checks
 EARLY_DEF ?= $(BUILD)/place/$(TOP).def
 early: $(EARLY_DEF)
-	signoff run signoff/$(TOP).toml --early $(EARLY_DEF) --out build/signoff/early
+	signoff run signoff/$(TOP).toml --early $(EARLY_DEF) --out $(OUT)/signoff/early
 
 CHECK_STAGE ?= place
 check-floorplan: $(BUILD)/$(CHECK_STAGE)/$(TOP).def $(BUILD)/floorplan/$(TOP).def
@@ -115,7 +133,7 @@ check-floorplan: $(BUILD)/$(CHECK_STAGE)/$(TOP).def $(BUILD)/floorplan/$(TOP).de
 
 # IR feed points of the sign-off configuration, rewritten from the floorplan
 .PHONY: power-sources check-power-sources
-FEED_POINTS := build/checks/power_sources
+FEED_POINTS := $(OUT)/checks/power_sources
 
 power-sources: $(BUILD)/floorplan/$(TOP).def
 	mkdir -p $(dir $(FEED_POINTS))
@@ -138,7 +156,7 @@ check-power-sources: $(BUILD)/floorplan/$(TOP).def
 ci-flow: global-place
 
 ci: model-test
-	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage --out build/signoff/ci
+	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage --out $(OUT)/signoff/ci
 	$(MAKE) bench-lane
 	$(MAKE) ci-flow
 	$(MAKE) check-power-sources

@@ -121,10 +121,10 @@ set_max_delay -ignore_clock_latency -from [get_ports rst_core_n] -to [get_ports 
 set_max_delay -ignore_clock_latency -from [get_ports rst_cfg_n] -to [get_ports {axil_awready axil_wready axil_arready}] [expr {$axil_budget + 450}]
 # Bound on each reset pin to the first stage of its synchronizer, one period of
 # the synchronizer's clock.
-set_max_delay -ignore_clock_latency -from [get_ports rst_core_n] -to [get_pins {u_core_reset_sync.stage1*/D}] [get_property [get_clocks clk_core] period]
+set_max_delay -ignore_clock_latency -from [get_ports rst_core_n] -to [get_pins {*u_core_reset_sync.stage1*/D}] [get_property [get_clocks clk_core] period]
 # Bound on rst_cfg_n to its synchronizer, one clk_cfg period.
-set_max_delay -ignore_clock_latency -from [get_ports rst_cfg_n] -to [get_pins {u_cfg_reset_sync.stage1*/D}] [get_property [get_clocks clk_cfg] period]
+set_max_delay -ignore_clock_latency -from [get_ports rst_cfg_n] -to [get_pins {*u_cfg_reset_sync.stage1*/D}] [get_property [get_clocks clk_cfg] period]
 # Asynchronous reset pins have no hold relation to either clock.
 set_false_path -hold -from $reset_ports -to [get_ports {tone_tready est_valid axil_awready axil_wready axil_arready}]
 # The synchronizer's first stage may go metastable, so its hold check means nothing.
-set_false_path -hold -from $reset_ports -to [get_pins {u_core_reset_sync.stage1*/D u_cfg_reset_sync.stage1*/D}]
+set_false_path -hold -from $reset_ports -to [get_pins {*u_core_reset_sync.stage1*/D *u_cfg_reset_sync.stage1*/D}]

@@ -1,6 +1,7 @@
 # Cell count of a netlist by unit and kind: tclsh flow/cell_count.tcl NETLIST REPORT
 # A unit is the top-level instance that a cell's name begins with, and cells
 # of the top itself count as "top". Inside u_datapath the next level counts.
+# The derivative's top holds the whole design as u_cfo, which is left out.
 
 lassign $argv netlist report
 set units {}
@@ -20,6 +21,7 @@ while {[gets $in line] >= 0} {
   } else {
     set kind logic
   }
+  regsub {^u_cfo\.} $name {} name
   set parts [split $name .]
   set unit [lindex $parts 0]
   if {$unit eq "u_datapath" && [llength $parts] > 2} {

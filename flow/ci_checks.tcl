@@ -8,7 +8,7 @@ set failures {}
 set unconstrained [with_output_to_variable text { check_setup -unconstrained_endpoints -verbose }]
 foreach line [split $text \n] {
   if {![regexp {^\s+(\S+)$} $line -> endpoint]} continue
-  if {[string match {u_c*_reset_sync.stage1*/D} $endpoint]} continue
+  if {[string match {*u_c*_reset_sync.stage1*/D} $endpoint]} continue
   lappend failures "unconstrained endpoint $endpoint"
 }
 

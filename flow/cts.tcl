@@ -255,8 +255,8 @@ set shared_after 0
 set wire_before 0
 set wire_after 0
 set loose_nets {}
-file mkdir build/flow/cts
-set chain_file [open build/flow/cts/scan_chains.txt w]
+file mkdir $flow_dir/cts
+set chain_file [open $flow_dir/cts/scan_chains.txt w]
 puts $chain_file "# scan chains of $top, stitched again in clock-tree order by flow/cts.tcl: chain, clock, ports, length, then the flops from scan_in to scan_out; every stage inverts"
 for {set i 0} {$i < $scan_chains} {incr i} {
   set port [$block findBTerm "scan_out\[$i\]"]
@@ -363,11 +363,11 @@ detailed_placement
 check_placement
 estimate_parasitics -placement
 
-report_clock_skew > build/flow/cts/skew.rpt
-report_clock_latency -include_internal_latency > build/flow/cts/latency.rpt
-report_checks -path_delay max -group_path_count 10 -sort_by_slack -format end > build/flow/cts/setup_end.rpt
-report_checks -path_delay max -path_group clk_core -digits 1 > build/flow/cts/setup.rpt
-report_checks -path_delay min -group_path_count 10 -sort_by_slack -format end > build/flow/cts/hold_end.rpt
+report_clock_skew > $flow_dir/cts/skew.rpt
+report_clock_latency -include_internal_latency > $flow_dir/cts/latency.rpt
+report_checks -path_delay max -group_path_count 10 -sort_by_slack -format end > $flow_dir/cts/setup_end.rpt
+report_checks -path_delay max -path_group clk_core -digits 1 > $flow_dir/cts/setup.rpt
+report_checks -path_delay min -group_path_count 10 -sort_by_slack -format end > $flow_dir/cts/hold_end.rpt
 report_worst_slack -max
 report_worst_slack -min
 report_tns

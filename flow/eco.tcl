@@ -8,7 +8,7 @@ set_dont_use $repair_dont_use
 unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L}
 set_routing_layers -signal $signal_layers -clock M5-M6
 read_routed_timing $::env(ECO_SPEF)
-file mkdir build/flow/eco
+file mkdir $flow_dir/eco
 
 # What sign-off would fail
 # An extra setup or hold guard can be given to plant a miss that the stage
@@ -27,15 +27,15 @@ puts "eco before"
 timing_summary
 puts [format "eco found: %d setup endpoints under %.1f ps, %d hold endpoints under %.1f ps, %d electrical violations" \
         $setup_ends $setup_guard $hold_ends $hold_guard $electrical]
-report_endpoints build/flow/eco/before.tsv 20
+report_endpoints $flow_dir/eco/before.tsv 20
 
 if {$setup_ends == 0 && $hold_ends == 0 && $electrical == 0} {
   puts "eco: unchanged, nothing to repair, the route stage's database and GDS are kept as they are"
   # The copies get the time of now, since a copy keeps its source's time and
   # make would then take the stage as older than its inputs.
   foreach suffix {odb def gds} {
-    file copy -force build/flow/route/$top.$suffix build/flow/eco/$top.$suffix
-    file mtime build/flow/eco/$top.$suffix [clock seconds]
+    file copy -force $flow_dir/route/$top.$suffix $flow_dir/eco/$top.$suffix
+    file mtime $flow_dir/eco/$top.$suffix [clock seconds]
   }
   exit
 }
@@ -95,14 +95,14 @@ dict for {name _} $changed {
     odb::dbWire_destroy [$net getWire]
   }
 }
-global_route -end_incremental -congestion_report_file build/flow/eco/congestion.rpt
+global_route -end_incremental -congestion_report_file $flow_dir/eco/congestion.rpt
 
 set violations [detail_route eco]
 
 # A marker that the router leaves after an ECO has cleared once the wires of
 # its nets were removed and routed afresh, so that is tried once.
 if {$violations > 0} {
-  foreach name [marker_nets build/flow/eco/drc.rpt] {
+  foreach name [marker_nets $flow_dir/eco/drc.rpt] {
     set net [$block findNet $name]
     if {$net ne "NULL" && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
@@ -111,10 +111,10 @@ if {$violations > 0} {
   set violations [detail_route eco]
 }
 if {$violations > 0} {
-  error "eco: the router left $violations violations, see build/flow/eco/drc.rpt"
+  error "eco: the router left $violations violations, see $flow_dir/eco/drc.rpt"
 }
 filler_placement $filler_masters
 global_connect
 check_placement
 save_stage eco
-stream_gds $platform build/flow/eco/$top.gds
+stream_gds $platform $flow_dir/eco/$top.gds

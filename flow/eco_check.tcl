@@ -8,7 +8,7 @@ read_routed_timing $::env(ECO_SPEF)
 
 puts "eco after"
 timing_summary
-report_endpoints build/flow/eco/after.tsv 20
+report_endpoints $flow_dir/eco/after.tsv 20
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 set misses 0

@@ -1,7 +1,7 @@
 # Floorplan: outline, SRAM row, keep-outs, taps, pins, power grid, scan swap
 
 source flow/setup.tcl
-load_netlist build/flow/synth/$top.synth.v
+load_netlist $flow_dir/synth/$top.synth.v
 read_constraints
 
 set dbu [$block getDefUnits]
@@ -209,7 +209,7 @@ foreach antenna {0 1 2 3} {
   set cells {}
   set pin_bottom inf
   foreach inst $srams {
-    if {![string match "u_sram_a${antenna}_s*" [$inst getName]]} continue
+    if {![string match "*u_sram_a${antenna}_s*" [$inst getName]]} continue
     foreach pin [$inst getITerms] {
       if {![regexp {^(ce_in|we_in|addr_in)} [[$pin getMTerm] getName]]} continue
       lappend cells {*}[control_cells $pin]

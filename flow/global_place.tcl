@@ -3,7 +3,7 @@
 source flow/setup.tcl
 load_stage floorplan
 read_constraints
-file mkdir build/flow/global_place
+file mkdir $flow_dir/global_place
 
 # A first placement gives the flop places for stitching.
 global_placement -density $place_density -skip_io
@@ -14,5 +14,5 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_tns
 save_stage global_place
-write_verilog build/flow/global_place/$top.v
+write_verilog $flow_dir/global_place/$top.v
 source flow/ci_checks.tcl

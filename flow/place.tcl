@@ -12,11 +12,11 @@ improve_placement
 check_placement -verbose
 estimate_parasitics -placement
 
-file mkdir build/flow/place
-report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {fanout cap slew} -digits 1 > build/flow/place/setup.rpt
-report_checks -path_delay min -group_path_count 5 -digits 1 > build/flow/place/hold.rpt
+file mkdir $flow_dir/place
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {fanout cap slew} -digits 1 > $flow_dir/place/setup.rpt
+report_checks -path_delay min -group_path_count 5 -digits 1 > $flow_dir/place/hold.rpt
 report_worst_slack -max
 report_tns
-report_check_types -max_slew -max_capacitance -max_fanout -violators > build/flow/place/electrical.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $flow_dir/place/electrical.rpt
 report_design_area
 save_stage place

@@ -7,9 +7,9 @@ read_constraints
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_routing_layers -signal $signal_layers -clock M5-M6
-file mkdir build/flow/route
+file mkdir $flow_dir/route
 
-global_route -congestion_report_file build/flow/route/congestion.rpt
+global_route -congestion_report_file $flow_dir/route/congestion.rpt
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
@@ -20,7 +20,7 @@ repair_timing -setup
 repair_hold_misses $hold_margin
 detailed_placement
 check_placement
-global_route -congestion_report_file build/flow/route/congestion.rpt
+global_route -congestion_report_file $flow_dir/route/congestion.rpt
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
@@ -28,11 +28,11 @@ report_tns
 
 set violations [detail_route route]
 if {$violations > 0} {
-  error "route: the router left $violations violations, see build/flow/route/drc.rpt"
+  error "route: the router left $violations violations, see $flow_dir/route/drc.rpt"
 }
 filler_placement $filler_masters
 global_connect
 check_placement
 save_stage route
 
-stream_gds $platform build/flow/route/$top.gds
+stream_gds $platform $flow_dir/route/$top.gds

@@ -82,9 +82,9 @@ proc timing_summary {} {
 
 # Detailed routing of a stage, which gives the number of markers left
 proc detail_route {stage} {
-  file delete build/flow/$stage/drc.rpt
-  detailed_route -output_drc build/flow/$stage/drc.rpt -droute_time_limit $::route_time_limit -or_seed $::route_seed
-  set violations [router_violations build/flow/$stage/drc.rpt]
+  file delete $::flow_dir/$stage/drc.rpt
+  detailed_route -output_drc $::flow_dir/$stage/drc.rpt -droute_time_limit $::route_time_limit -or_seed $::route_seed
+  set violations [router_violations $::flow_dir/$stage/drc.rpt]
   puts "$stage router violations: $violations"
   return $violations
 }

@@ -76,7 +76,7 @@ proc output_net {inst} {
   return $net
 }
 
-set chain_file [open build/flow/global_place/scan_chains.txt w]
+set chain_file [open $flow_dir/global_place/scan_chains.txt w]
 puts $chain_file "# scan chains of $top, written by flow/scan_stitch.tcl: chain, clock, ports, length, then the flops from scan_in to scan_out; every stage inverts"
 set i 0
 foreach chain $chains {

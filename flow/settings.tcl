@@ -30,8 +30,15 @@ set rc_script $platform/setRC.tcl
 set tracks_script $platform/openRoad/make_tracks.tcl
 set threads 8
 
-# Design
+# Design and build folder, as make gives them: release 1.0 or the two-lane derivative
 set top anianiau_cfo
+if {[info exists ::env(FLOW_TOP)]} {
+  set top $::env(FLOW_TOP)
+}
+set flow_dir build/flow
+if {[info exists ::env(FLOW_DIR)]} {
+  set flow_dir $::env(FLOW_DIR)
+}
 set sdc_file constraints/anianiau_cfo.sdc
 set sram_master fakeram_256x128
 
@@ -52,7 +59,7 @@ set control_margin 3.0
 # Scan
 set scan_chains 16
 set scan_twins {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
-set scan_excluded {u_core_reset_sync.* u_cfg_reset_sync.*}
+set scan_excluded {*u_core_reset_sync.* *u_cfg_reset_sync.*}
 
 # Pins and routing
 # Signals are routed from M2 up. An M1 wire that the router laid over a cell's

@@ -17,7 +17,7 @@ foreach lib $fast_libs {
 }
 
 proc load_stage {stage} {
-  read_db build/flow/$stage/$::top.odb
+  read_db $::flow_dir/$stage/$::top.odb
   set ::block [ord::get_db_block]
 }
 
@@ -44,7 +44,7 @@ proc driver_of {net} {
 }
 
 proc save_stage {stage} {
-  file mkdir build/flow/$stage
-  write_db build/flow/$stage/$::top.odb
-  write_def build/flow/$stage/$::top.def
+  file mkdir $::flow_dir/$stage
+  write_db $::flow_dir/$stage/$::top.odb
+  write_def $::flow_dir/$stage/$::top.def
 }

@@ -15,16 +15,16 @@ set libs [dict get [dict create SS $slow_libs FF $fast_libs] $corner]
 foreach lib $libs {
   read_liberty $lib
 }
-read_db build/flow/eco/$top.odb
+read_db $flow_dir/eco/$top.odb
 
 # Parasitics of the eco stage, extracted in OpenROAD as sign-off extracts them,
 # read before the constraints too, since the port budgets pick their register
 # on extracted wires
-read_spef build/flow/eco/eco.spef
+read_spef $flow_dir/eco/eco.spef
 set ::SIGNOFF_MODE $mode
 set ::clock_tree_built 1
 read_sdc $sdc_file
-read_spef build/flow/eco/eco.spef
+read_spef $flow_dir/eco/eco.spef
 
 set failures {}
 set rows {}

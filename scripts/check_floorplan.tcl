@@ -22,7 +22,7 @@ set core [$block getCoreArea]
 # swapped in, and the SRAMs, before taps and repair.
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set used 0.0
-set in [open build/flow/floorplan/$top.def]
+set in [open $flow_dir/floorplan/$top.def]
 set in_components 0
 while {[gets $in line] >= 0} {
   if {[string match "COMPONENTS *" $line]} {
@@ -161,7 +161,7 @@ foreach antenna {0 1 2 3} {
   lassign [dict get $channels $antenna] channel_left channel_right
   set copies 0
   foreach inst [$block getInsts] {
-    if {![regexp "^u_sequencer\\.sram_(address|write|enable_sym1|enable_sym2)_pair${antenna}\\M" [$inst getName]]} continue
+    if {![regexp "^(u_cfo\\.)?u_sequencer\\.sram_(address|write|enable_sym1|enable_sym2)_pair${antenna}\\M" [$inst getName]]} continue
     incr copies
     set box [$inst getBBox]
     if {[$box xMin] < $channel_left || [$box xMax] > $channel_right || [um [$box yMin]] < [um [$core yMax]] - $control_reach} {
@@ -376,9 +376,9 @@ proc driver_port {net} {
 
 if {$stage ne "floorplan"} {
   # The tree stage stitches the chains again in clock order.
-  set chain_file build/flow/global_place/scan_chains.txt
+  set chain_file $flow_dir/global_place/scan_chains.txt
   if {$stage in {cts route}} {
-    set chain_file build/flow/cts/scan_chains.txt
+    set chain_file $flow_dir/cts/scan_chains.txt
   }
   set in [open $chain_file]
   set chains {}

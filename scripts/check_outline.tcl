@@ -5,7 +5,7 @@ set target_aspect 1.5
 
 # The die is 3:2 when its width is within one site of 1.5 times its height.
 set_thread_count 1
-read_db build/flow/eco/$top.odb
+read_db $flow_dir/eco/$top.odb
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set die [$block getDieArea]

@@ -7,7 +7,7 @@ set tolerance 0.01
 # Cells of the floorplan stage, scan flops swapped in, and the SRAMs, over the
 # core area. Taps are placed by the floorplan and are not counted.
 set_thread_count 1
-read_db build/flow/floorplan/$top.odb
+read_db $flow_dir/floorplan/$top.odb
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set used 0.0

@@ -3,7 +3,7 @@
 source flow/settings.tcl
 set max_slvt_share 0.25
 set_thread_count 1
-read_db build/flow/eco/$top.odb
+read_db $flow_dir/eco/$top.odb
 set block [ord::get_db_block]
 
 # Count by threshold voltage

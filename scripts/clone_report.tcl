@@ -16,7 +16,7 @@ if {$stage eq "eco"} {
   if {$corner ni {SS FF}} {
     error "CLONE_CORNER must be SS or FF, not $corner"
   }
-  read_corner_timing $corner build/flow/eco/$top.odb $::env(CLONE_SPEF) $sdc_file
+  read_corner_timing $corner $flow_dir/eco/$top.odb $::env(CLONE_SPEF) $sdc_file
   set block [ord::get_db_block]
 } else {
   source flow/setup.tcl
@@ -55,9 +55,9 @@ set check [dict get {SS setup FF hold} $corner]
 # _single names are those of the one-register variant that the clone record
 # compares against.
 set groups {
-  sram_control {^u_sequencer\.sram_(enable_sym[12]|write|address)_(pair[0-3]|single)(\\?\[[0-9]+\\?\])?\$}
-  canceller_cfo {^u_datapath\.u_estimates\.g_user\\?\[[0-9]+\\?\]\.cancel_cfo\\?\[[0-9]+\\?\]\$}
-  tone_stream {^u_sequencer\.ln_[a-z_]+(\\?\[[0-9]+\\?\])?\$}
+  sram_control {^(u_cfo\.)?u_sequencer\.sram_(enable_sym[12]|write|address)_(pair[0-3]|single)(\\?\[[0-9]+\\?\])?\$}
+  canceller_cfo {^(u_cfo\.)?u_datapath\.u_estimates\.g_user\\?\[[0-9]+\\?\]\.cancel_cfo\\?\[[0-9]+\\?\]\$}
+  tone_stream {^(u_cfo\.)?u_sequencer\.ln_[a-z_]+(\\?\[[0-9]+\\?\])?\$}
 }
 
 # Buffers, inverters and hold cells are walked through to the leaf sinks
@@ -164,7 +164,7 @@ proc format_slack {name slack} {
 proc register_of {group name} {
   regsub {\$.*$} $name {} name
   regsub {\\?\[[0-9]+\\?\]$} $name {} name
-  regsub {^(u_sequencer|u_datapath\.u_estimates)\.} $name {} name
+  regsub {^(u_cfo\.)?(u_sequencer|u_datapath\.u_estimates)\.} $name {} name
   if {$group eq "canceller_cfo"} {
     regsub {g_user\\?\[[0-9]+\\?\]} $name {g_user[*]} name
   }

@@ -2,7 +2,7 @@
 
 source flow/settings.tcl
 set_thread_count 1
-read_db build/flow/eco/$top.odb
+read_db $flow_dir/eco/$top.odb
 
 set physical {}
 foreach lib [[ord::get_db] getLibs] {
