@@ -10,25 +10,26 @@ set dbu [$block getDefUnits]
 # Every flop but the synchronizers' becomes its scan twin, so the twin's area
 # is counted here. The outline is then fixed before any repair buffers exist.
 set twin_of [dict create {*}$scan_twins]
+proc scan_area {inst} {
+  set master [$inst getMaster]
+  if {[regexp {^(DFFHQNx[0-9])_ASAP7_75t_(.*)$} [$master getName] -> flop vt] && [dict exists $::twin_of $flop]} {
+    set master [$::db findMaster [dict get $::twin_of $flop]_ASAP7_75t_$vt]
+  }
+  expr {[$master getWidth] * [$master getHeight] / double($::dbu * $::dbu)}
+}
 set cell_area 0.0
 set macro_area 0.0
 set srams {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
   if {[$master isBlock]} {
-    set macro_area [expr {$macro_area + $area}]
+    set macro_area [expr {$macro_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
     if {[$master getName] eq $sram_master} {
       lappend srams $inst
     }
     continue
   }
-  set name [$master getName]
-  if {[regexp {^(DFFHQNx[0-9])_ASAP7_75t_(.*)$} $name -> flop vt] && [dict exists $twin_of $flop]} {
-    set twin [$db findMaster [dict get $twin_of $flop]_ASAP7_75t_$vt]
-    set area [expr {[$twin getWidth] * [$twin getHeight] / double($dbu * $dbu)}]
-  }
-  set cell_area [expr {$cell_area + $area}]
+  set cell_area [expr {$cell_area + [scan_area $inst]}]
 }
 if {[llength $srams] != 8} {
   error "expected 8 SRAM macros, found [llength $srams]"
@@ -226,6 +227,7 @@ foreach antenna {0 1 2 3} {
   set region_left [expr {round(($middle - $control_width / 2) / $site_width) * $site_width}]
   set region_right [expr {$region_left + $control_width}]
   set region_bottom [expr {$core_margin + floor(($pin_bottom - $control_margin - $core_margin) / $row_height) * $row_height}]
+  dict set control_bottom $antenna $region_bottom
   set region [odb::dbRegion_create $block sram_control_pair$antenna]
   $region setRegionType INCLUSIVE
   odb::dbBox_create $region \
@@ -237,6 +239,99 @@ foreach antenna {0 1 2 3} {
   }
   puts [format "pair %d: %d control cells in x %.2f to %.2f, y %.2f to %.2f um" \
     $antenna [llength $cells] $region_left $region_right $region_bottom $core_top]
+}
+
+# Unit fences
+# At two lanes, lane j reads antennas j and j + 2, so it is fenced under the
+# row between the channels of pairs j and j + 2. The two lanes stand side by
+# side in the middle two quarters of the core, with the coefficient unit and
+# the canceller CFO set between them, since both lanes take its coefficients.
+# The lane sum, accumulators and CORDIC are fenced south of them, and east
+# of those the estimate sets, which take every CORDIC result. Each band
+# is as tall as its cells need at the fence utilization, and each fence in a
+# band is as wide as its share of the band's area. The fences hold through
+# global placement only: the place stage removes them, so that repair, hold
+# and clock buffers can stand among the units' cells.
+proc unit_cells {pattern} {
+  set cells {}
+  set area 0.0
+  foreach inst [$::block getInsts] {
+    if {![regexp $pattern [$inst getName]] || [$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} continue
+    lappend cells $inst
+    set area [expr {$area + [scan_area $inst]}]
+  }
+  if {[llength $cells] == 0} {
+    error "no cells match $pattern"
+  }
+  list $cells $area
+}
+
+proc snap_row {y} {
+  expr {$::core_margin + floor(($y - $::core_margin) / $::row_height) * $::row_height}
+}
+
+proc snap_site {x} {
+  expr {round($x / $::site_width) * $::site_width}
+}
+
+proc make_fence {name cells left right bottom top} {
+  set region [odb::dbRegion_create $::block fence_$name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region \
+    [expr {round($left * $::dbu)}] [expr {round($bottom * $::dbu)}] \
+    [expr {round($right * $::dbu)}] [expr {round($top * $::dbu)}]
+  set group [odb::dbGroup_create $region fence_$name]
+  foreach cell $cells {
+    $group addInst $cell
+  }
+}
+
+# A band of fences from left to right below band_top; returns the band's bottom
+proc fence_band {fences band_left band_right band_top} {
+  set total 0.0
+  foreach {name pattern} $fences {
+    dict set units $name [unit_cells $pattern]
+    set total [expr {$total + [lindex [dict get $units $name] 1]}]
+  }
+  set band_bottom [snap_row [expr {$band_top - $total / $::lane_fence_utilization / ($band_right - $band_left)}]]
+  set left $band_left
+  foreach {name pattern} $fences {
+    lassign [dict get $units $name] cells area
+    set right [snap_site [expr {$left + ($band_right - $band_left) * $area / $total}]]
+    make_fence $name $cells $left $right $band_bottom $band_top
+    puts [format "fence %s: %d cells, %.0f um2, x %.2f to %.2f, y %.2f to %.2f um" \
+      $name [llength $cells] $area $left $right $band_bottom $band_top]
+    set left $right
+  }
+  return $band_bottom
+}
+
+if {$lanes == 2} {
+  # The lanes right below the row pulled read-capture flops out of the
+  # channels, up to 60 um from their SRAMs, and their clock pins then came
+  # 130 ps after the flops. Each channel is therefore fenced too, below its
+  # control region, for the read capture and packing registers of its antenna.
+  foreach antenna {0 1 2 3} {
+    lassign [dict get $channels $antenna] channel_left channel_right
+    set pattern [format {(u_sram_a%d_s[12]\.|u_ingress\.g_slot\\?\[[0-3]\\?\]\.g_antenna\\?\[%d\\?\]\.)} $antenna $antenna]
+    lassign [unit_cells $pattern] cells area
+    make_fence channel$antenna $cells $channel_left $channel_right $keepout_bottom [dict get $control_bottom $antenna]
+    puts [format "fence channel%d: %d cells, %.0f um2, x %.2f to %.2f, y %.2f to %.2f um" $antenna \
+      [llength $cells] $area $channel_left $channel_right $keepout_bottom [dict get $control_bottom $antenna]]
+  }
+
+  set band_left [snap_site [expr {$core_left + $pitch}]]
+  set band_right [snap_site [expr {$core_left + 3 * $pitch}]]
+  set lane_top [snap_row [expr {$keepout_bottom - $lane_fence_gap}]]
+  set lane_bottom [fence_band {
+    lane0 {u_datapath\.g_lane\\?\[0\\?\]\.}
+    coefficients {u_datapath\.(u_coeff\.|u_estimates\.g_user\\?\[[0-9]+\\?\]\.cancel_cfo)}
+    lane1 {u_datapath\.g_lane\\?\[1\\?\]\.}
+  } $band_left $band_right $lane_top]
+  fence_band {
+    sums {u_datapath\.(u_accum|u_cordic)\.}
+    estimates {u_datapath\.u_estimates\.(?!g_user\\?\[[0-9]+\\?\]\.cancel_cfo)}
+  } $band_left [snap_site [expr {$core_left + $core_width}]] $lane_bottom
 }
 
 global_connect

@@ -3,6 +3,20 @@
 source flow/setup.tcl
 load_stage global_place
 read_constraints
+
+# Unit fences
+# They served global placement only. Without them repair, hold and clock
+# buffers can stand among the units' cells.
+foreach group [$block getGroups] {
+  if {[string match fence_* [$group getName]]} {
+    odb::dbGroup_destroy $group
+  }
+}
+foreach region [$block getRegions] {
+  if {[string match fence_* [$region getName]]} {
+    odb::dbRegion_destroy $region
+  }
+}
 estimate_parasitics -placement
 
 buffer_ports

@@ -40,6 +40,7 @@ if {[info exists ::env(FLOW_DIR)]} {
   set flow_dir $::env(FLOW_DIR)
 }
 set sdc_file constraints/anianiau_cfo.sdc
+set lanes [dict get {anianiau_cfo 1 anianiau_cfo_l2 2} $top]
 set sram_master fakeram_256x128
 
 # Floorplan
@@ -55,6 +56,10 @@ set tap_reach 30.0
 # SRAM control regions: width, and reach below the lowest control pin
 set control_width 5.0
 set control_margin 3.0
+# Unit fences at two lanes: their utilization, and the gap that they leave
+# below the SRAM row's keep-outs for the channels' cells
+set lane_fence_utilization 0.60
+set lane_fence_gap 4.0
 
 # Scan
 set scan_chains 16
@@ -75,6 +80,17 @@ set clock_pin_layer M5
 set place_density 0.70
 # Repair adds LVT cells only, so the SLVT share stays where synthesis left it.
 set repair_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* DFFL* DFFHQx4* ICG* DHL* DLL* *_ASAP7_75t_SL}
+
+# Clock trees
+# At two lanes the first tree, routed and extracted, reached its latest
+# clk_core sinks at 346.2 ps at SS, against the 345 ps that it must meet before
+# routing. They were gated user registers of the estimate sets, 250 um from
+# the clock pin. An SLVT root buffer brought the latest arrival to 328.7 ps,
+# where a trunk that could also take BUFx16f had made it 353.5 ps.
+set clock_root_buffer BUFx24_ASAP7_75t_L
+if {$lanes == 2} {
+  set clock_root_buffer BUFx24_ASAP7_75t_SL
+}
 
 # Hold repair
 # The clock-tree, route and eco stages pad only the ends under the margin,

@@ -1,5 +1,7 @@
 # Clock insertion delay, skew and port-register arrival on the routed design:
 #   CLOCK_MODE=func|shift CLOCK_CORNER=SS|FF CLOCK_REPORT=FILE, in the layout tool (make check-clocks)
+# CLOCK_STAGE=clock_gate times a routed copy of the clock-tree stage instead,
+# and CLOCK_MAX_INSERTION tightens the insertion limit there (make clock-gate).
 
 source flow/settings.tcl
 set_thread_count 2
@@ -7,7 +9,20 @@ set mode $::env(CLOCK_MODE)
 set corner $::env(CLOCK_CORNER)
 set report $::env(CLOCK_REPORT)
 
+set stage eco
+if {[info exists ::env(CLOCK_STAGE)]} {
+  set stage $::env(CLOCK_STAGE)
+}
+if {$stage ni {eco clock_gate}} {
+  error "CLOCK_STAGE must be eco or clock_gate, not $stage"
+}
 set max_insertion 350.0
+if {[info exists ::env(CLOCK_MAX_INSERTION)]} {
+  if {![string is double -strict $::env(CLOCK_MAX_INSERTION)] || $::env(CLOCK_MAX_INSERTION) > $max_insertion} {
+    error "CLOCK_MAX_INSERTION must be a number of ps up to $max_insertion"
+  }
+  set max_insertion $::env(CLOCK_MAX_INSERTION)
+}
 set max_skew 80.0
 set max_port_offset 30.0
 
@@ -15,16 +30,16 @@ set libs [dict get [dict create SS $slow_libs FF $fast_libs] $corner]
 foreach lib $libs {
   read_liberty $lib
 }
-read_db $flow_dir/eco/$top.odb
+read_db $flow_dir/$stage/$top.odb
 
-# Parasitics of the eco stage, extracted in OpenROAD as sign-off extracts them,
+# Parasitics of the stage, extracted in OpenROAD as sign-off extracts them,
 # read before the constraints too, since the port budgets pick their register
 # on extracted wires
-read_spef $flow_dir/eco/eco.spef
+read_spef $flow_dir/$stage/$stage.spef
 set ::SIGNOFF_MODE $mode
 set ::clock_tree_built 1
 read_sdc $sdc_file
-read_spef $flow_dir/eco/eco.spef
+read_spef $flow_dir/$stage/$stage.spef
 
 set failures {}
 set rows {}

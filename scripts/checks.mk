@@ -2,9 +2,9 @@
 
 include tools/simulate.mk
 
-.PHONY: own-checks check-scan check-four-state check-clocks check-vt check-utilization netlist-workload hold-cells
+.PHONY: clock-gate own-checks check-scan check-four-state check-clocks check-vt check-utilization netlist-workload hold-cells
 
-CHECKS := build/checks
+CHECKS := $(OUT)/checks
 ROUTED := $(BUILD)/eco/$(TOP).odb
 NLDM = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 CELL_LIBERTY = $(foreach vt,LVT SLVT,$(foreach group,INVBUF SIMPLE AO OA SEQ,$(wildcard $(NLDM)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))
@@ -55,6 +55,26 @@ check-clocks: $(ROUTED) $(BUILD)/eco/eco.spef scripts/check_clocks.tcl
 	printf "%-6s %-3s %-44s %9s %9s\n" mode "" "clock figure (late arrival, ps)" measured limit; \
 	cat $(CHECKS)/clocks/*.rpt; \
 	test $$status -eq 0 || { echo "check-clocks: FAIL"; exit 1; }
+
+# Clock-tree gate before routing: a copy of the tree stage, routed as it
+# stands and extracted as sign-off extracts, with the insertion delay held to
+# CLOCK_GATE_INSERTION (ps)
+CLOCK_GATE_INSERTION ?= 345
+GATE := $(BUILD)/clock_gate
+clock-gate: $(BUILD)/cts/$(TOP).odb scripts/check_clocks.tcl scripts/clock_gate_route.tcl
+	mkdir -p $(GATE) $(CHECKS)/clock_gate
+	rm -f $(GATE)/* $(CHECKS)/clock_gate/*.rpt
+	$(LAYOUT) scripts/clock_gate_route.tcl > $(GATE)/route.log 2>&1 || { tail -20 $(GATE)/route.log; exit 1; }
+	EXTRACT_DEF=$(GATE)/$(TOP).def EXTRACT_SPEF=$(GATE)/clock_gate.spef \
+	  openroad -no_init -exit flow/extract.tcl > $(GATE)/extract.log 2>&1 || { tail -20 $(GATE)/extract.log; exit 1; }
+	status=0; for run in func_SS func_FF; do \
+	  CLOCK_STAGE=clock_gate CLOCK_MAX_INSERTION=$(CLOCK_GATE_INSERTION) CLOCK_MODE=$${run%_*} CLOCK_CORNER=$${run#*_} \
+	    CLOCK_REPORT=$(CHECKS)/clock_gate/$$run.rpt \
+	    $(LAYOUT) scripts/check_clocks.tcl > $(CHECKS)/clock_gate/$$run.log 2>&1 || { status=1; grep -E "^Error" $(CHECKS)/clock_gate/$$run.log; }; \
+	  test -s $(CHECKS)/clock_gate/$$run.rpt || { status=1; echo "clock-gate: no report for $$run"; }; \
+	done; \
+	cat $(CHECKS)/clock_gate/*.rpt; \
+	test $$status -eq 0 || { echo "clock-gate: FAIL"; exit 1; }
 
 # Threshold-voltage mix
 check-vt: $(ROUTED) scripts/check_vt.tcl
