@@ -93,8 +93,133 @@ below it. Each new draw adds fewer windows (48, 25, 16, 10, 5, 8, 9, 5), so more
 little of the gap. In three draws two windows fell on one grid cell, so the count may be low by a
 few.
 
+Draws from seed 9 on
+--------------------
+
+To reach the windows left over, we drew seeds 9 onward on the same release build, two at a time
+with two cores each, and counted the windows after each pair::
+
+    signoff run signoff/anianiau_cfo.toml --only drc --seed N -j 2 --out build/signoff/drc_seedN
+
+Before drawing, the eco DEF's SHA-256 was checked against the release record (``ebe83d86554beb0e``)
+and the GDS's against the hand-off notes (``8e64c09bd6d52074``). Both matched.
+
+=========  =======  ============  ===============  ==========================  =======  ============
+draw       windows  markers       markers in       rules with stock markers    time     new windows
+                    judged        stock rules
+=========  =======  ============  ===============  ==========================  =======  ============
+seed 9     85       0             47,577           12                          1,399 s  2
+seed 10    85       0             46,952           14                          1,405 s  1
+seed 11    85       0             46,509           14                          1,370 s  3
+seed 12    85       0             45,188           12                          1,305 s  7
+seed 13    85       0             49,330           12                          1,458 s  1
+seed 14    85       0             47,210           12                          1,414 s  1
+seed 15    85       0             46,853           12                          1,257 s  3
+seed 16    85       0             46,548           12                          1,250 s  1
+seed 17    85       0             45,560           12                          1,288 s  1
+seed 18    85       0             44,760           14                          1,229 s  2
+seed 19    85       0             45,743           14                          1,194 s  2
+seed 20    85       0             46,204           12                          1,219 s  4
+seed 21    85       0             45,899           14                          1,206 s  3
+seed 22    85       0             48,606           14                          1,286 s  2
+seed 23    85       0             46,892           12                          1,411 s  0
+seed 24    85       0             46,805           13                          1,358 s  1
+=========  =======  ============  ===============  ==========================  =======  ============
+
+Every draw passed its three items, and none found a marker outside the stock rules. The number of
+rules with stock markers moves between 12 and 14 with the windows drawn. Each draw took 1,194 to 1,458 s at two cores.
+
+``scripts/drc_windows.py`` now also counts, from the routed DEF, the logic cells (every cell but
+fill, tap and SRAM) whose origin lies in each window, and ``--list`` prints every window never
+checked with its SRAM share and its logic and fill cells. Fill and tap cells fill every row, so
+nearly every window outside the SRAMs holds some standard cells. Only a count of logic cells tells
+the windows apart that the draws take, which is why we added it. Over all draws so far::
+
+    draw whole3: 85 windows on 85 grid cells, 85 new, 85 so far
+    draw drc_final_seed1: 85 windows on 85 grid cells, 48 new, 133 so far
+    draw drc_final_seed2: 85 windows on 84 grid cells, 25 new, 158 so far
+    draw drc_final_seed3: 85 windows on 85 grid cells, 16 new, 174 so far
+    draw drc_final_seed4: 85 windows on 84 grid cells, 10 new, 184 so far
+    draw drc_seed5: 85 windows on 85 grid cells, 5 new, 189 so far
+    draw drc_seed6: 85 windows on 85 grid cells, 8 new, 197 so far
+    draw drc_seed7: 85 windows on 83 grid cells, 9 new, 206 so far
+    draw drc_seed8: 85 windows on 85 grid cells, 5 new, 211 so far
+    draw drc_seed9: 85 windows on 84 grid cells, 2 new, 213 so far
+    draw drc_seed10: 85 windows on 85 grid cells, 1 new, 214 so far
+    draw drc_seed11: 85 windows on 85 grid cells, 3 new, 217 so far
+    draw drc_seed12: 85 windows on 85 grid cells, 7 new, 224 so far
+    draw drc_seed13: 85 windows on 83 grid cells, 1 new, 225 so far
+    draw drc_seed14: 85 windows on 83 grid cells, 1 new, 226 so far
+    draw drc_seed15: 85 windows on 85 grid cells, 3 new, 229 so far
+    draw drc_seed16: 85 windows on 83 grid cells, 1 new, 230 so far
+    draw drc_seed17: 85 windows on 85 grid cells, 1 new, 231 so far
+    draw drc_seed18: 85 windows on 83 grid cells, 2 new, 233 so far
+    draw drc_seed19: 85 windows on 83 grid cells, 2 new, 235 so far
+    draw drc_seed20: 85 windows on 84 grid cells, 4 new, 239 so far
+    draw drc_seed21: 85 windows on 84 grid cells, 3 new, 242 so far
+    draw drc_seed22: 85 windows on 85 grid cells, 2 new, 244 so far
+    draw drc_seed23: 85 windows on 85 grid cells, 0 new, 244 so far
+    draw drc_seed24: 85 windows on 85 grid cells, 1 new, 245 so far
+    drc windows: 245 of 425 covered (57.6%), 180 never checked
+    drc windows: 8 fakeram_256x128, 121 of the 180 never checked and 21 of the 245 checked lie more than half over them
+    drc windows: 19 of the 180 never checked hold logic cells, 234 of the 245 checked
+
+The draws keep to windows with logic in them. Of the 245 windows checked, 234 hold logic cells by
+this count, and of the 180 never checked only 19. The other 11 checked windows may take logic
+cells that cross their edges, since a window keeps whole every cell that it touches and the count
+goes by a cell's origin. After the first four draws each draw added 0 to 7 windows.
+
+Windows still unchecked
+-----------------------
+
+After seed 24, 180 windows were never checked. The 80 windows that the count above gave as mostly
+over standard cells include many with fill and taps alone. 161 of the 180 hold no logic cell:
+
+* 110 lie more than half over an SRAM, and 20 more partly over one, with fill and taps at the
+  SRAM's sides,
+* 27 are the blocked strips between the backs of the pairs (columns 6, 12 and 18, rows 8 to 16),
+  which hold fill and taps only,
+* 4 lie in column 0 (x 0 to 9.8 um) and column 14, whose rows hold fill and taps only.
+
+The 19 that hold logic cells are:
+
+======  ===  ============  ========  ===========  ===============
+column  row  x, y (um)     SRAM (%)  logic cells  fill, tap cells
+======  ===  ============  ========  ===========  ===============
+0       0    0.0, 0.0      0         3            1,956
+1       1    9.8, 9.6      0         4            3,124
+3       7    29.3, 66.9    0         29           2,986
+6       3    58.5, 28.7    0         34           3,047
+8       8    78.0, 76.5    71        60           104
+8       9    78.0, 86.1    71        61           123
+8       11   78.0, 105.2   71        32           212
+8       14   78.0, 133.9   71        2            276
+8       16   78.0, 153.0   55        25           137
+15      0    146.3, 0.0    0         4            2,522
+16      0    156.0, 0.0    0         1            2,545
+16      8    156.0, 76.5   71        28           127
+16      9    156.0, 86.1   71        27           126
+16      12   156.0, 114.7  71        67           53
+16      13   156.0, 124.3  71        69           41
+16      16   156.0, 153.0  55        33           76
+22      9    214.6, 86.1   57        46           439
+24      0    234.1, 0.0    0         7            1,938
+24      2    234.1, 19.1   0         18           2,455
+======  ===  ============  ========  ===========  ===============
+
+Ten of them lie in columns 8 and 16, where an SRAM covers 55 to 71% of the window and the rest
+holds 2 to 69 logic cells at the SRAM's side. Six lie at the south edge (row 0 and two windows
+near it) with 1 to 18 logic cells. Two (3/7 and 6/3) hold 29 and 34 logic cells in the logic below
+the SRAM row, and one (22/9) holds 46 beside an SRAM of pair 3.
+
+The stop rule for these draws was every window with standard cells checked, or seeds 9 to 32,
+whichever came first. Neither was reached. We stopped after seed 24 on time, so seeds 25 to
+32 were not drawn. With 0 to 7 new windows a draw, and most of them in the windows above, the
+remaining 19 logic windows would take many more draws, and the 161 fill-only windows are not
+drawn at all.
+
 Not checked
 -----------
 
-The 214 windows above. The SRAMs are black boxes with their LEF pins only, so nothing inside them
+The 180 windows above. The SRAMs are black boxes with their LEF pins only, so nothing inside them
 and no spacing to their layout was checked.

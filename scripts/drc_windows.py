@@ -61,6 +61,25 @@ def macro_boxes(def_path, master, width, height):
     return boxes
 
 
+def cell_counts(def_path, pitch_x, pitch_y, master):
+    units = None
+    logic = {}
+    filler = {}
+    placed = re.compile(r"^\s*- \S+ (\S+) \+ (?:SOURCE \S+ \+ )?(?:FIXED|PLACED) \( (-?\d+) (-?\d+) \)")
+    with open(def_path) as handle:
+        for line in handle:
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                units = int(line.split()[3])
+            match = placed.match(line)
+            if not match or match.group(1) == master:
+                continue
+            x, y = int(match.group(2)) / units, int(match.group(3)) / units
+            cell = (int(x // pitch_x), int(y // pitch_y))
+            counts = filler if match.group(1).startswith(("FILLER", "TAPCELL")) else logic
+            counts[cell] = counts.get(cell, 0) + 1
+    return logic, filler
+
+
 def macro_share(column, row, pitch_x, pitch_y, boxes):
     cell = db.DBox(column * pitch_x, row * pitch_y, (column + 1) * pitch_x, (row + 1) * pitch_y)
     covered = 0.0
@@ -80,6 +99,7 @@ def main():
     parser.add_argument("--def", dest="def_path", help="routed DEF, to count windows over the macros")
     parser.add_argument("--macro", help="macro master whose windows are counted apart")
     parser.add_argument("--macro-size", type=float, nargs=2, metavar=("WIDTH", "HEIGHT"))
+    parser.add_argument("--list", action="store_true", help="with --def, list every window never checked")
     parser.add_argument("runs", nargs="+", help="sign-off output folders, each with a drc folder")
     args = parser.parse_args()
 
@@ -108,6 +128,18 @@ def main():
         drawn = [cell for cell in covered if macro_share(*cell, pitch_x, pitch_y, boxes) > 0.5]
         print(f"drc windows: {len(boxes)} {args.macro}, {len(over)} of the {len(never)} never checked "
               f"and {len(drawn)} of the {len(covered)} checked lie more than half over them")
+
+        # Logic cells are counted at their origin, fill and tap cells apart
+        logic, filler = cell_counts(args.def_path, pitch_x, pitch_y, args.macro)
+        holding = [cell for cell in never if logic.get(cell, 0) > 0]
+        print(f"drc windows: {len(holding)} of the {len(never)} never checked hold logic cells, "
+              f"{sum(1 for cell in covered if logic.get(cell, 0) > 0)} of the {len(covered)} checked")
+        if args.list:
+            print("column\trow\tx_um\ty_um\tmacro_pct\tlogic_cells\tfill_tap_cells")
+            for column, row in never:
+                share = macro_share(column, row, pitch_x, pitch_y, boxes)
+                print(f"{column}\t{row}\t{column * pitch_x:.1f}\t{row * pitch_y:.1f}\t{100.0 * share:.0f}\t"
+                      f"{logic.get((column, row), 0)}\t{filler.get((column, row), 0)}")
 
 
 if __name__ == "__main__":
