@@ -14,8 +14,8 @@ The figures below come from the release database, the eco stage as the flow of c
 builds it (``build/flow/eco/anianiau_cfo.odb``, eco DEF SHA-256 ``ebe83d86554beb0e``), timed on
 the stage's own SPEF (``eco.spef``), which is extracted in OpenROAD as sign-off extracts it. The
 flow of that commit rebuilds the eco DEF byte for byte, so this is the database that the release
-sign-off judges. The ``before`` figures are those of the single-register study of commit
-``9c1e14d`` (see History below).
+sign-off judges. The ``single`` rows come from the one-register variant, built and timed in the
+same way (see The one-register variant below).
 
 Method
 ------
@@ -48,53 +48,107 @@ writes no report. Given a corner that it does not know, it ended with::
     clone-report: no report at TT, see build/checks/clones/TT.log
     clone-report: FAIL
 
+The one-register variant
+------------------------
+
+The variant is kept as ``runs/register_clones_single.patch``. It changes ``rtl/cfo_sequencer.sv``
+so that one ``sram_*_single`` register of each kind (8 address bits, both enables and the write,
+11 flops) drives all four pairs, and it leaves the SRAM control regions out of
+``flow/floorplan.tcl``. We applied it with ``git apply`` to a scratch checkout of commit af798a9,
+with a build folder of its own, set the thread count to 4 in ``flow/settings.tcl`` and in the
+synthesis script to share the machine, and ran ``make eco`` and then ``make clone-report`` there.
+The patched RTL is on no branch.
+
+The floorplan's regions must go because they no longer mean anything. Before the floorplan was
+patched we ran it once on the variant's netlist, and it did not stop. It traces 11 control flops
+back from the SRAM pins of each pair, and it found the same 11 single flops for every pair, so its
+count passed four times::
+
+    pair 0: 22 control cells in x 29.65 to 34.65, y 151.74 to 160.38 um
+    pair 1: 22 control cells in x 89.48 to 94.48, y 151.74 to 160.38 um
+    pair 2: 22 control cells in x 149.31 to 154.31, y 151.74 to 160.38 um
+    pair 3: 22 control cells in x 209.25 to 214.25, y 151.74 to 160.38 um
+
+Each group took the cells away from the one before, so the DEF held one group,
+``sram_control_pair3``, with all 22 cells, and three empty regions. The variant would have had
+its registers at the east end of the SRAM row. The release flow is not changed for this, since it
+builds only the per-pair design.
+
+The variant's synthesized netlist has 15,696 flops against the release's 15,729 (33 fewer) and
+the same die, 243.81 by 162.54 um. The eco stage reported::
+
+    eco found: 0 setup endpoints under 2.0 ps, 3 hold endpoints under 6.0 ps, 11 electrical violations
+    eco changed: 223 cells added, 467 nets routed again
+    eco router violations: 0
+    corner slow: worst setup slack 36.66 ps, worst hold slack 26.21 ps
+    corner fast: worst setup slack 258.64 ps, worst hold slack 10.05 ps
+    eco check: every endpoint meets setup and hold at both corners, no electrical violation
+
+Its eco DEF has SHA-256 ``b5314339b66e5c4c...`` and 65,004 cells (66,592 in the release). The
+whole build from synthesis took about two minutes of wall time.
+
 SRAM control
 ------------
 
-The ``before`` rows are the one-register variant of commit ``9c1e14d``, in which one
-``sram_*_single`` register fed all four pairs. Its ``placed`` figures were timed with estimated
-wires and ideal clocks, and its ``routed`` figures with propagated clocks but without wire
-parasitics (see History). Neither is on the footing of the release rows, so only the fanout
-compares directly. That study did not measure distance or hold.
+The ``single`` rows are the one-register variant, in which one ``sram_*_single`` register of each
+kind feeds all four pairs. The ``release`` rows are the per-pair copies of the release database.
+Both were built by the flow of commit af798a9 through the eco stage and timed by ``make
+clone-report``, so the rows compare directly.
 
-=======================  ==============  ====  ======  ======  =========  ===========  =========  ========  ========  =======
-register                 run             bits  sinks   leaves  SRAM pins  to SRAM pin  setup out  setup in  hold out  hold in
-=======================  ==============  ====  ======  ======  =========  ===========  =========  ========  ========  =======
-sram_address_single      before, placed  8     1 to 2  8       8          not read     464.9      367.0     not run   not run
-sram_address_single      before, routed  8     1 to 2  8       8          not read     487.9      495.4     not run   not run
-sram_address_pair0       release         8     2       2       2          12.3         515.9      191.1     43.6      79.1
-sram_address_pair1       release         8     2       2       2          12.6         460.8      190.4     40.3      75.0
-sram_address_pair2       release         8     2       2       2          9.1          509.9      256.3     45.1      54.8
-sram_address_pair3       release         8     2       2       2          13.1         513.3      232.9     42.6      56.3
-sram_enable_sym1_single  before, placed  1     3       5       4          not read     516.1      425.7     not run   not run
-sram_enable_sym1_single  before, routed  1     3       5       4          not read     548.8      499.6     not run   not run
-sram_enable_sym1_pair0   release         1     3       2       1          6.4          522.5      307.1     35.0      96.4
-sram_enable_sym1_pair1   release         1     3       2       1          5.0          479.7      300.6     35.5      99.4
-sram_enable_sym1_pair2   release         1     3       2       1          5.4          521.6      357.4     39.5      71.2
-sram_enable_sym1_pair3   release         1     3       2       1          5.0          531.1      352.6     29.8      72.5
-sram_enable_sym2_single  before, placed  1     3       5       4          not read     521.1      477.0     not run   not run
-sram_enable_sym2_single  before, routed  1     3       5       4          not read     593.4      525.7     not run   not run
-sram_enable_sym2_pair0   release         1     3       2       1          6.6          544.4      266.3     33.7      95.3
-sram_enable_sym2_pair1   release         1     3       2       1          5.3          472.2      262.1     29.7      96.5
-sram_enable_sym2_pair2   release         1     3       2       1          8.5          533.5      328.6     30.3      64.7
-sram_enable_sym2_pair3   release         1     3       2       1          5.5          534.9      324.7     33.6      65.3
-sram_write_single        before, placed  1     3       10      8          not read     456.3      458.7     not run   not run
-sram_write_single        before, routed  1     3       10      8          not read     625.5      526.1     not run   not run
-sram_write_pair0         release         1     2       4       2          8.0          520.6      298.2     39.1      119.0
-sram_write_pair1         release         1     2       4       2          8.0          451.8      337.9     37.8      101.0
-sram_write_pair2         release         1     2       4       2          8.4          511.8      346.3     35.1      94.5
-sram_write_pair3         release         1     2       4       2          8.9          522.9      341.6     44.5      95.8
-=======================  ==============  ====  ======  ======  =========  ===========  =========  ========  ========  =======
+=======================  =======  ====  ======  ======  =========  ===========  =========  ========  ========  =======
+register                 run      bits  sinks   leaves  SRAM pins  to SRAM pin  setup out  setup in  hold out  hold in
+=======================  =======  ====  ======  ======  =========  ===========  =========  ========  ========  =======
+sram_address_single      single   8     2       8       8          209.7        428.7      328.9     19.6      29.2
+sram_address_pair0       release  8     2       2       2          12.3         515.9      191.1     43.6      79.1
+sram_address_pair1       release  8     2       2       2          12.6         460.8      190.4     40.3      75.0
+sram_address_pair2       release  8     2       2       2          9.1          509.9      256.3     45.1      54.8
+sram_address_pair3       release  8     2       2       2          13.1         513.3      232.9     42.6      56.3
+sram_enable_sym1_single  single   1     3       5       4          209.0        556.8      385.9     19.9      42.8
+sram_enable_sym1_pair0   release  1     3       2       1          6.4          522.5      307.1     35.0      96.4
+sram_enable_sym1_pair1   release  1     3       2       1          5.0          479.7      300.6     35.5      99.4
+sram_enable_sym1_pair2   release  1     3       2       1          5.4          521.6      357.4     39.5      71.2
+sram_enable_sym1_pair3   release  1     3       2       1          5.0          531.1      352.6     29.8      72.5
+sram_enable_sym2_single  single   1     3       5       4          197.1        444.7      438.0     16.5      33.0
+sram_enable_sym2_pair0   release  1     3       2       1          6.6          544.4      266.3     33.7      95.3
+sram_enable_sym2_pair1   release  1     3       2       1          5.3          472.2      262.1     29.7      96.5
+sram_enable_sym2_pair2   release  1     3       2       1          8.5          533.5      328.6     30.3      64.7
+sram_enable_sym2_pair3   release  1     3       2       1          5.5          534.9      324.7     33.6      65.3
+sram_write_single        single   1     3       10      8          212.0        494.5      417.2     19.3      94.2
+sram_write_pair0         release  1     2       4       2          8.0          520.6      298.2     39.1      119.0
+sram_write_pair1         release  1     2       4       2          8.0          451.8      337.9     37.8      101.0
+sram_write_pair2         release  1     2       4       2          8.4          511.8      346.3     35.1      94.5
+sram_write_pair3         release  1     2       4       2          8.9          522.9      341.6     44.5      95.8
+=======================  =======  ====  ======  ======  =========  ===========  =========  ========  ========  =======
 
-At one lane the copies buy no timing margin that the design needs. The worst setup path out of any
-copy has 451.8 ps of slack at SS, and the design's worst path, +39.4 ps, lies in the CORDIC. What
-the copies do buy is short, light SRAM control nets. Each address and write bit drives two SRAM
-pins instead of eight, each enable one instead of four, and no copy is farther than 13.1 um from
-an SRAM pin that it drives. In the one-register variant the registers sat together at about (151,
-75) um, below the SRAM row, and reached every SRAM of the row, from x = 25 to 219 um. The
-distances and leaf counts of the release equal those of the channel study of commit ``e8602cf`` to
-the tenth of a micron, so the copies have not moved since. A few sink counts differ by one from that
-study, which we did not trace.
+The hold cells below are those that hold repair inserted behind each register, counted by launching
+register from the cell list of ``scripts/hold_cells.tcl``, run as ``make hold-cells`` runs it but
+without the power figures, on each eco database.
+
+====================  =======  ========
+register              single   release
+====================  =======  ========
+sram_address_*        10       103
+sram_enable_sym1_*    1        13
+sram_enable_sym2_*    2        14
+sram_write_*          0        12
+all SRAM control      13       142
+====================  =======  ========
+
+At one lane the copies buy short, light SRAM control nets and hold margin, and no setup margin
+that the design needs. Each address and write bit drives two SRAM pins instead of eight, and each
+enable one instead of four. No copy is farther than 13.1 um from an SRAM pin that it drives, where
+the single registers sit together at about (148 to 153, 74 to 95) um, below the middle of the
+SRAM row, and reach SRAM pins up to 212.0 um away. Setup out of the registers does not decide
+between the two, since the worst is 428.7 ps for the single address and 451.8 ps for a copy, and
+either is more than 390 ps above the design's worst path. Setup into the registers favours the
+single variant, which reads 328.9 ps into the address where the copies read 190.4 ps. There the
+address mux feeds 8 flops instead of 32. At FF the single registers keep 16.5 ps or more
+of hold out against 29.7 ps for the copies. Hold repair put 13 cells behind the single registers
+against 142 behind the copies, since their wires of about 200 um to the SRAMs already give most of
+the hold delay that the SRAM pins ask for.
+The worst paths of the whole design are +36.7 ps of setup (SS, in a lane's pilot product) and
++10.1 ps of hold (FF, a scan input in ``u_table``) in the variant, against +39.4 ps and +10.1 ps in
+the release (+10.0 ps in sign-off). Neither path passes the SRAM control, so the difference is that of two placements.
 
 Out of the copies, setup is set by hold padding. The SRAM view asks for 50 ps of hold at its
 pins, so every path from a copy to its SRAMs carries a chain of hold cells. A typical path is::
@@ -194,9 +248,9 @@ no single endpoint in sign-off's list, so it was not compared.
 History
 -------
 
-The single-register study (commit ``9c1e14d``) built the design twice at ``LANES = 1`` through
+The first single-register study (at commit ``9c1e14d``) built the design twice at ``LANES = 1`` through
 routing and fill, once as committed and once with a patch to ``cfo_sequencer.sv`` that fed one
-register to all four pairs. The patch lived in a scratch checkout and was never committed. The
+register to all four pairs. That patch lived in a scratch checkout and was never committed. The
 copies cut the SRAM pins per control bit from eight to two and from four to one. At one lane they
 bought no margin that was needed, and they cost slack on the input side, where the address mux
 fed 32 flops instead of 8. That study also found 7 address bits and the write copy of pair 0 in the
@@ -217,6 +271,11 @@ step as it was, the script warned ``The design is placed, but its wires have no 
 gave 421.9 ps into ``sram_address_pair1``. With the extraction read back it gave 181.8 ps, and the
 eco stage on sign-off's parasitics gives 190.4 ps. So the routed slack of both studies rests on no
 wire load at all, and on this path it read 240 ps too much. The release figures above replace it.
+This record first kept that study's ``placed`` and ``routed`` rows as the ``before`` figures,
+noting that only their fanout compared. They are replaced by the ``single`` rows, which were built
+and timed as the release rows were. The old rows read 367.0 ps (placed) and 495.4 ps
+(routed) into ``sram_address_single`` where the rebuilt variant reads 328.9 ps, and 625.5 ps
+(routed) out of ``sram_write_single`` where it reads 494.5 ps.
 The fanout and distance figures of both studies do not depend on timing and stand. The script's
 route stage now reads its extraction back through a SPEF.
 
@@ -226,7 +285,8 @@ Not measured
 Only ``LANES = 1`` was built, so the case for copies of the tone-stream registers at two or four
 lanes rests on the loads seen here. The report times functional mode only, setup at SS and hold at
 FF, so hold at SS, setup at FF, the TT corner and shift mode were not measured per register. The
-one-register variant was not rebuilt, so its slack could not be measured on the release's footing
-and its distance and hold were never read. The whole sign-off was not run for this record. The
+one-register variant went through the eco stage and the clone report only. Sign-off, the views and
+the own checks other than the hold cell count were not run on it, and no check holds its
+floorplan. The whole sign-off was not run for this record. The
 slack of paths into and out of the SRAMs rests on the typical-only SRAM Liberty view and is an
 estimate.

@@ -32,6 +32,8 @@ clones, release         eco             +39.4     0         +10.0      not read 
 netlist workload        eco             not read  not read  not read   not read  not read  not read
 release 1.0             eco             +39.4     0         +10.0      none      0         21,491
 DRC draws, seeds 5-8    eco             not read  not read  not read   not read  0         not read
+DRC draws, seeds 9-24   eco             not read  not read  not read   not read  0         not read
+clones, single          eco             +36.7     0         +10.1      none      0         21,371
 ======================  ==============  ========  ========  =========  ========  ========  ==========
 
 The routed run's overflow is what the global router reported, which was none.
@@ -55,7 +57,10 @@ DRC. The netlist workload row is the cycle table of ``make netlist-workload`` on
 netlist, which reads no layout figure. The release row is the ``--release`` run on a fresh clone
 of commit af798a9 (``release_1_0.rst``), with sign-off's DRC markers in its 85 windows and
 sign-off's cell area plus the SRAMs. The last row is four DRC draws on the same build
-(``drc_draws.rst``), with the markers outside the stock rules as DRC.
+(``drc_draws.rst``), with the markers outside the stock rules as DRC, and the draws of seeds 9
+to 24 are a second row of that kind. The ``clones, single`` row is the one-register variant of the SRAM
+control (``register_clones.rst``), built through the eco stage from commit af798a9 with its patch,
+with the eco stage's own figures, the router's count as DRC and cells plus SRAMs as area.
 
 Records: ``first_placement.rst``, ``own_checks.rst``, ``routed_one_lane.rst``,
 ``register_clones.rst``, ``signoff_whole.rst``, ``clean_signoff.rst``, ``power_sources.rst``,
