@@ -93,6 +93,53 @@ Some points the top must allow for:
   edges (+7.2 ps against the release run's +10.0 ps with the SDC's driver).
 * There is no model of the scan shift mode.
 
+Port delays and their reference register
+-----------------------------------------
+
+Every input and output delay in the two SDC views names a register's clock pin with
+``-reference_pin``. The block's constraints take their port budgets from sign-off's SDC helper
+``at_mean_arrival``, which picks the register whose clock arrival lies nearest the mean arrival of
+that clock over all registers (SRAMs and clock gates left out), the midpoint of early and late
+with the 5% derate. The timer then counts each budget from the moment the clock reaches that
+register, not from the edge at the clock pin. The register stands for the clock's mean insertion
+delay inside the macro. Its name is picked again in every session and changes with each netlist,
+so it means nothing to the baseband. In the views it is::
+
+    set_input_delay 890.0000 -clock [get_clocks {clk_cfg}] -max -add_delay -reference_pin [get_pins {u_axil.w_data_q[5]$_DFFE_PP_/CLK}] [get_ports {axil_wdata[0]}]
+
+Each view picks its own register for each clock, and every delay of that clock names it. The
+arrivals were read in a session that reads the views' input SDC as ``make views`` does, at each
+corner alone, with ``report_arrival`` on the pin and ``mean_clock_arrival``, by a short script
+that is not kept.
+
+========  ======  =======================================================  ======  ==================  ========
+clock     corner  reference pin in the view                                delays  arrival, early and  mean
+                                                                                   late (ps)
+========  ======  =======================================================  ======  ==================  ========
+clk_cfg   SS      ``u_axil.w_data_q[5]$_DFFE_PP_/CLK``                     212     253.8 to 293.7      273.8 ps
+clk_cfg   FF      ``u_axil.ar_address_q[9]$_DFFE_PP_/CLK``                 212     160.8 to 183.9      172.3 ps
+clk_core  SS      ``u_datapath.g_lane[0].u_lane.center[30]$_DFF_P_/CLK``   406     256.1 to 300.4      278.2 ps
+clk_core  FF      ``u_datapath.u_accum.g_entry[0].entry[50]$_DFF_P_/CLK``  406     157.9 to 183.1      170.5 ps
+========  ======  =======================================================  ======  ==================  ========
+
+So the AXI4-Lite delays name ``u_axil.w_data_q[5]`` only in the SS view, and ``u_axil.ar_address_q[9]``
+in the FF view. At each corner the midpoint of the reference register's arrival equals the mean to
+0.01 ps. The views' SDC has no driver on the clock ports, so these means lie 12 to 13 ps (SS) and
+6 ps (FF) below the release run's, which drives each clock port through the SDC's input buffer
+(``clk_cfg`` 286.4 and 178.0 ps, ``clk_core`` 290.4 and 176.6 ps, in the integration notes).
+
+A top that times the macro by its Liberty models needs none of this, because the model's arcs
+count from the clock pins. A top that writes its own budgets at the macro's pins, or times the
+block flat without the block's register names, should read every delay as counted from the
+clock's mean insertion delay at the macro's clock pin. It replaces the reference by the clock edge
+at the macro's pin plus that mean: an input delay grows by the mean and an output delay shrinks by
+it. At SS, with the edge of ``clk_cfg`` at the macro's pin as time 0, the line above means that
+``axil_wdata[0]`` must be stable at the pin 890 + 273.8 = 1,163.8 ps after the edge, and the
+output budget of ``axil_rdata[0]`` leaves the baseband 890 - 273.8 = 616.2 ps before the next edge
+at the pin. The top's own delay from the clock source to the macro's pin comes on top of both. A
+top whose clock driver at the pin is as slow as the SDC's input buffer should take the release
+run's means instead, for example 286.4 ps for ``clk_cfg`` at SS.
+
 Checks
 ------
 
