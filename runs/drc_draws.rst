@@ -124,10 +124,12 @@ seed 21    85       0             45,899           14                          1
 seed 22    85       0             48,606           14                          1,286 s  2
 seed 23    85       0             46,892           12                          1,411 s  0
 seed 24    85       0             46,805           13                          1,358 s  1
+seed 25    85       0             47,295           12                          1,630 s  1
+seed 26    85       0             48,479           14                          1,656 s  0
 =========  =======  ============  ===============  ==========================  =======  ============
 
 Every draw passed its three items, and none found a marker outside the stock rules. The number of
-rules with stock markers moves between 12 and 14 with the windows drawn. Each draw took 1,194 to 1,458 s at two cores.
+rules with stock markers moves between 12 and 14 with the windows drawn. Each draw took 1,194 to 1,656 s at two cores.
 
 ``scripts/drc_windows.py`` now also counts, from the routed DEF, the logic cells (every cell but
 fill, tap and SRAM) whose origin lies in each window, and ``--list`` prints every window never
@@ -160,20 +162,22 @@ the windows apart that the draws take, which is why we added it. Over all draws 
     draw drc_seed22: 85 windows on 85 grid cells, 2 new, 244 so far
     draw drc_seed23: 85 windows on 85 grid cells, 0 new, 244 so far
     draw drc_seed24: 85 windows on 85 grid cells, 1 new, 245 so far
-    drc windows: 245 of 425 covered (57.6%), 180 never checked
-    drc windows: 8 fakeram_256x128, 121 of the 180 never checked and 21 of the 245 checked lie more than half over them
-    drc windows: 19 of the 180 never checked hold logic cells, 234 of the 245 checked
+    draw drc_seed25: 85 windows on 83 grid cells, 1 new, 246 so far
+    draw drc_seed26: 85 windows on 85 grid cells, 0 new, 246 so far
+    drc windows: 246 of 425 covered (57.9%), 179 never checked
+    drc windows: 8 fakeram_256x128, 120 of the 179 never checked and 22 of the 246 checked lie more than half over them
+    drc windows: 18 of the 179 never checked hold logic cells, 235 of the 246 checked
 
-The draws keep to windows with logic in them. Of the 245 windows checked, 234 hold logic cells by
-this count, and of the 180 never checked only 19. The other 11 checked windows may take logic
+The draws keep to windows with logic in them. Of the 246 windows checked, 235 hold logic cells by
+this count, and of the 179 never checked only 18. The other 11 checked windows may take logic
 cells that cross their edges, since a window keeps whole every cell that it touches and the count
 goes by a cell's origin. After the first four draws each draw added 0 to 7 windows.
 
 Windows still unchecked
 -----------------------
 
-After seed 24, 180 windows were never checked. The 80 windows that the count above gave as mostly
-over standard cells include many with fill and taps alone. 161 of the 180 hold no logic cell:
+After seed 26, 179 windows were never checked. The 80 windows that the count above gave as mostly
+over standard cells include many with fill and taps alone. 161 of the 179 hold no logic cell:
 
 * 110 lie more than half over an SRAM, and 20 more partly over one, with fill and taps at the
   SRAM's sides,
@@ -181,7 +185,7 @@ over standard cells include many with fill and taps alone. 161 of the 180 hold n
   which hold fill and taps only,
 * 4 lie in column 0 (x 0 to 9.8 um) and column 14, whose rows hold fill and taps only.
 
-The 19 that hold logic cells are:
+The 18 that hold logic cells are:
 
 ======  ===  ============  ========  ===========  ===============
 column  row  x, y (um)     SRAM (%)  logic cells  fill, tap cells
@@ -193,7 +197,6 @@ column  row  x, y (um)     SRAM (%)  logic cells  fill, tap cells
 8       8    78.0, 76.5    71        60           104
 8       9    78.0, 86.1    71        61           123
 8       11   78.0, 105.2   71        32           212
-8       14   78.0, 133.9   71        2            276
 8       16   78.0, 153.0   55        25           137
 15      0    146.3, 0.0    0         4            2,522
 16      0    156.0, 0.0    0         1            2,545
@@ -207,19 +210,19 @@ column  row  x, y (um)     SRAM (%)  logic cells  fill, tap cells
 24      2    234.1, 19.1   0         18           2,455
 ======  ===  ============  ========  ===========  ===============
 
-Ten of them lie in columns 8 and 16, where an SRAM covers 55 to 71% of the window and the rest
-holds 2 to 69 logic cells at the SRAM's side. Six lie at the south edge (row 0 and two windows
+Nine of them lie in columns 8 and 16, where an SRAM covers 55 to 71% of the window and the rest
+holds 25 to 69 logic cells at the SRAM's side. Six lie at the south edge (row 0 and two windows
 near it) with 1 to 18 logic cells. Two (3/7 and 6/3) hold 29 and 34 logic cells in the logic below
 the SRAM row, and one (22/9) holds 46 beside an SRAM of pair 3.
 
 The stop rule for these draws was every window with standard cells checked, or seeds 9 to 32,
-whichever came first. Neither was reached. We stopped after seed 24 on time, so seeds 25 to
+whichever came first. Neither was reached. We stopped after seed 26 on time, so seeds 27 to
 32 were not drawn. With 0 to 7 new windows a draw, and most of them in the windows above, the
-remaining 19 logic windows would take many more draws, and the 161 fill-only windows are not
+remaining 18 logic windows would take many more draws, and the 161 fill-only windows are not
 drawn at all.
 
 Not checked
 -----------
 
-The 180 windows above. The SRAMs are black boxes with their LEF pins only, so nothing inside them
+The 179 windows above. The SRAMs are black boxes with their LEF pins only, so nothing inside them
 and no spacing to their layout was checked.

@@ -32,7 +32,7 @@ clones, release         eco             +39.4     0         +10.0      not read 
 netlist workload        eco             not read  not read  not read   not read  not read  not read
 release 1.0             eco             +39.4     0         +10.0      none      0         21,491
 DRC draws, seeds 5-8    eco             not read  not read  not read   not read  0         not read
-DRC draws, seeds 9-24   eco             not read  not read  not read   not read  0         not read
+DRC draws, seeds 9-26   eco             not read  not read  not read   not read  0         not read
 clones, single          eco             +36.7     0         +10.1      none      0         21,371
 ======================  ==============  ========  ========  =========  ========  ========  ==========
 
@@ -58,7 +58,7 @@ netlist, which reads no layout figure. The release row is the ``--release`` run 
 of commit af798a9 (``release_1_0.rst``), with sign-off's DRC markers in its 85 windows and
 sign-off's cell area plus the SRAMs. The last row is four DRC draws on the same build
 (``drc_draws.rst``), with the markers outside the stock rules as DRC, and the draws of seeds 9
-to 24 are a second row of that kind. The ``clones, single`` row is the one-register variant of the SRAM
+to 26 are a second row of that kind. The ``clones, single`` row is the one-register variant of the SRAM
 control (``register_clones.rst``), built through the eco stage from commit af798a9 with its patch,
 with the eco stage's own figures, the router's count as DRC and cells plus SRAMs as area.
 
