@@ -5,11 +5,13 @@
 DESIGN ?= anianiau_cfo
 ifeq ($(DESIGN),anianiau_cfo)
 DESIGN_FILE := design.json
+FEED_POINT_FILE := signoff/power_sources.toml
 OUT := build
 LANES ?= 1
 SYNTH_PARAMETERS := LANES=$(LANES)
 else ifeq ($(DESIGN),anianiau_cfo_l2)
 DESIGN_FILE := design_l2.json
+FEED_POINT_FILE := signoff/power_sources_l2.toml
 OUT := build/anianiau_cfo_l2
 LANES := 2
 SYNTH_PARAMETERS :=
@@ -137,12 +139,12 @@ FEED_POINTS := $(OUT)/checks/power_sources
 
 power-sources: $(BUILD)/floorplan/$(TOP).def
 	mkdir -p $(dir $(FEED_POINTS))
-	POWER_SOURCES=signoff/power_sources.toml $(LAYOUT) flow/power_sources.tcl > $(FEED_POINTS).log 2>&1 || { grep -E "^(Error|\[ERROR)" $(FEED_POINTS).log; exit 1; }
+	POWER_SOURCES=$(FEED_POINT_FILE) $(LAYOUT) flow/power_sources.tcl > $(FEED_POINTS).log 2>&1 || { grep -E "^(Error|\[ERROR)" $(FEED_POINTS).log; exit 1; }
 	grep -E "feed points$$" $(FEED_POINTS).log
 
 # The committed feed points against the current floorplan's. An edited copy
 # given as POWER_SOURCES_REF shows the check failing.
-POWER_SOURCES_REF ?= signoff/power_sources.toml
+POWER_SOURCES_REF ?= $(FEED_POINT_FILE)
 check-power-sources: $(BUILD)/floorplan/$(TOP).def
 	mkdir -p $(dir $(FEED_POINTS))
 	rm -f $(FEED_POINTS).toml

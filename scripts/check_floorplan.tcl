@@ -1,6 +1,6 @@
 # Holds a placed stage to the floorplan and scan targets (make check-floorplan CHECK_STAGE=place)
-# Checked: starting utilization, keep-outs, taps, pin edges, SRAM placement and
-# orientation, scan chains and routing layers. Every miss is listed, and any
+# Checked: starting utilization, keep-outs, unit fences, taps, pin edges, SRAM
+# placement and orientation, scan chains and routing layers. Every miss is listed, and any
 # miss, or a file or figure that can't be read, ends the run with an error.
 
 source flow/setup.tcl
@@ -171,6 +171,54 @@ foreach antenna {0 1 2 3} {
   if {$copies != 11} {
     fail "pair $antenna has $copies SRAM control registers, not 11"
   }
+}
+
+# Unit fences
+# At two lanes the floorplan fences the lanes, the coefficient unit, the sums,
+# the estimate sets and each channel's registers for global placement, and
+# the place stage takes the fences away. At every stage nearly all of each
+# fence's cells must still stand in it.
+set fence_share 0.95
+set fence_slack 5.0
+set in [open $flow_dir/floorplan/$top.def]
+set def_text [read $in]
+close $in
+set fences {}
+foreach {match name x0 y0 x1 y1} [regexp -all -inline -line {^\s*- (fence_\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;$} $def_text] {
+  dict set fences $name [list $x0 $y0 $x1 $y1]
+}
+set expected_fences [expr {$lanes == 2 ? 9 : 0}]
+if {[dict size $fences] != $expected_fences} {
+  fail "the floorplan has [dict size $fences] unit fences, not $expected_fences"
+}
+set slack_dbu [expr {round($fence_slack * [$block getDefUnits])}]
+set groups_text [string range $def_text [string first "\nGROUPS " $def_text] end]
+foreach {match name members} [regexp -all -inline {\n\s*- (fence_\S+)\s+([^+]*)\+ REGION} $groups_text] {
+  lassign [dict get $fences $name] x0 y0 x1 y1
+  set inside 0
+  set found 0
+  foreach member $members {
+    set inst [$block findInst $member]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $member]]
+    }
+    if {$inst eq "NULL"} continue
+    incr found
+    lassign [$inst getLocation] x y
+    if {$x >= $x0 - $slack_dbu && $x <= $x1 + $slack_dbu && $y >= $y0 - $slack_dbu && $y <= $y1 + $slack_dbu} {
+      incr inside
+    }
+  }
+  if {$found < $fence_share * [llength $members]} {
+    fail "$name: only $found of [llength $members] cells are still in the design"
+  } elseif {$inside < $fence_share * $found} {
+    fail [format "%s: %d of %d cells within %.0f um of the fence, fewer than %.0f%%" $name $inside $found $fence_slack [expr {100 * $fence_share}]]
+  }
+  puts [format "fence %s: %d of %d cells within %.0f um of it" $name $inside $found $fence_slack]
+  dict unset fences $name
+}
+if {[dict size $fences] > 0} {
+  fail "fences without a group of cells: [dict keys $fences]"
 }
 
 # Taps

@@ -53,11 +53,14 @@ set check [dict get {SS setup FF hold} $corner]
 
 # Register groups, as regular expressions on the flat instance name. The
 # _single names are those of the one-register variant that the clone record
-# compares against.
+# compares against. The coefficient unit's four flags (strip_ltf_neg,
+# strip_psign, product_pilot, product_first) are the last stages of their
+# delay lines.
 set groups {
   sram_control {^(u_cfo\.)?u_sequencer\.sram_(enable_sym[12]|write|address)_(pair[0-3]|single)(\\?\[[0-9]+\\?\])?\$}
   canceller_cfo {^(u_cfo\.)?u_datapath\.u_estimates\.g_user\\?\[[0-9]+\\?\]\.cancel_cfo\\?\[[0-9]+\\?\]\$}
   tone_stream {^(u_cfo\.)?u_sequencer\.ln_[a-z_]+(\\?\[[0-9]+\\?\])?\$}
+  coeff_flags {^(u_cfo\.)?u_datapath\.u_coeff\.(strip_delay_(ltf_neg|psign)\\?\[6\\?\]|product_delay_(pilot|first)\\?\[7\\?\])\$}
 }
 
 # Buffers, inverters and hold cells are walked through to the leaf sinks
@@ -164,7 +167,7 @@ proc format_slack {name slack} {
 proc register_of {group name} {
   regsub {\$.*$} $name {} name
   regsub {\\?\[[0-9]+\\?\]$} $name {} name
-  regsub {^(u_cfo\.)?(u_sequencer|u_datapath\.u_estimates)\.} $name {} name
+  regsub {^(u_cfo\.)?(u_sequencer|u_datapath\.u_estimates|u_datapath\.u_coeff)\.} $name {} name
   if {$group eq "canceller_cfo"} {
     regsub {g_user\\?\[[0-9]+\\?\]} $name {g_user[*]} name
   }
