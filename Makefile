@@ -1,18 +1,21 @@
 # Anianiau-CFO build. Tool commands come from tools/tools.mk (see tools/README.rst).
 
 # DESIGN selects release 1.0 (anianiau_cfo, one lane) or the two-lane
-# derivative (anianiau_cfo_l2), which builds in a folder of its own.
+# derivative (anianiau_cfo_l2), which builds in a folder of its own. The
+# derivative's flat netlist names every cell under its top's instance u_cfo.
 DESIGN ?= anianiau_cfo
 ifeq ($(DESIGN),anianiau_cfo)
 DESIGN_FILE := design.json
 FEED_POINT_FILE := signoff/power_sources.toml
 OUT := build
+NETLIST_PREFIX :=
 LANES ?= 1
 SYNTH_PARAMETERS := LANES=$(LANES)
 else ifeq ($(DESIGN),anianiau_cfo_l2)
 DESIGN_FILE := design_l2.json
 FEED_POINT_FILE := signoff/power_sources_l2.toml
 OUT := build/anianiau_cfo_l2
+NETLIST_PREFIX := u_cfo.
 LANES := 2
 SYNTH_PARAMETERS :=
 else

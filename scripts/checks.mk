@@ -11,7 +11,7 @@ CELL_LIBERTY = $(foreach vt,LVT SLVT,$(foreach group,INVBUF SIMPLE AO OA SEQ,$(w
 SRAM_MODEL := tb/models/fakeram_256x128.sv
 
 # A fault can be planted in a copy of the netlist or chain list under
-# build/checks/ and given here, e.g. CHECK_NETLIST=build/checks/faults/cut.v.
+# $(OUT)/checks/ and given here, e.g. CHECK_NETLIST=build/checks/faults/cut.v.
 CHECK_NETLIST ?= $(CHECKS)/$(TOP).v
 SCAN_CHAINS ?= $(BUILD)/cts/scan_chains.txt
 
@@ -28,7 +28,7 @@ $(CHECKS)/cells.v: $(CHECK_NETLIST) scripts/liberty_models.py
 # Scan shift through every chain
 check-scan: $(CHECK_NETLIST) $(CHECKS)/cells.v $(SCAN_CHAINS) scripts/scan_bench.py
 	mkdir -p $(CHECKS)/scan
-	python3 scripts/scan_bench.py --chains $(SCAN_CHAINS) --netlist $(CHECK_NETLIST) --output $(CHECKS)/scan/scan_tb.sv
+	python3 scripts/scan_bench.py --top $(TOP) --chains $(SCAN_CHAINS) --netlist $(CHECK_NETLIST) --output $(CHECKS)/scan/scan_tb.sv
 	cd $(CHECKS)/scan && $(SIMULATE) $(abspath $(CHECKS)/cells.v $(SRAM_MODEL) $(CHECK_NETLIST)) scan_tb.sv \
 	  --top scan_tb > scan.log 2>&1; status=$$?; \
 	  grep -E "^(chain|SCAN FAIL|scan check)" scan.log | tail -40; \
@@ -37,7 +37,7 @@ check-scan: $(CHECK_NETLIST) $(CHECKS)/cells.v $(SCAN_CHAINS) scripts/scan_bench
 # Control outputs known after the resets
 check-four-state: $(CHECK_NETLIST) $(CHECKS)/cells.v scripts/four_state_tb.sv
 	mkdir -p $(CHECKS)/four_state
-	cd $(CHECKS)/four_state && $(SIMULATE) $(abspath $(CHECKS)/cells.v $(SRAM_MODEL) $(CHECK_NETLIST) scripts/four_state_tb.sv) \
+	cd $(CHECKS)/four_state && $(SIMULATE) -DDUT_MODULE=$(TOP) $(abspath $(CHECKS)/cells.v $(SRAM_MODEL) $(CHECK_NETLIST) scripts/four_state_tb.sv) \
 	  --top four_state_tb > four_state.log 2>&1; status=$$?; \
 	  grep -E "^(four-state|FOUR-STATE FAIL)" four_state.log | tail -30; \
 	  test $$status -eq 0 && grep -q "^four-state check:" four_state.log || { echo "check-four-state: FAIL, see $(CHECKS)/four_state/four_state.log"; exit 1; }
@@ -97,11 +97,14 @@ check-utilization: $(ROUTED) $(BUILD)/floorplan/$(TOP).odb scripts/check_outline
 # netlist. A fault run gives its own WORKLOAD_DIR and WORKLOAD_TABLE to keep the real ones.
 WORKLOAD_DIR ?= $(CHECKS)/workload
 WORKLOAD_TABLE ?= $(CHECKS)/workload_cycles.txt
+# The probe's copy binds to the design's top and names its cells with the
+# netlist's prefix.
 netlist-workload: $(CHECK_NETLIST) $(CHECKS)/cells.v tb/anianiau_cfo_tb.sv $(SRAM_MODEL) \
   scripts/loop_probe.sv scripts/workload_cycles.py
 	mkdir -p $(WORKLOAD_DIR)
-	$(VERILATE) --top-module anianiau_cfo_tb --Mdir $(WORKLOAD_DIR)/obj \
-	  $(CHECKS)/cells.v $(SRAM_MODEL) $(CHECK_NETLIST) tb/anianiau_cfo_tb.sv scripts/loop_probe.sv \
+	sed -e 's/^bind anianiau_cfo /bind $(TOP) /' -e 's/\\u_/\\$(NETLIST_PREFIX)u_/g' scripts/loop_probe.sv > $(WORKLOAD_DIR)/loop_probe.sv
+	$(VERILATE) $(addprefix -D,$(BENCH_DEFINES)) --top-module anianiau_cfo_tb --Mdir $(WORKLOAD_DIR)/obj \
+	  $(CHECKS)/cells.v $(SRAM_MODEL) $(CHECK_NETLIST) tb/anianiau_cfo_tb.sv $(WORKLOAD_DIR)/loop_probe.sv \
 	  > $(WORKLOAD_DIR)/build.log 2>&1 || \
 	  { tail -20 $(WORKLOAD_DIR)/build.log; echo "netlist-workload: FAIL, build"; exit 1; }
 	$(WORKLOAD_DIR)/obj/Vanianiau_cfo_tb +test=workload $(VERILATED_ARGS) > $(WORKLOAD_DIR)/workload.log 2>&1; status=$$?; \

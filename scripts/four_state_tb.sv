@@ -1,4 +1,7 @@
 // Control outputs of the netlist after both resets at their minimum lengths, from an unknown state
+`ifndef DUT_MODULE
+`define DUT_MODULE anianiau_cfo
+`endif
 `timescale 1ns/1ps
 module four_state_tb;
 
@@ -47,7 +50,7 @@ module four_state_tb;
   logic [15:0] scan_in = '0;
   logic [15:0] scan_out;
 
-  anianiau_cfo dut (.*);
+  `DUT_MODULE dut (.*);
 
   // Clocks
   // clk_cfg toggles on every rising edge of clk_core, so both rise in one time step.

@@ -20,7 +20,7 @@ module scan_tb;
   logic [CHAINS-1:0] pattern [SHIFTS];
   int unsigned errors = 0;
 
-  anianiau_cfo dut (
+  {top} dut (
     .clk_core (clk),
     .clk_cfg (clk),
     .rst_core_n (1'b1),
@@ -133,6 +133,7 @@ def read_chains(path):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--top", default="anianiau_cfo")
     parser.add_argument("--chains", required=True)
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--output", required=True)
@@ -164,7 +165,7 @@ def main():
     lengths = [chain["length"] for chain in chains]
     with open(arguments.output, "w") as out:
         out.write(BENCH_HEAD.format(chains=arguments.chains, count=len(chains), longest=max(lengths),
-                                    lengths=", ".join(map(str, lengths))))
+                                    lengths=", ".join(map(str, lengths)), top=arguments.top))
         for index, chain in enumerate(chains):
             for position, name in enumerate(chain["flops"]):
                 out.write('    expect_flop(%d, %d, dut.\\%s .QN, "%s");\n' % (index, position, name, name))
