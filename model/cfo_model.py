@@ -295,7 +295,12 @@ class PassResult:
     pilot_sum: list
 
 
-def run_pass(rounded, tone_map, table, lanes, eps, tones, users, taps):
+def antenna_groups(lanes):
+    """Antenna groups in accumulation order: group g holds antennas g*LANES to g*LANES+LANES-1."""
+    return [list(range(g, g + lanes)) for g in range(0, ANTENNAS, lanes)]
+
+
+def run_pass(rounded, tone_map, table, groups, eps, tones, users, taps):
     count = table.count
     conj_sum = [[0, 0] for _ in range(count)]
     pilot_sum = [[0, 0] for _ in range(count)]
@@ -339,10 +344,10 @@ def run_pass(rounded, tone_map, table, lanes, eps, tones, users, taps):
             last_pilot[u] = stripped
 
         # accumulate by antenna group
-        for g in range(0, ANTENNAS, lanes):
+        for members in groups:
             for acc, products in ((conj_sum[u], conj), (pilot_sum[u], pilot)):
                 for part in range(2):
-                    group = sum(products[a][part] for a in range(g, g + lanes))
+                    group = sum(products[a][part] for a in members)
                     acc[part] = sat(acc[part] + group, ACC_BITS)
 
     cfo = []
@@ -355,13 +360,15 @@ def run_pass(rounded, tone_map, table, lanes, eps, tones, users, taps):
     return PassResult(cfo, timing, conj_sum, pilot_sum)
 
 
-def estimate(samples, tone_map, table, lanes, reach=NEIGHBOUR_REACH):
+def estimate(samples, tone_map, table, lanes, reach=NEIGHBOUR_REACH, groups=None):
     """Run the three passes on the captured samples and return the result of every pass.
 
-    A smaller reach shows what a case gains from its farthest neighbour tones.
+    A smaller reach shows what a case gains from its farthest neighbour tones, and groups other
+    than those of the specification show which accumulation orders a case tells apart.
     """
     if lanes not in (1, 2, 4):
         raise ValueError(f"LANES must be 1, 2 or 4, not {lanes}")
+    groups = groups or antenna_groups(lanes)
     rounded = [[[(sat(rnd(i, 4), TONE_SAMPLE_BITS), sat(rnd(q, 4), TONE_SAMPLE_BITS))
                  for i, q in antenna] for antenna in symbol] for symbol in samples]
     tones, users = used_tones(tone_map, table)
@@ -370,7 +377,7 @@ def estimate(samples, tone_map, table, lanes, reach=NEIGHBOUR_REACH):
     results = []
     eps = [0] * table.count
     for _ in range(PASSES):
-        result = run_pass(rounded, tone_map, table, lanes, eps, tones, users, taps)
+        result = run_pass(rounded, tone_map, table, groups, eps, tones, users, taps)
         results.append(result)
         eps = result.cfo
     return results
