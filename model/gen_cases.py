@@ -12,7 +12,7 @@ import numpy as np
 import cfo_model as model
 
 HERE = os.path.dirname(os.path.abspath(__file__))
-DEFAULT_OUT = os.path.join(HERE, os.pardir, "tests", "cases")
+CASES = os.path.join(HERE, os.pardir, "tests", "cases")
 
 # 4x HE-LTF with the 3.2 us guard interval of a trigger-based PPDU
 FFT_PERIOD_US = 12.8
@@ -348,6 +348,10 @@ def case_list():
              "and comes back to a small vector", 42, ru996(), craft=craft_pilot_saturation),
         Case("ru26_spaced", "37 users of 26 tones at tones 13 + 27u to 38 + 27u, each after one "
              "tone with a nonzero LTF value that no user holds", 43, spaced_ru26()),
+        Case("saturate_order", "one 996-tone user whose conjugate and pilot sums reach 2^23 - 1 "
+             "with products of mixed signs on the four antennas and come back, so that every "
+             "order of antenna groups gives its own result", 44, ru996(), psign=0,
+             craft=craft_lane_order),
     ]
     return cases
 
@@ -420,6 +424,52 @@ def craft_negative_saturation(samples, tone_map, table):
             set_tone(samples, 0, a, k, (sign * x1[0], sign * x1[1]))
             set_tone(samples, 1, a, k, (sign * second_sign * x2[0], sign * second_sign * x2[1]))
             slot += 1
+
+
+def craft_lane_order(samples, tone_map, table):
+    """The conjugate sum climbs on both components to 4,000 below 2^23 - 1, and then one tone
+    adds +P, -P, +P, -P (P = 8,184) to the real part and +P, +P, -P, -P to the imaginary part on
+    antennas 0 to 3. Each order of antenna groups saturates a different set of these, and the sum
+    comes back down by the climb, so the differences decide the angle. The pilot sum then follows
+    the same kind of path on its real part, with +Q, -Q, +Q, -Q (Q = 16,368) at 8,191 below the
+    bound, and ends with a quarter turn that puts 65,472 on its imaginary part."""
+    u = 0
+    used = [k for k in range(table.first[u], table.last[u] + 1) if tone_map[k] != 0]
+    second_sign = -1 if table.psign[u] else 1
+    full = 2047
+
+    # conjugate path as (b, x1.i, x1.q) a antenna, with x2 = (b, 0): rnd(x1.i * b, 9) adds to the
+    # real part and rnd(-x1.q * b, 9) to the imaginary part
+    climb = [(full, full, -full)] * model.ANTENNAS
+    fine = [(512, v, -v) for v in (2047, 2047, 97, 0)]
+    mixed = [(full, full * re, -full * im) for re, im in ((1, 1), (-1, 1), (1, -1), (-1, -1))]
+    descend = [(full, -full, full)] * model.ANTENNAS
+    conjugate_tones = [climb] * 256 + [fine, mixed] + [descend] * 256
+
+    # pilot path as the turn of x2 on each antenna from the pilot tone before, with x1 = 0
+    pilot_turns = [[0] * model.ANTENNAS] * 128 + [[0, 180, 0, 180]] + [[180] * model.ANTENNAS] * 128
+    pilot_turns += [[90] * model.ANTENNAS]
+    assert len(conjugate_tones) + 1 + len(pilot_turns) <= len(used)
+
+    samples[:, :, :] = 0
+    for k in range(table.first[u], table.last[u] + 1):
+        table.pilot[k] = False
+    for k, antennas in zip(used, conjugate_tones):
+        sign = tone_map[k]
+        for a, (b, first_i, first_q) in enumerate(antennas):
+            set_tone(samples, 0, a, k, (sign * first_i, sign * first_q))
+            set_tone(samples, 1, a, k, (sign * second_sign * b, 0))
+
+    pilots = used[len(conjugate_tones):len(conjugate_tones) + 1 + len(pilot_turns)]
+    values = [(full, full)] * model.ANTENNAS
+    for n, k in enumerate(pilots):
+        if n > 0:
+            values = [{0: (x, y), 90: (-y, x), 180: (-x, -y)}[turn]
+                      for (x, y), turn in zip(values, pilot_turns[n - 1])]
+        table.pilot[k] = True
+        sign = tone_map[k] * second_sign
+        for a, (x, y) in enumerate(values):
+            set_tone(samples, 1, a, k, (sign * x, sign * y))
 
 
 def refuse(table, refusal):
@@ -553,6 +603,35 @@ def reach_check(cases, built):
     return outcome.results[-1][0], passes[-1].cfo[-1]
 
 
+# Accumulation orders that saturate_order tells apart, as antenna groups in order
+ORDERS = [
+    ("one lane", [[0], [1], [2], [3]]),
+    ("two lanes", [[0, 1], [2, 3]]),
+    ("two lanes, 0+2 then 1+3", [[0, 2], [1, 3]]),
+    ("one lane, antenna 3 first", [[3], [2], [1], [0]]),
+]
+
+
+def case_folder(lanes):
+    """The one-lane set stands in tests/cases, every other lane count in a folder below it."""
+    folder = {1: [], 2: ["two_lane"], 4: ["four_lane"]}[lanes]
+    return os.path.join(CASES, *folder)
+
+
+def order_check(cases, built):
+    """Final sums and estimates of saturate_order in each order of ORDERS."""
+    n = next(n for n, case in enumerate(cases) if case.name == "saturate_order")
+    case_file = built[n][0]
+    configuration = committed(case_file)
+    samples = model.unpack_beats(case_file.beats)
+    rows = []
+    for label, groups in ORDERS:
+        last = model.estimate(samples, configuration.tone_map, configuration.active,
+                              len(groups[0]), groups=groups)[-1]
+        rows.append((label, last.conj_sum[0], last.pilot_sum[0], last.cfo[0], last.timing[0]))
+    return rows
+
+
 READINGS = """\
 Readings of the specification
 -----------------------------
@@ -579,7 +658,7 @@ The model takes these readings where the text leaves a choice.
 """
 
 
-def readme(cases, built, lanes, grouping, dc_check, reach_check):
+def readme(cases, built, lanes, grouping, dc_check, reach_check, order_check):
     wide_cfo = " and ".join(f"``{case.name}``" for case in cases if case.cfo_limit > 0.2)
     lines = [
         ".. Generated by model/gen_cases.py from the reference model; do not edit.",
@@ -689,6 +768,41 @@ def readme(cases, built, lanes, grouping, dc_check, reach_check):
         "three cases is in the table below, because their samples no longer follow the signal "
         "model.",
         "",
+    ]
+    if lanes != 1:
+        negative = next(outcome for case, (_, outcome, _) in zip(cases, built)
+                        if case.name == "saturate_negative")
+        conj_sum = negative.passes[-1].conj_sum[0]
+        lines += [
+            f"At LANES = {lanes} the conjugate sum of ``saturate_negative`` ends at "
+            f"({conj_sum[0]}, {conj_sum[1]}) instead.",
+            "",
+        ]
+    lines += [
+        "A fourth case, ``saturate_order``, also overwrites its samples and is left out of the "
+        "table below. Its conjugate sum climbs to 4,000 below the 24-bit limit on both "
+        "components, and one tone then gives the four antennas products of mixed signs: +P, -P, "
+        "+P, -P on the real part and +P, +P, -P, -P on the imaginary part (P = 8,184). Each "
+        "order of antenna groups saturates a different set of these products, and the sum then "
+        "comes down by as much as it climbed, so the difference decides the CFO. The pilot sum "
+        "takes the same kind of path on its real part with +Q, -Q, +Q, -Q (Q = 16,368) at 8,191 "
+        "below the limit, and ends with 65,472 on its imaginary part, so the timing differs too. "
+        "The table gives the model's final sums and estimates for the orders of one lane and two "
+        "lanes, and for two orders that the specification does not allow: two lanes that add "
+        "antennas 0+2 and then 1+3, and one lane that takes antenna 3 first. The case file holds "
+        "the results for the LANES value in its header, so a bench that reads the case set of "
+        "another lane count fails on this case.",
+        "",
+        "=========================  ==================  ==================  ======  ======",
+        "order                      conjugate sum       pilot sum           CFO     timing",
+        "=========================  ==================  ==================  ======  ======",
+    ]
+    for label, conj_sum, pilot_sum, cfo, timing in order_check:
+        lines.append(f"{label:<25}  {conj_sum[0]:>8} {conj_sum[1]:>8}   {pilot_sum[0]:>8} "
+                     f"{pilot_sum[1]:>8}   {cfo:>6}  {timing:>6}")
+    lines += [
+        "=========================  ==================  ==================  ======  ======",
+        "",
         "Estimation error",
         "----------------",
         "",
@@ -735,7 +849,8 @@ def main(argv=None):
     global LEAKAGE_REACH
     parser = argparse.ArgumentParser(description="generate the testbench cases")
     parser.add_argument("--lanes", type=int, default=1, choices=(1, 2, 4))
-    parser.add_argument("--out", default=DEFAULT_OUT)
+    parser.add_argument("--out", help="folder of the set (default tests/cases for one lane, "
+                        "tests/cases/two_lane for two, tests/cases/four_lane for four)")
     parser.add_argument("--leakage-reach", type=int, default=LEAKAGE_REACH,
                         help="tones on either side that each user leaks into")
     parser.add_argument("--errors", action="store_true",
@@ -753,17 +868,18 @@ def main(argv=None):
         print("case                pass 1    pass 2    pass 3    timing")
         print("\n".join(error_rows(cases, built)))
         return 0
-    os.makedirs(args.out, exist_ok=True)
+    out = args.out or case_folder(args.lanes)
+    os.makedirs(out, exist_ok=True)
     for n, (case_file, _, _) in enumerate(built):
-        with open(os.path.join(args.out, f"case_{n:02d}.hex"), "w") as handle:
+        with open(os.path.join(out, f"case_{n:02d}.hex"), "w") as handle:
             handle.write(case_file.text())
-    with open(os.path.join(args.out, "index.hex"), "w") as handle:
+    with open(os.path.join(out, "index.hex"), "w") as handle:
         handle.write(f"{len(cases):02x}\n" + "".join(f"{n:02x}\n" for n in range(len(cases))))
     saturating = next(case for case in cases if case.name == "ru996_saturate")
     grouping = {lanes: build(saturating, lanes)[1].results[0] for lanes in (1, 2, 4)}
-    with open(os.path.join(args.out, "README.rst"), "w") as handle:
+    with open(os.path.join(out, "README.rst"), "w") as handle:
         handle.write(readme(cases, built, args.lanes, grouping, dc_check(cases, built),
-                            reach_check(cases, built)))
+                            reach_check(cases, built), order_check(cases, built)))
     return 0
 
 

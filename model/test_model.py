@@ -12,7 +12,8 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import cfo_model as model  # noqa: E402
 import gen_cases  # noqa: E402
 
-CASES = os.path.join(os.path.dirname(os.path.abspath(__file__)), os.pardir, "tests", "cases")
+CASES = gen_cases.case_folder(1)
+TWO_LANE_CASES = gen_cases.case_folder(2)
 
 # Tables as listed in the specification (Estimation, Tables)
 SPEC_A = [8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1, 1, 0]
@@ -282,30 +283,64 @@ def test_tone_map_write_clears_map_valid():
     assert configuration.tone_map[:4] == [0, 1, -1, 0]
 
 
+def read_case(folder, number):
+    with open(os.path.join(folder, f"case_{number:02d}.hex")) as handle:
+        return model.CaseFile.parse(handle.read())
+
+
 def test_committed_cases_are_current():
-    with tempfile.TemporaryDirectory() as folder:
-        with open(os.path.join(CASES, "case_00.hex")) as handle:
-            lanes = model.CaseFile.parse(handle.read()).lanes
-        gen_cases.main(["--lanes", str(lanes), "--out", folder])
-        names = sorted(os.listdir(folder))
-        assert names == sorted(n for n in os.listdir(CASES) if n.endswith((".hex", ".rst")))
-        for name in names:
-            with open(os.path.join(folder, name)) as fresh, open(os.path.join(CASES, name)) as kept:
-                assert fresh.read() == kept.read(), name
+    for folder in (CASES, TWO_LANE_CASES):
+        lanes = read_case(folder, 0).lanes
+        with tempfile.TemporaryDirectory() as fresh_folder:
+            gen_cases.main(["--lanes", str(lanes), "--out", fresh_folder])
+            names = sorted(os.listdir(fresh_folder))
+            assert names == sorted(n for n in os.listdir(folder) if n.endswith((".hex", ".rst")))
+            for name in names:
+                with open(os.path.join(fresh_folder, name)) as fresh, \
+                        open(os.path.join(folder, name)) as kept:
+                    assert fresh.read() == kept.read(), (folder, name)
 
 
 def test_case_files_format():
-    with open(os.path.join(CASES, "index.hex")) as handle:
-        index = [int(line, 16) for line in handle.read().split()]
-    assert index[0] == len(index) - 1
-    for number in index[1:]:
-        with open(os.path.join(CASES, f"case_{number:02d}.hex")) as handle:
-            lines = handle.read().split("\n")
-        assert lines[-1] == "" and len(lines) == model.CASE_WORDS + 1
-        assert all(len(line) == 32 and int(line, 16) >= 0 for line in lines[:-1])
-        header = int(lines[0], 16)
-        assert header >> 64 == 0
-        assert (header >> 16) & 0xFFFF <= model.MAX_WRITES
+    for folder, lanes in ((CASES, 1), (TWO_LANE_CASES, 2)):
+        with open(os.path.join(folder, "index.hex")) as handle:
+            index = [int(line, 16) for line in handle.read().split()]
+        assert index[0] == len(index) - 1
+        for number in index[1:]:
+            with open(os.path.join(folder, f"case_{number:02d}.hex")) as handle:
+                lines = handle.read().split("\n")
+            assert lines[-1] == "" and len(lines) == model.CASE_WORDS + 1
+            assert all(len(line) == 32 and int(line, 16) >= 0 for line in lines[:-1])
+            header = int(lines[0], 16)
+            assert header >> 64 == 0
+            assert (header >> 8) & 7 == lanes, (folder, number)
+            assert (header >> 16) & 0xFFFF <= model.MAX_WRITES
+
+
+def test_lane_sets_share_their_stimulus():
+    names = [case.name for case in gen_cases.case_list()]
+    for number in range(len(names)):
+        one, two = read_case(CASES, number), read_case(TWO_LANE_CASES, number)
+        assert (one.writes, one.beats, one.flags) == (two.writes, two.beats, two.flags), number
+    differing = [names[n] for n in range(len(names))
+                 if read_case(CASES, n).results != read_case(TWO_LANE_CASES, n).results]
+    assert differing == ["ru996_saturate", "saturate_negative", "saturate_order"]
+
+
+def test_order_case_tells_every_order_apart():
+    number = [case.name for case in gen_cases.case_list()].index("saturate_order")
+    case = read_case(CASES, number)
+    configuration = gen_cases.committed(case)
+    samples = model.unpack_beats(case.beats)
+    results = set()
+    for _, groups in gen_cases.ORDERS + [("four lanes", [[0, 1, 2, 3]])]:
+        last = model.estimate(samples, configuration.tone_map, configuration.active, 1,
+                              groups=groups)[-1]
+        results.add((last.cfo[0], last.timing[0]))
+    # antenna 3 first and four lanes agree, since neither reaches the bound on the mixed tone
+    assert len(results) == len(gen_cases.ORDERS)
+    assert read_case(CASES, number).results != read_case(TWO_LANE_CASES, number).results
+    assert read_case(CASES, number).results[0][1] != read_case(TWO_LANE_CASES, number).results[0][1]
 
 
 def test_case_check_finds_a_wrong_result():
