@@ -100,3 +100,14 @@ name = "axil_*"
 modes = ["shift"]
 input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
+
+# Faults of the accumulation order: case saturate_order with the results of the two-lane set, and
+# the antenna groups of every tone taken in reverse order
+[[fault]]
+name = "two_lane_results"
+build = "tests/faults/other_lane_results.sh case_20.hex tests/cases tests/cases/two_lane"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/antenna_order_reversed.patch"
+fails = "bench"

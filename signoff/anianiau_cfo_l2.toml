@@ -78,3 +78,14 @@ name = "axil_*"
 modes = ["shift"]
 input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
+
+# Faults of the accumulation order: case saturate_order with the results of the one-lane set, and
+# lanes that sum antennas 0+2 and 1+3
+[[fault]]
+name = "one_lane_results"
+build = "tests/faults/other_lane_results.sh case_20.hex tests/cases/two_lane tests/cases"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/lane_pairs_swapped.patch"
+fails = "bench"
