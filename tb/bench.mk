@@ -4,7 +4,8 @@ include tools/random_start.mk
 
 .PHONY: bench-random bench-lane
 
-BENCH_RANDOM := build/bench_random
+BENCH_RANDOM := $(OUT)/bench_random
+BENCH_DEFINES := $(shell python3 -c 'import json, sys; print(" ".join(f"{name}={value}" for name, value in json.load(open(sys.argv[1]))["bench"].get("defines", {}).items()))' $(DESIGN_FILE))
 BENCH_FILES = tb/models/ICGx1_ASAP7_75t_L.sv tb/models/fakeram_256x128.sv $(RTL_FILES) \
   tb/anianiau_cfo_tb.sv
 RANDOM_SEEDS := 1 2 3
