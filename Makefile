@@ -9,6 +9,7 @@ DESIGN_FILE := design.json
 FEED_POINT_FILE := signoff/power_sources.toml
 OUT := build
 NETLIST_PREFIX :=
+PICTURE_SUFFIX :=
 LANES ?= 1
 SYNTH_PARAMETERS := LANES=$(LANES)
 else ifeq ($(DESIGN),anianiau_cfo_l2)
@@ -16,6 +17,7 @@ DESIGN_FILE := design_l2.json
 FEED_POINT_FILE := signoff/power_sources_l2.toml
 OUT := build/anianiau_cfo_l2
 NETLIST_PREFIX := u_cfo.
+PICTURE_SUFFIX := _l2
 LANES := 2
 SYNTH_PARAMETERS :=
 else
@@ -30,7 +32,7 @@ export FLOW_DIR := $(BUILD)
 SDC := constraints/anianiau_cfo.sdc
 SETUP := flow/settings.tcl flow/setup.tcl $(SDC)
 
-.PHONY: all model-test cases signoff synth floorplan global-place place cts route eco early check-floorplan equivalence ci-flow ci picture layout-picture clean-flow FORCE
+.PHONY: all model-test cases signoff synth ci-design floorplan global-place place cts route eco early check-floorplan equivalence ci-flow ci picture layout-picture clean-flow FORCE
 all: place
 
 include tools/tools.mk
@@ -160,9 +162,14 @@ check-power-sources: $(BUILD)/floorplan/$(TOP).def
 
 ci-flow: global-place
 
+# CI covers release 1.0 and the derivative, each in its own build folder.
 ci: model-test
-	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage --out $(OUT)/signoff/ci
 	$(MAKE) bench-lane
+	$(MAKE) ci-design DESIGN=anianiau_cfo
+	$(MAKE) ci-design DESIGN=anianiau_cfo_l2
+
+ci-design:
+	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage --out $(OUT)/signoff/ci
 	$(MAKE) ci-flow
 	$(MAKE) check-power-sources
 	$(MAKE) equivalence
@@ -188,11 +195,11 @@ signoff: eco
 
 # Layout picture of the placed design
 picture: $(BUILD)/place/$(TOP).def
-	PICTURE_DEF=$< PICTURE_PNG=runs/place.png QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl
+	PICTURE_DEF=$< PICTURE_PNG=runs/place$(PICTURE_SUFFIX).png QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl
 
 # Layout picture of the final routed design
 layout-picture: $(BUILD)/eco/$(TOP).def
-	LAYOUT_DEF=$< LAYOUT_PNG=runs/layout.png QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/layout_picture.tcl
+	LAYOUT_DEF=$< LAYOUT_PNG=runs/layout$(PICTURE_SUFFIX).png QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/layout_picture.tcl
 
 clean-flow:
 	rm -rf $(BUILD)
