@@ -137,3 +137,59 @@ every sign-off check named below passes in that run as well. Each case named bel
      - The sequencer alone decides the end of a pass; an abort and a pass-3 completion never
        happen for the same PPDU.
      - bench runs ``ppdu_errors`` and ``aborts``
+
+Two-lane derivative
+-------------------
+
+The plan of the two-lane derivative ``anianiau_cfo_l2`` was reviewed once, before work on it, by a
+reviewer who had the requirements, both plans and the released specification and RTL. The rows
+below are covered on the derivative's first whole pass (``runs/derivative_first_pass.rst``) and,
+for DR-10, by the accumulation-order record (``runs/lane_order.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 33 20
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - DR-10
+     - The plan moved lane ``j`` to antennas ``2j`` and ``2j + 1``, which changes only the order
+       of the saturating sums. With products +P, +P, -P, -P near full scale the one-lane and
+       released two-lane order (0+1, 2+3) and the planned order (0+2, 1+3) give different sums,
+       and no committed case could tell the orders apart.
+     - medium
+     - The released mapping stays, so no shared RTL changes. The model and the case set are built
+       for the design's lane count, and case ``saturate_order``, in both sets, saturates its sums
+       with products of mixed signs so that one lane and two lanes give different estimates.
+     - case ``saturate_order`` in bench run ``workload`` at one and two lanes; the sign-off
+       faults ``one_lane_results`` and ``lane_pairs_swapped`` of the derivative and
+       ``two_lane_results`` and ``antenna_order_reversed`` of release 1.0's configuration
+   * - DR-11
+     - The clock risk was put down to 20% more sinks, but the derivative has 4% more flops and a
+       longer path from the southwest pin. Scaled from release 1.0's 335 ps latest arrival that is
+       about 348 ps against 350, with no check or fallback.
+     - low
+     - The first clock tree is a gate before RTL freeze: latest derated arrival at SS at most
+       345 ps, else the trunk changes first. The first tree read 346.2 ps, and an SLVT root buffer
+       brought it to 328.7 ps.
+     - ``make clock-gate DESIGN=anianiau_cfo_l2``; ``make check-clocks`` and the ``clocks`` check
+       of the derivative's whole sign-off
+   * - DR-12
+     - The plan's outline did not agree with its own areas: the quoted die of 253 by 169 um has a
+       core at 54.5%, not 54%.
+     - low
+     - The outline is taken from the derivative's first scan netlist: a die of 251.10 by
+       167.40 um at 54.00%.
+     - ``make check-utilization DESIGN=anianiau_cfo_l2`` on the first floorplan
+   * - DR-13
+     - The plan named the canceller CFO set as a clone candidate, though its one reader is the
+       neighbour-CFO multiplexer at any lane count, and left out the four coefficient flags that
+       reach both lanes from one copy.
+     - low
+     - The candidates are the sequencer's ``ln_*`` registers and the flags ``strip_ltf_neg``,
+       ``strip_psign``, ``product_pilot`` and ``product_first``. None needed a copy: the worst
+       setup slack out of any of them is 157.8 ps at SS.
+     - ``make clone-report DESIGN=anianiau_cfo_l2`` (``runs/register_clones.rst``)

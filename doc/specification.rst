@@ -501,3 +501,95 @@ total                            5,018
 ===============================  =====
 
 With them the release run counts 66,584 placed cells besides fill and taps.
+
+Two-lane derivative
+-------------------
+
+``anianiau_cfo_l2`` is the same estimator built with ``LANES = 2``, as a hard macro of its own for
+a baseband that needs more deadline margin. Its top (``rtl/anianiau_cfo_l2.sv``) instantiates
+``anianiau_cfo`` with ``LANES = 2`` as ``u_cfo`` and passes every port through, so ports, clocks,
+resets, modes, port budgets, pin edges and scan chains are exactly those above. The distinct cell
+name lets one library hold both macros. ``make ... DESIGN=anianiau_cfo_l2`` builds it in
+``build/anianiau_cfo_l2``, and its sign-off configuration is ``signoff/anianiau_cfo_l2.toml``.
+Everything that this section does not name is as for release 1.0.
+
+Lanes and accumulation order
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In cycle ``g`` of a tone, lane ``j`` takes antenna ``g x LANES + j``, as released. Lane 0 therefore
+reads antennas 0 and 2 and lane 1 antennas 1 and 3, and a tone takes two cycles. The lane sum in
+``cfo_accum`` adds the two conjugate products (and the four pilot products) of a cycle before the
+accumulators, so the sums take antennas 0 and 1 in the first cycle and 2 and 3 in the second.
+
+The accumulators saturate after every addition, so the grouping is part of the result once a sum
+saturates with products of mixed signs. For example, with ``C.re = 8,388,000`` and products +P,
+-P, +P, -P (P = 16,000), one lane saturates at 8,388,607 on the first product and ends at
+8,372,607, while two lanes add two zero pairs and keep 8,388,000. The reference model takes the
+grouping from the lane count, and each lane count has its own case set (``tests/cases`` at one
+lane, ``tests/cases/two_lane`` at two). Case ``saturate_order``, in both sets, saturates its sums
+with mixed signs, so its expected estimates differ between the sets and each bench fails on the
+other set's results (the accumulation-order record, ``runs/lane_order.rst``).
+
+Cycles
+~~~~~~
+
+A pass takes 2,048 cycles. On the derivative's routed netlist of its first whole pass
+(``make netlist-workload DESIGN=anianiau_cfo_l2``, ``runs/derivative_first_pass.rst``) the loop
+turnaround is 16 of 32 cycles at worst and the deadline 6,208 of 13,440 cycles with ``est_ready``
+held high (6,270 with the workload's random ``est_ready``), which leaves 7,232 cycles, 54%.
+
+Size and outline
+~~~~~~~~~~~~~~~~
+
+The first synthesis gives 67,620 cells and 16,379 flops, against the planned 68,000 and 16,379.
+The two lanes together take 23,587 cells and 2,768 flops, against one lane's 13,036 and 2,155,
+since the canceller windows hold the same 1,344 tone samples at any lane count. The lane sum adds
+278 cells to the accumulators and the per-lane coefficient registers 37 flops to the coefficient
+unit, and every other unit is within 1% of its one-lane count (the first-pass record gives the
+table by unit).
+
+The outline follows from the first scan netlist as for release 1.0: 10,496 um2 of standard cells
+and 11,236 um2 of SRAMs make 21,732 um2, which at 54% needs a core of 40,244 um2. With the same
+2.16 um core margins and grids that gives a core of 246.78 by 163.08 um (40,245 um2, 54.00%) in a
+die of 251.10 by 167.40 um (42,034 um2, exactly 3:2).
+
+Floorplan
+~~~~~~~~~
+
+The SRAM row, its pairs, channels, keep-outs, control regions, channel taps, pins, power grid and
+layers are those of release 1.0, spread to the new width by the same script. The derivative adds
+fences that hold its units during global placement. The place stage removes them, so that repair,
+hold and clock buffers can stand among the units' cells.
+
+* Lane ``j`` reads pairs ``j`` and ``j + 2``, which are not neighbours, so both lanes stand side by
+  side under the middle two quarters of the SRAM row, lane 0 west, from 4 um below the row's
+  keep-outs down to what their cells need at 60% utilization.
+* The coefficient unit and the canceller CFO set stand between the lanes, since both lanes take
+  their coefficients.
+* The lane sum, the accumulators and the CORDIC stand south of the lanes, and the estimate sets,
+  which take every CORDIC result, east of them along the south edge. The tables and the AXI4-Lite
+  slave take the east side.
+* Each channel holds its pair's read-capture and its antenna's packing registers. Without these
+  fences the lanes pulled capture flops up to 60 um out of the channels of pairs 2 and 3, and the
+  SRAM clock pins, which hang beside the capture flops' leaf, came 130 ps late.
+
+The project's floorplan check holds every stage to 95% of each fence's cells within 5 um of it.
+
+Clocks
+~~~~~~
+
+The clock structure is that of release 1.0, except that the root buffer of both trees is the SLVT
+BUFx24. Before routing, a copy of the first clock-tree stage is routed and extracted and must
+reach its latest ``clk_core`` sink by 345 ps at SS (``make clock-gate``). The first tree read
+346.2 ps, at gated user registers of the estimate sets 250 um from the clock pin. Allowing BUFx16f
+in the trunk made it 353.5 ps, and the SLVT root buffer 328.7 ps. On release 1.0's tree the same
+gate reads 335.0 ps, equal to its sign-off figure.
+
+RTL freeze
+~~~~~~~~~~
+
+The derivative's whole pass called for no RTL change, so its RTL is frozen as of commit
+``63147f0``, the commit that added its top, and the shared RTL stays that of release 1.0. Its
+outline is frozen with it: a die of 251.10 by 167.40 um (42,034 um2, 3:2) and a core of 246.78 by
+163.08 um at 54.00% starting utilization. From here on an RTL change of the derivative needs a
+reason from a report, a review or a failing test, named in its commit message.

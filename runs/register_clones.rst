@@ -290,3 +290,50 @@ the own checks other than the hold cell count were not run on it, and no check h
 floorplan. The whole sign-off was not run for this record. The
 slack of paths into and out of the SRAMs rests on the typical-only SRAM Liberty view and is an
 estimate.
+
+Two-lane derivative
+-------------------
+
+At two lanes one copy of some registers reaches both lanes. The candidates are the sequencer's
+tone-stream registers (``ln_*``) and the coefficient unit's four flags ``strip_ltf_neg``,
+``strip_psign``, ``product_pilot`` and ``product_first``, which are the last stages of the delay
+lines ``strip_delay_ltf_neg[6]``, ``strip_delay_psign[6]``, ``product_delay_pilot[7]`` and
+``product_delay_first[7]``. The canceller CFO set keeps one reader, the neighbour-CFO multiplexer
+of ``cfo_coeff``, and is listed for comparison only.
+
+We took the derivative without new copies through placement and the eco stage (the flow of the
+derivative's first whole pass, ``derivative_first_pass.rst``) and ran ``make clone-report
+DESIGN=anianiau_cfo_l2`` on its eco stage and SPEF, one corner a session as above. The worst setup
+slack of the whole design in that session is +20.91 ps at SS, in lane 1's pilot product
+(``g_lane[1].u_lane.pilot1_im[11]``), and the worst hold slack +10.03 ps at FF.
+
+====================  ====  ======  ======  =========  ========  ========  =======
+register              bits  sinks   leaves  setup out  setup in  hold out  hold in
+====================  ====  ======  ======  =========  ========  ========  =======
+ln_group              2     4       4       158.7      744.1     30.0      25.1
+ln_ltf_neg            1     2       1       701.6      751.7     17.5      25.2
+ln_pass               2     2 to 3  2       233.1      308.0     30.1      25.6
+ln_pass_start         1     3       97      233.8      545.4     65.7      33.8
+ln_pilot              1     2       1       711.0      755.2     14.3      24.0
+ln_psign              1     2       1       670.9      752.8     39.8      24.8
+ln_shift              1     2       3       663.3      740.2     22.9      25.1
+ln_slot               2     6 to 7  8       157.8      718.7     87.0      24.3
+ln_tone               10    2       1       739.6      705.5     24.3      14.5
+ln_used               1     2       1       732.5      727.7     31.9      27.5
+ln_user               6     2       1       638.2      751.8     38.5      23.9
+ln_valid              1     4       4       506.2      329.9     36.0      30.3
+strip_ltf_neg         1     4       150     239.4      755.3     52.8      24.5
+strip_psign           1     6       80      415.9      751.5     32.7      25.5
+product_pilot         1     7       6       522.0      753.5     73.4      25.2
+product_first         1     3       2       587.6      752.4     53.8      24.8
+g_user[*].cancel_cfo  592   2       1 to 2  313.9      176.0     38.5      37.8
+====================  ====  ======  ======  =========  ========  ========  =======
+
+No path needs a copy, so none was made and the shared RTL stays that of release 1.0. The tightest
+paths out of a candidate leave ``ln_slot`` (157.8 ps) and ``ln_group`` (158.7 ps), which steer
+both lanes' tone muxes, and ``strip_ltf_neg`` reaches 150 inputs through its buffer tree with
+239.4 ps to spare. Each of them is more than 135 ps above the design's worst path, and the lanes'
+own pilot products, not the registers that feed them, set that path. Hold out of every candidate is
+at least 14.3 ps at FF (``ln_pilot``). Since no copy was made there are no ``after`` figures; a
+later change that brings one of these paths within reach of the worst path should be measured the
+same way before and after.

@@ -34,6 +34,11 @@ release 1.0             eco             +39.4     0         +10.0      none     
 DRC draws, seeds 5-8    eco             not read  not read  not read   not read  0         not read
 DRC draws, seeds 9-26   eco             not read  not read  not read   not read  0         not read
 clones, single          eco             +36.7     0         +10.1      none      0         21,371
+l2, no fences           detailed place  +22.2     0         not read   not run   not run   not read
+l2, unit fences         detailed place  -9.1      -26.2     not read   not run   not run   not read
+l2, first clock tree    clock tree      -2.3      -8.7      +10.0      not read  not run   not read
+l2, SLVT root tree      clock tree      +16.8     0         +9.9       not read  not run   not read
+l2, first whole pass    eco             +21.0     0         +10.0      none      0         23,174
 ======================  ==============  ========  ========  =========  ========  ========  ==========
 
 The routed run's overflow is what the global router reported, which was none.
@@ -62,7 +67,13 @@ to 26 are a second row of that kind. The ``clones, single`` row is the one-regis
 control (``register_clones.rst``), built through the eco stage from commit af798a9 with its patch,
 with the eco stage's own figures, the router's count as DRC and cells plus SRAMs as area.
 
-Records: ``first_placement.rst``, ``own_checks.rst``, ``routed_one_lane.rst``,
+The ``l2`` rows are the two-lane derivative (``derivative_first_pass.rst``). The two placement rows
+are the flow's placed figures without and with the unit fences, and the clock-tree rows the tree
+stage's own figures on placement wires. The first tree failed the clock gate at 346.2 ps, and the
+kept tree, with an SLVT root buffer, passed it at 328.7 ps. The whole-pass row is the derivative's whole sign-off on its eco
+stage, with sign-off's DRC markers in its 89 windows and sign-off's cell area plus the SRAMs.
+
+Records: ``derivative_first_pass.rst``, ``lane_order.rst``, ``first_placement.rst``, ``own_checks.rst``, ``routed_one_lane.rst``,
 ``register_clones.rst``, ``signoff_whole.rst``, ``clean_signoff.rst``, ``power_sources.rst``,
 ``hold_cells.rst``, ``flow_correlation.rst``, ``eco_stage.rst``, ``closure_signoff.rst``,
 ``drc_draws.rst``, ``workload_cycles.rst``, ``cancellation_gain.rst``, ``release_1_0.rst``.
