@@ -162,3 +162,14 @@ since ``runs/signoff.csv`` had no row for the derivative yet::
             error run: runs/signoff.csv has no row for anianiau_cfo_l2: run once with --record, and commit it
     figures: bench_estimate_latency_cycles=6208 bench_loop_turnaround_cycles=16 synth_cells=67612 die_area_um2=42034 core_area_um2=40245 cell_area_um2=11938 wire_length_um=5.2352e+05 power_mw=52.134 period_ns=0.893 setup_slack_ns=0.020975 hold_slack_ns=0.010023 timed_endpoints=69202 exceptions=11 excepted_endpoints=28 max_delays_ns=21.129
 
+We then ran ``signoff run signoff/anianiau_cfo_l2.toml --record`` on the same build, which wrote
+the derivative's rows into ``runs/signoff.csv`` and repeated every check with the same figures
+(setup +20.975 ps, hold +10.023 ps, 52.13 mW, IR drop 1.30%, clock skew 38.5 ps, port registers
+20.5 ps from the mean, mutants 90% and 95%), in 21 minutes::
+
+    PASS  faults       2 of 2 items passed, 155 s
+    SIGNOFF PASS anianiau_cfo_l2: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+Not run in this pass: ``make signoff`` from a clean checkout of the derivative (its stages ran one
+by one in one build folder), DRC draws beyond sign-off's default draw of 89 of 442 windows, the
+hand-off views and a ``--release`` run.
