@@ -6,7 +6,8 @@ them in eight 256x128 SRAMs, and runs three estimation passes, cancelling the le
 neighbouring RUs in passes 2 and 3. The CFO (Q1.15 of the tone spacing) and timing offset (eighths
 of a sample) of up to 37 users leave on a valid/ready port to the demodulator. It is a flat ASAP7
 hard macro with one tone lane, closed at 1.12 GHz (893 ps) at the SS corner. The baseband places
-four copies.
+four copies. A two-lane derivative, `anianiau_cfo_l2`, halves the passes for a baseband that needs
+more deadline margin; it has passed its first whole sign-off (see below).
 
 ![routed layout](runs/layout.png)
 
@@ -18,9 +19,11 @@ the estimate and AXI4-Lite pins on the east edge (`make layout-picture`).
 Release 1.0 of Anianiau-CFO, the block as chip integration receives it, is commit af798a9. The
 commits after it add the release's run records and the figures of its documents, rename the
 equivalence check's make target (`make equivalence`), reword six script headers so that only
-`tools/` names the tools, and let the timing views and the clone report share one procedure for a
-one-corner timing session. None of them changes what the build makes: the eco DEF, the committed
-views and the clone reports came out the same byte for byte. The design
+`tools/` names the tools, let the timing views and the clone report share one procedure for a
+one-corner timing session, and add the two-lane derivative with the build variable `DESIGN`.
+None of them changes what the build makes for release 1.0: after the derivative's flow changes
+the synthesized netlist, the eco DEF and the GDS of release 1.0 came out the same byte for byte
+as at the release (`make eco` at commit 4a07c5d: `7b375c23...`, `ebe83d86...` and `8e64c09b...`). The design
 is one flat level with no hardened partitions, so sign-off judges it whole, and no flat-timing run
 across a hierarchy applies. `make signoff` in a fresh clone of af798a9 with an empty build folder
 rebuilt the design through the eco stage to GDS, the views, the whole sign-off and the own checks,
@@ -52,10 +55,11 @@ Open at release 1.0:
 
 * The SRAM has a typical timing view only, derated by 10%, so every figure on an SRAM path, the
   power (37.2 of 49.4 mW in the SRAMs) and the IR drop (0.62%) are estimates.
-* Sign-off's DRC runs the deck on 85 of the die's 425 windows a draw. The default draw and eight
-  more (`--seed 1` to `8`) passed on this database, but together they covered 211 windows, so 214
-  windows (50% of the die) were never checked by the deck. Of those, 134 lie mostly over the
-  SRAMs, which are black boxes, and 80 over standard cells (`runs/drc_draws.rst`).
+* Sign-off's DRC runs the deck on 85 of the die's 425 windows a draw. The default draw and
+  26 more passed on this database with no marker outside the stock rules, but together they
+  covered 246 windows windows. Of the 179 never checked, 18 hold logic cells and the
+  rest only fill and taps, mostly over the SRAMs, which are black boxes. The draws only ever take
+  windows with logic, so further draws add few (`runs/drc_draws.rst`).
 * One control mutant survives in sign-off's draw (`cfo_lane.sv` line 362, the lane's valid flag
   not cleared on an abort). No port shows it. The lane's unit testbench (`make bench-lane`, in CI)
   catches it, but sign-off runs only the top-level bench, so it scores 19 of 20. Two mutants of
@@ -69,11 +73,16 @@ Open at release 1.0:
   each RU edge with a real coefficient (`runs/cancellation_gain.rst`). The block does what the
   specification asks, and whether a wider correction is worth its cost is a question for the
   architecture.
-* At one lane the SRAM control copies buy no slack. Out of them, 451.8 ps or more is set by SRAM
-  hold padding, and into the address copies the write address broadcast to four channels leaves
-  190.4 ps (`runs/register_clones.rst`).
+* At one lane the SRAM control copies buy no setup margin that the design needs. Against the
+  one-register variant, built through the eco stage with the release's flow and timed the same way,
+  they cut the farthest SRAM pin of a control bit from about 210 um to 13.1 um and raise hold out of
+  the registers from 16.5 to 29.7 ps, but they take 138 ps of setup slack into the address copies
+  (328.9 to 190.4 ps) and add 129 hold cells (`runs/register_clones.rst`).
+* The committed SDC views time each clock's port delays against the register nearest that clock's
+  mean arrival at that corner, whose name changes with each netlist. `doc/handoff.rst` says how a
+  top reads them (delays from the clock edge at the pin plus the mean insertion delay).
 * The eco stage's slew, capacitance and fanout repair has never had work to do, so it is untried.
-* Not run: the flow on any other machine, `LANES` 2 and 4 beyond synthesis and the RTL bench,
+* Not run: the flow on any other machine, `LANES = 4` beyond synthesis and the RTL bench,
   equivalence in shift mode (the scan shift simulation stands in), and netlist simulation with
   timing (the netlist workload is zero-delay and two-state).
 
@@ -105,6 +114,60 @@ Open at release 1.0:
 The choice of one lane is measured in `runs/lane_count.rst`, and the runs table with a record of
 each run that decided something is `runs/runs.rst`.
 
+## Two-lane derivative
+
+`anianiau_cfo_l2` instantiates `anianiau_cfo` at `LANES = 2` and keeps its ports, clocks, modes,
+pins and scan chains (the specification's section "Two-lane derivative"). It builds with
+`DESIGN=anianiau_cfo_l2` in `build/anianiau_cfo_l2` and signs off with
+`signoff/anianiau_cfo_l2.toml`. Its first whole pass is recorded in
+`runs/derivative_first_pass.rst`, from the flow of commit 0a3d852 on the shared RTL of release
+1.0, which the pass did not change. The flow of commit 4a07c5d rebuilt its synthesized netlist,
+eco DEF and GDS byte for byte. Its RTL and outline are frozen (commit 63147f0; die 251.10 by
+167.40 um, 54.00%).
+
+Closed on the derivative:
+
+* The whole sign-off, in both modes at SS, TT and FF: `SIGNOFF PASS`, 29 checks passed and nothing open, in the run that wrote its rows into `runs/signoff.csv`.
+* Both latency bounds on its routed netlist: loop turnaround 16 of 32 cycles, deadline 6,208 of
+  13,440 cycles with `est_ready` held high (6,270 with it random), a margin of 54%.
+* The clock-tree gate before routing (`make clock-gate`): 328.7 ps latest at SS against 345 ps,
+  after an SLVT root buffer; the first tree read 346.2 ps.
+* The clone record: none of the `ln_*` registers or the four coefficient flags needs a copy (worst
+  setup out 157.8 ps against the design's +21.0 ps), so the shared RTL is unchanged.
+* The own checks: scan shift, four-state reset, clocks, Vt mix, outline and utilization, hold
+  cells by class, and the floorplan check of the unit fences.
+* The accumulation order of DR-10: case `saturate_order` in both case sets, and sign-off faults
+  that swap the lane pairs or give the bench the other lane count's results (`runs/lane_order.rst`).
+
+Open on the derivative:
+
+* The outline is not yet a goal in the derivative's locked limits, which follow the RTL freeze.
+* Its views are not committed and it has had no `--release` run; both follow the outline lock.
+* The same SRAM caveat as release 1.0: power (37.2 of 52.1 mW in the SRAMs) and IR drop (1.30%)
+  are estimates.
+* DRC ran on sign-off's default draw only (89 of 442 windows).
+* Not run for the derivative: `make signoff` from a clean checkout (its stages ran one by one in
+  one build folder), any further DRC draw, and the hand-off views.
+
+| target | specification | measured | from |
+| --- | --- | --- | --- |
+| clk_core period, SS, 5% OCV | 893 ps | setup slack +21.0 ps | first whole sign-off |
+| hold, FF and SS | 0 ps | +10.0 ps at FF | first whole sign-off |
+| scan shift mode, 100 MHz | met | setup +179.4 ps, hold +10.0 ps | first whole sign-off |
+| clock insertion delay | at most 350 ps | 288 ps mean at SS; 331.5 ps latest | sign-off; `make check-clocks` |
+| clock skew, both clocks | at most 80 ps | 38.5 ps | first whole sign-off |
+| port registers from the mean | within 30 ps | 20.5 ps | first whole sign-off |
+| outline | 3:2, 54% start | 251.10 x 167.40 um (42,034 um2), 54.0% | `make check-utilization` |
+| static IR drop, SRAMs at 1.5 mW | 2% a rail | 1.30% | first whole sign-off (estimate) |
+| SLVT share | at most 25% of cells | 9.7% of logic cells | `make check-vt` |
+| loop turnaround | at most 32 cycles | 16 | sign-off bench (RTL); `make netlist-workload` |
+| deadline | at most 13,440 cycles | 6,208 | sign-off bench (RTL); `make netlist-workload` |
+| synthesized size | about 68,000 cells | 67,612 (16,379 flops) | first whole sign-off |
+| placed cells, hold cells | none | 79,827, of them 5,366 hold cells | sign-off; `make hold-cells` |
+| power, workload, typical corner | none | 52.1 mW (37.2 in the SRAMs) | first whole sign-off (estimate) |
+| DRC, LVS, routing | clean | 0, pass, 0 violations | first whole sign-off |
+| mutants, coverage | 26/30, 14/20; 90% | 27/30, 19/20 (30/30, 20/20 after four bench additions); lines and branches 100% | first whole sign-off; `runs/lane_order.rst` |
+
 ## Documents
 
 * `doc/specification.rst`: the specification, with the floorplan and clocking.
@@ -126,11 +189,16 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the reference model's self-test, `signoff run signoff/anianiau_cfo.toml --only
-lock,design,bench,mutants,coverage`, the lane's unit testbench, the flow through global placement,
-the check of the committed IR feed points against the floorplan, the equivalence check of the
-placed netlist against the RTL, the early sign-off run on the placed design, and the floorplan and
-scan check.
+It runs the reference model's self-test and the lane's unit testbench, and then for release 1.0
+and for the derivative in turn `signoff run signoff/NAME.toml --only
+lock,design,bench,mutants,coverage`, the flow through global placement, the check of the committed
+IR feed points against the floorplan, the equivalence check of the placed netlist against the RTL,
+the early sign-off run on the placed design, and the floorplan and scan check.
+
+Every target builds release 1.0 by default; `DESIGN=anianiau_cfo_l2` on the make command line
+builds and checks the derivative instead, in `build/anianiau_cfo_l2` (for example
+`make signoff DESIGN=anianiau_cfo_l2`). `make clock-gate` routes and extracts a copy of the
+clock-tree stage and holds its latest arrival to 345 ps.
 
 `make signoff` builds every stage from a clean checkout to the eco stage and its GDS, then the
 hand-off views (`make views`), the whole sign-off and the project's own checks (`make own-checks`:
