@@ -175,8 +175,10 @@ Read and write of one register at once
 
 Access during a core reset
   An access that the slave had accepted and the core had not answered gets SLVERR (a read returns
-  zero). While the core is in reset the readies are low. The first access after the core leaves
-  reset is served normally.
+  zero). A write counts as accepted once its address or its data has been taken, so a write whose
+  other half arrives only after the core reset also gets SLVERR, and nothing of it lands. While
+  the core is in reset the readies are low. The first access after the core leaves reset is served
+  normally.
 
 Access in the first cycle after a reset
   After ``rst_cfg_n`` the readies rise once the slave's synchronized reset has ended; the first
