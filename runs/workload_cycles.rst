@@ -207,21 +207,21 @@ binds a copy of the probe into the derivative's routed netlist of its first whol
 
     PPDU  testbench label                    users  idle  pass 1  pass 2  pass 3*  LOOP_WORST  deadline     us  margin  ready low
        1  case_00                               37     -      15      15       15          15      6208  5.544    7232          0
-       2  case_01                                1  1898      16      16       16          16      6175  5.514    7265          0
+       2  case_01                                1  1900      16      16       16          16      6175  5.514    7265          0
        3  case_02                               15  2401      16      16       16          16      6189  5.527    7251          0
-       4  case_03                               14  2365      15      15       15          15      6185  5.523    7255          0
+       4  case_03                               14  2367      15      15       15          15      6185  5.523    7255          0
        5  case_04                               10  2221      15      15       15          15      6181  5.520    7259          0
-       6  case_05                               12  2293      16      16       16          16      6186  5.524    7254          0
+       6  case_05                               12  2295      16      16       16          16      6186  5.524    7254          0
        7  case_06                                4  2006      15      15       15          15      6175  5.514    7265          0
-       8  case_07                                1  1897      16      16       16          16      6175  5.514    7265          0
+       8  case_07                                1  1899      16      16       16          16      6175  5.514    7265          0
        9  case_08                                8  2149      15      15       15          15      6179  5.518    7261          0
-      10  case_16                               35  3121      15      15       15          15      6206  5.542    7234          0
+      10  case_16                               35  3123      15      15       15          15      6206  5.542    7234          0
       11  case_17                                1  1898      16      16       16          16      6175  5.514    7265          0
-      12  case_18                                1  1897      16      16       16          16      6175  5.514    7265          0
+      12  case_18                                1  1899      16      16       16          16      6175  5.514    7265          0
       13  case_19                               37  3193      15      15       15          15      6208  5.544    7232          0
-      14  case_20                                1  1898      16      16       16          16      6175  5.514    7265          0
+      14  case_20                                1  1900      16      16       16          16      6175  5.514    7265          0
       15  case_00 at one beat per 14 cycles     37  3193      15      15       15          15      6208  5.544    7232          0
-      16  not read                              37    61      15      15       15    not read      6270  5.599    7170         62
+      16  not read                              37    61      15      15       15    not read      6267  5.596    7173         59
 
     idle: cycles from the est_last of the PPDU before to ctl_ppdu_start
     pass 1, pass 2: loop turnaround in cycles, limit 32
@@ -231,5 +231,12 @@ binds a copy of the probe into the derivative's routed netlist of its first whol
 
 Every loop turnaround is 15 or 16 of 32 cycles and agrees with ``LOOP_WORST``. The deadline is
 6,208 of 13,440 cycles at worst with ``est_ready`` held high, on the 37-user RU26 PPDUs, which
-leaves 7,232 cycles (54%), and 6,270 with the random ``est_ready`` of the last PPDU. At one lane
-the same figures are 23 cycles and 12,352 (12,407 with random ``est_ready``).
+leaves 7,232 cycles (54%), and 6,267 with the random ``est_ready`` of the last PPDU. At one lane
+the same figures are 23 cycles and 12,352.
+
+The table is that of the final testbench, in which every other workload commit comes one
+``clk_core`` cycle later than before. That moves the idle column by two cycles and the random
+``est_ready`` pattern of the last PPDU. With the earlier bench, in the derivative's first whole
+pass, the last PPDU took 6,270 cycles. On release 1.0's netlist the final bench gives 23 cycles
+and 12,352 as before, and 12,405 with random ``est_ready`` where the release run's bench gave
+12,407.

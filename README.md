@@ -129,7 +129,7 @@ Closed on the derivative:
 
 * The whole sign-off, in both modes at SS, TT and FF: `SIGNOFF PASS`, 29 checks passed and nothing open, in the run that wrote its rows into `runs/signoff.csv`.
 * Both latency bounds on its routed netlist: loop turnaround 16 of 32 cycles, deadline 6,208 of
-  13,440 cycles with `est_ready` held high (6,270 with it random), a margin of 54%.
+  13,440 cycles with `est_ready` held high (6,267 with it random), a margin of 54%.
 * The clock-tree gate before routing (`make clock-gate`): 328.7 ps latest at SS against 345 ps,
   after an SLVT root buffer; the first tree read 346.2 ps.
 * The clone record: none of the `ln_*` registers or the four coefficient flags needs a copy (worst
