@@ -97,8 +97,8 @@ Port delays and their reference register
 -----------------------------------------
 
 Every input and output delay in the two SDC views names a register's clock pin with
-``-reference_pin``. The block's constraints take their port budgets from sign-off's SDC helper
-``at_mean_arrival``, which picks the register whose clock arrival lies nearest the mean arrival of
+``-reference_pin``. The block's constraints take their port budgets from the sign-off command's
+SDC procedure ``at_mean_arrival``, which picks the register whose clock arrival lies nearest the mean arrival of
 that clock over all registers (SRAMs and clock gates left out), the midpoint of early and late
 with the 5% derate. The timer then counts each budget from the moment the clock reaches that
 register, not from the edge at the clock pin. The register stands for the clock's mean insertion
