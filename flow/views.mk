@@ -4,7 +4,7 @@
 
 .PHONY: views views-check clean-views
 
-VIEWS := build/views
+VIEWS := $(OUT)/views
 VIEWS_THREADS ?= 4
 # The views come from the last stage after routing. An earlier stage that keeps
 # the same file names can be named here, e.g. make views VIEWS_STAGE=route.

@@ -170,6 +170,11 @@ the derivative's rows into ``runs/signoff.csv`` and repeated every check with th
     PASS  faults       2 of 2 items passed, 155 s
     SIGNOFF PASS anianiau_cfo_l2: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
 
+After the run, ``make views DESIGN=anianiau_cfo_l2`` built the derivative's hand-off views from the
+same eco stage in ``build/anianiau_cfo_l2/views``, and their checks passed (Liberty worst slack
++20.91 ps setup at SS and +7.18 ps hold at FF, the netlist and SDC of each corner agreeing). They
+are not committed.
+
 Not run in this pass: ``make signoff`` from a clean checkout of the derivative (its stages ran one
-by one in one build folder), DRC draws beyond sign-off's default draw of 89 of 442 windows, the
-hand-off views and a ``--release`` run.
+by one in one build folder), DRC draws beyond sign-off's default draw of 89 of 442 windows, and a
+``--release`` run.

@@ -147,7 +147,9 @@ Open on the derivative:
   are estimates.
 * DRC ran on sign-off's default draw only (89 of 442 windows).
 * Not run for the derivative: `make signoff` from a clean checkout (its stages ran one by one in
-  one build folder), any further DRC draw, and the hand-off views.
+  one build folder) and any further DRC draw. `make views DESIGN=anianiau_cfo_l2` builds its
+  hand-off views and their checks pass (+20.91 ps setup at SS, +7.18 ps hold at FF), but they are
+  not committed.
 
 | target | specification | measured | from |
 | --- | --- | --- | --- |
