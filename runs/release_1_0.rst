@@ -139,3 +139,19 @@ Not run or open
   product ``conj_im`` first, rest on 64 random runs of 20,000 cycles with no difference.
 * One control mutant survives in sign-off's draw, as in ``README.md``.
 * The release was built on this machine only.
+
+After the two-lane derivative
+-----------------------------
+
+The derivative's commits change the build scripts, the testbench, the case set (case 20,
+``saturate_order``) and the sign-off configuration (two faults of the accumulation order). After
+them, ``make eco`` rebuilt release 1.0's synthesized netlist, eco DEF and GDS with the same
+SHA-256 (``7b375c23...``, ``ebe83d86...``, ``8e64c09b...``), and a whole ``signoff run
+signoff/anianiau_cfo.toml`` on that build at commit 1b50b6a, with the final bench, took 20 minutes::
+
+    SIGNOFF PASS anianiau_cfo: 31 passed; not applicable: frozen, antenna, levels
+
+The figures are those of the release run (setup +39.43 ps, hold +10.03 ps, 49.4 mW, IR drop
+0.62%, skew 36.0 ps). The ``faults`` check now applies and passes, and the bench's extra tests
+catch every mutant of the general draw (30 of 30; control 19 of 20, the lane survivor above).
+No ``--release`` run was made after these commits.

@@ -23,7 +23,9 @@ equivalence check's make target (`make equivalence`), reword six script headers 
 one-corner timing session, and add the two-lane derivative with the build variable `DESIGN`.
 None of them changes what the build makes for release 1.0: after the derivative's flow changes
 the synthesized netlist, the eco DEF and the GDS of release 1.0 came out the same byte for byte
-as at the release (`make eco` at commit 4a07c5d: `7b375c23...`, `ebe83d86...` and `8e64c09b...`). The design
+as at the release (`make eco` at commit 4a07c5d: `7b375c23...`, `ebe83d86...` and `8e64c09b...`),
+and a whole sign-off of that build at commit 1b50b6a, with the final testbench and two more faults,
+gave `SIGNOFF PASS` with the release run's figures (`runs/release_1_0.rst`). The design
 is one flat level with no hardened partitions, so sign-off judges it whole, and no flat-timing run
 across a hierarchy applies. `make signoff` in a fresh clone of af798a9 with an empty build folder
 rebuilt the design through the eco stage to GDS, the views, the whole sign-off and the own checks,
