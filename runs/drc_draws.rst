@@ -216,10 +216,30 @@ near it) with 1 to 18 logic cells. Two (3/7 and 6/3) hold 29 and 34 logic cells 
 the SRAM row, and one (22/9) holds 46 beside an SRAM of pair 3.
 
 The stop rule for these draws was every window with standard cells checked, or seeds 9 to 32,
-whichever came first. Neither was reached. We stopped after seed 26 on time, so seeds 27 to
-32 were not drawn. With 0 to 7 new windows a draw, and most of them in the windows above, the
+whichever came first. After seed 26 neither was reached, and seeds 27 to 32 follow below. With 0
+to 7 new windows a draw, and most of them in the windows above, the
 remaining 18 logic windows would take many more draws, and the 161 fill-only windows are not
 drawn at all.
+
+Seeds 27 to 32
+--------------
+
+We then drew seeds 27 to 29, three at a time with two cores each, on the same build, beside the
+derivative's runs, so each took 53 to 56 minutes:
+
+=========  =======  ============  ===============  ==========================  =======  ============
+draw       windows  markers       markers in       rules with stock markers    time     new windows
+                    judged        stock rules
+=========  =======  ============  ===============  ==========================  =======  ============
+seed 27    85       0             45,487           14                          3,176 s  0
+seed 28    85       0             47,700           13                          3,238 s  0
+seed 29    85       0             49,216           12                          3,342 s  0
+=========  =======  ============  ===============  ==========================  =======  ============
+
+All three passed their three items with no marker outside the stock rules, and none added a
+window, so after 29 draws beyond the default 246 of 425 windows are covered and the same 179 are
+never checked, 18 of them with logic cells (the table above). Seeds 30 to 32 were started in the
+same way but had not finished when this record was written, so they are not counted here.
 
 Not checked
 -----------
