@@ -224,8 +224,8 @@ drawn at all.
 Seeds 27 to 32
 --------------
 
-We then drew seeds 27 to 29, three at a time with two cores each, on the same build, beside the
-derivative's runs, so each took 53 to 56 minutes:
+We then drew seeds 27 to 29 and then 30 to 32, three at a time with two cores each, on the same
+build, beside the derivative's runs, so each took 40 to 56 minutes:
 
 =========  =======  ============  ===============  ==========================  =======  ============
 draw       windows  markers       markers in       rules with stock markers    time     new windows
@@ -234,12 +234,15 @@ draw       windows  markers       markers in       rules with stock markers    t
 seed 27    85       0             45,487           14                          3,176 s  0
 seed 28    85       0             47,700           13                          3,238 s  0
 seed 29    85       0             49,216           12                          3,342 s  0
+seed 30    85       0             46,721           14                          2,449 s  0
+seed 31    85       0             48,424           13                          2,445 s  0
+seed 32    85       0             45,715           13                          2,394 s  0
 =========  =======  ============  ===============  ==========================  =======  ============
 
-All three passed their three items with no marker outside the stock rules, and none added a
-window, so after 29 draws beyond the default 246 of 425 windows are covered and the same 179 are
-never checked, 18 of them with logic cells (the table above). Seeds 30 to 32 were started in the
-same way but had not finished when this record was written, so they are not counted here.
+All six passed their three items with no marker outside the stock rules, and none added a
+window. That ends the 24 draws of the stop rule (seeds 9 to 32): after 32 draws beyond the
+default, 246 of 425 windows are covered and the same 179 are never checked, 18 of them with logic
+cells (the table above).
 
 Not checked
 -----------

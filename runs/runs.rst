@@ -33,7 +33,7 @@ netlist workload        eco             not read  not read  not read   not read 
 release 1.0             eco             +39.4     0         +10.0      none      0         21,491
 DRC draws, seeds 5-8    eco             not read  not read  not read   not read  0         not read
 DRC draws, seeds 9-26   eco             not read  not read  not read   not read  0         not read
-DRC draws, seeds 27-29  eco             not read  not read  not read   not read  0         not read
+DRC draws, seeds 27-32  eco             not read  not read  not read   not read  0         not read
 clones, single          eco             +36.7     0         +10.1      none      0         21,371
 l2, no fences           detailed place  +22.2     0         not read   not run   not run   not read
 l2, unit fences         detailed place  -9.1      -26.2     not read   not run   not run   not read
@@ -64,7 +64,7 @@ netlist, which reads no layout figure. The release row is the ``--release`` run 
 of commit af798a9 (``release_1_0.rst``), with sign-off's DRC markers in its 85 windows and
 sign-off's cell area plus the SRAMs. The last row is four DRC draws on the same build
 (``drc_draws.rst``), with the markers outside the stock rules as DRC, and the draws of seeds 9
-to 26 and 27 to 29 are rows of that kind. The ``clones, single`` row is the one-register variant of the SRAM
+to 26 and 27 to 32 are rows of that kind. The ``clones, single`` row is the one-register variant of the SRAM
 control (``register_clones.rst``), built through the eco stage from commit af798a9 with its patch,
 with the eco stage's own figures, the router's count as DRC and cells plus SRAMs as area.
 

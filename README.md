@@ -58,7 +58,7 @@ Open at release 1.0:
 * The SRAM has a typical timing view only, derated by 10%, so every figure on an SRAM path, the
   power (37.2 of 49.4 mW in the SRAMs) and the IR drop (0.62%) are estimates.
 * Sign-off's DRC runs the deck on 85 of the die's 425 windows a draw. The default draw and
-  29 more passed on this database with no marker outside the stock rules, but together they
+  32 more passed on this database with no marker outside the stock rules, but together they
   covered 246 windows windows. Of the 179 never checked, 18 hold logic cells and the
   rest only fill and taps, mostly over the SRAMs, which are black boxes. The draws only ever take
   windows with logic, so further draws add few (`runs/drc_draws.rst`).
