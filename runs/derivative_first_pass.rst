@@ -90,7 +90,9 @@ The latest sinks of the first tree were gated user registers of the estimate set
 southeast corner, 250 um from the clock pin, behind a clock gate and two more buffers. All 714
 sinks at 335 ps or later were gated. The stronger trunk buffers made the tree slower, and the SLVT
 root buffer took 17.5 ps off the latest arrival, so it stays, and the gate passes with 16.3 ps to
-spare.
+spare. Given a limit of 320 ps (``CLOCK_GATE_INSERTION=320``) on the kept tree, it failed with::
+
+    Error: check_clocks.tcl, 233 clock check failed in func at SS: clk_core insertion delay (16228 sinks) 328.7 ps against 320
 
 Routing and eco stage
 ---------------------

@@ -42,16 +42,21 @@ check-four-state: $(CHECK_NETLIST) $(CHECKS)/cells.v scripts/four_state_tb.sv
 	  grep -E "^(four-state|FOUR-STATE FAIL)" four_state.log | tail -30; \
 	  test $$status -eq 0 && grep -q "^four-state check:" four_state.log || { echo "check-four-state: FAIL, see $(CHECKS)/four_state/four_state.log"; exit 1; }
 
+# One session of scripts/check_clocks.tcl for each MODE_CORNER run, each
+# writing DIR/RUN.rpt; status is 1 after any failed or silent session.
+# $(call clock_sessions,RUNS,DIR,TARGET)
+clock_sessions = status=0; for run in $(1); do \
+	  CLOCK_MODE=$${run%_*} CLOCK_CORNER=$${run\#*_} CLOCK_REPORT=$(2)/$$run.rpt \
+	    $(LAYOUT) scripts/check_clocks.tcl > $(2)/$$run.log 2>&1 || { status=1; grep -E "^Error" $(2)/$$run.log; }; \
+	  test -s $(2)/$$run.rpt || { status=1; echo "$(3): no report for $$run"; }; \
+	done
+
 # Clock insertion delay, skew and port registers, by mode and corner
 CLOCK_RUNS := func_SS func_FF shift_SS shift_FF
 check-clocks: $(ROUTED) $(BUILD)/eco/eco.spef scripts/check_clocks.tcl
 	mkdir -p $(CHECKS)/clocks
 	rm -f $(CHECKS)/clocks/*.rpt
-	status=0; for run in $(CLOCK_RUNS); do \
-	  CLOCK_MODE=$${run%_*} CLOCK_CORNER=$${run#*_} CLOCK_REPORT=$(CHECKS)/clocks/$$run.rpt \
-	    $(LAYOUT) scripts/check_clocks.tcl > $(CHECKS)/clocks/$$run.log 2>&1 || { status=1; grep -E "^Error" $(CHECKS)/clocks/$$run.log; }; \
-	  test -s $(CHECKS)/clocks/$$run.rpt || { status=1; echo "check-clocks: no report for $$run"; }; \
-	done; \
+	$(call clock_sessions,$(CLOCK_RUNS),$(CHECKS)/clocks,check-clocks); \
 	printf "%-6s %-3s %-44s %9s %9s\n" mode "" "clock figure (late arrival, ps)" measured limit; \
 	cat $(CHECKS)/clocks/*.rpt; \
 	test $$status -eq 0 || { echo "check-clocks: FAIL"; exit 1; }
@@ -67,12 +72,8 @@ clock-gate: $(BUILD)/cts/$(TOP).odb scripts/check_clocks.tcl scripts/clock_gate_
 	$(LAYOUT) scripts/clock_gate_route.tcl > $(GATE)/route.log 2>&1 || { tail -20 $(GATE)/route.log; exit 1; }
 	EXTRACT_DEF=$(GATE)/$(TOP).def EXTRACT_SPEF=$(GATE)/clock_gate.spef \
 	  openroad -no_init -exit flow/extract.tcl > $(GATE)/extract.log 2>&1 || { tail -20 $(GATE)/extract.log; exit 1; }
-	status=0; for run in func_SS func_FF; do \
-	  CLOCK_STAGE=clock_gate CLOCK_MAX_INSERTION=$(CLOCK_GATE_INSERTION) CLOCK_MODE=$${run%_*} CLOCK_CORNER=$${run#*_} \
-	    CLOCK_REPORT=$(CHECKS)/clock_gate/$$run.rpt \
-	    $(LAYOUT) scripts/check_clocks.tcl > $(CHECKS)/clock_gate/$$run.log 2>&1 || { status=1; grep -E "^Error" $(CHECKS)/clock_gate/$$run.log; }; \
-	  test -s $(CHECKS)/clock_gate/$$run.rpt || { status=1; echo "clock-gate: no report for $$run"; }; \
-	done; \
+	export CLOCK_STAGE=clock_gate CLOCK_MAX_INSERTION=$(CLOCK_GATE_INSERTION); \
+	$(call clock_sessions,func_SS func_FF,$(CHECKS)/clock_gate,clock-gate); \
 	cat $(CHECKS)/clock_gate/*.rpt; \
 	test $$status -eq 0 || { echo "clock-gate: FAIL"; exit 1; }
 
