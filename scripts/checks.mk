@@ -2,7 +2,7 @@
 
 include tools/simulate.mk
 
-.PHONY: clock-gate own-checks check-scan check-four-state check-clocks check-vt check-utilization netlist-workload hold-cells
+.PHONY: clock-gate own-checks check-scan check-four-state check-clocks check-vt vt-stages check-utilization netlist-workload hold-cells
 
 CHECKS := $(OUT)/checks
 ROUTED := $(BUILD)/eco/$(TOP).odb
@@ -83,6 +83,14 @@ check-vt: $(ROUTED) scripts/check_vt.tcl
 	$(LAYOUT) scripts/check_vt.tcl > $(CHECKS)/vt.log 2>&1; status=$$?; \
 	  grep -E "^(cells|logic|all|vt check|Error)" $(CHECKS)/vt.log; \
 	  test $$status -eq 0 && grep -q "^vt check:" $(CHECKS)/vt.log || { echo "check-vt: FAIL"; exit 1; }
+
+# SLVT cells at every stage from the synthesized netlist to the eco stage,
+# each followed by name into the next stage
+vt-stages: $(BUILD)/synth/$(TOP).synth.v $(BUILD)/eco/$(TOP).def scripts/vt_stages.tcl
+	mkdir -p $(CHECKS)
+	tclsh scripts/vt_stages.tcl $(BUILD) $(TOP) $(CHECKS)/vt_stages.rpt > $(CHECKS)/vt_stages.log 2>&1 || \
+	  { tail -5 $(CHECKS)/vt_stages.log; echo "vt-stages: FAIL"; exit 1; }
+	cat $(CHECKS)/vt_stages.rpt
 
 # Outline and starting utilization
 check-utilization: $(ROUTED) $(BUILD)/floorplan/$(TOP).odb scripts/check_outline.tcl scripts/check_utilization.tcl
