@@ -55,6 +55,7 @@ proc classify {master} {
 
 set rows {}
 set moves {}
+set new_kinds [dict create]
 set previous {}
 foreach stage $stages {
   if {$stage eq "synth"} {
@@ -112,6 +113,15 @@ foreach stage $stages {
     }
     set added [expr {[dict size $slvt] - $kept}]
     lappend moves [list $stage [dict size $previous] $kept $to_lvt $same_size $removed $added]
+
+    # New SLVT cells by master and by the first words of their names, such as
+    # clkbuf_0 for the root buffer of a clock tree
+    dict for {name master} $slvt {
+      if {[dict exists $previous $name]} continue
+      set words [lrange [split [lindex [split $name .] end] _] 0 1]
+      set kind [join [lmap word $words { regsub {([A-Za-z])\d+$} $word {\1} }] _]
+      dict incr new_kinds "$stage $master $kind"
+    }
   }
   set previous $slvt
 }
@@ -136,6 +146,15 @@ puts $out "size), or gone; and SLVT cells that the stage added or took from LVT.
 puts $out [format "%-13s %8s %8s %8s %10s %8s %8s" stage before kept "to LVT" "same size" removed new]
 foreach move $moves {
   puts $out [format "%-13s %8d %8d %8d %10d %8d %8d" {*}$move]
+}
+puts $out ""
+puts $out "New SLVT cells by master and name"
+puts $out [format "%-13s %-24s %-16s %8s" stage master name cells]
+dict for {key cells} $new_kinds {
+  puts $out [format "%-13s %-24s %-16s %8d" {*}$key $cells]
+}
+if {![dict size $new_kinds]} {
+  puts $out "none"
 }
 close $out
 puts "vt stages: $report"
