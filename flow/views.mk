@@ -2,7 +2,7 @@
 # Liberty models and the SDC files are committed under views/ as well, and
 # sign-off's rebuilt check holds those copies to the ones built here.
 
-.PHONY: views views-check clean-views
+.PHONY: views views-check views-arrivals clean-views
 
 VIEWS := $(OUT)/views
 VIEWS_THREADS ?= 4
@@ -14,7 +14,7 @@ VIEWS_DB = $(BUILD)/$(VIEWS_STAGE)/$(TOP).odb
 VIEWS_FILES = $(addprefix $(VIEWS)/$(TOP),.gds .lef .v .spef .ss.lib .ff.lib .ss.sdc .ff.sdc)
 VIEWS_ENV = VIEWS_DIR=$(VIEWS) VIEWS_DB=$(VIEWS_DB) VIEWS_THREADS=$(VIEWS_THREADS)
 
-views: views-check
+views: views-arrivals
 
 # The sessions run one at a time, so the views never take more than
 # VIEWS_THREADS threads, even under make -j.
@@ -79,6 +79,21 @@ views-check: $(VIEWS_FILES) $(VIEWS)/ports.txt flow/views_check.tcl flow/views_c
 	  grep -E "^(netlist|spef|worst slack|views netlist)" $$log; \
 	done
 	@echo "views: ok, in $(VIEWS)/"
+
+# Clock arrival at the reference register that each SDC view names for each
+# clock, read in a session like the one that wrote the view, one corner at a
+# time. A copy of a view with a planted fault can be given as
+# VIEWS_ARRIVALS_SDC, e.g. build/views/faults/bogus_%.sdc.
+VIEWS_ARRIVALS_SDC ?= $(VIEWS)/$(TOP).%.sdc
+views-arrivals: views-check flow/views_arrivals.tcl
+	rm -f $(VIEWS)/reference_arrivals_*.rpt
+	for corner in ss ff; do \
+	  log=$(VIEWS)/reference_arrivals_$$corner.log; \
+	  $(VIEWS_ENV) VIEWS_CORNER=$$corner VIEWS_SDC=$(VIEWS)/views_input.sdc VIEWS_SPEF=$(VIEWS)/$(TOP).spef \
+	    VIEWS_SDC_OUT=$(subst %,$$corner,$(VIEWS_ARRIVALS_SDC)) VIEWS_ARRIVALS=$(VIEWS)/reference_arrivals_$$corner.rpt \
+	    $(LAYOUT) flow/views_arrivals.tcl > $$log 2>&1 || { grep -E "^Error" $$log; echo "views: no reference arrivals at $$corner, see $$log"; exit 1; }; \
+	  cat $(VIEWS)/reference_arrivals_$$corner.rpt || exit 1; \
+	done
 
 clean-views:
 	rm -rf $(VIEWS)
