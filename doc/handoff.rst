@@ -107,20 +107,27 @@ so it means nothing to the baseband. In the views it is::
 
     set_input_delay 890.0000 -clock [get_clocks {clk_cfg}] -max -add_delay -reference_pin [get_pins {u_axil.w_data_q[5]$_DFFE_PP_/CLK}] [get_ports {axil_wdata[0]}]
 
-Each view picks its own register for each clock, and every delay of that clock names it. The
-arrivals were read in a session that reads the views' input SDC as ``make views`` does, at each
-corner alone, with ``report_arrival`` on the pin and ``mean_clock_arrival``, by a short script
-that is not kept.
+Each view picks its own register for each clock, and every delay of that clock names it.
+``make views`` reads the arrivals back as its last step (``views-arrivals``). For each corner a
+session of its own reads the database, the SPEF and the views' input SDC as the session that
+wrote the view does. It finds the pin that the view names for each clock, and reads its early
+and late arrival with ``report_arrival`` and the clock's mean with the sign-off command's SDC
+procedure ``mean_clock_arrival``. It writes ``reference_arrivals_ss.rpt`` and
+``reference_arrivals_ff.rpt`` beside the views. The step fails when the view's pin is not in the
+design, when the pin has no arrival of the clock, or when the session picks another register
+than the view names, which means that the view belongs to another database. The table below
+is that report for release 1.0, from ``make views`` at commit a9ba3fa on the release database
+(eco DEF SHA-256 ``ebe83d86...``).
 
-========  ======  =======================================================  ======  ==================  ========
+========  ======  =======================================================  ======  ==================  =========
 clock     corner  reference pin in the view                                delays  arrival, early and  mean
                                                                                    late (ps)
-========  ======  =======================================================  ======  ==================  ========
-clk_cfg   SS      ``u_axil.w_data_q[5]$_DFFE_PP_/CLK``                     212     253.8 to 293.7      273.8 ps
-clk_cfg   FF      ``u_axil.ar_address_q[9]$_DFFE_PP_/CLK``                 212     160.8 to 183.9      172.3 ps
-clk_core  SS      ``u_datapath.g_lane[0].u_lane.center[30]$_DFF_P_/CLK``   406     256.1 to 300.4      278.2 ps
-clk_core  FF      ``u_datapath.u_accum.g_entry[0].entry[50]$_DFF_P_/CLK``  406     157.9 to 183.1      170.5 ps
-========  ======  =======================================================  ======  ==================  ========
+========  ======  =======================================================  ======  ==================  =========
+clk_cfg   SS      ``u_axil.w_data_q[5]$_DFFE_PP_/CLK``                     212     253.81 to 293.71    273.76 ps
+clk_cfg   FF      ``u_axil.ar_address_q[9]$_DFFE_PP_/CLK``                 212     160.75 to 183.92    172.33 ps
+clk_core  SS      ``u_datapath.g_lane[0].u_lane.center[30]$_DFF_P_/CLK``   406     256.11 to 300.35    278.23 ps
+clk_core  FF      ``u_datapath.u_accum.g_entry[0].entry[50]$_DFF_P_/CLK``  406     157.91 to 183.13    170.52 ps
+========  ======  =======================================================  ======  ==================  =========
 
 So the AXI4-Lite delays name ``u_axil.w_data_q[5]`` only in the SS view, and ``u_axil.ar_address_q[9]``
 in the FF view. At each corner the midpoint of the reference register's arrival equals the mean to
@@ -140,11 +147,29 @@ at the pin. The top's own delay from the clock source to the macro's pin comes o
 top whose clock driver at the pin is as slow as the SDC's input buffer should take the release
 run's means instead, for example 286.4 ps for ``clk_cfg`` at SS.
 
+The two-lane derivative's views (``make views DESIGN=anianiau_cfo_l2``, in
+``build/anianiau_cfo_l2/views`` and not committed) name registers of their own. The table below
+comes from the same step at commit a9ba3fa on the derivative's eco stage as the flow of commit
+97db7e7 builds it (eco DEF SHA-256 ``c4a49c2f...``). The derivative's layout can still change, and
+its table will then be made again by the same step. Here too the midpoint of each reference
+register's arrival equals the mean to 0.01 ps.
+
+========  ======  ====================================================  ======  ==================  =========
+clock     corner  reference pin in the view                             delays  arrival, early and  mean
+                                                                                late (ps)
+========  ======  ====================================================  ======  ==================  =========
+clk_cfg   SS      ``u_cfo.u_axil.axil_rdata[13]$_DFFE_PP_/CLK``         212     239.79 to 276.22    258.01 ps
+clk_cfg   FF      ``u_cfo.u_axil.w_data_q[2]$_DFFE_PP_/CLK``            212     158.95 to 181.67    170.32 ps
+clk_core  SS      ``u_cfo.u_table.g_byte[380].value_q[7]$_DFF_P_/CLK``  406     254.36 to 299.85    277.10 ps
+clk_core  FF      ``u_cfo.u_table.commit_refused_q$_DFFE_PP_/CLK``      406     172.01 to 198.85    185.43 ps
+========  ======  ====================================================  ======  ==================  =========
+
 Checks
 ------
 
-``make views`` ends with ``views-check``, which reads every view back with tools other than the one
-that wrote it and fails on any mismatch. The results below are those of the release database.
+``make views`` runs ``views-check``, which reads every view back with tools other than the one
+that wrote it and fails on any mismatch, and then the arrival step of the section above. The
+results below are those of the release database.
 
 ==================================================================  =========================
 check                                                               result
@@ -163,6 +188,8 @@ netlist: the same ports as the routed design, linked with the kit   pass, 66,592
 SDC of each corner: read on the netlist, every object found         pass
 SPEF, read at each corner: parasitics on every driver of a loaded   pass (212 drivers of
 net, unread input ports included                                    unloaded nets have none)
+reference arrivals at SS and FF: each clock's reference pin in the  pass, 2 clocks and 618
+design, its arrival, the same register picked again                 delays at each corner
 ==================================================================  =========================
 
 Each check was seen to fail on a planted fault, given through the ``VIEWS_CHECK_*`` variables of
@@ -176,7 +203,10 @@ net of the input port ``axil_araddr[10]``, and the check failed with ``FAIL axil
 a loaded net without parasitics``. The comparison of two corner SPEF files, and its fault of one
 doubled net capacitance, went with the second file. The setup-arc check failed first on the four
 AXI4-Lite address bits below the word, which the design leaves unconnected, and now skips every
-input that has no cell pin behind it.
+input that has no cell pin behind it. The arrival step failed on two sets of view copies given as
+``VIEWS_ARRIVALS_SDC``. In one the ``clk_cfg`` delays name ``u_axil.w_data_q[55]``, which is not
+in the design, and in the other the D pin of the reference register, where the session picks its
+clock pin. Both stopped in the SS session.
 
 Figures of the release database
 -------------------------------
@@ -235,9 +265,11 @@ Rebuilding
 ----------
 
 ``make views`` rebuilds whatever is older than the routed database or the scripts, and always runs
-the checks. The sessions run one at a time with ``VIEWS_THREADS`` threads (4 by default).
+the checks and the arrival step. The sessions run one at a time with ``VIEWS_THREADS`` threads
+(4 by default).
 ``make clean-views`` removes ``build/views/``. A fault can be planted in a copy of a view and given
 to the checks alone, for example::
 
     make views-check VIEWS_CHECK_LEF=build/views/faults/no_pin.lef
     make views-check VIEWS_CHECK_SPEF=build/views/faults/cut.spef
+    make views-arrivals VIEWS_ARRIVALS_SDC=build/views/faults/bogus_%.sdc
