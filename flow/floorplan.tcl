@@ -65,8 +65,9 @@ source $tracks_script
 set_routing_layers -signal M2-M7
 
 # SRAM row
-# Four pairs along the north edge, antenna 0 in the west. In each pair the
-# symbol 1 SRAM is mirrored so that both pin edges face the channel between them.
+# Four pairs along the north edge in the order of pair_order, antenna 0 in the
+# west. In each pair the symbol 1 SRAM is mirrored so that both pin edges face
+# the channel between them.
 set sram_master_db [$db findMaster $sram_master]
 set sram_width [expr {[$sram_master_db getWidth] / double($dbu)}]
 set sram_height [expr {[$sram_master_db getHeight] / double($dbu)}]
@@ -87,7 +88,8 @@ foreach inst $srams {
   if {![regexp {u_sram_a([0-3])_s([12])} $name -> antenna symbol]} {
     error "SRAM $name does not follow u_sram_a<A>_s<S>"
   }
-  set pair_left [expr {$core_left + ($antenna + 0.5) * $pitch - $pair_width / 2.0}]
+  set slot [lsearch -exact $pair_order $antenna]
+  set pair_left [expr {$core_left + ($slot + 0.5) * $pitch - $pair_width / 2.0}]
   set pair_left [expr {round($pair_left / $track_pitch) * $track_pitch}]
   if {$symbol == 1} {
     place_macro -macro_name $name -location [list $pair_left $sram_y] -orientation MY -exact
@@ -105,7 +107,7 @@ foreach inst $srams {
 # down to the halo below the SRAMs. Only the channels hold cells.
 set keepout_bottom [expr {$core_margin + floor(($sram_y - $sram_halo - $core_margin) / $row_height) * $row_height}]
 set strip_left $core_left
-foreach antenna {0 1 2 3} {
+foreach antenna $pair_order {
   lassign [dict get $channels $antenna] channel_left channel_right
   set pair_left [expr {$channel_left - $sram_width}]
   odb::dbBlockage_create $block \
@@ -242,10 +244,11 @@ foreach antenna {0 1 2 3} {
 }
 
 # Unit fences
-# At two lanes, lane j reads antennas j and j + 2, so it is fenced under the
-# row between the channels of pairs j and j + 2. The two lanes stand side by
-# side in the middle two quarters of the core, with the coefficient unit and
-# the canceller CFO set between them, since both lanes take its coefficients.
+# At two lanes, lane j reads antennas j and j + 2, whose pairs stand side by
+# side, so lane 0 is fenced under the west half of the row and lane 1 under
+# the east half. The lane band runs from the channel of the westmost pair to
+# that of the eastmost, with the coefficient unit and the canceller CFO set
+# between the lanes, since both lanes take its coefficients.
 # The lane sum, accumulators and CORDIC are fenced south of them, and east
 # of those the estimate sets, which take every CORDIC result. Each band
 # is as tall as its cells need at the fence utilization, and each fence in a
@@ -320,18 +323,16 @@ if {$lanes == 2} {
       [llength $cells] $area $channel_left $channel_right $keepout_bottom [dict get $control_bottom $antenna]]
   }
 
-  set band_left [snap_site [expr {$core_left + $pitch}]]
-  set band_right [snap_site [expr {$core_left + 3 * $pitch}]]
   set lane_top [snap_row [expr {$keepout_bottom - $lane_fence_gap}]]
   set lane_bottom [fence_band {
     lane0 {u_datapath\.g_lane\\?\[0\\?\]\.}
     coefficients {u_datapath\.(u_coeff\.|u_estimates\.g_user\\?\[[0-9]+\\?\]\.cancel_cfo)}
     lane1 {u_datapath\.g_lane\\?\[1\\?\]\.}
-  } $band_left $band_right $lane_top]
+  } [snap_site [expr {$core_left + $pitch}]] [snap_site [expr {$core_left + 3 * $pitch}]] $lane_top]
   fence_band {
     sums {u_datapath\.(u_accum|u_cordic)\.}
     estimates {u_datapath\.u_estimates\.(?!g_user\\?\[[0-9]+\\?\]\.cancel_cfo)}
-  } $band_left [snap_site [expr {$core_left + $core_width}]] $lane_bottom
+  } [snap_site [expr {$core_left + $pitch}]] [snap_site [expr {$core_left + $core_width}]] $lane_bottom
 }
 
 global_connect

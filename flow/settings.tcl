@@ -49,6 +49,12 @@ set utilization 0.54
 set aspect 1.5
 set core_margin 2.16
 set sram_channel 14.0
+# SRAM pairs from west to east, by antenna. At two lanes lane j reads
+# antennas j and j + 2, so those two pairs stand side by side above it.
+set pair_order {0 1 2 3}
+if {$lanes == 2} {
+  set pair_order {0 2 1 3}
+}
 set sram_halo 2.0
 set tap_master TAPCELL_ASAP7_75t_L
 set tap_pitch 25.0

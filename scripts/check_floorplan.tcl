@@ -59,8 +59,10 @@ foreach inst [$block getInsts] {
   dict set srams $antenna $symbol $inst
 }
 set channels {}
+# The pairs must stand from west to east in the order of pair_order.
 set previous_right -1
-foreach antenna {0 1 2 3} {
+set previous_antenna none
+foreach antenna $pair_order {
   if {![dict exists $srams $antenna 1] || ![dict exists $srams $antenna 2]} {
     fail "SRAM pair $antenna is incomplete"
     continue
@@ -88,9 +90,10 @@ foreach antenna {0 1 2 3} {
     fail [format "channel of pair %d is %.2f um, not %.1f" $antenna $channel $sram_channel]
   }
   if {[[$first getBBox] xMin] <= $previous_right} {
-    fail "pair $antenna does not stand east of pair [expr {$antenna - 1}]"
+    fail "pair $antenna does not stand east of pair $previous_antenna"
   }
   set previous_right [[$second getBBox] xMax]
+  set previous_antenna $antenna
   dict set channels $antenna [list $channel_left $channel_right]
 }
 
@@ -102,9 +105,9 @@ foreach blockage [$block getBlockages] {
   lappend keepouts [$blockage getBBox]
 }
 set halo [expr {round($sram_halo * [$block getDefUnits])}]
-set strips [list [list [$core xMin] [[dict get $srams 0 1] getBBox]]]
-foreach antenna {0 1 2} {
-  lappend strips [list [[[dict get $srams $antenna 2] getBBox] xMax] [[dict get $srams [expr {$antenna + 1}] 1] getBBox]]
+set strips [list [list [$core xMin] [[dict get $srams [lindex $pair_order 0] 1] getBBox]]]
+foreach west [lrange $pair_order 0 end-1] east [lrange $pair_order 1 end] {
+  lappend strips [list [[[dict get $srams $west 2] getBBox] xMax] [[dict get $srams $east 1] getBBox]]
 }
 foreach strip $strips {
   lassign $strip strip_left sram_box
