@@ -246,9 +246,11 @@ foreach antenna {0 1 2 3} {
 # Unit fences
 # At two lanes, lane j reads antennas j and j + 2, whose pairs stand side by
 # side, so lane 0 is fenced under the west half of the row and lane 1 under
-# the east half. The lane band runs from the channel of the westmost pair to
-# that of the eastmost, with the coefficient unit and the canceller CFO set
-# between the lanes, since both lanes take its coefficients.
+# the east half. The coefficient unit and the canceller CFO set stand between
+# the lanes, since both lanes take its coefficients. The lane band covers the
+# middle two quarters of the core. Shorter, wider bands of two and a half
+# and three quarters stretched each lane's multipliers and lost 39 and 22 ps
+# of placed setup.
 # The lane sum, accumulators and CORDIC are fenced south of them, and east
 # of those the estimate sets, which take every CORDIC result. Each band
 # is as tall as its cells need at the fence utilization, and each fence in a
