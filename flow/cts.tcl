@@ -25,10 +25,13 @@ create_ndr -name clock_trunk -width {M5:M6 *2} -spacing {M5:M6 *2}
 # Leaf clusters are held to 30 um across: in the tall SRAM channels wider
 # clusters left 110 ps of clock slew at TT on the ingress registers.
 # The root buffer may be an SLVT cell, which the repair list bars elsewhere.
+# The list bars it again once the trees stand, or repair behind the tree
+# takes it as a buffer too.
 unset_dont_use $clock_root_buffer
 clock_tree_synthesis -root_buf $clock_root_buffer \
   -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -sink_clustering_max_diameter 30 -max_skew 40 -apply_ndr none
+set_dont_use $repair_dont_use
 foreach port {clk_core clk_cfg} {
   set trunk [[$block findBTerm $port] getNet]
   assign_ndr -ndr clock_trunk -net [$trunk getName]

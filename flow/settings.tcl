@@ -84,7 +84,8 @@ set clock_pin_layer M5
 
 # Placement
 set place_density 0.70
-# Repair adds LVT cells only, so the SLVT share stays where synthesis left it.
+# Repair adds and resizes to LVT cells only, so the SLVT share can only fall
+# below the one that synthesis leaves (the clock trees' root buffers aside).
 set repair_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* DFFL* DFFHQx4* ICG* DHL* DLL* *_ASAP7_75t_SL}
 
 # Clock trees

@@ -109,7 +109,16 @@ Runs
   and wrote no report.
 
 Not done: we did not try a global placement with SLVT open to its sizing, or without its sizing,
-to learn why the derivative's placement swapped 3,691 cells. The settings comment stays as it
-is, because the flow settings feed every stage and a change there rebuilds both designs. The bar
-on the SLVT root buffer also stays lifted behind the tree, since setting it again changes the
-derivative's tree stage and everything after it. The flow was not rebuilt for this record.
+to learn why the derivative's placement swapped 3,691 cells. The flow was not rebuilt for this
+record.
+
+Fix that followed
+-----------------
+
+The tree stage now bars the SLVT root buffer again as soon as the trees stand, so its repair adds
+LVT buffers only, and the settings comment says that the share can only fall below synthesis's,
+the trees' root buffers aside. Release 1.0's root buffer is LVT, and its synthesized netlist, eco
+DEF and GDS came out byte for byte as released. The derivative's tree stage, built with the lane
+order of its SRAM pairs (``pair_order.rst``), then holds 668 SLVT BUFx24, all of them tree
+buffers (666 roots and two in the trees). The first pass's tree stage held 669, one of them a
+repair buffer, and a trial floorplan without the fix held 671.
