@@ -1,7 +1,8 @@
 # Holds a placed stage to the floorplan and scan targets (make check-floorplan CHECK_STAGE=place)
 # Checked: starting utilization, keep-outs, unit fences, taps, pin edges, SRAM
-# placement and orientation, scan chains and routing layers. Every miss is listed, and any
-# miss, or a file or figure that can't be read, ends the run with an error.
+# placement and orientation, scan chains, routing layers and the vias of the
+# channel rails. Every miss is listed, and any miss, or a file or figure that
+# can't be read, ends the run with an error.
 
 source flow/setup.tcl
 set stage $::env(CHECK_STAGE)
@@ -361,6 +362,42 @@ foreach name {VDD VSS} {
   }
   if {[lsort -unique $pin_layers] ne "M7"} {
     fail "the $name pins are on [lsort -unique $pin_layers], not M7 alone"
+  }
+}
+
+# SRAM channel rails
+# Each supply's rails in every channel must reach M5 through via stacks from
+# M2 in at least two columns, or the channel's cells feed along M1 and M2.
+foreach name {VDD VSS} {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} continue
+  set columns {}
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {![$wire isVia]} continue
+      set via [$wire getTechVia]
+      if {$via eq "NULL"} {
+        set via [$wire getBlockVia]
+      }
+      if {[[$via getBottomLayer] getName] ne "M2"} continue
+      lassign [$wire getViaXY] x y
+      dict for {antenna sides} $channels {
+        lassign $sides channel_left channel_right
+        set sram_box [[dict get $srams $antenna 1] getBBox]
+        if {$x > $channel_left && $x < $channel_right && $y > [$sram_box yMin] && $y < [$sram_box yMax]} {
+          dict set columns $antenna $x 1
+        }
+      }
+    }
+  }
+  dict for {antenna sides} $channels {
+    set count 0
+    if {[dict exists $columns $antenna]} {
+      set count [dict size [dict get $columns $antenna]]
+    }
+    if {$count < 2} {
+      fail "the $name rails in the channel of pair $antenna reach M5 in $count via columns, fewer than 2"
+    }
   }
 }
 
