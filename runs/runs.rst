@@ -40,6 +40,7 @@ l2, unit fences         detailed place  -9.1      -26.2     not read   not run  
 l2, first clock tree    clock tree      -2.3      -8.7      +10.0      not read  not run   not read
 l2, SLVT root tree      clock tree      +16.8     0         +9.9       not read  not run   not read
 l2, first whole pass    eco             +21.0     0         +10.0      none      0         23,174
+l2, channel rails       eco             +11.5     0         +6.6       not read  0         not read
 ======================  ==============  ========  ========  =========  ========  ========  ==========
 
 The routed run's overflow is what the global router reported, which was none.
@@ -73,8 +74,13 @@ are the flow's placed figures without and with the unit fences, and the clock-tr
 stage's own figures on placement wires. The first tree failed the clock gate at 346.2 ps, and the
 kept tree, with an SLVT root buffer, passed it at 328.7 ps. The whole-pass row is the derivative's whole sign-off on its eco
 stage, with sign-off's DRC markers in its 89 windows and sign-off's cell area plus the SRAMs.
+The channel-rails row is the derivative rebuilt through the eco stage with the M5 offset that
+gives every SRAM channel two via columns a rail (``ir_drop.rst``). It gives the eco stage's own
+check (setup at SS, hold at FF) and the router's count as DRC, since only sign-off's power and IR
+checks ran on it.
 
 Records: ``derivative_first_pass.rst``, ``lane_order.rst``, ``first_placement.rst``, ``own_checks.rst``, ``routed_one_lane.rst``,
 ``register_clones.rst``, ``signoff_whole.rst``, ``clean_signoff.rst``, ``power_sources.rst``,
 ``hold_cells.rst``, ``flow_correlation.rst``, ``eco_stage.rst``, ``closure_signoff.rst``,
-``drc_draws.rst``, ``workload_cycles.rst``, ``cancellation_gain.rst``, ``release_1_0.rst``.
+``drc_draws.rst``, ``workload_cycles.rst``, ``cancellation_gain.rst``, ``release_1_0.rst``,
+``ir_drop.rst``.
