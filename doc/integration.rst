@@ -121,15 +121,36 @@ for the baseband's grid.
 Power
 -----
 
-The macro's supply pins are its M7 straps (VDD and VSS). The baseband's M8 straps cross them and
-feed the macro through vias at the crossings. The macro's IR-drop analysis assumes baseband M8
-straps of each rail at a pitch of 21.6 um over the whole macro, with VSS half a pitch above VDD,
-which gives 154 feed points a rail. A coarser baseband grid feeds the macro at fewer points and
-raises its drop. The static IR-drop figure of the macro's sign-off takes those crossings as its
-feed points, with each SRAM at 1.5 mW, and is held to 2% per rail. The baseband's own drop down to
-M8 adds to it, so the baseband must budget its share of the total.
+The macro's supply pins are its M7 straps (VDD and VSS), one of each rail every 10.8 um across
+the whole core height. The baseband's M8 straps cross them and feed the macro through vias at the
+crossings. The macro's IR-drop analysis assumes baseband M8 straps of each rail at a pitch of
+21.6 um over the whole macro, the VDD straps at 10.8 um above the macro's south edge and every
+21.6 um from there, and the VSS straps half a pitch above them. Every crossing of such a strap
+with an M7 strap is a feed point, where the M8 strap lies within the length of the M7 straps. A
+coarser baseband grid feeds the macro at fewer points and raises its drop. The static IR-drop
+figure of the macro's sign-off takes those crossings as its feed points, with each SRAM at 1.5 mW,
+and is held to 2% per rail. The baseband's own drop down to M8 adds to it, so the baseband must
+budget its share of the total.
 
-In the release run the macro's own drop is 0.58% on VDD (4.04 mV) and 0.62% on VSS (4.31 mV) of
-the 0.7 V typical supply, with the workload's power and each SRAM at 1.5 mW. That is 31% of the 2%
-budget on the worse rail, so the baseband's grid down to the M8 straps may drop 1.38% at most. The
-figure rests on the SRAM's stated power and is an estimate.
+The two macros assume the same M8 pitch and phase and differ only in their size:
+
+=================================  =============================  =============================
+                                   release 1.0                    two-lane derivative
+=================================  =============================  =============================
+M7 straps a rail                   22                             23
+VDD straps of M8 (y, um)           10.8 to 140.4, 7 straps        10.8 to 162.0, 8 straps
+VSS straps of M8 (y, um)           21.6 to 151.2, 7 straps        21.6 to 151.2, 7 straps
+feed points, VDD / VSS             154 / 154                      184 / 161
+own drop, VDD                      0.58% (4.04 mV)                0.85% (5.94 mV)
+own drop, VSS                      0.62% (4.31 mV)                0.89% (6.20 mV)
+left to the baseband, worse rail   1.38%                          1.11%
+run                                release run                    IR-drop run of the derivative
+=================================  =============================  =============================
+
+The drops are of the 0.7 V typical supply, with the workload's power and each SRAM at 1.5 mW. The
+release figures come from the release run (run record *Release 1.0*), and a run of sign-off's
+power and IR checks alone on the same database gave them again. The derivative's come from its
+rebuild with two via columns a rail in every SRAM channel (run record *Static IR drop of the
+two-lane derivative*, section Results). In both macros
+the worst drop lies in an SRAM channel, beside the SRAM clock buffers. The SRAM has a typical
+Liberty view only, so these power and IR figures are estimates.
