@@ -47,13 +47,13 @@ channel  release 1.0 (VDD / VSS columns)  derivative before                deriv
 3        2 / 2                            2 / 1                            2 / 2
 =======  ===============================  ===============================  ===============================
 
-In channel 3 the VSS pair at x = 213.06 um starts 0.08 um west of where the rails begin
-(213.084 um), so it got no via. The channel's VSS rails then reached M5 only at x = 218.46 um, 4.8 um from the clock
-buffers of both SRAMs at x = 213.7 and 214.2 um. Along that row the VSS rail rose from 2.9 mV at
-the column to 9.1 mV at the buffers. In channel 1 the VDD pairs at 89.05 and 99.85 um both lay
-off the rails (89.748 to 99.684 um), leaving one column at 94.45 um, 5.0 um from the worst cell at
-99.4 um. The cause is the channel spacing. The derivative's channels are 61.67 um apart, 11.42
-times the M5 pitch, so the four rail starts fall at four different phases of the pitch (1.03,
+In channel 3 the VSS pair at x = 213.06 um starts 0.08 um west of where the rails begin (213.084
+um), so it got no via. The channel's VSS rails then reached M5 only at x = 218.46 um, 4.8 um from
+the clock buffers of both SRAMs at x = 213.7 and 214.2 um. Along that row the VSS rail rose from
+2.9 mV at the column to 9.1 mV at the buffers. In channel 1 the VDD pairs at 89.05 and 99.85 um
+both lay off the rails (89.748 to 99.684 um), leaving one column at 94.45 um, 5.0 um from the worst
+cell at 99.4 um. The cause is the channel spacing. The derivative's channels are 61.67 um apart,
+11.42 times the M5 pitch, so the four rail starts fall at four different phases of the pitch (1.03,
 3.35, 0.22 and 2.48 um). Release 1.0's channels, 59.9 um apart, fall within 1.4 um of each other
 (0.16 to 1.57 um), and the stock offset of 0.3 um suits all four.
 
@@ -98,7 +98,7 @@ power                                49.37 mW                 52.13 mW          
 feed points, VDD / VSS               154 / 154                184 / 161                184 / 161
 M5 offset                            0.3 um                   0.3 um                   1.788 um
 eco check, setup SS / hold FF        not run here             +20.91 / +10.04 ps       +11.47 / +6.62 ps
-clock gate, ``clk_core`` at SS       not run here             328.7 ps                 335.0 ps
+clock gate, ``clk_core`` insertion   not run here             328.7 ps                 335.0 ps
 ===================================  =======================  =======================  =======================
 
 The derivative's worst drop is now at the clock buffers of pair 2, which the placer put side by
@@ -110,8 +110,11 @@ reaches, against 3.64 um in release 1.0. A third via column in each channel (an 
 4.8 um at two lanes) or each clock buffer within 1 um of a column would lower it further.
 Neither was tried.
 
-The rebuild changed the derivative's placement and clock tree. The eco stage found nothing to
-repair, and ``make check-clocks`` passes (``clk_core`` insertion 331.2 ps at SS, skew 61.6 ps).
+The rebuild changed the derivative's placement and clock tree. In the eco stage's own check the
+worst setup slack at SS fell from +20.91 to +11.47 ps and hold at FF from +10.04 to +6.62 ps,
+both still met, and the stage found nothing to repair. The clock gate reads 335.0 ps at SS against
+its 345 ps, and ``make check-clocks`` passes (``clk_core`` insertion 331.2 ps at SS, skew
+61.6 ps).
 The power and IR figures rest on the SRAM's typical-only model with 1.5 mW added to each SRAM,
 so they are estimates.
 
