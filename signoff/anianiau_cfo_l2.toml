@@ -15,6 +15,28 @@ gds = "build/anianiau_cfo_l2/flow/eco/anianiau_cfo_l2.gds"
 [[macro]]
 name = "fakeram_256x128"
 
+# Hand-off views committed under views/ (make update-views DESIGN=anianiau_cfo_l2), held to
+# the ones that make views builds from the routed database
+[[rebuilt]]
+committed = "views/anianiau_cfo_l2.lef"
+built = "build/anianiau_cfo_l2/views/anianiau_cfo_l2.lef"
+
+[[rebuilt]]
+committed = "views/anianiau_cfo_l2.ss.lib"
+built = "build/anianiau_cfo_l2/views/anianiau_cfo_l2.ss.lib"
+
+[[rebuilt]]
+committed = "views/anianiau_cfo_l2.ff.lib"
+built = "build/anianiau_cfo_l2/views/anianiau_cfo_l2.ff.lib"
+
+[[rebuilt]]
+committed = "views/anianiau_cfo_l2.ss.sdc"
+built = "build/anianiau_cfo_l2/views/anianiau_cfo_l2.ss.sdc"
+
+[[rebuilt]]
+committed = "views/anianiau_cfo_l2.ff.sdc"
+built = "build/anianiau_cfo_l2/views/anianiau_cfo_l2.ff.sdc"
+
 [[allow]]
 what = "unread_input"
 names = ["axil_awaddr[0]", "axil_awaddr[1]", "axil_araddr[0]", "axil_araddr[1]"]
