@@ -16,16 +16,16 @@ anianiau_cfo,timed_endpoints,66590
 anianiau_cfo,wire_length_um,360906
 anianiau_cfo_l2,bench_estimate_latency_cycles,6208
 anianiau_cfo_l2,bench_loop_turnaround_cycles,16
-anianiau_cfo_l2,cell_area_um2,11937.9
+anianiau_cfo_l2,cell_area_um2,11853.2
 anianiau_cfo_l2,core_area_um2,40244.9
 anianiau_cfo_l2,die_area_um2,42034.1
 anianiau_cfo_l2,excepted_endpoints,28
 anianiau_cfo_l2,exceptions,11
-anianiau_cfo_l2,hold_slack_ns,0.010023
+anianiau_cfo_l2,hold_slack_ns,0.01002
 anianiau_cfo_l2,max_delays_ns,21.129
 anianiau_cfo_l2,period_ns,0.893
-anianiau_cfo_l2,power_mw,52.1339
-anianiau_cfo_l2,setup_slack_ns,0.020975
+anianiau_cfo_l2,power_mw,52.0046
+anianiau_cfo_l2,setup_slack_ns,0.021519
 anianiau_cfo_l2,synth_cells,67612
 anianiau_cfo_l2,timed_endpoints,69202
-anianiau_cfo_l2,wire_length_um,523521
+anianiau_cfo_l2,wire_length_um,507305
