@@ -118,7 +118,25 @@ its 345 ps, and ``make check-clocks`` passes (``clk_core`` insertion 331.2 ps at
 The power and IR figures rest on the SRAM's typical-only model with 1.5 mW added to each SRAM,
 so they are estimates.
 
-Not run: a whole sign-off of the rebuilt derivative (timing with sign-off's parasitics, DRC, LVS,
-the bench on its netlist), so the derivative's signed-off figures in the README still belong to
-its first whole pass. The router reported no violation. Release 1.0's later stages were not
-rebuilt, because its floorplan did not change.
+On the final floorplan
+----------------------
+
+The derivative's release floorplan also puts its SRAM pairs in lane order (``pair_order.rst``).
+The channels keep their places, so the grid takes the same M5 offset of 1.788 um, with two via
+columns a rail in every channel, and only the antennas stored in them changed. The pair numbers
+above are those of the antenna order; the x coordinates hold for both. The whole sign-off of that
+build (flow of commit ``d5f7c98``) reads::
+
+    PASS  ir           2 of 2 items passed
+    drop/VDD  0.71829 % (at most 2), 5.03 mV at u_cfo.u_sram_a2_s2._485_ (99.333, 105.03)
+    drop/VSS  0.75343 % (at most 2), 5.27 mV at u_cfo.u_sram_a2_s2.u_macro_clkbuf (99.306, 105.3)
+
+The worst spot of both rails is again an SRAM clock buffer in a channel, now that of pair 2, which
+stands second from the west. Power is 52.00 mW. So the derivative's own drop is 0.75%, against
+0.62% for release 1.0, and the rest of the gap is the local current at that clock buffer and the
+cells beside it.
+
+Not run on the antenna-order rebuild: a whole sign-off (timing with sign-off's parasitics, DRC,
+LVS, the bench on its netlist). The whole sign-off of the final floorplan above took its place.
+Release 1.0's later stages were not rebuilt for this record, because its floorplan did not
+change.
