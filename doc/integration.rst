@@ -141,16 +141,63 @@ M7 straps a rail                   22                             23
 VDD straps of M8 (y, um)           10.8 to 140.4, 7 straps        10.8 to 162.0, 8 straps
 VSS straps of M8 (y, um)           21.6 to 151.2, 7 straps        21.6 to 151.2, 7 straps
 feed points, VDD / VSS             154 / 154                      184 / 161
-own drop, VDD                      0.58% (4.04 mV)                0.85% (5.94 mV)
-own drop, VSS                      0.62% (4.31 mV)                0.89% (6.20 mV)
-left to the baseband, worse rail   1.38%                          1.11%
-run                                release run                    IR-drop run of the derivative
+own drop, VDD                      0.58% (4.04 mV)                0.72% (5.03 mV)
+own drop, VSS                      0.62% (4.31 mV)                0.75% (5.27 mV)
+left to the baseband, worse rail   1.38%                          1.25%
+run                                release run                    release 1.1 run
 =================================  =============================  =============================
 
 The drops are of the 0.7 V typical supply, with the workload's power and each SRAM at 1.5 mW. The
 release figures come from the release run (run record *Release 1.0*), and a run of sign-off's
-power and IR checks alone on the same database gave them again. The derivative's come from its
-rebuild with two via columns a rail in every SRAM channel (run record *Static IR drop of the
-two-lane derivative*, section Results). In both macros
+power and IR checks alone on the same database gave them again. The derivative's come from the
+release run of its release 1.1 build, with two via columns a rail in every SRAM channel (run
+record *Static IR drop of the two-lane derivative*, section On the final floorplan). In both macros
 the worst drop lies in an SRAM channel, beside the SRAM clock buffers. The SRAM has a typical
 Liberty view only, so these power and IR figures are estimates.
+
+Two-lane derivative
+-------------------
+
+A baseband that places ``anianiau_cfo_l2`` instead of ``anianiau_cfo`` connects the same ports,
+clocks, resets and scan chains, programs it the same way and times it from its own views
+(``views/anianiau_cfo_l2.*``). What differs is below. The figures belong to the release 1.1 build
+(``runs/release_1_1.rst``).
+
+Outline
+  The die is 251.10 by 167.40 um (42,034 um2), against 243.81 by 162.54 um, still 3:2. The SRAM
+  row stays along the north edge and the clock and reset pins at the southwest corner.
+
+Pins
+  The edges, layers and counts are those of release 1.0 (146 east pins on M4, 131 north and 38
+  south on M5), at positions spread to the wider die. The SRAM pairs stand in lane order, so the
+  ``tone_tdata`` bits on the north edge are grouped by antenna in the order 0, 2, 1, 3 from west
+  to east: bits 0 to 31 at x = 27.2 to 38.8 um, 64 to 95 at 88.9 to 100.5 um, 32 to 63 at 150.6 to
+  162.2 um and 96 to 127 at 212.3 to 223.9 um. The FFT's tone bus must be routed to that order.
+
+Insertion delays
+  The derivative's trees are deeper and wider. Read with the project's clock check
+  (``make check-clocks DESIGN=anianiau_cfo_l2``, late arrivals with the 5% derate) and from the
+  sign-off run:
+
+  ========  ======  ================  ========  ========  ========  =============
+  clock     corner  sinks             earliest  mean      latest    sign-off mean
+  ========  ======  ================  ========  ========  ========  =============
+  clk_core  SS      16,228            267.1 ps  292.8 ps  316.4 ps  269.8 ps
+  clk_core  FF      16,228            177.9 ps  192.5 ps  207.9 ps  178.7 ps
+  clk_cfg   SS      159               285.0 ps  286.0 ps  288.3 ps  267.0 ps
+  clk_cfg   FF      159               183.4 ps  184.9 ps  186.7 ps  173.3 ps
+  ========  ======  ================  ========  ========  ========  =============
+
+  The skew over both clocks' sinks is 49.4 ps at SS, and the ``clk_core`` port registers lie within
+  25.7 ps of the mean. The sign-off mean of ``clk_core`` is 20.6 ps lower than release 1.0's at SS,
+  so a baseband that balances its FFT and demodulator to one macro must balance them again for the
+  other.
+
+IR feed points
+  The same M8 pitch and phase, with 184 VDD and 161 VSS feed points (154 a rail for release 1.0),
+  as the table in the power section gives. The macro's own drop is 0.75%, so the baseband keeps
+  1.25% of the 2%.
+
+Power
+  52.0 mW on the sustained workload at TT (37.2 mW of it in the SRAMs at 1.5 mW each), against
+  49.4 mW, an estimate for the same reason as release 1.0's.

@@ -556,22 +556,43 @@ die of 251.10 by 167.40 um (42,034 um2, exactly 3:2).
 Floorplan
 ~~~~~~~~~
 
-The SRAM row, its pairs, channels, keep-outs, control regions, channel taps, pins, power grid and
-layers are those of release 1.0, spread to the new width by the same script. The derivative adds
-fences that hold its units during global placement. The place stage removes them, so that repair,
-hold and clock buffers can stand among the units' cells.
+The SRAM row, its channels, keep-outs, control regions, channel taps, power grid and layers are
+those of release 1.0, spread to the new width by the same script, with two changes. The pairs
+stand in lane order, antennas 0, 2, 1 and 3 from west to east (the setting ``pair_order``), so
+that each lane reads the two pairs above it. The ``tone_tdata`` bits of each antenna follow their
+pair as in release 1.0, so they stand in a different order on the north edge:
 
-* Lane ``j`` reads pairs ``j`` and ``j + 2``, which are not neighbours, so both lanes stand side by
-  side under the middle two quarters of the SRAM row, lane 0 west, from 4 um below the row's
-  keep-outs down to what their cells need at 60% utilization.
+=======  ==============  ================  ============================
+antenna  bits            slot from west    pins, x (um)
+=======  ==============  ================  ============================
+0        0 to 31         1                 27.18 to 38.80
+2        64 to 95        2                 88.91 to 100.52
+1        32 to 63        3                 150.59 to 162.20
+3        96 to 127       4                 212.27 to 223.88
+=======  ==============  ================  ============================
+
+The channels are 61.67 um apart, which puts their rails at four different phases of the 5.4 um
+M5 pitch, so the stock M5 offset gave two channels a single via column on one rail. The grid
+therefore chooses the M5 offset (1.788 um at two lanes, 0.3 um at one) that gives the rails of
+every channel two columns (the IR-drop record, ``runs/ir_drop.rst``). In antenna order the read
+buses of the two lanes crossed under the row, and the lane order cut the routed wire by 4% and
+improved placed timing and the clock tree (``runs/pair_order.rst``).
+
+The derivative adds fences that hold its units during global placement. The place stage removes
+them, so that repair, hold and clock buffers can stand among the units' cells.
+
+* Lane 0 reads pairs 0 and 2, the two western pairs, and lane 1 the two eastern ones. Both lanes
+  stand side by side under the middle two quarters of the SRAM row, lane 0 west, from 4 um below
+  the row's keep-outs down to what their cells need at 60% utilization. Wider and flatter bands
+  stretched each lane's multipliers and lost placed setup.
 * The coefficient unit and the canceller CFO set stand between the lanes, since both lanes take
   their coefficients.
 * The lane sum, the accumulators and the CORDIC stand south of the lanes, and the estimate sets,
   which take every CORDIC result, east of them along the south edge. The tables and the AXI4-Lite
   slave take the east side.
 * Each channel holds its pair's read-capture and its antenna's packing registers. Without these
-  fences the lanes pulled capture flops up to 60 um out of the channels of pairs 2 and 3, and the
-  SRAM clock pins, which hang beside the capture flops' leaf, came 130 ps late.
+  fences the lanes pulled capture flops up to 60 um out of the channels, and the SRAM clock pins,
+  which hang beside the capture flops' leaf, came 130 ps late.
 
 The project's floorplan check holds every stage to 95% of each fence's cells within 5 um of it.
 
@@ -582,8 +603,9 @@ The clock structure is that of release 1.0, except that the root buffer of both 
 BUFx24. Before routing, a copy of the first clock-tree stage is routed and extracted and must
 reach its latest ``clk_core`` sink by 345 ps at SS (``make clock-gate``). The first tree read
 346.2 ps, at gated user registers of the estimate sets 250 um from the clock pin. Allowing BUFx16f
-in the trunk made it 353.5 ps, and the SLVT root buffer 328.7 ps. On release 1.0's tree the same
-gate reads 335.0 ps, equal to its sign-off figure.
+in the trunk made it 353.5 ps, and the SLVT root buffer 328.7 ps. With the pairs in lane order and
+the channel grid the gate reads 318.3 ps. On release 1.0's tree the same gate reads 335.0 ps,
+equal to its sign-off figure.
 
 RTL freeze
 ~~~~~~~~~~
