@@ -147,22 +147,20 @@ at the pin. The top's own delay from the clock source to the macro's pin comes o
 top whose clock driver at the pin is as slow as the SDC's input buffer should take the release
 run's means instead, for example 286.4 ps for ``clk_cfg`` at SS.
 
-The two-lane derivative's views (``make views DESIGN=anianiau_cfo_l2``, in
-``build/anianiau_cfo_l2/views`` and not committed) name registers of their own. The table below
-comes from the same step at commit a9ba3fa on the derivative's eco stage as the flow of commit
-97db7e7 builds it (eco DEF SHA-256 ``c4a49c2f...``). The derivative's layout can still change, and
-its table will then be made again by the same step. Here too the midpoint of each reference
-register's arrival equals the mean to 0.01 ps.
+The two-lane derivative's views name registers of their own. The table below comes from the same
+step on the derivative's release 1.1 build (the flow of commit ``d5f7c98``, eco DEF SHA-256
+``30261664...``). Here too the midpoint of each reference register's arrival equals the mean to
+0.01 ps.
 
-========  ======  ====================================================  ======  ==================  =========
-clock     corner  reference pin in the view                             delays  arrival, early and  mean
-                                                                                late (ps)
-========  ======  ====================================================  ======  ==================  =========
-clk_cfg   SS      ``u_cfo.u_axil.axil_rdata[13]$_DFFE_PP_/CLK``         212     239.79 to 276.22    258.01 ps
-clk_cfg   FF      ``u_cfo.u_axil.w_data_q[2]$_DFFE_PP_/CLK``            212     158.95 to 181.67    170.32 ps
-clk_core  SS      ``u_cfo.u_table.g_byte[380].value_q[7]$_DFF_P_/CLK``  406     254.36 to 299.85    277.10 ps
-clk_core  FF      ``u_cfo.u_table.commit_refused_q$_DFFE_PP_/CLK``      406     172.01 to 198.85    185.43 ps
-========  ======  ====================================================  ======  ==================  =========
+========  ======  ========================================================  ======  ==================  =========
+clock     corner  reference pin in the view                                 delays  arrival, early and  mean
+                                                                                    late (ps)
+========  ======  ========================================================  ======  ==================  =========
+clk_cfg   SS      ``u_cfo.u_axil.request_data[19]$_DFFE_PP_/CLK``           212     237.53 to 273.84    255.68 ps
+clk_cfg   FF      ``u_cfo.u_axil.ar_address_q[0]$_DFFE_PP_/CLK``            212     157.03 to 179.40    168.21 ps
+clk_core  SS      ``u_cfo.u_table.act_first[37]$_DFF_P_/CLK``               406     237.95 to 278.99    258.47 ps
+clk_core  FF      ``u_cfo.u_table.g_byte[71].value_q[7]$_DFF_P_/CLK``       406     159.63 to 186.28    172.95 ps
+========  ======  ========================================================  ======  ==================  =========
 
 Checks
 ------
@@ -260,6 +258,55 @@ The integration notes explain each of these figures.
 
 Not checked here: the LEF's obstructions against the GDS, the model's arcs against flat timing of
 a top, and the IR drop and DRC of the GDS, which belong to the block's sign-off.
+
+Views of the two-lane derivative
+-------------------------------
+
+``make views DESIGN=anianiau_cfo_l2`` builds the same views of the derivative in
+``build/anianiau_cfo_l2/views``, with the same checks and arrival step, and ``make update-views
+DESIGN=anianiau_cfo_l2`` copies its LEF, both Liberty models and both SDC files to
+``views/anianiau_cfo_l2.*``. Its sign-off configuration holds all five with ``rebuilt`` entries.
+Release 1.1 is commit ``3b210b5``. In a fresh clone of it with an empty build folder, ``make
+signoff DESIGN=anianiau_cfo_l2`` built:
+
+================================  ===========  ================================================================
+file                              bytes        SHA-256
+================================  ===========  ================================================================
+``anianiau_cfo_l2.synth.v``       18,205,777   ``d2580c4a035c54ca58cb10e57b23e5dbfe02e1563b7ff98e3ce4464725f50a28``
+``anianiau_cfo_l2.def`` (eco)     122,622,719  ``3026166482f8de97ab08d90dfb20e2da977fc53d216ec8ce6e98bb3d0574af89``
+``anianiau_cfo_l2.gds``           141,430,740  ``31a902bfdb96e73bbf45716f5e91f6094368e0d3a67d0eec57acb96ad58970ba``
+================================  ===========  ================================================================
+
+The working build of the same flow gave the same three files byte for byte. The synthesized
+netlist is the one of the derivative's first pass, since its RTL is frozen. The checks of the
+views passed on that database:
+
+==================================================================  =========================
+check                                                               result
+==================================================================  =========================
+GDS: outline, one top cell, empty SRAM references, nothing above    pass, 251.10 x 167.40 um
+M7, a label on each port's pin
+LEF: class BLOCK, size equal to the outline, one pin for each       pass, 315 pins
+signal port, VDD and VSS, obstructions on M1 to M7
+Liberty at SS and FF: one pin for each port                         pass, 315 pins each
+clock-to-output SS slower than FF                                   pass, 95 of 95 outputs
+setup arc at both corners on every connected functional input       pass, 194 inputs
+netlist, SDC and SPEF read back at each corner                      pass, 78,327 instances
+reference arrivals at SS and FF                                     pass, 2 clocks and 618
+                                                                    delays at each corner
+==================================================================  =========================
+
+======================================  ============  ============
+figure                                  SS            FF
+======================================  ============  ============
+setup slack, writing session            +21.44 ps     +256.20 ps
+hold slack, writing session             +22.26 ps     +8.41 ps
+setup slack, read back on the netlist   +21.52 ps     +256.32 ps
+hold slack, read back on the netlist    +22.37 ps     +8.41 ps
+======================================  ============  ============
+
+The derivative's clock arrivals, pins and IR drop for the baseband are in the integration notes,
+section Two-lane derivative.
 
 Rebuilding
 ----------

@@ -41,6 +41,10 @@ l2, first clock tree    clock tree      -2.3      -8.7      +10.0      not read 
 l2, SLVT root tree      clock tree      +16.8     0         +9.9       not read  not run   not read
 l2, first whole pass    eco             +21.0     0         +10.0      none      0         23,174
 l2, channel rails       eco             +11.5     0         +6.6       not read  0         not read
+l2, pairs, 3 quarters   eco             +16.7     0         +10.1      none      0         not read
+l2, pairs, 2.5 quarters route           +10.6     0         +8.2       none      0         not read
+l2, pairs in lane order eco             +23.8     0         +10.1      none      0         23,106
+l2, release 1.1 build   eco             +21.5     0         +10.0      none      0         23,089
 ======================  ==============  ========  ========  =========  ========  ========  ==========
 
 The routed run's overflow is what the global router reported, which was none.
@@ -79,8 +83,15 @@ gives every SRAM channel two via columns a rail (``ir_drop.rst``). It gives the 
 check (setup at SS, hold at FF) and the router's count as DRC, since only sign-off's power and IR
 checks ran on it.
 
+The ``pairs`` rows try the SRAM pairs in lane order (``pair_order.rst``). The two trial bands give
+the eco stage's own check, or the route stage's figures after its repair on global-route wires,
+with the router's count as DRC. The ``lane order`` row is the whole ``make signoff`` of the kept
+floorplan, and the ``release 1.1 build`` row the whole sign-off with ``--record`` of the flow that
+release 1.1 builds (the lane order, the channel grid and the SLVT bar after the tree), both with
+sign-off's DRC markers in its 89 windows and sign-off's cell area plus the SRAMs.
+
 Records: ``derivative_first_pass.rst``, ``lane_order.rst``, ``first_placement.rst``, ``own_checks.rst``, ``routed_one_lane.rst``,
 ``register_clones.rst``, ``signoff_whole.rst``, ``clean_signoff.rst``, ``power_sources.rst``,
 ``hold_cells.rst``, ``flow_correlation.rst``, ``eco_stage.rst``, ``closure_signoff.rst``,
 ``drc_draws.rst``, ``workload_cycles.rst``, ``cancellation_gain.rst``, ``release_1_0.rst``,
-``ir_drop.rst``.
+``ir_drop.rst``, ``vt_counts.rst``, ``pair_order.rst``.
