@@ -533,10 +533,11 @@ other set's results (the accumulation-order record, ``runs/lane_order.rst``).
 Cycles
 ~~~~~~
 
-A pass takes 2,048 cycles. On the derivative's routed netlist of its first whole pass
-(``make netlist-workload DESIGN=anianiau_cfo_l2``, ``runs/derivative_first_pass.rst``) the loop
-turnaround is 16 of 32 cycles at worst and the deadline 6,208 of 13,440 cycles with ``est_ready``
-held high (6,267 with the workload's random ``est_ready``), which leaves 7,232 cycles, 54%.
+A pass takes 2,048 cycles. On the derivative's routed netlist of release 1.1
+(``make netlist-workload DESIGN=anianiau_cfo_l2``, ``runs/release_1_1.rst``) the loop turnaround
+is 16 of 32 cycles at worst and the deadline 6,208 of 13,440 cycles with ``est_ready`` held high
+(6,267 with the workload's random ``est_ready``), which leaves 7,232 cycles, 54%. The first pass's
+netlist gave the same figures.
 
 Size and outline
 ~~~~~~~~~~~~~~~~
