@@ -45,6 +45,9 @@ l2, pairs, 3 quarters   eco             +16.7     0         +10.1      none     
 l2, pairs, 2.5 quarters route           +10.6     0         +8.2       none      0         not read
 l2, pairs in lane order eco             +23.8     0         +10.1      none      0         23,106
 l2, release 1.1 build   eco             +21.5     0         +10.0      none      0         23,089
+l2, release 1.1 run     eco             +21.5     0         +10.0      none      0         23,089
+release 1.0 at 1.1      eco             +39.4     0         +10.0      none      0         21,491
+SLVT counts by stage    eco             not read  not read  not read   not read  not read  not read
 ======================  ==============  ========  ========  =========  ========  ========  ==========
 
 The routed run's overflow is what the global router reported, which was none.
@@ -78,6 +81,13 @@ are the flow's placed figures without and with the unit fences, and the clock-tr
 stage's own figures on placement wires. The first tree failed the clock gate at 346.2 ps, and the
 kept tree, with an SLVT root buffer, passed it at 328.7 ps. The whole-pass row is the derivative's whole sign-off on its eco
 stage, with sign-off's DRC markers in its 89 windows and sign-off's cell area plus the SRAMs.
+
+The ``release 1.1 run`` row is the ``--release`` run on a fresh clone of commit 3b210b5 after its
+``make signoff DESIGN=anianiau_cfo_l2`` (``release_1_1.rst``), and ``release 1.0 at 1.1`` the
+``make signoff`` of release 1.0 in the same clone, both with sign-off's figures as above. The
+SLVT row is ``make vt-stages`` on both designs' stage databases of commit 97db7e7
+(``vt_counts.rst``), which reads no timing. The reference arrivals of the views come from
+``make views`` runs, whose slack ``doc/handoff.rst`` gives.
 The channel-rails row is the derivative rebuilt through the eco stage with the M5 offset that
 gives every SRAM channel two via columns a rail (``ir_drop.rst``). It gives the eco stage's own
 check (setup at SS, hold at FF) and the router's count as DRC, since only sign-off's power and IR
@@ -94,4 +104,4 @@ Records: ``derivative_first_pass.rst``, ``lane_order.rst``, ``first_placement.rs
 ``register_clones.rst``, ``signoff_whole.rst``, ``clean_signoff.rst``, ``power_sources.rst``,
 ``hold_cells.rst``, ``flow_correlation.rst``, ``eco_stage.rst``, ``closure_signoff.rst``,
 ``drc_draws.rst``, ``workload_cycles.rst``, ``cancellation_gain.rst``, ``release_1_0.rst``,
-``ir_drop.rst``, ``vt_counts.rst``, ``pair_order.rst``.
+``ir_drop.rst``, ``vt_counts.rst``, ``pair_order.rst``, ``release_1_1.rst``.

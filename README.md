@@ -7,7 +7,8 @@ neighbouring RUs in passes 2 and 3. The CFO (Q1.15 of the tone spacing) and timi
 of a sample) of up to 37 users leave on a valid/ready port to the demodulator. It is a flat ASAP7
 hard macro with one tone lane, closed at 1.12 GHz (893 ps) at the SS corner. The baseband places
 four copies. A two-lane derivative, `anianiau_cfo_l2`, halves the passes for a baseband that needs
-more deadline margin; it has passed its first whole sign-off (see below).
+more deadline margin. Release 1.0 is the one-lane macro, and release 1.1 adds the derivative and
+holds release 1.0 exactly as it was (see below).
 
 ![routed layout](runs/layout.png)
 
@@ -59,7 +60,7 @@ Open at release 1.0:
   power (37.2 of 49.4 mW in the SRAMs) and the IR drop (0.62%) are estimates.
 * Sign-off's DRC runs the deck on 85 of the die's 425 windows a draw. The default draw and
   32 more passed on this database with no marker outside the stock rules, but together they
-  covered 246 windows windows. Of the 179 never checked, 18 hold logic cells and the
+  covered 246 windows. Of the 179 never checked, 18 hold logic cells and the
   rest only fill and taps, mostly over the SRAMs, which are black boxes. The draws only ever take
   windows with logic, so further draws add few (`runs/drc_draws.rst`).
 * One control mutant survives in sign-off's draw (`cfo_lane.sv` line 362, the lane's valid flag
@@ -116,61 +117,77 @@ Open at release 1.0:
 The choice of one lane is measured in `runs/lane_count.rst`, and the runs table with a record of
 each run that decided something is `runs/runs.rst`.
 
-## Two-lane derivative
+## Release 1.1: the two-lane derivative
 
-`anianiau_cfo_l2` instantiates `anianiau_cfo` at `LANES = 2` and keeps its ports, clocks, modes,
-pins and scan chains (the specification's section "Two-lane derivative"). It builds with
-`DESIGN=anianiau_cfo_l2` in `build/anianiau_cfo_l2` and signs off with
-`signoff/anianiau_cfo_l2.toml`. Its first whole pass is recorded in
-`runs/derivative_first_pass.rst`, from the flow of commit 0a3d852 on the shared RTL of release
-1.0, which the pass did not change. The flow of commit 4a07c5d rebuilt its synthesized netlist,
-eco DEF and GDS byte for byte. Its RTL and outline are frozen (commit 63147f0; die 251.10 by
-167.40 um, 54.00%).
+Release 1.1 is commit 3b210b5. It adds `anianiau_cfo_l2`, which instantiates `anianiau_cfo` at
+`LANES = 2` and keeps its ports, clocks, modes, pin edges and scan chains (the specification's
+section "Two-lane derivative"). It builds with `DESIGN=anianiau_cfo_l2` in `build/anianiau_cfo_l2`
+and signs off with `signoff/anianiau_cfo_l2.toml`. Its RTL and outline are frozen (commit 63147f0;
+die 251.10 by 167.40 um, 54.00%), and the outline is a goal of its locked limits. The shared RTL
+is that of release 1.0. Since its first whole pass (`runs/derivative_first_pass.rst`) its SRAM
+pairs stand in lane order (`runs/pair_order.rst`), its power grid gives every SRAM channel two via
+columns a rail (`runs/ir_drop.rst`), and its tree stage keeps SLVT out of repair
+(`runs/vt_counts.rst`).
 
-Closed on the derivative:
+In a fresh clone of 3b210b5 with an empty build folder, `make signoff DESIGN=anianiau_cfo_l2`
+rebuilt the derivative through the eco stage to GDS, its views, the whole sign-off and the own
+checks, all passing, and `signoff run signoff/anianiau_cfo_l2.toml --release` on that build gave
+`SIGNOFF PASS` with nothing open (`runs/release_1_1.rst`). Its synthesized netlist, eco DEF and GDS
+(`d2580c4a...`, `30261664...`, `31a902bf...`) equal those of the working build. Release 1.0 stays
+as released: after this release's flow changes, `make eco` still gives its synthesized netlist,
+eco DEF and GDS byte for byte (`7b375c23...`, `ebe83d86...`, `8e64c09b...`), and `make signoff` in
+the same fresh clone of 3b210b5 rebuilt release 1.0 with the same views and `SIGNOFF PASS` on its
+recorded figures (`runs/release_1_1.rst`).
 
-* The whole sign-off, in both modes at SS, TT and FF: `SIGNOFF PASS`, 29 checks passed and nothing open, in the run that wrote its rows into `runs/signoff.csv`.
-* Both latency bounds on its routed netlist: loop turnaround 16 of 32 cycles, deadline 6,208 of
-  13,440 cycles with `est_ready` held high (6,267 with it random), a margin of 54%.
-* The clock-tree gate before routing (`make clock-gate`): 328.7 ps latest at SS against 345 ps,
-  after an SLVT root buffer; the first tree read 346.2 ps.
-* The clone record: none of the `ln_*` registers or the four coefficient flags needs a copy (worst
-  setup out 157.8 ps against the design's +21.0 ps), so the shared RTL is unchanged.
-* The own checks: scan shift, four-state reset, clocks, Vt mix, outline and utilization, hold
-  cells by class, and the floorplan check of the unit fences.
+Closed in release 1.1:
+
+* The release run: `SIGNOFF PASS`, 31 checks, nothing in `signoff/pending` or `tb/pending`.
+* Both latency bounds on its routed netlist (`make netlist-workload DESIGN=anianiau_cfo_l2` on the
+  release build): loop turnaround 16 of 32 cycles, deadline 6,208 of 13,440 cycles with
+  `est_ready` held high and 6,267 with it random, a margin of 53% or more.
+* Its views (LEF, Liberty at SS and FF, the SDC of each corner) are committed under `views/` and
+  held by five `rebuilt` entries (`doc/handoff.rst`).
+* The clock-tree gate before routing (`make clock-gate`): 318.3 ps latest at SS against 345 ps.
+* The clone record: none of the `ln_*` registers or the four coefficient flags needs a copy, so
+  the shared RTL is unchanged (`runs/register_clones.rst`).
+* The own checks on the release build: scan shift, four-state reset, clocks, Vt mix, outline and
+  utilization, and the floorplan check of the fences and the channel rails.
 * The accumulation order of DR-10: case `saturate_order` in both case sets, and sign-off faults
   that swap the lane pairs or give the bench the other lane count's results (`runs/lane_order.rst`).
 
-Open on the derivative:
+Open in release 1.1:
 
-* The outline is not yet a goal in the derivative's locked limits, which follow the RTL freeze.
-* Its views are not committed and it has had no `--release` run; both follow the outline lock.
-* The same SRAM caveat as release 1.0: power (37.2 of 52.1 mW in the SRAMs) and IR drop (1.30%)
-  are estimates.
-* DRC ran on sign-off's default draw only (89 of 442 windows).
-* Not run for the derivative: `make signoff` from a clean checkout (its stages ran one by one in
-  one build folder) and any further DRC draw. `make views DESIGN=anianiau_cfo_l2` builds its
-  hand-off views and their checks pass (+20.91 ps setup at SS, +7.18 ps hold at FF), but they are
-  not committed.
+* The same SRAM caveat as release 1.0: the power (37.2 of 52.0 mW in the SRAMs) and the IR drop
+  (0.75%) are estimates.
+* DRC_DRAWS_OPEN
+* The derivative's own drop is 0.75%, against 0.62% for release 1.0, at the clock buffers of one
+  SRAM pair that stand 2 to 3 um from the channel's via columns. A third via column a channel
+  would lower it, and was not tried (`runs/ir_drop.rst`).
+* Not run for the derivative: the register-clone and hold-cell reports on the release build (they
+  belong to its first pass), equivalence in shift mode and netlist simulation with timing, as for
+  release 1.0.
 
 | target | specification | measured | from |
 | --- | --- | --- | --- |
-| clk_core period, SS, 5% OCV | 893 ps | setup slack +21.0 ps | first whole sign-off |
-| hold, FF and SS | 0 ps | +10.0 ps at FF | first whole sign-off |
-| scan shift mode, 100 MHz | met | setup +179.4 ps, hold +10.0 ps | first whole sign-off |
-| clock insertion delay | at most 350 ps | 288 ps mean at SS; 331.5 ps latest | sign-off; `make check-clocks` |
-| clock skew, both clocks | at most 80 ps | 38.5 ps | first whole sign-off |
-| port registers from the mean | within 30 ps | 20.5 ps | first whole sign-off |
-| outline | 3:2, 54% start | 251.10 x 167.40 um (42,034 um2), 54.0% | `make check-utilization` |
-| static IR drop, SRAMs at 1.5 mW | 2% a rail | 1.30% | first whole sign-off (estimate) |
+| clk_core period, SS, 5% OCV | 893 ps | setup slack +21.5 ps | release 1.1 run |
+| hold, FF and SS | 0 ps | +10.0 ps at FF | release 1.1 run |
+| scan shift mode, 100 MHz | met | setup +145.2 ps, hold +10.0 ps | release 1.1 run |
+| clock insertion delay | at most 350 ps | 269.8 ps mean at SS; 316.4 ps latest, with 5% derate | release 1.1 run; `make check-clocks` |
+| clock skew, both clocks | at most 80 ps | 44.5 ps | release 1.1 run |
+| port registers from the mean | within 30 ps | 22.4 ps | release 1.1 run |
+| outline | 3:2, 54% start | 251.10 x 167.40 um (42,034 um2), 54.0% | release 1.1 run `goals`; `make check-utilization` |
+| static IR drop, SRAMs at 1.5 mW | 2% a rail | 0.75% (VSS), 0.72% (VDD) | release 1.1 run (estimate) |
 | SLVT share | at most 25% of cells | 9.7% of logic cells | `make check-vt` |
-| loop turnaround | at most 32 cycles | 16 | sign-off bench (RTL); `make netlist-workload` |
-| deadline | at most 13,440 cycles | 6,208 | sign-off bench (RTL); `make netlist-workload` |
-| synthesized size | about 68,000 cells | 67,612 (16,379 flops) | first whole sign-off |
-| placed cells, hold cells | none | 79,827, of them 5,366 hold cells | sign-off; `make hold-cells` |
-| power, workload, typical corner | none | 52.1 mW (37.2 in the SRAMs) | first whole sign-off (estimate) |
-| DRC, LVS, routing | clean | 0, pass, 0 violations | first whole sign-off |
-| mutants, coverage | 26/30, 14/20; 90% | 27/30, 19/20 (30/30, 20/20 after four bench additions); lines and branches 100% | first whole sign-off; `runs/lane_order.rst` |
+| loop turnaround | at most 32 cycles | 16 | release 1.1 run (RTL); `make netlist-workload` |
+| deadline | at most 13,440 cycles | 6,208 (6,267 with random `est_ready`) | release 1.1 run (RTL); `make netlist-workload` |
+| synthesized size | about 68,000 cells | 67,612 (16,379 flops) | release 1.1 run |
+| placed cells | none | 78,319 | release 1.1 run |
+| power, workload, typical corner | none | 52.0 mW (37.2 in the SRAMs) | release 1.1 run (estimate) |
+| DRC, LVS, routing | clean | 0 in 89 windows, pass, 0 violations | release 1.1 run |
+| mutants, coverage | what the configuration requires: sign-off's default bars of 85% of 30 mutants and 70% of 20 control mutants, and 90% of lines and branches | 30/30 and 20/20 caught, lines and branches 100% | release 1.1 run |
+| Liberty views, worst slack SS / FF | none | setup +21.44 / +256.20 ps, hold +22.26 / +8.41 ps | `make views DESIGN=anianiau_cfo_l2` |
+
+Every figure of this table comes from the release build of commit 3b210b5.
 
 ## Documents
 
@@ -207,7 +224,8 @@ clock-tree stage and holds its latest arrival to 345 ps.
 `make signoff` builds every stage from a clean checkout to the eco stage and its GDS, then the
 hand-off views (`make views`), the whole sign-off and the project's own checks (`make own-checks`:
 scan shift, four-state reset, clocks, Vt mix, outline, and the workload on the routed netlist with
-its per-PPDU cycle table). A release run is `signoff run signoff/anianiau_cfo.toml --release` on
-that build. Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make route`,
-`make eco`, `make views`, `make update-views`, `make hold-cells`, `make clone-report`,
-`make power-sources`, `make model-test`, `make cases`, `make bench-random`, `make bench-lane`.
+its per-PPDU cycle table). A release run is `signoff run signoff/NAME.toml --release` on that
+build. Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make route`,
+`make eco`, `make views` (with the reference arrivals of the SDC views), `make update-views`,
+`make hold-cells`, `make clone-report`, `make vt-stages`, `make power-sources`, `make model-test`,
+`make cases`, `make bench-random`, `make bench-lane`.
