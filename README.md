@@ -187,7 +187,9 @@ Open in release 1.1:
 | mutants, coverage | what the configuration requires: sign-off's default bars of 85% of 30 mutants and 70% of 20 control mutants, and 90% of lines and branches | 30/30 and 20/20 caught, lines and branches 100% | release 1.1 run |
 | Liberty views, worst slack SS / FF | none | setup +21.44 / +256.20 ps, hold +22.26 / +8.41 ps | `make views DESIGN=anianiau_cfo_l2` |
 
-Every figure of this table comes from the release build of commit 3b210b5.
+Every figure of this table comes from the release build of commit 3b210b5, or from the working
+build of the same flow, which is byte for byte the same through the eco stage. The routed layout
+of the derivative is `runs/layout_l2.png`.
 
 ## Documents
 
