@@ -249,3 +249,97 @@ Not checked
 
 The 179 windows above. The SRAMs are black boxes with their LEF pins only, so nothing inside them
 and no spacing to their layout was checked.
+
+The two-lane derivative
+-----------------------
+
+The derivative's die has 442 windows, a grid of 26 columns and 17 rows of 9.66 by 9.85 um, and a
+draw takes 89 of them. On its release 1.1 database (GDS ``31a902bf...``, the same byte for byte
+in the working build and in the fresh clone of the release run) we ran draws from seed 1 on, each
+with its own ``--out``, four to eight side by side with two cores each, beside the release runs::
+
+    signoff run signoff/anianiau_cfo_l2.toml --only drc --seed N -j 2 --out build/signoff/l2_drc_seedN
+
+Every window outside the SRAMs' black boxes and the blocked strips holds fill and taps, so the
+stop at full coverage of the windows with standard cells was not reached, and the draws ended
+after 24. The default draw is the one of the whole sign-off with ``--record`` on the same
+database.
+
+=========  =======  ============  ===============  ==========================  =======  ============  ==========
+draw       windows  markers       markers in       rules with stock markers    time     new windows   covered
+                    judged        stock rules
+=========  =======  ============  ===============  ==========================  =======  ============  ==========
+default    89       0             53,189           13                          1,084 s  89            89
+seed 1     89       0             54,312           13                          2,090 s  51            140
+seed 2     89       0             51,622           12                          2,064 s  29            169
+seed 3     89       0             51,598           12                          2,020 s  22            191
+seed 4     89       0             53,965           11                          2,122 s  14            205
+seed 5     89       0             53,612           13                          2,389 s  11            216
+seed 6     89       0             51,743           13                          2,326 s  6             222
+seed 7     89       0             52,649           13                          2,457 s  4             226
+seed 8     89       0             51,469           12                          2,467 s  5             231
+seed 9     89       0             53,626           13                          2,464 s  1             232
+seed 10    89       0             52,119           13                          2,415 s  2             234
+seed 11    89       0             53,725           13                          2,332 s  1             235
+seed 12    89       0             53,490           13                          2,276 s  3             238
+seed 13    89       0             53,427           13                          2,384 s  2             240
+seed 14    89       0             53,057           12                          2,000 s  3             243
+seed 15    89       0             54,838           13                          2,092 s  1             244
+seed 16    89       0             52,755           12                          2,048 s  2             246
+seed 17    89       0             48,688           12                          1,924 s  5             251
+seed 18    89       0             49,217           11                          1,947 s  3             254
+seed 19    89       0             53,194           13                          2,079 s  0             254
+seed 20    89       0             52,716           12                          1,942 s  1             255
+seed 21    89       0             50,450           13                          1,879 s  2             257
+seed 22    89       0             55,282           13                          1,950 s  1             258
+seed 23    89       0             53,306           13                          1,867 s  1             259
+seed 24    89       0             52,105           13                          1,867 s  2             261
+=========  =======  ============  ===============  ==========================  =======  ============  ==========
+
+Every draw passed its three items (the GDS against the database, its cells, and the deck), and none
+found a marker outside the stock rules. A draw took 1,867 to 2,467 s at two cores on the loaded
+machine. The window count of ``scripts/drc_windows.py`` over all 25 draws::
+
+    $PYTHON_EXE scripts/drc_windows.py --width 251.10 --height 167.40 --columns 26 --rows 17 \
+      --def build/anianiau_cfo_l2/flow/eco/anianiau_cfo_l2.def --macro fakeram_256x128 --macro-size 16.72 84.0 \
+      --list anianiau_cfo_l2 l2_drc_seed1 ... l2_drc_seed24
+
+    drc windows: 261 of 442 covered (59.0%), 181 never checked
+    drc windows: 8 fakeram_256x128, 114 of the 181 never checked and 10 of the 261 checked lie more than half over them
+    drc windows: 15 of the 181 never checked hold logic cells, 251 of the 261 checked
+
+Of the 181 windows never checked, 166 hold no logic cell:
+
+* 106 lie more than half over an SRAM, and 38 partly over one, with fill and taps at the SRAM's
+  sides or nothing,
+* 16 lie wholly in the blocked strips between the backs of the pairs (columns 6 and 19, rows 9 to
+  16) and hold no cell at all,
+* 6 lie at the west edge below the row (column 0, rows 1 and 3 to 6, and column 1, row 1) and hold
+  fill and taps only.
+
+The 15 that hold logic cells are:
+
+======  ===  ============  ========  ===========  ===============
+column  row  x, y (um)     SRAM (%)  logic cells  fill, tap cells
+======  ===  ============  ========  ===========  ===============
+0       0    0.0, 0.0      0         3            1,997
+1       3    9.7, 29.5     0         69           2,665
+2       0    19.3, 0.0     0         2            2,606
+2       1    19.3, 9.8     0         97           2,552
+2       13   19.3, 128.0   69        4            318
+2       16   19.3, 157.6   54        39           143
+5       8    48.3, 78.8    66        5            73
+6       8    57.9, 78.8    0         2            86
+19      8    183.5, 78.8   0         9            50
+20      8    193.2, 78.8   66        21           9
+21      8    202.8, 78.8   64        2            71
+23      12   222.1, 118.2  70        51           133
+23      13   222.1, 128.0  70        66           67
+23      16   222.1, 157.6  54        32           99
+25      6    241.4, 59.1   0         54           2,425
+======  ===  ============  ========  ===========  ===============
+
+They are windows at the southwest corner (the clock and reset buffers), in the channels and at the
+foot of the SRAM row, where a window is mostly SRAM and holds a few dozen cells at the channel's
+edge, and one at the east edge beside the pins (column 25, row 6). The draws take windows with
+logic first, so each draw after the fourth added 0 to 11 windows, and the last six added 0 to 3.

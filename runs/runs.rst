@@ -47,6 +47,7 @@ l2, pairs in lane order eco             +23.8     0         +10.1      none     
 l2, release 1.1 build   eco             +21.5     0         +10.0      none      0         23,089
 l2, release 1.1 run     eco             +21.5     0         +10.0      none      0         23,089
 release 1.0 at 1.1      eco             +39.4     0         +10.0      none      0         21,491
+l2, DRC draws 1 to 24   eco             not read  not read  not read   not read  0         not read
 SLVT counts by stage    eco             not read  not read  not read   not read  not read  not read
 ======================  ==============  ========  ========  =========  ========  ========  ==========
 
@@ -87,7 +88,9 @@ The ``release 1.1 run`` row is the ``--release`` run on a fresh clone of commit 
 ``make signoff`` of release 1.0 in the same clone, both with sign-off's figures as above. The
 SLVT row is ``make vt-stages`` on both designs' stage databases of commit 97db7e7
 (``vt_counts.rst``), which reads no timing. The reference arrivals of the views come from
-``make views`` runs, whose slack ``doc/handoff.rst`` gives.
+``make views`` runs, whose slack ``doc/handoff.rst`` gives. The DRC row is the derivative's 24
+further draws on the release 1.1 database (``drc_draws.rst``), with the markers outside the stock
+rules as DRC.
 The channel-rails row is the derivative rebuilt through the eco stage with the M5 offset that
 gives every SRAM channel two via columns a rail (``ir_drop.rst``). It gives the eco stage's own
 check (setup at SS, hold at FF) and the router's count as DRC, since only sign-off's power and IR

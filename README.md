@@ -159,7 +159,10 @@ Open in release 1.1:
 
 * The same SRAM caveat as release 1.0: the power (37.2 of 52.0 mW in the SRAMs) and the IR drop
   (0.75%) are estimates.
-* DRC_DRAWS_OPEN
+* Sign-off's DRC runs the deck on 89 of the derivative's 442 windows a draw. The default draw and
+  24 more passed on the release database with no marker outside the stock rules, and together
+  they covered 261 windows. Of the 181 never checked, 15 hold logic cells, and the rest hold fill
+  and taps only or nothing, mostly over the SRAMs (`runs/drc_draws.rst`).
 * The derivative's own drop is 0.75%, against 0.62% for release 1.0, at the clock buffers of one
   SRAM pair that stand 2 to 3 um from the channel's via columns. A third via column a channel
   would lower it, and was not tried (`runs/ir_drop.rst`).
