@@ -260,7 +260,7 @@ Not checked here: the LEF's obstructions against the GDS, the model's arcs again
 a top, and the IR drop and DRC of the GDS, which belong to the block's sign-off.
 
 Views of the two-lane derivative
--------------------------------
+--------------------------------
 
 ``make views DESIGN=anianiau_cfo_l2`` builds the same views of the derivative in
 ``build/anianiau_cfo_l2/views``, with the same checks and arrival step, and ``make update-views

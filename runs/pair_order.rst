@@ -31,26 +31,25 @@ have the same size and place as before and only the pairs moved.
 Figures
 -------
 
-Placement and the first global route time SS with ideal clocks; global route is after the tree,
-before repair. The clock gate is ``make clock-gate`` (the latest ``clk_core`` sink of the routed
+Placement is timed at SS with ideal clocks, and the first global route, after the tree and
+before its repair, with the tree's clocks. The clock gate is ``make clock-gate`` (the latest ``clk_core`` sink of the routed
 and extracted first tree at SS, limit 345 ps). The global router wrote no congestion report, so
 overflow is none in every run.
 
-==========================================  ===========  ===========  =============  =============
-figure                                      antenna      lane order   lane order,    lane order,
-                                            order        (kept)       3 quarters     2.5 quarters
-==========================================  ===========  ===========  =============  =============
-placed HPWL (um)                            431,465      414,195      394,057        407,023
-placed WNS / TNS (ps)                       -9.1 / -26.2 -3.1 / -3.2  -25.0 / -203.1 -42.3 / -142.0
-first global route, setup WNS (ps)          -23.5        -1.6         -22.1          -21.7
-first global route, hold WNS (ps)           -9.4         +1.6         +0.0           -1.3
-after global-route repair, setup WNS (ps)   +7.4         +10.4        +8.0           +10.6
-global route overflow                       none         none         none           none
-routed wire (um)                            523,229      502,223      483,129        496,914
-eco stage, setup / hold (ps)                +20.9 / 10.0 +23.8 / 10.1 +16.7 / 10.1   not run
-clock gate, latest clk_core sink (ps)       328.7        313.7        316.9          323.4
-floorplan check                             pass         pass         pass           not run
-==========================================  ===========  ===========  =============  =============
+==========================================  ==============  =================  ======================  ========================
+figure                                      antenna order   lane order (kept)  lane order, 3 quarters  lane order, 2.5 quarters
+==========================================  ==============  =================  ======================  ========================
+placed HPWL (um)                            431,465         414,195            394,057                 407,023
+placed WNS / TNS (ps)                       -9.1 / -26.2    -3.1 / -3.2        -25.0 / -203.1          -42.3 / -142.0
+first global route, setup WNS (ps)          -23.5           -1.6               -22.1                   -21.7
+first global route, hold WNS (ps)           -9.4            +1.6               +0.0                    -1.3
+after global-route repair, setup WNS (ps)   +7.4            +10.4              +8.0                    +10.6
+global route overflow                       none            none               none                    none
+routed wire (um)                            523,229         502,223            483,129                 496,914
+eco stage, setup / hold (ps)                +20.9 / +10.0   +23.8 / +10.1      +16.7 / +10.1           not run
+clock gate, latest clk_core sink (ps)       328.7           313.7              316.9                   323.4
+floorplan check                             pass            pass               pass                    not run
+==========================================  ==============  =================  ======================  ========================
 
 The new order cut the routed wire by 4.0% and placed timing, the first global route and the clock
 gate all improved, so it was kept and taken through routing and a whole sign-off:

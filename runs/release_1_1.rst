@@ -16,16 +16,14 @@ machine.
 Verdicts
 --------
 
-=============================================  ==============================================
-run                                            verdict
-=============================================  ==============================================
-``make signoff DESIGN=anianiau_cfo_l2``,       ``SIGNOFF PASS anianiau_cfo_l2: 31 passed; not
-sign-off run                                   applicable: frozen, antenna, levels``
-``make signoff``, views                        ``views: ok``, with the reference arrivals
-``make signoff``, own checks                   all pass (lines below)
-``signoff run ... --release``                  ``SIGNOFF PASS anianiau_cfo_l2: 31 passed; not
-                                               applicable: frozen, antenna, levels``
-=============================================  ==============================================
+========================================================  ======================================================================
+run                                                       verdict
+========================================================  ======================================================================
+``make signoff DESIGN=anianiau_cfo_l2``, sign-off run     ``SIGNOFF PASS``, 31 passed, not applicable: frozen, antenna, levels
+``make signoff``, views                                   ``views: ok``, with the reference arrivals
+``make signoff``, own checks                              all pass (lines below)
+``signoff run ... --release``                             ``SIGNOFF PASS``, 31 passed, not applicable: frozen, antenna, levels
+========================================================  ======================================================================
 
 The three checks that do not apply: nothing is frozen (no ECO configuration), the kit has no
 antenna rules, and the design is one flat level with no hardened block. The derivative lists two
@@ -174,22 +172,22 @@ From the time stamps of the build's files and logs. In the ``--release`` run the
 were ``ir`` (1,161 s from the start of the run), ``drc`` (1,127 s), ``mutants`` (1,092 s) and
 ``rtl`` (1,078 s), which run side by side.
 
-==========================  ==========  ==================================================
-stage                       wall time   output
-==========================  ==========  ==================================================
-synthesis and cell count    9 s         67,612 cells, the first pass's netlist
-floorplan                   4 s         M5 offset 1.788 um
+==========================  ============  ==================================================
+stage                       wall time     output
+==========================  ============  ==================================================
+synthesis and cell count    9 s           67,612 cells, the first pass's netlist
+floorplan                   4 s           M5 offset 1.788 um
 global placement            12 s
 placement                   6 s
 clock trees                 29 s
-routing                     25 s        0 router violations
-eco                         81 s        two OpenROAD extractions and the eco check
-hand-off views              167 s       ``views: ok``, reference arrivals
-sign-off run                about 23 min ``SIGNOFF PASS``
-own checks                  about 3 min  all pass
+routing                     25 s          0 router violations
+eco                         81 s          two OpenROAD extractions and the eco check
+hand-off views              167 s         ``views: ok``, reference arrivals
+sign-off run                about 23 min  ``SIGNOFF PASS``
+own checks                  about 3 min   all pass
 whole ``make signoff``      31 min
-``--release`` run           21 min      ``SIGNOFF PASS``
-==========================  ==========  ==================================================
+``--release`` run           21 min        ``SIGNOFF PASS``
+==========================  ============  ==================================================
 
 Same database as before
 -----------------------

@@ -41,9 +41,9 @@ l2, first clock tree    clock tree      -2.3      -8.7      +10.0      not read 
 l2, SLVT root tree      clock tree      +16.8     0         +9.9       not read  not run   not read
 l2, first whole pass    eco             +21.0     0         +10.0      none      0         23,174
 l2, channel rails       eco             +11.5     0         +6.6       not read  0         not read
-l2, pairs, 3 quarters   eco             +16.7     0         +10.1      none      0         not read
-l2, pairs, 2.5 quarters route           +10.6     0         +8.2       none      0         not read
-l2, pairs in lane order eco             +23.8     0         +10.1      none      0         23,106
+l2, band 3 quarters     eco             +16.7     0         +10.1      none      0         not read
+l2, band 2.5 quarters   route           +10.6     0         +8.2       none      0         not read
+l2, lane order          eco             +23.8     0         +10.1      none      0         23,106
 l2, release 1.1 build   eco             +21.5     0         +10.0      none      0         23,089
 l2, release 1.1 run     eco             +21.5     0         +10.0      none      0         23,089
 release 1.0 at 1.1      eco             +39.4     0         +10.0      none      0         21,491
@@ -96,10 +96,10 @@ gives every SRAM channel two via columns a rail (``ir_drop.rst``). It gives the 
 check (setup at SS, hold at FF) and the router's count as DRC, since only sign-off's power and IR
 checks ran on it.
 
-The ``pairs`` rows try the SRAM pairs in lane order (``pair_order.rst``). The two trial bands give
-the eco stage's own check, or the route stage's figures after its repair on global-route wires,
-with the router's count as DRC. The ``lane order`` row is the whole ``make signoff`` of the kept
-floorplan, and the ``release 1.1 build`` row the whole sign-off with ``--record`` of the flow that
+The ``band`` and ``lane order`` rows put the SRAM pairs in lane order (``pair_order.rst``). The
+two trial bands give the eco stage's own check, or the route stage's figures after its repair on
+global-route wires, with the router's count as DRC. The ``lane order`` row is the whole ``make
+signoff`` of the kept floorplan, and the ``release 1.1 build`` row the whole sign-off with ``--record`` of the flow that
 release 1.1 builds (the lane order, the channel grid and the SLVT bar after the tree), both with
 sign-off's DRC markers in its 89 windows and sign-off's cell area plus the SRAMs.
 
