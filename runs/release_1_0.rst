@@ -38,23 +38,23 @@ Wall time of each stage
 
 The times come from a time stamp on every line that ``make signoff`` printed.
 
-==========================  ==========  ==================================================
-stage                       wall time   output
-==========================  ==========  ==================================================
-synthesis and cell count    9 s         56,915 cells
+==========================  ============  ==================================================
+stage                       wall time     output
+==========================  ============  ==================================================
+synthesis and cell count    9 s           56,915 cells
 floorplan                   1 s
 global placement            8 s
 placement                   4 s
 clock trees                 19 s
-routing                     14 s        0 router violations
-eco                         65 s        two OpenROAD extractions and the eco check
-hand-off views              106 s       ``views: ok``
-sign-off run                12 min 50 s ``SIGNOFF PASS``
-own checks                  2 min 3 s   all pass
-whole ``make signoff``      18 min 48 s peak memory 10.9 GB
-``--release`` run           12 min 44 s ``SIGNOFF PASS``
-``--record`` run            11 min 15 s ``SIGNOFF PASS``, 15 figures written
-==========================  ==========  ==================================================
+routing                     14 s          0 router violations
+eco                         65 s          two OpenROAD extractions and the eco check
+hand-off views              106 s         ``views: ok``
+sign-off run                12 min 50 s   ``SIGNOFF PASS``
+own checks                  2 min 3 s     all pass
+whole ``make signoff``      18 min 48 s   peak memory 10.9 GB
+``--release`` run           12 min 44 s   ``SIGNOFF PASS``
+``--record`` run            11 min 15 s   ``SIGNOFF PASS``, 15 figures written
+==========================  ============  ==================================================
 
 In the ``--release`` run the longest checks were ``ir`` (752 s from the start of the run),
 ``rtl`` (716 s), ``mutants`` (701 s), ``power`` (652 s) and ``drc`` (647 s), which run side by
