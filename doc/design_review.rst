@@ -193,3 +193,34 @@ for DR-10, by the accumulation-order record (``runs/lane_order.rst``).
        ``strip_psign``, ``product_pilot`` and ``product_first``. None needed a copy: the worst
        setup slack out of any of them is 157.8 ps at SS.
      - ``make clone-report DESIGN=anianiau_cfo_l2`` (``runs/register_clones.rst``)
+
+Pair order of the derivative
+----------------------------
+
+The change that puts the derivative's SRAM pairs in lane order and chooses its M5 offset was
+reviewed the same way, by a reviewer who had the requirements, the derivative's plan and the
+change, after the release run. The reviewer worked the strap geometry at both widths, the pins
+over straps, the clock, reset and scan pins, the ingress packing, the lane read distances, the
+scan strips, the clock tree and the SDC, and showed one fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 33 20
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - DR-14
+     - A baseband top that runs the FFT's 128-bit tone bus to the macro in bit order, as release
+       1.0's pins allow, finds the derivative's bits 32 to 63 and 64 to 95 swapped along the
+       north edge. Its two middle groups of 32 nets must cross above the macro, each about
+       62 um longer, and its routing for release 1.0 cannot be reused.
+     - low
+     - Each antenna's bits stay above its own pair, as in release 1.0, so the tone bus reaches its
+       packing registers without crossing inside the macro. The order is stated with the pin
+       positions in the specification's derivative section and in the integration notes, section
+       Two-lane derivative, which say that the tone bus must be routed to it.
+     - ``make check-floorplan DESIGN=anianiau_cfo_l2`` (each antenna's bits above its pair's
+       channel); the derivative's LEF in ``views/``
