@@ -1,9 +1,12 @@
 # Anianiau-CFO build. Tool commands come from tools/tools.mk (see tools/README.rst).
 
-# DESIGN selects release 1.0 (anianiau_cfo, one lane) or the two-lane
-# derivative (anianiau_cfo_l2), which builds in a folder of its own. The
-# derivative's flat netlist names every cell under its top's instance u_cfo.
+# DESIGN selects release 1.0 (anianiau_cfo, one lane), the two-lane
+# derivative (anianiau_cfo_l2) or ECO 1 on release 1.0 (anianiau_cfo_eco1).
+# The last two build in folders of their own. The derivative's flat netlist
+# names every cell under its top's instance u_cfo. ECO 1 keeps release 1.0's
+# top and builds from patched copies of the sources (eco/eco.mk).
 DESIGN ?= anianiau_cfo
+TOP := $(DESIGN)
 ifeq ($(DESIGN),anianiau_cfo)
 DESIGN_FILE := design.json
 FEED_POINT_FILE := signoff/power_sources.toml
@@ -20,11 +23,21 @@ NETLIST_PREFIX := u_cfo.
 PICTURE_SUFFIX := _l2
 LANES := 2
 SYNTH_PARAMETERS :=
+else ifeq ($(DESIGN),anianiau_cfo_eco1)
+DESIGN_FILE := design_eco1.json
+FEED_POINT_FILE := signoff/power_sources.toml
+OUT := build/anianiau_cfo_eco1
+NETLIST_PREFIX :=
+PICTURE_SUFFIX := _eco1
+LANES := 1
+SYNTH_PARAMETERS := LANES=$(LANES)
+TOP := anianiau_cfo
+SOURCE_COPY := $(OUT)/src/copied
 else
-$(error DESIGN is anianiau_cfo or anianiau_cfo_l2, not $(DESIGN))
+$(error DESIGN is anianiau_cfo, anianiau_cfo_l2 or anianiau_cfo_eco1, not $(DESIGN))
 endif
-TOP := $(DESIGN)
 BUILD := $(OUT)/flow
+ECO := $(BUILD)/eco
 RTL_FILES = $(shell tclsh flow/design_files.tcl $(DESIGN_FILE))
 # The layout scripts take the top and the build folder from these.
 export FLOW_TOP := $(TOP)
@@ -44,7 +57,7 @@ stamp = mkdir -p $(dir $(1)) && { echo "$(3)"; sha256sum $(2); } > $(1).new && \
   if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 
 # Synthesis
-$(BUILD)/synth/inputs.sha256: FORCE
+$(BUILD)/synth/inputs.sha256: $(SOURCE_COPY) FORCE
 	@$(call stamp,$@,$(DESIGN_FILE) $(RTL_FILES) tools/synth.tcl $(SDC),$(TOP) $(SYNTH_PARAMETERS))
 
 $(BUILD)/synth/$(TOP).synth.v: $(BUILD)/synth/inputs.sha256
@@ -55,6 +68,9 @@ $(BUILD)/synth/$(TOP).synth.v: $(BUILD)/synth/inputs.sha256
 
 synth: $(BUILD)/synth/$(TOP).synth.v
 
+# The layout stages of releases 1.0 and 1.1. ECO 1 has a stage of its own on
+# release 1.0's database instead (eco/eco.mk).
+ifneq ($(DESIGN),anianiau_cfo_eco1)
 # Floorplan, pins, power grid and scan swap
 $(BUILD)/floorplan/inputs.sha256: $(BUILD)/synth/$(TOP).synth.v FORCE
 	@$(call stamp,$@,$(BUILD)/synth/$(TOP).synth.v $(SETUP) flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl)
@@ -110,7 +126,6 @@ route: $(BUILD)/route/$(TOP).def
 # capacitance. A miss can be planted with ECO_EXTRA_SETUP or ECO_EXTRA_HOLD (ps).
 ECO_EXTRA_SETUP ?= 0
 ECO_EXTRA_HOLD ?= 0
-ECO := $(BUILD)/eco
 $(ECO)/inputs.sha256: $(BUILD)/route/$(TOP).def FORCE
 	@$(call stamp,$@,$(BUILD)/route/$(TOP).def $(SETUP) flow/eco.tcl flow/eco_check.tcl flow/routed.tcl flow/extract.tcl tools/layout_hooks.tcl,ECO_EXTRA_SETUP=$(ECO_EXTRA_SETUP) ECO_EXTRA_HOLD=$(ECO_EXTRA_HOLD))
 
@@ -127,6 +142,7 @@ $(ECO)/$(TOP).def: $(ECO)/inputs.sha256
 	grep -E "^(eco|corner|electrical)" $(ECO)/eco.log $(ECO)/eco_check.log
 
 eco: $(ECO)/$(TOP).def
+endif
 
 # Checks
 EARLY_DEF ?= $(BUILD)/place/$(TOP).def
@@ -203,6 +219,7 @@ layout-picture: $(BUILD)/eco/$(TOP).def
 
 clean-flow:
 	rm -rf $(BUILD)
+include eco/eco.mk
 include scripts/checks.mk
 include tb/bench.mk
 include flow/views.mk
