@@ -117,7 +117,7 @@ $(BUILD)/route/inputs.sha256: $(BUILD)/cts/$(TOP).def FORCE
 
 $(BUILD)/route/$(TOP).def: $(BUILD)/route/inputs.sha256
 	$(LAYOUT) flow/route.tcl > $(BUILD)/route/route.log 2>&1 || { tail -20 $(BUILD)/route/route.log; exit 1; }
-	grep -E "^(worst slack|tns)" $(BUILD)/route/route.log
+	grep -E "^(worst slack|tns|global route)" $(BUILD)/route/route.log
 
 route: $(BUILD)/route/$(TOP).def
 
@@ -139,7 +139,7 @@ $(ECO)/$(TOP).def: $(ECO)/inputs.sha256
 	  EXTRACT_DEF=$(ECO)/$(TOP).def EXTRACT_SPEF=$(ECO)/eco.spef \
 	    openroad -no_init -exit flow/extract.tcl > $(ECO)/extract_eco.log 2>&1 || { tail -20 $(ECO)/extract_eco.log; rm -f $(ECO)/$(TOP).*; exit 1; }; fi
 	ECO_SPEF=$(ECO)/eco.spef $(LAYOUT) flow/eco_check.tcl > $(ECO)/eco_check.log 2>&1 || { tail -20 $(ECO)/eco_check.log; rm -f $(ECO)/$(TOP).*; exit 1; }
-	grep -E "^(eco|corner|electrical)" $(ECO)/eco.log $(ECO)/eco_check.log
+	grep -E "^(eco|corner|electrical|global route)" $(ECO)/eco.log $(ECO)/eco_check.log
 
 eco: $(ECO)/$(TOP).def
 endif

@@ -95,7 +95,7 @@ dict for {name _} $changed {
     odb::dbWire_destroy [$net getWire]
   }
 }
-global_route -end_incremental -congestion_report_file $flow_dir/eco/congestion.rpt
+global_route_overflow -end_incremental -congestion_report_file $flow_dir/eco/congestion.rpt
 
 set violations [detail_route eco]
 

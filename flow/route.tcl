@@ -9,7 +9,7 @@ read_sdc $sdc_file
 set_routing_layers -signal $signal_layers -clock M5-M6
 file mkdir $flow_dir/route
 
-global_route -congestion_report_file $flow_dir/route/congestion.rpt
+global_route_overflow -congestion_report_file $flow_dir/route/congestion.rpt
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
@@ -20,7 +20,7 @@ repair_timing -setup
 repair_hold_misses $hold_margin
 detailed_placement
 check_placement
-global_route -congestion_report_file $flow_dir/route/congestion.rpt
+global_route_overflow -congestion_report_file $flow_dir/route/congestion.rpt
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
