@@ -67,9 +67,9 @@ M1 pin as a jumper: it dropped two V1 vias on it, 36 nm apart, and joined them w
 The router's own checker has no V0 rule, so only the kit's deck sees it. Of the 23,836 M1 wires in
 that database, any one that runs over a V0 can break the rule, and only 85 of the 425 windows had
 been checked. We now route signals from M2 up (commit 299df81), so M1 carries the cells and the
-router's pin access alone. The next database had no M1 wire, routed with no violation and no
-overflow, and gained 1 ps of setup slack. The window that held the marker passed in ``whole2`` and
-``whole3``, and four further draws passed (``drc_draws.rst``).
+router's pin access alone. The next database had no M1 wire, routed with no violation and
+gained 1 ps of setup slack (its global route overflow was not measured). The window that held
+the marker passed in ``whole2`` and ``whole3``, and four further draws passed (``drc_draws.rst``).
 
 **Scan chains 4 and 5.** When the tree stage stitches a chain again, it cuts the path to
 ``scan_out`` where it leaves the functional loads of the old last flop, walking back through

@@ -33,8 +33,9 @@ Figures
 
 Placement is timed at SS with ideal clocks, and the first global route, after the tree and
 before its repair, with the tree's clocks. The clock gate is ``make clock-gate`` (the latest ``clk_core`` sink of the routed
-and extracted first tree at SS, limit 345 ps). The global router wrote no congestion report, so
-overflow is none in every run.
+and extracted first tree at SS, limit 345 ps). Overflow was not measured in these runs. The
+router printed no overflow figure in them. The route stage named a congestion report file, but
+none was written, and a missing report is not a zero. Only the final build below has the figure.
 
 ==========================================  ==============  =================  ======================  ========================
 figure                                      antenna order   lane order (kept)  lane order, 3 quarters  lane order, 2.5 quarters
@@ -44,7 +45,7 @@ placed WNS / TNS (ps)                       -9.1 / -26.2    -3.1 / -3.2        -
 first global route, setup WNS (ps)          -23.5           -1.6               -22.1                   -21.7
 first global route, hold WNS (ps)           -9.4            +1.6               +0.0                    -1.3
 after global-route repair, setup WNS (ps)   +7.4            +10.4              +8.0                    +10.6
-global route overflow                       none            none               none                    none
+global route overflow                       not measured    not measured       not measured            not measured
 routed wire (um)                            523,229         502,223            483,129                 496,914
 eco stage, setup / hold (ps)                +20.9 / +10.0   +23.8 / +10.1      +16.7 / +10.1           not run
 clock gate, latest clk_core sink (ps)       328.7           313.7              316.9                   323.4
@@ -100,7 +101,13 @@ static drop VDD / VSS       0.72% / 0.75%
 clock gate (ps)             318.3
 clock insertion, SS (ps)    316.4 latest, 269.8 sign-off mean
 floorplan check             pass
+global route overflow       0 in each of its three routes
 ==========================  ================================
+
+The overflow is the router's own figure from a rebuild of this database with the flow of commit
+``09eb0a9``, which prints it for both global routes of the route stage and the eco stage's
+incremental route. The rebuild gave the same synthesized netlist, eco DEF and GDS byte for byte
+(*Global route overflow*). The sign-off run itself printed no overflow figure.
 
 Pictures
 --------

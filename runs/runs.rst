@@ -6,65 +6,70 @@ setup uncertainty. The routed run gives sign-off's worst setup and hold over
 SS, TT and FF with extracted parasitics. Area is the cell and SRAM area
 without fill.
 
-======================  ==============  ========  ========  =========  ========  ========  ==========
-run                     stage reached   WNS (ps)  TNS (ps)  hold (ps)  overflow  DRC       area (um2)
-======================  ==============  ========  ========  =========  ========  ========  ==========
-first placement, run 1  detailed place  -7.0      -7.0      not read   not run   not run   22,272
-first placement, run 2  detailed place  +1.8      0         +24.6      not run   not run   22,243
-own checks, one lane    route           not read  not read  not read   not read  not read  not read
-routed, one lane        route and fill  +36.9     0         +8.4       none      0         22,242
-clones, after           route and fill  +21.5     0         +8.8       none      0         22,242
-clones, before          route and fill  +15.8     0         +9.0       none      0         22,317
-sign-off, first         route and fill  +36.9     0         +8.4       none      0         22,081
-sign-off, second        route and fill  +36.9     0         +8.4       none      0         22,081
-clean make signoff      route and fill  +36.9     0         +8.4       none      0         22,081
-IR feed points          route and fill  +21.5     0         +8.8       not read  0         not read
-clones, own channels    route and fill  +42.0     0         +7.8       none      0         22,140
-hold cells, after       route and fill  +36.2     0         +9.2       none      0         21,545
-eco, unchanged          eco             +36.9     0         +8.4       none      0         22,081
-eco, planted hold       eco             +37.2     0         +10.0      not read  0         22,087
-eco, planted setup      eco             +41.4     0         +8.4       not read  0         22,082
-closure, whole1         eco             +31.9     0         +8.6       none      1         21,625
-closure, whole2         eco             +38.0     0         +8.8       none      0         21,637
-closure, whole3         eco             +39.4     0         +10.0      none      0         21,491
-clean make signoff, 2   eco             +39.4     0         +10.0      none      0         21,491
-clones, release         eco             +39.4     0         +10.0      not read  0         not read
-netlist workload        eco             not read  not read  not read   not read  not read  not read
-release 1.0             eco             +39.4     0         +10.0      none      0         21,491
-DRC draws, seeds 5-8    eco             not read  not read  not read   not read  0         not read
-DRC draws, seeds 9-26   eco             not read  not read  not read   not read  0         not read
-DRC draws, seeds 27-32  eco             not read  not read  not read   not read  0         not read
-clones, single          eco             +36.7     0         +10.1      none      0         21,371
-l2, no fences           detailed place  +22.2     0         not read   not run   not run   not read
-l2, unit fences         detailed place  -9.1      -26.2     not read   not run   not run   not read
-l2, first clock tree    clock tree      -2.3      -8.7      +10.0      not read  not run   not read
-l2, SLVT root tree      clock tree      +16.8     0         +9.9       not read  not run   not read
-l2, first whole pass    eco             +21.0     0         +10.0      none      0         23,174
-l2, channel rails       eco             +11.5     0         +6.6       not read  0         not read
-l2, band 3 quarters     eco             +16.7     0         +10.1      none      0         not read
-l2, band 2.5 quarters   route           +10.6     0         +8.2       none      0         not read
-l2, lane order          eco             +23.8     0         +10.1      none      0         23,106
-l2, release 1.1 build   eco             +21.5     0         +10.0      none      0         23,089
-l2, release 1.1 run     eco             +21.5     0         +10.0      none      0         23,089
-release 1.0 at 1.1      eco             +39.4     0         +10.0      none      0         21,491
-l2, DRC draws 1 to 24   eco             not read  not read  not read   not read  0         not read
-SLVT counts by stage    eco             not read  not read  not read   not read  not read  not read
-======================  ==============  ========  ========  =========  ========  ========  ==========
+Overflow is the router's own total overflow at the end of a global route, as
+the route and eco stages print it from commit 09eb0a9 on, and a row gives the
+largest of its global routes. Earlier runs printed no such figure, and the
+congestion report file that they named was never written, so their overflow
+is not measured. The four release rows take the figure of rebuilds of both
+releases with that flow, whose synthesized netlists, eco DEFs and GDS came
+out byte for byte as released (*Global route overflow*).
 
-The routed run's overflow is what the global router reported, which was none.
+======================  ==============  ========  ========  =========  ============  ========  ==========
+run                     stage reached   WNS (ps)  TNS (ps)  hold (ps)  overflow      DRC       area (um2)
+======================  ==============  ========  ========  =========  ============  ========  ==========
+first placement, run 1  detailed place  -7.0      -7.0      not read   not run       not run   22,272
+first placement, run 2  detailed place  +1.8      0         +24.6      not run       not run   22,243
+own checks, one lane    route           not read  not read  not read   not read      not read  not read
+routed, one lane        route and fill  +36.9     0         +8.4       not measured  0         22,242
+clones, after           route and fill  +21.5     0         +8.8       not measured  0         22,242
+clones, before          route and fill  +15.8     0         +9.0       not measured  0         22,317
+sign-off, first         route and fill  +36.9     0         +8.4       not measured  0         22,081
+sign-off, second        route and fill  +36.9     0         +8.4       not measured  0         22,081
+clean make signoff      route and fill  +36.9     0         +8.4       not measured  0         22,081
+IR feed points          route and fill  +21.5     0         +8.8       not read      0         not read
+clones, own channels    route and fill  +42.0     0         +7.8       not measured  0         22,140
+hold cells, after       route and fill  +36.2     0         +9.2       not measured  0         21,545
+eco, unchanged          eco             +36.9     0         +8.4       not measured  0         22,081
+eco, planted hold       eco             +37.2     0         +10.0      not read      0         22,087
+eco, planted setup      eco             +41.4     0         +8.4       not read      0         22,082
+closure, whole1         eco             +31.9     0         +8.6       not measured  1         21,625
+closure, whole2         eco             +38.0     0         +8.8       not measured  0         21,637
+closure, whole3         eco             +39.4     0         +10.0      not measured  0         21,491
+clean make signoff, 2   eco             +39.4     0         +10.0      not measured  0         21,491
+clones, release         eco             +39.4     0         +10.0      not read      0         not read
+netlist workload        eco             not read  not read  not read   not read      not read  not read
+release 1.0             eco             +39.4     0         +10.0      0             0         21,491
+DRC draws, seeds 5-8    eco             not read  not read  not read   not read      0         not read
+DRC draws, seeds 9-26   eco             not read  not read  not read   not read      0         not read
+DRC draws, seeds 27-32  eco             not read  not read  not read   not read      0         not read
+clones, single          eco             +36.7     0         +10.1      not measured  0         21,371
+l2, no fences           detailed place  +22.2     0         not read   not run       not run   not read
+l2, unit fences         detailed place  -9.1      -26.2     not read   not run       not run   not read
+l2, first clock tree    clock tree      -2.3      -8.7      +10.0      not read      not run   not read
+l2, SLVT root tree      clock tree      +16.8     0         +9.9       not read      not run   not read
+l2, first whole pass    eco             +21.0     0         +10.0      not measured  0         23,174
+l2, channel rails       eco             +11.5     0         +6.6       not read      0         not read
+l2, band 3 quarters     eco             +16.7     0         +10.1      not measured  0         not read
+l2, band 2.5 quarters   route           +10.6     0         +8.2       not measured  0         not read
+l2, lane order          eco             +23.8     0         +10.1      not measured  0         23,106
+l2, release 1.1 build   eco             +21.5     0         +10.0      0             0         23,089
+l2, release 1.1 run     eco             +21.5     0         +10.0      0             0         23,089
+release 1.0 at 1.1      eco             +39.4     0         +10.0      0             0         21,491
+l2, DRC draws 1 to 24   eco             not read  not read  not read   not read      0         not read
+SLVT counts by stage    eco             not read  not read  not read   not read      not read  not read
+======================  ==============  ========  ========  =========  ============  ========  ==========
+
 The two sign-off rows are the whole sign-off runs on the same routed database; the
 first failed structure, crossings, IR drop and record on the configuration, and the
 second passed. Their area is sign-off's cell area plus the SRAMs.
 The two clone runs give the flow's own figures after repair on global-route
 wires (setup at SS, hold at SS and FF), since sign-off was not run on them.
-Their global router also reported no overflow.
 
 The rows from ``IR feed points`` on belong to the closure round. The IR feed points row gives the
 flow's own figures at the end of routing, and its DRC is the router's count. The clones, hold
 cells and eco rows give sign-off's slack from ``--only slack`` runs on their databases, the router's
 count as DRC, and cells plus SRAMs as area. The three closure rows are whole sign-off runs on the
 eco stage, with sign-off's DRC markers in its 85 windows and sign-off's cell area plus the SRAMs.
-Where the global router wrote no congestion report, the overflow is given as none.
 
 The rows after them are runs on the release database. The clones row gives a slack-only
 sign-off run (``build/signoff/slack_clones``) beside the clone report, with the router's count as
@@ -107,4 +112,5 @@ Records: ``derivative_first_pass.rst``, ``lane_order.rst``, ``first_placement.rs
 ``register_clones.rst``, ``signoff_whole.rst``, ``clean_signoff.rst``, ``power_sources.rst``,
 ``hold_cells.rst``, ``flow_correlation.rst``, ``eco_stage.rst``, ``closure_signoff.rst``,
 ``drc_draws.rst``, ``workload_cycles.rst``, ``cancellation_gain.rst``, ``release_1_0.rst``,
-``ir_drop.rst``, ``vt_counts.rst``, ``pair_order.rst``, ``release_1_1.rst``.
+``ir_drop.rst``, ``vt_counts.rst``, ``pair_order.rst``, ``release_1_1.rst``,
+``route_overflow.rst``.
