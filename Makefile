@@ -68,8 +68,9 @@ $(BUILD)/synth/$(TOP).synth.v: $(BUILD)/synth/inputs.sha256
 
 synth: $(BUILD)/synth/$(TOP).synth.v
 
-# The layout stages of releases 1.0 and 1.1. ECO 1 has a stage of its own on
-# release 1.0's database instead (eco/eco.mk).
+# The layout stages of releases 1.0 and 1.1. ECO 1 has a patch stage of its
+# own on release 1.0's database instead, which it saves as its route stage
+# (eco/eco.mk), and then takes the eco stage below as the releases do.
 ifneq ($(DESIGN),anianiau_cfo_eco1)
 # Floorplan, pins, power grid and scan swap
 $(BUILD)/floorplan/inputs.sha256: $(BUILD)/synth/$(TOP).synth.v FORCE
@@ -121,6 +122,8 @@ $(BUILD)/route/$(TOP).def: $(BUILD)/route/inputs.sha256
 
 route: $(BUILD)/route/$(TOP).def
 
+endif
+
 # ECO on sign-off's parasitics. The extraction runs in OpenROAD, as in
 # sign-off, since the layout tool's own extraction read 11% more wire
 # capacitance. A miss can be planted with ECO_EXTRA_SETUP or ECO_EXTRA_HOLD (ps).
@@ -142,7 +145,6 @@ $(ECO)/$(TOP).def: $(ECO)/inputs.sha256
 	grep -E "^(eco|corner|electrical|global route)" $(ECO)/eco.log $(ECO)/eco_check.log
 
 eco: $(ECO)/$(TOP).def
-endif
 
 # Checks
 EARLY_DEF ?= $(BUILD)/place/$(TOP).def

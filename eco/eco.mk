@@ -2,7 +2,7 @@
 # testbench stay as released; make copies them under the build folder and
 # applies the patches of eco/ to the copies.
 
-.PHONY: eco-sources
+.PHONY: eco-sources patch
 
 ECO_PATCHES := $(wildcard $(addprefix eco/,rtl.patch model.patch bench.patch))
 
@@ -21,4 +21,48 @@ $(SOURCE_COPY): $(SOURCE_DIR)/inputs.sha256
 	touch $@
 
 eco-sources: $(SOURCE_COPY)
+endif
+
+# The patch stage
+# Release 1.0's routed database is made first, where it is missing or out of
+# date. Its netlist is compared register by register with the resynthesized
+# one, the changed registers' cones are cut where the two compute alike, and
+# the patch is placed and routed on that database. The stage is saved as the
+# route stage of this build, so that the eco stage that follows is the
+# releases' own, with their guards, on sign-off's parasitics.
+ifeq ($(DESIGN),anianiau_cfo_eco1)
+START_BUILD := build/flow
+START_DB := $(START_BUILD)/eco/$(TOP).odb
+START_NETLIST := $(START_BUILD)/synth/$(TOP).synth.v
+START_CHAINS := $(START_BUILD)/cts/scan_chains.txt
+NEW_NETLIST := $(BUILD)/synth/$(TOP).synth.v
+PATCH := $(BUILD)/patch
+COMPARE = $(realpath build)$(patsubst build%,%,$(BUILD))/compare
+SCAN_CHAINS := $(BUILD)/route/scan_chains.txt
+
+.PHONY: start-database
+start-database:
+	$(MAKE) eco DESIGN=anianiau_cfo
+
+$(START_DB) $(START_NETLIST) $(START_CHAINS): start-database
+
+$(PATCH)/inputs.sha256: $(START_DB) $(NEW_NETLIST) FORCE
+	@$(call stamp,$@,$(START_DB) $(START_NETLIST) $(START_CHAINS) $(NEW_NETLIST) $(SETUP) flow/eco_patch.py scripts/liberty_models.py flow/eco1.tcl flow/routed.tcl tools/layout_hooks.tcl tools/eco_compare_job.tcl scripts/write_netlist.tcl)
+
+$(BUILD)/route/$(TOP).def: $(PATCH)/inputs.sha256
+	rm -rf $(BUILD)/route $(COMPARE)
+	find $(PATCH) -mindepth 1 ! -name inputs.sha256 -delete
+	mkdir -p $(BUILD)/route $(COMPARE)/in
+	python3 flow/eco_patch.py stubs --start $(START_NETLIST) --new $(NEW_NETLIST) --output $(COMPARE)/in/start.v
+	cp $(NEW_NETLIST) $(COMPARE)/in/new.v
+	tclsh tools/eco_compare_job.tcl $(COMPARE)/job.yaml $(TOP) $(EQ_LIBS)
+	cd $(COMPARE) && $(ECO_COMPARE) --config job.yaml > eqcheck.out 2>&1; test $$? -le 2 || { tail -5 $(COMPARE)/eqcheck.out; exit 1; }
+	FLOW_DIR=$(START_BUILD) NETLIST=$(PATCH)/start.v $(LAYOUT) scripts/write_netlist.tcl > $(PATCH)/start_netlist.log 2>&1 || { tail -5 $(PATCH)/start_netlist.log; exit 1; }
+	python3 flow/eco_patch.py cones --prover "$(ECO_PROVER)" --start $(PATCH)/start.v --new $(NEW_NETLIST) --points $(COMPARE)/report.json \
+	  --output $(PATCH)/patch.json --report $(PATCH)/patch.rpt --edits $(PATCH)/edits.txt $(EQ_LIBS)
+	ECO_START_DB=$(START_DB) ECO_EDITS=$(PATCH)/edits.txt ECO_START_CHAINS=$(START_CHAINS) \
+	  $(LAYOUT) flow/eco1.tcl > $(BUILD)/route/eco1.log 2>&1 || { tail -20 $(BUILD)/route/eco1.log; rm -f $(BUILD)/route/$(TOP).*; exit 1; }
+	grep -E "^(eco1 (patch|fill|branches|repair|hold|changed)|global route|route router)" $(BUILD)/route/eco1.log
+
+patch: $(BUILD)/route/$(TOP).def
 endif

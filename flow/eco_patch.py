@@ -576,7 +576,38 @@ def build_patch(new, start, masters, registers, prover):
             if new_values[pins["D"]] != start_values[start.cells[name][1]["D"]]:
                 unlisted.append(name)
 
+    # Every net of a cut net's buffer tree carries its function, so that the layout script
+    # can hang each new load on the branch nearest to it
+    trees = {}
+    for net, target, inverted in cuts:
+        root = target
+        while True:
+            driver = start.driver.get(root)
+            if driver is None or driver[0] == "port":
+                break
+            master_name, pins = start.cells[driver[0]]
+            master = masters[master_name]
+            if master.state or master.is_macro() or list(master.outputs.values()) != ["A"]:
+                break
+            root = pins["A"]
+        tree = []
+        stack = [root]
+        while stack:
+            item = stack.pop()
+            tree.append(item)
+            for cell, pin in start.loads.get(item, []):
+                master_name, pins = start.cells[cell]
+                master = masters[master_name]
+                if not master.state and not master.is_macro() and list(master.outputs.values()) == ["A"] \
+                        and not master_name.startswith("HB"):
+                    stack.extend(pins[output] for output in master.outputs if output in pins)
+        dead = set(removed)
+        tree = [item for item in tree if start.driver.get(item, ("port",))[0] not in dead]
+        if len(tree) > 1:
+            trees[target] = sorted(tree)
+
     return {
+        "trees": trees,
         "changed_registers": old_registers,
         "new_registers": new_registers,
         "unlisted_registers": unlisted,
@@ -617,6 +648,8 @@ def cones(arguments):
     new.connect(masters)
     start.connect(masters)
     registers = changed_registers(arguments.points)
+    if not registers:
+        sys.exit("eco_patch: the comparison found no changed register")
     prover = Prover(arguments.prover, {"new": new, "start": start}, masters)
     patch = build_patch(new, start, masters, registers, prover)
     patch["proofs"] = {"proved": prover.proved, "refuted": prover.refuted}
@@ -639,6 +672,8 @@ def cones(arguments):
                                            " ".join("%s %s" % item for item in sorted(flop["pins"].items()))))
         for item in patch["reconnect"]:
             out.write("reconnect %s %s %s\n" % (item["inst"], item["pin"], item["net"]))
+        for net, tree in sorted(patch["trees"].items()):
+            out.write("tree %s %s\n" % (net, " ".join(tree)))
         for flop in patch["flops"]:
             out.write("peers %s %s\n" % (flop["name"], " ".join(patch["clock_peers"][flop["clock"]])))
     lines = [
