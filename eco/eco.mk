@@ -65,4 +65,17 @@ $(BUILD)/route/$(TOP).def: $(PATCH)/inputs.sha256
 	grep -E "^(eco1 (patch|fill|branches|repair|hold|changed)|global route|route router)" $(BUILD)/route/eco1.log
 
 patch: $(BUILD)/route/$(TOP).def
+
+# The ECO keeps release 1.0's floorplan, which the utilization check reads
+$(BUILD)/floorplan/$(TOP).odb: $(START_BUILD)/floorplan/$(TOP).odb
+	mkdir -p $(dir $@)
+	cp $< $@
+
+# The frozen table of the sign-off configuration, rewritten from the patch
+# stage's changes. Sign-off fails a cell that changed and is not listed, and
+# a listed name that matches nothing.
+.PHONY: frozen-table
+frozen-table: $(BUILD)/route/$(TOP).def
+	python3 flow/eco_patch.py frozen --changes $(BUILD)/route/changes.txt --start $(START_BUILD)/eco/$(TOP).def \
+	  --output signoff/anianiau_cfo_eco1.frozen.toml
 endif

@@ -108,12 +108,12 @@ WORKLOAD_DIR ?= $(CHECKS)/workload
 WORKLOAD_TABLE ?= $(CHECKS)/workload_cycles.txt
 # The probe's copy binds to the design's top and names its cells with the
 # netlist's prefix.
-netlist-workload: $(CHECK_NETLIST) $(CHECKS)/cells.v tb/anianiau_cfo_tb.sv $(SRAM_MODEL) \
+netlist-workload: $(CHECK_NETLIST) $(CHECKS)/cells.v $(BENCH_SOURCE) $(SRAM_MODEL) \
   scripts/loop_probe.sv scripts/workload_cycles.py
 	mkdir -p $(WORKLOAD_DIR)
 	sed -e 's/^bind anianiau_cfo /bind $(TOP) /' -e 's/\\u_/\\$(NETLIST_PREFIX)u_/g' scripts/loop_probe.sv > $(WORKLOAD_DIR)/loop_probe.sv
 	$(VERILATE) $(addprefix -D,$(BENCH_DEFINES)) --top-module anianiau_cfo_tb --Mdir $(WORKLOAD_DIR)/obj \
-	  $(CHECKS)/cells.v $(SRAM_MODEL) $(CHECK_NETLIST) tb/anianiau_cfo_tb.sv $(WORKLOAD_DIR)/loop_probe.sv \
+	  $(CHECKS)/cells.v $(SRAM_MODEL) $(CHECK_NETLIST) $(BENCH_SOURCE) $(WORKLOAD_DIR)/loop_probe.sv \
 	  > $(WORKLOAD_DIR)/build.log 2>&1 || \
 	  { tail -20 $(WORKLOAD_DIR)/build.log; echo "netlist-workload: FAIL, build"; exit 1; }
 	$(WORKLOAD_DIR)/obj/Vanianiau_cfo_tb +test=workload $(VERILATED_ARGS) > $(WORKLOAD_DIR)/workload.log 2>&1; status=$$?; \

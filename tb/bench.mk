@@ -7,7 +7,7 @@ include tools/random_start.mk
 BENCH_RANDOM := $(OUT)/bench_random
 BENCH_DEFINES := $(shell python3 -c 'import json, sys; print(" ".join(f"{name}={value}" for name, value in json.load(open(sys.argv[1]))["bench"].get("defines", {}).items()))' $(DESIGN_FILE))
 BENCH_FILES = tb/models/ICGx1_ASAP7_75t_L.sv tb/models/fakeram_256x128.sv $(RTL_FILES) \
-  tb/anianiau_cfo_tb.sv
+  $(BENCH_SOURCE)
 RANDOM_SEEDS := 1 2 3
 RESET_RUNS := core_reset cfg_reset reset_sweep
 
