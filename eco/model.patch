@@ -91,27 +91,32 @@
  
  import argparse
  import os
-@@ -472,6 +472,48 @@
+@@ -472,6 +472,53 @@
              set_tone(samples, 1, a, k, (sign * x, sign * y))
  
  
 +def craft_dc_gap(samples, tone_map, table):
-+    """The real part of the conjugate sum climbs to 8,380,000 on the last group before the DC
-+    gap, which adds +16,000, so that sum and group together lie past 2^23 - 1 while no addition
-+    clamps. After the gap it comes back down and ends at (15,952, 12,000). Coarse groups add
-+    16,368 with x1 = x2 = (2047, 2047), fine groups add v exactly with x2 = (512, 0)."""
++    """The real part of the conjugate sum climbs to 8,380,000 and stays there over the last eight
++    used tones before the DC gap, each of which ends with a group of +16,000, so that the sum and
++    its last group lie past 2^23 - 1 while no addition clamps. The lanes can hold a few tones back
++    for their neighbour window, so the additions may pause a few tones before the gap, and the
++    plateau covers that. After the gap the sum comes back down and ends at (15,952, 12,000).
++    Coarse groups add 16,368 with x1 = x2 = (2047, 2047), fine groups add v exactly with
++    x2 = (512, 0), and x2 = (2001, 2001) gives +-16,000."""
 +    u = 0
 +    used = [k for k in range(table.first[u], table.last[u] + 1) if tone_map[k] != 0]
 +    below = [k for k in used if k < 512]
-+    above = [k for k in used if k > 512]
 +    second_sign = -1 if table.psign[u] else 1
 +    full = 2047
 +
 +    # (x1, x2) a group, one antenna a group at one lane
 +    zero = ((0, 0), (0, 0))
++    up = ((full, full), (2001, 2001))
++    down_step = ((-full, -full), (2001, 2001))
 +    climb = [((full, full), (full, full))] * 510
 +    climb += [((v, 0), (512, 0)) for v in [full] * 7 + [1991]]
-+    climb += [((full, full), (2001, 2001))]
++    climb += [up]
++    climb += [down_step, zero, zero, up] * 7
 +    down = [((-full, -full), (full, full))] * 511
 +    down += [((0, -v), (512, 0)) for v in [full] * 5 + [1765]]
 +    groups = [zero] * (model.ANTENNAS * len(below) - len(climb)) + climb + down
@@ -140,7 +145,7 @@
  def refuse(table, refusal):
      """Break exactly one rule of the commit check in a valid table."""
      if refusal == "count0":
-@@ -845,6 +887,96 @@
+@@ -845,6 +892,101 @@
      return len(line) > 99 and "\n" not in line and line[0] not in "0123456789= "
  
  
@@ -168,11 +173,14 @@
 +====  ==================  =====  =========  ================================================
 +
 +Case ``dc_gap_bound`` overwrites its samples with planned values. At one lane the real part of its
-+conjugate sum climbs to {peak:,} on the last group of tone 509, which adds +{last:,}. The null tones
-+510 to 514 of the DC gap follow, and while nothing is added the sum and that last group together
-+come to {compare:,}, past the bound of {bound:,}. The first group of tone 515 adds {after:,}, so no
-+addition clamps, and the case must not count. A saturation flag taken from the bound compare alone,
-+without the addition, would count it.
++conjugate sum climbs to {peak:,} with tone 502 and comes back to it with each used tone up to the
++DC gap, since tones 503 to 509 each add -{last:,}, 0, 0 and +{last:,} on antennas 0 to 3. The null tones
++510 to 514 follow, and while nothing is added the sum and its last group together come to
++{compare:,}, past the bound of {bound:,}. The lanes hold a few tones back for their neighbour
++window, so the pause in the additions can come a few tones before tone 509, and the plateau puts
++the same sum and group in front of it wherever it falls. The next group adds -{last:,} or
++{after:,}, so no addition clamps, and the case must not count. A saturation flag taken from the
++bound compare alone, without the addition, would count it.
 +"""
 +
 +
@@ -230,6 +238,8 @@
 +    bound = (1 << (model.ACC_BITS - 1)) - 1
 +    last = group(509, model.ANTENNAS - 1)
 +    assert peak + last > bound
++    for k in range(502, 510):
++        assert sum(group(j, a) for j in range(12, k + 1) for a in range(model.ANTENNAS)) == peak
 +    return {"peak": peak, "last": last, "compare": peak + last, "bound": bound,
 +            "after": group(515, 0)}
 +
@@ -237,7 +247,7 @@
  def main(argv=None):
      global LEAKAGE_REACH
      parser = argparse.ArgumentParser(description="generate the testbench cases")
-@@ -855,7 +987,14 @@
+@@ -855,7 +997,14 @@
                          help="tones on either side that each user leaks into")
      parser.add_argument("--errors", action="store_true",
                          help="print the estimation error of each case, and write no file")
