@@ -224,3 +224,72 @@ scan strips, the clock tree and the SDC, and showed one fault.
        Two-lane derivative, which say that the tone bus must be routed to it.
      - ``make check-floorplan DESIGN=anianiau_cfo_l2`` (each antenna's bits above its pair's
        channel); the derivative's LEF in ``views/``
+
+ECO 1: saturation counter
+-------------------------
+
+The plan of ECO 1, which adds ``SATURATED_COUNT`` at 0x034 and raises the ID on release 1.0's
+database, was reviewed the same way against the requirements and release 1.0's netlist, and five
+faults were shown. The bench runs named here are those of ECO 1's patched testbench, which pass on
+the patched RTL in ECO 1's sign-off configuration (``--only lock,design,bench,mutants,coverage``).
+Rows DR-17 and DR-18 concern the ECO stage, and are covered by that stage's records and the full
+sign-off of ECO 1 rather than by those runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 33 20
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - DR-15
+     - The bound compare of each sum is evaluated in every cycle, but the accumulator adds only when
+       ``sum_valid`` is high. A 996-tone user at 8,380,000 before the DC gap, whose last group
+       added +16,000, keeps the compare at 8,396,000 for the 20 cycles of the null tones while
+       nothing is added, and no addition clamps. A flag taken from the compare counts the PPDU,
+       where the model does not. A flag set only where the sum is kept misses a clamp on a user's
+       last group, where the sum is cleared.
+     - medium
+     - The flag is set on a cycle that adds (``sum_valid``) with any bound compare true, which
+       includes the addition of a user's last group.
+     - case ``dc_gap_bound`` (must not count) in bench run ``saturation``; case
+       ``saturate_order`` (counts) in bench run ``workload``
+   * - DR-16
+     - An overrun only happens behind an earlier PPDU that is still on the port. PPDU A holds its
+       burst with ``est_ready`` low, PPDU B saturates and overruns, and the count moves at B's
+       pass 3 end, before A's ``est_last``. A bench that checks the count when each PPDU closes
+       expects n there and reads n + 1.
+     - low
+     - The count moves at the end of pass 3, which can come before an earlier PPDU closes, and the
+       bench checks it at that event, as it does for ``LOOP_WORST``.
+     - bench run ``saturation``, a saturating PPDU in overrun behind a held burst
+   * - DR-17
+     - The ECO matched netlists by register name. The address decode ``low_hit`` keeps its name but
+       must now take word 13 (0x034). Copying only the cones of new and renamed registers leaves it
+       as released, so a read of 0x034 still answers SLVERR with zero data, and ``equiv`` fails at
+       ``u_table.low_hit``.
+     - high
+     - The changed registers are found by a register-by-register equivalence run between release
+       1.0's netlist and the new one, whatever their names.
+     - the ECO stage's list of unproved points; ``equiv`` and ``rtl`` of ECO 1's sign-off; the
+       read of 0x034 in bench run ``axil``
+   * - DR-18
+     - Gate names differ between the netlists, so each changed register's cone was copied whole.
+       A read data bit's cone holds the tone-map, pilot, RU and timing-scale multiplexers (about
+       185 inputs a bit), and the tone-map multiplexer also feeds the sequencer, so its copy stays
+       and hundreds of old cells go dead. The flag's cone would put four 25-bit add-and-compare
+       trees on the accumulator loop's nets.
+     - medium
+     - Cones are cut at nets that both netlists compute alike (the per-source multiplexers, the
+       bound compares), so only the logic between them and the changed registers is copied.
+     - the ECO stage's cells added, removed and resized, and the accumulator loop's setup slack
+       before and after
+   * - DR-19
+     - The bench's list of unmapped addresses starts at 0x034 and expects SLVERR there. A bench
+       patched only for the count and the ID reads OKAY at 0x034 and fails.
+     - low
+     - The bench patch drops 0x034 from that list, keeps 0x038 and 0x03C, and reads 0x034 and
+       writes it with the other read-only registers, where the write must get SLVERR.
+     - bench run ``axil``

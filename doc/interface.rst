@@ -90,6 +90,8 @@ Registers
 Addresses are byte offsets. RW registers read back what was written, RO registers ignore writes
 and answer SLVERR, and an address with no register answers SLVERR on both read and write (reads
 return zero). Every register resets to zero with ``rst_core_n`` unless the table says otherwise.
+The table gives release 1.0 and the two-lane derivative of release 1.1. Release 1.2 changes the ID
+and adds one register at 0x034 (see Release 1.2 below).
 
 ============  =================  ====  =========================================================
 offset        name               type  fields
@@ -185,3 +187,65 @@ Access in the first cycle after a reset
   access is then served. After ``rst_core_n`` the readies rise within two ``clk_cfg`` cycles of the
   core leaving reset. ``tone_tready`` rises on the first ``clk_core`` edge after the core leaves
   reset, and a beat in that cycle is accepted (and dropped, since no window is open).
+
+Release 1.2
+-----------
+
+Release 1.2 is the one-lane macro of release 1.0 after ECO 1. Its ports, pins, clocks and timing are
+those of release 1.0, and so is every register above except these two:
+
+============  =================  ====  =========================================================
+offset        name               type  fields
+============  =================  ====  =========================================================
+0x000         ID                 RO    [31:0] 0x43464F02
+0x034         SATURATED_COUNT    RO    [15:0] PPDUs whose pass 3 ended after one of their sums
+                                       saturated, saturating at 65,535
+============  =================  ====  =========================================================
+
+A sum saturates when the firmware has set the FFT's gain too high for a wide RU. The count lets it
+see that over many PPDUs and lower the gain, and the new ID tells it that the register is there.
+
+What counts
+~~~~~~~~~~~
+
+Each user has four sums (the real and imaginary parts of ``C`` and of ``Q``), and each addition of
+a group's products is clamped to the 24-bit range. A PPDU counts once if any addition to any sum of
+any user clamped, in any of its three passes. The addition of a user's last group counts too,
+although its clamped value then goes only to the CORDIC and the sum starts again at zero for the
+next user.
+
+Only an addition counts. A cycle that adds nothing cannot saturate a sum, even where the sum and the
+last group added would together lie past the bound. For example, a 996-tone user whose sum reaches
+8,380,000 on the last group before the DC gap, with that group at +16,000, does not count as long
+as the first group after the gap brings the sum down. Case ``dc_gap_bound`` of ECO 1 is built that
+way.
+
+When it counts
+~~~~~~~~~~~~~~
+
+The count moves when the PPDU's pass 3 ends, the same event that updates ``LOOP_WORST``. With
+``est_ready`` held low, that can happen before an earlier PPDU has closed. Say PPDU A has its burst
+waiting on the port, and PPDU B, with saturated sums, ends its pass 3 behind it and fails with
+cause overrun. The count has then gone up by one for B, while A's ``est_last`` has not been sent.
+A PPDU that ends in overrun counts, because its passes ended.
+
+A PPDU does not count when it fails before its pass 3 ends:
+
+* An aborted PPDU (``ctl_ppdu_start`` during its capture or passes) does not count, and nothing of
+  its sums reaches the count of the PPDU after it. That PPDU counts only if its own sums saturate.
+* A PPDU that fails with cause table or tlast runs no passes and does not count.
+* ``rst_core_n`` clears the count, and a PPDU that it interrupts leaves nothing behind, as for the
+  failure counters. ``rst_cfg_n`` leaves the count as it is.
+
+AXI4-Lite at 0x034
+~~~~~~~~~~~~~~~~~~
+
+==========  ==========================  ==================================================
+access      release 1.0                 release 1.2
+==========  ==========================  ==================================================
+read        SLVERR, data zero           OKAY, the count
+write       SLVERR                      SLVERR, nothing changes
+==========  ==========================  ==================================================
+
+Any access while the core is in reset answers SLVERR in both releases. The addresses 0x038 and
+0x03C still have no register.
