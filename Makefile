@@ -34,11 +34,13 @@ SYNTH_PARAMETERS := LANES=$(LANES)
 TOP := anianiau_cfo
 SOURCE_COPY := $(OUT)/src/copied
 BENCH_SOURCE := $(OUT)/src/tb/anianiau_cfo_tb.sv
+VIEWS_FOLDER := views/anianiau_cfo_eco1
 else
 $(error DESIGN is anianiau_cfo, anianiau_cfo_l2 or anianiau_cfo_eco1, not $(DESIGN))
 endif
 BUILD := $(OUT)/flow
 BENCH_SOURCE ?= tb/anianiau_cfo_tb.sv
+VIEWS_FOLDER ?= views
 ECO := $(BUILD)/eco
 RTL_FILES = $(shell tclsh flow/design_files.tcl $(DESIGN_FILE))
 # The layout scripts take the top and the build folder from these.

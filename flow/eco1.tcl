@@ -457,7 +457,7 @@ set out [open $flow_dir/route/scan_chains.txt w]
 puts $out "# scan chains of $top after ECO 1, written by flow/eco1.tcl from release 1.0's chains: chain, clock, ports, length, then the flops from scan_in to scan_out; every stage inverts"
 foreach entry $chains {
   lassign $entry head members
-  puts $out "[join [lrange $head 0 3]] [llength $members]"
+  puts $out "[join [lrange $head 0 4]] [llength $members]"
   foreach flop $members {
     puts $out "  $flop"
   }

@@ -99,8 +99,8 @@ clean-views:
 	rm -rf $(VIEWS)
 
 # Committed copies of the LEF, Liberty and SDC views, rewritten from a build
-COMMITTED_VIEWS := $(addprefix views/$(TOP),.lef .ss.lib .ff.lib .ss.sdc .ff.sdc)
+COMMITTED_VIEWS := $(addprefix $(VIEWS_FOLDER)/$(TOP),.lef .ss.lib .ff.lib .ss.sdc .ff.sdc)
 .PHONY: update-views
 update-views: views
-	mkdir -p views
-	cp $(addprefix $(VIEWS)/,$(notdir $(COMMITTED_VIEWS))) views/
+	mkdir -p $(VIEWS_FOLDER)
+	cp $(addprefix $(VIEWS)/,$(notdir $(COMMITTED_VIEWS))) $(VIEWS_FOLDER)/
