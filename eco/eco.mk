@@ -79,3 +79,15 @@ frozen-table: $(BUILD)/route/$(TOP).def
 	python3 flow/eco_patch.py frozen --changes $(BUILD)/route/changes.txt --start $(START_BUILD)/eco/$(TOP).def \
 	  --output signoff/anianiau_cfo_eco1.frozen.toml
 endif
+
+# Setup slack of the path groups that the ECO touches, before and after
+ifeq ($(DESIGN),anianiau_cfo_eco1)
+.PHONY: eco1-paths
+eco1-paths: $(ECO)/$(TOP).def scripts/eco1_paths.tcl
+	mkdir -p $(CHECKS)
+	PATHS_DB=$(START_BUILD)/eco/$(TOP).odb PATHS_SPEF=$(START_BUILD)/eco/eco.spef PATHS_REPORT=$(CHECKS)/paths_before.rpt \
+	  $(LAYOUT) scripts/eco1_paths.tcl > $(CHECKS)/paths_before.log 2>&1 || { tail -5 $(CHECKS)/paths_before.log; exit 1; }
+	PATHS_DB=$(ECO)/$(TOP).odb PATHS_SPEF=$(ECO)/eco.spef PATHS_REPORT=$(CHECKS)/paths_after.rpt \
+	  $(LAYOUT) scripts/eco1_paths.tcl > $(CHECKS)/paths_after.log 2>&1 || { tail -5 $(CHECKS)/paths_after.log; exit 1; }
+	@echo "release 1.0:"; cat $(CHECKS)/paths_before.rpt; echo "ECO 1:"; cat $(CHECKS)/paths_after.rpt
+endif

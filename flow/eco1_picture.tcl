@@ -27,7 +27,10 @@ set ys [lsort -real $ys]
 set count [llength $xs]
 set area [list [expr {[lindex $xs [expr {$count / 50}]] - 5}] [expr {[lindex $ys [expr {$count / 50}]] - 5}] \
               [expr {[lindex $xs end-[expr {$count / 50}]] + 5}] [expr {[lindex $ys end-[expr {$count / 50}]] + 5}]]
-save_image -area $area -width 700 \
+save_image -area $area -width 560 \
+  -display_option {Layers/M1 false} -display_option {Layers/M2 false} -display_option {Layers/M3 false} \
+  -display_option {Layers/M4 false} -display_option {Layers/M5 false} -display_option {Layers/M6 false} \
+  -display_option {Layers/M7 false} -display_option {{Instances/Physical/Fill cell} false} \
   -display_option {Nets/Power false} -display_option {Nets/Ground false} -display_option {Nets/Signal false} \
   -display_option {Nets/Clock false} $::env(ECO_PNG)
 exit

@@ -14,6 +14,21 @@ anianiau_cfo,setup_slack_ns,0.039433
 anianiau_cfo,synth_cells,56915
 anianiau_cfo,timed_endpoints,66590
 anianiau_cfo,wire_length_um,360906
+anianiau_cfo_eco1,bench_estimate_latency_cycles,12352
+anianiau_cfo_eco1,bench_loop_turnaround_cycles,23
+anianiau_cfo_eco1,cell_area_um2,10301
+anianiau_cfo_eco1,core_area_um2,37892.1
+anianiau_cfo_eco1,die_area_um2,39628.9
+anianiau_cfo_eco1,excepted_endpoints,28
+anianiau_cfo_eco1,exceptions,11
+anianiau_cfo_eco1,hold_slack_ns,0.010024
+anianiau_cfo_eco1,max_delays_ns,21.129
+anianiau_cfo_eco1,period_ns,0.893
+anianiau_cfo_eco1,power_mw,49.4109
+anianiau_cfo_eco1,setup_slack_ns,0.027536
+anianiau_cfo_eco1,synth_cells,57127
+anianiau_cfo_eco1,timed_endpoints,66658
+anianiau_cfo_eco1,wire_length_um,375977
 anianiau_cfo_l2,bench_estimate_latency_cycles,6208
 anianiau_cfo_l2,bench_loop_turnaround_cycles,16
 anianiau_cfo_l2,cell_area_um2,11853.2
