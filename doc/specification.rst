@@ -616,3 +616,77 @@ The derivative's whole pass called for no RTL change, so its RTL is frozen as of
 outline is frozen with it: a die of 251.10 by 167.40 um (42,034 um2, 3:2) and a core of 246.78 by
 163.08 um at 54.00% starting utilization. From here on an RTL change of the derivative needs a
 reason from a report, a review or a failing test, named in its commit message.
+
+ECO 1: saturation counter (release 1.2)
+---------------------------------------
+
+Release 1.0 clips a user's sums when they saturate, and nothing outside the block showed it. ECO 1
+adds ``SATURATED_COUNT`` at 0x034, a saturating count of the PPDUs whose sums clamped, and raises
+the ID to 0x43464F02. The interface description gives the register and what counts. Release 1.2
+is release 1.0 after this ECO: the same cell ``anianiau_cfo``, ports, pins, outline, floorplan,
+clocks, modes and timing budgets. The two-lane derivative of release 1.1 does not get the counter.
+
+Function
+~~~~~~~~
+
+``cfo_accum`` sets the flag ``sums_saturated`` on a cycle that adds (``sum_valid``) while any of
+the four bound compares fires, so the addition of a user's last group counts as well. A compare
+that fires on a cycle with ``sum_valid`` low adds nothing and sets nothing. The flag clears on the
+core reset, on an abort and at the end of pass 3 (``seq_final``). ``cfo_table`` counts
+``seq_final`` with the flag set in a 16-bit saturating counter beside the failure counters. The
+flag is a flop at the accumulators and the counter a flop at the table, so the one net that
+crosses the die between them has the whole period. The count is read at word 13 of the low
+registers, which ``low_hit`` now decodes, and a write there is refused like any read-only
+register.
+
+How it is made
+~~~~~~~~~~~~~~
+
+The RTL, scripts and database of release 1.0 stay as released, and ``make`` still rebuilds them.
+The RTL, model and testbench changes are patches in ``eco/``, which ``make ...
+DESIGN=anianiau_cfo_eco1`` applies to copies under ``build/anianiau_cfo_eco1/src``. The ECO is a
+stage on release 1.0's routed eco-stage database, which ``make`` builds first where it is missing:
+
+1. The patched RTL is synthesized with release 1.0's script and settings. That netlist is the
+   ECO's reference (``files.synth`` of its sign-off configuration).
+2. eqcheck compares release 1.0's netlist with it register by register, the new registers entered
+   as stubs so that every register pairs by name. The registers whose next state differs are the
+   ones to change: ``response_data[15:0]`` and ``low_hit`` of the table, whatever their names, and
+   the 17 new flops.
+3. ``flow/eco_patch.py`` walks each such register's fan-in cone in the new netlist back from its
+   data pin and stops at nets that the routed database computes alike. Candidates come from a
+   simulation of both netlists on the same random state, and each cut is proved by an SMT solver
+   before it is taken, since two functions can differ only on one address. Only the gates in
+   front of the cuts are copied, and the database's gates that lose their last load are removed.
+4. ``flow/eco1.tcl`` places the copied gates beside what they connect to, with every start cell
+   fixed and only the fill under them removed. Each new flop takes the clock leaf, scan enable and
+   chain position of the nearest flop that the RTL clocks the same way (two new flops a leaf at
+   most), so the block stays full scan and the tree keeps its buffers. The copied logic, which
+   comes from synthesis without buffers, is repaired for slew and setup with the start cells held
+   as they are, hold is checked on the new path ends, and the changed nets are routed
+   incrementally. This stage is saved as the route stage of the ECO's build.
+5. The eco stage of the releases follows unchanged: setup, hold and slew on sign-off's
+   parasitics against the same guards, then fill and GDS.
+
+Synthesis rebuilds the table module as a whole, so the new read multiplexers of bits 0 to 15 do
+not follow release 1.0's structure above the address decodes and the sources' first terms. The
+cuts therefore lie there, and the copy holds most of those trees. The run record
+(``runs/eco1.rst``) gives the cuts, the cells added and removed and the slack of the paths that
+the ECO touches.
+
+Scan chains
+~~~~~~~~~~~
+
+The 17 new flops join chains 2, 9 and 10, next to the flops whose leaves they share. The chains
+then hold 15,742 flops:
+
+=======================  ===========  ===========
+chains                   release 1.0  release 1.2
+=======================  ===========  ===========
+0 and 7                  1,037        1,037
+2                        1,038        1,039
+9                        1,038        1,048
+10                       1,038        1,044
+1, 3 to 6, 8, 11 to 14   1,038        1,038
+15 (``clk_cfg``)         157          157
+=======================  ===========  ===========

@@ -42,14 +42,7 @@ if {$setup_ends == 0 && $hold_ends == 0 && $electrical == 0} {
 
 # Net pins and cells before repair
 remove_fillers
-set pins_before {}
-foreach net [$block getNets] {
-  dict set pins_before [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getName}]]
-}
-set place_before {}
-foreach inst [$block getInsts] {
-  dict set place_before [$inst getName] [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
-}
+set snapshot [layout_snapshot]
 
 # Repair on the routed wires
 global_route -start_incremental
@@ -66,35 +59,10 @@ detailed_placement
 check_placement
 
 # Nets whose pins changed or moved lose their wires and are routed again.
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
-  if {![dict exists $place_before $name] || [dict get $place_before $name] ne $now} {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set changed [$net getName] 1
-      }
-    }
-  }
-}
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$net isSpecial]} continue
-  if {![dict exists $pins_before $name] ||
-      [dict get $pins_before $name] ne [lsort [lmap iterm [$net getITerms] {$iterm getName}]]} {
-    dict set changed $name 1
-  }
-}
-set added [expr {[llength [$block getInsts]] - [dict size $place_before]}]
-puts "eco changed: $added cells added, [dict size $changed] nets routed again"
-dict for {name _} $changed {
-  set net [$block findNet $name]
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
+set changed [changed_nets $snapshot]
+set added [expr {[llength [$block getInsts]] - [dict size [lindex $snapshot 1]]}]
+puts "eco changed: $added cells added, [llength $changed] nets routed again"
+destroy_wires $changed
 global_route_overflow -end_incremental -congestion_report_file $flow_dir/eco/congestion.rpt
 
 set violations [detail_route eco]

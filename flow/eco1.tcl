@@ -14,26 +14,16 @@ proc escaped {name} {
   string map {[ \\[ ] \\]} $name
 }
 
-proc find_inst {name} {
-  set inst [$::block findInst $name]
-  if {$inst eq "NULL"} {
-    set inst [$::block findInst [escaped $name]]
+# A cell or net of the database by its plain name
+proc find_object {kind name} {
+  set object [$::block find$kind $name]
+  if {$object eq "NULL"} {
+    set object [$::block find$kind [escaped $name]]
   }
-  if {$inst eq "NULL"} {
-    error "eco1: no cell $name in the database"
+  if {$object eq "NULL"} {
+    error "eco1: no [string tolower $kind] $name in the database"
   }
-  return $inst
-}
-
-proc find_net {name} {
-  set net [$::block findNet $name]
-  if {$net eq "NULL"} {
-    set net [$::block findNet [escaped $name]]
-  }
-  if {$net eq "NULL"} {
-    error "eco1: no net $name in the database"
-  }
-  return $net
+  return $object
 }
 
 proc find_master {name} {
@@ -61,14 +51,7 @@ close $in
 
 # Pins of every net and places of every cell before the change, for the nets
 # that must be routed again
-set pins_before {}
-foreach net [$block getNets] {
-  dict set pins_before [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getName}]]
-}
-set place_before {}
-foreach inst [$block getInsts] {
-  dict set place_before [$inst getName] [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
-}
+set snapshot [layout_snapshot]
 
 global_route -start_incremental
 
@@ -76,7 +59,7 @@ global_route -start_incremental
 set removed {}
 foreach line $edits {
   if {[lindex $line 0] ne "remove"} continue
-  set inst [find_inst [lindex $line 1]]
+  set inst [find_object Inst [lindex $line 1]]
   set nets [lsort -unique [lmap iterm [$inst getITerms] {expr {[$iterm getNet] eq "NULL" ? [continue] : [$iterm getNet]}}]]
   lappend removed [$inst getName]
   odb::dbInst_destroy $inst
@@ -104,7 +87,7 @@ foreach line $edits {
         if {$net eq "1'b0" || $net eq "1'b1"} {
           error "eco1: $name pin $pin is tied to a constant"
         }
-        [$inst findITerm $pin] connect [find_net $net]
+        [$inst findITerm $pin] connect [find_object Net $net]
       }
       lappend added $inst
       if {$kind eq "flop"} {
@@ -113,9 +96,9 @@ foreach line $edits {
     }
     reconnect {
       lassign $words pin net
-      set iterm [[find_inst $name] findITerm $pin]
+      set iterm [[find_object Inst $name] findITerm $pin]
       $iterm disconnect
-      $iterm connect [find_net $net]
+      $iterm connect [find_object Net $net]
     }
   }
 }
@@ -181,12 +164,12 @@ set leaf_loads {}
 set chain_before {}
 foreach line $edits {
   if {[lindex $line 0] ne "peers"} continue
-  set flop [find_inst [lindex $line 1]]
+  set flop [find_object Inst [lindex $line 1]]
   lassign [dict get $place $flop] x y
   set best ""
   set best_distance 0
   foreach name [lrange $line 2 end] {
-    set peer [find_inst $name]
+    set peer [find_object Inst $name]
     if {![string match SDF* [[$peer getMaster] getName]]} continue
     set leaf [[$peer findITerm CLK] getNet]
     if {[dict exists $leaf_loads $leaf] && [dict get $leaf_loads $leaf] >= 2} continue
@@ -275,7 +258,7 @@ check_placement
 set branches 0
 foreach line $edits {
   if {[lindex $line 0] ne "tree"} continue
-  set tree [lmap name [lrange $line 2 end] {find_net $name}]
+  set tree [lmap name [lrange $line 2 end] {find_object Net $name}]
   foreach net $tree {
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
@@ -337,11 +320,11 @@ foreach inst $added {
 }
 foreach line $edits {
   if {[lindex $line 0] eq "reconnect"} {
-    lappend ends [[find_inst [lindex $line 1]] getName]/[lindex $line 2]
+    lappend ends [[find_object Inst [lindex $line 1]] getName]/[lindex $line 2]
   }
 }
 dict for {flop next} $chain_before {
-  lappend ends [[find_inst $next] getName]/SI
+  lappend ends [[find_object Inst $next] getName]/SI
 }
 unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L}
 set hold_cells 0
@@ -368,34 +351,9 @@ dict for {inst old} $status {
 }
 
 # Nets whose pins changed or moved lose their wires and are routed again
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
-  if {![dict exists $place_before $name] || [dict get $place_before $name] ne $now} {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set changed [$net getName] 1
-      }
-    }
-  }
-}
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$net isSpecial]} continue
-  if {![dict exists $pins_before $name] ||
-      [dict get $pins_before $name] ne [lsort [lmap iterm [$net getITerms] {$iterm getName}]]} {
-    dict set changed $name 1
-  }
-}
-puts "eco1 changed: [dict size $changed] nets routed again"
-dict for {name _} $changed {
-  set net [$block findNet $name]
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
+set changed [changed_nets $snapshot]
+puts "eco1 changed: [llength $changed] nets routed again"
+destroy_wires $changed
 global_route_overflow -end_incremental
 
 set violations [detail_route route]

@@ -80,6 +80,56 @@ proc timing_summary {} {
           [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
 }
 
+# Pins of every net and place of every cell, to find what a later edit changed
+proc layout_snapshot {} {
+  set pins {}
+  foreach net [$::block getNets] {
+    dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getName}]]
+  }
+  set places {}
+  foreach inst [$::block getInsts] {
+    dict set places [$inst getName] [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+  }
+  list $pins $places
+}
+
+# Nets whose pins changed, or whose cells moved, since a snapshot, in the
+# order of the cells and then of the nets
+proc changed_nets {snapshot} {
+  lassign $snapshot pins_before place_before
+  set changed {}
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    set now [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+    if {![dict exists $place_before $name] || [dict get $place_before $name] ne $now} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          dict set changed [$net getName] 1
+        }
+      }
+    }
+  }
+  foreach net [$::block getNets] {
+    set name [$net getName]
+    if {[$net isSpecial]} continue
+    if {![dict exists $pins_before $name] ||
+        [dict get $pins_before $name] ne [lsort [lmap iterm [$net getITerms] {$iterm getName}]]} {
+      dict set changed $name 1
+    }
+  }
+  dict keys $changed
+}
+
+proc destroy_wires {names} {
+  foreach name $names {
+    set net [$::block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+
 # Detailed routing of a stage, which gives the number of markers left
 proc detail_route {stage} {
   file delete $::flow_dir/$stage/drc.rpt
