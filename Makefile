@@ -153,7 +153,7 @@ eco: $(ECO)/$(TOP).def
 # Checks
 EARLY_DEF ?= $(BUILD)/place/$(TOP).def
 early: $(EARLY_DEF)
-	signoff run signoff/$(TOP).toml --early $(EARLY_DEF) --out $(OUT)/signoff/early
+	signoff run signoff/$(DESIGN).toml --early $(EARLY_DEF) --out $(OUT)/signoff/early
 
 CHECK_STAGE ?= place
 check-floorplan: $(BUILD)/$(CHECK_STAGE)/$(TOP).def $(BUILD)/floorplan/$(TOP).def
@@ -194,7 +194,7 @@ ci: model-test
 	signoff run signoff/anianiau_cfo_eco1.toml --only lock,design,bench --out build/anianiau_cfo_eco1/signoff/ci
 
 ci-design:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage --out $(OUT)/signoff/ci
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage --out $(OUT)/signoff/ci
 	$(MAKE) ci-flow
 	$(MAKE) check-power-sources
 	$(MAKE) equivalence
@@ -214,7 +214,7 @@ cases:
 signoff: eco
 	status=0; \
 	$(MAKE) views || status=1; \
-	signoff run signoff/$(TOP).toml --out build/signoff/$(TOP) || status=1; \
+	signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN) || status=1; \
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status
 
