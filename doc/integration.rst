@@ -201,3 +201,39 @@ IR feed points
 Power
   52.0 mW on the sustained workload at TT (37.2 mW of it in the SRAMs at 1.5 mW each), against
   49.4 mW, an estimate for the same reason as release 1.0's.
+
+Release 1.2
+-----------
+
+Release 1.2 replaces release 1.0's macro in place. It keeps the cell name ``anianiau_cfo``, the
+ports, the pins and their places, the outline, the power grid and its feed points, the clocks,
+modes and port budgets, and the scan ports. Its LEF is release 1.0's byte for byte. A baseband
+changes the following for it. The figures belong to the ECO's sign-off build
+(``runs/eco1.rst``).
+
+Views
+  Take the Liberty models and SDC files of ``views/anianiau_cfo_eco1/``, the GDS and netlist of
+  the ECO's ``make views``, and keep the LEF. The worst slack of the Liberty view sessions is
+  +27.42 ps setup at SS and +7.42 ps hold at FF (release 1.0: +39.41 and +7.16 ps).
+
+Firmware
+  ``ID`` reads 0x43464F02. ``SATURATED_COUNT`` at 0x034 counts the PPDUs whose sums saturated
+  (the interface description, section Release 1.2). Firmware that finds the count rising over
+  many PPDUs lowers the FFT's gain for the wide RUs. A read of 0x034 now answers OKAY, so firmware
+  that probed the address for SLVERR must not do so any more. Everything else is programmed as
+  above.
+
+Clocks
+  The 17 new flops hang on existing ``clk_core`` leaves, so the trees keep their buffers. Sign-off
+  reads the mean ``clk_core`` arrival at SS 2.0 ps later than release 1.0's (292.4 against
+  290.4 ps), the skew at 40.4 ps and the port registers within 20.1 ps of the mean. The port
+  budgets count from the placed macro's own mean, so a top balanced to release 1.0's mean sees
+  them move by 2.0 ps at SS.
+
+Scan
+  The chains keep their ports and clocks. Chains 2, 9 and 10 hold 1, 10 and 6 more flops
+  (the specification gives the lengths), which the tester's patterns must follow.
+
+Power
+  49.4 mW on the sustained workload at TT and a static drop of 0.62%, as for release 1.0 (both
+  estimates, for the SRAM's sake).
