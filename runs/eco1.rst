@@ -181,9 +181,8 @@ cycles and the deadline 12,352 cycles with ``est_ready`` held high, equal to rel
 
 With the workload's random ``est_ready`` the deadline is 12,404 cycles, against 12,405 on release
 1.0's routed netlist. In every such run the deadline is 12,352 plus the cycles in which the burst
-waits on ``est_ready``: 52 here and 53 there. The random draws follow Verilator's generator, which
-also gives every flop its random start value, so a netlist with other flops draws another pattern.
-The same ECO netlist with generator seeds 2, 3 and 4 waited 42, 77 and 54 cycles and gave 12,394,
+waits on ``est_ready``: 52 here and 53 there. The two runs draw different ``est_ready`` patterns
+from the same generator seed, since their netlists and benches differ. The same ECO netlist with generator seeds 2, 3 and 4 waited 42, 77 and 54 cycles and gave 12,394,
 12,429 and 12,406, each again 12,352 plus the wait. The difference of one cycle is therefore the
 draw, not the design.
 
