@@ -273,8 +273,9 @@ sign-off of ECO 1 rather than by those runs.
      - high
      - The changed registers are found by a register-by-register equivalence run between release
        1.0's netlist and the new one, whatever their names.
-     - the ECO stage's list of unproved points; ``equiv`` and ``rtl`` of ECO 1's sign-off; the
-       read of 0x034 in bench run ``axil``
+     - the ECO stage's list of unproved points, with ``u_table.low_hit`` among its 34
+       (``runs/eco1.rst``); ``equiv`` and ``rtl`` of ECO 1's sign-off, which pass; the read of
+       0x034 in bench run ``axil``
    * - DR-18
      - Gate names differ between the netlists, so each changed register's cone was copied whole.
        A read data bit's cone holds the tone-map, pilot, RU and timing-scale multiplexers (about
@@ -282,10 +283,14 @@ sign-off of ECO 1 rather than by those runs.
        and hundreds of old cells go dead. The flag's cone would put four 25-bit add-and-compare
        trees on the accumulator loop's nets.
      - medium
-     - Cones are cut at nets that both netlists compute alike (the per-source multiplexers, the
-       bound compares), so only the logic between them and the changed registers is copied.
+     - Cones are cut at nets that both netlists compute alike, each cut proved, so only the logic
+       between them and the changed registers is copied. The flag's cone stops at the bound
+       compares (4 gates and an inverter). Synthesis rebuilds the table's read trees of bits 0 to
+       15 above the sources' first terms, so the cuts lie there and most of those trees is copied
+       (1,084 gates in, 971 out). No copied gate reads a tone-map or pilot register itself, so
+       the first terms of the multiplexer that also feeds the sequencer are not copied.
      - the ECO stage's cells added, removed and resized, and the accumulator loop's setup slack
-       before and after
+       before and after (+149.7 to +142.4 ps at SS), in ``runs/eco1.rst``
    * - DR-19
      - The bench's list of unmapped addresses starts at 0x034 and expects SLVERR there. A bench
        patched only for the count and the ID reads OKAY at 0x034 and fails.

@@ -57,6 +57,9 @@ l2, release 1.1 run     eco             +21.5     0         +10.0      0        
 release 1.0 at 1.1      eco             +39.4     0         +10.0      0             0         21,491
 l2, DRC draws 1 to 24   eco             not read  not read  not read   not read      0         not read
 SLVT counts by stage    eco             not read  not read  not read   not read      not read  not read
+eco1, copy as made      eco check       -609.7    not read  +2.0       1             0         not read
+eco1, held repair       eco check       -640.1    not read  +2.0       1             0         not read
+eco1, whole --record    eco             +27.5     0         +10.0      1             0         21,537
 ======================  ==============  ========  ========  =========  ============  ========  ==========
 
 The two sign-off rows are the whole sign-off runs on the same routed database; the
@@ -108,9 +111,17 @@ signoff`` of the kept floorplan, and the ``release 1.1 build`` row the whole sig
 release 1.1 builds (the lane order, the channel grid and the SLVT bar after the tree), both with
 sign-off's DRC markers in its 89 windows and sign-off's cell area plus the SRAMs.
 
+The ``eco1`` rows are ECO 1 on release 1.0's database (``eco1.rst``). The first two give the eco
+check of the patch stage's database (setup at SS, hold at FF, on its own extraction), with the
+router's count as DRC: the copied logic as synthesis wrote it, and after a repair that might not
+remove buffers, swap pins or rebuild logic, which the tool took back. Their overflow is the patch
+stage's incremental global route. The ``whole --record`` row is the whole sign-off of the kept
+stage, with sign-off's DRC markers in its 85 windows and sign-off's cell area plus the SRAMs; its
+overflow is the patch stage's, and the eco stage's global route after it read 0.
+
 Records: ``derivative_first_pass.rst``, ``lane_order.rst``, ``first_placement.rst``, ``own_checks.rst``, ``routed_one_lane.rst``,
 ``register_clones.rst``, ``signoff_whole.rst``, ``clean_signoff.rst``, ``power_sources.rst``,
 ``hold_cells.rst``, ``flow_correlation.rst``, ``eco_stage.rst``, ``closure_signoff.rst``,
 ``drc_draws.rst``, ``workload_cycles.rst``, ``cancellation_gain.rst``, ``release_1_0.rst``,
 ``ir_drop.rst``, ``vt_counts.rst``, ``pair_order.rst``, ``release_1_1.rst``,
-``route_overflow.rst``.
+``route_overflow.rst``, ``eco1.rst``.
