@@ -308,6 +308,69 @@ hold slack, read back on the netlist    +22.37 ps     +8.41 ps
 The derivative's clock arrivals, pins and IR drop for the baseband are in the integration notes,
 section Two-lane derivative.
 
+Views of release 1.2
+--------------------
+
+Release 1.2 is release 1.0 after ECO 1, and keeps the cell name ``anianiau_cfo``. ``make views
+DESIGN=anianiau_cfo_eco1`` builds its views in ``build/anianiau_cfo_eco1/views`` from the ECO's
+eco stage, with the same checks and arrival step, and ``make update-views
+DESIGN=anianiau_cfo_eco1`` copies its LEF, both Liberty models and both SDC files to
+``views/anianiau_cfo_eco1/``, where five ``rebuilt`` entries of its sign-off configuration hold
+them. What changes for the baseband:
+
+* The ID reads 0x43464F02, and ``SATURATED_COUNT`` is read at 0x034 (the interface description,
+  section Release 1.2).
+* The LEF is release 1.0's byte for byte: outline, pins, layers and obstructions are unchanged.
+* The Liberty models, the SDC files, the netlist, the SPEF and the GDS change. The netlist has 17
+  more flops and the patch's gates, the SDC files name their own reference registers, and the
+  models carry the new timing.
+
+Release 1.2 is commit ``e64105b``. In a fresh clone of it with an empty build folder, ``make
+signoff DESIGN=anianiau_cfo_eco1`` rebuilt release 1.0's database on the way and built:
+
+==========================================  ===========  ================================================================
+file                                        bytes        SHA-256
+==========================================  ===========  ================================================================
+``anianiau_cfo.synth.v`` (resynthesized)    12,802,802   ``c4bb72aad8181e28f7123f43fd00285826426f8aed849845fc00547c7025e0ce``
+``anianiau_cfo.def`` (eco)                  105,569,025  ``30b9f95277137b8cddb153a993300510258dd81b5a0a4254a014ba9299d23e77``
+``anianiau_cfo.gds``                        119,690,068  ``05d969132a2800ab3642628f009a695f037d29622cec0a9cc4b0d5607d860229``
+``anianiau_cfo.v`` (views)                  13,604,365   ``0d7db444e06b0f01e1b3dc476435d63de5be93c3c423e44037d95edb362459bf``
+==========================================  ===========  ================================================================
+
+The working build of the same flow gave the same files byte for byte. In the same clone release
+1.0's synthesized netlist, eco DEF and GDS (``7b375c23...``, ``ebe83d86...``, ``8e64c09b...``) and
+those of release 1.1 (``d2580c4a...``, ``30261664...``, ``31a902bf...``) came out as released, and
+``make views`` of both gave their committed LEF, Liberty and SDC files byte for byte. The checks
+of the ECO's views passed:
+
+==================================================================  =========================
+check                                                               result
+==================================================================  =========================
+GDS: outline, one top cell, empty SRAM references, nothing above    pass, 243.81 x 162.54 um
+M7, a label on each port's pin
+LEF: class BLOCK, size equal to the outline, one pin for each       pass, 315 pins
+signal port, VDD and VSS, obstructions on M1 to M7
+Liberty at SS and FF: one pin for each port                         pass, 315 pins each
+clock-to-output SS slower than FF                                   pass, 95 of 95 outputs
+setup arc at both corners on every connected functional input       pass, 194 inputs
+netlist, SDC and SPEF read back at each corner                      pass, 67,016 instances
+reference arrivals at SS and FF                                     pass, 2 clocks and 618
+                                                                    delays at each corner
+==================================================================  =========================
+
+======================================  ============  ============
+figure                                  SS            FF
+======================================  ============  ============
+setup slack, writing session            +27.42 ps     +261.71 ps
+hold slack, writing session             +23.04 ps     +7.42 ps
+setup slack, read back on the netlist   +27.54 ps     +261.69 ps
+hold slack, read back on the netlist    +23.11 ps     +7.49 ps
+setup slack, release run                +27.54 ps     +252.76 ps
+hold slack, release run                 +27.54 ps     +10.02 ps
+======================================  ============  ============
+
+The clock figures for the baseband are in the integration notes, section Release 1.2.
+
 Rebuilding
 ----------
 

@@ -8,7 +8,8 @@ of a sample) of up to 37 users leave on a valid/ready port to the demodulator. I
 hard macro with one tone lane, closed at 1.12 GHz (893 ps) at the SS corner. The baseband places
 four copies. A two-lane derivative, `anianiau_cfo_l2`, halves the passes for a baseband that needs
 more deadline margin. Release 1.0 is the one-lane macro, and release 1.1 adds the derivative and
-holds release 1.0 exactly as it was (see below).
+holds release 1.0 exactly as it was. Release 1.2 is release 1.0 after ECO 1, which adds a count
+of the PPDUs whose sums saturated (see below).
 
 ![routed layout](runs/layout.png)
 
@@ -194,6 +195,81 @@ Every figure of this table comes from the release build of commit 3b210b5, or fr
 build of the same flow, which is byte for byte the same through the eco stage. The routed layout
 of the derivative is `runs/layout_l2.png`.
 
+## Release 1.2: ECO 1, the saturation counter
+
+Release 1.2 is commit e64105b. It is release 1.0's macro after ECO 1, which adds
+`SATURATED_COUNT` at 0x034 and raises the ID to 0x43464F02 (`doc/interface.rst`, section Release
+1.2), and it keeps the cell name, ports, pins, outline, clocks and budgets. The ECO is made as
+the specification's section "ECO 1: saturation counter (release 1.2)" describes: the RTL, model and
+bench changes are patches in `eco/` applied to copies, release 1.0's RTL and scripts stay as they
+were, and a scripted stage takes release 1.0's routed database, copies only the logic between the
+nets that the old and new netlists compute alike and the 34 registers that the comparison found
+changed, and places and routes it with every start cell in place. It builds with
+`DESIGN=anianiau_cfo_eco1` in `build/anianiau_cfo_eco1` and signs off with
+`signoff/anianiau_cfo_eco1.toml`, which holds release 1.0's locked limits, a `[frozen]` table on
+release 1.0's eco DEF and goals on the frozen figures. The two-lane derivative does not get the
+counter.
+
+In a fresh clone of e64105b with an empty build folder, `make signoff DESIGN=anianiau_cfo_eco1`
+rebuilt release 1.0's database, the ECO, its views, the whole sign-off and the own checks, all
+passing, in 29 minutes, and `signoff run signoff/anianiau_cfo_eco1.toml --release` on that build
+gave `SIGNOFF PASS` with nothing open (`runs/release_1_2.rst`). In the same clone releases 1.0 and
+1.1 rebuilt byte for byte: synthesized netlists, eco DEFs, GDS and committed views
+(`doc/handoff.rst`, section Views of release 1.2).
+
+Closed in release 1.2:
+
+* The release run: `SIGNOFF PASS`, nothing in `signoff/pending` or `tb/pending`. Its `frozen`
+  check keeps ports, pins, pin order, outline, placement and clock tree, with only the 971 removed
+  gates and the 17 new flops excepted, and no start cell moved.
+* DR-15 to DR-19 each have their test or run (`doc/design_review.rst`): case `dc_gap_bound` and
+  the `saturation` and `axil` runs of the patched bench, and the ECO stage's comparison, cuts and
+  cells (`runs/eco1.rst`).
+* Both latency bounds on the ECO's routed netlist: loop turnaround 23 of 32 cycles and deadline
+  12,352 of 13,440 with `est_ready` held high, equal to release 1.0's. With it random the deadline
+  is 12,404 (12,405 for release 1.0), the difference being the random draw (`runs/eco1.rst`).
+* Scan shift through all 16 chains of the ECO's netlist (15,742 flops), four-state reset, clocks,
+  Vt mix and outline.
+* The overflow in the runs table and the records is the global router's own figure, and the
+  route and eco stages fail without it (`runs/route_overflow.rst`).
+
+Open in release 1.2:
+
+* The copy is larger than the function needs. Synthesis rebuilds the table's read trees of bits 0
+  to 15 as a whole, so the cuts lie at their first terms, and the ECO copies 1,084 gates and
+  removes 971 (`runs/eco1.rst`). The read path's setup slack fell from +81.3 to +29.9 ps, and the
+  design's worst from +39.4 to +27.5 ps.
+* The same SRAM caveat as release 1.0: the power (37.2 of 49.4 mW in the SRAMs) and the IR drop
+  (0.62%) are estimates.
+* Sign-off's DRC ran its default 85 windows on the ECO; no further draws were run.
+* One control mutant of the lane survives in sign-off's draw, as in release 1.0 (19 of 20).
+* Not run on the ECO: the register-clone and hold-cell reports, equivalence in shift mode and
+  netlist simulation with timing.
+
+| target | specification | measured | from |
+| --- | --- | --- | --- |
+| clk_core period, SS, 5% OCV | 893 ps | setup slack +27.5 ps | release 1.2 run |
+| hold, FF and SS | 0 ps | +10.0 ps at FF | release 1.2 run |
+| scan shift mode, 100 MHz | met | setup +198.9 ps, hold +10.0 ps | release 1.2 run |
+| clock insertion delay | at most 350 ps | 292.4 ps mean at SS; 338.5 ps latest, with 5% derate | release 1.2 run; `make check-clocks` |
+| clock skew, both clocks | at most 80 ps | 40.4 ps | release 1.2 run |
+| port registers from the mean | within 30 ps | 20.1 ps | release 1.2 run |
+| outline | 3:2, 54% start | 243.81 x 162.54 um (39,629 um2), as release 1.0 | release 1.2 run `goals` and `frozen` |
+| static IR drop, SRAMs at 1.5 mW | 2% a rail | 0.62% | release 1.2 run (estimate) |
+| loop turnaround | at most 32 cycles | 23 | release 1.2 run (RTL); `make netlist-workload` |
+| deadline | at most 13,440 cycles | 12,352 (12,404 with random `est_ready`) | release 1.2 run (RTL); `make netlist-workload` |
+| synthesized size | about 50,000 cells | 57,127 | release 1.2 run |
+| ECO: start cells moved | 0 | 0 | release 1.2 run `frozen` |
+| ECO: cells added, removed, resized | at most 1,395, 971, 1 | 1,395, 971, 1 | release 1.2 run `frozen` |
+| power, workload, typical corner | none | 49.4 mW (37.2 in the SRAMs) | release 1.2 run (estimate) |
+| DRC, LVS, routing | clean | 0 in 85 windows, pass, 0 violations | release 1.2 run |
+| mutants, coverage | sign-off's default bars | 30/30 and 19/20 caught, lines and branches 100% | release 1.2 run |
+| Liberty views, worst slack SS / FF | none | setup +27.42 / +261.71 ps, hold +23.04 / +7.42 ps | `make views DESIGN=anianiau_cfo_eco1` |
+
+Every figure of this table comes from the release build of commit e64105b, or from the working
+build of the same flow, which is byte for byte the same through the eco stage. The close-up of the
+new cells is `runs/eco1_cells.png`.
+
 ## Documents
 
 * `doc/specification.rst`: the specification, with the floorplan and clocking.
@@ -219,11 +295,15 @@ It runs the reference model's self-test and the lane's unit testbench, and then 
 and for the derivative in turn `signoff run signoff/NAME.toml --only
 lock,design,bench,mutants,coverage`, the flow through global placement, the check of the committed
 IR feed points against the floorplan, the equivalence check of the placed netlist against the RTL,
-the early sign-off run on the placed design, and the floorplan and scan check.
+the early sign-off run on the placed design, and the floorplan and scan check. Last it makes ECO
+1's patched copies and runs `signoff run signoff/anianiau_cfo_eco1.toml --only lock,design,bench`
+on them.
 
 Every target builds release 1.0 by default; `DESIGN=anianiau_cfo_l2` on the make command line
 builds and checks the derivative instead, in `build/anianiau_cfo_l2` (for example
-`make signoff DESIGN=anianiau_cfo_l2`). `make clock-gate` routes and extracts a copy of the
+`make signoff DESIGN=anianiau_cfo_l2`), and `DESIGN=anianiau_cfo_eco1` ECO 1 in
+`build/anianiau_cfo_eco1`, whose `make eco` builds release 1.0's database first where it is
+missing. `make clock-gate` routes and extracts a copy of the
 clock-tree stage and holds its latest arrival to 345 ps.
 
 `make signoff` builds every stage from a clean checkout to the eco stage and its GDS, then the
