@@ -60,6 +60,9 @@ SLVT counts by stage    eco             not read  not read  not read   not read 
 eco1, copy as made      eco check       -609.7    not read  +2.0       1             0         not read
 eco1, held repair       eco check       -640.1    not read  +2.0       1             0         not read
 eco1, whole --record    eco             +27.5     0         +10.0      1             0         21,537
+release 1.2 run         eco             +27.5     0         +10.0      1             0         21,537
+release 1.0 at 1.2      eco             +39.4     0         +10.0      0             0         21,491
+l2 at 1.2               eco             +21.5     0         +10.0      0             0         23,089
 ======================  ==============  ========  ========  =========  ============  ========  ==========
 
 The two sign-off rows are the whole sign-off runs on the same routed database; the
@@ -117,11 +120,15 @@ router's count as DRC: the copied logic as synthesis wrote it, and after a repai
 remove buffers, swap pins or rebuild logic, which the tool took back. Their overflow is the patch
 stage's incremental global route. The ``whole --record`` row is the whole sign-off of the kept
 stage, with sign-off's DRC markers in its 85 windows and sign-off's cell area plus the SRAMs; its
-overflow is the patch stage's, and the eco stage's global route after it read 0.
+overflow is the patch stage's, and the eco stage's global route after it read 0. The ``release
+1.2 run`` row is the ``--release`` run on a fresh clone of commit e64105b after its ``make signoff
+DESIGN=anianiau_cfo_eco1`` (``release_1_2.rst``). The two rows after it are releases 1.0 and 1.1
+rebuilt in the same clone, whose netlists, eco DEFs, GDS and views came out byte for byte as
+released, so they take their releases' sign-off figures; their overflow is their rebuild's.
 
 Records: ``derivative_first_pass.rst``, ``lane_order.rst``, ``first_placement.rst``, ``own_checks.rst``, ``routed_one_lane.rst``,
 ``register_clones.rst``, ``signoff_whole.rst``, ``clean_signoff.rst``, ``power_sources.rst``,
 ``hold_cells.rst``, ``flow_correlation.rst``, ``eco_stage.rst``, ``closure_signoff.rst``,
 ``drc_draws.rst``, ``workload_cycles.rst``, ``cancellation_gain.rst``, ``release_1_0.rst``,
 ``ir_drop.rst``, ``vt_counts.rst``, ``pair_order.rst``, ``release_1_1.rst``,
-``route_overflow.rst``, ``eco1.rst``.
+``route_overflow.rst``, ``eco1.rst``, ``release_1_2.rst``.
