@@ -196,7 +196,6 @@ foreach line $edits {
 }
 
 # Room for the new cells: the fill under and beside each first place goes
-set filler_area 0
 foreach inst $added {
   lassign [dict get $place $inst] x y
   set master [$inst getMaster]
@@ -394,7 +393,6 @@ set in [open $::env(ECO_START_CHAINS)]
 set lines [split [string trimright [read $in] \n] \n]
 close $in
 set chains {}
-set header [lindex $lines 0]
 foreach line [lrange $lines 1 end] {
   if {[regexp {^chain } $line]} {
     lappend chains [list [lrange $line 0 4] {}]

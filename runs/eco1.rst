@@ -194,6 +194,17 @@ layout) takes about a minute and a half and the eco stage about 40 s, so ``make 
 DESIGN=anianiau_cfo_eco1`` on a built release 1.0 takes under 2 minutes; the views take about 3
 minutes and the whole sign-off 18.5 minutes (``--record``).
 
+Checks of the stage seen failing
+--------------------------------
+
+``flow/eco_patch.py`` stops when its simulation finds a register with a new data function that
+the comparison did not list. Given a copy of the comparison's report without ``low_hit`` (the
+failing case of DR-17, ``build/anianiau_cfo_eco1/faults/report_without_low_hit.json``), it
+stopped with ``registers with a new data function that the comparison did not list:
+u_table.low_hit$_DFFE_PP_``. The first chain list of the stage left a field out of each chain's
+line, and ``make check-scan`` stopped on it (``unparsed line``); the eco check of the first two
+patch stages failed on setup and slew, as above.
+
 Not run
 -------
 
