@@ -39,6 +39,13 @@ builds the read trees of bits 0 to 15 anew above those first terms. So no net of
 multiplexers above them is computed alike, and most of the 16 trees is copied. The list of
 registers and cuts is ``eco1_cuts.txt`` (written by the patch stage).
 
+Two other forms of the count's read were synthesized with the same script and taken through the
+comparison and the cones, without layout. With the count on a mux of its own after the read
+multiplexers, on all 32 bits, 33 registers changed (the upper 16 bits too, on states where two
+decodes are set at once) and 1,537 gates were copied. With that mux on bits 15 to 0 only, 1,079
+gates were copied, but the comparison left 1,002 points undecided, which the stage does not
+accept. The patch keeps the count as word 13 of the low-register case, which copies 1,084.
+
 Cells
 -----
 
