@@ -215,11 +215,12 @@ patch stages failed on setup and slew, as above.
 Not run
 -------
 
-* DRC covers part of the die. Besides the default draw of the ``--record`` run, four draws
-  (``signoff run signoff/anianiau_cfo_eco1.toml --only drc --seed N -j 3``, seeds 1 to 4, about
-  1,200 s each, four at a time) passed with no marker outside the stock rules. Together the five
-  cover 184 of the 425 windows (``scripts/drc_windows.py``). 42 windows hold cells that the ECO
-  added, and 40 of them were checked; windows (14, 3) and (15, 1) were not.
+* DRC covers part of the die. Besides the default draw of the ``--record`` run, eight draws
+  (``signoff run signoff/anianiau_cfo_eco1.toml --only drc --seed N -j 3``, seeds 1 to 8, about
+  1,100 to 1,230 s each, four at a time) passed with no marker outside the stock rules. Together
+  the nine cover 211 of the 425 windows (``scripts/drc_windows.py``), and of the 214 never checked
+  45 hold logic cells. 42 windows hold cells that the ECO added, and 40 of them were checked;
+  windows (14, 3) and (15, 1) were not, and seeds 5 to 8 added none of the two.
 * The register-clone and hold-cell reports (``make clone-report``, ``make hold-cells``) were not
   rerun on the ECO.
 * Power and IR drop rest on the SRAM's typical-only model, as for release 1.0, and are estimates.

@@ -63,7 +63,7 @@ eco1, whole --record    eco             +27.5     0         +10.0      1        
 release 1.2 run         eco             +27.5     0         +10.0      1             0         21,537
 release 1.0 at 1.2      eco             +39.4     0         +10.0      0             0         21,491
 l2 at 1.2               eco             +21.5     0         +10.0      0             0         23,089
-eco1, DRC draws 1 to 4  eco             not read  not read  not read   not read      0         not read
+eco1, DRC draws 1 to 8  eco             not read  not read  not read   not read      0         not read
 ======================  ==============  ========  ========  =========  ============  ========  ==========
 
 The two sign-off rows are the whole sign-off runs on the same routed database; the
@@ -126,7 +126,7 @@ overflow is the patch stage's, and the eco stage's global route after it read 0.
 DESIGN=anianiau_cfo_eco1`` (``release_1_2.rst``). The two rows after it are releases 1.0 and 1.1
 rebuilt in the same clone, whose netlists, eco DEFs, GDS and views came out byte for byte as
 released, so they take their releases' sign-off figures; their overflow is their rebuild's. The
-DRC row is four further draws on the ECO's database, with the markers outside the stock rules as
+DRC row is eight further draws on the ECO's database, with the markers outside the stock rules as
 DRC (``eco1.rst``).
 
 Records: ``derivative_first_pass.rst``, ``lane_order.rst``, ``first_placement.rst``, ``own_checks.rst``, ``routed_one_lane.rst``,

@@ -243,8 +243,8 @@ Open in release 1.2:
   design's worst from +39.4 to +27.5 ps.
 * The same SRAM caveat as release 1.0: the power (37.2 of 49.4 mW in the SRAMs) and the IR drop
   (0.62%) are estimates.
-* Sign-off's DRC covers part of the die: the default draw and four more passed on the ECO with no
-  marker outside the stock rules and covered 184 of the 425 windows. Of the 42 windows that hold
+* Sign-off's DRC covers part of the die: the default draw and eight more passed on the ECO with no
+  marker outside the stock rules and covered 211 of the 425 windows. Of the 42 windows that hold
   cells the ECO added, 40 were checked and 2 were not (`runs/eco1.rst`).
 * One control mutant of the lane survives in sign-off's draw, as in release 1.0 (19 of 20).
 * Not run on the ECO: the register-clone and hold-cell reports, equivalence in shift mode and
