@@ -65,22 +65,7 @@ puts "eco changed: $added cells added, [llength $changed] nets routed again"
 destroy_wires $changed
 global_route_overflow -end_incremental -congestion_report_file $flow_dir/eco/congestion.rpt
 
-set violations [detail_route eco]
-
-# A marker that the router leaves after an ECO has cleared once the wires of
-# its nets were removed and routed afresh, so that is tried once.
-if {$violations > 0} {
-  foreach name [marker_nets $flow_dir/eco/drc.rpt] {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  set violations [detail_route eco]
-}
-if {$violations > 0} {
-  error "eco: the router left $violations violations, see $flow_dir/eco/drc.rpt"
-}
+detail_route_edited eco
 filler_placement $filler_masters
 global_connect
 check_placement

@@ -355,19 +355,7 @@ puts "eco1 changed: [llength $changed] nets routed again"
 destroy_wires $changed
 global_route_overflow -end_incremental
 
-set violations [detail_route route]
-if {$violations > 0} {
-  foreach name [marker_nets $flow_dir/route/drc.rpt] {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  set violations [detail_route route]
-}
-if {$violations > 0} {
-  error "eco1: the router left $violations violations, see $flow_dir/route/drc.rpt"
-}
+detail_route_edited route
 filler_placement -prefix ECO1_FILLER_ $filler_masters
 global_connect
 check_placement

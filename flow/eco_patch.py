@@ -7,7 +7,7 @@ signature compute the same function of the state. Each changed register's fan-in
 netlist is walked back from its data pin and cut at such nets; only the gates in front of the cut
 are copied. The gates of the database that the new connections leave without a load are removed.
 Equal signatures are not enough where two functions differ on a rare state (a read of one
-address, say), so every cut is proved by a SAT solver before it is taken. The equivalence checks
+address, say), so every cut is proved by an SMT solver before it is taken. The equivalence checks
 of sign-off prove the whole result.
 """
 
@@ -48,6 +48,9 @@ class Master:
 
     def is_macro(self):
         return bool(self.buses) or not all(self.outputs.values())
+
+    def is_buffer(self):
+        return list(self.outputs.values()) == ["A"]
 
 
 def python_expression(function):
@@ -149,12 +152,10 @@ class Netlist:
         self.alias = {}
         for statement in text.split(";"):
             statement = statement.strip()
-            if not statement or statement.startswith(("module", "endmodule", "wire")):
-                if statement.startswith("endmodule") and ";" in statement:
-                    raise ValueError(statement)
-                statement = statement.replace("endmodule", "").strip()
-                if not statement or statement.startswith(("module", "wire")):
-                    continue
+            if statement.startswith("endmodule"):
+                statement = statement[len("endmodule"):].strip()
+            if not statement or statement.startswith(("module", "wire")):
+                continue
             word = statement.split()[0]
             if word in ("input", "output"):
                 match = re.fullmatch(r"(input|output)\s*(\[(\d+):(\d+)\])?\s*(\S+)", statement)
@@ -275,7 +276,7 @@ def simulate(netlist, masters):
                         ready.append(load)
         done += 1
     if done != len(pending):
-        stuck = sorted(set(pending) - {name for name in pending if name not in blocked or blocked[name] == 0})
+        stuck = sorted(name for name, count in blocked.items() if count)
         raise ValueError("%d cells are undriven or in a loop, e.g. %s" % (len(stuck), stuck[:5]))
     return value
 
@@ -396,20 +397,20 @@ def build_patch(new, start, masters, registers, prover):
     new_values = simulate(new, masters)
     start_values = simulate(start, masters)
 
-    # Nets of the database by signature, the one nearest its driving gate first
-    def buffer_depth(net):
+    # The net at the root of a net's buffer tree, and the buffers between them
+    def buffer_root(net):
         depth = 0
-        while depth < 20:
+        while True:
             driver = start.driver.get(net)
             if driver is None or driver[0] == "port":
-                return depth
+                return net, depth
             master_name, pins = start.cells[driver[0]]
-            master = masters[master_name]
-            if master.state or list(master.outputs.values()) != ["A"]:
-                return depth
+            if not masters[master_name].is_buffer():
+                return net, depth
             net = pins["A"]
             depth += 1
-        return depth
+
+    # Nets of the database by signature, the one nearest its driving gate first
 
     by_signature = {}
     for net, signature in start_values.items():
@@ -417,7 +418,7 @@ def build_patch(new, start, masters, registers, prover):
             continue
         by_signature.setdefault(signature, []).append(net)
     for nets in by_signature.values():
-        nets.sort(key=lambda net: (buffer_depth(net), net))
+        nets.sort(key=lambda net: (min(buffer_root(net)[1], 20), net))
 
     start_registers = {name for name, (master, _) in start.cells.items() if masters[master].state}
     new_registers = [name for name in registers if name not in start.cells]
@@ -517,6 +518,8 @@ def build_patch(new, start, masters, registers, prover):
     # Registers that share a new flop's clock in the new netlist, for the choice of its leaf
     clock_peers = {}
     for flop in flops:
+        if flop["clock"] in clock_peers:
+            continue
         peers = [name for name, (master, pins) in new.cells.items()
                  if masters[master].state and pins.get("CLK") == flop["clock"] and name in start_registers]
         clock_peers[flop["clock"]] = sorted(peers)
@@ -580,27 +583,15 @@ def build_patch(new, start, masters, registers, prover):
     # can hang each new load on the branch nearest to it
     trees = {}
     for net, target, inverted in cuts:
-        root = target
-        while True:
-            driver = start.driver.get(root)
-            if driver is None or driver[0] == "port":
-                break
-            master_name, pins = start.cells[driver[0]]
-            master = masters[master_name]
-            if master.state or master.is_macro() or list(master.outputs.values()) != ["A"]:
-                break
-            root = pins["A"]
         tree = []
-        stack = [root]
+        stack = [buffer_root(target)[0]]
         while stack:
             item = stack.pop()
             tree.append(item)
             for cell, pin in start.loads.get(item, []):
                 master_name, pins = start.cells[cell]
-                master = masters[master_name]
-                if not master.state and not master.is_macro() and list(master.outputs.values()) == ["A"] \
-                        and not master_name.startswith("HB"):
-                    stack.extend(pins[output] for output in master.outputs if output in pins)
+                if masters[master_name].is_buffer() and not master_name.startswith("HB"):
+                    stack.extend(pins[output] for output in masters[master_name].outputs if output in pins)
         dead = set(removed)
         tree = [item for item in tree if start.driver.get(item, ("port",))[0] not in dead]
         if len(tree) > 1:

@@ -139,6 +139,25 @@ proc detail_route {stage} {
   return $violations
 }
 
+# Detailed routing after an edit of a routed stage. A marker that the router
+# leaves there has cleared once the wires of its nets were removed and routed
+# afresh, so that is tried once before the stage stops.
+proc detail_route_edited {stage} {
+  set violations [detail_route $stage]
+  if {$violations > 0} {
+    foreach name [marker_nets $::flow_dir/$stage/drc.rpt] {
+      set net [$::block findNet $name]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    set violations [detail_route $stage]
+  }
+  if {$violations > 0} {
+    error "$stage: the router left $violations violations, see $::flow_dir/$stage/drc.rpt"
+  }
+}
+
 # Router markers left in a report of detailed_route -output_drc
 proc router_violations {file} {
   if {![file exists $file]} {

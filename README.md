@@ -198,8 +198,9 @@ of the derivative is `runs/layout_l2.png`.
 ## Release 1.2: ECO 1, the saturation counter
 
 Release 1.2 is commit e64105b. The commits after it add its records and documents, put `patch`
-among CI's packages and drop two unused variables of the patch stage, after which the ECO rebuilt
-to the same eco DEF and GDS. It is release 1.0's macro after ECO 1, which adds
+among CI's packages, drop two unused variables of the patch stage, and let the two eco stages share
+their retry of detailed routing and the patch script its walk of buffer trees. After them releases
+1.0 and 1.1 and the ECO rebuilt to the same eco DEFs and GDS. It is release 1.0's macro after ECO 1, which adds
 `SATURATED_COUNT` at 0x034 and raises the ID to 0x43464F02 (`doc/interface.rst`, section Release
 1.2), and it keeps the cell name, ports, pins, outline, clocks and budgets. The ECO is made as
 the specification's section "ECO 1: saturation counter (release 1.2)" describes: the RTL, model and
