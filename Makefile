@@ -1,10 +1,12 @@
 # Anianiau-CFO build. Tool commands come from tools/tools.mk (see tools/README.rst).
 
 # DESIGN selects release 1.0 (anianiau_cfo, one lane), the two-lane
-# derivative (anianiau_cfo_l2) or ECO 1 on release 1.0 (anianiau_cfo_eco1).
-# The last two build in folders of their own. The derivative's flat netlist
-# names every cell under its top's instance u_cfo. ECO 1 keeps release 1.0's
-# top and builds from patched copies of the sources (eco/eco.mk).
+# derivative (anianiau_cfo_l2), ECO 1 on release 1.0 (anianiau_cfo_eco1) or
+# release 1.3, spare cells on ECO 1's database (anianiau_cfo_spare). The last
+# three build in folders of their own. The derivative's flat netlist names
+# every cell under its top's instance u_cfo. ECO 1 keeps release 1.0's top and
+# builds from patched copies of the sources (eco/eco.mk). Release 1.3 keeps
+# ECO 1's sources and netlist (flow/spare.mk).
 DESIGN ?= anianiau_cfo
 TOP := $(DESIGN)
 ifeq ($(DESIGN),anianiau_cfo)
@@ -35,8 +37,19 @@ TOP := anianiau_cfo
 SOURCE_COPY := $(OUT)/src/copied
 BENCH_SOURCE := $(OUT)/src/tb/anianiau_cfo_tb.sv
 VIEWS_FOLDER := views/anianiau_cfo_eco1
+else ifeq ($(DESIGN),anianiau_cfo_spare)
+DESIGN_FILE := design_eco1.json
+FEED_POINT_FILE := signoff/power_sources.toml
+OUT := build/anianiau_cfo_spare
+NETLIST_PREFIX :=
+PICTURE_SUFFIX := _spare
+LANES := 1
+SYNTH_PARAMETERS := LANES=$(LANES)
+TOP := anianiau_cfo
+BENCH_SOURCE := build/anianiau_cfo_eco1/src/tb/anianiau_cfo_tb.sv
+VIEWS_FOLDER := views/anianiau_cfo_spare
 else
-$(error DESIGN is anianiau_cfo, anianiau_cfo_l2 or anianiau_cfo_eco1, not $(DESIGN))
+$(error DESIGN is anianiau_cfo, anianiau_cfo_l2, anianiau_cfo_eco1 or anianiau_cfo_spare, not $(DESIGN))
 endif
 BUILD := $(OUT)/flow
 BENCH_SOURCE ?= tb/anianiau_cfo_tb.sv
@@ -60,7 +73,8 @@ include tools/tools.mk
 stamp = mkdir -p $(dir $(1)) && { echo "$(3)"; sha256sum $(2); } > $(1).new && \
   if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 
-# Synthesis
+# Synthesis. Release 1.3 takes release 1.2's netlist and has no synthesis of its own.
+ifneq ($(DESIGN),anianiau_cfo_spare)
 $(BUILD)/synth/inputs.sha256: $(SOURCE_COPY) FORCE
 	@$(call stamp,$@,$(DESIGN_FILE) $(RTL_FILES) tools/synth.tcl $(SDC),$(TOP) $(SYNTH_PARAMETERS))
 
@@ -71,11 +85,14 @@ $(BUILD)/synth/$(TOP).synth.v: $(BUILD)/synth/inputs.sha256
 	cat $(BUILD)/synth/cell_count.rpt
 
 synth: $(BUILD)/synth/$(TOP).synth.v
+endif
 
 # The layout stages of releases 1.0 and 1.1. ECO 1 has a patch stage of its
 # own on release 1.0's database instead, which it saves as its route stage
 # (eco/eco.mk), and then takes the eco stage below as the releases do.
-ifneq ($(DESIGN),anianiau_cfo_eco1)
+# Release 1.3 does the same with its spare stage on ECO 1's database
+# (flow/spare.mk).
+ifeq ($(filter $(DESIGN),anianiau_cfo_eco1 anianiau_cfo_spare),)
 # Floorplan, pins, power grid and scan swap
 $(BUILD)/floorplan/inputs.sha256: $(BUILD)/synth/$(TOP).synth.v FORCE
 	@$(call stamp,$@,$(BUILD)/synth/$(TOP).synth.v $(SETUP) flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl)
@@ -229,6 +246,7 @@ layout-picture: $(BUILD)/eco/$(TOP).def
 clean-flow:
 	rm -rf $(BUILD)
 include eco/eco.mk
+include flow/spare.mk
 include scripts/checks.mk
 include tb/bench.mk
 include flow/views.mk
