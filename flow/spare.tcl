@@ -57,17 +57,23 @@ foreach inst $srams {
 set channels [lsort -integer -index 0 $channels]
 
 # Island points
-# The grid divides the core evenly at about the pitch. A point on a keep-out
-# or in a channel gets no island. Each channel gets its own points instead,
-# evenly along it from its south end, because a grid point seldom falls in a
-# channel of 10 um.
+# The grid divides the open part of the core, south of the SRAM row's
+# keep-outs, evenly at about the pitch. Fitted to that part rather than the
+# whole core it keeps its rows 24 um apart, where 26.4 um had left cells up to
+# 18.6 um from a spare. A point on a keep-out or in a channel gets no island.
+# Each channel gets its own points instead, evenly along it from its south
+# end, because a grid point seldom falls in a channel of 10 um.
 set core [box_list [$block getCoreArea]]
 lassign $core core_x0 core_y0 core_x1 core_y1
+set open_y1 $core_y1
+foreach box $keepouts {
+  set open_y1 [expr {min($open_y1, [lindex $box 1])}]
+}
 set pitch [expr {round($spare_pitch * $dbu)}]
 set columns [expr {max(1, round(double($core_x1 - $core_x0) / $pitch))}]
-set rows [expr {max(1, round(double($core_y1 - $core_y0) / $pitch))}]
+set rows [expr {max(1, round(double($open_y1 - $core_y0) / $pitch))}]
 set step_x [expr {double($core_x1 - $core_x0) / $columns}]
-set step_y [expr {double($core_y1 - $core_y0) / $rows}]
+set step_y [expr {double($open_y1 - $core_y0) / $rows}]
 set points {}
 for {set row 0} {$row < $rows} {incr row} {
   for {set column 0} {$column < $columns} {incr column} {

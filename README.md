@@ -265,14 +265,17 @@ Open in release 1.2:
 | deadline | at most 13,440 cycles | 12,352 (12,404 with random `est_ready`) | release 1.2 run (RTL); `make netlist-workload` |
 | synthesized size | about 50,000 cells | 57,127 | release 1.2 run |
 | ECO: start cells moved | 0 | 0 | release 1.2 run `frozen` |
-| ECO: cells added, removed, resized | at most 1,395, 971, 1 | 1,395, 971, 1 | release 1.2 run `frozen` |
+| ECO: cells added, removed, resized | none (the bars 1,395, 971 and 1 are release 1.2's own figures, set after its run) | 1,395, 971, 1 | release 1.2 run `frozen` |
 | power, workload, typical corner | none | 49.4 mW (37.2 in the SRAMs) | release 1.2 run (estimate) |
 | DRC, LVS, routing | clean | 0 in 85 windows, pass, 0 violations | release 1.2 run |
 | mutants, coverage | sign-off's default bars | 30/30 and 19/20 caught, lines and branches 100% | release 1.2 run |
 | Liberty views, worst slack SS / FF | none | setup +27.42 / +261.71 ps, hold +23.04 / +7.42 ps | `make views DESIGN=anianiau_cfo_eco1` |
 
 Every figure of this table comes from the release build of commit e64105b, or from the working
-build of the same flow, which is byte for byte the same through the eco stage. The close-up of the
+build of the same flow, which is byte for byte the same through the eco stage. The specification
+sets no figure for the cells that the ECO adds, removes or resizes. The configuration's goals of
+1,395, 971 and 1 are release 1.2's own figures, measured by its run and set after it, so they hold
+a rebuild to that result as a bar and say nothing of a plan. The close-up of the
 new cells is `runs/eco1_cells.png`.
 
 ## Documents
