@@ -29,8 +29,8 @@ name = "fakeram_256x128"
 
 # Targets of release 1.3 on the frozen figures, set from the stage's plan before its first run.
 # No start cell moves, goes or changes size. The stage's plan has 42 islands of 13 cells (twelve
-# spares and a tie cell): 30 on the 10 x 6 grid points that fall outside the SRAMs and keep-outs,
-# and 3 in each of the four SRAM channels.
+# spares and a tie cell): 30 on a 10 x 3 grid over the open core south of the SRAM row, and 3 in
+# each of the four SRAM channels.
 [[goal]]
 figure = "cells_moved"
 max = 0
