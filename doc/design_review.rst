@@ -298,3 +298,67 @@ sign-off of ECO 1 rather than by those runs.
      - The bench patch drops 0x034 from that list, keeps 0x038 and 0x03C, and reads 0x034 and
        writes it with the other read-only registers, where the write must get SLVERR.
      - bench run ``axil``
+
+Release 1.3: spare cells
+------------------------
+
+The plan of release 1.3, which puts islands of spare cells into release 1.2's free row space for
+later metal-only changes, was reviewed the same way by one reviewer who had the requirements, the
+plan, the plan of ECO 1 and the released scripts, RTL and records. Five faults were shown, all in
+the project's own checks and in the plan's sizing. None was shown in how sign-off's own checks
+treat tied, unloaded spare cells. The checks named here run in ``make signoff
+DESIGN=anianiau_cfo_spare`` (``runs/spare_cells.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 33 20
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - DR-20
+     - The scan check collects every scan flop of the netlist and stops at one that is on no
+       chain. The spare flops are SDFHx1 cells on no chain, so ``make check-scan`` stops with 84
+       flops off the chains and ``make signoff`` fails.
+     - high
+     - A spare is known by its structure: a ``spare_`` cell whose every input is on its island's
+       tie net and whose output has no load. The spare map lists them, and the scan check leaves
+       out exactly those and still fails on any other flop that is on no chain.
+     - ``make check-scan DESIGN=anianiau_cfo_spare`` on release 1.3's netlist, and the same check
+       failing on a functional flop left off its chain
+   * - DR-21
+     - The clock check stops at any register clock pin that is not reached by exactly one clock.
+       A spare flop's clock is tied low, so its first session stops at the first spare and
+       writes no report.
+     - high
+     - The clock check leaves out clock pins held by a tie cell, counts them, and fails unless
+       they are exactly the spare flops of the map.
+     - ``make check-clocks DESIGN=anianiau_cfo_spare``, with the count of pins left out
+   * - DR-22
+     - The SRAMs get no island, and the four channels beside them are about 10 um wide and 84 um
+       long. A 25 um grid falls inside one or two of them at most, so the packing, capture and
+       address-clone cells at the north end of the others are over 80 um from any spare.
+     - medium
+     - Each channel gets islands of its own, evenly along it from its south end at about the
+       pitch (three a channel), counted in the planned total.
+     - the spare map's reach, channels included (``make check-spares``)
+   * - DR-23
+     - Sizing case 1 needs 17 flops and a 16-bit incrementer near the table's counters. A circle
+       of the reach holds one or two islands at a 25 um pitch, so with two flops and one XOR2 an
+       island case 1 cannot meet the reach unless every island is several times larger.
+     - medium
+     - The reach holds for a change of one or two gates (case 2). A change of many bits may take
+       spares within two pitches, as long as each mapped net meets setup at SS with release 1.2's
+       guard and hold at FF, estimated from its length.
+     - the sizing tables of both cases in the specification, section "Spare cells (release
+       1.3)"
+   * - DR-24
+     - Case 1 as first written ORed the count into the response data but left out the address
+       decode ``low_hit`` and the ID bits. Mapped that way, a read of 0x034 still answers SLVERR,
+       and ``equiv`` fails at ``u_table.low_hit``.
+     - low
+     - Case 1 is counted from the 34 registers that ECO 1's comparison found changed, with
+       ``low_hit`` and the ID bits among them.
+     - the sizing table of case 1 in the specification

@@ -105,7 +105,9 @@ puts [format "spare plan: %d islands, %d on a %d x %d grid of %.2f x %.2f um and
         [llength $points] $grid_points $columns $rows [microns $step_x] [microns $step_y] \
         [expr {[llength $points] - $grid_points}] [llength $channels]]
 
-# Island cells, the tie cell in the middle so that its net stays short
+# Island cells, the tie cell in the middle so that its net stays short. The
+# tie cell is tie0: a net that shares its name with a cell breaks the SPEF,
+# whose reader takes the cell's name before the net's.
 set island {}
 foreach {kind master count} $spare_mix {
   for {set n 0} {$n < $count} {incr n} {
@@ -113,7 +115,7 @@ foreach {kind master count} $spare_mix {
   }
 }
 set half [expr {[llength $island] / 2}]
-set island [linsert $island $half [list tie [$db findMaster $spare_tie]]]
+set island [linsert $island $half [list tie0 [$db findMaster $spare_tie]]]
 foreach cell $island {
   if {[lindex $cell 1] eq "NULL"} {
     error "spare: a master of the mix is missing from the libraries"
@@ -383,3 +385,12 @@ close $out
 puts [format "spare islands: %d placed, %d in one row, %d split over two rows, %d placed cell by cell; %d centres more than 1 um from their point, farthest cell %.2f um from its point" \
         [llength $islands] [dict get $forms row] [dict get $forms split] [dict get $forms cells] $moved [microns $worst_spread]]
 puts "spare cells: $cell_count added with ties, $fill_removed fill cells removed under them"
+set tie_length 0
+foreach entry $islands {
+  set wire [[$block findNet spare_[lindex $entry 0]_tie] getWire]
+  if {$wire eq "NULL"} {
+    error "spare: tie net of island [lindex $entry 0] has no wire"
+  }
+  incr tie_length [$wire getLength]
+}
+puts [format "spare ties: %d nets, %.1f um of wire" [llength $islands] [microns $tie_length]]

@@ -80,6 +80,24 @@ def cell_counts(def_path, pitch_x, pitch_y, master):
     return logic, filler
 
 
+def named_cells(def_path, pitch_x, pitch_y, prefix):
+    """Windows that hold the origin of a cell whose name begins with prefix."""
+    units = None
+    windows = set()
+    placed = re.compile(r"^\s*- (\S+) \S+ \+ (?:SOURCE \S+ \+ )?(?:FIXED|PLACED) \( (-?\d+) (-?\d+) \)")
+    with open(def_path) as handle:
+        for line in handle:
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                units = int(line.split()[3])
+            match = placed.match(line)
+            if match and match.group(1).startswith(prefix):
+                x, y = int(match.group(2)) / units, int(match.group(3)) / units
+                windows.add((int(x // pitch_x), int(y // pitch_y)))
+    if not windows:
+        sys.exit(f"drc windows: FAIL, no placed cell named {prefix}* in {def_path}")
+    return windows
+
+
 def macro_share(column, row, pitch_x, pitch_y, boxes):
     cell = db.DBox(column * pitch_x, row * pitch_y, (column + 1) * pitch_x, (row + 1) * pitch_y)
     covered = 0.0
@@ -100,6 +118,7 @@ def main():
     parser.add_argument("--macro", help="macro master whose windows are counted apart")
     parser.add_argument("--macro-size", type=float, nargs=2, metavar=("WIDTH", "HEIGHT"))
     parser.add_argument("--list", action="store_true", help="with --def, list every window never checked")
+    parser.add_argument("--cells", metavar="PREFIX", help="with --def, count the windows that hold cells named PREFIX*")
     parser.add_argument("runs", nargs="+", help="sign-off output folders, each with a drc folder")
     args = parser.parse_args()
 
@@ -134,6 +153,11 @@ def main():
         holding = [cell for cell in never if logic.get(cell, 0) > 0]
         print(f"drc windows: {len(holding)} of the {len(never)} never checked hold logic cells, "
               f"{sum(1 for cell in covered if logic.get(cell, 0) > 0)} of the {len(covered)} checked")
+        if args.cells:
+            named = named_cells(args.def_path, pitch_x, pitch_y, args.cells)
+            missed = sorted(named - covered)
+            print(f"drc windows: {len(named)} hold cells named {args.cells}*, {len(named) - len(missed)} of them checked; "
+                  f"not checked: {' '.join(f'({column}, {row})' for column, row in missed) or 'none'}")
         if args.list:
             print("column\trow\tx_um\ty_um\tmacro_pct\tlogic_cells\tfill_tap_cells")
             for column, row in never:
