@@ -17,6 +17,50 @@ SCAN_CHAINS ?= $(BUILD)/cts/scan_chains.txt
 
 own-checks: check-scan check-four-state check-clocks check-vt check-utilization netlist-workload
 
+# Spare map of release 1.3
+# The list of spares by structure is written only where their structure and
+# count hold, and the scan and clock checks read it even while the reach fails.
+# SPARE_FAULT=input or output runs the map on a copy of the database with one
+# spare wired into the logic. The scan and clock checks take a planted copy of
+# the list as SPARE_LIST.
+ifeq ($(DESIGN),anianiau_cfo_spare)
+.PHONY: check-spares
+own-checks: check-spares
+
+SPARE_MAP := $(CHECKS)/spares.txt
+SPARE_LIST ?= $(SPARE_MAP)
+SPARE_FAULT ?=
+FAULTS := $(CHECKS)/faults
+SPARE_INPUTS := $(BUILD)/route/islands.txt $(SCAN_CHAINS) scripts/check_spares.tcl flow/spare_settings.tcl
+
+# $(call spare_map,DATABASE,LIST): the map of DATABASE, with its list in LIST
+# and its log beside it
+spare_map = rm -f $(2); SPARE_DATABASE=$(1) SPARE_ISLANDS=$(BUILD)/route/islands.txt SPARE_CHAINS=$(SCAN_CHAINS) \
+  SPARE_LIST=$(2) $(LAYOUT) scripts/check_spares.tcl > $(basename $(2)).log 2>&1
+spare_verdict = grep -E "^(spare|reach|Error)" $(1); \
+  grep -q "^spare map:" $(1) || { echo "check-spares: FAIL, see $(1)"; exit 1; }
+
+$(SPARE_MAP): $(ROUTED) $(SPARE_INPUTS)
+	mkdir -p $(CHECKS)
+	$(call spare_map,$(ROUTED),$@); \
+	  test -s $@ || { grep -E "^(spare FAIL|Error)" $(CHECKS)/spares.log; echo "$@: no spare list"; exit 1; }
+
+$(FAULTS)/spare_%.odb: $(ROUTED) scripts/spare_fault.tcl
+	mkdir -p $(FAULTS)
+	SPARE_FAULT=$* SPARE_FAULT_DATABASE=$@ $(LAYOUT) scripts/spare_fault.tcl > $(FAULTS)/spare_$*.log 2>&1 || \
+	  { tail -5 $(FAULTS)/spare_$*.log; exit 1; }
+
+ifeq ($(SPARE_FAULT),)
+check-spares: $(SPARE_MAP)
+	$(call spare_verdict,$(CHECKS)/spares.log)
+else
+check-spares: $(FAULTS)/spare_$(SPARE_FAULT).odb $(SPARE_INPUTS)
+	grep "^spare fault" $(FAULTS)/spare_$(SPARE_FAULT).log
+	$(call spare_map,$<,$(FAULTS)/spares_$(SPARE_FAULT).txt); \
+	  $(call spare_verdict,$(FAULTS)/spares_$(SPARE_FAULT).log)
+endif
+endif
+
 # Routed netlist and cell models
 $(CHECKS)/$(TOP).v: $(ROUTED) scripts/write_netlist.tcl
 	mkdir -p $(CHECKS)

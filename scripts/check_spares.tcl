@@ -1,0 +1,264 @@
+# Spare map of release 1.3 in the layout tool (make check-spares): SPARE_DATABASE,
+# SPARE_ISLANDS, SPARE_CHAINS and SPARE_LIST in the environment
+
+source flow/settings.tcl
+source flow/spare_settings.tcl
+read_db $::env(SPARE_DATABASE)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+set failures {}
+proc fail {message} {
+  lappend ::failures $message
+  if {[llength $::failures] <= 20} {
+    puts "spare FAIL: $message"
+  }
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
+}
+
+# Islands that the spare stage wrote, with their cell counts (tie included)
+set planned {}
+set in [open $::env(SPARE_ISLANDS)]
+foreach line [split [read $in] \n] {
+  if {[string match #* $line] || [string trim $line] eq ""} continue
+  if {[llength $line] != 10 || ![string is integer -strict [lindex $line end]]} {
+    error "unparsed line of $::env(SPARE_ISLANDS): $line"
+  }
+  dict set planned [lindex $line 0] [lindex $line end]
+}
+close $in
+if {[dict size $planned] == 0} {
+  error "no island in $::env(SPARE_ISLANDS)"
+}
+
+# Flops on the scan chains
+set chained {}
+set in [open $::env(SPARE_CHAINS)]
+foreach line [split [read $in] \n] {
+  if {[string match "  *" $line]} {
+    dict set chained [string trim $line] 1
+  }
+}
+close $in
+if {[dict size $chained] == 0} {
+  error "no flop in $::env(SPARE_CHAINS)"
+}
+
+# Spares by structure
+# A spare_ cell is a spare when every input is on its island's tie net, which
+# the island's tie cell alone drives, and its output has no load. A flop's
+# clock is one of those inputs, so a spare flop is on no clock net.
+proc drivers_of {net} {
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend drivers [[$iterm getInst] getName]
+    }
+  }
+  return $drivers
+}
+
+proc loads_of {net} {
+  expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}
+}
+
+set spares {}
+set ties 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match spare_* $name]} continue
+  if {![regexp {^spare_((?:ch)?\d+_\d+)_(\w+)$} $name -> island item]} {
+    fail "$name: name holds no island"
+    continue
+  }
+  set master [$inst getMaster]
+  if {[$master getType] in {CORE_TIELOW CORE_TIEHIGH}} {
+    incr ties
+    continue
+  }
+
+  set faults {}
+  set tie [$block findNet spare_${island}_tie]
+  set tie_cell [$block findInst spare_${island}_tie]
+  if {$tie eq "NULL" || $tie_cell eq "NULL" || [[$tie_cell getMaster] getType] ne "CORE_TIELOW" ||
+      [drivers_of $tie] ne "spare_${island}_tie"} {
+    lappend faults "no tie net spare_${island}_tie driven by a tie-low cell spare_${island}_tie alone"
+  }
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] in {POWER GROUND}} continue
+    set pin [$mterm getName]
+    set net [$iterm getNet]
+    if {[$mterm getIoType] eq "INPUT"} {
+      if {$net eq "NULL"} {
+        lappend faults "input $pin open"
+      } elseif {$net ne $tie} {
+        lappend faults "input $pin on [$net getName]"
+      }
+    } elseif {$net ne "NULL" && [loads_of $net] > 0} {
+      lappend faults "output $pin drives [loads_of $net] loads on [$net getName]"
+    }
+  }
+  if {[$master isSequential] && [dict exists $chained $name]} {
+    lappend faults "flop on a scan chain"
+  }
+  if {[llength $faults]} {
+    fail "$name ([$master getName]) is not a spare: [join $faults {, }]"
+    continue
+  }
+  lappend spares [list $name [$master getName] $island]
+}
+
+# Spares against the islands written
+set found {}
+foreach spare $spares {
+  dict incr found [lindex $spare 2]
+}
+set expected 0
+dict for {island cells} $planned {
+  incr expected [expr {$cells - 1}]
+  set count [expr {[dict exists $found $island] ? [dict get $found $island] : 0}]
+  if {$count != $cells - 1} {
+    fail "island $island: $count spares by structure, [expr {$cells - 1}] placed by the spare stage"
+  }
+}
+dict for {island count} $found {
+  if {![dict exists $planned $island]} {
+    fail "island $island: $count spares, not an island of the spare stage"
+  }
+}
+set flops 0
+foreach spare $spares {
+  if {[[[ord::get_db] findMaster [lindex $spare 1]] isSequential]} {
+    incr flops
+  }
+}
+puts [format "spare count: %d spares by structure (%d flops) and %d tie cells on %d islands, %d spares placed by the spare stage on %d islands" \
+        [llength $spares] $flops $ties [dict size $found] $expected [dict size $planned]]
+
+# Spare list for the scan and clock checks
+# It is written only where the structure and the count hold, and the reach
+# below does not change it.
+if {[llength $failures]} {
+  error "spare map failed: [llength $failures] faults of structure or count, no spare list written"
+}
+set out [open $::env(SPARE_LIST) w]
+puts $out "# spares by structure, written by scripts/check_spares.tcl from $::env(SPARE_DATABASE): name, master, island"
+foreach spare $spares {
+  puts $out [join $spare " "]
+}
+close $out
+
+# Channels: the rows between two SRAMs that face each other across a gap
+# that no placement blockage covers
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "BLOCK"} {
+    lappend srams [$inst getBBox]
+  }
+}
+set channels {}
+foreach west $srams {
+  set east ""
+  foreach other $srams {
+    if {[$other yMin] == [$west yMin] && [$other xMin] >= [$west xMax] &&
+        ($east eq "" || [$other xMin] < [$east xMin])} {
+      set east $other
+    }
+  }
+  if {$east eq ""} continue
+  set middle_x [expr {([$west xMax] + [$east xMin]) / 2}]
+  set middle_y [expr {([$west yMin] + [$west yMax]) / 2}]
+  set blocked 0
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {$middle_x >= [$box xMin] && $middle_x <= [$box xMax] && $middle_y >= [$box yMin] && $middle_y <= [$box yMax]} {
+      set blocked 1
+    }
+  }
+  if {!$blocked} {
+    lappend channels [list [expr {[$west xMax] / double($dbu)}] [expr {[$west yMin] / double($dbu)}] \
+                        [expr {[$east xMin] / double($dbu)}] [expr {[$west yMax] / double($dbu)}]]
+  }
+}
+
+# Standard cells
+# Fill and taps are left out; every other placed core cell counts, the spares
+# and tie cells included.
+set cells {}
+set left_out {}
+foreach inst [$block getInsts] {
+  set type [[$inst getMaster] getType]
+  if {$type ni {CORE CORE_TIELOW CORE_TIEHIGH}} {
+    dict incr left_out $type
+    continue
+  }
+  if {![$inst isPlaced]} {
+    fail "[$inst getName] is not placed"
+    continue
+  }
+  lassign [centre $inst] x y
+  set in_channel 0
+  foreach channel $channels {
+    lassign $channel x0 y0 x1 y1
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+      set in_channel 1
+    }
+  }
+  lappend cells [list [$inst getName] $x $y $in_channel]
+}
+puts [format "spare reach: %d standard cells, %d of them in %d channels; left out: %s" [llength $cells] \
+        [llength [lsearch -all -index 3 $cells 1]] [llength $channels] $left_out]
+
+# Reach by kind, straight from cell centre to spare centre
+set places {}
+foreach spare $spares {
+  lassign $spare name master
+  dict lappend places $master [list $name {*}[centre [$block findInst $name]]]
+}
+set rows {}
+dict for {master kind} $places {
+  set worst {all {0.0 - -} channels {0.0 - -}}
+  set over {all 0 channels 0}
+  foreach cell $cells {
+    lassign $cell name x y in_channel
+    set best ""
+    foreach place $kind {
+      set distance [expr {hypot([lindex $place 1] - $x, [lindex $place 2] - $y)}]
+      if {$best eq "" || $distance < [lindex $best 0]} {
+        set best [list $distance [format "%s (%.1f, %.1f)" $name $x $y] [lindex $place 0]]
+      }
+    }
+    foreach group [expr {$in_channel ? {all channels} : {all}}] {
+      if {[lindex $best 0] > $spare_reach} {
+        dict incr over $group
+      }
+      if {[lindex $best 0] > [lindex [dict get $worst $group] 0]} {
+        dict set worst $group $best
+      }
+    }
+  }
+  foreach group {all channels} {
+    lassign [dict get $worst $group] distance cell spare
+    set verdict [expr {$distance <= $spare_reach ? "ok" : "FAIL"}]
+    lappend rows [format "reach %-22s %6d %-9s %7.2f %7.2f %5d  %-4s %s from %s" $master [llength $kind] $group \
+                    $distance $spare_reach [dict get $over $group] $verdict $cell $spare]
+    if {$verdict eq "FAIL"} {
+      fail [format "%s: %d cells over the reach of %.1f um, farthest %s at %.2f um from %s" $master \
+              [dict get $over $group] $spare_reach $cell $distance $spare]
+    }
+  }
+}
+puts [format "reach %-22s %6s %-9s %7s %7s %5s  %-4s %s" "kind" "spares" "cells" "um" "limit" "over" "" "farthest cell from its nearest spare"]
+foreach line $rows {
+  puts $line
+}
+
+if {[llength $failures]} {
+  error "spare map failed: [llength $failures] faults"
+}
+puts "spare map: [llength $spares] spares of [dict size $places] kinds on [dict size $found] islands, every standard cell within $spare_reach um of each kind"
