@@ -70,9 +70,9 @@ $(CHECKS)/cells.v: $(CHECK_NETLIST) scripts/liberty_models.py
 	python3 scripts/liberty_models.py --netlist $(CHECK_NETLIST) --output $@ $(CELL_LIBERTY)
 
 # Scan shift through every chain
-check-scan: $(CHECK_NETLIST) $(CHECKS)/cells.v $(SCAN_CHAINS) scripts/scan_bench.py
+check-scan: $(CHECK_NETLIST) $(CHECKS)/cells.v $(SCAN_CHAINS) $(SPARE_LIST) scripts/scan_bench.py
 	mkdir -p $(CHECKS)/scan
-	python3 scripts/scan_bench.py --top $(TOP) --chains $(SCAN_CHAINS) --netlist $(CHECK_NETLIST) --output $(CHECKS)/scan/scan_tb.sv
+	python3 scripts/scan_bench.py --top $(TOP) --chains $(SCAN_CHAINS) --netlist $(CHECK_NETLIST) --output $(CHECKS)/scan/scan_tb.sv $(if $(SPARE_LIST),--spares $(SPARE_LIST))
 	cd $(CHECKS)/scan && $(SIMULATE) $(abspath $(CHECKS)/cells.v $(SRAM_MODEL) $(CHECK_NETLIST)) scan_tb.sv \
 	  --top scan_tb > scan.log 2>&1; status=$$?; \
 	  grep -E "^(chain|SCAN FAIL|scan check)" scan.log | tail -40; \

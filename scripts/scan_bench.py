@@ -137,6 +137,7 @@ def main():
     parser.add_argument("--chains", required=True)
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--output", required=True)
+    parser.add_argument("--spares", help="spare map (name, master, island a line) whose flops stand on no chain")
     arguments = parser.parse_args()
 
     chains = read_chains(arguments.chains)
@@ -156,7 +157,25 @@ def main():
     repeated = sorted({name for name in listed if listed.count(name) > 1}) if len(set(listed)) != len(listed) else []
     if repeated:
         sys.exit("scan_bench: on more than one chain: %s" % " ".join(repeated[:5]))
-    unlisted = sorted(set(scan_flops) - set(listed))
+    # Spare flops of the map are on no chain by design and are left out.
+    spares = set()
+    if arguments.spares:
+        spare_masters = {}
+        with open(arguments.spares) as handle:
+            for number, line in enumerate(handle, 1):
+                if line.startswith("#") or not line.strip():
+                    continue
+                fields = line.split()
+                if len(fields) != 3:
+                    sys.exit("scan_bench: %s:%d: unparsed line: %s" % (arguments.spares, number, line.rstrip()))
+                spare_masters[fields[0]] = fields[1]
+        spares = {name for name in scan_flops if name in spare_masters}
+        mapped = {name for name, master in spare_masters.items() if master.startswith("SDF")}
+        if spares != mapped or spares & set(listed):
+            sys.exit("scan_bench: spare map and netlist differ: %d scan flops in the map, %d of them scan flops of the netlist, %d on a chain"
+                     % (len(mapped), len(spares & mapped), len(spares & set(listed))))
+        print("scan_bench: %d spare flops of %s left out" % (len(spares), arguments.spares))
+    unlisted = sorted(set(scan_flops) - set(listed) - spares)
     absent = sorted(set(listed) - set(scan_flops))
     if unlisted or absent:
         sys.exit("scan_bench: %d scan flops on no chain (%s), %d listed flops not scan flops of the netlist (%s)"
