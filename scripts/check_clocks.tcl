@@ -2,6 +2,7 @@
 #   CLOCK_MODE=func|shift CLOCK_CORNER=SS|FF CLOCK_REPORT=FILE, in the layout tool (make check-clocks)
 # CLOCK_STAGE=clock_gate times a routed copy of the clock-tree stage instead,
 # and CLOCK_MAX_INSERTION tightens the insertion limit there (make clock-gate).
+# CLOCK_SPARES names the spare map of a release that has spare cells.
 
 source flow/settings.tcl
 set_thread_count 2
@@ -43,14 +44,48 @@ read_spef $flow_dir/$stage/$stage.spef
 
 set failures {}
 set rows {}
-proc row {item value limit verdict} {
+proc row {item value limit verdict {unit " ps"}} {
   lappend ::rows [format "%-6s %-3s %-44s %9s %9s  %s" $::mode $::corner $item $value $limit $verdict]
   if {$verdict eq "FAIL"} {
-    lappend ::failures "$item $value ps against $limit"
+    lappend ::failures "$item $value$unit against $limit"
   }
 }
 proc judge {value limit} {
   expr {$value <= $limit ? "ok" : "FAIL"}
+}
+
+# Spare flops
+# A register whose clock pin a tie cell holds is left out of the sinks. Those
+# registers must be exactly the spare flops of the map in CLOCK_SPARES, and
+# there are none without a map.
+set spare_flops {}
+if {[info exists ::env(CLOCK_SPARES)]} {
+  set in [open $::env(CLOCK_SPARES)]
+  foreach line [split [read $in] \n] {
+    if {[string match #* $line] || [string trim $line] eq ""} continue
+    lassign $line name master
+    set cell [[ord::get_db] findMaster $master]
+    if {[llength $line] != 3 || $cell eq "NULL"} {
+      error "unparsed line of $::env(CLOCK_SPARES): $line"
+    }
+    if {[$cell isSequential]} {
+      lappend spare_flops $name
+    }
+  }
+  close $in
+}
+
+proc held_by_tie {pin} {
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getType] in {CORE_TIELOW CORE_TIEHIGH}} {
+      return 1
+    }
+  }
+  return 0
 }
 
 # Sink arrivals
@@ -58,7 +93,12 @@ proc judge {value limit} {
 # SDC's derate, counted from the arrival of that edge at the clock's port.
 set arrivals {}
 set clock_pin_of {}
+set tied {}
 foreach pin [all_registers -clock_pins] {
+  if {[held_by_tie $pin]} {
+    lappend tied [[[sta::sta_to_db_pin $pin] getInst] getName]
+    continue
+  }
   dict set clock_pin_of [get_full_name [get_property $pin instance]] [get_full_name $pin]
   set clocks [get_property $pin clocks]
   if {[llength $clocks] != 1} {
@@ -71,6 +111,28 @@ foreach pin [all_registers -clock_pins] {
     error "[get_full_name $pin] has no rising arrival"
   }
   dict set arrivals [get_name $clock] [get_full_name $pin] [expr {$arrival - $edge}]
+}
+if {[info exists ::env(CLOCK_SPARES)] || [llength $tied]} {
+  set unlisted {}
+  foreach name $tied {
+    if {$name ni $spare_flops} {
+      lappend unlisted $name
+    }
+  }
+  set clocked {}
+  foreach name $spare_flops {
+    if {$name ni $tied} {
+      lappend clocked $name
+    }
+  }
+  if {[llength $unlisted]} {
+    puts "held by a tie cell, not a spare flop of the map: [lrange $unlisted 0 9]"
+  }
+  if {[llength $clocked]} {
+    puts "spare flop of the map not held by a tie cell: [lrange $clocked 0 9]"
+  }
+  row "tie-held clock pins, spare flops of the map" [llength $tied] [llength $spare_flops] \
+    [expr {[llength $unlisted] + [llength $clocked] == 0 ? "ok" : "FAIL"}] ""
 }
 foreach name {clk_core clk_cfg} {
   if {![dict exists $arrivals $name] || [dict size [dict get $arrivals $name]] == 0} {

@@ -97,10 +97,10 @@ clock_sessions = status=0; for run in $(1); do \
 
 # Clock insertion delay, skew and port registers, by mode and corner
 CLOCK_RUNS := func_SS func_FF shift_SS shift_FF
-check-clocks: $(ROUTED) $(BUILD)/eco/eco.spef scripts/check_clocks.tcl
+check-clocks: $(ROUTED) $(BUILD)/eco/eco.spef $(SPARE_LIST) scripts/check_clocks.tcl
 	mkdir -p $(CHECKS)/clocks
 	rm -f $(CHECKS)/clocks/*.rpt
-	$(call clock_sessions,$(CLOCK_RUNS),$(CHECKS)/clocks,check-clocks); \
+	$(if $(SPARE_LIST),export CLOCK_SPARES=$(SPARE_LIST);) $(call clock_sessions,$(CLOCK_RUNS),$(CHECKS)/clocks,check-clocks); \
 	printf "%-6s %-3s %-44s %9s %9s\n" mode "" "clock figure (late arrival, ps)" measured limit; \
 	cat $(CHECKS)/clocks/*.rpt; \
 	test $$status -eq 0 || { echo "check-clocks: FAIL"; exit 1; }
