@@ -59,6 +59,10 @@ check-spares: $(FAULTS)/spare_$(SPARE_FAULT).odb $(SPARE_INPUTS)
 	$(call spare_map,$<,$(FAULTS)/spares_$(SPARE_FAULT).txt); \
 	  $(call spare_verdict,$(FAULTS)/spares_$(SPARE_FAULT).log)
 endif
+
+# ECO 1's patched bench, which release 1.3 keeps
+$(BENCH_SOURCE): FORCE
+	$(MAKE) eco-sources DESIGN=anianiau_cfo_eco1
 endif
 
 # Routed netlist and cell models
