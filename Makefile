@@ -243,6 +243,15 @@ picture: $(BUILD)/place/$(TOP).def
 layout-picture: $(BUILD)/eco/$(TOP).def
 	LAYOUT_DEF=$< LAYOUT_PNG=runs/layout$(PICTURE_SUFFIX).png QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/layout_picture.tcl
 
+# Layout picture of release 1.3 with the spare islands highlighted, reduced to
+# 16 colours. The highlight needs the GUI, which runs offscreen.
+.PHONY: spare-picture
+spare-picture: $(BUILD)/eco/$(TOP).def
+	rm -f runs/layout_spare.png
+	SPARE_DEF=$< SPARE_PNG=runs/layout_spare.png QT_QPA_PLATFORM=offscreen openroad -gui -no_init flow/spare_picture.tcl \
+	  > $(BUILD)/eco/spare_picture.log 2>&1 || { tail -5 $(BUILD)/eco/spare_picture.log; exit 1; }
+	magick runs/layout_spare.png -colors 16 -strip runs/layout_spare.png
+
 clean-flow:
 	rm -rf $(BUILD)
 include eco/eco.mk
