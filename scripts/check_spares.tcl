@@ -56,7 +56,7 @@ proc drivers_of {net} {
   set drivers {}
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
-      lappend drivers [[$iterm getInst] getName]
+      lappend drivers [$iterm getInst]
     }
   }
   return $drivers
@@ -77,16 +77,25 @@ foreach inst [$block getInsts] {
   }
   set master [$inst getMaster]
   if {[$master getType] in {CORE_TIELOW CORE_TIEHIGH}} {
+    if {![dict exists $planned $island]} {
+      fail "$name: tie cell outside the islands of the spare stage"
+    }
     incr ties
     continue
   }
 
+  # The tie net: driven by one tie-low cell of the same island alone
   set faults {}
   set tie [$block findNet spare_${island}_tie]
-  set tie_cell [$block findInst spare_${island}_tie]
-  if {$tie eq "NULL" || $tie_cell eq "NULL" || [[$tie_cell getMaster] getType] ne "CORE_TIELOW" ||
-      [drivers_of $tie] ne "spare_${island}_tie"} {
-    lappend faults "no tie net spare_${island}_tie driven by a tie-low cell spare_${island}_tie alone"
+  if {$tie eq "NULL"} {
+    lappend faults "no tie net spare_${island}_tie"
+  } else {
+    set drivers [drivers_of $tie]
+    set driver [lindex $drivers 0]
+    if {[llength $drivers] != 1 || [[$driver getMaster] getType] ne "CORE_TIELOW" ||
+        ![string match spare_${island}_* [$driver getName]]} {
+      lappend faults "tie net spare_${island}_tie not driven by a tie-low cell of its island alone"
+    }
   }
   foreach iterm [$inst getITerms] {
     set mterm [$iterm getMTerm]
@@ -130,6 +139,9 @@ dict for {island count} $found {
   if {![dict exists $planned $island]} {
     fail "island $island: $count spares, not an island of the spare stage"
   }
+}
+if {$ties != [dict size $planned]} {
+  fail "$ties tie cells on [dict size $planned] islands"
 }
 set flops 0
 foreach spare $spares {
