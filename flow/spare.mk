@@ -37,3 +37,4 @@ $(BUILD)/floorplan/$(TOP).odb: build/flow/floorplan/$(TOP).odb
 	mkdir -p $(dir $@)
 	cp $< $@
 endif
+include scripts/spare_sizing.mk
