@@ -107,20 +107,88 @@ puts [format "spare plan: %d islands, %d on a %d x %d grid of %.2f x %.2f um and
 
 # Island cells, the tie cell in the middle so that its net stays short. The
 # tie cell is tie0: a net that shares its name with a cell breaks the SPEF,
-# whose reader takes the cell's name before the net's.
-set island {}
-foreach {kind master count} $spare_mix {
-  for {set n 0} {$n < $count} {incr n} {
-    lappend island [list $kind$n [$db findMaster $master]]
+# whose reader takes the cell's name before the net's. The counts of a kind
+# add up over the mixes that an island takes.
+proc island_cells {mixes} {
+  set counts {}
+  set masters {}
+  foreach mix $mixes {
+    foreach {kind master count} $mix {
+      dict incr counts $kind $count
+      dict set masters $kind [$::db findMaster $master]
+    }
+  }
+  set cells {}
+  dict for {kind count} $counts {
+    if {[dict get $masters $kind] eq "NULL"} {
+      error "spare: the master of kind $kind is missing from the libraries"
+    }
+    for {set n 0} {$n < $count} {incr n} {
+      lappend cells [list $kind$n [dict get $masters $kind]]
+    }
+  }
+  linsert $cells [expr {[llength $cells] / 2}] [list tie0 [$::db findMaster $::spare_tie]]
+}
+
+# Islands near the table
+# The table is the likeliest place of a next change, and sizing case 1 (a
+# 16-bit counter, its flag and its read) did not fit the plain mix there.
+# Every grid island over the table takes the table's extra cells, and the
+# grid islands nearest the table's status counters take a register bank.
+set table_box {}
+set counter_xs {}
+set counter_ys {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match $spare_table_cells $name]} continue
+  lassign [box_list [$inst getBBox]] x0 y0 x1 y1
+  if {$table_box eq ""} {
+    set table_box [list $x0 $y0 $x1 $y1]
+  } else {
+    lassign $table_box tx0 ty0 tx1 ty1
+    set table_box [list [expr {min($tx0, $x0)}] [expr {min($ty0, $y0)}] [expr {max($tx1, $x1)}] [expr {max($ty1, $y1)}]]
+  }
+  if {[string match $spare_counter_cells $name]} {
+    lappend counter_xs [expr {($x0 + $x1) / 2}]
+    lappend counter_ys [expr {($y0 + $y1) / 2}]
   }
 }
-set half [expr {[llength $island] / 2}]
-set island [linsert $island $half [list tie0 [$db findMaster $spare_tie]]]
-foreach cell $island {
-  if {[lindex $cell 1] eq "NULL"} {
-    error "spare: a master of the mix is missing from the libraries"
-  }
+if {$table_box eq "" || ![llength $counter_xs]} {
+  error "spare: no cell matches $spare_table_cells or $spare_counter_cells"
 }
+set counter_x [expr {[tcl::mathop::+ {*}$counter_xs] / [llength $counter_xs]}]
+set counter_y [expr {[tcl::mathop::+ {*}$counter_ys] / [llength $counter_ys]}]
+set by_distance {}
+foreach point [lrange $points 0 [expr {$grid_points - 1}]] {
+  lassign $point name x y
+  lappend by_distance [list $name [expr {hypot($x - $counter_x, $y - $counter_y)}]]
+}
+set banks [lmap entry [lrange [lsort -real -index 1 $by_distance] 0 [expr {$spare_banks - 1}]] {lindex $entry 0}]
+set mixes {}
+set table_islands 0
+foreach point $points {
+  lassign $point name x y
+  set mix [list $spare_mix]
+  if {[string is digit [string index $name 0]] && [inside $x $y $table_box]} {
+    lappend mix $spare_table_mix
+    incr table_islands
+  }
+  if {$name in $banks} {
+    lappend mix $spare_bank_mix
+  }
+  dict set mixes $name [island_cells $mix]
+}
+set planned 0
+dict for {name cells} $mixes {
+  incr planned [llength $cells]
+}
+set bank_places [lmap entry [lrange [lsort -real -index 1 $by_distance] 0 [expr {$spare_banks - 1}]] {
+  format "%s %.1f um" [lindex $entry 0] [microns [lindex $entry 1]]
+}]
+puts [format "spare table: %d grid islands over the table take its extra cells; register banks on %s from the status counters at (%.1f, %.1f) um" \
+        $table_islands [join $bank_places {, }] [microns $counter_x] [microns $counter_y]]
+puts "spare plan: $planned cells with ties"
+
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 proc width_of {cells} {
   set width 0
@@ -129,7 +197,6 @@ proc width_of {cells} {
   }
   return $width
 }
-set island_width [width_of $island]
 
 # Free row space: each row piece less the cells on it, fill aside, and less
 # the keep-outs. A run of free sites is [left right) in database units.
@@ -263,13 +330,14 @@ proc place_cells {prefix row left cells} {
   }
   return $placed
 }
-set widest_first [lsort -decreasing -command {apply {{a b} {
-  expr {[[lindex $a 1] getWidth] - [[lindex $b 1] getWidth]}
-}}} $island]
 foreach point $points {
   lassign $point name x y
   set prefix spare_${name}_
-  set single [nearest_run $x $y $island_width]
+  set island [dict get $mixes $name]
+  set widest_first [lsort -decreasing -command {apply {{a b} {
+    expr {[[lindex $a 1] getWidth] - [[lindex $b 1] getWidth]}
+  }}} $island]
+  set single [nearest_run $x $y [width_of $island]]
   set split [nearest_split $x $y $island]
   if {$single ne "" && [lindex $single 2] <= $compact} {
     lassign $single row left

@@ -27,10 +27,13 @@ reason = "the spare islands of release 1.3 are new cells with tied inputs and op
 [[macro]]
 name = "fakeram_256x128"
 
-# Targets of release 1.3 on the frozen figures, set from the stage's plan before its first run.
-# No start cell moves, goes or changes size. The stage's plan has 42 islands of 13 cells (twelve
-# spares and a tie cell): 30 on a 10 x 3 grid over the open core south of the SRAM row, and 3 in
-# each of the four SRAM channels.
+# Targets of release 1.3 on the frozen figures, set from the stage's plan before its runs. No
+# start cell moves, goes or changes size. The plan has 42 islands: 30 on a 10 x 3 grid over the
+# open core south of the SRAM row and 3 in each of the four SRAM channels, each of twelve spares and
+# a tie cell (546 cells). The sizing of the mix then gave the 15 grid islands over the table one
+# more AOI22, OAI22 and XOR2 each (45 cells), and the two nearest the table's status counters an
+# 8-bit register bank each (36 cells each), so the plan is 663 cells. The first sign-off run held
+# the 546 of the first plan; this goal was raised to 663 before the second.
 [[goal]]
 figure = "cells_moved"
 max = 0
@@ -45,7 +48,7 @@ max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 546
+max = 663
 
 # Hand-off views of release 1.3 under views/anianiau_cfo_spare/ (make update-views
 # DESIGN=anianiau_cfo_spare), held to the ones that make views builds from its database
