@@ -239,8 +239,38 @@ foreach gate $gates {
     }
   }
 }
+
+# A gate that names islands (island=7_0,7_1) takes a spare of its kind there
+# while one is free, and these gates are mapped first so that no other gate
+# takes their cells. Until it has a place to serve it serves the centre of
+# its islands.
+proc island_of {inst} {
+  regexp {^spare_(.+)_[a-z]+[0-9]+$} [$inst getName] -> island
+  return $island
+}
+set island_cells {}
+foreach {kind insts} $free {
+  foreach inst $insts {
+    dict lappend island_cells [island_of $inst] [inst_centre $inst]
+  }
+}
+proc named_islands {gate} {
+  set options [dict get $gate options]
+  if {![dict exists $options island]} {
+    return {}
+  }
+  set islands [split [dict get $options island] ,]
+  foreach island $islands {
+    if {![dict exists $::island_cells $island]} {
+      error "sizing: [dict get $gate name] names island $island, which has no free spare"
+    }
+  }
+  return $islands
+}
+
 set mapping {}
-set pending $gates
+set first [lmap gate $gates {if {![llength [named_islands $gate]]} continue; set gate}]
+set pending [concat $first [lmap gate $gates {if {[llength [named_islands $gate]]} continue; set gate}]]
 while {[llength $pending] > 0} {
   set waiting {}
   foreach gate $pending {
@@ -258,6 +288,10 @@ while {[llength $pending] > 0} {
         }
       }
     }
+    set islands [named_islands $gate]
+    if {[llength $points] == 0 && [llength $islands] > 0} {
+      set points [concat {*}[lmap island $islands {dict get $island_cells $island}]]
+    }
     if {[llength $points] == 0} {
       lappend waiting $gate
       continue
@@ -266,13 +300,16 @@ while {[llength $pending] > 0} {
     set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / double([llength $points])}]
     set kind [dict get $gate kind]
     set best ""
-    if {[dict exists $free $kind]} {
-      foreach inst [dict get $free $kind] {
-        lassign [inst_centre $inst] sx sy
-        set distance [expr {hypot($sx - $x, $sy - $y)}]
-        if {$best eq "" || $distance < [lindex $best 1]} {
-          set best [list $inst $distance]
-        }
+    set candidates [expr {[dict exists $free $kind] ? [dict get $free $kind] : {}}]
+    set preferred [lmap inst $candidates {if {[island_of $inst] ni $islands} continue; set inst}]
+    if {[llength $preferred] > 0} {
+      set candidates $preferred
+    }
+    foreach inst $candidates {
+      lassign [inst_centre $inst] sx sy
+      set distance [expr {hypot($sx - $x, $sy - $y)}]
+      if {$best eq "" || $distance < [lindex $best 1]} {
+        set best [list $inst $distance]
       }
     }
     if {$best eq ""} {
