@@ -12,12 +12,15 @@ ctrl sdfh sizing_ctrl_qn sizing_ctrl_next clock=clk_core
 
 # Read back at bit 1 of word 2: a read (execute_q, _06973_ is its complement) of word 2
 # (u_table._06787_ is the complement of its address decode) with low_hit set, no other decode set
-# and access_write_q clear (u_table.eco1_07259_)
+# and access_write_q clear (u_table.eco1_07259_). It goes in at the hold term of
+# response_data[1]'s data gate (pins A1 and A2, execute_q as net10856 and QN through net10790),
+# which the read tree does not pass through.
 read_word2 nor sizing_read_word2 u_table._06787_ _06973_
 read_selectn nand sizing_read_selectn u_table.eco1_07259_ sizing_read_word2
-read_keep1 inv sizing_response1_keepn u_table.eco1_12551_
-read_or1 oai sizing_response1 sizing_response1_keepn sizing_response1_keepn sizing_read_selectn sizing_ctrl_qn
-cut u_table.response_data[1]$_DFFE_PP_ D sizing_response1
+read_hold1n oai sizing_response1_holdn _00046_ net10856 sizing_read_selectn sizing_ctrl_qn
+read_hold1 inv sizing_response1_hold sizing_response1_holdn
+cut u_table.eco1_22034_ A1 sizing_response1_hold
+cut u_table.eco1_22034_ A2 sizing_response1_hold
 
 # ID 0x43464F03: bit 0 is set on a read of the ID. The term goes in beside the hold term of
 # response_data[0] (pin C of its data gate, the OR of execute_q and QN), which the read
