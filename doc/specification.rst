@@ -699,7 +699,7 @@ change of function can be made in metal alone. It has the function, ID, ports, c
 scan chains of release 1.2. The spare stage places 42 islands: 30 near the points of a grid of
 about 25 um over the standard-cell area (none on an SRAM or its halo) and 12 in the four SRAM
 channels, three to a channel, about 28 um apart from the channel's south end. Every island holds
-the same mix of LVT cells:
+the plain mix of LVT cells:
 
 ==========  =====  ============================================
 cell        count  used for
@@ -715,95 +715,124 @@ BUFx2       1      a long new net, or a hold delay
 TIELOx1     1      holds every input of the island low
 ==========  =====  ============================================
 
-A spare is a ``spare_`` cell whose every input is on its island's tie net and whose output has no
-load. A spare flop has its clock, data, scan input and scan enable tied low, so it is on no clock
-tree and no chain. A metal change that takes a spare flop connects its clock to the nearest
-ungated leaf of its clock and stitches it into the chain just before the nearest flop on that
-leaf, as ECO 1 did for its new flops.
+The table is the likeliest place of the next change, so the islands there hold more. The 15 grid
+islands over the table (columns 5 to 9) each take one more AOI22xp5, OAI22xp5 and XOR2xp5, and
+the two grid islands nearest the table's status counters (7_0 and 7_1) each hold an 8-bit
+register bank as well, placed cell by cell around their points:
+
+==========  ===========  =============
+cell        table extra  register bank
+==========  ===========  =============
+SDFHx1      0            8
+NAND2xp5    0            8
+NOR2xp33    0            8
+INVx1       0            4
+AOI22xp5    1            0
+OAI22xp5    1            0
+XOR2xp5     1            8
+==========  ===========  =============
+
+That makes 663 cells, tie cells included. A spare is a ``spare_`` cell whose every input is on its
+island's tie net and whose output has no load. A spare flop has its clock, data, scan input and
+scan enable tied low, so it is on no clock tree and no chain. A metal change that takes a spare
+flop connects its clock to the nearest ungated leaf of its clock and stitches it into the chain
+just before the nearest flop on that leaf, as ECO 1 did for its new flops.
 
 Sizing
 ~~~~~~
 
-The mix was sized by mapping two changes onto the placed islands, each gate to the nearest free
-spare of its kind. The gates are listed one a line in ``eco/sizing`` and ``make spare-sizing
-DESIGN=anianiau_cfo_spare`` maps and times them. The place that a gate serves is the mean of the
-drivers of the existing nets that it reads, the pins that it takes over and the new gates next to
-it. For each net that a case makes or changes, the length is that of the rectilinear spanning tree
-of its pins. The slack is the worst of the paths through the case's pins on that net, in a session
-of one corner on parasitics estimated from the placement (``estimate_parasitics -placement`` with
-the kit's layer resistance and capacitance) and the functional constraints. A net meets timing
-with at least +2 ps of setup at SS (release 1.2's eco guard) and +6 ps of hold at FF (its hold
-guard). The figures below come from that run on the final databases of releases 1.0 and 1.2 and
-on release 1.3's spare stage (DEF ``c65d140c...``). The Spare sizing tables in ``runs/`` give every
-gate, spare and net.
+The mix is sized by mapping two changes onto the placed islands. The gates are listed one a line
+in ``eco/sizing`` and ``make spare-sizing DESIGN=anianiau_cfo_spare`` maps and times them. Each
+gate takes the nearest free spare of its kind to the place that it serves, which is the mean of
+the drivers of the existing nets that it reads, the pins that it takes over and the new gates
+next to it. A gate may name islands (``island=7_0``). It then takes a spare of its kind in those
+islands while one is free, and it is mapped before the gates that name none, so that they do not
+take its cells. For each net that a case makes or changes, the length is that of the rectilinear
+spanning tree of its pins. The slack is the worst of the paths through the case's pins on that
+net, in a session of one corner on parasitics estimated from the placement (``estimate_parasitics
+-placement`` with the kit's layer resistance and capacitance) and the functional constraints. A
+net meets timing with at least +2 ps of setup at SS (release 1.2's eco guard) and +6 ps of hold
+at FF (its hold guard). The figures below come from that run on the final databases of releases
+1.0 and 1.2 and on release 1.3's spare stage (DEF ``873c8ee8...``). The Spare sizing tables in
+``runs/`` give every gate, spare and net.
 
 Case 1 is ECO 1's function made by rectification of release 1.0's netlist instead of copied
 cones, counted from the 34 registers that ECO 1's comparison found changed. A change of this many
 bits may take spares within two pitches (50 um) of where they are needed. The gates are these:
 
-* ``low_hit``: the decode term that excludes words 13 to 15 (``u_table._05790_``, pin A3 of
-  ``low_hit``'s data gate) is replaced by one that excludes words 14 and 15, from address bits 1
-  to 3 and the existing term of bits 8 and 9. Three gates.
-* ``sums_saturated``: the eight bound compares of the accumulators (each taken in the polarity
-  that the netlist has) are ORed and ANDed with ``sum_valid``. The flag holds until the core reset,
-  an abort or ``seq_final`` (the existing net of reset or abort, and ``seq_final``). Eleven gates
+* ``low_hit``: the decode term that excludes words 13 to 15 (pin A3 of ``low_hit``'s data gate)
+  is replaced by one that excludes words 14 and 15. Three gates.
+* ``sums_saturated``: the eight bound compares of the accumulators are ORed and ANDed with
+  ``sum_valid``, and the flag holds until the core reset, an abort or ``seq_final``. Eleven gates
   and one flop.
-* ``saturated_count_q``: sixteen flops, a NOR/NAND tree that finds the count at 65,535, a ripple
-  carry from ``seq_final`` and the flag's QN, and per bit an XOR2 and a NOR2 that applies the
-  table's reset. 79 gates.
-* The read: a select of a read (``execute_q`` and not ``access_write_q``) of word 13 with
-  ``low_hit`` set and no other decode set is built from three existing decode nets and the word-13
-  address term. Each bit of ``response_data[15:0]`` takes the count ORed into its data pin, which
-  is zero on that read in release 1.0: an inverter and an OAI22 on even bits and bit 15, an AOI22
-  and an inverter on odd bits. The ID's two bits go in at the same gates from the existing ID read
-  term (``u_table._08434_``). 38 gates.
-
-=======  =====  ====  ====  ====  ===  ===  ===  ===
-case     sdfh   nand  nor   inv   aoi  oai  xor  buf
-=======  =====  ====  ====  ====  ===  ===  ===  ===
-1        17     26    40    32    8    9    16   0
-2        1      1     2     5     0    4    0    0
-=======  =====  ====  ====  ====  ===  ===  ===  ===
-
-Case 1 does not fit. Five gates lie beyond 50 um (one XOR2 at 53.4 um and four NOR2 up to
-59.5 um), since only about ten islands lie within 50 um of the table's counters and the counter
-alone needs 16 XOR2. Its timing misses on 176 of its 199 nets. The carry runs through
-NOR2xp33 and NAND2xp5 cells over nets of 25 to 105 um between islands, and the worst net, the
-count-full term (74 um), reads -3,046 ps at SS. The flag's output net to the counter reads
--2,128 ps, and the read select -770 ps, where the response data pins read +23 to +102 ps without
-the change. Hold holds on every net (worst +27.8 ps at FF).
-
-The mapping is right all the same. The netlist written from the rewired database, with each spare
-flop named as the register it stands for and the scan outputs left out of both netlists, was
-compared with release 1.2's resynthesized netlist register by register, with ``scan_en`` held
-low. eqcheck gave EQUIVALENT (exit 0) over every register, with the certificate of strict mode
-accepted. The same run with the ``low_hit`` cut left out (``SIZING_CASE1`` set to such a copy)
-gave NOT-EQUIVALENT (exit 1) at ``u_table.low_hit``.
+* ``saturated_count_q``: sixteen flops, one byte on each register bank (the low byte on 7_0).
+  Each byte is a ripple carry of NOR2 and NAND2 in turn, with an XOR2 and a reset NOR2 a bit and
+  an inverter for the true count. The high byte's carry in is looked ahead from the low byte's
+  all-ones term, so a carry crosses at most seven stages. The all-ones tree of the whole count
+  (NAND2, NOR2, NAND2) and an OAI22 with ``seq_final`` and the flag give the carry in. 95 cells,
+  the flops included.
+* The read: each bit of ``response_data[15:0]`` takes the count at the hold term of its data
+  gate, ``QN | execute_q``. Both pins of that term move to an OAI22 of the term and ``!select |
+  !count`` and an inverter, so the read path itself gains no gate. The select (a read of word 13
+  with ``low_hit`` set and no other decode set) reaches the bits through two BUFx2. The ID's bit 1
+  is set through bit 1's term, and its bit 0 is cleared by a NAND2 that forces the read terms of
+  bit 0's data gate on an ID read. 41 gates.
 
 Case 2 is the first metal change planned for this base, mapped and not built: ``CTRL[1]``
 (0x008, bit 1, read and write, cleared by the core reset) makes the canceller clear act on every
 swap, so the canceller CFO set stays at zero from the next pass end and passes 2 and 3 repeat pass
-1's estimates. The ID becomes 0x43464F03. It is designed from release 1.2's netlist:
+1's estimates. The ID becomes 0x43464F03. It is designed from release 1.2's netlist: the flop is
+written by the CTRL write that loads ``MAP_VALID`` with an OAI22 as its select and a NOR2 for the
+reset, the read back and the ID's bit 0 go in at the hold terms of ``response_data[1]`` and
+``response_data[0]``, and the canceller clear (ahead of its six buffers) becomes the clear OR a
+swap with ``CTRL[1]`` set. Its function was checked against these equations by hand, not by a
+comparison, since no RTL of it exists yet.
 
-* the flop is written by the CTRL write that loads ``MAP_VALID`` (``u_table._07133_``) from
-  ``access_data_q[1]``, with an OAI22 as its select and a NOR2 for the reset;
-* the read back ORs the flop into ``response_data[1]``'s data pin, from the existing term of a
-  low-register read (``u_table.eco1_07259_``) and the word-2 decode;
-* the ID's bit 0 goes in beside the hold term of ``response_data[0]`` (pin C of its data gate),
-  off the read path;
-* the canceller clear (``net4089``, ahead of its six buffers) becomes the clear OR a swap with
-  ``CTRL[1]`` set. The canceller load already includes every swap, so it is unchanged.
+======  ====  ====  ====  ====  ===  ===  ===  ===  =====
+case    sdfh  nand  nor   inv   aoi  oai  xor  buf  total
+======  ====  ====  ====  ====  ===  ===  ===  ===  =====
+1       17    28    34    35    3    16   16   2    151
+2       1     1     2     5     0    4    0    0    13
+======  ====  ====  ====  ====  ===  ===  ===  ===  =====
 
-Its function was checked by simulation of the changed netlist against these equations, not by a
-comparison, since no RTL of it exists yet. Case 2 must find each kind within the reach (18 um),
-and it does not quite fit. The third OAI22 near the table is 20.5 um away, because islands 7_1
-and 8_1 hold one each. The read back reads -41.5 ps of setup at SS on ``response_data[1]``'s data
-pin (+55.8 ps without the change), because the inverter and the OAI22 lie on the read path's last
-stage. The ID bit and the canceller clear meet setup (+258.3 and +8.6 ps), and every net meets
-hold (worst +47.3 ps).
+The results of the run are these (nets under a guard count setup at SS and hold at FF):
 
-The islands near the table must therefore change before the mix is fixed: two AOI22, two OAI22
-and two XOR2 in each island within about 50 um of the table, an island of counter cells (eight
-flops, eight XOR2 and NAND2 and NOR2 of drive x1) at the place of the table's counters, and case
-2's read back taken at the hold term as for its ID bit. The mix in the table above stays as the
-stage places it until the stage is rerun with that change.
+=============================  ===========  ============
+figure                         case 1       case 2
+=============================  ===========  ============
+farthest spare (um)            49.1 (INV)   11.9 (OAI22)
+gates beyond the reach         0 of 50 um   0 of 18 um
+nets, under a guard            197, 163     27, 0
+worst setup at SS (ps)         -359.0       +15.5
+worst hold at FF (ps)          +20.0        +37.1
+proof                          EQUIVALENT   not compared
+=============================  ===========  ============
+
+Case 2 fits. Its worst net is the canceller clear (``net4089``, 13.2 um, +15.5 ps at SS), and
+the read back now reads +364.3 ps at ``response_data[1]``'s hold term.
+
+Case 1 does not fit. Every gate lies within 50 um, and 82 of the counter's 95 cells sit on the
+two banks, but 163 of its 197 nets miss setup:
+
+* the read select, -359.0 ps at ``response_data[15]``'s hold term. The select is made from the
+  same address decodes as the read tree and passes six more gates, and its NOR2 went to island
+  6_2 (22 um from where it serves) because the banks' cells went first, so the two buffered
+  nets are 128 and 129 um long. The hold-term nets of the bits reach 75 um where the inverters
+  near the table ran out (35 inverters are used, the farthest 49.1 um away).
+* the counter, -210.9 ps. Seven ripple stages of NOR2xp33 and NAND2xp5, the look-ahead and the
+  carry in still take longer than a cycle.
+* the flag, -207.2 ps. Its set term runs 97 um from the accumulators' compares to the flag.
+
+Every net meets hold (worst +20.0 ps on a leaf of the clock). The proof still passes. The netlist
+written from the rewired database, with each spare flop named as the register it stands for and
+the scan outputs left out of both netlists, was compared with release 1.2's resynthesized netlist
+register by register, with ``scan_en`` held low. eqcheck gave EQUIVALENT (exit 0) with the
+certificate of strict mode accepted. The same run with the ``low_hit`` cut left out
+(``SIZING_CASE1`` set to such a copy) gave NOT-EQUIVALENT (exit 1).
+
+The first run of this sizing, on the plain mix alone, found case 1 at -3,045.6 ps (its carry
+spread over islands 25 um apart) and case 2 short of a third OAI22 within reach. On the islands
+above, the same two cases first gave -2,546.5 ps for case 1, since nearest-free mapping still
+spread the counter over eighteen islands, and +8.1 ps for case 2's read back at the data pin. The
+counter's byte per bank, the look-ahead, the reads at the hold terms and the select's buffers
+are what changed in the cases since, and they took case 1's counter from -2,546.5 to -210.9 ps.
