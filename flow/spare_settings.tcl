@@ -31,18 +31,27 @@ set spare_tie TIELOx1_ASAP7_75t_L
 # missed setup by 3 ns with its carry spread over islands 25 um apart, so the
 # spare_banks grid islands nearest the status counters each hold an 8-bit
 # register bank as well, which keeps a 16-bit counter's carry in one place.
+# On those islands case 1 still missed by 359 ps on its read select, whose
+# hold-term inverters ran out near the table, and by 211 ps on the counter's
+# carry through NOR2xp33 and NAND2xp5. So the table's islands also take two
+# more INVx1, a NOR2 and a BUFx2, and a bank's NAND2 and NOR2 are of drive x1,
+# with two of each more for a carry look-ahead by nibble. An island's cells of
+# one kind share the master of the last mix that names the kind.
 set spare_table_cells u_table.*
 set spare_counter_cells u_table.*_count_q*
 set spare_table_mix {
   aoi AOI22xp5_ASAP7_75t_L 1
   oai OAI22xp5_ASAP7_75t_L 1
   xor XOR2xp5_ASAP7_75t_L 1
+  inv INVx1_ASAP7_75t_L 2
+  nor NOR2xp33_ASAP7_75t_L 1
+  buf BUFx2_ASAP7_75t_L 1
 }
 set spare_banks 2
 set spare_bank_mix {
   sdfh SDFHx1_ASAP7_75t_L 8
   xor XOR2xp5_ASAP7_75t_L 8
-  nand NAND2xp5_ASAP7_75t_L 8
-  nor NOR2xp33_ASAP7_75t_L 8
+  nand NAND2x1_ASAP7_75t_L 10
+  nor NOR2x1_ASAP7_75t_L 10
   inv INVx1_ASAP7_75t_L 4
 }

@@ -226,11 +226,14 @@ foreach inst [$block getInsts] {
 puts [format "spare reach: %d standard cells, %d of them in %d channels; left out: %s" [llength $cells] \
         [llength [lsearch -all -index 3 $cells 1]] [llength $channels] $left_out]
 
-# Reach by kind, straight from cell centre to spare centre
+# Reach by kind, straight from cell centre to spare centre. A kind is the
+# cell's function whatever its drive, since the register banks hold NAND2 and
+# NOR2 of drive x1 where the other islands hold xp5 and xp33.
 set places {}
 foreach spare $spares {
   lassign $spare name master
-  dict lappend places $master [list $name {*}[centre [$block findInst $name]]]
+  regsub {x[0-9p]+f?_ASAP7_75t_[A-Z]+$} $master {} kind
+  dict lappend places $kind [list $name {*}[centre [$block findInst $name]]]
 }
 set rows {}
 dict for {master kind} $places {

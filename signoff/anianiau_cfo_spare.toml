@@ -27,13 +27,14 @@ reason = "the spare islands of release 1.3 are new cells with tied inputs and op
 [[macro]]
 name = "fakeram_256x128"
 
-# Targets of release 1.3 on the frozen figures, set from the stage's plan before its runs. No
-# start cell moves, goes or changes size. The plan has 42 islands: 30 on a 10 x 3 grid over the
-# open core south of the SRAM row and 3 in each of the four SRAM channels, each of twelve spares and
-# a tie cell (546 cells). The sizing of the mix then gave the 15 grid islands over the table one
-# more AOI22, OAI22 and XOR2 each (45 cells), and the two nearest the table's status counters an
-# 8-bit register bank each (36 cells each), so the plan is 663 cells. The first sign-off run held
-# the 546 of the first plan; this goal was raised to 663 before the second.
+# Targets of release 1.3 on the frozen figures, set from the stage's plan before each run that
+# holds them. No start cell moves, goes or changes size. The plan has 42 islands: 30 on a 10 x 3
+# grid over the open core south of the SRAM row and 3 in each of the four SRAM channels, each of
+# twelve spares and a tie cell (546 cells), which the first sign-off run held. The sizing of the mix
+# then gave the 15 grid islands over the table seven more cells each (AOI22, OAI22, XOR2, NOR2,
+# BUFx2 and two INVx1), and the two nearest the table's status counters a register bank of 40
+# cells each, so the plan is 731 cells. (The second run held 663, from a smaller table mix of
+# three cells and banks of 36, which the sizing's second round enlarged.)
 [[goal]]
 figure = "cells_moved"
 max = 0
@@ -48,7 +49,7 @@ max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 663
+max = 731
 
 # Hand-off views of release 1.3 under views/anianiau_cfo_spare/ (make update-views
 # DESIGN=anianiau_cfo_spare), held to the ones that make views builds from its database
