@@ -698,45 +698,38 @@ Release 1.3 is release 1.2 with islands of spare cells in its free row space, so
 change of function can be made in metal alone. It has the function, ID, ports, clock trees and
 scan chains of release 1.2. The spare stage places 42 islands: 30 near the points of a grid of
 about 25 um over the standard-cell area (none on an SRAM or its halo) and 12 in the four SRAM
-channels, three to a channel, about 28 um apart from the channel's south end. Every island holds
-the plain mix of LVT cells:
+channels, three to a channel, about 28 um apart from the channel's south end. Islands are named
+by column and row (``7_1``) or by channel and place (``ch2_0``).
 
-==========  =====  ============================================
-cell        count  used for
-==========  =====  ============================================
-SDFHx1      2      a new register, scannable like any other flop
-NAND2xp5    2      decodes, enables, set and clear terms
-NOR2xp33    2      decodes, enables, set and clear terms
-INVx1       2      polarity, or a buffer as an inverter pair
-AOI22xp5    1      a 2:1 select, or an OR into a read term
-OAI22xp5    1      a 2:1 select, or an OR into a read term
-XOR2xp5     1      a counter or compare bit
-BUFx2       1      a long new net, or a hold delay
-TIELOx1     1      holds every input of the island low
-==========  =====  ============================================
+Every island holds the plain mix. The table is the likeliest place of the next change, so the 15
+grid islands over it (columns 5 to 9) hold more, and the two of them nearest the table's status
+counters (7_0 and 7_1) each hold a register bank as well. On those two bank islands every NAND2
+and NOR2 has drive x1, so that a counter's carry can run through them. The table below gives a
+whole island of each sort: plain (the 15 grid islands west of the table and the 12 channel
+islands), table (the other 13 over the table) and bank. All cells are LVT.
 
-The table is the likeliest place of the next change, so the islands there hold more. The 15 grid
-islands over the table (columns 5 to 9) each take one more AOI22xp5, OAI22xp5 and XOR2xp5, and
-the two grid islands nearest the table's status counters (7_0 and 7_1) each hold an 8-bit
-register bank as well, placed cell by cell around their points:
+==========  =====  =====  =====  ==============================================
+cell        plain  table  bank   used for
+==========  =====  =====  =====  ==============================================
+SDFHx1      2      2      10     a new register, scannable like any other flop
+NAND2       2      2      12     decodes, enables, set and clear terms
+NOR2        2      3      13     decodes, enables, set and clear terms
+INVx1       2      4      8      polarity, or a buffer as an inverter pair
+AOI22xp5    1      2      2      a 2:1 select, or an OR into a read term
+OAI22xp5    1      2      2      a 2:1 select, or an OR into a read term
+XOR2xp5     1      2      10     a counter or compare bit
+BUFx2       1      2      2      a long new net, or a hold delay
+TIELOx1     1      1      1      holds every input of the island low
+cells       13     20     60
+islands     27     13     2
+==========  =====  =====  =====  ==============================================
 
-==========  ===========  =============
-cell        table extra  register bank
-==========  ===========  =============
-SDFHx1      0            8
-NAND2xp5    0            8
-NOR2xp33    0            8
-INVx1       0            4
-AOI22xp5    1            0
-OAI22xp5    1            0
-XOR2xp5     1            8
-==========  ===========  =============
-
-That makes 663 cells, tie cells included. A spare is a ``spare_`` cell whose every input is on its
-island's tie net and whose output has no load. A spare flop has its clock, data, scan input and
-scan enable tied low, so it is on no clock tree and no chain. A metal change that takes a spare
-flop connects its clock to the nearest ungated leaf of its clock and stitches it into the chain
-just before the nearest flop on that leaf, as ECO 1 did for its new flops.
+The NAND2 and NOR2 are NAND2xp5 and NOR2xp33 on plain and table islands and NAND2x1 and NOR2x1 on
+the bank islands. That makes 731 cells, tie cells included. A spare is a ``spare_`` cell whose
+every input is on its island's tie net and whose output has no load. A spare flop has its clock,
+data, scan input and scan enable tied low, so it is on no clock tree and no chain. A metal change
+that takes a spare flop connects its clock to the nearest ungated leaf of its clock and stitches
+it into the chain just before the nearest flop on that leaf, as ECO 1 did for its new flops.
 
 Sizing
 ~~~~~~
@@ -753,8 +746,8 @@ net, in a session of one corner on parasitics estimated from the placement (``es
 -placement`` with the kit's layer resistance and capacitance) and the functional constraints. A
 net meets timing with at least +2 ps of setup at SS (release 1.2's eco guard) and +6 ps of hold
 at FF (its hold guard). The figures below come from that run on the final databases of releases
-1.0 and 1.2 and on release 1.3's spare stage (DEF ``873c8ee8...``). The Spare sizing tables in
-``runs/`` give every gate, spare and net.
+1.0 and 1.2 and on release 1.3's spare stage with 731 cells (DEF ``55212625...``). The Spare
+sizing tables in ``runs/`` give every gate, spare and net.
 
 Case 1 is ECO 1's function made by rectification of release 1.0's netlist instead of copied
 cones, counted from the 34 registers that ECO 1's comparison found changed. A change of this many
@@ -762,21 +755,27 @@ bits may take spares within two pitches (50 um) of where they are needed. The ga
 
 * ``low_hit``: the decode term that excludes words 13 to 15 (pin A3 of ``low_hit``'s data gate)
   is replaced by one that excludes words 14 and 15. Three gates.
-* ``sums_saturated``: the eight bound compares of the accumulators are ORed and ANDed with
-  ``sum_valid``, and the flag holds until the core reset, an abort or ``seq_final``. Eleven gates
-  and one flop.
+* ``sums_saturated``: the eight bound compares of the accumulators are combined and ANDed with
+  ``sum_valid``, and the flag holds until the core reset, an abort or ``seq_final``. The flop,
+  its select (an AOI22) and the set term sit on island 1_0, next to the compare that settles
+  last, and the set term's NAND2 is an OAI22 with its pins paired because 1_0 has only two NAND2.
+  The clear term is made near its sources and crosses about 100 um to the flag through a BUFx2,
+  and the flag reaches the counter's event gate through another. 13 gates and one flop.
 * ``saturated_count_q``: sixteen flops, one byte on each register bank (the low byte on 7_0).
-  Each byte is a ripple carry of NOR2 and NAND2 in turn, with an XOR2 and a reset NOR2 a bit and
-  an inverter for the true count. The high byte's carry in is looked ahead from the low byte's
-  all-ones term, so a carry crosses at most seven stages. The all-ones tree of the whole count
-  (NAND2, NOR2, NAND2) and an OAI22 with ``seq_final`` and the flag give the carry in. 95 cells,
-  the flops included.
+  The carry in is the event (``seq_final`` with the flag set) gated by the all-ones term of the
+  count, from an OAI22. The carries into bits 4, 8 and 12 are looked ahead from the carry in and
+  the all-ones terms of the nibbles below, so inside a nibble a carry passes at most three NAND2
+  and NOR2 stages of drive x1. Each bit has an XOR2, a reset NOR2 and an inverter for the true
+  count, and the all-ones terms are a tree of NAND2, NOR2 and NAND2. The low byte takes one NOR2
+  more than its bank holds, so bit 0's reset gate, whose carry comes first, sits on 8_0, and the
+  event gate sits on 6_0 beside ``seq_final``. 96 cells, the flops included.
 * The read: each bit of ``response_data[15:0]`` takes the count at the hold term of its data
   gate, ``QN | execute_q``. Both pins of that term move to an OAI22 of the term and ``!select |
-  !count`` and an inverter, so the read path itself gains no gate. The select (a read of word 13
-  with ``low_hit`` set and no other decode set) reaches the bits through two BUFx2. The ID's bit 1
-  is set through bit 1's term, and its bit 0 is cleared by a NAND2 that forces the read terms of
-  bit 0's data gate on an ID read. 41 gates.
+  !count`` and an inverter, so the read path itself gains no gate. The select's complement (a
+  read of word 13 with ``low_hit`` set and no other decode set) is made in three gates from the
+  address decodes and reaches the bits through two BUFx2. The ID's bit 1 is set through bit 1's
+  term, and its bit 0 is cleared by a NAND2 that forces the read terms of bit 0's data gate on an
+  ID read. 40 gates.
 
 Case 2 is the first metal change planned for this base, mapped and not built: ``CTRL[1]``
 (0x008, bit 1, read and write, cleared by the core reset) makes the canceller clear act on every
@@ -786,53 +785,69 @@ written by the CTRL write that loads ``MAP_VALID`` with an OAI22 as its select a
 reset, the read back and the ID's bit 0 go in at the hold terms of ``response_data[1]`` and
 ``response_data[0]``, and the canceller clear (ahead of its six buffers) becomes the clear OR a
 swap with ``CTRL[1]`` set. Its function was checked against these equations by hand, not by a
-comparison, since no RTL of it exists yet.
+comparison, since no RTL of it exists yet. A change of one or two gates must find each of its
+kinds within the reach of 18 um.
 
 ======  ====  ====  ====  ====  ===  ===  ===  ===  =====
 case    sdfh  nand  nor   inv   aoi  oai  xor  buf  total
 ======  ====  ====  ====  ====  ===  ===  ===  ===  =====
-1       17    28    34    35    3    16   16   2    151
+1       17    29    33    34    3    17   16   4    153
 2       1     1     2     5     0    4    0    0    13
 ======  ====  ====  ====  ====  ===  ===  ===  ===  =====
 
-The results of the run are these (nets under a guard count setup at SS and hold at FF):
+ECO 1 made by rectification would have taken 153 spare cells of these islands (17 flops and 136
+gates), against the 1,084 gates that ECO 1 copied.
 
-=============================  ===========  ============
-figure                         case 1       case 2
-=============================  ===========  ============
-farthest spare (um)            49.1 (INV)   11.9 (OAI22)
-gates beyond the reach         0 of 50 um   0 of 18 um
-nets, under a guard            197, 163     27, 0
-worst setup at SS (ps)         -359.0       +15.5
-worst hold at FF (ps)          +20.0        +37.1
-proof                          EQUIVALENT   not compared
-=============================  ===========  ============
+Both cases fit. The results of the run are these (nets under a guard count setup at SS and hold
+at FF):
 
-Case 2 fits. Its worst net is the canceller clear (``net4089``, 13.2 um, +15.5 ps at SS), and
-the read back now reads +364.3 ps at ``response_data[1]``'s hold term.
+=============================  =============  ============
+figure                         case 1         case 2
+=============================  =============  ============
+farthest spare (um)            35.5 (OAI22)   12.3 (OAI22)
+gates beyond the reach         0 of 50 um     0 of 18 um
+nets, under a guard            199, 0         27, 0
+longest new net (um)           103.6          77.1
+worst setup at SS (ps)         +70.0          +15.0
+worst hold at FF (ps)          +18.6          +40.6
+proof                          EQUIVALENT     not compared
+=============================  =============  ============
 
-Case 1 does not fit. Every gate lies within 50 um, and 82 of the counter's 95 cells sit on the
-two banks, but 163 of its 197 nets miss setup:
+Case 1 by part:
 
-* the read select, -359.0 ps at ``response_data[15]``'s hold term. The select is made from the
-  same address decodes as the read tree and passes six more gates, and its NOR2 went to island
-  6_2 (22 um from where it serves) because the banks' cells went first, so the two buffered
-  nets are 128 and 129 um long. The hold-term nets of the bits reach 75 um where the inverters
-  near the table ran out (35 inverters are used, the farthest 49.1 um away).
-* the counter, -210.9 ps. Seven ripple stages of NOR2xp33 and NAND2xp5, the look-ahead and the
-  carry in still take longer than a cycle.
-* the flag, -207.2 ps. Its set term runs 97 um from the accumulators' compares to the flag.
+=====================  =====  =============  ================  ==============  =============
+part                   cells  farthest (um)  longest new (um)  setup SS (ps)   hold FF (ps)
+=====================  =====  =============  ================  ==============  =============
+``low_hit``            3      13.8           21.7              +560.0          +71.2
+``sums_saturated``     14     14.2           73.5              +70.0           +43.2
+``saturated_count_q``  96     25.1           57.0              +98.7           +18.6
+read                   40     35.5           103.6             +79.2           +56.1
+=====================  =====  =============  ================  ==============  =============
 
-Every net meets hold (worst +20.0 ps on a leaf of the clock). The proof still passes. The netlist
-written from the rewired database, with each spare flop named as the register it stands for and
-the scan outputs left out of both netlists, was compared with release 1.2's resynthesized netlist
-register by register, with ``scan_en`` held low. eqcheck gave EQUIVALENT (exit 0) with the
-certificate of strict mode accepted. The same run with the ``low_hit`` cut left out
-(``SIZING_CASE1`` set to such a copy) gave NOT-EQUIVALENT (exit 1).
+The worst setup of case 1 is the flag's set term (+70.0 ps from the accumulator compares to the
+flag, nets of at most 25 um). The longest new nets are the select's two buffered nets (101.1 and
+103.6 um, +79.2 ps and +123.9 ps), the flag's clear term after its buffer (73.5 um, +232.7 ps) and
+the flag's output to the event gate (60.5 and 70.8 um on each side of its buffer, +98.7 ps). A
+count flop's output runs about 51 to 57 um because it also reaches its read term and its place
+in the chain. The worst hold is +18.6 ps on a leaf of the clock that the new flops join. The
+worst net of case 2 is the canceller clear (``net4089``, 13.5 um, +15.0 ps at SS).
 
-The first run of this sizing, on the plain mix alone, found case 1 at -3,045.6 ps (its carry
-spread over islands 25 um apart) and case 2 short of a third OAI22 within reach. On the islands
-above, the same two cases first gave -2,546.5 ps for case 1, since nearest-free mapping still
-spread the counter over eighteen islands, and +8.1 ps for case 2's read back at the data pin. The
-counter's byte per bank, the look-ahead, the reads at the hold terms and the select's buffers
-are what changed in the cases since, and they took case 1's counter from -2,546.5 to -210.9 ps.
+The proof passes. The netlist written from the rewired database, with each spare flop named as
+the register it stands for and the scan outputs left out of both netlists, was compared with
+release 1.2's resynthesized netlist register by register, with ``scan_en`` held low. eqcheck
+gave EQUIVALENT (exit 0) with the certificate of strict mode accepted. The same run with the
+``low_hit`` cut left out (``SIZING_CASE1`` set to such a copy) gave NOT-EQUIVALENT (exit 1) at
+the data of ``low_hit``.
+
+The mix took three rounds of this sizing. The first, on the plain mix alone, found case 1 at
+-3,045.6 ps with its counter's carry spread over islands 25 um apart, and case 2 short of a third
+OAI22 within reach (20.5 um) and at -41.5 ps on its read back. So the table islands took one more
+AOI22, OAI22 and XOR2 each, and 7_0 and 7_1 a bank of 36 cells. On those islands case 2 fitted
+and case 1 reached -359.0 ps: the read select's hold-term inverters ran out near the table and
+its two buffered nets were 128 um long, the counter's seven ripple stages of NAND2xp5 and
+NOR2xp33 missed by 210.9 ps, and the flag's set term ran 97 um and missed by 207.2 ps. The third
+round gave the table islands two more INVx1, a NOR2 and a BUFx2, and made the banks' NAND2 and
+NOR2 of drive x1, two more of each, for a look-ahead by nibble. Case 1 as the second round left
+it then gave -265.5 ps on the flag, -8.1 ps on the read and +0.8 ps on the counter. The
+look-ahead, the select in three gates, and the flag's flop at its compares with buffers on its
+two long nets took it to +70.0 ps.
