@@ -237,3 +237,47 @@ Scan
 Power
   49.4 mW on the sustained workload at TT and a static drop of 0.62%, as for release 1.0 (both
   estimates, for the SRAM's sake).
+
+Release 1.3
+-----------
+
+Release 1.3 is release 1.2 with islands of spare cells in its free row space, and replaces the
+macro in place. It keeps the cell name ``anianiau_cfo``, the ports, pins, outline, power grid and
+feed points, clocks, modes, port budgets, scan chains and ID (0x43464F02), and its function is
+release 1.2's. Its LEF is release 1.2's byte for byte. What changes for a baseband:
+
+Views
+  Take the Liberty models and SDC files of ``views/anianiau_cfo_spare/``, and the GDS, netlist and
+  SPEF of ``make views DESIGN=anianiau_cfo_spare``. The netlist holds 663 more cells, all named
+  ``spare_``, with their inputs tied low and their outputs open (the specification, section
+  "Spare cells (release 1.3)").
+
+Firmware, clocks and scan
+  Nothing changes. No spare flop is on a clock tree or a chain, so the tester's patterns and the
+  chain lengths of release 1.2 hold.
+
+Using a spare in a metal-only change
+  A metal-only change keeps every base layer and rewires spares from M1 up. Take the nearest free
+  spare of each kind from the list that ``make check-spares`` writes
+  (``build/anianiau_cfo_spare/checks/spares.txt``). Move each input that the change uses off the
+  island's tie net onto its new net, and leave the other inputs tied, so that the tie cell keeps
+  holding them. A spare flop needs three more connections, made as ECO 1 made them for its new
+  flops:
+
+  * its ``CLK`` goes to the nearest leaf net of its clock that no clock gate drives (an ungated
+    leaf), with at most two new loads on one leaf, so that the leaf's arrival and the skew at the
+    port registers stay within their budgets;
+  * it joins the nearest chain on that clock just before the nearest chain flop on the same leaf:
+    its ``SI`` takes that flop's scan input, that flop's ``SI`` takes the spare's ``QN``, and its
+    ``SE`` goes on that flop's scan-enable net. The chain grows by one and inverts once more, as
+    every ``SDFHx1`` stage does, and the tester's patterns follow the new chain list;
+  * its ``D`` comes from the change's logic, and its ``QN`` (the flop has no ``Q``) feeds it,
+    with an inverter spare where the polarity needs one.
+
+  Hold on the new paths must be met without new cells, from the island's ``BUFx2`` spares used as
+  delays or a longer route. The change then gets a sign-off configuration of its own whose
+  ``[frozen]`` table keeps ``base_layers`` against release 1.3's database.
+
+Power
+  The spares only leak, so the power and static drop of release 1.2 stand (both estimates, for
+  the SRAM's sake). The release run of release 1.3 gives its own figures in the README.

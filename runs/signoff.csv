@@ -44,3 +44,18 @@ anianiau_cfo_l2,setup_slack_ns,0.021519
 anianiau_cfo_l2,synth_cells,67612
 anianiau_cfo_l2,timed_endpoints,69202
 anianiau_cfo_l2,wire_length_um,507305
+anianiau_cfo_spare,bench_estimate_latency_cycles,12352
+anianiau_cfo_spare,bench_loop_turnaround_cycles,23
+anianiau_cfo_spare,cell_area_um2,10382.8
+anianiau_cfo_spare,core_area_um2,37892.1
+anianiau_cfo_spare,die_area_um2,39628.9
+anianiau_cfo_spare,excepted_endpoints,28
+anianiau_cfo_spare,exceptions,11
+anianiau_cfo_spare,hold_slack_ns,0.010023
+anianiau_cfo_spare,max_delays_ns,21.129
+anianiau_cfo_spare,period_ns,0.893
+anianiau_cfo_spare,power_mw,49.4118
+anianiau_cfo_spare,setup_slack_ns,0.027396
+anianiau_cfo_spare,synth_cells,57127
+anianiau_cfo_spare,timed_endpoints,66658
+anianiau_cfo_spare,wire_length_um,376411
