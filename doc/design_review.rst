@@ -320,8 +320,8 @@ DESIGN=anianiau_cfo_spare`` (``runs/spare_cells.rst``).
      - covered by
    * - DR-20
      - The scan check collects every scan flop of the netlist and stops at one that is on no
-       chain. The spare flops are SDFHx1 cells on no chain, so ``make check-scan`` stops with 84
-       flops off the chains and ``make signoff`` fails.
+       chain. The spare flops (100 in release 1.3) are SDFHx1 cells on no chain, so ``make
+       check-scan`` stops on them and ``make signoff`` fails.
      - high
      - A spare is known by its structure: a ``spare_`` cell whose every input is on its island's
        tie net and whose output has no load. The spare map lists them, and the scan check leaves
@@ -353,7 +353,8 @@ DESIGN=anianiau_cfo_spare`` (``runs/spare_cells.rst``).
        spares within two pitches, as long as each mapped net meets setup at SS with release 1.2's
        guard and hold at FF, estimated from its length.
      - the sizing tables of both cases in the specification, section "Spare cells (release
-       1.3)"
+       1.3)", and ``make spare-sizing``; the islands over the table were enlarged twice before
+       case 1 fit (``runs/spare_cells.rst``)
    * - DR-24
      - Case 1 as first written ORed the count into the response data but left out the address
        decode ``low_hit`` and the ID bits. Mapped that way, a read of 0x034 still answers SLVERR,
