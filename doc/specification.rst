@@ -731,6 +731,11 @@ data, scan input and scan enable tied low, so it is on no clock tree and no chai
 that takes a spare flop connects its clock to the nearest ungated leaf of its clock and stitches
 it into the chain just before the nearest flop on that leaf, as ECO 1 did for its new flops.
 
+The islands keep every standard cell within 18 um of a spare of each kind, channels included,
+measured in a straight line from cell centre to spare centre (the reach; a grid of 24 um leaves
+17 um from its points). ``make check-spares`` holds the placed islands to it, whatever the drive
+of a kind's cells.
+
 Sizing
 ~~~~~~
 

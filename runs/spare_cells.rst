@@ -15,32 +15,37 @@ applicable).
 Mix and sizing
 --------------
 
-The mix was sized by mapping the plan's two cases onto the placed islands, each gate to the
+The mix was sized by mapping the specification's two sizing cases onto the placed islands, each gate to the
 nearest free spare of its kind, and timing each mapped net on parasitics estimated from its
 placement (``make spare-sizing DESIGN=anianiau_cfo_spare``). The specification's section "Spare
 cells (release 1.3)" gives the mixes and both sizing tables, and ``spare_sizing_tables.rst`` every
 gate, spare and net. It took three rounds, each judged on the sizing run of that stage:
 
-=====  ==========================================  ===========================================
-round  islands                                     result
-=====  ==========================================  ===========================================
-1      42 islands of the plan's mix, 546 cells     case 1: -3,045.6 ps at SS, 176 of 199 nets
-                                                   under the guard, 5 gates beyond 50 um, the
-                                                   16-bit carry spread over 18 islands. Case 2:
-                                                   a third OAI22 at 20.5 um against the reach of
-                                                   18 um, read-back at -41.5 ps
-2      the 15 grid islands over the table one      case 2 fits (read-back moved to the hold
-       more AOI22, OAI22 and XOR2; the two nearest  term). Case 1: -359.0 ps on the read select,
-       the status counters an 8-bit register bank   whose hold-term inverters ran out near the
-       (8 SDFHx1, 8 XOR2, 8 NAND2, 8 NOR2, 4 INV);  table, -210.9 ps on the counter's carry
-       663 cells                                    through NOR2xp33 and NAND2xp5, -207.2 ps on
-                                                   the flag's 97 um set term
-3      the table islands also two INVx1, a NOR2     both fit: case 1 153 cells (17 flops, 136
-       and a BUFx2; the banks' NAND2 and NOR2 of    gates), worst +70.0 ps setup and +18.6 ps
-       drive x1 with two of each more for a         hold; case 2 13 cells, worst +15.0 ps and
-       carry look-ahead by nibble; 731 cells        +40.6 ps. Case 1 proved equal to release
-                                                   1.2's resynthesized netlist
-=====  ==========================================  ===========================================
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 50
+
+   * - round
+     - islands
+     - result
+   * - 1
+     - 42 islands of the first mix, 546 cells
+     - case 1: -3,045.6 ps at SS, 176 of 199 nets under the guard, 5 gates beyond 50 um, the
+       16-bit carry spread over 18 islands. Case 2: a third OAI22 at 20.5 um against the reach of
+       18 um, read-back at -41.5 ps
+   * - 2
+     - the 15 grid islands over the table one more AOI22, OAI22 and XOR2; the two nearest the
+       status counters an 8-bit register bank (8 SDFHx1, 8 XOR2, 8 NAND2, 8 NOR2, 4 INV); 663
+       cells
+     - case 2 fits (read-back moved to the hold term). Case 1: -359.0 ps on the read select, whose
+       hold-term inverters ran out near the table, -210.9 ps on the counter's carry through
+       NOR2xp33 and NAND2xp5, -207.2 ps on the flag's 97 um set term
+   * - 3
+     - the table islands also two INVx1, a NOR2 and a BUFx2; the banks' NAND2 and NOR2 of drive
+       x1, with two of each more for a carry look-ahead by nibble; 731 cells
+     - both fit: case 1 153 cells (17 flops, 136 gates), worst +70.0 ps setup and +18.6 ps hold;
+       case 2 13 cells, worst +15.0 ps and +40.6 ps. Case 1 proved equal to release 1.2's
+       resynthesized netlist
 
 Each round also changed the cases where their own design was the cause: case 2's read-back went to
 the hold term in round 2, and case 1's counter took a look-ahead by nibble, its read select three
@@ -55,7 +60,7 @@ The first plan put a 10 x 6 grid over the whole core. Its rows fell 26.4 um apar
 of them on the SRAM row and its keep-outs, and cells between the points were up to 18.6 um from a
 spare of some kind. The grid is now fitted to the open part of the core south of the SRAM row: 10
 x 3 points at 23.95 x 24.03 um, 30 islands, and 3 islands in each of the four channels, 28 um
-apart from the channel's south end (DR-22). That is 42 islands, fewer than the plan's estimate of
+apart from the channel's south end (DR-22). That is 42 islands, fewer than the first estimate of
 about 70, because the SRAMs and their keep-outs take the north half of the core.
 
 The first placement took the nearest single free run of sites, or two adjacent ones, whatever the
@@ -138,25 +143,26 @@ Before and after
 Release 1.2's figures are those of its release run (``release_1_2.rst``); release 1.3's those of
 the ``--record`` run on the final stage.
 
-======================================  =============  =============
-figure                                  release 1.2    release 1.3
-======================================  =============  =============
-setup slack, SS, functional             +27.54 ps      +27.40 ps
-hold slack, FF                          +10.02 ps      +10.02 ps
-scan shift, setup SS / hold FF          +198.9 / +10.0 +198.9 / +10.0
-``clk_core`` mean arrival, SS           292.4 ps       292.4 ps
-skew, both clocks                       40.4 ps        40.4 ps
-port registers from the mean            20.1 ps        20.1 ps
-static IR drop (estimate)               0.62%          0.62%
-power, workload, TT (estimate)          49.41 mW       49.41 mW
-global route overflow                   0              0
-cell area                               10,301 um2     10,383 um2
-wire length                             375,977 um     376,411 um
-======================================  =============  =============
+======================================  ===============  ===============
+figure                                  release 1.2      release 1.3
+======================================  ===============  ===============
+setup slack, SS, functional             +27.54 ps        +27.40 ps
+hold slack, FF                          +10.02 ps        +10.02 ps
+scan shift, setup SS / hold FF          +198.9 / +10.0   +198.9 / +10.0
+``clk_core`` mean arrival, SS           292.4 ps         292.4 ps
+skew, both clocks                       40.4 ps          40.4 ps
+port registers from the mean            20.1 ps          20.1 ps
+static IR drop (estimate)               0.62%            0.62%
+power, workload, TT (estimate)          49.41 mW         49.41 mW
+global route overflow                   0                0
+cell area                               10,301 um2       10,383 um2
+wire length                             375,977 um       376,411 um
+======================================  ===============  ===============
 
 The worst setup path is the same (``u_table.word_select_q[5]`` to ``u_table.user_ok_q[5]``), 0.14 ps
-slower. The islands 7_1 and 8_1 stand in the table near it, so the likeliest cause is the
-coupling of their tie wires to its nets, which was not traced net by net. The spares hold no
+slower. The loss was not traced net by net. The tie wires of the islands, some of them laid among
+the table's nets, are the only wiring that changed, besides 62 nets of logic that the router laid
+again beside them. The spares hold no
 clock pin of the tree and switch nothing, so the clocks, hold, power and drop are unchanged; the
 cell area grows by the spares' 82 um2 and the wire by the tie wire. The eco stage's own check read
 +27.28 ps at SS and +10.07 ps at FF on the final stage, against +27.42 and +10.07 ps on release
@@ -165,24 +171,26 @@ cell area grows by the spares' 82 um2 and the wire by the tie wire. The eco stag
 Own checks seen failing
 -----------------------
 
-==========================================  ===============================================
-planted fault                               what the check printed
-==========================================  ===============================================
-a spare input moved off its tie net         ``spare FAIL: spare_3_1_nand0 (...) is not a
-(``make check-spares SPARE_FAULT=input``)   spare: input A on u_datapath...``
-a spare output given a load                 ``spare FAIL: spare_3_1_inv0 (...) is not a
-(``SPARE_FAULT=output``)                    spare: output Y drives 1 loads``
-a spare flop put on a chain (a copy of      ``spare FAIL: spare_3_1_sdfh0 (...) is not a
-the chain list, ``SCAN_CHAINS=``)           spare: flop on a scan chain``
-the reach, on the first stage's islands     ``NAND2xp5_ASAP7_75t_L: 45 cells over the reach of
-                                            18.0 um, farthest ... at 19.08 um``
-a functional flop dropped from its chain    ``scan_bench: 1 scan flops on no chain
-(``SCAN_CHAINS=`` a planted copy)           (u_sram_a1_s2.read_data[58]$_DFFE_PP_)``
-a spare flop missing from the spare list    ``tie-held clock pins, spare flops of the map
-(``SPARE_LIST=`` a planted copy)            84 83 FAIL``
-case 1 without its ``low_hit`` cut          eqcheck NOT-EQUIVALENT at ``u_table.low_hit``
-(``SIZING_CASE1=`` a planted copy)
-==========================================  ===============================================
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - planted fault
+     - what the check printed
+   * - a spare input moved off its tie net (``make check-spares SPARE_FAULT=input``)
+     - ``spare FAIL: spare_3_1_nand0 (...) is not a spare: input A on u_datapath...``
+   * - a spare output given a load (``SPARE_FAULT=output``)
+     - ``spare FAIL: spare_3_1_inv0 (...) is not a spare: output Y drives 1 loads``
+   * - a spare flop put on a chain (a copy of the chain list, ``SCAN_CHAINS=``)
+     - ``spare FAIL: spare_3_1_sdfh0 (...) is not a spare: flop on a scan chain``
+   * - the reach, on the first stage's islands
+     - ``NAND2xp5_ASAP7_75t_L: 45 cells over the reach of 18.0 um, farthest ... at 19.08 um``
+   * - a functional flop dropped from its chain (``SCAN_CHAINS=`` a planted copy)
+     - ``scan_bench: 1 scan flops on no chain (u_sram_a1_s2.read_data[58]$_DFFE_PP_)``
+   * - a spare flop missing from the spare list (``SPARE_LIST=`` a planted copy)
+     - ``tie-held clock pins, spare flops of the map 84 83 FAIL``
+   * - case 1 without its ``low_hit`` cut (``SIZING_CASE1=`` a planted copy)
+     - eqcheck NOT-EQUIVALENT at ``u_table.low_hit``
 
 The fault runs of the map, scan and clock checks ran on the first version of the islands (84 spare
 flops), which differs from the final one only in the count of cells.
@@ -190,15 +198,19 @@ flops), which differs from the final one only in the count of cells.
 DRC
 ---
 
-Besides the default draw of the ``--record`` run, draws with seeds 1 and 2 (``signoff run
-signoff/anianiau_cfo_spare.toml --only drc --seed N -j 3``, 1,772 s each, two at a time) passed
-with no marker outside the stock rules. ``scripts/drc_windows.py --cells spare_`` counts the
-windows::
+Besides the default draw of the ``--record`` run, draws with seeds 1 to 4 (``signoff run
+signoff/anianiau_cfo_spare.toml --only drc --seed N -j 3``, 1,464 to 1,772 s each, two at a time)
+passed with no marker outside the stock rules. ``scripts/drc_windows.py --cells spare_`` counts
+the windows of 10 um that they covered::
 
-    drc windows: 158 of 425 covered (37.2%), 267 never checked
-    drc windows: 58 hold cells named spare_*, 44 of them checked
+    drc windows: 184 of 425 covered (43.3%), 241 never checked
+    drc windows: 73 of the 241 never checked hold logic cells, 182 of the 184 checked
+    drc windows: 58 hold cells named spare_*, 48 of them checked; not checked: (1, 1) (1, 6)
+      (2, 15) (6, 3) (8, 4) (9, 12) (15, 1) (15, 12) (21, 12) (23, 4)
 
-Seeds 3 and 4 are in ``release_1_3.rst``.
+So 10 of the 58 windows that hold spare cells were not checked. All three windows of the register
+banks were. By island, 36 of the 42 have at least one window checked, and six have none: 0_0,
+0_2, 2_1, ch1_1, ch2_1 and ch3_1.
 
 Run times
 ---------

@@ -50,6 +50,11 @@ def table(header, body):
     return lines + [rule, ""]
 
 
+def code(name):
+    """A netlist name as inline literal text, since a trailing underscore would make a link."""
+    return "``%s``" % name
+
+
 def slack(text):
     return None if text == "none" else float(text)
 
@@ -73,7 +78,7 @@ def case_tables(folder, case, reach):
     lines += table(["kind", "gates", "beyond %s um" % reach, "farthest (um)"],
                    [[kind, counts[kind], beyond[kind], "%.1f" % farthest[kind]] for kind in used])
     lines += table(["gate", "kind", "spare", "distance (um)"],
-                   [[gate, kind, spare, distance + ("" if within == "yes" else " (beyond)")]
+                   [[code(gate), kind, code(spare), distance + ("" if within == "yes" else " (beyond)")]
                     for gate, kind, spare, x, y, distance, within in mapping])
     misses = []
     worst = {"setup": None, "hold": None}
@@ -88,12 +93,12 @@ def case_tables(folder, case, reach):
                 misses.append(net)
             if worst[check] is None or value < worst[check][1]:
                 worst[check] = (net, value, float(length))
-        body.append([net, pins, length, setup_slack, hold_slack])
+        body.append([code(net), pins, length, setup_slack, hold_slack])
     lines += table(["net", "pins", "length (um)", "setup SS (ps)", "hold FF (ps)"], body)
     before = {row[0]: row[1] for row in rows(folder / ("%s.before.SS.tsv" % case))}
     before_hold = {row[0]: row[1] for row in rows(folder / ("%s.before.FF.tsv" % case))}
     lines += table(["cut pin", "setup SS before (ps)", "hold FF before (ps)"],
-                   [[pin, before[pin], before_hold[pin]] for pin in before])
+                   [[code(pin), before[pin], before_hold[pin]] for pin in before])
     total = sum(counts.values())
     summary = "%s: %d gates (%s), %d beyond %s um; %d nets, %d under a guard; worst setup %s (%.1f um) %.1f ps, worst hold %s (%.1f um) %.1f ps" % (
         case, total, ", ".join("%s %d" % (kind, counts[kind]) for kind in used), sum(beyond.values()), reach,
@@ -127,7 +132,8 @@ def tables(arguments):
         summaries.append(summary)
         flops = folder / ("%s.flops.tsv" % case)
         if flops.exists():
-            lines += table(["flop", "placed before, in the chain", "leaf"], rows(flops))
+            lines += table(["flop", "placed before, in the chain", "leaf"],
+                           [[code(name) for name in row] for row in rows(flops)])
     summaries.append(verdict(Path(arguments.compare)))
     lines += ["%s" % line for line in summaries] + [""]
     Path(arguments.output).write_text("\n".join(lines))
