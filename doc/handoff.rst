@@ -371,6 +371,55 @@ hold slack, release run                 +27.54 ps     +10.02 ps
 
 The clock figures for the baseband are in the integration notes, section Release 1.2.
 
+Views of release 1.3
+--------------------
+
+Release 1.3 is release 1.2 with islands of spare cells, and keeps the cell name ``anianiau_cfo``.
+``make views DESIGN=anianiau_cfo_spare`` builds its views in ``build/anianiau_cfo_spare/views``
+from its eco stage, with the same checks and arrival step, and ``make update-views
+DESIGN=anianiau_cfo_spare`` copies its LEF, both Liberty models and both SDC files to
+``views/anianiau_cfo_spare/``, where five ``rebuilt`` entries of its sign-off configuration hold
+them. What changes for the baseband:
+
+* No function changes. The ID still reads 0x43464F02, and every register, port and chain is
+  release 1.2's.
+* The netlist holds 731 more cells, all named ``spare_``: 689 spares with every input on their
+  island's tie net and no load on their output, and 42 ``TIELOx1`` cells that hold them (the
+  specification, section "Spare cells (release 1.3)"). Tools that count flops or check for
+  unclocked registers see the 100 spare ``SDFHx1`` cells, whose clock pins are tied low.
+* The LEF is release 1.2's byte for byte (and so release 1.0's). The Liberty models, the SDC files,
+  the netlist, the SPEF and the GDS change: the SDC files name their own reference registers, and
+  the models carry timing within a fraction of a picosecond of release 1.2's.
+
+Release 1.3 is commit ``e03283f``. In a fresh clone of it with an empty build folder, ``make
+signoff DESIGN=anianiau_cfo_spare`` rebuilt releases 1.0 and 1.2 on the way and built:
+
+==========================================  ===========  ================================================================
+file                                        bytes        SHA-256
+==========================================  ===========  ================================================================
+``anianiau_cfo.synth.v`` (release 1.2's)    12,802,802   ``c4bb72aad8181e28f7123f43fd00285826426f8aed849845fc00547c7025e0ce``
+``anianiau_cfo.def`` (eco)                  105,639,823  ``55212625863eb3a0d8a6fd4ed09434995bf69304464ba3f7dd0f9e32efbca30f``
+``anianiau_cfo.gds``                        119,882,888  ``c47546c8666f233d74507cc6540a8e8b5e3fcd88d530c08aec56ed3f0b147d08``
+``anianiau_cfo.v`` (views)                  13,670,417   ``d049e1458ef3a0108b7f11b624a478020d0553d5efe3b6beeef754da203522e3``
+==========================================  ===========  ================================================================
+
+The working build of the same flow gave the same files byte for byte. In the same clone
+releases 1.0, 1.1 and 1.2 came out as released: synthesized netlists, eco DEFs and GDS
+(``7b375c23...``, ``ebe83d86...``, ``8e64c09b...``; ``d2580c4a...``, ``30261664...``,
+``31a902bf...``; ``c4bb72aa...``, ``30b9f952...``, ``05d96913...``), and ``make views`` of each gave
+its committed LEF, Liberty and SDC files byte for byte. The checks of release 1.3's views passed
+as those of release 1.2 did, with 67,747 instances read back, 901 drivers without parasitics and
+none of them loaded (689 of them the spares' open outputs).
+
+======================================  ============  ============
+figure                                  SS            FF
+======================================  ============  ============
+setup slack, writing session            +27.28 ps     +261.74 ps
+hold slack, writing session             +22.01 ps     +7.45 ps
+setup slack, read back on the netlist   +27.40 ps     +261.75 ps
+hold slack, read back on the netlist    +22.08 ps     +7.47 ps
+======================================  ============  ============
+
 Rebuilding
 ----------
 

@@ -64,6 +64,14 @@ release 1.2 run         eco             +27.5     0         +10.0      1        
 release 1.0 at 1.2      eco             +39.4     0         +10.0      0             0         21,491
 l2 at 1.2               eco             +21.5     0         +10.0      0             0         23,089
 eco1, DRC draws 1 to 8  eco             not read  not read  not read   not read      0         not read
+spare, first plan       eco             +27.3     0         +10.0      0             0         21,599
+spare, second round     eco             +27.3     0         +10.0      0             0         21,614
+spare, whole --record   eco             +27.4     0         +10.0      0             0         21,619
+release 1.3 run         eco             +27.4     0         +10.0      0             0         21,619
+release 1.0 at 1.3      eco             +39.4     0         +10.0      0             0         21,491
+l2 at 1.3               eco             +21.5     0         +10.0      0             0         23,089
+release 1.2 at 1.3      eco             +27.5     0         +10.0      1             0         21,537
+spare, DRC draws 1-4    eco             not read  not read  not read   not read      0         not read
 ======================  ==============  ========  ========  =========  ============  ========  ==========
 
 The two sign-off rows are the whole sign-off runs on the same routed database; the
@@ -129,9 +137,22 @@ released, so they take their releases' sign-off figures; their overflow is their
 DRC row is eight further draws on the ECO's database, with the markers outside the stock rules as
 DRC (``eco1.rst``).
 
+The ``spare`` rows are release 1.3, spare islands on release 1.2's database (``spare_cells.rst``),
+each a whole sign-off run with sign-off's DRC markers in its 85 windows and sign-off's cell area
+plus the SRAMs; their overflow is the spare stage's incremental global route, and the eco stage
+after it changed nothing. The first plan's run (42 islands of 13 cells, 546 in all) passed every
+check but ``record``, for want of a recorded row. The second round's (663 cells) and the final
+islands' (731 cells) ran with ``--record`` and passed. The ``release 1.3 run`` row is the ``--release`` run on a
+fresh clone of commit e03283f after its ``make signoff DESIGN=anianiau_cfo_spare``
+(``release_1_3.rst``). The three rows after it are releases 1.0, 1.1 and 1.2 rebuilt in the same
+clone, whose netlists, eco DEFs, GDS and views came out byte for byte as released, so they take
+their releases' sign-off figures; their overflow is their rebuild's. The DRC row is four
+further draws on the final islands.
+
 Records: ``derivative_first_pass.rst``, ``lane_order.rst``, ``first_placement.rst``, ``own_checks.rst``, ``routed_one_lane.rst``,
 ``register_clones.rst``, ``signoff_whole.rst``, ``clean_signoff.rst``, ``power_sources.rst``,
 ``hold_cells.rst``, ``flow_correlation.rst``, ``eco_stage.rst``, ``closure_signoff.rst``,
 ``drc_draws.rst``, ``workload_cycles.rst``, ``cancellation_gain.rst``, ``release_1_0.rst``,
 ``ir_drop.rst``, ``vt_counts.rst``, ``pair_order.rst``, ``release_1_1.rst``,
-``route_overflow.rst``, ``eco1.rst``, ``release_1_2.rst``.
+``route_overflow.rst``, ``eco1.rst``, ``release_1_2.rst``, ``spare_cells.rst``,
+``release_1_3.rst``.

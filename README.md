@@ -9,7 +9,8 @@ hard macro with one tone lane, closed at 1.12 GHz (893 ps) at the SS corner. The
 four copies. A two-lane derivative, `anianiau_cfo_l2`, halves the passes for a baseband that needs
 more deadline margin. Release 1.0 is the one-lane macro, and release 1.1 adds the derivative and
 holds release 1.0 exactly as it was. Release 1.2 is release 1.0 after ECO 1, which adds a count
-of the PPDUs whose sums saturated (see below).
+of the PPDUs whose sums saturated, and release 1.3 is release 1.2 with islands of spare cells for
+later metal-only changes (see below).
 
 ![routed layout](runs/layout.png)
 
@@ -240,7 +241,9 @@ Open in release 1.2:
 
 * The copy is larger than the function needs. Synthesis rebuilds the table's read trees of bits 0
   to 15 as a whole, so the cuts lie at their first terms, and the ECO copies 1,084 gates and
-  removes 971 (`runs/eco1.rst`). The read path's setup slack fell from +81.3 to +29.9 ps, and the
+  removes 971 (`runs/eco1.rst`). Made by rectification instead, from the spare cells of release
+  1.3, ECO 1 would have needed 153 cells, 17 flops and 136 gates (the specification's sizing
+  case 1, section "Spare cells (release 1.3)"). The read path's setup slack fell from +81.3 to +29.9 ps, and the
   design's worst from +39.4 to +27.5 ps.
 * The same SRAM caveat as release 1.0: the power (37.2 of 49.4 mW in the SRAMs) and the IR drop
   (0.62%) are estimates.
@@ -278,6 +281,89 @@ sets no figure for the cells that the ECO adds, removes or resizes. The configur
 a rebuild to that result as a bar and say nothing of a plan. The close-up of the
 new cells is `runs/eco1_cells.png`.
 
+## Release 1.3: spare cells
+
+Release 1.3 is commit e03283f. It is release 1.2 with 42 islands of spare cells in its free row
+space, so that the next change of function can be made in metal alone, and it replaces the macro
+in place. It keeps the cell name, ports, pins, outline, clocks, modes, scan chains, function and
+ID (0x43464F02) of release 1.2, and its LEF is release 1.2's byte for byte. A scripted stage on
+release 1.2's final database (`flow/spare.tcl`) places the islands with every start cell fixed,
+ties every spare input low through its island's tie cell, leaves every output open, routes the tie
+nets and refills the rows. It builds with `DESIGN=anianiau_cfo_spare` in `build/anianiau_cfo_spare`
+and signs off with `signoff/anianiau_cfo_spare.toml`, which holds release 1.0's locked limits, a
+`[frozen]` table on release 1.2's eco DEF that keeps ports, pins, pin order, outline, placement,
+clock tree and logic with `spare_*` as the only exception, and goals from the stage's plan. The
+islands are 30 on a grid of about 24 um south of the SRAM row and three in each SRAM channel. The
+15 over the table hold more cells, and two beside its status counters a register bank, because
+the two changes mapped onto them to size the mix did not fit the plain mix there
+(`runs/spare_cells.rst`, and the specification's section "Spare cells (release 1.3)").
+
+In a fresh clone of e03283f with an empty build folder, `make signoff DESIGN=anianiau_cfo_spare`
+rebuilt releases 1.0 and 1.2 on the way, then the spare stage, its views, the whole sign-off and
+the own checks, all passing, in 36 minutes, and `signoff run signoff/anianiau_cfo_spare.toml
+--release` on that build gave `SIGNOFF PASS` with nothing open (`runs/release_1_3.rst`). In the same
+clone releases 1.0, 1.1 and 1.2 rebuilt byte for byte: synthesized netlists, eco DEFs, GDS and
+committed views (`doc/handoff.rst`, section Views of release 1.3). The commits after e03283f add
+the records and documents of release 1.3, quote the sizing tables' netlist names as literals and
+state the reach in the specification; none changes what the build makes.
+
+Closed in release 1.3:
+
+* The release run: `SIGNOFF PASS`, nothing in `signoff/pending` or `tb/pending`. Its `frozen`
+  check passes with `spare_*` as the only exception, and its goals, set from the stage's plan
+  before the runs that held them, pass: no start cell moved, removed or resized, 731 cells added
+  against a plan of 731.
+* The spare map meets the reach: every standard cell, channels included, is within 18 um of a
+  spare of each kind (17.59 um at worst, AOI22). Every spare input is tied, no output is
+  connected, and no spare flop is on the clock tree or a chain.
+* Both sizing cases are mapped and fit: case 1 (ECO 1 made by rectification, 153 cells, within two
+  pitches) at +70.0 ps setup and +18.6 ps hold, proved equal to release 1.2's netlist register by
+  register, and case 2 (the planned `CTRL[1]` change, 13 cells, within the reach) at +15.0 ps and
+  +40.6 ps, both on parasitics estimated from placement.
+* DR-20 to DR-24 each have their test or run (`doc/design_review.rst`): the scan check leaves out
+  and counts the 100 spare flops and still shifts the same 16 chains and 15,742 flops, the clock
+  check counts 100 tie-held clock pins, exactly the map's spare flops, and each fails on its planted
+  fault.
+* Releases 1.0, 1.1 and 1.2 rebuild byte for byte (`runs/release_1_3.rst`).
+
+Open in release 1.3:
+
+* Case 2 has no proof, since no RTL of it exists. Both cases' timing is estimated from placement,
+  and their wiring was not routed.
+* The same SRAM caveat as release 1.0: power and IR drop are estimates.
+* Sign-off's DRC covers part of the die. The default draw and four more passed on release 1.3 with no
+  marker outside the stock rules and covered 184 of the 425 windows. Of the 58 windows that hold
+  spare cells 48 were checked, and six islands had none of their windows checked
+  (`runs/spare_cells.rst`).
+* One control mutant of the lane survives in sign-off's draw, as in releases 1.0 and 1.2 (19 of
+  20).
+* Not run on release 1.3: the register-clone and hold-cell reports, equivalence in shift mode and
+  netlist simulation with timing.
+
+| target | specification | measured | from |
+| --- | --- | --- | --- |
+| clk_core period, SS, 5% OCV | 893 ps | setup slack +27.4 ps | release 1.3 run |
+| hold, FF and SS | 0 ps | +10.0 ps at FF | release 1.3 run |
+| scan shift mode, 100 MHz | met | setup +198.9 ps, hold +10.0 ps | release 1.3 run |
+| clock insertion delay | at most 350 ps | 292.4 ps mean at SS; 338.5 ps latest, with 5% derate | release 1.3 run; `make check-clocks` |
+| clock skew, both clocks | at most 80 ps | 40.4 ps | release 1.3 run |
+| port registers from the mean | within 30 ps | 20.1 ps | release 1.3 run |
+| outline | 3:2, 54% start | 243.81 x 162.54 um (39,629 um2), as release 1.0 | release 1.3 run `goals` and `frozen` |
+| static IR drop, SRAMs at 1.5 mW | 2% a rail | 0.62% | release 1.3 run (estimate) |
+| loop turnaround | at most 32 cycles | 23 | release 1.3 run (RTL); `make netlist-workload` |
+| deadline | at most 13,440 cycles | 12,352 (12,404 with random `est_ready`) | release 1.3 run (RTL); `make netlist-workload` |
+| spare reach, each kind | at most 18 um | 17.59 um at worst | `make check-spares` |
+| start cells moved, removed, resized | 0 | 0, 0, 0 | release 1.3 run `frozen` |
+| cells added | at most 731, the islands' planned count | 731 | release 1.3 run `frozen` |
+| power, workload, typical corner | none | 49.4 mW (37.2 in the SRAMs) | release 1.3 run (estimate) |
+| DRC, LVS, routing | clean | 0 in 85 windows, pass, 0 violations | release 1.3 run |
+| mutants, coverage | sign-off's default bars | 30/30 and 19/20 caught, lines and branches 100% | release 1.3 run |
+
+Every figure of this table comes from the release build of commit e03283f, or from the working
+build of the same flow, which is byte for byte the same through the eco stage. The spare reach
+comes from `make check-spares` in the release build's own checks. The layout picture with the islands marked is `runs/layout_spare.png` (`make
+spare-picture`).
+
 ## Documents
 
 * `doc/specification.rst`: the specification, with the floorplan and clocking.
@@ -305,13 +391,16 @@ lock,design,bench,mutants,coverage`, the flow through global placement, the chec
 IR feed points against the floorplan, the equivalence check of the placed netlist against the RTL,
 the early sign-off run on the placed design, and the floorplan and scan check. Last it makes ECO
 1's patched copies and runs `signoff run signoff/anianiau_cfo_eco1.toml --only lock,design,bench`
-on them.
+on them, and `signoff run signoff/anianiau_cfo_spare.toml --only lock,design` for release 1.3.
 
 Every target builds release 1.0 by default; `DESIGN=anianiau_cfo_l2` on the make command line
 builds and checks the derivative instead, in `build/anianiau_cfo_l2` (for example
 `make signoff DESIGN=anianiau_cfo_l2`), and `DESIGN=anianiau_cfo_eco1` ECO 1 in
 `build/anianiau_cfo_eco1`, whose `make eco` builds release 1.0's database first where it is
-missing. `make clock-gate` routes and extracts a copy of the
+missing, and `DESIGN=anianiau_cfo_spare` release 1.3 in `build/anianiau_cfo_spare`, whose `make
+eco` builds release 1.2's database first (and release 1.0's before it). Release 1.3 adds `make
+spare` (the spare stage), `make check-spares` (the spare map, also in its `own-checks`), `make
+spare-sizing` (both sizing cases, with case 1's proof) and `make spare-picture`. `make clock-gate` routes and extracts a copy of the
 clock-tree stage and holds its latest arrival to 345 ps.
 
 `make signoff` builds every stage from a clean checkout to the eco stage and its GDS, then the
