@@ -64,6 +64,10 @@ release 1.2 run         eco             +27.5     0         +10.0      1        
 release 1.0 at 1.2      eco             +39.4     0         +10.0      0             0         21,491
 l2 at 1.2               eco             +21.5     0         +10.0      0             0         23,089
 eco1, DRC draws 1 to 8  eco             not read  not read  not read   not read      0         not read
+spare stage, 10 x 6     eco check       +27.4     not read  +10.1      0             0         not read
+sizing, round 1         estimate        -3045.6   not read  +27.8      not run       not run   not read
+sizing, round 2         estimate        -359.0    not read  +20.0      not run       not run   not read
+sizing, round 3         estimate        +70.0     not read  +18.6      not run       not run   not read
 spare, first plan       eco             +27.3     0         +10.0      0             0         21,599
 spare, second round     eco             +27.3     0         +10.0      0             0         21,614
 spare, whole --record   eco             +27.4     0         +10.0      0             0         21,619
@@ -136,6 +140,13 @@ rebuilt in the same clone, whose netlists, eco DEFs, GDS and views came out byte
 released, so they take their releases' sign-off figures; their overflow is their rebuild's. The
 DRC row is eight further draws on the ECO's database, with the markers outside the stock rules as
 DRC (``eco1.rst``).
+
+The ``spare stage, 10 x 6`` row is the first spare stage, with its grid over the whole core and
+islands in one free run of sites, read by the eco stage's own check (setup at SS, hold at FF) with
+the router's count as DRC; its islands left cells 20.2 um from a spare, and its views failed on
+the tie cells' names (``spare_cells.rst``). The ``sizing`` rows are the three rounds of ``make
+spare-sizing``: WNS and hold are sizing case 1's worst mapped net, on parasitics estimated from
+placement, judged at +2 ps and +6 ps.
 
 The ``spare`` rows are release 1.3, spare islands on release 1.2's database (``spare_cells.rst``),
 each a whole sign-off run with sign-off's DRC markers in its 85 windows and sign-off's cell area

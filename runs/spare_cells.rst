@@ -47,6 +47,36 @@ gate, spare and net. It took three rounds, each judged on the sizing run of that
        case 2 13 cells, worst +15.0 ps and +40.6 ps. Case 1 proved equal to release 1.2's
        resynthesized netlist
 
+The final mix, per island (NAND2 and NOR2 of drive xp5 and xp33, x1 on the bank islands):
+
+==========  =====  =====  =====
+cell        plain  table  bank
+==========  =====  =====  =====
+SDFHx1      2      2      10
+NAND2       2      2      12
+NOR2        2      3      13
+INVx1       2      4      8
+AOI22xp5    1      2      2
+OAI22xp5    1      2      2
+XOR2xp5     1      2      10
+BUFx2       1      2      2
+TIELOx1     1      1      1
+cells       13     20     60
+islands     27     13     2
+==========  =====  =====  =====
+
+Both cases in the final round, from ``make spare-sizing`` on DEF ``55212625...``:
+
+======  =========================================  ===========  ==========  ============
+case    cells by kind                              farthest     worst       worst hold
+                                                   spare        setup, SS   FF
+======  =========================================  ===========  ==========  ============
+1       sdfh 17, nand 29, nor 33, inv 34, aoi 3,   35.5 um of   +70.0 ps    +18.6 ps
+        oai 17, xor 16, buf 4 (153)                50 allowed
+2       sdfh 1, nand 1, nor 2, inv 5, oai 4 (13)   12.3 um of   +15.0 ps    +40.6 ps
+                                                   18 allowed
+======  =========================================  ===========  ==========  ============
+
 Each round also changed the cases where their own design was the cause: case 2's read-back went to
 the hold term in round 2, and case 1's counter took a look-ahead by nibble, its read select three
 gates instead of five and its flag a place beside the accumulator compares with a ``BUFx2`` on
