@@ -135,6 +135,14 @@ and SDC files equal byte for byte to the committed views of all three, and relea
 netlist equal to its release's (``0d7db444...``). Release 1.3's own views equal its committed
 ones (``rebuilt`` passes), and its LEF is release 1.2's byte for byte.
 
+CI
+--
+
+``.ci/run`` in a fresh clone of commit c7d532e, which adds the release's records to the release
+commit, passed with an empty ``HOME`` in 12.8 minutes. After releases 1.0, 1.1 and ECO 1's
+patched bench it ran ``signoff run signoff/anianiau_cfo_spare.toml --only lock,design``, which
+passed (``lock`` 2 of 2, ``design`` 14 of 14).
+
 Not run
 -------
 
