@@ -146,6 +146,7 @@ passed (``lock`` 2 of 2, ``design`` 14 of 14).
 Not run
 -------
 
-Further DRC draws on release 1.3 besides the four of ``spare_cells.rst``; the register-clone and
-hold-cell reports, equivalence in shift mode and netlist simulation with timing; the clock gate
-before routing (release 1.3 keeps release 1.0's tree).
+Further DRC draws on release 1.3 besides those of ``spare_cells.rst``; equivalence in shift mode
+and netlist simulation with timing; the clock gate before routing (release 1.3 keeps release
+1.0's tree). The register-clone and hold-cell reports ran on the working build after the release
+(``spare_cells.rst``).

@@ -198,6 +198,19 @@ cell area grows by the spares' 82 um2 and the wire by the tie wire. The eco stag
 +27.28 ps at SS and +10.07 ps at FF on the final stage, against +27.42 and +10.07 ps on release
 1.2.
 
+Clone and hold-cell reports
+---------------------------
+
+``make clone-report`` and ``make hold-cells`` (with ``HOLD_SIGNOFF=`` empty, so without power)
+ran on the eco stages of releases 1.2 and 1.3 in the working build. The 34 cloned and broadcast
+registers of the clone report keep their copies, sinks, leaves and SRAM loads, and their worst
+slack moves by at most 0.1 ps at SS and 0.3 ps at FF. The hold cells are the same 5,056 (602 on
+scan paths, 1,600 on SRAM inputs, 2,595 register to register, 259 at ports). The hold-cell
+report first stopped on release 1.3 (``invalid command name "NULL"``), because it took the tie
+cell behind a spare flop's scan input for a flop and asked for its clock leaf. It now counts such
+scan inputs apart (``scan inputs held by a tie cell, on no chain: 100``; 0 on release 1.2). With
+the power of the ``--record`` run, the hold cells take 0.047 mW of the 49.41 mW.
+
 Own checks seen failing
 -----------------------
 
@@ -257,5 +270,5 @@ Not run
   and not simulated. Both cases' timing rests on parasitics estimated from placement, and their
   wiring was not routed.
 * DRC covers part of the die (above).
-* The register-clone and hold-cell reports, equivalence in shift mode and netlist simulation with
-  timing were not run on release 1.3, as on release 1.2.
+* Equivalence in shift mode and netlist simulation with timing were not run on release 1.3, as on
+  release 1.2.

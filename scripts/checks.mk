@@ -180,7 +180,7 @@ hold-cells: $(ROUTED) scripts/hold_cells.tcl
 	mkdir -p $(CHECKS)
 	HOLD_DATABASE=$(ROUTED) HOLD_SIGNOFF=$(HOLD_SIGNOFF) HOLD_LIST=$(CHECKS)/hold_cells.tsv \
 	  $(LAYOUT) scripts/hold_cells.tcl > $(CHECKS)/hold_cells.log 2>&1; status=$$?; \
-	  grep -E "^(database|design|class|hold|scan links|Error)" $(CHECKS)/hold_cells.log; \
+	  grep -E "^(database|design|class|hold|scan|Error)" $(CHECKS)/hold_cells.log; \
 	  test $$status -eq 0 && grep -q "^scan links" $(CHECKS)/hold_cells.log || { echo "hold-cells: FAIL, see $(CHECKS)/hold_cells.log"; exit 1; }
 
 # Fanout and slack of the cloned and broadcast registers on the eco stage:

@@ -271,6 +271,7 @@ set links(crossing) 0
 set link_holds(shared) 0
 set link_holds(crossing) 0
 set link_of [dict create]
+set tied_scan_inputs 0
 foreach inst [$block getInsts] {
   if {![string match SDF* [[$inst getMaster] getName]]} continue
   set net [[$inst findITerm SI] getNet]
@@ -279,6 +280,11 @@ foreach inst [$block getInsts] {
   }
   set source [net_source $net]
   if {[is_bterm $source]} continue
+  # A spare flop of release 1.3 is on no chain: its scan input is tied low.
+  if {[[[$source getInst] getMaster] getType] eq "CORE_TIELOW"} {
+    incr tied_scan_inputs
+    continue
+  }
   set kind [expr {[leaf_of [$source getInst]] eq [leaf_of $inst] ? "shared" : "crossing"}]
   incr links($kind)
   dict set link_of [$inst getName] $kind
@@ -294,3 +300,4 @@ foreach inst $hold_cells {
 }
 puts [format "scan links on one leaf:    %6d, with %6d hold cells" $links(shared) $link_holds(shared)]
 puts [format "scan links across leaves: %6d, with %6d hold cells" $links(crossing) $link_holds(crossing)]
+puts "scan inputs held by a tie cell, on no chain: $tied_scan_inputs"

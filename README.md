@@ -337,8 +337,9 @@ Open in release 1.3:
   (`runs/spare_cells.rst`).
 * One control mutant of the lane survives in sign-off's draw, as in releases 1.0 and 1.2 (19 of
   20).
-* Not run on release 1.3: the register-clone and hold-cell reports, equivalence in shift mode and
-  netlist simulation with timing.
+* Not run on release 1.3: equivalence in shift mode and netlist simulation with timing. The
+  register-clone and hold-cell reports ran after the release and match release 1.2's
+  (`runs/spare_cells.rst`).
 
 | target | specification | measured | from |
 | --- | --- | --- | --- |
