@@ -304,8 +304,9 @@ the own checks, all passing, in 36 minutes, and `signoff run signoff/anianiau_cf
 --release` on that build gave `SIGNOFF PASS` with nothing open (`runs/release_1_3.rst`). In the same
 clone releases 1.0, 1.1 and 1.2 rebuilt byte for byte: synthesized netlists, eco DEFs, GDS and
 committed views (`doc/handoff.rst`, section Views of release 1.3). The commits after e03283f add
-the records and documents of release 1.3, quote the sizing tables' netlist names as literals and
-state the reach in the specification; none changes what the build makes.
+the records and documents of release 1.3, quote the sizing tables' netlist names as literals,
+state the reach in the specification and let the hold-cell report count scan inputs held by a tie
+cell; none changes what `make signoff` builds or checks.
 
 Closed in release 1.3:
 
