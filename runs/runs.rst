@@ -75,7 +75,7 @@ release 1.3 run         eco             +27.4     0         +10.0      0        
 release 1.0 at 1.3      eco             +39.4     0         +10.0      0             0         21,491
 l2 at 1.3               eco             +21.5     0         +10.0      0             0         23,089
 release 1.2 at 1.3      eco             +27.5     0         +10.0      1             0         21,537
-spare, DRC draws 1-4    eco             not read  not read  not read   not read      0         not read
+spare, DRC draws 1-8    eco             not read  not read  not read   not read      0         not read
 ======================  ==============  ========  ========  =========  ============  ========  ==========
 
 The two sign-off rows are the whole sign-off runs on the same routed database; the
@@ -157,7 +157,7 @@ islands' (731 cells) ran with ``--record`` and passed. The ``release 1.3 run`` r
 fresh clone of commit e03283f after its ``make signoff DESIGN=anianiau_cfo_spare``
 (``release_1_3.rst``). The three rows after it are releases 1.0, 1.1 and 1.2 rebuilt in the same
 clone, whose netlists, eco DEFs, GDS and views came out byte for byte as released, so they take
-their releases' sign-off figures; their overflow is their rebuild's. The DRC row is four
+their releases' sign-off figures; their overflow is their rebuild's. The DRC row is eight
 further draws on the final islands.
 
 Records: ``derivative_first_pass.rst``, ``lane_order.rst``, ``first_placement.rst``, ``own_checks.rst``, ``routed_one_lane.rst``,

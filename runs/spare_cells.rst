@@ -241,19 +241,19 @@ flops), which differs from the final one only in the count of cells.
 DRC
 ---
 
-Besides the default draw of the ``--record`` run, draws with seeds 1 to 4 (``signoff run
-signoff/anianiau_cfo_spare.toml --only drc --seed N -j 3``, 1,464 to 1,772 s each, two at a time)
-passed with no marker outside the stock rules. ``scripts/drc_windows.py --cells spare_`` counts
-the windows of 10 um that they covered::
+Besides the default draw of the ``--record`` run, draws with seeds 1 to 8 (``signoff run
+signoff/anianiau_cfo_spare.toml --only drc --seed N -j 3``, 1,464 to 1,772 s each, two or four at
+a time) passed with no marker outside the stock rules. ``scripts/drc_windows.py --cells spare_``
+counts the windows of 10 um that they covered::
 
-    drc windows: 184 of 425 covered (43.3%), 241 never checked
-    drc windows: 73 of the 241 never checked hold logic cells, 182 of the 184 checked
-    drc windows: 58 hold cells named spare_*, 48 of them checked; not checked: (1, 1) (1, 6)
-      (2, 15) (6, 3) (8, 4) (9, 12) (15, 1) (15, 12) (21, 12) (23, 4)
+    drc windows: 211 of 425 covered (49.6%), 214 never checked
+    drc windows: 47 of the 214 never checked hold logic cells, 208 of the 211 checked
+    drc windows: 58 hold cells named spare_*, 52 of them checked; not checked: (1, 1) (1, 6)
+      (2, 15) (6, 3) (15, 1) (23, 4)
 
-So 10 of the 58 windows that hold spare cells were not checked. All three windows of the register
-banks were. By island, 36 of the 42 have at least one window checked, and six have none: 0_0,
-0_2, 2_1, ch1_1, ch2_1 and ch3_1.
+So 6 of the 58 windows that hold spare cells were not checked. All three windows of the register
+banks were. By island, 39 of the 42 have at least one window checked, and three have none: 0_0,
+0_2 and 2_1, plain islands at the west end. Seeds 5 to 8 added 27 windows, 4 of them with spares.
 
 Run times
 ---------
@@ -261,6 +261,12 @@ Run times
 On this machine (15 cores, layout at 8 threads): the spare stage about 15 s, the eco stage after
 it about 50 s, the whole sign-off 23.5 minutes (with two DRC draws beside it) and a sizing run
 about 35 s. The release build's times are in ``release_1_3.rst``.
+
+One more whole sign-off run on the final islands was started by mistake, by ``make -n signoff``,
+whose recipe calls make and so runs the sign-off command for real. Its ``faults`` check failed
+(``antenna_order_reversed``: no bench item went from pass to fail), because the fault's build,
+``make eco-sources``, inherited the dry run and applied no patch. Every other check passed. It
+decided nothing and is not in the runs table.
 
 Not run
 -------

@@ -332,10 +332,10 @@ Open in release 1.3:
 * Case 2 has no proof, since no RTL of it exists. Both cases' timing is estimated from placement,
   and their wiring was not routed.
 * The same SRAM caveat as release 1.0: power and IR drop are estimates.
-* Sign-off's DRC covers part of the die. The default draw and four more passed on release 1.3 with no
-  marker outside the stock rules and covered 184 of the 425 windows. Of the 58 windows that hold
-  spare cells 48 were checked, and six islands had none of their windows checked
-  (`runs/spare_cells.rst`).
+* Sign-off's DRC covers part of the die. The default draw and eight more passed on release 1.3
+  with no marker outside the stock rules and covered 211 of the 425 windows. Of the 58 windows
+  that hold spare cells 52 were checked, and three plain islands at the west end (0_0, 0_2, 2_1)
+  had none of their windows checked (`runs/spare_cells.rst`).
 * One control mutant of the lane survives in sign-off's draw, as in releases 1.0 and 1.2 (19 of
   20).
 * Not run on release 1.3: equivalence in shift mode and netlist simulation with timing. The
