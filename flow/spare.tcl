@@ -163,7 +163,8 @@ foreach point [lrange $points 0 [expr {$grid_points - 1}]] {
   lassign $point name x y
   lappend by_distance [list $name [expr {hypot($x - $counter_x, $y - $counter_y)}]]
 }
-set banks [lmap entry [lrange [lsort -real -index 1 $by_distance] 0 [expr {$spare_banks - 1}]] {lindex $entry 0}]
+set nearest [lrange [lsort -real -index 1 $by_distance] 0 [expr {$spare_banks - 1}]]
+set banks [lmap entry $nearest {lindex $entry 0}]
 set mixes {}
 set table_islands 0
 foreach point $points {
@@ -182,9 +183,7 @@ set planned 0
 dict for {name cells} $mixes {
   incr planned [llength $cells]
 }
-set bank_places [lmap entry [lrange [lsort -real -index 1 $by_distance] 0 [expr {$spare_banks - 1}]] {
-  format "%s %.1f um" [lindex $entry 0] [microns [lindex $entry 1]]
-}]
+set bank_places [lmap entry $nearest {format "%s %.1f um" [lindex $entry 0] [microns [lindex $entry 1]]}]
 puts [format "spare table: %d grid islands over the table take its extra cells; register banks on %s from the status counters at (%.1f, %.1f) um" \
         $table_islands [join $bank_places {, }] [microns $counter_x] [microns $counter_y]]
 puts "spare plan: $planned cells with ties"
@@ -252,9 +251,8 @@ foreach inst [$block getInsts] {
 # piece and the site-aligned left edge whose centre is nearest
 proc nearest_run {x y width {rows_only ""}} {
   set best ""
-  foreach row [$::block getRows] {
+  foreach row [expr {$rows_only eq "" ? [$::block getRows] : $rows_only}] {
     set box [$row getBBox]
-    if {$rows_only ne "" && $row ni $rows_only} continue
     set row_y [expr {([$box yMin] + [$box yMax]) / 2}]
     if {abs($row_y - $y) > $::search} continue
     foreach run [free_runs $row] {
@@ -338,8 +336,11 @@ foreach point $points {
     expr {[[lindex $a 1] getWidth] - [[lindex $b 1] getWidth]}
   }}} $island]
   set single [nearest_run $x $y [width_of $island]]
-  set split [nearest_split $x $y $island]
-  if {$single ne "" && [lindex $single 2] <= $compact} {
+  set split ""
+  if {$single eq "" || [lindex $single 2] > $compact} {
+    set split [nearest_split $x $y $island]
+  }
+  if {$split eq "" && $single ne "" && [lindex $single 2] <= $compact} {
     lassign $single row left
     set cells [place_cells $prefix $row $left $island]
     set form row
