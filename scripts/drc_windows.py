@@ -61,38 +61,35 @@ def macro_boxes(def_path, master, width, height):
     return boxes
 
 
-def cell_counts(def_path, pitch_x, pitch_y, master):
+def placed_cells(def_path):
+    """Name, master and origin (um) of every placed cell of a DEF."""
     units = None
-    logic = {}
-    filler = {}
-    placed = re.compile(r"^\s*- \S+ (\S+) \+ (?:SOURCE \S+ \+ )?(?:FIXED|PLACED) \( (-?\d+) (-?\d+) \)")
+    placed = re.compile(r"^\s*- (\S+) (\S+) \+ (?:SOURCE \S+ \+ )?(?:FIXED|PLACED) \( (-?\d+) (-?\d+) \)")
     with open(def_path) as handle:
         for line in handle:
             if line.startswith("UNITS DISTANCE MICRONS"):
                 units = int(line.split()[3])
             match = placed.match(line)
-            if not match or match.group(1) == master:
-                continue
-            x, y = int(match.group(2)) / units, int(match.group(3)) / units
-            cell = (int(x // pitch_x), int(y // pitch_y))
-            counts = filler if match.group(1).startswith(("FILLER", "TAPCELL")) else logic
-            counts[cell] = counts.get(cell, 0) + 1
+            if match:
+                yield match.group(1), match.group(2), int(match.group(3)) / units, int(match.group(4)) / units
+
+
+def cell_counts(def_path, pitch_x, pitch_y, master):
+    logic = {}
+    filler = {}
+    for name, cell_master, x, y in placed_cells(def_path):
+        if cell_master == master:
+            continue
+        cell = (int(x // pitch_x), int(y // pitch_y))
+        counts = filler if cell_master.startswith(("FILLER", "TAPCELL")) else logic
+        counts[cell] = counts.get(cell, 0) + 1
     return logic, filler
 
 
 def named_cells(def_path, pitch_x, pitch_y, prefix):
     """Windows that hold the origin of a cell whose name begins with prefix."""
-    units = None
-    windows = set()
-    placed = re.compile(r"^\s*- (\S+) \S+ \+ (?:SOURCE \S+ \+ )?(?:FIXED|PLACED) \( (-?\d+) (-?\d+) \)")
-    with open(def_path) as handle:
-        for line in handle:
-            if line.startswith("UNITS DISTANCE MICRONS"):
-                units = int(line.split()[3])
-            match = placed.match(line)
-            if match and match.group(1).startswith(prefix):
-                x, y = int(match.group(2)) / units, int(match.group(3)) / units
-                windows.add((int(x // pitch_x), int(y // pitch_y)))
+    windows = {(int(x // pitch_x), int(y // pitch_y))
+               for name, master, x, y in placed_cells(def_path) if name.startswith(prefix)}
     if not windows:
         sys.exit(f"drc windows: FAIL, no placed cell named {prefix}* in {def_path}")
     return windows
