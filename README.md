@@ -305,8 +305,9 @@ the own checks, all passing, in 36 minutes, and `signoff run signoff/anianiau_cf
 clone releases 1.0, 1.1 and 1.2 rebuilt byte for byte: synthesized netlists, eco DEFs, GDS and
 committed views (`doc/handoff.rst`, section Views of release 1.3). The commits after e03283f add
 the records and documents of release 1.3, quote the sizing tables' netlist names as literals,
-state the reach in the specification and let the hold-cell report count scan inputs held by a tie
-cell; none changes what `make signoff` builds or checks.
+state the reach in the specification, let the hold-cell report count scan inputs held by a tie
+cell and spare the spare stage some repeated searches. None changes what `make signoff` builds
+or checks: the spare stage after that last change wrote the same DEF, GDS and island list.
 
 Closed in release 1.3:
 
