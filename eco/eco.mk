@@ -6,16 +6,24 @@
 
 ECO_PATCHES := $(wildcard $(addprefix eco/,rtl.patch model.patch bench.patch))
 
-ifeq ($(DESIGN),anianiau_cfo_eco1)
+# ECO 2 applies its own patches of eco/eco2 after ECO 1's.
+ECO2_PATCHES := $(wildcard $(addprefix eco/eco2/,rtl.patch model.patch bench.patch))
+ifeq ($(DESIGN),anianiau_cfo_eco2)
+SOURCE_PATCHES := $(ECO_PATCHES) $(ECO2_PATCHES)
+else
+SOURCE_PATCHES := $(ECO_PATCHES)
+endif
+
+ifneq ($(filter $(DESIGN),anianiau_cfo_eco1 anianiau_cfo_eco2),)
 SOURCE_DIR := $(OUT)/src
 
 $(SOURCE_DIR)/inputs.sha256: FORCE
-	@$(call stamp,$@,$(sort $(wildcard rtl/*.sv model/*.py tb/*.sv tb/models/*.sv)) $(ECO_PATCHES))
+	@$(call stamp,$@,$(sort $(wildcard rtl/*.sv model/*.py tb/*.sv tb/models/*.sv)) $(SOURCE_PATCHES))
 
 $(SOURCE_COPY): $(SOURCE_DIR)/inputs.sha256
 	rm -rf $(SOURCE_DIR)/rtl $(SOURCE_DIR)/model $(SOURCE_DIR)/tb $@
 	cp -r rtl model tb $(SOURCE_DIR)/
-	for patch in $(ECO_PATCHES); do \
+	for patch in $(SOURCE_PATCHES); do \
 	  patch -p1 --no-backup-if-mismatch --batch -d $(SOURCE_DIR) < $$patch || exit 1; \
 	done
 	touch $@
