@@ -649,10 +649,10 @@ stage on release 1.0's routed eco-stage database, which ``make`` builds first wh
 
 1. The patched RTL is synthesized with release 1.0's script and settings. That netlist is the
    ECO's reference (``files.synth`` of its sign-off configuration).
-2. eqcheck compares release 1.0's netlist with it register by register, the new registers entered
-   as stubs so that every register pairs by name. The registers whose next state differs are the
-   ones to change: ``response_data[15:0]`` and ``low_hit`` of the table, whatever their names, and
-   the 17 new flops.
+2. The equivalence checker compares release 1.0's netlist with it register by register, the new
+   registers entered as stubs so that every register pairs by name. The registers whose next
+   state differs are the ones to change: ``response_data[15:0]`` and ``low_hit`` of the table,
+   whatever their names, and the 17 new flops.
 3. ``flow/eco_patch.py`` walks each such register's fan-in cone in the new netlist back from its
    data pin and stops at nets that the routed database computes alike. Candidates come from a
    simulation of both netlists on the same random state, and each cut is proved by an SMT solver
@@ -806,17 +806,17 @@ gates), against the 1,084 gates that ECO 1 copied.
 Both cases fit. The results of the run are these (nets under a guard count setup at SS and hold
 at FF):
 
-=============================  =============  ============
-figure                         case 1         case 2
-=============================  =============  ============
-farthest spare (um)            35.5 (OAI22)   12.3 (OAI22)
-gates beyond the reach         0 of 50 um     0 of 18 um
-nets, under a guard            199, 0         27, 0
-longest new net (um)           103.6          77.1
-worst setup at SS (ps)         +70.0          +15.0
-worst hold at FF (ps)          +18.6          +40.6
-proof                          EQUIVALENT     not compared
-=============================  =============  ============
+=============================  =================  ============
+figure                         case 1             case 2
+=============================  =================  ============
+farthest spare (um)            35.5 (OAI22)       12.3 (OAI22)
+gates beyond the reach         0 of 50 um         0 of 18 um
+nets, under a guard            199, 0             27, 0
+longest new net (um)           103.6              77.1
+worst setup at SS (ps)         +70.0              +15.0
+worst hold at FF (ps)          +18.6              +40.6
+comparison                     proved equivalent  not compared
+=============================  =================  ============
 
 Case 1 by part:
 
@@ -839,10 +839,11 @@ worst net of case 2 is the canceller clear (``net4089``, 13.5 um, +15.0 ps at SS
 
 The proof passes. The netlist written from the rewired database, with each spare flop named as
 the register it stands for and the scan outputs left out of both netlists, was compared with
-release 1.2's resynthesized netlist register by register, with ``scan_en`` held low. eqcheck
-gave EQUIVALENT (exit 0) with the certificate of strict mode accepted. The same run with the
-``low_hit`` cut left out (``SIZING_CASE1`` set to such a copy) gave NOT-EQUIVALENT (exit 1) at
-the data of ``low_hit``.
+release 1.2's resynthesized netlist register by register, with ``scan_en`` held low. The
+equivalence checker proved the two equivalent, and the certificate of its proof was checked. The
+same run with the ``low_hit`` cut left out (``SIZING_CASE1`` set to such a copy) found them not
+equivalent at the data of ``low_hit``. The checker's own verdicts of both runs are kept in
+``tools/verdicts.rst``.
 
 The mix took three rounds of this sizing. The first, on the plain mix alone, found case 1 at
 -3,045.6 ps with its counter's carry spread over islands 25 um apart, and case 2 short of a third

@@ -64,7 +64,7 @@ $(BUILD)/route/$(TOP).def: $(PATCH)/inputs.sha256
 	python3 flow/eco_patch.py stubs --start $(START_NETLIST) --new $(NEW_NETLIST) --output $(COMPARE)/in/start.v
 	cp $(NEW_NETLIST) $(COMPARE)/in/new.v
 	tclsh tools/eco_compare_job.tcl $(COMPARE)/job.yaml $(TOP) $(EQ_LIBS)
-	cd $(COMPARE) && $(ECO_COMPARE) --config job.yaml > eqcheck.out 2>&1; test $$? -le 2 || { tail -5 $(COMPARE)/eqcheck.out; exit 1; }
+	cd $(COMPARE) && $(ECO_COMPARE) > compare.log 2>&1; $(COMPARE_FINISHED) || { tail -5 $(COMPARE)/compare.log; exit 1; }
 	FLOW_DIR=$(START_BUILD) NETLIST=$(PATCH)/start.v $(LAYOUT) scripts/write_netlist.tcl > $(PATCH)/start_netlist.log 2>&1 || { tail -5 $(PATCH)/start_netlist.log; exit 1; }
 	python3 flow/eco_patch.py cones --prover "$(ECO_PROVER)" --start $(PATCH)/start.v --new $(NEW_NETLIST) --points $(COMPARE)/report.json \
 	  --output $(PATCH)/patch.json --report $(PATCH)/patch.rpt --edits $(PATCH)/edits.txt $(EQ_LIBS)

@@ -12,9 +12,10 @@ time).
 Changed registers and cut points
 --------------------------------
 
-eqcheck compared release 1.0's synthesized netlist (the 17 new registers entered as stubs with a
-constant input, so that every register pairs by name) with the patched RTL's, register by
-register. It listed 34 points that differ, each with a counterexample, and left none undecided:
+The equivalence checker compared release 1.0's synthesized netlist (the 17 new registers entered
+as stubs with a constant input, so that every register pairs by name) with the patched RTL's,
+register by register. It listed 34 points that differ, each with a counterexample, and left none
+undecided:
 
 * the data of ``u_table.response_data[0]`` to ``[15]``, whose read now includes word 13 and the
   new ID;

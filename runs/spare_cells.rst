@@ -233,7 +233,7 @@ Own checks seen failing
    * - a spare flop missing from the spare list (``SPARE_LIST=`` a planted copy)
      - ``tie-held clock pins, spare flops of the map 84 83 FAIL``
    * - case 1 without its ``low_hit`` cut (``SIZING_CASE1=`` a planted copy)
-     - eqcheck NOT-EQUIVALENT at ``u_table.low_hit``
+     - not equivalent at ``u_table.low_hit`` (the checker's verdict is in ``tools/verdicts.rst``)
 
 The fault runs of the map, scan and clock checks ran on the first version of the islands (84 spare
 flops), which differs from the final one only in the count of cells.

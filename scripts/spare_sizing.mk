@@ -39,6 +39,7 @@ spare-sizing:
 	python3 scripts/spare_sizing.py netlist --registers $(SIZING)/case1.v.registers $(SIZING)/case1.v $(SIZING_COMPARE)/in/case1.v
 	python3 scripts/spare_sizing.py netlist $(SIZING_RELEASE_12)/synth/$(TOP).synth.v $(SIZING_COMPARE)/in/release_1_2.v
 	tclsh tools/sizing_compare_job.tcl $(SIZING_COMPARE)/job.yaml $(TOP) $(EQ_LIBS)
-	cd $(SIZING_COMPARE) && $(ECO_COMPARE) --config job.yaml > eqcheck.out 2>&1; echo $$? > $(SIZING_COMPARE)/status
-	python3 scripts/spare_sizing.py tables --folder $(SIZING) --compare $(SIZING_COMPARE) --output $(SIZING)/tables.rst
+	cd $(SIZING_COMPARE) && $(ECO_COMPARE) > compare.log 2>&1; echo $$? > $(SIZING_COMPARE)/status
+	python3 scripts/spare_sizing.py tables --folder $(SIZING) --compare $(SIZING_COMPARE) \
+	  --proved "$(COMPARE_PROVED)" --differs "$(COMPARE_DIFFERS)" --output $(SIZING)/tables.rst
 endif

@@ -107,16 +107,20 @@ def case_tables(folder, case, reach):
     return lines, summary
 
 
-def verdict(compare):
+def verdict(compare, proved, differs):
+    """The comparison's exit status and its verdict in words, found by the texts of the verdict lines."""
+    if not proved or not differs:
+        sys.exit("spare_sizing: no text given for a verdict line")
     status_file = compare / "status"
-    output = compare / "eqcheck.out"
+    output = compare / "compare.log"
     if not status_file.exists() or not output.exists():
         return "comparison: not run"
     status = int(status_file.read_text().strip())
-    lines = [line for line in output.read_text().splitlines() if "Verdict" in line]
-    if not lines:
+    outcomes = ((proved, "proved equivalent"), (differs, "not equivalent"))
+    words = [word for line in output.read_text().splitlines() for text, word in outcomes if text in line]
+    if not words:
         return "comparison: exit %d with no verdict line" % status
-    return "comparison: exit %d, %s" % (status, lines[-1].split("] ")[-1])
+    return "comparison: exit %d, %s" % (status, words[-1])
 
 
 def tables(arguments):
@@ -134,11 +138,12 @@ def tables(arguments):
         if flops.exists():
             lines += table(["flop", "placed before, in the chain", "leaf"],
                            [[code(name) for name in row] for row in rows(flops)])
-    summaries.append(verdict(Path(arguments.compare)))
+    comparison = verdict(Path(arguments.compare), arguments.proved, arguments.differs)
+    summaries.append(comparison)
     lines += ["%s" % line for line in summaries] + [""]
     Path(arguments.output).write_text("\n".join(lines))
     print("\n".join(summaries))
-    if not verdict(Path(arguments.compare)).startswith("comparison: exit 0"):
+    if comparison != "comparison: exit 0, proved equivalent":
         sys.exit(1)
 
 
@@ -153,6 +158,8 @@ def main():
     command = commands.add_parser("tables")
     command.add_argument("--folder", required=True)
     command.add_argument("--compare", required=True)
+    command.add_argument("--proved", required=True, help="text of the verdict line on a proof")
+    command.add_argument("--differs", required=True, help="text of the verdict line on a difference")
     command.add_argument("--output", required=True)
     command.set_defaults(run=tables)
     arguments = parser.parse_args()
