@@ -91,7 +91,8 @@ Addresses are byte offsets. RW registers read back what was written, RO register
 and answer SLVERR, and an address with no register answers SLVERR on both read and write (reads
 return zero). Every register resets to zero with ``rst_core_n`` unless the table says otherwise.
 The table gives release 1.0 and the two-lane derivative of release 1.1. Release 1.2 changes the ID
-and adds one register at 0x034 (see Release 1.2 below).
+and adds one register at 0x034 (see Release 1.2 below), and release 1.4 changes the ID again and
+adds a bit to ``CTRL`` (see Release 1.4 below).
 
 ============  =================  ====  =========================================================
 offset        name               type  fields
@@ -182,6 +183,19 @@ Access during a core reset
   the core is in reset the readies are low. The first access after the core leaves reset is served
   normally.
 
+``CTRL`` write and a swap (release 1.4)
+  A swap takes ``CANCEL_OFF`` as it stands in the swap's cycle. A ``CTRL`` write whose execute
+  cycle ends before the swap's cycle is taken by that swap. One executed in the swap's cycle, or
+  later, acts from the next swap on (the swap after pass 2, or the next PPDU's). The execute cycle
+  and the cycle in which the bit changes follow from the ``clk_cfg`` edge that hands the write to
+  the core, by the landing rule of the specification's section "ECO 2: cancellation off (release
+  1.4)", which also gives the outcome cycle by cycle.
+
+Tone-map write and ``CTRL`` write (release 1.4)
+  They never reach the core in the same cycle, because the slave hands it one access at a time,
+  in the order given above. Whichever comes later decides ``MAP_VALID``. ``CANCEL_OFF`` changes
+  only with a ``CTRL`` write, so a tone-map write after it leaves the bit set.
+
 Access in the first cycle after a reset
   After ``rst_cfg_n`` the readies rise once the slave's synchronized reset has ended; the first
   access is then served. After ``rst_core_n`` the readies rise within two ``clk_cfg`` cycles of the
@@ -249,3 +263,24 @@ write       SLVERR                      SLVERR, nothing changes
 
 Any access while the core is in reset answers SLVERR in both releases. The addresses 0x038 and
 0x03C still have no register.
+
+Release 1.4
+-----------
+
+Release 1.4 is release 1.3 (release 1.2 with spare cells) after ECO 2. Its ports, pins, clocks and
+timing are those of release 1.2, and so is every register except these two:
+
+============  =================  ====  =========================================================
+offset        name               type  fields
+============  =================  ====  =========================================================
+0x000         ID                 RO    [31:0] 0x43464F03
+0x008         CTRL               RW    [0] MAP_VALID, as in release 1.0; [1] CANCEL_OFF: the
+                                       swaps clear the canceller set instead of loading it;
+                                       cleared by core reset only
+============  =================  ====  =========================================================
+
+A write with ``WSTRB[0]`` set stores both bits, and one with ``WSTRB[0]`` clear stores neither and
+is answered OKAY. A read returns both bits. With ``CANCEL_OFF`` set before a PPDU's pass 1 ends,
+passes 2 and 3 cancel nothing and the port sends pass 1's estimates, bit for bit. The bit changes
+no cycle count, no status field and no other register. The specification's section "ECO 2:
+cancellation off (release 1.4)" gives what each swap does with it and when a write takes effect.

@@ -856,3 +856,91 @@ NOR2 of drive x1, two more of each, for a look-ahead by nibble. Case 1 as the se
 it then gave -265.5 ps on the flag, -8.1 ps on the read and +0.8 ps on the counter. The
 look-ahead, the select in three gates, and the flag's flop at its compares with buffers on its
 two long nets took it to +70.0 ps.
+
+ECO 2: cancellation off (release 1.4)
+-------------------------------------
+
+Release 1.4 adds one control bit, ``CANCEL_OFF`` (``CTRL[1]``), that turns the edge cancellation
+off. It is release 1.3 with this change made in metal from release 1.3's spare cells, so the
+cell ``anianiau_cfo``, its ports, pins, outline, clocks and modes stay as they are. The ID
+becomes 0x43464F03. The RTL, model and testbench changes are patches in ``eco/eco2``, which
+``make ... DESIGN=anianiau_cfo_eco2`` applies after ECO 1's to copies under
+``build/anianiau_cfo_eco2/src``.
+
+When to use it
+~~~~~~~~~~~~~~
+
+Passes 2 and 3 correct each RU's edge tones with the neighbours' CFOs from the pass before. That
+helps only when the RU table matches what was sent and the neighbours' first estimates are sound.
+A baseband that suspects either (a table that does not match the trigger frame, say, or a
+neighbour with a bad pass 1 estimate because its user was weak or absent) sets ``CANCEL_OFF`` and
+gets pass 1's estimates, with no new PPDU format and no change of table. The integration notes
+give what that costs in estimate quality.
+
+Function
+~~~~~~~~
+
+The canceller CFO set is cleared at the start of pass 1 and loaded from the working estimates at
+each swap, the ends of passes 1 and 2. With ``CANCEL_OFF`` set, a swap clears the set instead of
+loading it (``canceller_clear`` in ``cfo_estimates`` gains the term ``seq_swap && cancel_off``),
+so the pass after it cancels nothing and repeats the sums of pass 1. With the bit set before a
+PPDU's pass 1 ends, passes 2 and 3 give pass 1's estimates bit for bit, and those are the ones
+sent. Each swap looks at the bit on its own:
+
+=====================  =====================  ================================================
+bit at the swap after  bit at the swap after  estimates sent
+pass 1                 pass 2
+=====================  =====================  ================================================
+clear                  clear                  pass 3's, as in release 1.3
+set                    set                    pass 1's
+clear                  set                    pass 1's, because pass 3 cancels nothing
+set                    clear                  release 1.3's pass 2 estimates, because pass 2
+                                              repeats pass 1 and pass 3 cancels with its CFOs
+=====================  =====================  ================================================
+
+The bit is the register ``cancel_off_q`` in ``cfo_table``, beside ``map_valid_q``. A ``CTRL``
+write is always taken. With ``WSTRB[0]`` set it stores bit 0 (``MAP_VALID``) and bit 1 together,
+and with ``WSTRB[0]`` clear it stores neither. A tone-map write clears ``MAP_VALID`` and leaves
+``CANCEL_OFF`` as it is. The core reset clears the bit, and ``rst_cfg_n`` leaves it. A read of
+``CTRL`` returns both bits.
+
+The bit changes nothing but the canceller set. Cycle counts, the loop turnaround, the deadline,
+``LOOP_WORST``, the status fields and every other register behave as in release 1.3, whichever
+value it has. ``SATURATED_COUNT`` keeps its rule and counts the sums that the passes make.
+
+When a write takes effect
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A swap takes the bit as the register holds it in the swap's cycle (the cycle in which
+``seq_swap`` is high). A register write is done in the table's execute cycle (``execute_q``
+high), and ``cancel_off_q`` takes the new value on the ``clk_core`` edge that ends that cycle.
+So a write executed in the swap's cycle is not seen by that swap, and acts from the next swap on.
+
+The write reaches the core through the capture registers of ``cfo_table``. The slave raises
+``request`` on a ``clk_cfg`` edge, ``request_seen_q`` takes it on the next ``clk_core`` edge,
+``access_valid_q`` on the second and ``execute_q`` on the third, and ``cancel_off_q`` changes on
+the fourth. The landing rule is therefore that a write changes the bit exactly four ``clk_core``
+edges after the ``clk_cfg`` edge that raised ``request``. Since ``clk_cfg`` rises on every other
+``clk_core`` edge, an execute cycle always starts on a ``clk_core`` edge without a ``clk_cfg``
+edge, and the bit always changes on an edge with one, whatever the host does.
+
+The swap's phase is set by the tone stream instead. The passes start from the last beat
+(beat 2,047) and take a fixed number of cycles for a given table, and the passes of one PPDU take
+the same number, so both swaps of a PPDU are on the same phase. In every PPDU of the testbench's
+workload run on the patched RTL, the swap after pass 1 came 4,106 cycles after the cycle in which
+the last beat was accepted, and the swap after pass 2 4,104 cycles later. With ``s`` the swap's
+cycle, a write meets it in one of these ways:
+
+==============  ===========================  =====================  ===========================
+execute cycle   the swap's cycle starts on   bit changes on the     the swap takes
+                                             edge that starts
+==============  ===========================  =====================  ===========================
+s - 2           an edge without ``clk_cfg``  s - 1                  the new value
+s - 1           an edge with ``clk_cfg``     s                      the new value
+s               an edge without ``clk_cfg``  s + 1                  the old value
+s + 1           an edge with ``clk_cfg``     s + 2                  the old value
+==============  ===========================  =====================  ===========================
+
+Within one PPDU a write can therefore execute in the swap's cycle, or in the cycles next to it,
+but not both. Moving the PPDU's last beat by one ``clk_core`` cycle moves both swaps by one and
+gives the other phase, which is how the testbench reaches all four rows.
