@@ -281,3 +281,55 @@ Using a spare in a metal-only change
 Power
   The spares only leak, so the power and static drop of release 1.2 stand (both estimates, for
   the SRAM's sake). The release run of release 1.3 gives its own figures in the README.
+
+Release 1.4
+-----------
+
+Release 1.4 is release 1.3 after ECO 2, which adds ``CANCEL_OFF`` (``CTRL[1]``) and raises the ID
+to 0x43464F03 (the interface description, section Release 1.4). The change is made in metal from
+release 1.3's spare cells, so the macro replaces release 1.3's in place.
+
+Firmware
+  A ``CTRL`` write now stores bit 1 as well as ``MAP_VALID``. Firmware that sets ``MAP_VALID``
+  with other bits set, or with all ones, must write 0x1 instead, and firmware that uses the bit
+  keeps its value and writes it again with every ``MAP_VALID`` write. A tone-map reload leaves the
+  bit as it is, and a core reset clears it.
+
+When to set ``CANCEL_OFF``
+  Passes 2 and 3 correct each RU's edge tones with the neighbours' CFOs from pass 1. That goes
+  wrong when the RU table does not match what the users sent, or when a neighbour's first estimate
+  is bad (a weak or absent user, or strong interference on its RU). A baseband that suspects
+  either sets the bit and gets pass 1's estimates, with no new PPDU format and no change of table.
+  Set before the PPDU starts, the bit holds for its whole span. Set or cleared while a PPDU runs,
+  it acts from the next swap, as the specification's section "ECO 2: cancellation off (release
+  1.4)" states cycle by cycle.
+
+What it costs
+  We ran the reference model over the cases of ``tests/cases`` with and without the bit, with each
+  user leaking into 3 tones on either side of its RU (the cases' own signals) and into the whole
+  symbol::
+
+      make eco-sources DESIGN=anianiau_cfo_eco2
+      python3 build/anianiau_cfo_eco2/src/model/gen_cases.py --cost runs/cancel_off_cost.rst
+
+  The RMS CFO error of the sent estimates moves as follows (Q1.15 LSB of the tone spacing, one
+  LSB being about 2.4 Hz at 78.125 kHz):
+
+  ==============  =====  ================  ================
+  case            users  reach 3, on/off   reach 1023, on/off
+  ==============  =====  ================  ================
+  ru26_all        37     7.3 / 9.5         23.9 / 23.2
+  mixed_a         15     11.4 / 13.7       21.8 / 23.5
+  empty_ru        8      15.6 / 17.6       40.9 / 45.5
+  ru26_spaced     37     16.4 / 17.1       33.0 / 39.7
+  center_dc       12     7.1 / 6.6         21.8 / 20.3
+  ==============  =====  ================  ================
+
+  With the bit set, the error of the allocations with many small RUs grows by up to 2.3 LSB with
+  short leakage and by up to 6.7 LSB with leakage over the whole symbol. In a few cases it falls
+  instead (``center_dc`` by 0.5 and 1.5 LSB, ``ru26_all`` by 0.7 LSB with leakage over the whole
+  symbol), because there the cancellation adds more error than it removes. The single-RU and
+  RU242 cases do not change, and no timing estimate changes, because no pilot lies on the two edge
+  tones that the cancellation corrects. The full table is in
+  ``runs/cancel_off_cost.rst``. Not run: other seeds, noise levels or leakage models, and the RTL
+  or a netlist with the bit set on these signals.
