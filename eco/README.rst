@@ -18,3 +18,25 @@ in this order to copies under ``build/anianiau_cfo_eco1/src``:
 
 ``cases/`` holds the ECO's own cases (its README says how they are generated), and ``eco.mk`` the
 make rules of the copies and of the ECO's patch stage on release 1.0's database.
+
+ECO 2
+=====
+
+ECO 2 adds ``CANCEL_OFF`` (``CTRL[1]``) on release 1.3 (the specification's section "ECO 2:
+cancellation off (release 1.4)"). Its patches are kept in ``eco2/`` and change ECO 1's patched
+copies, so ``make eco-sources DESIGN=anianiau_cfo_eco2`` copies the sources under
+``build/anianiau_cfo_eco2/src``, applies ECO 1's three patches in the order above, and then ECO
+2's in this order:
+
+``eco2/rtl.patch``
+    The bit ``cancel_off_q`` beside ``map_valid_q`` in ``cfo_table`` and its read back, the new
+    ID, the port through ``cfo_datapath``, and the swap term of the canceller clear in
+    ``cfo_estimates``.
+
+``eco2/model.patch``
+    The reference model's bit and its timing at the swaps, the case header's ``CTRL`` write, and
+    the case generator's ``--cancel-off``, ``--eco2`` and ``--cost``.
+
+``eco2/bench.patch``
+    The testbench's runs of the bit. ``eco.mk`` applies each patch of ``eco2/`` that exists, so
+    the copies build without it.
