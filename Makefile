@@ -105,8 +105,9 @@ endif
 # own on release 1.0's database instead, which it saves as its route stage
 # (eco/eco.mk), and then takes the eco stage below as the releases do.
 # Release 1.3 does the same with its spare stage on ECO 1's database
-# (flow/spare.mk).
-ifeq ($(filter $(DESIGN),anianiau_cfo_eco1 anianiau_cfo_spare),)
+# (flow/spare.mk), and release 1.4 with its metal stage on release 1.3's
+# (flow/eco2.mk).
+ifeq ($(filter $(DESIGN),anianiau_cfo_eco1 anianiau_cfo_spare anianiau_cfo_eco2),)
 # Floorplan, pins, power grid and scan swap
 $(BUILD)/floorplan/inputs.sha256: $(BUILD)/synth/$(TOP).synth.v FORCE
 	@$(call stamp,$@,$(BUILD)/synth/$(TOP).synth.v $(SETUP) flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl)
@@ -162,8 +163,10 @@ endif
 # ECO on sign-off's parasitics. The extraction runs in OpenROAD, as in
 # sign-off, since the layout tool's own extraction read 11% more wire
 # capacitance. A miss can be planted with ECO_EXTRA_SETUP or ECO_EXTRA_HOLD (ps).
+# Release 1.4 has a report in place of this stage (flow/eco2.mk).
 ECO_EXTRA_SETUP ?= 0
 ECO_EXTRA_HOLD ?= 0
+ifneq ($(DESIGN),anianiau_cfo_eco2)
 $(ECO)/inputs.sha256: $(BUILD)/route/$(TOP).def FORCE
 	@$(call stamp,$@,$(BUILD)/route/$(TOP).def $(SETUP) flow/eco.tcl flow/eco_check.tcl flow/routed.tcl flow/extract.tcl tools/layout_hooks.tcl,ECO_EXTRA_SETUP=$(ECO_EXTRA_SETUP) ECO_EXTRA_HOLD=$(ECO_EXTRA_HOLD))
 
@@ -178,6 +181,7 @@ $(ECO)/$(TOP).def: $(ECO)/inputs.sha256
 	    openroad -no_init -exit flow/extract.tcl > $(ECO)/extract_eco.log 2>&1 || { tail -20 $(ECO)/extract_eco.log; rm -f $(ECO)/$(TOP).*; exit 1; }; fi
 	ECO_SPEF=$(ECO)/eco.spef $(LAYOUT) flow/eco_check.tcl > $(ECO)/eco_check.log 2>&1 || { tail -20 $(ECO)/eco_check.log; rm -f $(ECO)/$(TOP).*; exit 1; }
 	grep -E "^(eco|corner|electrical|global route)" $(ECO)/eco.log $(ECO)/eco_check.log
+endif
 
 eco: $(ECO)/$(TOP).def
 
@@ -272,6 +276,7 @@ clean-flow:
 	rm -rf $(BUILD)
 include eco/eco.mk
 include flow/spare.mk
+include flow/eco2.mk
 include scripts/checks.mk
 include tb/bench.mk
 include flow/views.mk

@@ -373,13 +373,29 @@ proc nearest_flop {inst clock} {
   return [lindex $best 0]
 }
 
-# Rewiring in memory
+# Rewiring in memory. With SIZING_EDITS each connection that changes is
+# written there as "connect CELL PIN NET" or "disconnect CELL PIN", in order,
+# for a stage that makes the same change on a database.
 proc net_named {name} {
   set net [$::block findNet $name]
   if {$net eq "NULL"} {
     set net [odb::dbNet_create $::block $name]
   }
   return $net
+}
+set edits {}
+proc rewire {iterm {name ""}} {
+  set cell [[$iterm getInst] getName]
+  set pin [[$iterm getMTerm] getName]
+  if {[$iterm getNet] ne "NULL"} {
+    [$iterm getNet] setDoNotTouch 0
+    $iterm disconnect
+    lappend ::edits "disconnect $cell $pin"
+  }
+  if {$name ne ""} {
+    $iterm connect [net_named $name]
+    lappend ::edits "connect $cell $pin $name"
+  }
 }
 set case_pins {}
 set flop_links {}
@@ -388,39 +404,42 @@ foreach entry $mapping {
   $inst setDoNotTouch 0
   foreach iterm [$inst getITerms] {
     if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
-    if {[$iterm getNet] ne "NULL"} {
-      [$iterm getNet] setDoNotTouch 0
-      $iterm disconnect
-    }
+    rewire $iterm
   }
   foreach pin [dict get $pin_order $kind] net [dict get $gate inputs] {
-    [$inst findITerm $pin] connect [net_named $net]
+    rewire [$inst findITerm $pin] $net
     dict lappend case_pins $net [$inst findITerm $pin]
   }
   set output [expr {$kind eq "sdfh" ? "QN" : "Y"}]
-  [$inst findITerm $output] connect [net_named [dict get $gate output]]
+  rewire [$inst findITerm $output] [dict get $gate output]
   dict lappend case_pins [dict get $gate output] [$inst findITerm $output]
   if {$kind eq "sdfh"} {
     set flop [nearest_flop $inst [dict get [dict get $gate options] clock]]
     if {$flop eq ""} {
       error "sizing: no flop on an ungated leaf of [dict get [dict get $gate options] clock] for $name"
     }
-    [$inst findITerm CLK] connect [[$flop findITerm CLK] getNet]
-    [$inst findITerm SE] connect [[$flop findITerm SE] getNet]
-    set chain_in [[$flop findITerm SI] getNet]
-    [$flop findITerm SI] disconnect
-    [$inst findITerm SI] connect $chain_in
-    [$flop findITerm SI] connect [net_named [dict get $gate output]]
-    dict lappend case_pins [[[$flop findITerm CLK] getNet] getName] [$inst findITerm CLK]
-    lappend flop_links [list $name [$flop getName] [[[$flop findITerm CLK] getNet] getName]]
+    set leaf [[$flop findITerm CLK] getNet]
+    rewire [$inst findITerm CLK] [$leaf getName]
+    rewire [$inst findITerm SE] [[[$flop findITerm SE] getNet] getName]
+    set chain_in [[[$flop findITerm SI] getNet] getName]
+    rewire [$flop findITerm SI]
+    rewire [$inst findITerm SI] $chain_in
+    rewire [$flop findITerm SI] [dict get $gate output]
+    dict lappend case_pins [$leaf getName] [$inst findITerm CLK]
+    lappend flop_links [list $name [$flop getName] [$leaf getName]]
   }
 }
 foreach cut $cuts {
   lassign $cut cell pin net
   set iterm [[$block findInst $cell] findITerm $pin]
-  $iterm disconnect
-  $iterm connect [net_named $net]
+  rewire $iterm $net
   dict lappend case_pins $net $iterm
+}
+if {[info exists ::env(SIZING_EDITS)]} {
+  set out [open $::env(SIZING_EDITS) w]
+  puts $out "# connections that the case changes, in order, written by scripts/spare_sizing.tcl from [file tail $::env(SIZING_CASE)]"
+  puts $out [join $edits \n]
+  close $out
 }
 
 # Map
