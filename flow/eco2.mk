@@ -58,12 +58,18 @@ $(CHANGE)/proved: $(CHANGE)/edits.txt $(REFERENCE)
 	touch $@
 
 proof: $(CHANGE)/proved
+
+# The layer plan, read from release 1.3's DEF before the route: the layers of
+# every existing net whose pins the change moves, with M2 to M4 and their
+# vias, may change, and sign-off's frozen table holds the rest
+$(CHANGE)/layers.txt: $(CHANGE)/edits.txt $(START_DEF) scripts/eco2_layers.py
+	python3 scripts/eco2_layers.py --def $(START_DEF) --edits $(CHANGE)/edits.txt --output $@
 endif
 
 # The metal stage, saved as the route stage of this build. It takes the
 # connections of a change that the proof has passed.
 ifeq ($(DESIGN),anianiau_cfo_eco2)
-$(BUILD)/route/inputs.sha256: $(START_DEF) $(CHANGE)/proved FORCE
+$(BUILD)/route/inputs.sha256: $(START_DEF) $(CHANGE)/proved $(CHANGE)/layers.txt FORCE
 	@$(call stamp,$@,$(START_DEF) $(START_CHAINS) $(CHANGE)/edits.txt $(SETUP) flow/eco2.tcl flow/routed.tcl tools/layout_hooks.tcl)
 
 $(BUILD)/route/$(TOP).def: $(BUILD)/route/inputs.sha256
