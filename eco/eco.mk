@@ -99,3 +99,58 @@ eco1-paths: $(ECO)/$(TOP).def scripts/eco1_paths.tcl
 	  $(LAYOUT) scripts/eco1_paths.tcl > $(CHECKS)/paths_after.log 2>&1 || { tail -5 $(CHECKS)/paths_after.log; exit 1; }
 	@echo "release 1.0:"; cat $(CHECKS)/paths_before.rpt; echo "ECO 1:"; cat $(CHECKS)/paths_after.rpt
 endif
+
+# Planted faults of ECO 2. Each copy takes ECO 1's RTL and bench patches, then
+# ECO 2's RTL patch or one of its planted faults in eco/eco2/faults, then ECO
+# 2's bench patch, and runs the bench's two ECO 2 runs with the swap probe
+# bound in. The clean copy must pass with every planned meeting of a CTRL write
+# and a swap confirmed by the probe, and each fault must fail a check.
+ifeq ($(DESIGN),anianiau_cfo_eco2)
+.PHONY: eco2-faults
+ECO2_FAULTS := $(OUT)/faults
+ECO2_RUNS := cancel_off workload_cancel_off
+ECO2_VARIANTS := clean $(sort $(basename $(notdir $(wildcard eco/eco2/faults/*.patch))))
+
+eco2-faults:
+	@test -f eco/eco2/rtl.patch && test -f eco/eco2/bench.patch || \
+	  { echo "eco2-faults: FAIL, ECO 2's RTL or bench patch is missing"; exit 1; }
+	@status=0; \
+	for variant in $(ECO2_VARIANTS); do \
+	  dir=$(ECO2_FAULTS)/$$variant; \
+	  rtl_patch=eco/eco2/faults/$$variant.patch; \
+	  test $$variant = clean && rtl_patch=eco/eco2/rtl.patch; \
+	  rm -rf $$dir && mkdir -p $$dir && cp -r rtl tb $$dir/ || exit 1; \
+	  for patch in eco/rtl.patch eco/bench.patch $$rtl_patch eco/eco2/bench.patch; do \
+	    patch -s -p1 --no-backup-if-mismatch --batch -d $$dir < $$patch || exit 1; \
+	  done; \
+	  if ! $(VERILATE) --top-module anianiau_cfo_tb --Mdir $$dir/obj $$dir/tb/models/ICGx1_ASAP7_75t_L.sv \
+	       $$dir/tb/models/fakeram_256x128.sv $(patsubst $(SOURCE_DIR)/%,$$dir/%,$(RTL_FILES)) \
+	       $$dir/tb/anianiau_cfo_tb.sv eco/eco2/swap_probe.sv > $$dir/build.log 2>&1; then \
+	    echo "FAIL $$variant: build, see $$dir/build.log"; status=1; continue; \
+	  fi; \
+	  for run in $(ECO2_RUNS); do \
+	    $$dir/obj/Vanianiau_cfo_tb +test=$$run $(VERILATED_ARGS) > $$dir/$$run.log 2>&1 & \
+	  done; \
+	  wait; \
+	  caught=0; \
+	  for run in $(ECO2_RUNS); do \
+	    log=$$dir/$$run.log; \
+	    if grep -q "^BENCH FAIL" $$log; then \
+	      caught=1; echo "$$variant $$run: caught, $$(grep -c '^BENCH FAIL' $$log) failures, first: $$(grep -m 1 '^BENCH FAIL' $$log)"; \
+	    elif grep -qx "BENCH PASS" $$log; then \
+	      echo "$$variant $$run: pass"; \
+	    else \
+	      echo "$$variant $$run: no verdict, see $$log"; status=1; \
+	    fi; \
+	  done; \
+	  if test $$variant = clean; then \
+	    grep -h "^PROBE meetings" $$dir/cancel_off.log; \
+	    if test $$caught = 1 || ! grep -Eq "^PROBE meetings: ([1-9][0-9]*) planned, \1 confirmed" $$dir/cancel_off.log; then \
+	      echo "FAIL clean: a run failed or a meeting was not confirmed"; status=1; \
+	    fi; \
+	  elif test $$caught = 0; then \
+	    echo "FAIL $$variant: no run caught the fault"; status=1; \
+	  fi; \
+	done; \
+	test $$status -eq 0 && echo "eco2-faults: PASS" || { echo "eco2-faults: FAIL"; exit 1; }
+endif
