@@ -67,12 +67,14 @@ $(CHANGE)/layers.txt: $(CHANGE)/edits.txt $(START_DEF) scripts/eco2_layers.py
 endif
 
 # The metal stage, saved as the route stage of this build. It takes the
-# connections of a change that the proof has passed.
+# connections of a change that the proof has passed. Its stamp stands beside
+# the route folder, which the stage empties.
 ifeq ($(DESIGN),anianiau_cfo_eco2)
-$(BUILD)/route/inputs.sha256: $(START_DEF) $(CHANGE)/proved $(CHANGE)/layers.txt FORCE
+METAL := $(BUILD)/metal
+$(METAL)/inputs.sha256: $(START_DEF) $(CHANGE)/proved $(CHANGE)/layers.txt FORCE
 	@$(call stamp,$@,$(START_DEF) $(START_CHAINS) $(CHANGE)/edits.txt $(SETUP) flow/eco2.tcl flow/routed.tcl tools/layout_hooks.tcl)
 
-$(BUILD)/route/$(TOP).def: $(BUILD)/route/inputs.sha256
+$(BUILD)/route/$(TOP).def: $(METAL)/inputs.sha256
 	rm -rf $(BUILD)/route
 	mkdir -p $(BUILD)/route
 	ECO2_START_DB=$(START_DB) ECO2_EDITS=$(CHANGE)/edits.txt ECO2_START_CHAINS=$(START_CHAINS) \
@@ -110,4 +112,19 @@ $(ECO)/$(TOP).def: $(ECO)/inputs.sha256
 	ECO_SPEF=$(ECO)/eco.spef $(LAYOUT) flow/eco_check.tcl > $(ECO)/eco_check.log 2>&1 || { tail -20 $(ECO)/eco_check.log; rm -f $(ECO)/$(TOP).*; exit 1; }
 	cat $(ECO)/mend_report.txt
 	grep -E "^(eco|corner|electrical)" $(ECO)/eco_check.log
+endif
+
+# Slack of the paths that ECO 2 touches, setup at SS and hold at FF, on
+# release 1.3 and on release 1.4
+ifeq ($(DESIGN),anianiau_cfo_eco2)
+.PHONY: eco2-paths
+eco2-paths: $(ECO)/$(TOP).def scripts/eco2_paths.tcl
+	mkdir -p $(CHECKS)
+	for corner in SS FF; do \
+	  PATHS_DB=$(START_DB) PATHS_SPEF=$(START_BUILD)/eco/eco.spef PATHS_CORNER=$$corner PATHS_REPORT=$(CHECKS)/paths_before.$$corner.rpt \
+	    $(LAYOUT) scripts/eco2_paths.tcl > $(CHECKS)/paths_before.$$corner.log 2>&1 || { tail -5 $(CHECKS)/paths_before.$$corner.log; exit 1; }; \
+	  PATHS_DB=$(ECO)/$(TOP).odb PATHS_SPEF=$(ECO)/eco.spef PATHS_CORNER=$$corner PATHS_REPORT=$(CHECKS)/paths_after.$$corner.rpt \
+	    $(LAYOUT) scripts/eco2_paths.tcl > $(CHECKS)/paths_after.$$corner.log 2>&1 || { tail -5 $(CHECKS)/paths_after.$$corner.log; exit 1; }; \
+	done
+	@for corner in SS FF; do echo "release 1.3, $$corner:"; cat $(CHECKS)/paths_before.$$corner.rpt; echo "release 1.4, $$corner:"; cat $(CHECKS)/paths_after.$$corner.rpt; done
 endif
