@@ -1,5 +1,7 @@
-# Spare map of release 1.3 in the layout tool (make check-spares): SPARE_DATABASE,
-# SPARE_ISLANDS, SPARE_CHAINS and SPARE_LIST in the environment
+# Spare map in the layout tool (make check-spares): SPARE_DATABASE,
+# SPARE_ISLANDS, SPARE_CHAINS and SPARE_LIST in the environment. A release
+# that wires spares into the logic names them in SPARE_USED, and the cells
+# beyond the reach are then listed in SPARE_BEYOND instead of failing.
 
 source flow/settings.tcl
 source flow/spare_settings.tcl
@@ -48,6 +50,32 @@ if {[dict size $chained] == 0} {
   error "no flop in $::env(SPARE_CHAINS)"
 }
 
+# Spares wired into the logic
+set used {}
+if {[info exists ::env(SPARE_USED)]} {
+  set in [open $::env(SPARE_USED)]
+  foreach line [split [read $in] \n] {
+    if {[string match #* $line] || [string trim $line] eq ""} continue
+    if {[llength $line] != 1 || ![string match spare_* $line]} {
+      error "unparsed line of $::env(SPARE_USED): $line"
+    }
+    if {[$block findInst $line] eq "NULL"} {
+      error "$::env(SPARE_USED) names $line, which is not in $::env(SPARE_DATABASE)"
+    }
+    if {[dict exists $used $line]} {
+      error "$::env(SPARE_USED) names $line twice"
+    }
+    dict set used $line 1
+  }
+  close $in
+  if {[dict size $used] == 0} {
+    error "no spare named in $::env(SPARE_USED)"
+  }
+  foreach lib $slow_libs {
+    read_liberty $lib
+  }
+}
+
 # Spares by structure
 # A spare_ cell is a spare when every input is on its island's tie net, which
 # the island's tie cell alone drives, and its output has no load. A flop's
@@ -66,8 +94,128 @@ proc loads_of {net} {
   expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}
 }
 
+# Signal pins of a cell: name, direction and net, NULL where open
+proc signal_pins {inst} {
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] ni {POWER GROUND}} {
+      lappend pins [list [$mterm getName] [$mterm getIoType] [$iterm getNet]]
+    }
+  }
+  return $pins
+}
+
+proc tie_value {net} {
+  foreach driver [drivers_of $net] {
+    switch [[$driver getMaster] getType] {
+      CORE_TIELOW {return 0}
+      CORE_TIEHIGH {return 1}
+    }
+  }
+  return ""
+}
+
+# Output function of a gate from its Liberty, as a Tcl expression over the
+# array value
+proc gate_function {master pin} {
+  set cell [sta::find_liberty_cell $master]
+  if {$cell eq "NULL" || $cell eq ""} {
+    error "no Liberty cell $master"
+  }
+  set ports [$cell liberty_port_iterator]
+  set function ""
+  while {[$ports has_next]} {
+    set port [$ports next]
+    if {[$port name] eq $pin} {
+      set function [$port function]
+    }
+  }
+  $ports finish
+  if {$function eq "" || ![regexp {^[A-Za-z0-9_!*+^() ]+$} $function]} {
+    error "no function of $master/$pin that this check reads: '$function'"
+  }
+  string map {* " && " + " || "} [regsub -all {[A-Za-z_][A-Za-z0-9_]*} $function {$::value(&)}]
+}
+
+# Faults of a used spare. An input may stay on a tie net only where the
+# function still depends on every other input with it held, as a NOR2 with
+# one input low is an inverter. A flop keeps no tied input. The inputs held
+# are reported.
+proc used_faults {inst} {
+  set faults {}
+  set logic {}
+  set held {}
+  set output ""
+  foreach entry [signal_pins $inst] {
+    lassign $entry pin direction net
+    if {$direction eq "INPUT"} {
+      if {$net eq "NULL"} {
+        lappend faults "input $pin open"
+      } elseif {[tie_value $net] ne ""} {
+        dict set held $pin [tie_value $net]
+      } else {
+        lappend logic $pin
+      }
+    } elseif {$net eq "NULL" || [loads_of $net] == 0} {
+      lappend faults "output $pin drives no load"
+    } else {
+      set output [list $pin [loads_of $net] [$net getName]]
+    }
+  }
+  set master [$inst getMaster]
+  if {[$master isSequential]} {
+    dict for {pin level} $held {
+      lappend faults "flop input $pin held at $level"
+    }
+    if {![dict exists $::chained [$inst getName]]} {
+      lappend faults "flop on no scan chain"
+    }
+  } elseif {$output ne "" && [dict size $held]} {
+    set expression [gate_function [$master getName] [lindex $output 0]]
+    dict for {pin level} $held {
+      set ::value($pin) $level
+    }
+    foreach pin $logic {
+      set others [lsearch -all -inline -exact -not $logic $pin]
+      set depends 0
+      for {set code 0} {$code < (1 << [llength $others])} {incr code} {
+        set bit 0
+        foreach other $others {
+          set ::value($other) [expr {($code >> $bit) & 1}]
+          incr bit
+        }
+        set ::value($pin) 0
+        set low [expr $expression]
+        set ::value($pin) 1
+        if {[expr $expression] != $low} {
+          set depends 1
+          break
+        }
+      }
+      if {!$depends} {
+        lappend faults "output does not follow input $pin with [join [dict keys $held] {, }] held"
+      }
+    }
+    if {![llength $logic]} {
+      lappend faults "every input held"
+    }
+  }
+  set notes [list "inputs on logic: [expr {[llength $logic] ? [join $logic {, }] : {none}}]"]
+  if {[dict size $held]} {
+    lappend notes "held: [join [lmap {pin level} $held {format %s=%s $pin $level}] {, }]"
+  }
+  if {$output ne ""} {
+    lappend notes [format "%s drives %d loads on %s" {*}$output]
+  }
+  puts "spare used: [$inst getName] ([$master getName]) [join $notes {; }]"
+  list $faults [dict size $held]
+}
+
 set spares {}
 set ties 0
+set used_by_island {}
+set held_inputs 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![string match spare_* $name]} continue
@@ -97,12 +245,18 @@ foreach inst [$block getInsts] {
       lappend faults "tie net spare_${island}_tie not driven by a tie-low cell of its island alone"
     }
   }
-  foreach iterm [$inst getITerms] {
-    set mterm [$iterm getMTerm]
-    if {[$mterm getSigType] in {POWER GROUND}} continue
-    set pin [$mterm getName]
-    set net [$iterm getNet]
-    if {[$mterm getIoType] eq "INPUT"} {
+  if {[dict exists $used $name]} {
+    lassign [used_faults $inst] wiring held
+    if {[llength $wiring]} {
+      fail "$name ([$master getName]) is not wholly in the logic: [join $wiring {, }]"
+    }
+    incr held_inputs $held
+    dict incr used_by_island $island
+    continue
+  }
+  foreach entry [signal_pins $inst] {
+    lassign $entry pin direction net
+    if {$direction eq "INPUT"} {
       if {$net eq "NULL"} {
         lappend faults "input $pin open"
       } elseif {$net ne $tie} {
@@ -131,14 +285,18 @@ set expected 0
 dict for {island cells} $planned {
   incr expected [expr {$cells - 1}]
   set count [expr {[dict exists $found $island] ? [dict get $found $island] : 0}]
-  if {$count != $cells - 1} {
-    fail "island $island: $count spares by structure, [expr {$cells - 1}] placed by the spare stage"
+  set taken [expr {[dict exists $used_by_island $island] ? [dict get $used_by_island $island] : 0}]
+  if {$count + $taken != $cells - 1} {
+    fail "island $island: $count spares by structure and $taken used, [expr {$cells - 1}] placed by the spare stage"
   }
 }
-dict for {island count} $found {
+dict for {island count} [dict merge $found $used_by_island] {
   if {![dict exists $planned $island]} {
     fail "island $island: $count spares, not an island of the spare stage"
   }
+}
+if {[dict size $used]} {
+  puts "spare used: [dict size $used] spares in the logic, inputs held on a tie net: $held_inputs"
 }
 if {$ties != [dict size $planned]} {
   fail "$ties tie cells on [dict size $planned] islands"
@@ -235,8 +393,21 @@ foreach spare $spares {
   regsub {x[0-9p]+f?_ASAP7_75t_[A-Z]+$} $master {} kind
   dict lappend places $kind [list $name {*}[centre [$block findInst $name]]]
 }
+# Where spares are used, the reach of those left is reported for the next
+# change, and a cell beyond it is listed rather than failed.
 set rows {}
+set beyond {}
+set miss [expr {[dict size $used] ? "MISS" : "FAIL"}]
+foreach name [dict keys $used] {
+  regsub {x[0-9p]+f?_ASAP7_75t_[A-Z]+$} [[[$block findInst $name] getMaster] getName] {} kind
+  if {![dict exists $places $kind]} {
+    lappend rows [format "reach %-22s %6d %-9s %7s %7.2f %5s  %-4s none left" $kind 0 all - $spare_reach - $miss]
+    lappend beyond "$kind - - - - none left"
+    dict set places $kind {}
+  }
+}
 dict for {master kind} $places {
+  if {![llength $kind]} continue
   set worst {all {0.0 - -} channels {0.0 - -}}
   set over {all 0 channels 0}
   foreach cell $cells {
@@ -247,6 +418,9 @@ dict for {master kind} $places {
       if {$best eq "" || $distance < [lindex $best 0]} {
         set best [list $distance [format "%s (%.1f, %.1f)" $name $x $y] [lindex $place 0]]
       }
+    }
+    if {[lindex $best 0] > $spare_reach} {
+      lappend beyond [format "%s %s %.3f %.3f %.2f %s" $master $name $x $y [lindex $best 0] [lindex $best 2]]
     }
     foreach group [expr {$in_channel ? {all channels} : {all}}] {
       if {[lindex $best 0] > $spare_reach} {
@@ -259,7 +433,7 @@ dict for {master kind} $places {
   }
   foreach group {all channels} {
     lassign [dict get $worst $group] distance cell spare
-    set verdict [expr {$distance <= $spare_reach ? "ok" : "FAIL"}]
+    set verdict [expr {$distance <= $spare_reach ? "ok" : $miss}]
     lappend rows [format "reach %-22s %6d %-9s %7.2f %7.2f %5d  %-4s %s from %s" $master [llength $kind] $group \
                     $distance $spare_reach [dict get $over $group] $verdict $cell $spare]
     if {$verdict eq "FAIL"} {
@@ -276,4 +450,21 @@ foreach line $rows {
 if {[llength $failures]} {
   error "spare map failed: [llength $failures] faults"
 }
-puts "spare map: [llength $spares] spares of [dict size $places] kinds on [dict size $found] islands, every standard cell within $spare_reach um of each kind"
+if {![dict size $used]} {
+  puts "spare map: [llength $spares] spares of [dict size $places] kinds on [dict size $found] islands, every standard cell within $spare_reach um of each kind"
+} else {
+  # Cells beyond the reach, the base for the next change
+  set out [open $::env(SPARE_BEYOND) w]
+  puts $out "# cells beyond $spare_reach um of the nearest spare left of a kind, written by scripts/check_spares.tcl from $::env(SPARE_DATABASE): kind, cell, centre x y (um), distance (um), nearest spare"
+  foreach line $beyond {
+    puts $out $line
+  }
+  close $out
+  set kinds_missed [lsort -unique [lmap line $beyond {lindex $line 0}]]
+  if {[llength $beyond]} {
+    set reach "[llength $beyond] cells beyond $spare_reach um in [llength $kinds_missed] kinds ([join $kinds_missed {, }]), listed in $::env(SPARE_BEYOND)"
+  } else {
+    set reach "every standard cell within $spare_reach um of each kind"
+  }
+  puts "spare map: [llength $spares] spares of [dict size $places] kinds on [dict size $found] islands tied and open, [dict size $used] used spares wholly in the logic (inputs held on a tie net: $held_inputs); reach: $reach"
+}

@@ -17,13 +17,23 @@ SCAN_CHAINS ?= $(BUILD)/cts/scan_chains.txt
 
 own-checks: check-scan check-four-state check-clocks check-vt check-utilization netlist-workload
 
-# Spare map of release 1.3
+# Release 1.4 wires the spares of used_spares.txt into the logic and adds one
+# of them to a chain of release 1.3 (flow/eco2.mk). Release 1.3's files are
+# read, not made, since the rule that makes them runs release 1.3's build.
+ifeq ($(DESIGN),anianiau_cfo_eco2)
+SPARE_USED := $(BUILD)/route/used_spares.txt
+endif
+
+# Spare map of releases 1.3 and 1.4
 # The list of spares by structure is written only where their structure and
 # count hold, and the scan and clock checks read it even while the reach fails.
-# SPARE_FAULT=input or output runs the map on a copy of the database with one
-# spare wired into the logic. The scan and clock checks take a planted copy of
-# the list as SPARE_LIST.
-ifeq ($(DESIGN),anianiau_cfo_spare)
+# On release 1.4 every used spare must be wholly in the logic, and the reach
+# of the spares left is reported, with the cells beyond it listed, but not
+# judged. SPARE_FAULT runs the map on a copy of the
+# database with a spare wired wrongly (scripts/spare_fault.tcl lists the
+# faults). The scan and clock checks take a planted copy of the list as
+# SPARE_LIST.
+ifneq ($(filter $(DESIGN),anianiau_cfo_spare anianiau_cfo_eco2),)
 .PHONY: check-spares
 own-checks: check-spares
 
@@ -31,11 +41,12 @@ SPARE_MAP := $(CHECKS)/spares.txt
 SPARE_LIST ?= $(SPARE_MAP)
 SPARE_FAULT ?=
 FAULTS := $(CHECKS)/faults
-SPARE_INPUTS := $(BUILD)/route/islands.txt $(SCAN_CHAINS) scripts/check_spares.tcl flow/spare_settings.tcl
+SPARE_INPUTS := $(BUILD)/route/islands.txt $(SCAN_CHAINS) $(SPARE_USED) scripts/check_spares.tcl flow/spare_settings.tcl
 
 # $(call spare_map,DATABASE,LIST): the map of DATABASE, with its list in LIST
 # and its log beside it
 spare_map = rm -f $(2); SPARE_DATABASE=$(1) SPARE_ISLANDS=$(BUILD)/route/islands.txt SPARE_CHAINS=$(SCAN_CHAINS) \
+  $(if $(SPARE_USED),SPARE_USED=$(SPARE_USED) SPARE_BEYOND=$(basename $(2))_beyond.txt) \
   SPARE_LIST=$(2) $(LAYOUT) scripts/check_spares.tcl > $(basename $(2)).log 2>&1
 spare_verdict = grep -E "^(spare|reach|Error)" $(1); \
   grep -q "^spare map:" $(1) || { echo "check-spares: FAIL, see $(1)"; exit 1; }
@@ -45,10 +56,10 @@ $(SPARE_MAP): $(ROUTED) $(SPARE_INPUTS)
 	$(call spare_map,$(ROUTED),$@); \
 	  test -s $@ || { grep -E "^(spare FAIL|Error)" $(CHECKS)/spares.log; echo "$@: no spare list"; exit 1; }
 
-$(FAULTS)/spare_%.odb: $(ROUTED) scripts/spare_fault.tcl
+$(FAULTS)/spare_%.odb: $(ROUTED) $(SPARE_USED) scripts/spare_fault.tcl
 	mkdir -p $(FAULTS)
-	SPARE_FAULT=$* SPARE_FAULT_DATABASE=$@ $(LAYOUT) scripts/spare_fault.tcl > $(FAULTS)/spare_$*.log 2>&1 || \
-	  { tail -5 $(FAULTS)/spare_$*.log; exit 1; }
+	SPARE_FAULT=$* SPARE_FAULT_DATABASE=$@ $(if $(SPARE_USED),SPARE_USED=$(SPARE_USED)) \
+	  $(LAYOUT) scripts/spare_fault.tcl > $(FAULTS)/spare_$*.log 2>&1 || { tail -5 $(FAULTS)/spare_$*.log; exit 1; }
 
 ifeq ($(SPARE_FAULT),)
 check-spares: $(SPARE_MAP)
@@ -59,8 +70,10 @@ check-spares: $(FAULTS)/spare_$(SPARE_FAULT).odb $(SPARE_INPUTS)
 	$(call spare_map,$<,$(FAULTS)/spares_$(SPARE_FAULT).txt); \
 	  $(call spare_verdict,$(FAULTS)/spares_$(SPARE_FAULT).log)
 endif
+endif
 
 # ECO 1's patched bench, which release 1.3 keeps
+ifeq ($(DESIGN),anianiau_cfo_spare)
 $(BENCH_SOURCE): FORCE
 	$(MAKE) eco-sources DESIGN=anianiau_cfo_eco1
 endif
