@@ -22,6 +22,7 @@ own-checks: check-scan check-four-state check-clocks check-vt check-utilization 
 # read, not made, since the rule that makes them runs release 1.3's build.
 ifeq ($(DESIGN),anianiau_cfo_eco2)
 SPARE_USED := $(BUILD)/route/used_spares.txt
+SCAN_BASE = $(START_CHAINS)
 endif
 
 # Spare map of releases 1.3 and 1.4
@@ -29,7 +30,7 @@ endif
 # count hold, and the scan and clock checks read it even while the reach fails.
 # On release 1.4 every used spare must be wholly in the logic, and the reach
 # of the spares left is reported, with the cells beyond it listed, but not
-# judged. SPARE_FAULT runs the map on a copy of the
+# judged. SPARE_FAULT runs the map and the scan check on a copy of the
 # database with a spare wired wrongly (scripts/spare_fault.tcl lists the
 # faults). The scan and clock checks take a planted copy of the list as
 # SPARE_LIST.
@@ -61,10 +62,18 @@ $(FAULTS)/spare_%.odb: $(ROUTED) $(SPARE_USED) scripts/spare_fault.tcl
 	SPARE_FAULT=$* SPARE_FAULT_DATABASE=$@ $(if $(SPARE_USED),SPARE_USED=$(SPARE_USED)) \
 	  $(LAYOUT) scripts/spare_fault.tcl > $(FAULTS)/spare_$*.log 2>&1 || { tail -5 $(FAULTS)/spare_$*.log; exit 1; }
 
+# The netlist writer reads FOLDER/eco/TOP.odb
+$(FAULTS)/spare_%.v: $(FAULTS)/spare_%.odb scripts/write_netlist.tcl
+	mkdir -p $(FAULTS)/spare_$*/eco
+	ln -sf $(abspath $<) $(FAULTS)/spare_$*/eco/$(TOP).odb
+	$(call write_netlist,$(FAULTS)/spare_$*,$@)
+
 ifeq ($(SPARE_FAULT),)
 check-spares: $(SPARE_MAP)
 	$(call spare_verdict,$(CHECKS)/spares.log)
 else
+CHECK_NETLIST := $(FAULTS)/spare_$(SPARE_FAULT).v
+
 check-spares: $(FAULTS)/spare_$(SPARE_FAULT).odb $(SPARE_INPUTS)
 	grep "^spare fault" $(FAULTS)/spare_$(SPARE_FAULT).log
 	$(call spare_map,$<,$(FAULTS)/spares_$(SPARE_FAULT).txt); \
@@ -79,17 +88,22 @@ $(BENCH_SOURCE): FORCE
 endif
 
 # Routed netlist and cell models
+# $(call write_netlist,FOLDER,NETLIST): the netlist of FOLDER/eco/TOP.odb
+write_netlist = FLOW_DIR=$(1) NETLIST=$(2) $(LAYOUT) scripts/write_netlist.tcl > $(basename $(2))_netlist.log 2>&1 || \
+  { tail -5 $(basename $(2))_netlist.log; exit 1; }
+
 $(CHECKS)/$(TOP).v: $(ROUTED) scripts/write_netlist.tcl
 	mkdir -p $(CHECKS)
-	NETLIST=$@ $(LAYOUT) scripts/write_netlist.tcl > $(CHECKS)/write_netlist.log 2>&1 || { tail -5 $(CHECKS)/write_netlist.log; exit 1; }
+	$(call write_netlist,$(BUILD),$@)
 
 $(CHECKS)/cells.v: $(CHECK_NETLIST) scripts/liberty_models.py
 	python3 scripts/liberty_models.py --netlist $(CHECK_NETLIST) --output $@ $(CELL_LIBERTY)
 
 # Scan shift through every chain
-check-scan: $(CHECK_NETLIST) $(CHECKS)/cells.v $(SCAN_CHAINS) $(SPARE_LIST) scripts/scan_bench.py
+check-scan: $(CHECK_NETLIST) $(CHECKS)/cells.v $(SCAN_CHAINS) $(SPARE_LIST) $(SPARE_USED) scripts/scan_bench.py
 	mkdir -p $(CHECKS)/scan
-	python3 scripts/scan_bench.py --top $(TOP) --chains $(SCAN_CHAINS) --netlist $(CHECK_NETLIST) --output $(CHECKS)/scan/scan_tb.sv $(if $(SPARE_LIST),--spares $(SPARE_LIST))
+	python3 scripts/scan_bench.py --top $(TOP) --chains $(SCAN_CHAINS) --netlist $(CHECK_NETLIST) --output $(CHECKS)/scan/scan_tb.sv \
+	  $(if $(SPARE_LIST),--spares $(SPARE_LIST)) $(if $(SCAN_BASE),--base $(SCAN_BASE) --used $(SPARE_USED))
 	cd $(CHECKS)/scan && $(SIMULATE) $(abspath $(CHECKS)/cells.v $(SRAM_MODEL) $(CHECK_NETLIST)) scan_tb.sv \
 	  --top scan_tb > scan.log 2>&1; status=$$?; \
 	  grep -E "^(chain|SCAN FAIL|scan check)" scan.log | tail -40; \

@@ -104,7 +104,7 @@ BENCH_TAIL = """  endtask
       $display("SCAN FAIL: %0d mismatches", errors);
       $fatal(1, "scan check failed");
     end
-    $display("scan check: %0d chains, %0d flops, order and shift match", CHAINS, {flops});
+    $display("scan check: %0d chains, %0d flops, order and shift match{summary}", CHAINS, {flops});
     $finish;
   end
 
@@ -131,6 +131,35 @@ def read_chains(path):
     return chains
 
 
+def grown_chain(chains, base, base_path, used_path):
+    """A metal change may add one used spare flop to one chain and change nothing else."""
+    if not used_path:
+        sys.exit("scan_bench: --base needs --used")
+    with open(used_path) as handle:
+        used = {line.strip() for line in handle if line.strip() and not line.startswith("#")}
+    if len(chains) != len(base):
+        sys.exit("scan_bench: %d chains, %d in %s" % (len(chains), len(base), base_path))
+    grown = []
+    for index, (chain, start) in enumerate(zip(chains, base)):
+        if chain["flops"] == start["flops"] and chain["clock"] == start["clock"]:
+            continue
+        added = [name for name in chain["flops"] if name not in set(start["flops"])]
+        kept = [name for name in chain["flops"] if name in set(start["flops"])]
+        if chain["clock"] != start["clock"] or len(added) != 1 or kept != start["flops"]:
+            sys.exit("scan_bench: chain %d differs from %s by more than one added flop (%d added, %d of its %d kept in order)"
+                     % (index, base_path, len(added), len(kept), len(start["flops"])))
+        grown.append((index, added[0], chain["flops"].index(added[0])))
+    if len(grown) != 1:
+        sys.exit("scan_bench: %d chains differ from %s, expected one" % (len(grown), base_path))
+    index, flop, position = grown[0]
+    if flop not in used:
+        sys.exit("scan_bench: chain %d gained %s, which is not a used spare of %s" % (index, flop, used_path))
+    following = chains[index]["flops"][position + 1] if position + 1 < len(chains[index]["flops"]) else "scan_out"
+    print("scan_bench: chain %d gained %s before %s, the other %d chains as in %s"
+          % (index, flop, following, len(chains) - 1, base_path))
+    return ", chain %d longer by one than in %s" % (index, base_path)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--top", default="anianiau_cfo")
@@ -138,6 +167,8 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--output", required=True)
     parser.add_argument("--spares", help="spare map (name, master, island a line) whose flops stand on no chain")
+    parser.add_argument("--base", help="chain list of the release that a metal change started from")
+    parser.add_argument("--used", help="spares that the metal change wired into the logic, one a line")
     arguments = parser.parse_args()
 
     chains = read_chains(arguments.chains)
@@ -181,6 +212,10 @@ def main():
         sys.exit("scan_bench: %d scan flops on no chain (%s), %d listed flops not scan flops of the netlist (%s)"
                  % (len(unlisted), " ".join(unlisted[:3]), len(absent), " ".join(absent[:3])))
 
+    summary = ", %d spare flops left out" % len(spares) if arguments.spares else ""
+    if arguments.base:
+        summary += grown_chain(chains, read_chains(arguments.base), arguments.base, arguments.used)
+
     lengths = [chain["length"] for chain in chains]
     with open(arguments.output, "w") as out:
         out.write(BENCH_HEAD.format(chains=arguments.chains, count=len(chains), longest=max(lengths),
@@ -188,7 +223,7 @@ def main():
         for index, chain in enumerate(chains):
             for position, name in enumerate(chain["flops"]):
                 out.write('    expect_flop(%d, %d, dut.\\%s .QN, "%s");\n' % (index, position, name, name))
-        out.write(BENCH_TAIL.format(flops=len(listed)))
+        out.write(BENCH_TAIL.format(flops=len(listed), summary=summary))
     print("scan_bench: %d chains, %d flops, longest %d" % (len(chains), len(listed), max(lengths)))
 
 
