@@ -5,6 +5,7 @@ include tools/simulate.mk
 .PHONY: clock-gate own-checks check-scan check-four-state check-clocks check-vt vt-stages check-utilization netlist-workload hold-cells
 
 CHECKS := $(OUT)/checks
+comma := ,
 ROUTED := $(BUILD)/eco/$(TOP).odb
 NLDM = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 CELL_LIBERTY = $(foreach vt,LVT SLVT,$(foreach group,INVBUF SIMPLE AO OA SEQ,$(wildcard $(NLDM)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))
@@ -134,7 +135,9 @@ check-clocks: $(ROUTED) $(BUILD)/eco/eco.spef $(SPARE_LIST) scripts/check_clocks
 	$(if $(SPARE_LIST),export CLOCK_SPARES=$(SPARE_LIST);) $(call clock_sessions,$(CLOCK_RUNS),$(CHECKS)/clocks,check-clocks); \
 	printf "%-6s %-3s %-44s %9s %9s\n" mode "" "clock figure (late arrival, ps)" measured limit; \
 	cat $(CHECKS)/clocks/*.rpt; \
-	test $$status -eq 0 || { echo "check-clocks: FAIL"; exit 1; }
+	test $$status -eq 0 || { echo "check-clocks: FAIL"; exit 1; }; \
+	echo "check-clocks: every figure within its limit in $(CLOCK_RUNS)$(if $(SPARE_LIST),$(comma) \
+	  $$(awk '/tie-held/ {print $$(NF-2)}' $(CHECKS)/clocks/*.rpt | sort -u | xargs) tie-held clock pins$(comma) exactly the spare flops of the map)"
 
 # Clock-tree gate before routing: a copy of the tree stage, routed as it
 # stands and extracted as sign-off extracts, with the insertion delay held to
