@@ -82,6 +82,39 @@ check-spares: $(FAULTS)/spare_$(SPARE_FAULT).odb $(SPARE_INPUTS)
 endif
 endif
 
+# Changed masks of release 1.4
+# Each GDS layer of release 1.4 and of release 1.3 is flattened, merged and
+# XORed, and only the layers of ECO2_CHANGED_LAYERS (names of the kit's layer
+# map, or GDS numbers as 20/0 or 20) may differ: by default the changed
+# layers of the layer plan that flow/eco2.mk reads from release 1.3's DEF
+# before the route. The report quotes the list for the hand-off notes.
+# MASK_FAULT=moved compares release 1.3's GDS with a copy of it in which one
+# cell is moved by a site, and MASK_GDS names any other GDS to compare.
+ifeq ($(DESIGN),anianiau_cfo_eco2)
+.PHONY: check-masks
+own-checks: check-masks
+
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+ECO2_CHANGED_LAYERS ?= $(shell sed -n 's/^changed layers: //p' $(CHANGE)/layers.txt 2>/dev/null)
+MASK_FAULT ?=
+MASK_BASE := $(START_BUILD)/eco/$(TOP).gds
+MASK_GDS ?= $(if $(MASK_FAULT),$(FAULTS)/masks_$(MASK_FAULT).gds,$(BUILD)/eco/$(TOP).gds)
+MASK_REPORT := $(if $(MASK_FAULT),$(FAULTS)/masks_$(MASK_FAULT).rpt,$(CHECKS)/masks.rpt)
+
+check-masks: $(MASK_BASE) $(MASK_GDS) scripts/compare_masks.py
+	mkdir -p $(dir $(MASK_REPORT))
+	test -n "$(ECO2_CHANGED_LAYERS)" || { echo "check-masks: FAIL, no changed layers in $(CHANGE)/layers.txt or ECO2_CHANGED_LAYERS"; exit 1; }
+	$(KLAYOUT_PYTHON) scripts/compare_masks.py compare --threads 4 --layer-map $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+	  --allowed "$(ECO2_CHANGED_LAYERS)" --report $(MASK_REPORT) $(MASK_BASE) $(MASK_GDS) > $(basename $(MASK_REPORT)).log 2>&1; status=$$?; \
+	  grep -v " equal " $(basename $(MASK_REPORT)).log; \
+	  test $$status -eq 0 && grep -q "^mask comparison: [0-9]" $(MASK_REPORT) || { echo "check-masks: FAIL, see $(MASK_REPORT)"; exit 1; }
+
+$(FAULTS)/masks_moved.gds: $(MASK_BASE) scripts/compare_masks.py
+	mkdir -p $(FAULTS)
+	$(KLAYOUT_PYTHON) scripts/compare_masks.py move-cell $< $@
+
+endif
+
 # ECO 1's patched bench, which release 1.3 keeps
 ifeq ($(DESIGN),anianiau_cfo_spare)
 $(BENCH_SOURCE): FORCE
