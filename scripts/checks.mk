@@ -91,8 +91,8 @@ endif
 # MASK_FAULT=moved compares release 1.3's GDS with a copy of it in which one
 # cell is moved by a site, and MASK_GDS names any other GDS to compare.
 ifeq ($(DESIGN),anianiau_cfo_eco2)
-.PHONY: check-masks
-own-checks: check-masks
+.PHONY: check-masks check-drc-windows
+own-checks: check-masks check-drc-windows
 
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 ECO2_CHANGED_LAYERS ?= $(shell sed -n 's/^changed layers: //p' $(CHANGE)/layers.txt 2>/dev/null)
@@ -112,6 +112,28 @@ check-masks: $(MASK_BASE) $(MASK_GDS) scripts/compare_masks.py
 $(FAULTS)/masks_moved.gds: $(MASK_BASE) scripts/compare_masks.py
 	mkdir -p $(FAULTS)
 	$(KLAYOUT_PYTHON) scripts/compare_masks.py move-cell $< $@
+
+# DRC windows of the changed wiring
+# Sign-off's DRC checks a draw of the die's 25 x 17 windows, so draws go on
+# until every window that holds wiring of a net that release 1.4 laid is
+# checked. The check lists those windows from the draws of release 1.4's
+# configuration under build/signoff: the release run and runs such as
+# --only drc --seed N --out build/signoff/eco2_drc_seedN. A draw of another
+# GDS than the final one fails it. The die is release 1.0's.
+DRC_DRAWS ?= $(patsubst %/drc/window0.gds,%,$(wildcard build/signoff/anianiau_cfo_eco2/drc/window0.gds build/signoff/eco2_*/drc/window0.gds))
+DRC_NETS ?= $(BUILD)/route/changed_nets.txt
+DRC_DEF ?= $(BUILD)/eco/$(TOP).def
+DRC_GDS ?= $(BUILD)/eco/$(TOP).gds
+
+check-drc-windows: $(ROUTED) $(DRC_NETS) scripts/drc_windows.py
+	mkdir -p $(CHECKS)
+	test -n "$(DRC_DRAWS)" || { echo "check-drc-windows: FAIL, no DRC draw of release 1.4 under build/signoff"; exit 1; }
+	$(KLAYOUT_PYTHON) scripts/drc_windows.py --width 243.81 --height 162.54 --columns 25 --rows 17 \
+	  --def $(DRC_DEF) --macro fakeram_256x128 --macro-size 16.72 84.0 --gds $(DRC_GDS) --nets $(DRC_NETS) $(DRC_DRAWS) \
+	  > $(CHECKS)/drc_windows.log 2>&1; status=$$?; \
+	  grep -E "^(draw|drc windows)" $(CHECKS)/drc_windows.log; grep -P "\tno\t" $(CHECKS)/drc_windows.log; \
+	  test $$status -eq 0 && grep -q "^drc windows: .* every one of them checked" $(CHECKS)/drc_windows.log || \
+	  { echo "check-drc-windows: FAIL, see $(CHECKS)/drc_windows.log"; exit 1; }
 
 endif
 

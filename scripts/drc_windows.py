@@ -9,6 +9,8 @@ most.
 
 import argparse
 import glob
+import hashlib
+import json
 import os
 import re
 import sys
@@ -95,6 +97,88 @@ def named_cells(def_path, pitch_x, pitch_y, prefix):
     return windows
 
 
+def net_wiring(def_path, names):
+    """Wire segments, via points and patches (um boxes) and wire layers of the named nets in a DEF.
+
+    Names are compared without the DEF's escapes, since a list may be written
+    with or without them.
+    """
+    wanted = {name.replace("\\", "") for name in names}
+    units = None
+    wiring = {}
+    in_nets = False
+    statement = None
+    with open(def_path) as handle:
+        for line in handle:
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                units = int(line.split()[3])
+            elif line.startswith("NETS "):
+                in_nets = True
+            elif line.startswith("END NETS"):
+                break
+            elif in_nets:
+                if line.lstrip().startswith("- "):
+                    name = line.split()[1].replace("\\", "")
+                    statement = [] if name in wanted else None
+                    if statement is not None:
+                        wiring[name] = statement
+                if statement is not None:
+                    statement.append(line)
+    return {name: route_shapes(" ".join(lines), units) for name, lines in wiring.items()}
+
+
+def route_shapes(text, units):
+    """Boxes (um) of a net statement's ROUTED, FIXED and COVER parts, and the layers of its wires and patches.
+
+    A via stands at a point of its own, under the layer of its lower metal.
+    """
+    tokens = text.replace("(", " ( ").replace(")", " ) ").replace(";", " ; ").split()
+    boxes = []
+    layers = set()
+    layer = None
+    last = None
+    index = 0
+    while index < len(tokens):
+        token = tokens[index]
+        if token == "+" and index + 1 < len(tokens):
+            keyword = tokens[index + 1]
+            layer = tokens[index + 2] if keyword in ("ROUTED", "FIXED", "COVER") else None
+            last = None
+            index += 3 if layer else 2
+        elif token == "NEW" and layer:
+            layer = tokens[index + 1]
+            last = None
+            index += 2
+        elif not layer:
+            index += 1
+        elif token == "(":
+            end = tokens.index(")", index)
+            x, y = tokens[index + 1:index + 3]
+            point = (last[0] if x == "*" else int(x), last[1] if y == "*" else int(y))
+            start = last or point
+            boxes.append((min(start[0], point[0]), min(start[1], point[1]), max(start[0], point[0]), max(start[1], point[1])))
+            if last:
+                layers.add(layer)
+            last = point
+            index = end + 1
+        elif token == "RECT":
+            dx0, dy0, dx1, dy1 = (int(value) for value in tokens[index + 2:index + 6])
+            boxes.append((last[0] + dx0, last[1] + dy0, last[0] + dx1, last[1] + dy1))
+            layers.add(layer)
+            index += 7
+        else:
+            # a via, a width, or TAPER, MASK and the like
+            index += 1
+    return [tuple(value / units for value in box) for box in boxes], layers
+
+
+def box_windows(box, pitch_x, pitch_y, columns, rows):
+    x0, y0, x1, y1 = box
+    return {(column, row)
+            for column in range(max(0, int(x0 // pitch_x)), min(columns - 1, int(x1 // pitch_x)) + 1)
+            for row in range(max(0, int(y0 // pitch_y)), min(rows - 1, int(y1 // pitch_y)) + 1)}
+
+
 def macro_share(column, row, pitch_x, pitch_y, boxes):
     cell = db.DBox(column * pitch_x, row * pitch_y, (column + 1) * pitch_x, (row + 1) * pitch_y)
     covered = 0.0
@@ -103,6 +187,57 @@ def macro_share(column, row, pitch_x, pitch_y, boxes):
         if not overlap.empty():
             covered += overlap.area()
     return covered / cell.area()
+
+
+def same_gds(path, runs):
+    """Each draw's report must give the GDS that it read the SHA-256 of this one."""
+    with open(path, "rb") as handle:
+        digest = hashlib.file_digest(handle, "sha256").hexdigest()
+    for run in runs:
+        report = os.path.join(run, "report.json")
+        if not os.path.exists(report):
+            sys.exit(f"drc windows: FAIL, no {report}")
+        inputs = json.load(open(report)).get("inputs", {})
+        read = {name: value for name, value in inputs.items() if name.endswith(".gds")}
+        if not read:
+            sys.exit(f"drc windows: FAIL, {report} names no GDS")
+        if any(value != digest for value in read.values()):
+            sys.exit(f"drc windows: FAIL, the draw {run} read {' '.join(read)} of another content than {path} "
+                     f"({', '.join(value[:16] for value in read.values())} against {digest[:16]})")
+    print(f"drc windows: every draw read {path} ({digest[:16]})")
+
+
+def check_net_windows(args, covered, pitch_x, pitch_y):
+    with open(args.nets) as handle:
+        names = [line.strip() for line in handle if line.strip() and not line.startswith("#")]
+    if not names:
+        sys.exit(f"drc windows: FAIL, no net in {args.nets}")
+    wiring = net_wiring(args.def_path, names)
+    missing = [name for name in names if name.replace("\\", "") not in wiring]
+    if missing:
+        sys.exit(f"drc windows: FAIL, {len(missing)} nets of {args.nets} not in {args.def_path}: {' '.join(missing[:5])}")
+    windows = {}
+    layers = set()
+    for name, (boxes, net_layers) in wiring.items():
+        layers |= net_layers
+        for box in boxes:
+            for window in box_windows(box, pitch_x, pitch_y, args.columns, args.rows):
+                windows.setdefault(window, set()).add(name)
+    unwired = sorted(name for name, (boxes, net_layers) in wiring.items() if not boxes)
+    print(f"drc windows: {len(wiring)} nets of {args.nets}, wires and patches on {' '.join(sorted(layers)) or 'no layer'}"
+          f"{', no wiring: ' + ' '.join(unwired) if unwired else ''}")
+    print("column\trow\tx_um\ty_um\tchecked\tnets")
+    for column, row in sorted(windows):
+        nets = sorted(windows[(column, row)])
+        print(f"{column}\t{row}\t{column * pitch_x:.1f}\t{row * pitch_y:.1f}\t"
+              f"{'yes' if (column, row) in covered else 'no'}\t{len(nets)}: {' '.join(nets[:4])}{' ...' if len(nets) > 4 else ''}")
+    remaining = sorted(window for window in windows if window not in covered)
+    listed = " ".join(f"({column}, {row})" for column, row in remaining)
+    if remaining:
+        print(f"drc windows: FAIL, {len(windows)} windows hold the changed wiring, {len(windows) - len(remaining)} "
+              f"of them checked, {len(remaining)} not checked yet: {listed}")
+        sys.exit(1)
+    print(f"drc windows: {len(windows)} windows hold the changed wiring, every one of them checked")
 
 
 def main():
@@ -116,6 +251,9 @@ def main():
     parser.add_argument("--macro-size", type=float, nargs=2, metavar=("WIDTH", "HEIGHT"))
     parser.add_argument("--list", action="store_true", help="with --def, list every window never checked")
     parser.add_argument("--cells", metavar="PREFIX", help="with --def, count the windows that hold cells named PREFIX*")
+    parser.add_argument("--gds", help="fail on a draw whose sign-off report names another GDS than this one")
+    parser.add_argument("--nets", metavar="FILE", help="with --def, list the windows that hold the wiring of the nets "
+                        "named in FILE, one a line, and fail while one of them is not checked")
     parser.add_argument("runs", nargs="+", help="sign-off output folders, each with a drc folder")
     args = parser.parse_args()
 
@@ -123,6 +261,8 @@ def main():
     pitch_y = args.height / args.rows
     total = args.columns * args.rows
     covered = set()
+    if args.gds:
+        same_gds(args.gds, args.runs)
     for run in args.runs:
         files = sorted(glob.glob(os.path.join(run, "drc", "window*.gds")))
         if not files:
@@ -155,6 +295,8 @@ def main():
             missed = sorted(named - covered)
             print(f"drc windows: {len(named)} hold cells named {args.cells}*, {len(named) - len(missed)} of them checked; "
                   f"not checked: {' '.join(f'({column}, {row})' for column, row in missed) or 'none'}")
+        if args.nets:
+            check_net_windows(args, covered, pitch_x, pitch_y)
         if args.list:
             print("column\trow\tx_um\ty_um\tmacro_pct\tlogic_cells\tfill_tap_cells")
             for column, row in never:
