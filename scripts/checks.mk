@@ -91,7 +91,7 @@ endif
 # MASK_FAULT=moved compares release 1.3's GDS with a copy of it in which one
 # cell is moved by a site, and MASK_GDS names any other GDS to compare.
 ifeq ($(DESIGN),anianiau_cfo_eco2)
-.PHONY: check-masks check-drc-windows
+.PHONY: check-masks check-drc-windows eco2-picture
 own-checks: check-masks check-drc-windows
 
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
@@ -135,6 +135,15 @@ check-drc-windows: $(ROUTED) $(DRC_NETS) scripts/drc_windows.py
 	  test $$status -eq 0 && grep -q "^drc windows: .* every one of them checked" $(CHECKS)/drc_windows.log || \
 	  { echo "check-drc-windows: FAIL, see $(CHECKS)/drc_windows.log"; exit 1; }
 
+# Layout picture of release 1.4 with the islands, the used spares and the
+# nets that the stage laid highlighted, reduced to 16 colours
+eco2-picture: $(BUILD)/eco/$(TOP).def $(SPARE_USED) $(DRC_NETS)
+	mkdir -p $(CHECKS)
+	rm -f runs/layout_eco2.png
+	SPARE_DEF=$< SPARE_PNG=runs/layout_eco2.png SPARE_USED=$(SPARE_USED) SPARE_NETS=$(DRC_NETS) \
+	  QT_QPA_PLATFORM=offscreen timeout 600 openroad -gui -no_init flow/spare_picture.tcl \
+	  > $(CHECKS)/eco2_picture.log 2>&1 || { tail -5 $(CHECKS)/eco2_picture.log; exit 1; }
+	magick runs/layout_eco2.png -colors 16 -strip runs/layout_eco2.png
 endif
 
 # ECO 1's patched bench, which release 1.3 keeps
