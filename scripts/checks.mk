@@ -135,6 +135,9 @@ check-drc-windows: $(ROUTED) $(DRC_NETS) scripts/drc_windows.py
 	  test $$status -eq 0 && grep -q "^drc windows: .* every one of them checked" $(CHECKS)/drc_windows.log || \
 	  { echo "check-drc-windows: FAIL, see $(CHECKS)/drc_windows.log"; exit 1; }
 
+# ECO 2's patched bench, which the patched copies hold
+$(BENCH_SOURCE): $(SOURCE_COPY)
+
 # Layout picture of release 1.4 with the islands, the used spares and the
 # nets that the stage laid highlighted, reduced to 16 colours
 eco2-picture: $(BUILD)/eco/$(TOP).def $(SPARE_USED) $(DRC_NETS)
