@@ -220,8 +220,9 @@ check-power-sources: $(BUILD)/floorplan/$(TOP).def
 ci-flow: global-place
 
 # CI covers release 1.0 and the derivative, each in its own build folder, the
-# lock, design and patched bench of ECO 1 on its patched copies, and the lock
-# and design of release 1.3, which shares those copies.
+# lock, design and patched bench of ECO 1 on its patched copies, the lock and
+# design of release 1.3, which shares those copies, and the lock, design and
+# bench of release 1.4 on ECO 2's copies.
 ci: model-test
 	$(MAKE) bench-lane
 	$(MAKE) ci-design DESIGN=anianiau_cfo
@@ -229,6 +230,8 @@ ci: model-test
 	$(MAKE) eco-sources DESIGN=anianiau_cfo_eco1
 	signoff run signoff/anianiau_cfo_eco1.toml --only lock,design,bench --out build/anianiau_cfo_eco1/signoff/ci
 	signoff run signoff/anianiau_cfo_spare.toml --only lock,design --out build/anianiau_cfo_spare/signoff/ci
+	$(MAKE) eco-sources DESIGN=anianiau_cfo_eco2
+	signoff run signoff/anianiau_cfo_eco2.toml --only lock,design,bench --out build/anianiau_cfo_eco2/signoff/ci
 
 ci-design:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage --out $(OUT)/signoff/ci

@@ -363,3 +363,74 @@ DESIGN=anianiau_cfo_spare`` (``runs/spare_cells.rst``).
      - Case 1 is counted from the 34 registers that ECO 1's comparison found changed, with
        ``low_hit`` and the ID bits among them.
      - the sizing table of case 1 in the specification
+
+Release 1.4: ECO 2 in metal
+---------------------------
+
+The plan of ECO 2, which wires ``CANCEL_OFF`` from release 1.3's spare cells in metal only, was
+reviewed the same way before its first script. Five faults were shown: two in how the change is
+routed and frozen, one in the meeting of a ``CTRL`` write with a swap, one in the draft's timing and
+one in a budget. The checks named here run in ``make signoff DESIGN=anianiau_cfo_eco2``
+(``runs/eco2.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 33 20
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - DR-25
+     - The plan let the change route from M1. Every release routes signals on M2 to M7, because
+       the router once used an OR2x2's M1 pin as a jumper and broke the kit's V0.M1.AUX.3 rule,
+       which the router's own checker lacks. Sign-off's DRC sees 85 of 425 windows a draw, so
+       such a marker can ship.
+     - high
+     - The change routes on the releases' signal layers, M2 and up. M1 keeps only the cells'
+       shapes.
+     - the mask comparison (M1 equal to release 1.3's), and DRC draws until every window that
+       holds a changed net is checked (``make eco2-drc-windows``)
+   * - DR-26
+     - The stage changes 14 existing nets besides its new ones, among them nets of 60 to 75 um,
+       the clock leaf, the scan link, the scan-enable branch and four tie nets. Any of them with
+       wiring above M4 loses it under a route capped at M4, or moves it under an uncapped route,
+       and the frozen layers check and the mask comparison fail. ``except`` names cells and
+       cannot excuse wires.
+     - high
+     - The changed layers are the union of M2 to M4 and the layers that release 1.3's DEF shows
+       for every existing net whose pins the change moves, read before the route. The goal on
+       re-laid nets counts the same list, with an allowance from the spare stage's 62.
+     - the layer plan (``build/anianiau_cfo_eco2/change/layers.txt``), the frozen table and goals
+       in the sign-off configuration, and the ``frozen`` and ``goals`` checks of the release run
+   * - DR-27
+     - A ``CTRL`` write passes the capture registers between the clocks and reaches the core
+       register a fixed number of ``clk_core`` edges after a ``clk_cfg`` edge, so it always lands
+       on an edge of one phase, while the swap's phase is set by the stream. In one PPDU a write
+       can meet the swap's cycle or the cycles next to it, not both, so a fault that takes the bit
+       one cycle late is caught or missed by chance.
+     - medium
+     - The specification states the landing rule (four ``clk_core`` edges after the ``clk_cfg``
+       edge that raises the request). The meeting cases move the PPDU's last beat by one cycle to
+       reach each phase, and a bound probe confirms each write's execute cycle against the swap.
+     - bench run ``cancel_off``, and ``make eco2-faults``, where the probe runs and the late-bit
+       fault fails the meeting at s - 1 and s + 1
+   * - DR-28
+     - The draft put the old canceller clear through a spare inverter and an OAI22xp5 with both
+       A pins on one net, whose rising output passes two series PMOS into 64 um and six buffers.
+       The worst path through the clear fell from +227.7 to +15.0 ps estimated, below release
+       1.3's worst of +27.4 ps.
+     - high
+     - The OR is a NOR2 and an inverter beside the clear's driver, and a spare BUFx2 near the six
+       buffers drives them. Estimated, the clear keeps +110.2 ps.
+     - the sizing tables of the change (``runs/eco2_change_tables.rst``), ``make eco2-paths`` and
+       setup through the clear in the release run
+   * - DR-29
+     - The plan held the new read terms to the AXI4-Lite port budget of 890 ps. They sit in front
+       of ``response_data``, a ``clk_core`` register, so their limit is the core period, and the
+       port budget applies only after ``axil_rdata``, which the change does not touch.
+     - low
+     - The terms are timed to ``response_data`` at the core period, as every path into it.
+     - setup at SS through the read terms (``make eco2-paths``) and the ``slack`` check of the
+       release run

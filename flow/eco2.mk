@@ -59,6 +59,18 @@ $(CHANGE)/proved: $(CHANGE)/edits.txt $(REFERENCE)
 
 proof: $(CHANGE)/proved
 
+# The proof seen failing: the change with the cut of one buffer's input left
+# out must not prove, and the comparison must say so
+PROOF_FAULT := $(OUT)/change_cut_left_out
+.PHONY: proof-fault
+proof-fault:
+	mkdir -p $(PROOF_FAULT)
+	grep -v "^cut rebuffer4191 A " $(ECO2_CHANGE) > $(PROOF_FAULT).txt
+	! cmp -s $(ECO2_CHANGE) $(PROOF_FAULT).txt
+	-$(MAKE) proof ECO2_CHANGE=$(PROOF_FAULT).txt CHANGE=$(PROOF_FAULT)
+	grep -qx "comparison: exit 1, not equivalent" $(PROOF_FAULT)/tables.rst || { echo "proof-fault: FAIL, the change with a cut left out was not found unequal"; exit 1; }
+	echo "proof-fault: the change without the cut of rebuffer4191/A is not equivalent, as it must be"
+
 # The layer plan, read from release 1.3's DEF before the route: the layers of
 # every existing net whose pins the change moves, with M2 to M4 and their
 # vias, may change, and sign-off's frozen table holds the rest
@@ -68,16 +80,18 @@ endif
 
 # The metal stage, saved as the route stage of this build. It takes the
 # connections of a change that the proof has passed. Its stamp stands beside
-# the route folder, which the stage empties.
+# the route folder, which the stage empties. ECO2_TOP_LAYER=M4 in a build
+# folder of its own (OUT=...) shows why the change cannot be capped at M4.
+ECO2_TOP_LAYER ?=
 ifeq ($(DESIGN),anianiau_cfo_eco2)
 METAL := $(BUILD)/metal
 $(METAL)/inputs.sha256: $(START_DEF) $(CHANGE)/proved $(CHANGE)/layers.txt FORCE
-	@$(call stamp,$@,$(START_DEF) $(START_CHAINS) $(CHANGE)/edits.txt $(SETUP) flow/eco2.tcl flow/routed.tcl tools/layout_hooks.tcl)
+	@$(call stamp,$@,$(START_DEF) $(START_CHAINS) $(CHANGE)/edits.txt $(SETUP) flow/eco2.tcl flow/routed.tcl tools/layout_hooks.tcl,ECO2_TOP_LAYER=$(ECO2_TOP_LAYER))
 
 $(BUILD)/route/$(TOP).def: $(METAL)/inputs.sha256
 	rm -rf $(BUILD)/route
 	mkdir -p $(BUILD)/route
-	ECO2_START_DB=$(START_DB) ECO2_EDITS=$(CHANGE)/edits.txt ECO2_START_CHAINS=$(START_CHAINS) \
+	ECO2_START_DB=$(START_DB) ECO2_EDITS=$(CHANGE)/edits.txt ECO2_START_CHAINS=$(START_CHAINS) ECO2_TOP_LAYER=$(ECO2_TOP_LAYER) \
 	  $(LAYOUT) flow/eco2.tcl > $(BUILD)/route/eco2.log 2>&1 || { tail -20 $(BUILD)/route/eco2.log; rm -f $(BUILD)/route/$(TOP).*; exit 1; }
 	cp $(START_ISLANDS) $(BUILD)/route/islands.txt
 	grep -E "^(eco2|global route|route router)" $(BUILD)/route/eco2.log

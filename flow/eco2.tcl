@@ -8,6 +8,13 @@ set block [ord::get_db_block]
 set_routing_layers -signal $signal_layers -clock M5-M6
 file mkdir $flow_dir/route
 
+# A top layer given in ECO2_TOP_LAYER caps the router for every net, not only
+# the change's, so nets already wired above it are routed again under it.
+# This only serves to show that failure.
+if {[info exists ::env(ECO2_TOP_LAYER)] && $::env(ECO2_TOP_LAYER) ne ""} {
+  set_routing_layers -signal M2-$::env(ECO2_TOP_LAYER) -clock M2-$::env(ECO2_TOP_LAYER)
+}
+
 # Every cell is locked for the stage, fill included, and gets its own status
 # back before the database is written, so that the DEF's components stay as
 # they were

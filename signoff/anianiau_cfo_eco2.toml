@@ -21,12 +21,15 @@ gds = "build/anianiau_cfo_eco2/flow/eco/anianiau_cfo.gds"
 # DESIGN=anianiau_cfo_eco2) read release 1.3's DEF before the route: the 22 existing nets whose
 # pins the change moves are wired there on M2 to M7 and V1 to V6 (net4089, _00045_, _00046_,
 # _06992_, u_table._05754_ and u_table.eco1_07259_ reach M7), so those layers may change, and
-# M1, M8, M9, V7 and V8 are held. The spare flop that becomes CANCEL_OFF joins the clock leaf
-# clknet_leaf_155_clk_core, a new sink of the tree.
+# M8, M9, V7 and V8 are held. M1 has no wire in either release, but this check counts a V1 via's
+# M1 enclosure as M1's, and each pin that the change joins or leaves gains or loses such a via
+# (36 in the first run, which held M1 too and failed on them). The mask comparison of the own
+# checks shows that M1's drawn shapes stay as they are. The spare flop that becomes CANCEL_OFF
+# joins the clock leaf clknet_leaf_155_clk_core, a new sink of the tree.
 [frozen]
 start = "build/anianiau_cfo_spare/flow/eco/anianiau_cfo.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-layers = ["M1", "M8", "M9", "V7", "V8"]
+layers = ["M8", "M9", "V7", "V8"]
 except = ["spare_8_1_sdfh0"]
 reason = "spare_8_1_sdfh0 is release 1.3's spare flop that ECO 2 wires as the CANCEL_OFF register, so it joins the clock leaf clknet_leaf_155_clk_core as a new sink"
 
@@ -163,4 +166,16 @@ fails = "bench"
 [[fault]]
 name = "release_1_0_bench"
 build = "cp tb/anianiau_cfo_tb.sv build/anianiau_cfo_eco2/src/tb/anianiau_cfo_tb.sv"
+fails = "bench"
+
+# ECO 2's own faults, each a copy of its RTL patch with one fault, put in place of the patch: the bit
+# ignored at the swap, and the bit taken one cycle late
+[[fault]]
+name = "cancel_off_ignored"
+build = "cp eco/eco2/faults/bit_ignored.patch eco/eco2/rtl.patch && make eco-sources DESIGN=anianiau_cfo_eco2"
+fails = "bench"
+
+[[fault]]
+name = "cancel_off_late"
+build = "cp eco/eco2/faults/bit_late.patch eco/eco2/rtl.patch && make eco-sources DESIGN=anianiau_cfo_eco2"
 fails = "bench"
