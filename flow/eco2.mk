@@ -80,23 +80,32 @@ endif
 
 # The metal stage, saved as the route stage of this build. It takes the
 # connections of a change that the proof has passed. Its stamp stands beside
-# the route folder, which the stage empties. ECO2_TOP_LAYER=M4 in a build
-# folder of its own (OUT=...) shows why the change cannot be capped at M4.
-ECO2_TOP_LAYER ?=
+# the route folder, which the stage empties.
 ifeq ($(DESIGN),anianiau_cfo_eco2)
 METAL := $(BUILD)/metal
 $(METAL)/inputs.sha256: $(START_DEF) $(CHANGE)/proved $(CHANGE)/layers.txt FORCE
-	@$(call stamp,$@,$(START_DEF) $(START_CHAINS) $(CHANGE)/edits.txt $(SETUP) flow/eco2.tcl flow/routed.tcl tools/layout_hooks.tcl,ECO2_TOP_LAYER=$(ECO2_TOP_LAYER))
+	@$(call stamp,$@,$(START_DEF) $(START_CHAINS) $(CHANGE)/edits.txt $(SETUP) flow/eco2.tcl flow/routed.tcl tools/layout_hooks.tcl)
 
 $(BUILD)/route/$(TOP).def: $(METAL)/inputs.sha256
 	rm -rf $(BUILD)/route
 	mkdir -p $(BUILD)/route
-	ECO2_START_DB=$(START_DB) ECO2_EDITS=$(CHANGE)/edits.txt ECO2_START_CHAINS=$(START_CHAINS) ECO2_TOP_LAYER=$(ECO2_TOP_LAYER) \
+	ECO2_START_DB=$(START_DB) ECO2_EDITS=$(CHANGE)/edits.txt ECO2_START_CHAINS=$(START_CHAINS) \
 	  $(LAYOUT) flow/eco2.tcl > $(BUILD)/route/eco2.log 2>&1 || { tail -20 $(BUILD)/route/eco2.log; rm -f $(BUILD)/route/$(TOP).*; exit 1; }
 	cp $(START_ISLANDS) $(BUILD)/route/islands.txt
 	grep -E "^(eco2|global route|route router)" $(BUILD)/route/eco2.log
 
 metal: $(BUILD)/route/$(TOP).def
+
+# The same stage with the router capped at M4, in a folder of its own. Nets
+# already wired above M4 are then routed again under it, and the stage stops
+# on the router's violations. It only serves to show that failure.
+CAPPED := $(OUT)/capped
+.PHONY: metal-capped
+metal-capped: $(CHANGE)/edits.txt
+	rm -rf $(CAPPED) && mkdir -p $(CAPPED)/route
+	-FLOW_DIR=$(CAPPED) ECO2_TOP_LAYER=M4 ECO2_START_DB=$(START_DB) ECO2_EDITS=$(CHANGE)/edits.txt ECO2_START_CHAINS=$(START_CHAINS) \
+	  $(LAYOUT) flow/eco2.tcl > $(CAPPED)/route/eco2.log 2>&1
+	grep -E "^(eco2|global route|route router)|violations are left|^Error" $(CAPPED)/route/eco2.log
 
 # The islands keep release 1.0's floorplan, which the utilization check reads
 $(BUILD)/floorplan/$(TOP).odb: build/flow/floorplan/$(TOP).odb
