@@ -29,6 +29,21 @@ anianiau_cfo_eco1,setup_slack_ns,0.027536
 anianiau_cfo_eco1,synth_cells,57127
 anianiau_cfo_eco1,timed_endpoints,66658
 anianiau_cfo_eco1,wire_length_um,375977
+anianiau_cfo_eco2,bench_estimate_latency_cycles,12352
+anianiau_cfo_eco2,bench_loop_turnaround_cycles,23
+anianiau_cfo_eco2,cell_area_um2,10382.8
+anianiau_cfo_eco2,core_area_um2,37892.1
+anianiau_cfo_eco2,die_area_um2,39628.9
+anianiau_cfo_eco2,excepted_endpoints,28
+anianiau_cfo_eco2,exceptions,11
+anianiau_cfo_eco2,hold_slack_ns,0.010023
+anianiau_cfo_eco2,max_delays_ns,21.129
+anianiau_cfo_eco2,period_ns,0.893
+anianiau_cfo_eco2,power_mw,49.414
+anianiau_cfo_eco2,setup_slack_ns,0.026942
+anianiau_cfo_eco2,synth_cells,56760
+anianiau_cfo_eco2,timed_endpoints,66662
+anianiau_cfo_eco2,wire_length_um,376742
 anianiau_cfo_l2,bench_estimate_latency_cycles,6208
 anianiau_cfo_l2,bench_loop_turnaround_cycles,16
 anianiau_cfo_l2,cell_area_um2,11853.2
