@@ -154,6 +154,7 @@ check-utilization: $(ROUTED) $(BUILD)/floorplan/$(TOP).odb scripts/check_outline
 # netlist. A fault run gives its own WORKLOAD_DIR and WORKLOAD_TABLE to keep the real ones.
 WORKLOAD_DIR ?= $(CHECKS)/workload
 WORKLOAD_TABLE ?= $(CHECKS)/workload_cycles.txt
+WORKLOAD_TEST ?= workload
 # The probe's copy binds to the design's top and names its cells with the
 # netlist's prefix.
 netlist-workload: $(CHECK_NETLIST) $(CHECKS)/cells.v $(BENCH_SOURCE) $(SRAM_MODEL) \
@@ -164,7 +165,7 @@ netlist-workload: $(CHECK_NETLIST) $(CHECKS)/cells.v $(BENCH_SOURCE) $(SRAM_MODE
 	  $(CHECKS)/cells.v $(SRAM_MODEL) $(CHECK_NETLIST) $(BENCH_SOURCE) $(WORKLOAD_DIR)/loop_probe.sv \
 	  > $(WORKLOAD_DIR)/build.log 2>&1 || \
 	  { tail -20 $(WORKLOAD_DIR)/build.log; echo "netlist-workload: FAIL, build"; exit 1; }
-	$(WORKLOAD_DIR)/obj/Vanianiau_cfo_tb +test=workload $(VERILATED_ARGS) > $(WORKLOAD_DIR)/workload.log 2>&1; status=$$?; \
+	$(WORKLOAD_DIR)/obj/Vanianiau_cfo_tb +test=$(WORKLOAD_TEST) $(VERILATED_ARGS) > $(WORKLOAD_DIR)/workload.log 2>&1; status=$$?; \
 	  grep -E "^(workload|FIGURE|BENCH)" $(WORKLOAD_DIR)/workload.log > $(WORKLOAD_DIR)/bench_lines.txt; \
 	  cat $(WORKLOAD_DIR)/bench_lines.txt | tail -30; \
 	  python3 scripts/workload_cycles.py --log $(WORKLOAD_DIR)/workload.log --table $(WORKLOAD_TABLE) || status=1; \
@@ -197,3 +198,13 @@ clone-report: $(ROUTED) $(BUILD)/eco/eco.spef scripts/clone_report.tcl flow/rout
 	done; \
 	test $$status -eq 0 || { echo "clone-report: FAIL"; exit 1; }
 	grep -h -E "^(stage|worst|register)" $(CHECKS)/clones/SS.rpt $(CHECKS)/clones/FF.rpt
+
+# Release 1.4 runs the workload on its netlist with CANCEL_OFF set as well
+ifeq ($(DESIGN),anianiau_cfo_eco2)
+.PHONY: netlist-workload-cancel-off
+own-checks: netlist-workload-cancel-off
+netlist-workload-cancel-off:
+	$(MAKE) netlist-workload WORKLOAD_TEST=workload_cancel_off WORKLOAD_DIR=$(CHECKS)/workload_cancel_off \
+	  WORKLOAD_TABLE=$(CHECKS)/workload_cycles_cancel_off.txt
+endif
+
