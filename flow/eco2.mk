@@ -59,6 +59,18 @@ $(CHANGE)/proved: $(CHANGE)/edits.txt $(REFERENCE)
 
 proof: $(CHANGE)/proved
 
+# The proof seen failing: the change with the cut of one buffer's input left
+# out must not prove, and the comparison must say so
+PROOF_FAULT := $(OUT)/change_cut_left_out
+.PHONY: proof-fault
+proof-fault:
+	mkdir -p $(PROOF_FAULT)
+	grep -v "^cut rebuffer4191 A " $(ECO2_CHANGE) > $(PROOF_FAULT).txt
+	! cmp -s $(ECO2_CHANGE) $(PROOF_FAULT).txt
+	-$(MAKE) proof ECO2_CHANGE=$(PROOF_FAULT).txt CHANGE=$(PROOF_FAULT)
+	grep -qx "comparison: exit 1, not equivalent" $(PROOF_FAULT)/tables.rst || { echo "proof-fault: FAIL, the change with a cut left out was not found unequal"; exit 1; }
+	echo "proof-fault: the change without the cut of rebuffer4191/A is not equivalent, as it must be"
+
 # The layer plan, read from release 1.3's DEF before the route: the layers of
 # every existing net whose pins the change moves, with M2 to M4 and their
 # vias, may change, and sign-off's frozen table holds the rest
@@ -83,6 +95,17 @@ $(BUILD)/route/$(TOP).def: $(METAL)/inputs.sha256
 	grep -E "^(eco2|global route|route router)" $(BUILD)/route/eco2.log
 
 metal: $(BUILD)/route/$(TOP).def
+
+# The same stage with the router capped at M4, in a folder of its own. Nets
+# already wired above M4 are then routed again under it, and the stage stops
+# on the router's violations. It only serves to show that failure.
+CAPPED := $(OUT)/capped
+.PHONY: metal-capped
+metal-capped: $(CHANGE)/edits.txt
+	rm -rf $(CAPPED) && mkdir -p $(CAPPED)/route
+	-FLOW_DIR=$(CAPPED) ECO2_TOP_LAYER=M4 ECO2_START_DB=$(START_DB) ECO2_EDITS=$(CHANGE)/edits.txt ECO2_START_CHAINS=$(START_CHAINS) \
+	  $(LAYOUT) flow/eco2.tcl > $(CAPPED)/route/eco2.log 2>&1
+	grep -E "^(eco2|global route|route router)|violations are left|^Error" $(CAPPED)/route/eco2.log
 
 # The islands keep release 1.0's floorplan, which the utilization check reads
 $(BUILD)/floorplan/$(TOP).odb: build/flow/floorplan/$(TOP).odb
