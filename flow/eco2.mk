@@ -93,6 +93,7 @@ $(BUILD)/route/$(TOP).def: $(METAL)/inputs.sha256
 	  $(LAYOUT) flow/eco2.tcl > $(BUILD)/route/eco2.log 2>&1 || { tail -20 $(BUILD)/route/eco2.log; rm -f $(BUILD)/route/$(TOP).*; exit 1; }
 	cp $(START_ISLANDS) $(BUILD)/route/islands.txt
 	grep -E "^(eco2|global route|route router)" $(BUILD)/route/eco2.log
+	python3 scripts/eco2_layers.py --def $(START_DEF) --relaid $@ --output $(BUILD)/route/relaid_nets.txt
 
 metal: $(BUILD)/route/$(TOP).def
 

@@ -75,11 +75,24 @@ foreach name [dict keys $used] {
   [$block findInst $name] setDoNotTouch 0
 }
 
+# A net that the change leaves with its driver alone goes, with its wires
+set changed [changed_nets $snapshot]
+set removed {}
+foreach name $changed {
+  set net [$block findNet $name]
+  set loads [llength [lmap iterm [$net getITerms] {if {[$iterm isOutputSignal]} continue; set iterm}]]
+  if {$loads == 0 && [llength [$net getBTerms]] == 0} {
+    lappend removed $name
+    odb::dbNet_destroy $net
+  }
+}
+puts "eco2 nets removed: [llength $removed] left with no load ([join $removed {, }])"
+
 # Nets whose pins changed keep their wiring: the router joins each new pin to
 # the nearest wire of its net, and takes a cut pin off its old net's wire,
 # without re-laying what still serves
-set changed [changed_nets $snapshot]
-puts "eco2 nets: [llength $changed] with changed pins"
+set changed [lmap name $changed {if {$name in $removed} continue; set name}]
+puts "eco2 nets: [llength $changed] with changed pins routed, [llength $removed] removed"
 global_route_overflow -end_incremental
 detail_route_edited route
 
@@ -136,7 +149,8 @@ foreach line $lines {
   set name [string trim $line]
   if {[dict exists $flops $name]} {
     lappend written "  [dict get $flops $name]"
-    lset written $chain_line [lreplace [lindex $written $chain_line] end end [expr {[lindex [lindex $written $chain_line] end] + 1}]]
+    regexp {^(.* )(\d+)$} [lindex $written $chain_line] -> head length
+    lset written $chain_line "$head[expr {$length + 1}]"
     dict unset flops $name
   }
   lappend written $line

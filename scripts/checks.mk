@@ -121,7 +121,7 @@ $(FAULTS)/masks_moved.gds: $(MASK_BASE) scripts/compare_masks.py
 # --only drc --seed N --out build/signoff/eco2_drc_seedN. A draw of another
 # GDS than the final one fails it. The die is release 1.0's.
 DRC_DRAWS ?= $(patsubst %/drc/window0.gds,%,$(wildcard build/signoff/anianiau_cfo_eco2/drc/window0.gds build/signoff/eco2_*/drc/window0.gds))
-DRC_NETS ?= $(BUILD)/route/changed_nets.txt
+DRC_NETS ?= $(BUILD)/route/relaid_nets.txt
 DRC_DEF ?= $(BUILD)/eco/$(TOP).def
 DRC_GDS ?= $(BUILD)/eco/$(TOP).gds
 

@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 """Layer plan of ECO 2, read from release 1.3's DEF before the route: the nets that the change
 makes or whose pins it changes, the layers that release 1.3 wires them on, and the layers that
-the change may then touch."""
+the change may then touch. With --relaid, the nets whose entry differs between release 1.3's DEF
+and the stage's instead."""
 
 import argparse
 import re
@@ -49,21 +50,37 @@ def def_nets(path):
                         metals.add(words[0])
                     else:
                         sys.exit("eco2_layers: unparsed wiring of %s: %s" % (name, statement))
-                nets[name] = (pins, metals, cuts)
+                nets[name] = (pins, metals, cuts, body)
                 name = None
     if not nets:
         sys.exit("eco2_layers: no nets in %s" % path)
     return nets
 
 
+def relaid(start, final, output):
+    """Nets made, removed or wired otherwise by the stage."""
+    names = sorted(name for name in final if name not in start or start[name][3] != final[name][3])
+    removed = sorted(set(start) - set(final))
+    lines = ["# nets that ECO 2 made or wired otherwise, written by scripts/eco2_layers.py",
+             "# removed with their wires: %s" % (" ".join(removed) or "none")] + names
+    Path(output).write_text("\n".join(lines) + "\n")
+    print("nets re-laid: %d, %d of them new, and %d removed" % (len(names), len(set(final) - set(start)), len(removed)))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--edits", required=True)
+    parser.add_argument("--edits")
+    parser.add_argument("--relaid", metavar="FINAL_DEF", help="list the nets whose entry differs in FINAL_DEF")
     parser.add_argument("--output", required=True)
     arguments = parser.parse_args()
     nets = def_nets(arguments.def_file)
-    pin_net = {pin: name for name, (pins, metals, cuts) in nets.items() for pin in pins}
+    if not arguments.relaid and not arguments.edits:
+        sys.exit("eco2_layers: --edits or --relaid is needed")
+    if arguments.relaid:
+        relaid(nets, def_nets(arguments.relaid), arguments.output)
+        return
+    pin_net = {pin: name for name, (pins, metals, cuts, body) in nets.items() for pin in pins}
     touched = set()
     new = set()
     for line in Path(arguments.edits).read_text().splitlines():
@@ -82,7 +99,7 @@ def main():
     cuts = {"V1", "V2", "V3"}
     rows = []
     for name in sorted(touched):
-        pins, net_metals, net_cuts = nets[name]
+        pins, net_metals, net_cuts, body = nets[name]
         metals |= net_metals - {"M1"}
         cuts |= net_cuts
         rows.append("%s\t%d\t%s" % (name, len(pins), " ".join(sorted(net_metals | net_cuts))))
