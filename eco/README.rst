@@ -40,3 +40,12 @@ copies, so ``make eco-sources DESIGN=anianiau_cfo_eco2`` copies the sources unde
 ``eco2/bench.patch``
     The testbench's runs of the bit. ``eco.mk`` applies each patch of ``eco2/`` that exists, so
     the copies build without it.
+
+The rest of ``eco2/`` serves the testbench and the layout. ``swap_cases.py`` writes the bench's
+expected estimates for each value of the bit at the two swaps into ``swaps/``, ``swap_probe.sv``
+is the probe that ``make eco2-faults`` binds to confirm where each ``CTRL`` write meets a swap,
+and ``faults/`` holds two faulty copies of ``rtl.patch`` (the bit ignored, and taken one cycle
+late) that the testbench must fail on. ``change.txt`` is the netlist change in metal: each gate
+wired from a spare cell of release 1.3, and each existing pin that it cuts over. ``flow/eco2.mk``
+maps it onto the spares, proves it against the resynthesized ECO 2 netlist and runs the metal
+stage with it.
