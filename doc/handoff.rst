@@ -420,6 +420,48 @@ setup slack, read back on the netlist   +27.40 ps     +261.75 ps
 hold slack, read back on the netlist    +22.08 ps     +7.47 ps
 ======================================  ============  ============
 
+Views of release 1.4
+--------------------
+
+Release 1.4 is release 1.3 after ECO 2, made in metal from release 1.3's spare cells, and keeps
+the cell name ``anianiau_cfo``. ``make views DESIGN=anianiau_cfo_eco2`` builds its views in
+``build/anianiau_cfo_eco2/views`` from its eco stage, with the same checks and arrival step, and
+``make update-views DESIGN=anianiau_cfo_eco2`` copies its LEF, both Liberty models and both SDC
+files to ``views/anianiau_cfo_eco2/``, where five ``rebuilt`` entries of its sign-off
+configuration hold them. What changes for the baseband:
+
+* The new field ``CANCEL_OFF`` (``CTRL[1]``, RW, cleared by the core reset), and the ID 0x43464F03
+  (the interface description, section Release 1.4). Firmware that writes ``CTRL`` with bits
+  other than ``MAP_VALID`` set must now write only the bits it means (the integration notes,
+  section Release 1.4).
+* Scan chain 12 grows by one flop, the spare flop ``spare_8_1_sdfh0`` that holds ``CANCEL_OFF``,
+  just before ``u_sequencer.map_next_q[5]``. It now has 1,039 flops, and the design 15,743 in 16
+  chains. The tester's patterns for chain 12, and every pattern that loads or unloads it, change.
+  The other 15 chains are as in release 1.3. 99 spare flops remain off the chains.
+* Only metal and via masks change. Every cell, fill included, is where release 1.3 put it, and
+  the base layers, M1, M8 and M9 compare equal. M2 to M7 and V1 to V6 differ (``make check-masks
+  DESIGN=anianiau_cfo_eco2``, ``build/anianiau_cfo_eco2/checks/masks.rpt``).
+* The LEF is release 1.3's byte for byte (and so release 1.0's). The Liberty models and SDC files
+  are the same bytes as those that the views of release 1.4 built before the two nets left without
+  a load were removed, and differ from release 1.3's only in the reference registers that the SDC
+  files name and the timing that follows from them, since the new sink moves the mean clock
+  arrival. The netlist, the SPEF and the GDS change.
+
+RELEASE_1_4_TABLE
+
+======================================  ============  ============
+figure                                  SS            FF
+======================================  ============  ============
+setup slack, writing session            +26.82 ps     +261.50 ps
+hold slack, writing session             +21.84 ps     +7.14 ps
+setup slack, read back on the netlist   +26.94 ps     +261.52 ps
+hold slack, read back on the netlist    +21.92 ps     +7.17 ps
+======================================  ============  ============
+
+The checks of the views read back 67,747 instances, and 888 drivers without parasitics, none of
+them loaded: the 674 spares left open, and the two cells whose nets the change removed among
+them.
+
 Rebuilding
 ----------
 

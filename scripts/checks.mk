@@ -125,7 +125,19 @@ DRC_NETS ?= $(BUILD)/route/relaid_nets.txt
 DRC_DEF ?= $(BUILD)/eco/$(TOP).def
 DRC_GDS ?= $(BUILD)/eco/$(TOP).gds
 
-check-drc-windows: $(ROUTED) $(DRC_NETS) scripts/drc_windows.py
+# The draws that, with the release run's own, check every window of the
+# changed wiring: sign-off's DRC alone, one seed a folder. Seeds 1 to 20 were
+# drawn, and 9, 12 and 20 are the fewest that cover the 22 windows that the
+# default draw leaves (runs/eco2.rst).
+DRC_SEEDS ?= 9 12 20
+DRC_SEED_RUNS := $(foreach seed,$(DRC_SEEDS),build/signoff/eco2_drc_seed$(seed)/report.json)
+build/signoff/eco2_drc_seed%/report.json: $(DRC_GDS) $(DRC_DEF)
+	mkdir -p $(CHECKS)
+	signoff run signoff/anianiau_cfo_eco2.toml --only drc --seed $* --out build/signoff/eco2_drc_seed$* \
+	  > $(CHECKS)/drc_seed$*.log 2>&1 || { tail -5 $(CHECKS)/drc_seed$*.log; exit 1; }
+	grep -E "^(PASS|FAIL|ERROR) +drc" $(CHECKS)/drc_seed$*.log
+
+check-drc-windows: $(ROUTED) $(DRC_NETS) scripts/drc_windows.py $(DRC_SEED_RUNS)
 	mkdir -p $(CHECKS)
 	test -n "$(DRC_DRAWS)" || { echo "check-drc-windows: FAIL, no DRC draw of release 1.4 under build/signoff"; exit 1; }
 	$(KLAYOUT_PYTHON) scripts/drc_windows.py --width 243.81 --height 162.54 --columns 25 --rows 17 \
