@@ -75,13 +75,10 @@ allowance of 55 from the spare stage's 62 (92, derived in the configuration's co
 
 The stage keeps the wiring of every net whose pins change. The router joins each new pin to the
 nearest wire of its net and takes a cut pin off its old net's wire, so it re-lays only what no
-longer serves. On a copy of release 1.3's database with one new pin on ``_00046_``, it added a
-branch from M2 up to the net's M6 wire, re-laid one corner of the island's tie net, and changed
-no other net, in 2 s. Capping the router at M4 does not cap the change alone. The router then
-takes every net already wired above M4 as off its layers: on that copy it re-laid 13,107 nets and
-stopped with 15,041 violations after 13 rounds, and the whole change capped at M4 (``make
-metal-capped DESIGN=anianiau_cfo_eco2``) left 14,794 violations after 13 rounds and 21,445 after
-the stage's second try, and stopped. So the change is routed on the releases' signal layers, M2
+longer serves. Capping the router at M4 does not cap the change alone: the router then takes every
+net already wired above M4 as off its layers. With the change capped at M4 (``make metal-capped
+DESIGN=anianiau_cfo_eco2``) it left 14,794 violations after 13 rounds and 21,445 after the stage's
+second try, and the stage stopped. So the change is routed on the releases' signal layers, M2
 to M7, and stays within the planned set.
 
 Sign-off's ``frozen`` check failed in the first run with M1 in the held layers. M1 carries no wire
@@ -90,11 +87,16 @@ change joins or leaves gains or loses one (36 vias). The mask comparison shows M
 unchanged, since each enclosure lies on its pin. M1 left the held list, with this reason in the
 configuration.
 
-The stage re-laid 45 nets: the 37 of the plan and 8 others near them (``net1399``, ``_02329_``,
+The stage removes the two nets that the change leaves with only their driver (``net10790`` and
+``u_table.eco1_06727_``, whose loads were cut over to the new read terms), and the router had
+already taken their wires. It made or wired otherwise 43 nets (``relaid_nets.txt`` in its
+folder): the 35 of the plan that remain and 8 others near them (``net1399``, ``_02329_``,
 ``net3946``, ``u_table._01035_``, ``u_table._03553_``, ``u_table._06378_``,
-``u_table.eco1_06370_`` and ``u_table.eco1_07828_``). Its DEF has the same components, pins, vias
-and special nets as release 1.3's, line for line. Global route overflow was 0 and the router left
-no violation.
+``u_table.eco1_06370_`` and ``u_table.eco1_07828_``). Sign-off counted 45 re-laid nets against
+the goal of 92 before the two nets were removed. The DEF has the same components, pins, vias and
+special nets as release 1.3's, line for line. Global route overflow was 0 and the router left no
+violation. The removal changed the DEF (``d9b00c46...`` to ``f482608d...``) and not the GDS
+(``9b2db22e...``), the views or any timing figure.
 
 Before and after
 ----------------
@@ -179,7 +181,19 @@ The mask comparison flattens both GDS files, merges each layer and compares them
 to V6 differ, which are the planned layers. Every other layer is equal, M1, the base layers and
 M8 and M9 among them.
 
+DRC draws
+---------
+
+Sign-off's DRC runs its deck on 85 of the die's 425 windows a draw. 38 windows hold wiring of the
+43 re-laid nets, and the default draw checked 16 of them. We drew seeds 1 to 9 whole, and
+seeds 10 to 20 only as far as sign-off writes the windows that it draws, to find which cover the
+rest. Seeds 9, 12 and 20 with the default draw check all 38, and ``make own-checks
+DESIGN=anianiau_cfo_eco2`` runs those three whole beside the release run's draw (``make
+check-drc-windows``). Window (24, 4), at the east edge, came only with seed 20, and (23, 4) first
+with seed 12. Every draw that ran whole passed with no marker outside the stock rules.
+
 What was not run
 ----------------
 
-The change's own checks, DRC draws and the release run are recorded in ``release_1_4.rst``.
+Equivalence in shift mode, and a netlist simulation with timing. The own checks and the release
+run are recorded in ``eco2_own_checks.rst`` and ``release_1_4.rst``.

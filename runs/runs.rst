@@ -76,6 +76,13 @@ release 1.0 at 1.3      eco             +39.4     0         +10.0      0        
 l2 at 1.3               eco             +21.5     0         +10.0      0             0         23,089
 release 1.2 at 1.3      eco             +27.5     0         +10.0      1             0         21,537
 spare, DRC draws 1-8    eco             not read  not read  not read   not read      0         not read
+eco2 sizing, draft      estimate        +15.0     not read  +40.6      not run       not run   not read
+eco2 sizing, NOR2 far   estimate        -24.6     not read  +31.7      not run       not run   not read
+eco2 sizing, kept       estimate        +110.2    not read  +31.7      not run       not run   not read
+eco2 capped at M4       route           not read  not read  not read   0             21,445    not read
+eco2 first sign-off     eco             +26.9     0         +10.0      0             0         21,619
+eco2 whole --record     eco             +26.9     0         +10.0      0             0         21,619
+eco2 DRC draws 1-9      eco             not read  not read  not read   not read      0         not read
 ======================  ==============  ========  ========  =========  ============  ========  ==========
 
 The two sign-off rows are the whole sign-off runs on the same routed database; the
@@ -160,10 +167,22 @@ clone, whose netlists, eco DEFs, GDS and views came out byte for byte as release
 their releases' sign-off figures; their overflow is their rebuild's. The DRC row is eight
 further draws on the final islands.
 
+The ``eco2`` rows are ECO 2 in metal on release 1.3's database (``eco2.rst``). The sizing rows
+are the change mapped onto the spares and timed on parasitics estimated from placement: WNS is
+the worst path through the canceller clear, and hold the worst mapped net at FF. The draft is
+sizing case 2 of release 1.3, the second row the redesigned OR with the spares that the mapper
+first took, and the kept row the change that was proved and built. The capped row is the metal
+stage with the router capped at M4, which stopped with the router's count of violations given as
+DRC. The two sign-off rows are whole runs on the stage's database with sign-off's DRC markers in
+its 85 windows and sign-off's cell area plus the SRAMs: the first failed ``frozen`` on the V1 vias
+of M1 and ``goals`` for want of the bench figures that it did not run, and the second, with
+``--record``, passed. Their overflow is the metal stage's. The DRC row is nine further draws on
+the same GDS.
+
 Records: ``derivative_first_pass.rst``, ``lane_order.rst``, ``first_placement.rst``, ``own_checks.rst``, ``routed_one_lane.rst``,
 ``register_clones.rst``, ``signoff_whole.rst``, ``clean_signoff.rst``, ``power_sources.rst``,
 ``hold_cells.rst``, ``flow_correlation.rst``, ``eco_stage.rst``, ``closure_signoff.rst``,
 ``drc_draws.rst``, ``workload_cycles.rst``, ``cancellation_gain.rst``, ``release_1_0.rst``,
 ``ir_drop.rst``, ``vt_counts.rst``, ``pair_order.rst``, ``release_1_1.rst``,
 ``route_overflow.rst``, ``eco1.rst``, ``release_1_2.rst``, ``spare_cells.rst``,
-``release_1_3.rst``.
+``release_1_3.rst``, ``eco2.rst``, ``eco2_own_checks.rst``, ``release_1_4.rst``.
