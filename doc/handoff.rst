@@ -442,12 +442,29 @@ configuration hold them. What changes for the baseband:
   the base layers, M1, M8 and M9 compare equal. M2 to M7 and V1 to V6 differ (``make check-masks
   DESIGN=anianiau_cfo_eco2``, ``build/anianiau_cfo_eco2/checks/masks.rpt``).
 * The LEF is release 1.3's byte for byte (and so release 1.0's). The Liberty models and SDC files
-  are the same bytes as those that the views of release 1.4 built before the two nets left without
-  a load were removed, and differ from release 1.3's only in the reference registers that the SDC
-  files name and the timing that follows from them, since the new sink moves the mean clock
-  arrival. The netlist, the SPEF and the GDS change.
+  change: the new sink moves the mean clock arrival, so the SDC files name other reference
+  registers, and the models' timing follows. The netlist, the SPEF and the GDS change.
 
-RELEASE_1_4_TABLE
+Release 1.4 is commit ``c5a28d0``. In a fresh clone of it with an empty build folder, ``make
+signoff DESIGN=anianiau_cfo_eco2`` rebuilt releases 1.0, 1.2 and 1.3 on the way and built:
+
+==========================================  ===========  ================================================================
+file                                        bytes        SHA-256
+==========================================  ===========  ================================================================
+``anianiau_cfo.synth.v`` (the reference)    12,735,200   ``691cb8c6ec88388661c0c6faf98b861c8bf2fcf661c615181e3cb2bbf6960ec9``
+``anianiau_cfo.def`` (eco)                  105,657,936  ``f482608d3fe52596a40fe5b614aec2887172ca9cfa97f11f6766c928b768ded0``
+``anianiau_cfo.gds``                        119,910,154  ``9b2db22e3f5ea48d79f83048c8a9223dbf16ed27adb5107f32a6408fa2ce5ee3``
+``anianiau_cfo.v`` (views)                  13,671,232   ``62f6f0b1b899335e5cb7f4f724294243a89e48aaa564162b43cf452f7d346928``
+==========================================  ===========  ================================================================
+
+The reference netlist is the resynthesized ECO 2 RTL that the rewired netlist was proved against;
+the netlist to hand over is the views' ``anianiau_cfo.v``, written from the eco stage. The working
+build of the same flow gave the same files byte for byte. In the same clone releases 1.0, 1.1,
+1.2 and 1.3 came out as released: synthesized netlists, eco DEFs and GDS (``7b375c23...``,
+``ebe83d86...``, ``8e64c09b...``; ``d2580c4a...``, ``30261664...``, ``31a902bf...``;
+``c4bb72aa...``, ``30b9f952...``, ``05d96913...``; release 1.3's ``55212625...`` and
+``c47546c8...``), and ``make views`` of each gave its committed LEF, Liberty and SDC files byte for
+byte.
 
 ======================================  ============  ============
 figure                                  SS            FF

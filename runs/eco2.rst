@@ -92,8 +92,8 @@ The stage removes the two nets that the change leaves with only their driver (``
 already taken their wires. It made or wired otherwise 43 nets (``relaid_nets.txt`` in its
 folder): the 35 of the plan that remain and 8 others near them (``net1399``, ``_02329_``,
 ``net3946``, ``u_table._01035_``, ``u_table._03553_``, ``u_table._06378_``,
-``u_table.eco1_06370_`` and ``u_table.eco1_07828_``). Sign-off counted 45 re-laid nets against
-the goal of 92 before the two nets were removed. The DEF has the same components, pins, vias and
+``u_table.eco1_06370_`` and ``u_table.eco1_07828_``). Sign-off counts 45 re-laid nets, these 43
+and the two removed, against the goal of 92. The DEF has the same components, pins, vias and
 special nets as release 1.3's, line for line. Global route overflow was 0 and the router left no
 violation. The removal changed the DEF (``d9b00c46...`` to ``f482608d...``) and not the GDS
 (``9b2db22e...``), the views or any timing figure.
@@ -101,9 +101,9 @@ violation. The removal changed the DEF (``d9b00c46...`` to ``f482608d...``) and 
 Before and after
 ----------------
 
-Release 1.3's figures are its release run's (``release_1_3.rst``), release 1.4's the first
-sign-off run's (``build/signoff/eco2_first``) and ``make eco2-paths``, all on extracted
-parasitics.
+Release 1.3's figures are its release run's (``release_1_3.rst``), release 1.4's those of its
+release build's sign-off run (``release_1_4.rst``, the same as the first run's) and of ``make
+eco2-paths``, all on extracted parasitics.
 
 .. list-table::
    :header-rows: 1

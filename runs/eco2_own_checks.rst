@@ -3,11 +3,14 @@ Own checks of release 1.4
 
 Release 1.4 wires 15 spare cells of release 1.3 into the logic in metal, one of them the spare
 flop ``spare_8_1_sdfh0`` as the ``CANCEL_OFF`` register on a ``clk_core`` leaf and in chain 12.
-We ran the own checks (``make -k own-checks DESIGN=anianiau_cfo_eco2``) on the final database of
-the metal stage (eco DEF ``d9b00c46...``, GDS ``9b2db22e...``) against release 1.3's (eco DEF
-``55212625...``, GDS ``c47546c8...``). The whole run took 4.6 minutes. Two checks failed: the scan
-check could not read the stage's chain list, and 20 windows with changed wiring have not been
-drawn by sign-off's DRC yet. Every other check passed.
+We first ran the own checks (``make -k own-checks DESIGN=anianiau_cfo_eco2``) on the first
+final database of the metal stage (eco DEF ``d9b00c46...``, GDS ``9b2db22e...``) against release
+1.3's (eco DEF ``55212625...``, GDS ``c47546c8...``), in 4.6 minutes. Two checks failed there: the
+scan check could not read the stage's chain list, and 20 windows with changed wiring had not been
+drawn by sign-off's DRC. The stage then wrote the list as text and removed the two nets that the
+change leaves without a load (eco DEF ``f482608d...``, the same GDS), the DRC window check came to
+read the 43 nets that the stage made or wired otherwise, and make came to run three further DRC
+draws. In the release build of commit c5a28d0 every own check passed (``release_1_4.rst``).
 
 What the checks hold
 --------------------
@@ -25,14 +28,16 @@ and allows exactly one used spare flop added to one chain.
 layers that may differ are the changed layers of the layer plan that the stage reads from
 release 1.3's DEF before the route (``ECO2_CHANGED_LAYERS`` overrides them), and the report quotes
 them. ``make check-drc-windows`` finds the 10 um windows of sign-off's DRC grid (25 by 17) that
-hold wires, vias or patches of the nets in ``changed_nets.txt`` and lists those that no draw of
-release 1.4 has checked (DR-25). A draw whose sign-off report gives another GDS than the final
+hold wires, vias or patches of the nets in ``relaid_nets.txt`` and lists those that no draw of
+release 1.4 has checked (DR-25). It first runs sign-off's DRC with seeds 9, 12 and 20, each in a
+folder of its own, which with the release run's draw check every such window. A draw whose sign-off report gives another GDS than the final
 one fails it.
 
 Results
 -------
 
-The release 1.3 column was run on copies of release 1.3's final database with the same checks.
+The release 1.3 column was run on copies of release 1.3's final database with the same checks, and
+the release 1.4 column comes from the release build.
 The mask comparison there compares release 1.3's GDS with itself, and the DRC windows are those
 of its 42 tie nets under its nine draws.
 
@@ -43,12 +48,12 @@ spares tied and open                689 (100 flops)                  674 (99 flo
 used spares wholly in the logic     none                             15, no input held on a tie net
 spare reach, 18 um                  every kind within                BUF 23.15 um (544 cells),
                                                                      OAI22 22.01 um (339 cells)
-scan chains and flops               16, 15,742                       **chain list unreadable**
+scan chains and flops               16, 15,742                       16, 15,743, chain 12 one longer
 spare flops left out of the chains  100                              99
 tie-held clock pins                 100 in each of four sessions     99 in each of four sessions
 ``clk_core`` sinks                  15,595                           15,596
 layers that differ                  0 of 38                          12 of 38, all in the plan
-DRC windows of the changed wiring   58, 52 checked                   **35, 15 checked**
+DRC windows of the changed wiring   58, 52 checked                   38, all 38 checked
 ==================================  ===============================  ================================
 
 The 12 layers that differ are M2 to M7 and V1 to V6, which is the layer plan's list. M1, V0, the
@@ -63,17 +68,9 @@ island 8_1 (x 201 to 211 um, y 32 to 44 um).
 The chain list
 --------------
 
-The stage writes the header of the chain that grew as a Tcl list, so its ports come out in
-braces::
-
-    chain 12 clk_core {scan_in[12]} {scan_out[12]} 1039
-
-which the scan check does not parse::
-
-    scan_bench: build/anianiau_cfo_eco2/flow/route/scan_chains.txt:12485: unparsed line: chain 12 clk_core {scan_in[12]} {scan_out[12]} 1039
-
-The stage must write that line as text. With a copy of the list in which only the braces are
-removed (``SCAN_CHAINS=`` the copy), the scan check passes::
+The stage first wrote the header of the chain that grew as a Tcl list, so its ports came out in
+braces (``chain 12 clk_core {scan_in[12]} {scan_out[12]} 1039``), which the scan check does not
+parse. The stage now writes the line as text, and the release build's scan check read::
 
     scan_bench: chain 12 gained spare_8_1_sdfh0 before u_sequencer.map_next_q[5]$_DFFE_PP_, the other 15 chains as in build/anianiau_cfo_spare/flow/route/scan_chains.txt
     scan check: 16 chains, 15743 flops, order and shift match, 99 spare flops left out, chain 12 longer by one than in build/anianiau_cfo_spare/flow/route/scan_chains.txt
@@ -81,13 +78,14 @@ removed (``SCAN_CHAINS=`` the copy), the scan check passes::
 DRC windows
 -----------
 
-The first whole sign-off run of release 1.4 drew 85 windows. Of the 35 windows that hold changed
-wiring it checked 15, and these remain::
+The default draw of the release run checks 16 of the 38 windows that hold wiring of the 43
+re-laid nets, and seeds 9, 12 and 20 the other 22 (``eco2.rst``)::
 
-    drc windows: FAIL, 35 windows hold the changed wiring, 15 of them checked, 20 not checked yet: (10, 1) (10, 2) (10, 3) (12, 3) (14, 3) (16, 3) (16, 4) (17, 1) (17, 2) (17, 3) (17, 4) (17, 6) (18, 3) (18, 4) (19, 4) (21, 3) (22, 4) (23, 4) (23, 5) (24, 4)
+    drc windows: 43 nets of build/anianiau_cfo_eco2/flow/route/relaid_nets.txt, wires and patches on M2 M3 M4 M5 M6 M7
+    drc windows: 38 windows hold the changed wiring, every one of them checked
 
-Two of the 37 nets have no wiring left, ``net10790`` and ``u_table.eco1_06727_``. The change cut
-their last loads, so only their drivers remain on them.
+The two nets whose last loads the change cut, ``net10790`` and ``u_table.eco1_06727_``, are
+removed by the stage with their wires.
 
 Checks seen failing
 -------------------
@@ -130,6 +128,5 @@ and the same for A1 and B1, and a NOR2 with B low passed.
 Not run
 -------
 
-* No DRC draw of release 1.4 beyond the first sign-off run's, so 20 windows of changed wiring are
-  unchecked.
-* The scan check on the stage's own chain list fails until the stage writes the header as text.
+* The held-input rule on release 1.4 itself, since no used spare holds an input on a tie net.
+* DRC on the windows of release 1.4 that hold none of the changed wiring, beyond the four draws.

@@ -83,6 +83,11 @@ eco2 capped at M4       route           not read  not read  not read   0        
 eco2 first sign-off     eco             +26.9     0         +10.0      0             0         21,619
 eco2 whole --record     eco             +26.9     0         +10.0      0             0         21,619
 eco2 DRC draws 1-9      eco             not read  not read  not read   not read      0         not read
+release 1.4 run         eco             +26.9     0         +10.0      0             0         21,619
+release 1.0 at 1.4      eco             +39.4     0         +10.0      0             0         21,491
+l2 at 1.4               eco             +21.5     0         +10.0      0             0         23,089
+release 1.2 at 1.4      eco             +27.5     0         +10.0      1             0         21,537
+release 1.3 at 1.4      eco             +27.4     0         +10.0      0             0         21,619
 ======================  ==============  ========  ========  =========  ============  ========  ==========
 
 The two sign-off rows are the whole sign-off runs on the same routed database; the
@@ -177,7 +182,10 @@ DRC. The two sign-off rows are whole runs on the stage's database with sign-off'
 its 85 windows and sign-off's cell area plus the SRAMs: the first failed ``frozen`` on the V1 vias
 of M1 and ``goals`` for want of the bench figures that it did not run, and the second, with
 ``--record``, passed. Their overflow is the metal stage's. The DRC row is nine further draws on
-the same GDS.
+the same GDS. The ``release 1.4 run`` row is the ``--release`` run on a fresh clone of commit
+c5a28d0 after its ``make signoff DESIGN=anianiau_cfo_eco2`` (``release_1_4.rst``). The four rows
+after it are releases 1.0 to 1.3 rebuilt in the same clone, whose netlists, eco DEFs, GDS and
+views came out byte for byte as released, so they take their releases' sign-off figures.
 
 Records: ``derivative_first_pass.rst``, ``lane_order.rst``, ``first_placement.rst``, ``own_checks.rst``, ``routed_one_lane.rst``,
 ``register_clones.rst``, ``signoff_whole.rst``, ``clean_signoff.rst``, ``power_sources.rst``,

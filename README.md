@@ -9,8 +9,9 @@ hard macro with one tone lane, closed at 1.12 GHz (893 ps) at the SS corner. The
 four copies. A two-lane derivative, `anianiau_cfo_l2`, halves the passes for a baseband that needs
 more deadline margin. Release 1.0 is the one-lane macro, and release 1.1 adds the derivative and
 holds release 1.0 exactly as it was. Release 1.2 is release 1.0 after ECO 1, which adds a count
-of the PPDUs whose sums saturated, and release 1.3 is release 1.2 with islands of spare cells for
-later metal-only changes (see below).
+of the PPDUs whose sums saturated, release 1.3 is release 1.2 with islands of spare cells for
+later metal-only changes, and release 1.4 is release 1.3 with a control bit that turns the edge
+cancellation off, wired in metal from those spares (see below).
 
 ![routed layout](runs/layout.png)
 
@@ -367,6 +368,92 @@ build of the same flow, which is byte for byte the same through the eco stage. T
 comes from `make check-spares` in the release build's own checks. The layout picture with the islands marked is `runs/layout_spare.png` (`make
 spare-picture`).
 
+## Release 1.4: ECO 2, cancellation off, in metal
+
+Release 1.4 is commit c5a28d0. It is release 1.3 after ECO 2, which adds `CANCEL_OFF` (`CTRL[1]`):
+with it set, each pass swap clears the canceller CFO set instead of loading it, so passes 2 and 3
+repeat pass 1 and the estimates sent are pass 1's. The ID becomes 0x43464F03. The change is wired
+from 15 of release 1.3's spare cells, so every cell, fill included, stays where release 1.3 put it,
+only metal and via masks change, and the macro replaces release 1.3's in place. Its LEF is release
+1.3's byte for byte. The RTL, model and bench changes are patches in `eco/eco2`, applied after ECO
+1's to copies under `build/anianiau_cfo_eco2/src`. The netlist change (`eco/eco2/change.txt`) is
+proved equal to the resynthesized ECO 2 RTL register by register before a scripted stage on
+release 1.3's final database (`flow/eco2.tcl`) wires it. It builds with
+`DESIGN=anianiau_cfo_eco2` and signs off with `signoff/anianiau_cfo_eco2.toml`, which holds
+release 1.0's locked limits, a `[frozen]` table on release 1.3's eco DEF that keeps ports, pins,
+pin order, outline, placement, base layers and clock tree and holds the layers M8, M9, V7 and V8,
+and goals written from the plan before its first run (`runs/eco2.rst`).
+
+In a fresh clone of c5a28d0 with an empty build folder, `make signoff DESIGN=anianiau_cfo_eco2`
+rebuilt releases 1.0, 1.2 and 1.3 on the way, then ECO 2's reference netlist, its proof, the metal
+stage, its views, the whole sign-off and the own checks with three further DRC draws, all passing,
+in 49 minutes, and `signoff run signoff/anianiau_cfo_eco2.toml --release` on that build gave
+`SIGNOFF PASS` with nothing open (`runs/release_1_4.rst`). In the same clone releases 1.0, 1.1,
+1.2 and 1.3 rebuilt byte for byte: synthesized netlists, eco DEFs, GDS and committed views
+(`doc/handoff.rst`, section Views of release 1.4). The commits after c5a28d0 add the records and
+documents of release 1.4 and redraw its layout picture from the same database. None changes what
+`make signoff` builds or checks.
+
+![release 1.4](runs/layout_eco2.png)
+
+Release 1.4's wiring (yellow) and the islands that gave spares, with the count taken from each
+(`make eco2-picture`).
+
+Closed in release 1.4:
+
+* The release run: `SIGNOFF PASS`, nothing in `signoff/pending` or `tb/pending`. Its `frozen`
+  check passes with base layers kept and only the planned layers changed, and its goals pass: no
+  cell added, removed, resized or moved, and 45 nets re-laid against a goal of 92.
+* The rewired netlist is proved equal to the resynthesized ECO 2 RTL (`make proof`), and the proof
+  fails with one cut left out (`make proof-fault`). Sign-off's `equiv` and `rtl` pass on the final
+  netlist.
+* The testbench's new runs `cancel_off` and `workload_cancel_off` pass on the RTL and on the
+  synthesized and final netlists, and fail on the two planted faults (the bit ignored, and taken
+  one cycle late). On the routed netlist, the workload gives a loop turnaround of 23 of 32 cycles
+  and a deadline of 12,404 of 13,440 with the bit clear, and 23 and 12,352 with it set.
+* The canceller clear was redesigned before the proof (DR-28) and keeps +126.2 ps at SS after
+  routing, against the draft's +15.0 ps estimated.
+* DR-25 to DR-29 each have their test or run (`doc/design_review.rst`). The mask comparison finds
+  M2 to M7 and V1 to V6 changed and every other layer, M1 among them, equal, and sign-off's DRC
+  checked all 38 windows that hold the re-laid wiring over four draws, with no marker outside the
+  stock rules.
+* Releases 1.0 to 1.3 rebuild byte for byte (`runs/release_1_4.rst`).
+
+Open in release 1.4:
+
+* The reach of the spares that remain misses 18 um around two islands whose only spares of a kind
+  the change took: 544 cells are up to 23.15 um from a `BUFx2` (island 4_1) and 339 up to 22.01 um
+  from an `OAI22` (island 8_1). Release 1.4 reports it as the base for the next change
+  (`runs/eco2_own_checks.rst`).
+* The same SRAM caveat as release 1.0: power and IR drop are estimates.
+* Sign-off's DRC covers part of the die: every window of the change, but not the whole die.
+* One control mutant of the lane survives in sign-off's draw, as in every release (19 of 20).
+* Not run on release 1.4: equivalence in shift mode and netlist simulation with timing.
+
+| target | specification | measured | from |
+| --- | --- | --- | --- |
+| clk_core period, SS, 5% OCV | 893 ps | setup slack +26.9 ps | release 1.4 run |
+| hold, FF and SS | 0 ps | +10.0 ps at FF | release 1.4 run |
+| scan shift mode, 100 MHz | met | setup +198.9 ps, hold +10.0 ps | release 1.4 run |
+| clock insertion delay | at most 350 ps | 292.5 ps mean at SS; 338.5 ps latest, with 5% derate | release 1.4 run; `make check-clocks` |
+| clock skew, both clocks | at most 80 ps | 40.7 ps | release 1.4 run |
+| port registers from the mean | within 30 ps | 20.1 ps | release 1.4 run |
+| outline | 3:2, 54% start | 243.81 x 162.54 um (39,629 um2), as release 1.0 | release 1.4 run `frozen` |
+| static IR drop, SRAMs at 1.5 mW | 2% a rail | 0.62% | release 1.4 run (estimate) |
+| loop turnaround | at most 32 cycles | 23, with `CANCEL_OFF` clear or set | release 1.4 run (RTL); `make netlist-workload`, `make netlist-workload-cancel-off` |
+| deadline | at most 13,440 cycles | 12,352 (12,404 with random `est_ready`) | release 1.4 run (RTL); the same two netlist runs |
+| cells added, removed, resized, moved | 0 | 0, 0, 0, 0 | release 1.4 run `frozen` |
+| nets re-laid | at most 92, the plan's 37 and an allowance | 45 | release 1.4 run `frozen` |
+| layers changed | M2 to M7, V1 to V6 (the layer plan) | M2 to M7, V1 to V6 | `make check-masks`; release 1.4 run `frozen` |
+| DRC windows of the change | all 38 | 38, over four draws | `make check-drc-windows` |
+| power, workload, typical corner | none | 49.4 mW (37.2 in the SRAMs) | release 1.4 run (estimate) |
+| DRC, LVS, routing | clean | 0 in 85 windows, pass, 0 violations | release 1.4 run |
+| mutants, coverage | sign-off's default bars | 30/30 and 19/20 caught, lines and branches 100% | release 1.4 run |
+
+Every figure of this table comes from the release build of commit c5a28d0, whose eco DEF and GDS
+are those of the working build. The mask and DRC-window figures come from `make own-checks` in
+that build.
+
 ## Documents
 
 * `doc/specification.rst`: the specification, with the floorplan and clocking.
@@ -394,7 +481,9 @@ lock,design,bench,mutants,coverage`, the flow through global placement, the chec
 IR feed points against the floorplan, the equivalence check of the placed netlist against the RTL,
 the early sign-off run on the placed design, and the floorplan and scan check. Last it makes ECO
 1's patched copies and runs `signoff run signoff/anianiau_cfo_eco1.toml --only lock,design,bench`
-on them, and `signoff run signoff/anianiau_cfo_spare.toml --only lock,design` for release 1.3.
+on them, `signoff run signoff/anianiau_cfo_spare.toml --only lock,design` for release 1.3, and
+ECO 2's patched copies with `signoff run signoff/anianiau_cfo_eco2.toml --only lock,design,bench`
+for release 1.4.
 
 Every target builds release 1.0 by default; `DESIGN=anianiau_cfo_l2` on the make command line
 builds and checks the derivative instead, in `build/anianiau_cfo_l2` (for example
@@ -403,7 +492,15 @@ builds and checks the derivative instead, in `build/anianiau_cfo_l2` (for exampl
 missing, and `DESIGN=anianiau_cfo_spare` release 1.3 in `build/anianiau_cfo_spare`, whose `make
 eco` builds release 1.2's database first (and release 1.0's before it). Release 1.3 adds `make
 spare` (the spare stage), `make check-spares` (the spare map, also in its `own-checks`), `make
-spare-sizing` (both sizing cases, with case 1's proof) and `make spare-picture`. `make clock-gate` routes and extracts a copy of the
+spare-sizing` (both sizing cases, with case 1's proof) and `make spare-picture`.
+`DESIGN=anianiau_cfo_eco2` builds release 1.4 in `build/anianiau_cfo_eco2`, whose `make eco`
+builds release 1.3's database first (and releases 1.2 and 1.0 before it). It adds `make proof`
+(the change mapped onto the spares, timed on estimates and proved against the resynthesized ECO
+2 netlist), `make proof-fault`, `make metal` (the metal stage), `make metal-capped` (the stage
+capped at M4, which fails), `make eco2-paths`, `make eco2-faults` (the bench on the two faulty
+RTL patches), `make eco2-picture`, and in its `own-checks` the spare map, the mask comparison
+(`make check-masks`), the DRC windows of the change with their draws (`make check-drc-windows`)
+and the workload with `CANCEL_OFF` set (`make netlist-workload-cancel-off`). `make clock-gate` routes and extracts a copy of the
 clock-tree stage and holds its latest arrival to 345 ps.
 
 `make signoff` builds every stage from a clean checkout to the eco stage and its GDS, then the
