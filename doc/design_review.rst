@@ -391,7 +391,7 @@ one in a budget. The checks named here run in ``make signoff DESIGN=anianiau_cfo
      - The change routes on the releases' signal layers, M2 and up. M1 keeps only the cells'
        shapes.
      - the mask comparison (M1 equal to release 1.3's), and DRC draws until every window that
-       holds a changed net is checked (``make eco2-drc-windows``)
+       holds a changed net is checked (``make check-drc-windows``)
    * - DR-26
      - The stage changes 14 existing nets besides its new ones, among them nets of 60 to 75 um,
        the clock leaf, the scan link, the scan-enable branch and four tie nets. Any of them with

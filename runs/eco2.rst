@@ -192,8 +192,20 @@ DESIGN=anianiau_cfo_eco2`` runs those three whole beside the release run's draw 
 check-drc-windows``). Window (24, 4), at the east edge, came only with seed 20, and (23, 4) first
 with seed 12. Every draw that ran whole passed with no marker outside the stock rules.
 
+Run times
+---------
+
+In the release build (``release_1_4.rst``) the change's mapping, timing estimates and proof took
+about 30 s, the metal stage 9 s (3 s of routing), the repair stage's report and the check of the
+final database 43 s, the views about 6 minutes, the whole sign-off about 20 minutes and ``make
+signoff`` as a whole 49 minutes, releases 1.0 to 1.3 included. A DRC draw alone takes 5 to 6
+minutes.
+
 What was not run
 ----------------
+
+Sign-off has no antenna rules for the kit (``antenna`` is not applicable), and no antenna repair
+was needed or made, so no net jumps a layer for it.
 
 Equivalence in shift mode, and a netlist simulation with timing. The own checks and the release
 run are recorded in ``eco2_own_checks.rst`` and ``release_1_4.rst``.
