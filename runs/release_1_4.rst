@@ -152,7 +152,10 @@ CI
 with an empty ``HOME``. It ran pinned to three cores beside ``make signoff`` of this release and
 took 34.3 minutes. After releases 1.0, 1.1, ECO 1's patched bench and release 1.3's lock and
 design it ran ``signoff run signoff/anianiau_cfo_eco2.toml --only lock,design,bench``, which
-passed (``bench`` 16 of 16 in 78 s). CI_IDLE
+passed (``bench`` 16 of 16 in 78 s). Run again from a fresh clone of the same commit on the idle
+machine after the release run, with an empty ``HOME`` and no pinning, it passed in 11.6 minutes
+(``bench`` of release 1.4 16 of 16 in 64 s). The commits after 03c2ea0 change documents and
+records only.
 
 Not run
 -------
