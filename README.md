@@ -429,6 +429,8 @@ Open in release 1.4:
 * Sign-off's DRC covers part of the die: every window of the change, but not the whole die.
 * One control mutant of the lane survives in sign-off's draw, as in every release (19 of 20).
 * Not run on release 1.4: equivalence in shift mode and netlist simulation with timing.
+* The testbench's twelve runs take about 43 s of processor time against the 40 s that the design
+  file gives as their budget; sign-off runs them and passes.
 
 | target | specification | measured | from |
 | --- | --- | --- | --- |
