@@ -47,7 +47,7 @@ change: $(CHANGE)/edits.txt
 # of the change and the verdict go to $(CHANGE)/tables.rst.
 PROOF = $(realpath build)$(patsubst build%,%,$(CHANGE))/proof
 $(CHANGE)/proved: $(CHANGE)/edits.txt $(REFERENCE)
-	rm -rf $(PROOF) $@ && mkdir -p $(PROOF)/in
+	rm -rf $(PROOF) $@ $(CHANGE)/tables.rst && mkdir -p $(PROOF)/in
 	python3 scripts/spare_sizing.py netlist --registers $(CHANGE)/rewired.v.registers $(CHANGE)/rewired.v $(PROOF)/in/rewired.v
 	python3 scripts/spare_sizing.py netlist $(REFERENCE) $(PROOF)/in/reference.v
 	tclsh tools/eco2_compare_job.tcl $(PROOF)/job.yaml $(TOP) $(EQ_LIBS)

@@ -70,11 +70,6 @@ foreach line [split [read $in] \n] {
 close $in
 puts "eco2 change: $edits connections, [dict size $used] spares used"
 
-# Used spares lose their dont_touch with their ties; the rest keep both
-foreach name [dict keys $used] {
-  [$block findInst $name] setDoNotTouch 0
-}
-
 # A net that the change leaves with its driver alone goes, with its wires
 set changed [changed_nets $snapshot]
 set removed {}
@@ -158,7 +153,6 @@ foreach line $lines {
 if {[dict size $flops] > 0} {
   error "eco2: no chain holds [dict keys $flops]"
 }
-set header [lindex $written 0]
 puts $out "# scan chains of anianiau_cfo after ECO 2, written by flow/eco2.tcl from release 1.3's chains: chain, clock, ports, length, then the flops from scan_in to scan_out; every stage inverts"
 puts $out [join [lrange $written 1 end] \n]
 close $out
