@@ -3,12 +3,15 @@
 # DESIGN selects release 1.0 (anianiau_cfo, one lane), the two-lane
 # derivative (anianiau_cfo_l2), ECO 1 on release 1.0 (anianiau_cfo_eco1),
 # release 1.3, spare cells on ECO 1's database (anianiau_cfo_spare), or ECO 2,
-# a metal-only change on release 1.3 (anianiau_cfo_eco2). The last four build
-# in folders of their own. The derivative's flat netlist names every cell
+# a metal-only change on release 1.3 (anianiau_cfo_eco2), or release 1.5,
+# release 1.4's function implemented again for power (anianiau_cfo_lp). The
+# last five build in folders of their own. The derivative's flat netlist names every cell
 # under its top's instance u_cfo. ECO 1 keeps release 1.0's top and builds
 # from patched copies of the sources (eco/eco.mk). Release 1.3 keeps ECO 1's
 # sources and netlist (flow/spare.mk). ECO 2 applies its own patches after
 # ECO 1's, and its synthesized netlist is only the reference of its rewired one.
+# Release 1.5 applies its power patch after ECO 2's and runs the whole flow,
+# with the SRAM clock gates kept on their macros (FLOW_SRAM_GATES).
 DESIGN ?= anianiau_cfo
 TOP := $(DESIGN)
 ifeq ($(DESIGN),anianiau_cfo)
@@ -62,8 +65,21 @@ TOP := anianiau_cfo
 SOURCE_COPY := $(OUT)/src/copied
 BENCH_SOURCE := $(OUT)/src/tb/anianiau_cfo_tb.sv
 VIEWS_FOLDER := views/anianiau_cfo_eco2
+else ifeq ($(DESIGN),anianiau_cfo_lp)
+DESIGN_FILE := design_lp.json
+FEED_POINT_FILE := signoff/power_sources.toml
+OUT := build/anianiau_cfo_lp
+NETLIST_PREFIX :=
+PICTURE_SUFFIX := _lp
+LANES := 1
+SYNTH_PARAMETERS := LANES=$(LANES)
+TOP := anianiau_cfo
+SOURCE_COPY := $(OUT)/src/copied
+BENCH_SOURCE := $(OUT)/src/tb/anianiau_cfo_tb.sv
+VIEWS_FOLDER := views/anianiau_cfo_lp
+export FLOW_SRAM_GATES := 1
 else
-$(error DESIGN is anianiau_cfo, anianiau_cfo_l2, anianiau_cfo_eco1, anianiau_cfo_spare or anianiau_cfo_eco2, not $(DESIGN))
+$(error DESIGN is anianiau_cfo, anianiau_cfo_l2, anianiau_cfo_eco1, anianiau_cfo_spare, anianiau_cfo_eco2 or anianiau_cfo_lp, not $(DESIGN))
 endif
 BUILD := $(OUT)/flow
 BENCH_SOURCE ?= tb/anianiau_cfo_tb.sv

@@ -8,13 +8,17 @@ ECO_PATCHES := $(wildcard $(addprefix eco/,rtl.patch model.patch bench.patch))
 
 # ECO 2 applies its own patches of eco/eco2 after ECO 1's.
 ECO2_PATCHES := $(wildcard $(addprefix eco/eco2/,rtl.patch model.patch bench.patch))
+# Release 1.5 applies its power patch of eco/lp after ECO 2's.
+LP_PATCHES := $(wildcard eco/lp/rtl.patch)
 ifeq ($(DESIGN),anianiau_cfo_eco2)
 SOURCE_PATCHES := $(ECO_PATCHES) $(ECO2_PATCHES)
+else ifeq ($(DESIGN),anianiau_cfo_lp)
+SOURCE_PATCHES := $(ECO_PATCHES) $(ECO2_PATCHES) $(LP_PATCHES)
 else
 SOURCE_PATCHES := $(ECO_PATCHES)
 endif
 
-ifneq ($(filter $(DESIGN),anianiau_cfo_eco1 anianiau_cfo_eco2),)
+ifneq ($(filter $(DESIGN),anianiau_cfo_eco1 anianiau_cfo_eco2 anianiau_cfo_lp),)
 SOURCE_DIR := $(OUT)/src
 
 $(SOURCE_DIR)/inputs.sha256: FORCE
