@@ -92,7 +92,7 @@ export FLOW_DIR := $(BUILD)
 SDC := constraints/anianiau_cfo.sdc
 SETUP := flow/settings.tcl flow/setup.tcl $(SDC)
 
-.PHONY: all model-test cases signoff synth ci-design floorplan global-place place cts route eco early check-floorplan equivalence ci-flow ci picture layout-picture clean-flow FORCE
+.PHONY: all model-test cases signoff synth ci-design floorplan global-place place islands cts route eco early check-floorplan equivalence ci-flow ci picture layout-picture clean-flow FORCE
 all: place
 
 include tools/tools.mk
@@ -154,9 +154,24 @@ $(BUILD)/place/$(TOP).def: $(BUILD)/place/inputs.sha256
 
 place: $(BUILD)/place/$(TOP).def
 
+# Spare islands of release 1.5, in the base layers from the start. The trees
+# are built around them.
+CTS_START := place
+ifeq ($(DESIGN),anianiau_cfo_lp)
+CTS_START := islands
+$(BUILD)/islands/inputs.sha256: $(BUILD)/place/$(TOP).def FORCE
+	@$(call stamp,$@,$(BUILD)/place/$(TOP).def $(SETUP) flow/islands.tcl flow/spare_islands.tcl flow/spare_settings.tcl)
+
+$(BUILD)/islands/$(TOP).def: $(BUILD)/islands/inputs.sha256
+	$(LAYOUT) flow/islands.tcl > $(BUILD)/islands/islands.log 2>&1 || { tail -20 $(BUILD)/islands/islands.log; exit 1; }
+	grep -E "^spare (plan|table|islands|cells)" $(BUILD)/islands/islands.log
+
+islands: $(BUILD)/islands/$(TOP).def
+endif
+
 # Clock trees and repair behind them
-$(BUILD)/cts/inputs.sha256: $(BUILD)/place/$(TOP).def FORCE
-	@$(call stamp,$@,$(BUILD)/place/$(TOP).def $(SETUP) flow/cts.tcl tools/layout_hooks.tcl)
+$(BUILD)/cts/inputs.sha256: $(BUILD)/$(CTS_START)/$(TOP).def FORCE
+	@$(call stamp,$@,$(BUILD)/$(CTS_START)/$(TOP).def $(SETUP) flow/cts.tcl tools/layout_hooks.tcl)
 
 $(BUILD)/cts/$(TOP).def: $(BUILD)/cts/inputs.sha256
 	$(LAYOUT) flow/cts.tcl > $(BUILD)/cts/cts.log 2>&1 || { tail -20 $(BUILD)/cts/cts.log; exit 1; }

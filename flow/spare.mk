@@ -20,7 +20,7 @@ $(START_DB) $(START_DEF) $(START_CHAINS): start-database
 # The stamp holds the start's DEF, which rebuilds byte for byte, where its
 # database need not.
 $(SPARE)/inputs.sha256: $(START_DEF) FORCE
-	@$(call stamp,$@,$(START_DEF) $(START_CHAINS) $(SETUP) flow/spare_settings.tcl flow/spare.tcl flow/routed.tcl tools/layout_hooks.tcl)
+	@$(call stamp,$@,$(START_DEF) $(START_CHAINS) $(SETUP) flow/spare_settings.tcl flow/spare.tcl flow/spare_islands.tcl flow/routed.tcl tools/layout_hooks.tcl)
 
 $(BUILD)/route/$(TOP).def: $(SPARE)/inputs.sha256
 	rm -rf $(BUILD)/route
