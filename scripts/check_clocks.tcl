@@ -159,6 +159,29 @@ foreach name {clk_core clk_cfg} {
 set skew [expr {[tcl::mathfunc::max {*}$every] - [tcl::mathfunc::min {*}$every]}]
 row "skew over the sinks of both clocks" [format %.1f $skew] $max_skew [judge $skew $max_skew]
 
+# SRAM clock pins
+# The macros are no registers to the timer, so their clock pins are taken
+# here, each with its late arrival, and held to the same insertion and skew.
+set sram_times {}
+foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name==$sram_master"] -filter "name==clk"] {
+  set arrival [get_property $pin arrival_max_rise]
+  if {![string is double -strict $arrival]} {
+    error "[get_full_name $pin] has no rising arrival"
+  }
+  set edge [get_property [get_property [lindex [get_property $pin clocks] 0] sources] arrival_max_rise]
+  lappend sram_times [expr {$arrival - $edge}]
+  puts [format "sram clock pin %s at %.1f ps" [get_full_name $pin] [expr {$arrival - $edge}]]
+}
+if {[llength $sram_times] != 8} {
+  error "expected 8 SRAM clock pins, found [llength $sram_times]"
+}
+set sram_latest [tcl::mathfunc::max {*}$sram_times]
+row "SRAM clock pins latest ([llength $sram_times])" [format %.1f $sram_latest] $max_insertion [judge $sram_latest $max_insertion]
+row "SRAM clock pins earliest" [format %.1f [tcl::mathfunc::min {*}$sram_times]] - -
+lappend every {*}$sram_times
+set skew [expr {[tcl::mathfunc::max {*}$every] - [tcl::mathfunc::min {*}$every]}]
+row "skew over the sinks and SRAM clock pins" [format %.1f $skew] $max_skew [judge $skew $max_skew]
+
 # Port registers
 # Registers that take an input port of the clock's interfaces through logic, or
 # that drive an output port. The reset pins are asynchronous and left out.

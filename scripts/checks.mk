@@ -18,6 +18,27 @@ SCAN_CHAINS ?= $(BUILD)/cts/scan_chains.txt
 
 own-checks: check-scan check-four-state check-clocks check-vt check-utilization netlist-workload
 
+# Release 1.5 clocks each SRAM through a gate that scan_en closes, so the
+# scan check also holds every macro clock pin still while the chains shift.
+# The same check on release 1.4's netlist, whose macros take the free clock,
+# fails (make check-scan DESIGN=anianiau_cfo_eco2 STILL_MACRO=fakeram_256x128).
+ifeq ($(DESIGN),anianiau_cfo_lp)
+STILL_MACRO ?= fakeram_256x128
+.PHONY: check-macro-gates
+own-checks: check-macro-gates
+
+# Every macro clock pin driven through a buffer from a gate of its own on an
+# ungated branch. MACRO_GATE_FAULT=rehung moves one macro onto its capture
+# leaf in memory first, to see the check fail.
+MACRO_GATE_FAULT ?=
+check-macro-gates: $(ROUTED) scripts/check_macro_gates.tcl
+	mkdir -p $(CHECKS)
+	$(if $(MACRO_GATE_FAULT),MACRO_GATE_FAULT=$(MACRO_GATE_FAULT)) $(LAYOUT) scripts/check_macro_gates.tcl \
+	  > $(CHECKS)/macro_gates$(MACRO_GATE_FAULT).log 2>&1; status=$$?; \
+	  grep -E "^(macro|Error)" $(CHECKS)/macro_gates$(MACRO_GATE_FAULT).log; \
+	  test $$status -eq 0 && grep -q "^macro gate check:" $(CHECKS)/macro_gates$(MACRO_GATE_FAULT).log || { echo "check-macro-gates: FAIL"; exit 1; }
+endif
+
 # Release 1.4 wires the spares of used_spares.txt into the logic and adds one
 # of them to a chain of release 1.3 (flow/eco2.mk). Release 1.3's files are
 # read, not made, since the rule that makes them runs release 1.3's build.
@@ -35,7 +56,14 @@ endif
 # database with a spare wired wrongly (scripts/spare_fault.tcl lists the
 # faults). The scan and clock checks take a planted copy of the list as
 # SPARE_LIST.
-ifneq ($(filter $(DESIGN),anianiau_cfo_spare anianiau_cfo_eco2),)
+# Release 1.5 places its islands before the trees, in a stage of their own.
+ifeq ($(DESIGN),anianiau_cfo_lp)
+ISLANDS := $(BUILD)/islands/islands.txt
+else
+ISLANDS := $(BUILD)/route/islands.txt
+endif
+
+ifneq ($(filter $(DESIGN),anianiau_cfo_spare anianiau_cfo_eco2 anianiau_cfo_lp),)
 .PHONY: check-spares
 own-checks: check-spares
 
@@ -43,11 +71,11 @@ SPARE_MAP := $(CHECKS)/spares.txt
 SPARE_LIST ?= $(SPARE_MAP)
 SPARE_FAULT ?=
 FAULTS := $(CHECKS)/faults
-SPARE_INPUTS := $(BUILD)/route/islands.txt $(SCAN_CHAINS) $(SPARE_USED) scripts/check_spares.tcl flow/spare_settings.tcl
+SPARE_INPUTS := $(ISLANDS) $(SCAN_CHAINS) $(SPARE_USED) scripts/check_spares.tcl flow/spare_settings.tcl
 
 # $(call spare_map,DATABASE,LIST): the map of DATABASE, with its list in LIST
 # and its log beside it
-spare_map = rm -f $(2); SPARE_DATABASE=$(1) SPARE_ISLANDS=$(BUILD)/route/islands.txt SPARE_CHAINS=$(SCAN_CHAINS) \
+spare_map = rm -f $(2); SPARE_DATABASE=$(1) SPARE_ISLANDS=$(ISLANDS) SPARE_CHAINS=$(SCAN_CHAINS) \
   $(if $(SPARE_USED),SPARE_USED=$(SPARE_USED) SPARE_BEYOND=$(basename $(2))_beyond.txt) \
   SPARE_LIST=$(2) $(LAYOUT) scripts/check_spares.tcl > $(basename $(2)).log 2>&1
 spare_verdict = grep -E "^(spare|reach|Error)" $(1); \
@@ -183,7 +211,8 @@ $(CHECKS)/cells.v: $(CHECK_NETLIST) scripts/liberty_models.py
 check-scan: $(CHECK_NETLIST) $(CHECKS)/cells.v $(SCAN_CHAINS) $(SPARE_LIST) $(SPARE_USED) scripts/scan_bench.py
 	mkdir -p $(CHECKS)/scan
 	python3 scripts/scan_bench.py --top $(TOP) --chains $(SCAN_CHAINS) --netlist $(CHECK_NETLIST) --output $(CHECKS)/scan/scan_tb.sv \
-	  $(if $(SPARE_LIST),--spares $(SPARE_LIST)) $(if $(SCAN_BASE),--base $(SCAN_BASE) --used $(SPARE_USED))
+	  $(if $(SPARE_LIST),--spares $(SPARE_LIST)) $(if $(SCAN_BASE),--base $(SCAN_BASE) --used $(SPARE_USED)) \
+	  $(if $(STILL_MACRO),--still-macro $(STILL_MACRO))
 	cd $(CHECKS)/scan && $(SIMULATE) $(abspath $(CHECKS)/cells.v $(SRAM_MODEL) $(CHECK_NETLIST)) scan_tb.sv \
 	  --top scan_tb > scan.log 2>&1; status=$$?; \
 	  grep -E "^(chain|SCAN FAIL|scan check)" scan.log | tail -40; \

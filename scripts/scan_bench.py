@@ -65,7 +65,7 @@ module scan_tb;
 """
 
 BENCH_TAIL = """  endtask
-
+{macro_items}
   int unsigned shifted [CHAINS];
 
   initial begin
@@ -100,7 +100,7 @@ BENCH_TAIL = """  endtask
     for (int c = 0; c < CHAINS; c++) begin
       $display("chain %0d length %0d: %0d bits compared at scan_out", c, LENGTH[c], shifted[c]);
     end
-    if (errors != 0) begin
+{macro_check}    if (errors != 0) begin
       $display("SCAN FAIL: %0d mismatches", errors);
       $fatal(1, "scan check failed");
     end
@@ -169,6 +169,7 @@ def main():
     parser.add_argument("--spares", help="spare map (name, master, island a line) whose flops stand on no chain")
     parser.add_argument("--base", help="chain list of the release that a metal change started from")
     parser.add_argument("--used", help="spares that the metal change wired into the logic, one a line")
+    parser.add_argument("--still-macro", help="macro cell whose clock pins must see no rising edge while the chains shift")
     arguments = parser.parse_args()
 
     chains = read_chains(arguments.chains)
@@ -216,6 +217,22 @@ def main():
     if arguments.base:
         summary += grown_chain(chains, read_chains(arguments.base), arguments.base, arguments.used)
 
+    # Macro clocks while shifting
+    macro_items = macro_check = ""
+    if arguments.still_macro:
+        macros = re.findall(r"^\s*%s\s+\\?(\S+)\s*\(" % re.escape(arguments.still_macro), netlist, re.MULTILINE)
+        if not macros:
+            sys.exit("scan_bench: no instance of %s in %s" % (arguments.still_macro, arguments.netlist))
+        macro_items = "\n  int unsigned macro_edges [%d];\n" % len(macros)
+        for index, name in enumerate(macros):
+            macro_items += "  always @(posedge dut.\\%s .clk) macro_edges[%d]++;\n" % (name, index)
+            macro_check += ('    if (macro_edges[%d] != 0) begin\n      errors++;\n'
+                            '      $display("SCAN FAIL: %s clock rose %%0d times while the chains shifted", macro_edges[%d]);\n'
+                            '    end\n' % (index, name, index))
+        macro_check += '    $display("macro clocks: %d clock pins of %s checked while the chains shifted");\n' % (
+            len(macros), arguments.still_macro)
+        summary += ", %d %s clock pins still" % (len(macros), arguments.still_macro)
+
     lengths = [chain["length"] for chain in chains]
     with open(arguments.output, "w") as out:
         out.write(BENCH_HEAD.format(chains=arguments.chains, count=len(chains), longest=max(lengths),
@@ -223,7 +240,7 @@ def main():
         for index, chain in enumerate(chains):
             for position, name in enumerate(chain["flops"]):
                 out.write('    expect_flop(%d, %d, dut.\\%s .QN, "%s");\n' % (index, position, name, name))
-        out.write(BENCH_TAIL.format(flops=len(listed), summary=summary))
+        out.write(BENCH_TAIL.format(flops=len(listed), summary=summary, macro_items=macro_items, macro_check=macro_check))
     print("scan_bench: %d chains, %d flops, longest %d" % (len(chains), len(listed), max(lengths)))
 
 
