@@ -280,7 +280,8 @@ Using a spare in a metal-only change
 
 Power
   The spares only leak, so the power and static drop of release 1.2 stand (both estimates, for
-  the SRAM's sake). The release run of release 1.3 gives its own figures in the README.
+  the SRAM's sake). The release run of release 1.3 gives its own figures in the release history
+  (``doc/release_history.rst``, section "Release 1.3: spare cells").
 
 Release 1.4
 -----------

@@ -154,8 +154,17 @@ took 34.3 minutes. After releases 1.0, 1.1, ECO 1's patched bench and release 1.
 design it ran ``signoff run signoff/anianiau_cfo_eco2.toml --only lock,design,bench``, which
 passed (``bench`` 16 of 16 in 78 s). Run again from a fresh clone of the same commit on the idle
 machine after the release run, with an empty ``HOME`` and no pinning, it passed in 11.6 minutes
-(``bench`` of release 1.4 16 of 16 in 64 s). The commits after 03c2ea0 change documents and
-records only.
+(``bench`` of release 1.4 16 of 16 in 64 s). The commits after 03c2ea0 up to baea2ef change
+documents and records only.
+
+Clean-checkout build of 6897c02
+-------------------------------
+
+Commit 6897c02 edits the metal stage (``flow/eco2.tcl``) and the proof's recipe
+(``flow/eco2.mk``), so it changes what ``make signoff DESIGN=anianiau_cfo_eco2`` runs. That command
+was run on 6897c02 from a clean checkout, and it gave the same DEF (``f482608d...``) and GDS
+(``9b2db22e...``) as the release build, and ``SIGNOFF PASS``. Only its verdict and the two
+checksums are recorded here.
 
 Not run
 -------

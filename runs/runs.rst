@@ -88,6 +88,7 @@ release 1.0 at 1.4      eco             +39.4     0         +10.0      0        
 l2 at 1.4               eco             +21.5     0         +10.0      0             0         23,089
 release 1.2 at 1.4      eco             +27.5     0         +10.0      1             0         21,537
 release 1.3 at 1.4      eco             +27.4     0         +10.0      0             0         21,619
+clean checkout 6897c02  eco             +26.9     0         +10.0      not read      0         21,619
 ======================  ==============  ========  ========  =========  ============  ========  ==========
 
 The two sign-off rows are the whole sign-off runs on the same routed database; the
@@ -185,7 +186,11 @@ of M1 and ``goals`` for want of the bench figures that it did not run, and the s
 the same GDS. The ``release 1.4 run`` row is the ``--release`` run on a fresh clone of commit
 c5a28d0 after its ``make signoff DESIGN=anianiau_cfo_eco2`` (``release_1_4.rst``). The four rows
 after it are releases 1.0 to 1.3 rebuilt in the same clone, whose netlists, eco DEFs, GDS and
-views came out byte for byte as released, so they take their releases' sign-off figures.
+views came out byte for byte as released, so they take their releases' sign-off figures. The
+``clean checkout 6897c02`` row is the clean-checkout build of 6897c02, ``make signoff
+DESIGN=anianiau_cfo_eco2`` on that commit, which gave ``SIGNOFF PASS`` (``release_1_4.rst``). Its
+eco DEF and GDS came out byte for byte as release 1.4's, so the row takes the release 1.4 run's
+sign-off figures, as the rebuild rows do. Its overflow was not read.
 
 Records: ``derivative_first_pass.rst``, ``lane_order.rst``, ``first_placement.rst``, ``own_checks.rst``, ``routed_one_lane.rst``,
 ``register_clones.rst``, ``signoff_whole.rst``, ``clean_signoff.rst``, ``power_sources.rst``,
