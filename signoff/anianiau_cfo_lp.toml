@@ -132,3 +132,10 @@ fails = "bench"
 name = "cancel_off_late"
 build = "cp eco/eco2/faults/bit_late.patch eco/eco2/rtl.patch && make eco-sources DESIGN=anianiau_cfo_lp"
 fails = "bench"
+
+# Release 1.5's fault: the macro clock gate opens one cycle after each access, when the macro's
+# enable is already low, so no word is written and no read is made
+[[fault]]
+name = "macro_gate_late"
+build = "cp eco/lp/faults/gate_late.patch eco/lp/rtl.patch && make eco-sources DESIGN=anianiau_cfo_lp"
+fails = "bench"

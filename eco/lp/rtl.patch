@@ -491,19 +491,13 @@
      if (rst) begin
        shadow_count_q <= '0;
        shadow_cfo_scale_q <= '0;
-@@ -277,12 +310,14 @@
- 
-   assign cancel_off = cancel_off_q;
- 
--  // Commit check, one flag a user from the next shadow value
-+  // Commit check, one flag a user from the next shadow value. It takes the RU gate, because
-+  // its inputs only change on an RU write or in reset, so between them it already holds the
-+  // check of the shadow registers.
-   logic [36:0] user_ok_q;
+@@ -282,7 +315,9 @@
    logic [36:0] user_counted;
    logic        check_ok;
  
 -  always_ff @(posedge clk) begin
++  // The flags take the RU gate. Their inputs change only on an RU write or in reset, so between
++  // those the flags already hold the check of the shadow registers.
 +  always_ff @(posedge ru_clk) begin
      for (int user = 0; user < NUM_USERS; user++) begin
        user_ok_q[user] <= (first_d[user] >= 10'd12)
