@@ -945,3 +945,145 @@ s + 1           an edge with ``clk_cfg``     s + 2                  the old valu
 Within one PPDU a write can therefore execute in the swap's cycle, or in the cycles next to it,
 but not both. Moving the PPDU's last beat by one ``clk_core`` cycle moves both swaps by one and
 gives the other phase, which is how the testbench reaches all four rows.
+
+Power (release 1.5)
+-------------------
+
+Release 1.5 is release 1.4's function implemented again from RTL, with clock gates in front of
+the SRAMs and the register groups that the workload leaves idle. The function, the ports, the
+register map, the ID (0x43464F03), every register's value in every cycle and the cycle counts
+(loop turnaround 23, deadline 12,352) are release 1.4's. No pipeline stage is added or moved. The
+changes are one patch, ``eco/lp/rtl.patch``, which ``make ... DESIGN=anianiau_cfo_lp`` applies
+after ECO 1's and ECO 2's patches to copies under ``build/anianiau_cfo_lp/src``, so the committed
+RTL still builds releases 1.0 to 1.4.
+
+Every gate is a ``cfo_clock_gate`` (ICGx1). A gate that serves a register group takes ``scan_en``
+as its test enable, so its registers shift with the chains. Where the register keeps its own
+load condition or hold path, the gate's enable is high in every cycle in which that condition can
+change the register, and the register is written as before.
+
+SRAM clock gates
+~~~~~~~~~~~~~~~~
+
+Each ``cfo_sram`` clocks its macro through ``u_macro_gate``, enabled by ``enable && !scan_en``
+with its test enable tied low. ``ce_in`` stays on ``enable``. The enable copy is registered in
+the sequencer, so the gate opens in exactly the macro's access cycles, and the macro sees the
+same edges with ``ce_in`` high as in release 1.4 and none of the idle ones. The macro's read
+data is used only in the cycle after a read and is unknown after any other cycle, so holding it
+over the idle cycles changes nothing that is read.
+
+In shift mode the enable and write copies are scan flops and carry chain data. Release 1.4
+clocked the macros on every shift edge and wrote them whenever a copy pair shifted a one into
+both. With ``scan_en`` in the enable, the macros are never clocked, and so never written, while
+``scan_en`` is high. In a capture cycle (``scan_en`` low) a macro is clocked when its enable copy
+is set, as in functional mode.
+
+The layout puts a BUFx6f between each gate and its macro's clock pin, since an ICGx1 cannot
+drive the 25 fF pin within the slew limits. The RTL has no such buffer.
+
+The macro model charges 1.345 pJ on every clock edge, whatever ``ce_in`` holds, and a macro is
+accessed in about 5.6% of the workload's cycles (256 writes and three passes of 256 reads in
+about 18,300 cycles a PPDU). From the model the gates are estimated to save 24.1 mW x (1 - 0.056),
+about 22.8 mW. Note that this rests on the model. A real macro that stops its own internal clock
+when ``ce_in`` is low draws far less on an idle edge, and on it the gate would save mainly the
+clock pin and its share of the tree.
+
+The read capture register ``read_data`` loads through ``u_capture_gate``, enabled by
+``read_pending``, which stays on the free clock. This is the register's release 1.4 load
+enable, so the function is unchanged by construction. The estimate is about 1.0 mW for the eight
+wrappers.
+
+Idle register groups
+~~~~~~~~~~~~~~~~~~~~
+
+The groups below were picked from release 1.4's sign-off power check (its ``power/instances.tsv``
+and activity), which lists the flops that take every clock edge. Each gated group holds its
+value in nearly every cycle of the workload. Together they are 1,319 of those flops, which drew 1.81 mW
+in that run. The plan's estimate for the saving is 1.0 to 2.0 mW, with a gate costing about
+0.5 uW against about 1.35 uW for each flop that it stops.
+
+=====================================  ======================================  =====  ======================================
+gate                                   registers                               flops  enable
+=====================================  ======================================  =====  ======================================
+``u_table.u_ru_gate``                  ``shadow_first_q``, ``shadow_last_q``,  777    ``rst || (shadow_write && ru_hit)``
+                                       ``shadow_psign_q``
+``u_table.u_ru_gate``                  ``user_ok_q``                           37     the same gate
+``u_table.u_count_gate``               the seven failure and saturation        112    ``rst`` or any counter's event
+                                       counters
+``u_table.u_decode_gate``              ``word_select_q`` and the ``*_hit``     72     ``access_valid_q``
+                                       flags
+``u_table.u_capture_gate``             ``access_write_q``,                     47     ``capture``
+                                       ``access_address_q``,
+                                       ``access_data_q``, ``access_strobe_q``
+``u_table.u_response_gate``            ``response_data``, ``response_code``    34     ``execute_q``
+``u_table.u_settings_gate``            ``shadow_count_q``,                     24     ``rst || write_access``
+                                       ``shadow_cfo_scale_q``,
+                                       ``map_valid_q``, ``cancel_off_q``
+``u_sequencer.u_word_gate``            ``map_word_q``, ``pilot_word_q``        64     ``pass_setup || stream_step``
+``u_sequencer.g_pair[n].u_copy_gate``  ``sram_address_pair<n>``,               36     ``read_issue || write_request``
+                                       ``sram_write_pair<n>``, four gates
+``u_sequencer.u_pilot_next_gate``      ``pilot_next_q``                        32     ``stream_step && (tone_q[4:0] == 30)``
+``u_sequencer.u_burst_gate``           ``burst_latency_q``, ``last_latency``   32     ``rst || seq_final || burst_active_q``
+``u_sequencer.u_user_gate``            ``user_q``, ``first_q``, ``last_q``,    28     ``pass_setup || user_step``
+                                       ``psign_q``, ``after_last_q``
+``u_ingress.u_window_gate``            ``window_q``, ``beat_index_q``,         24     ``rst || window_stop || window_beat``
+                                       ``captured_count``
+=====================================  ======================================  =====  ======================================
+
+``stream_step`` is a tone step in the ``STREAM`` state and ``user_step`` the step off the last
+tone of a user's RU, the two conditions under which the sequencer's registers already moved. The
+flop counts are those of release 1.4's netlist that took every edge, where ``cancel_off_q`` is a
+spare flop under another name.
+
+Most of these enables are the registers' own. The RU registers keep their lane multiplexers,
+since the commit check is computed from their next value, and the gate opens on any RU write,
+which covers every lane enable. The counters, the settings, the burst count and the window count
+keep their reset and hold logic, and their gates open on reset and on every event that moves
+them.
+
+Four groups take a new enable, because they reloaded every cycle in release 1.4:
+
+* ``user_ok_q`` takes the RU gate. Its inputs are the RU registers' next values, which equal
+  their present values whenever the gate is closed, so once the gate has opened (in reset, at the
+  latest) the flags already hold the check of the shadow registers.
+* ``pilot_next_q`` is read only on the step off tone 31 of a 32-tone pilot word. It is loaded on
+  the step off tone 30 of the same word, from the same index. The active table cannot change
+  during a pass, because a commit applies only when no PPDU is busy or at a start, which ends the
+  pass.
+* The address and write copies of each SRAM pair are read only by the pair's macros and wrappers,
+  in a cycle whose enable copy is set. That enable copy is loaded on the same edge, and only when
+  ``read_issue || write_request`` is high.
+* The macro clock itself (``u_macro_gate``).
+
+Other groups were left as they are. The port registers (the ingress ``beat_data_q``, 128 flops,
+the estimate port and the AXI4-Lite input registers) stay on the ungated tree, because the
+``clk_core`` port registers must sit within 30 ps of the mean clock arrival and a gate would make
+them the tree's latest sinks. The lane, coefficient, accumulator and CORDIC pipelines and the
+sequencer's tag and tone stream stages change in most cycles of a pass, and the passes fill 67%
+of the workload. ``next_first_q``, ``next_last_q`` and ``next_psign_q`` (21 flops) would need an
+enable whose safety rests on the commit check's RU order. ``map_next_q`` loads whenever the tone
+map is free, which is nearly every cycle. The AXI4-Lite request payload, the turnaround and
+worst-case counts, and the table's handshake and commit flags are each worth less than about
+35 uW.
+
+Equivalence
+~~~~~~~~~~~
+
+A register-matched proof of release 1.4's RTL against release 1.5's that reads each gate as the
+load enable of its registers finds the same next-state function for the gates of the first row
+below. The second row changes a next-state function or a black box's clock, so those are covered
+by a sequential proof or by the testbench, and the equivalence record says which.
+
+==============================  ==================================================================
+enable                          gates
+==============================  ==================================================================
+existing load enable            ``u_sram_*.u_capture_gate`` (8); in ``u_table``: ``u_ru_gate`` for
+                                the RU registers, ``u_count_gate``, ``u_decode_gate``,
+                                ``u_capture_gate``, ``u_response_gate``, ``u_settings_gate``; in
+                                ``u_sequencer``: ``u_word_gate``, ``u_burst_gate``,
+                                ``u_user_gate``; ``u_ingress.u_window_gate``
+new enable                      ``u_sram_*.u_macro_gate`` (8, the macros' clock);
+                                ``u_table.u_ru_gate`` for ``user_ok_q``;
+                                ``u_sequencer.u_pilot_next_gate``;
+                                ``u_sequencer.g_pair[0..3].u_copy_gate``
+==============================  ==================================================================

@@ -49,3 +49,12 @@ late) that the testbench must fail on. ``change.txt`` is the netlist change in m
 wired from a spare cell of release 1.3, and each existing pin that it cuts over. ``flow/eco2.mk``
 maps it onto the spares, proves it against the resynthesized ECO 2 netlist and runs the metal
 stage with it.
+
+Release 1.5
+===========
+
+Release 1.5 adds clock gates to release 1.4's function (the specification's section "Power
+(release 1.5)"). ``make eco-sources DESIGN=anianiau_cfo_lp`` applies ECO 1's and ECO 2's patches
+as above and then ``lp/rtl.patch``, which adds the SRAM wrappers' macro and capture gates and the
+gates of the idle register groups. ``lp/faults/gate_late.patch`` is a copy of it whose macro
+gates open one cycle late, which the testbench must fail on.
