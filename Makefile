@@ -252,8 +252,8 @@ ci-flow: global-place
 
 # CI covers release 1.0 and the derivative, each in its own build folder, the
 # lock, design and patched bench of ECO 1 on its patched copies, the lock and
-# design of release 1.3, which shares those copies, and the lock, design and
-# bench of release 1.4 on ECO 2's copies.
+# design of release 1.3, which shares those copies, the lock, design and
+# bench of release 1.4 on ECO 2's copies, and release 1.5 through placement.
 ci: model-test
 	$(MAKE) bench-lane
 	$(MAKE) ci-design DESIGN=anianiau_cfo
@@ -263,6 +263,19 @@ ci: model-test
 	signoff run signoff/anianiau_cfo_spare.toml --only lock,design --out build/anianiau_cfo_spare/signoff/ci
 	$(MAKE) eco-sources DESIGN=anianiau_cfo_eco2
 	signoff run signoff/anianiau_cfo_eco2.toml --only lock,design,bench --out build/anianiau_cfo_eco2/signoff/ci
+	$(MAKE) ci-lp DESIGN=anianiau_cfo_lp
+
+# Release 1.5: the lock, design and locked bench on its patched copies, then
+# the flow through global placement with the checks of the placed design
+.PHONY: ci-lp
+ci-lp:
+	$(MAKE) eco-sources
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench --out $(OUT)/signoff/ci
+	$(MAKE) ci-flow
+	$(MAKE) check-power-sources
+	$(MAKE) equivalence
+	$(MAKE) early EARLY_DEF=$(BUILD)/global_place/$(TOP).def
+	$(MAKE) check-floorplan CHECK_STAGE=global_place
 
 ci-design:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage --out $(OUT)/signoff/ci

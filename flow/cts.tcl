@@ -2,7 +2,10 @@
 
 source flow/setup.tcl
 source tools/layout_hooks.tcl
-load_stage place
+# Release 1.5 clocks each SRAM through a gate of its own and starts from the
+# stage that placed its spare islands.
+set sram_gates [info exists ::env(FLOW_SRAM_GATES)]
+load_stage [expr {$sram_gates ? "islands" : "place"}]
 read_constraints
 set_wire_rc -clock -layer M5
 set_routing_layers -signal $signal_layers -clock M5-M6
@@ -11,10 +14,20 @@ set_routing_layers -signal $signal_layers -clock M5-M6
 # The SRAMs leave the clock nets while the trees are built, so that the
 # builder does not put them on a macro tree of their own. Each is hung later
 # beside the leaf of its own read-capture flops, which it must match for hold.
+# With SRAM gates it is the gate's clock pin that leaves, and the gate keeps
+# driving its macro.
 set sram_clocks {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $sram_master} continue
-  [$inst findITerm clk] disconnect
+  if {$sram_gates} {
+    set gate [driver_of [[$inst findITerm clk] getNet]]
+    if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
+      error "[$inst getName] is not clocked through a gate"
+    }
+    [$gate findITerm CLK] disconnect
+  } else {
+    [$inst findITerm clk] disconnect
+  }
   lappend sram_clocks $inst
 }
 
@@ -42,6 +55,85 @@ foreach port {clk_core clk_cfg} {
       }
     }
   }
+}
+
+# Gated SRAM clocks
+# The capture flops sit behind their own gate, which is clocked only in the
+# cycle after a read, so the macro gate must not join their branch. It hangs
+# on the ungated leaf net that clocks the capture gate, beside that gate, and
+# drives a BUFx6f by the macro's clock pin, since the gate alone cannot drive
+# that pin within its slew limit. Hung two levels higher, on the input net of
+# the leaf's parent, the macro pins arrived at 257 to 266 ps at SS, 60 ps
+# before the mean of the sinks, and the skew over them was 86 ps. A cell that
+# falls in an SRAM control region joins the region's group.
+proc clock_input {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {A CLK}} {
+      return $iterm
+    }
+  }
+  error "[$inst getName] has no clock input"
+}
+
+proc control_group {x y} {
+  foreach region [$::block getRegions] {
+    if {![string match sram_control_pair* [$region getName]]} continue
+    foreach box [$region getBoundaries] {
+      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+        return [$::block findGroup [$region getName]]
+      }
+    }
+  }
+  return NULL
+}
+
+if {$sram_gates} {
+  foreach sram $sram_clocks {
+    regsub {\.u_macro$} [$sram getName] {} wrapper
+    set pin [$sram findITerm clk]
+    set gate [driver_of [$pin getNet]]
+    set capture_gate ""
+    foreach inst [$block getInsts] {
+      if {![string match "$wrapper.read_data*" [$inst getName]]} continue
+      set capture_gate [driver_of [[$inst findITerm CLK] getNet]]
+      while {$capture_gate ne "" && ![string match ICG* [[$capture_gate getMaster] getName]]} {
+        set capture_gate [driver_of [[clock_input $capture_gate] getNet]]
+      }
+      break
+    }
+    if {$capture_gate eq ""} {
+      error "no capture gate found for [$sram getName]"
+    }
+    set branch [[$capture_gate findITerm CLK] getNet]
+    [$gate findITerm CLK] connect $branch
+    set gate_box [$capture_gate getBBox]
+    $gate setLocation [$gate_box xMin] [$gate_box yMin]
+    set group [control_group [$gate_box xMin] [$gate_box yMin]]
+    if {$group ne "NULL" && [$gate getGroup] eq "NULL"} {
+      $group addInst $gate
+    }
+
+    set gated [$pin getNet]
+    set net [odb::dbNet_create $block "[$sram getName]_clk"]
+    $net setSigType CLOCK
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx6f_ASAP7_75t_L] "[$sram getName]_clkbuf"]
+    [$buffer findITerm A] connect $gated
+    [$buffer findITerm Y] connect $net
+    $pin disconnect
+    $pin connect $net
+    $gated setSigType CLOCK
+    set pin_box [$pin getBBox]
+    set x [expr {[$sram getOrient] eq "MY" ? [$pin_box xMax] : [$pin_box xMin] - [[$buffer getMaster] getWidth]}]
+    $buffer setLocation $x [$pin_box yMin]
+    $buffer setPlacementStatus PLACED
+    set group [control_group $x [$pin_box yMin]]
+    if {$group ne "NULL"} {
+      $group addInst $buffer
+    }
+    puts [format "sram clock %s: gate %s on %s, buffer at (%.2f, %.2f)" [$sram getName] [$gate getName] \
+      [$branch getName] [expr {$x / double([$block getDbUnitsPerMicron])}] [expr {[$pin_box yMin] / double([$block getDbUnitsPerMicron])}]]
+  }
+  set sram_clocks {}
 }
 
 foreach sram $sram_clocks {
@@ -121,8 +213,9 @@ detailed_placement
 # chain keeps its flops and ports but is stitched again here in the order of
 # the tree, one subtree after another, so that neighbours share a leaf or a
 # branch close to it. Subtrees follow the order of the location stitch.
+# Placement repair can drive a scan net through a clock inverter (CKINVDC) too.
 proc scan_repeater {inst} {
-  regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]
+  regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]
 }
 
 proc output_net {inst} {
@@ -291,7 +384,7 @@ for {set i 0} {$i < $scan_chains} {incr i} {
     set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
     if {[llength $loads] + [llength [$net getBTerms]] > 1} break
     set input [input_of $driver]
-    if {[string match INV* [[$driver getMaster] getName]]} {
+    if {[regexp {^(CK)?INV} [[$driver getMaster] getName]]} {
       set inverted [expr {!$inverted}]
     }
     if {!$inverted} {
