@@ -4,7 +4,6 @@ source flow/setup.tcl
 source tools/layout_hooks.tcl
 # Release 1.5 clocks each SRAM through a gate of its own and starts from the
 # stage that placed its spare islands.
-set sram_gates [info exists ::env(FLOW_SRAM_GATES)]
 load_stage [expr {$sram_gates ? "islands" : "place"}]
 read_constraints
 set_wire_rc -clock -layer M5
@@ -61,11 +60,13 @@ foreach port {clk_core clk_cfg} {
 # The capture flops sit behind their own gate, which is clocked only in the
 # cycle after a read, so the macro gate must not join their branch. It hangs
 # on the ungated leaf net that clocks the capture gate, beside that gate, and
-# drives a BUFx6f by the macro's clock pin, since the gate alone cannot drive
-# that pin within its slew limit. Hung two levels higher, on the input net of
-# the leaf's parent, the macro pins arrived at 257 to 266 ps at SS, 60 ps
-# before the mean of the sinks, and the skew over them was 86 ps. A cell that
-# falls in an SRAM control region joins the region's group.
+# drives a BUFx6f placed beside it, since the gate alone cannot drive the
+# macro's clock pin within its slew limit. Hung two levels higher, on the
+# input net of the leaf's parent, the macro pins arrived at 257 to 266 ps at
+# SS, 60 ps before the mean of the sinks, and the skew over them was 86 ps.
+# With the buffer by the macro's clock pin, 66 um north of the capture gate,
+# the gate drove that wire and the latest pin arrived at 351.9 ps. A cell
+# that falls in an SRAM control region joins the region's group.
 proc clock_input {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {A CLK}} {
@@ -122,16 +123,16 @@ if {$sram_gates} {
     $pin disconnect
     $pin connect $net
     $gated setSigType CLOCK
-    set pin_box [$pin getBBox]
-    set x [expr {[$sram getOrient] eq "MY" ? [$pin_box xMax] : [$pin_box xMin] - [[$buffer getMaster] getWidth]}]
-    $buffer setLocation $x [$pin_box yMin]
+    set x [expr {[$gate_box xMin] + [[$gate getMaster] getWidth]}]
+    set y [$gate_box yMin]
+    $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    set group [control_group $x [$pin_box yMin]]
+    set group [control_group $x $y]
     if {$group ne "NULL"} {
       $group addInst $buffer
     }
-    puts [format "sram clock %s: gate %s on %s, buffer at (%.2f, %.2f)" [$sram getName] [$gate getName] \
-      [$branch getName] [expr {$x / double([$block getDbUnitsPerMicron])}] [expr {[$pin_box yMin] / double([$block getDbUnitsPerMicron])}]]
+    puts [format "sram clock %s: gate %s on %s, gate and buffer at (%.2f, %.2f)" [$sram getName] [$gate getName] \
+      [$branch getName] [expr {$x / double([$block getDbUnitsPerMicron])}] [expr {$y / double([$block getDbUnitsPerMicron])}]]
   }
   set sram_clocks {}
 }

@@ -94,8 +94,11 @@ set repair_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* DFFL* DFFHQx4* ICG* DHL* DLL
 # routing. They were gated user registers of the estimate sets, 250 um from
 # the clock pin. An SLVT root buffer brought the latest arrival to 328.7 ps,
 # where a trunk that could also take BUFx16f had made it 353.5 ps.
+# Release 1.5's SRAM gates made the macro clock pins the latest sinks, at
+# 344.2 ps with the LVT root buffer on the routed tree before repair.
+set sram_gates [info exists ::env(FLOW_SRAM_GATES)]
 set clock_root_buffer BUFx24_ASAP7_75t_L
-if {$lanes == 2} {
+if {$lanes == 2 || $sram_gates} {
   set clock_root_buffer BUFx24_ASAP7_75t_SL
 }
 

@@ -27,6 +27,22 @@ STILL_MACRO ?= fakeram_256x128
 .PHONY: check-macro-gates
 own-checks: check-macro-gates
 
+# The LEF must equal release 1.4's byte for byte, so the macro stays a drop-in
+# replacement. LEF_REFERENCE can name another LEF, such as the two-lane
+# derivative's, to see the check fail.
+.PHONY: check-lef
+own-checks: check-lef
+LEF_REFERENCE ?= views/anianiau_cfo_eco2/$(TOP).lef
+check-lef: $(OUT)/views/$(TOP).lef
+	mkdir -p $(CHECKS)
+	if cmp -s $(LEF_REFERENCE) $<; then \
+	  echo "check-lef: $< equals $(LEF_REFERENCE) byte for byte"; \
+	else \
+	  diff $(LEF_REFERENCE) $< > $(CHECKS)/lef.diff; \
+	  head -20 $(CHECKS)/lef.diff; \
+	  echo "check-lef: FAIL, $< differs from $(LEF_REFERENCE) in $$(grep -c '^[<>]' $(CHECKS)/lef.diff) lines, see $(CHECKS)/lef.diff"; exit 1; \
+	fi
+
 # Every macro clock pin driven through a buffer from a gate of its own on an
 # ungated branch. MACRO_GATE_FAULT=rehung moves one macro onto its capture
 # leaf in memory first, to see the check fail.
@@ -258,6 +274,7 @@ clock-gate: $(BUILD)/cts/$(TOP).odb scripts/check_clocks.tcl scripts/clock_gate_
 	$(LAYOUT) scripts/clock_gate_route.tcl > $(GATE)/route.log 2>&1 || { tail -20 $(GATE)/route.log; exit 1; }
 	EXTRACT_DEF=$(GATE)/$(TOP).def EXTRACT_SPEF=$(GATE)/clock_gate.spef \
 	  openroad -no_init -exit flow/extract.tcl > $(GATE)/extract.log 2>&1 || { tail -20 $(GATE)/extract.log; exit 1; }
+	$(if $(filter $(DESIGN),anianiau_cfo_lp),$(call spare_map,$(BUILD)/cts/$(TOP).odb,$(CHECKS)/clock_gate/spares.txt); export CLOCK_SPARES=$(CHECKS)/clock_gate/spares.txt;) \
 	export CLOCK_STAGE=clock_gate CLOCK_MAX_INSERTION=$(CLOCK_GATE_INSERTION); \
 	$(call clock_sessions,func_SS func_FF,$(CHECKS)/clock_gate,clock-gate); \
 	cat $(CHECKS)/clock_gate/*.rpt; \
