@@ -434,3 +434,63 @@ one in a budget. The checks named here run in ``make signoff DESIGN=anianiau_cfo
      - The terms are timed to ``response_data`` at the core period, as every path into it.
      - setup at SS through the read terms (``make eco2-paths``) and the ``slack`` check of the
        release run
+
+Release 1.5: power recovery
+---------------------------
+
+The plan of release 1.5, which implements release 1.4's function again from RTL with clock gates on
+the SRAM macros, the read capture registers and the idle register groups, was reviewed once before
+any work on it. Four faults were shown: one in the clock-tree step, one in the gate's drive and the
+insertion budget, one in the equivalence plan and one in a stated mode property. The checks named
+here run in ``make signoff DESIGN=anianiau_cfo_lp`` (``runs/release_1_5.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 33 20
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - DR-30
+     - The clock-tree step of releases 1.0 to 1.4 takes every macro clock pin off its net and
+       hangs it on a new buffer from the parent of the nearest capture flop's leaf. With the macro
+       gates that leaves each gate driving nothing, and with gated capture registers the parent is
+       the capture gate's branch, clocked only in the cycle after a read, so no word is ever
+       written and every read returns X.
+     - critical
+     - For release 1.5 the step leaves each macro on its own gate and buffer and takes the gate's
+       clock pin off the tree instead. Once the trees stand, the gate hangs on the ungated leaf net
+       that clocks its wrapper's capture gate. The older releases keep their path.
+     - ``make check-macro-gates`` (it fails with one macro rehung, ``MACRO_GATE_FAULT=rehung``),
+       the bench on the final netlist and the macro figure of the ``power`` check
+   * - DR-31
+     - An ICGx1 driving the macro's 25 fF clock pin gives about 325 ps of rise slew at SS, over
+       the macro's and the gate's limits, and adds about 117 ps of insertion. Release 1.4 had
+       11.5 ps left to the 350 ps bound, and at FF a later macro clock adds hold demand on the
+       1,104 macro input pins.
+     - high
+     - The gate drives a BUFx6f. The pre-route clock-tree gate holds the macro pins and every
+       gated group to 345 ps, with the SLVT root buffer. The hold cells are counted against
+       release 1.4's.
+     - ``make clock-gate DESIGN=anianiau_cfo_lp``, ``make check-clocks``, and sign-off's slew,
+       skew and hold in the release run
+   * - DR-32
+     - Registers that reload every cycle today (``user_ok_q``, ``pilot_next_q``, the sequencer's
+       SRAM address copies) get a new next-state function under a gate, so a register-matched
+       proof of release 1.4's RTL against release 1.5's reports a real difference there. The macro
+       gates change a black box's clock input.
+     - medium
+     - The proof covers the gates whose enable equals an existing load enable. The gates with new
+       enables and the macro gates are listed, each with the sequential proof or bench run that
+       covers it.
+     - ``runs/power_equivalence.rst``
+   * - DR-33
+     - The plan said that scan shift does not run the macros. The enable copies are scan flops, so
+       in shift a macro gate would open on about half the shift cycles and write the macro.
+     - low
+     - The macro gate's enable is the access enable with ``scan_en`` low.
+     - ``make check-scan DESIGN=anianiau_cfo_lp``, which counts the rising edges at every macro
+       clock pin while the chains shift (the same count on release 1.4's netlist gives 2,112 a
+       macro and fails)

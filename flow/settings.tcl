@@ -42,12 +42,18 @@ if {[info exists ::env(FLOW_DIR)]} {
 set sdc_file constraints/anianiau_cfo.sdc
 set lanes [dict get {anianiau_cfo 1 anianiau_cfo_l2 2} $top]
 set sram_master fakeram_256x128
+# Release 1.5 (make gives FLOW_SRAM_GATES) clocks each SRAM through a gate of
+# its own and keeps release 1.0's outline.
+set sram_gates [info exists ::env(FLOW_SRAM_GATES)]
 
 # Floorplan
 set site asap7sc7p5t
 set utilization 0.54
 set aspect 1.5
 set core_margin 2.16
+# Release 1.5 is a drop-in replacement of release 1.4, so it takes release
+# 1.0's die height, which the outline below follows, instead of sizing its own.
+set frozen_die_height 162.54
 set sram_channel 14.0
 # SRAM pairs from west to east, by antenna. At two lanes lane j reads
 # antennas j and j + 2, so those two pairs stand side by side above it.
@@ -96,7 +102,6 @@ set repair_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* DFFL* DFFHQx4* ICG* DHL* DLL
 # where a trunk that could also take BUFx16f had made it 353.5 ps.
 # Release 1.5's SRAM gates made the macro clock pins the latest sinks, at
 # 344.2 ps with the LVT root buffer on the routed tree before repair.
-set sram_gates [info exists ::env(FLOW_SRAM_GATES)]
 set clock_root_buffer BUFx24_ASAP7_75t_L
 if {$lanes == 2 || $sram_gates} {
   set clock_root_buffer BUFx24_ASAP7_75t_SL
