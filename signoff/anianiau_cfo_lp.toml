@@ -39,6 +39,28 @@ figure = "workload_ns"
 min = 261215.2
 max = 261738.1
 
+# Hand-off views of release 1.5 under views/anianiau_cfo_lp/ (make update-views
+# DESIGN=anianiau_cfo_lp), held to the ones that make views builds from its database
+[[rebuilt]]
+committed = "views/anianiau_cfo_lp/anianiau_cfo.lef"
+built = "build/anianiau_cfo_lp/views/anianiau_cfo.lef"
+
+[[rebuilt]]
+committed = "views/anianiau_cfo_lp/anianiau_cfo.ss.lib"
+built = "build/anianiau_cfo_lp/views/anianiau_cfo.ss.lib"
+
+[[rebuilt]]
+committed = "views/anianiau_cfo_lp/anianiau_cfo.ff.lib"
+built = "build/anianiau_cfo_lp/views/anianiau_cfo.ff.lib"
+
+[[rebuilt]]
+committed = "views/anianiau_cfo_lp/anianiau_cfo.ss.sdc"
+built = "build/anianiau_cfo_lp/views/anianiau_cfo.ss.sdc"
+
+[[rebuilt]]
+committed = "views/anianiau_cfo_lp/anianiau_cfo.ff.sdc"
+built = "build/anianiau_cfo_lp/views/anianiau_cfo.ff.sdc"
+
 [[allow]]
 what = "unread_input"
 names = ["axil_awaddr[0]", "axil_awaddr[1]", "axil_araddr[0]", "axil_araddr[1]"]
