@@ -94,13 +94,20 @@ proc held_by_tie {pin} {
 set arrivals {}
 set clock_pin_of {}
 set tied {}
+set still_srams {}
 foreach pin [all_registers -clock_pins] {
   if {[held_by_tie $pin]} {
     lappend tied [[[sta::sta_to_db_pin $pin] getInst] getName]
     continue
   }
-  dict set clock_pin_of [get_full_name [get_property $pin instance]] [get_full_name $pin]
   set clocks [get_property $pin clocks]
+  # Release 1.5's SRAM gates close while the chains shift, so there the macro
+  # clock pins take no clock at all.
+  if {[llength $clocks] == 0 && $mode eq "shift" && [get_property [get_property $pin instance] ref_name] eq $sram_master} {
+    lappend still_srams [get_full_name $pin]
+    continue
+  }
+  dict set clock_pin_of [get_full_name [get_property $pin instance]] [get_full_name $pin]
   if {[llength $clocks] != 1} {
     error "[get_full_name $pin] is reached by [llength $clocks] clocks"
   }
@@ -164,6 +171,7 @@ row "skew over the sinks of both clocks" [format %.1f $skew] $max_skew [judge $s
 # here, each with its late arrival, and held to the same insertion and skew.
 set sram_times {}
 foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name==$sram_master"] -filter "name==clk"] {
+  if {[get_full_name $pin] in $still_srams} continue
   set arrival [get_property $pin arrival_max_rise]
   if {![string is double -strict $arrival]} {
     error "[get_full_name $pin] has no rising arrival"
@@ -172,15 +180,19 @@ foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name==$s
   lappend sram_times [expr {$arrival - $edge}]
   puts [format "sram clock pin %s at %.1f ps" [get_full_name $pin] [expr {$arrival - $edge}]]
 }
-if {[llength $sram_times] != 8} {
-  error "expected 8 SRAM clock pins, found [llength $sram_times]"
+if {[llength $sram_times] + [llength $still_srams] != 8} {
+  error "expected 8 SRAM clock pins, found [llength $sram_times] clocked and [llength $still_srams] still"
 }
-set sram_latest [tcl::mathfunc::max {*}$sram_times]
-row "SRAM clock pins latest ([llength $sram_times])" [format %.1f $sram_latest] $max_insertion [judge $sram_latest $max_insertion]
-row "SRAM clock pins earliest" [format %.1f [tcl::mathfunc::min {*}$sram_times]] - -
-lappend every {*}$sram_times
-set skew [expr {[tcl::mathfunc::max {*}$every] - [tcl::mathfunc::min {*}$every]}]
-row "skew over the sinks and SRAM clock pins" [format %.1f $skew] $max_skew [judge $skew $max_skew]
+if {[llength $still_srams]} {
+  row "SRAM clock pins that take no clock" [llength $still_srams] 8 [expr {[llength $still_srams] == 8 ? "ok" : "FAIL"}] ""
+} else {
+  set sram_latest [tcl::mathfunc::max {*}$sram_times]
+  row "SRAM clock pins latest ([llength $sram_times])" [format %.1f $sram_latest] $max_insertion [judge $sram_latest $max_insertion]
+  row "SRAM clock pins earliest" [format %.1f [tcl::mathfunc::min {*}$sram_times]] - -
+  lappend every {*}$sram_times
+  set skew [expr {[tcl::mathfunc::max {*}$every] - [tcl::mathfunc::min {*}$every]}]
+  row "skew over the sinks and SRAM clock pins" [format %.1f $skew] $max_skew [judge $skew $max_skew]
+}
 
 # Port registers
 # Registers that take an input port of the clock's interfaces through logic, or
