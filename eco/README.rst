@@ -57,7 +57,8 @@ Release 1.5 adds clock gates to release 1.4's function (the specification's sect
 (release 1.5)"). ``make eco-sources DESIGN=anianiau_cfo_lp`` applies ECO 1's and ECO 2's patches
 as above and then ``lp/rtl.patch``, which adds the SRAM wrappers' macro and capture gates and the
 gates of the idle register groups. ``lp/faults/gate_late.patch`` is a copy of it whose macro
-gates open one cycle late, which the testbench must fail on. ``lp/faults/window_stop_missed.patch``
-is another copy whose ingress window gate lacks its ``window_stop`` term, so the window never
-opens, and the equivalence of release 1.5 with release 1.4 (``make power-equivalence-fault
+gates open one cycle late, which the testbench must fail on. ``lp/faults/settings_reset_missed.patch``
+is another copy whose table settings gate lacks its ``rst`` term, so ``shadow_count_q``,
+``shadow_cfo_scale_q``, ``map_valid_q`` and ``cancel_off_q`` keep their power-up value through
+the reset, and the equivalence of release 1.5 with release 1.4 (``make power-equivalence-fault
 DESIGN=anianiau_cfo_lp``) must find it.

@@ -89,7 +89,7 @@
 -  always_ff @(posedge clk) begin
 +  cfo_clock_gate u_window_gate (
 +    .clk         (clk),
-+    .enable      (rst || window_beat),
++    .enable      (rst || window_stop || window_beat),
 +    .test_enable (scan_en),
 +    .gated_clk   (window_clk)
 +  );
@@ -482,7 +482,7 @@
 -  always_ff @(posedge clk) begin
 +  cfo_clock_gate u_settings_gate (
 +    .clk         (clk),
-+    .enable      (rst || write_access),
++    .enable      (write_access),
 +    .test_enable (scan_en),
 +    .gated_clk   (settings_clk)
 +  );
