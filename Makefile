@@ -327,3 +327,4 @@ include flow/eco2.mk
 include scripts/checks.mk
 include tb/bench.mk
 include flow/views.mk
+include tools/power_equivalence.mk
