@@ -27,6 +27,10 @@ STILL_MACRO ?= fakeram_256x128
 .PHONY: check-macro-gates
 own-checks: check-macro-gates
 
+# Release 1.4's RTL against release 1.5's, the gates with existing enables
+# proved (runs/power_equivalence.rst)
+own-checks: power-equivalence
+
 # The LEF must equal release 1.4's byte for byte, so the macro stays a drop-in
 # replacement. LEF_REFERENCE can name another LEF, such as the two-lane
 # derivative's, to see the check fail.
