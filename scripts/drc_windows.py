@@ -254,6 +254,8 @@ def main():
     parser.add_argument("--gds", help="fail on a draw whose sign-off report names another GDS than this one")
     parser.add_argument("--nets", metavar="FILE", help="with --def, list the windows that hold the wiring of the nets "
                         "named in FILE, one a line, and fail while one of them is not checked")
+    parser.add_argument("--greedy", action="store_true", help="order the runs after the first by the windows each adds, "
+                        "and leave out those that add none")
     parser.add_argument("runs", nargs="+", help="sign-off output folders, each with a drc folder")
     args = parser.parse_args()
 
@@ -263,14 +265,29 @@ def main():
     covered = set()
     if args.gds:
         same_gds(args.gds, args.runs)
+    drawn_cells = {}
     for run in args.runs:
         files = sorted(glob.glob(os.path.join(run, "drc", "window*.gds")))
         if not files:
             sys.exit(f"drc windows: FAIL, no windows in {run}/drc")
-        cells = {grid_cell(window_box(path), pitch_x, pitch_y, args.columns, args.rows) for path in files}
+        drawn_cells[run] = (len(files), {grid_cell(window_box(path), pitch_x, pitch_y, args.columns, args.rows) for path in files})
+    order = list(args.runs)
+    # With --greedy the first run stays first, and each next one is the run
+    # that adds the most windows, which picks the seeds worth drawing whole.
+    if args.greedy:
+        order, left, seen = order[:1], order[1:], set(drawn_cells[order[0]][1])
+        while left:
+            best = max(left, key=lambda run: (len(drawn_cells[run][1] - seen), -left.index(run)))
+            if not drawn_cells[best][1] - seen:
+                break
+            order.append(best)
+            left.remove(best)
+            seen |= drawn_cells[best][1]
+    for run in order:
+        count, cells = drawn_cells[run]
         new = len(cells - covered)
         covered |= cells
-        print(f"draw {run}: {len(files)} windows on {len(cells)} grid cells, {new} new, {len(covered)} so far")
+        print(f"draw {run}: {count} windows on {len(cells)} grid cells, {new} new, {len(covered)} so far")
 
     print(f"drc windows: {len(covered)} of {total} covered ({100.0 * len(covered) / total:.1f}%), "
           f"{total - len(covered)} never checked")
