@@ -59,6 +59,22 @@ anianiau_cfo_l2,setup_slack_ns,0.021519
 anianiau_cfo_l2,synth_cells,67612
 anianiau_cfo_l2,timed_endpoints,69202
 anianiau_cfo_l2,wire_length_um,507305
+anianiau_cfo_lp,bench_estimate_latency_cycles,12352
+anianiau_cfo_lp,bench_loop_turnaround_cycles,23
+anianiau_cfo_lp,cell_area_um2,10405
+anianiau_cfo_lp,core_area_um2,37892.1
+anianiau_cfo_lp,die_area_um2,39628.9
+anianiau_cfo_lp,excepted_endpoints,28
+anianiau_cfo_lp,exceptions,11
+anianiau_cfo_lp,hold_slack_ns,0.010053
+anianiau_cfo_lp,logic_power_mw,8.4023
+anianiau_cfo_lp,max_delays_ns,21.129
+anianiau_cfo_lp,period_ns,0.893
+anianiau_cfo_lp,power_mw,22.8013
+anianiau_cfo_lp,setup_slack_ns,0.0302
+anianiau_cfo_lp,synth_cells,55137
+anianiau_cfo_lp,timed_endpoints,64776
+anianiau_cfo_lp,wire_length_um,359990
 anianiau_cfo_spare,bench_estimate_latency_cycles,12352
 anianiau_cfo_spare,bench_loop_turnaround_cycles,23
 anianiau_cfo_spare,cell_area_um2,10382.8
