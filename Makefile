@@ -306,9 +306,10 @@ signoff: eco
 picture: $(BUILD)/place/$(TOP).def
 	PICTURE_DEF=$< PICTURE_PNG=runs/place$(PICTURE_SUFFIX).png QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl
 
-# Layout picture of the final routed design
+# Layout picture of the final routed design, reduced to 16 colours
 layout-picture: $(BUILD)/eco/$(TOP).def
 	LAYOUT_DEF=$< LAYOUT_PNG=runs/layout$(PICTURE_SUFFIX).png QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/layout_picture.tcl
+	magick runs/layout$(PICTURE_SUFFIX).png -colors 16 -strip runs/layout$(PICTURE_SUFFIX).png
 
 # Layout picture of release 1.3 with the spare islands highlighted, reduced to
 # 16 colours. The highlight needs the GUI, which runs offscreen.

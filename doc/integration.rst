@@ -334,3 +334,29 @@ What it costs
   tones that the cancellation corrects. The full table is in
   ``runs/cancel_off_cost.rst``. Not run: other seeds, noise levels or leakage models, and the RTL
   or a netlist with the bit set on these signals.
+
+Release 1.5
+-----------
+
+Release 1.5 implements release 1.4's function again from RTL with clock gates for power. Its
+ports, pin places, outline, power grid and feed points, registers and ID (0x43464F03) are release
+1.4's, and its LEF is release 1.4's byte for byte, so the macro replaces release 1.4's in place.
+Firmware does not change.
+
+Power
+  On the sustained workload at TT one macro draws 22.8 mW, against release 1.4's 49.4 mW, so the
+  four instances of a 320 MHz channel draw 91.2 mW instead of 197.6 mW. 48.0 mW of the 91.2 mW is
+  the specification's fixed allowance of 1.5 mW for each of the 32 SRAMs. The rest is the SRAM
+  model's own 9.6 mW and the logic's 33.6 mW. The SRAM figures rest on a model that charges every
+  clock edge of a macro, and on the allowance, so all of these are estimates (``runs/power.rst``).
+  The static drop of one macro is 0.47% at the workload's power.
+
+Clocks
+  Sign-off's mean ``clk_core`` arrival at the port registers is 275.0 ps at SS, 211.2 ps at TT and
+  176.2 ps at FF, and ``clk_cfg``'s 286.6, 220.1 and 181.9 ps. The top balances the FFT and the
+  demodulator to these, as to release 1.4's. The SRAMs now take their clock through a gate and a
+  buffer, and no SRAM is clocked while ``scan_en`` is high.
+
+Scan
+  The design has 15,743 flops in 16 chains, stitched anew, so the tester's patterns change. 100
+  spare flops stand off the chains with their clocks held.

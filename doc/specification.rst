@@ -1066,6 +1066,25 @@ map is free, which is nearly every cycle. The AXI4-Lite request payload, the tur
 worst-case counts, and the table's handshake and commit flags are each worth less than about
 35 uW.
 
+Measured power
+~~~~~~~~~~~~~~
+
+On the workload at the typical corner release 1.5 draws 22.80 mW, against release 1.4's 49.41 mW,
+in the ``--record`` sign-off run of the release 1.5 build (``runs/power.rst``). Taken by the cells
+that each change touches, the macro gates saved 22.76 mW of the macro model's 25.16 mW (estimated
+22.8), the capture gates 1.02 mW (estimated 1.0), the idle groups' gates 1.78 mW (estimated 1.0 to
+2.0) and the clock tree, whose gated leaves now stand still, 1.17 mW (estimated 0.7). These rest on
+the macro model and are estimates.
+
+Clock tree
+~~~~~~~~~~
+
+The clock-tree step builds the trees with each macro gate's clock pin taken off, then hangs the
+gate on the ungated leaf net that clocks its wrapper's capture gate, beside that gate, with the
+BUFx6f beside it driving the wire to the macro's clock pin. The root buffer is the SLVT BUFx24. On
+the final layout the SRAM clock pins arrive at 284.9 to 312.8 ps at SS with the 5% derate, within
+the 31.9 ps of skew over all sinks, and the latest sink of the design is at 312.8 ps.
+
 Equivalence
 ~~~~~~~~~~~
 

@@ -1,0 +1,185 @@
+Release 1.5
+===========
+
+Release 1.5 is release 1.4's function implemented again from RTL for power (level
+``anianiau_cfo_lp``). It adds a clock gate to each SRAM macro, to each read capture register and
+to 13 idle register groups (``eco/lp/rtl.patch``, specification section "Power (release 1.5)"),
+and runs the whole flow in release 1.0's outline, pin plan, SRAM places and power grid, with
+release 1.3's spare islands placed before the trees. It draws 22.80 mW on the workload, against
+release 1.4's 49.41 mW (``power.rst``).
+
+Layout runs
+-----------
+
+Every run below went from the same placement of the power-patched netlist through the tree, with
+the spare islands placed after detailed placement (42 islands, 731 cells). The clock figures come
+from ``make clock-gate``, which routes a copy of the tree stage as it stands and times it with
+sign-off's extraction, at SS.
+
+=================================  ============  =========  ============  ==============
+macro gate and buffer              latest sink   skew       SRAM pins     eco stage
+=================================  ============  =========  ============  ==============
+gate two levels above the capture  343.4 ps      86.0 ps    257 to 266    not run
+leaf, buffer by the macro pin
+gate on the capture leaf, buffer   344.2 ps      51.1 ps    331 to 344    not run
+by the macro pin
+the same with the SLVT root        351.9 ps      69.8 ps    335 to 352    +41.6 / +10.06
+buffer
+gate and buffer beside the         315.0 ps      33.2 ps    305 to 312    +37.9 / +10.05
+capture gate, SLVT root
+the same in release 1.0's outline  312.8 ps      32.6 ps    285 to 313    +30.1 / +10.05
+=================================  ============  =========  ============  ==============
+
+The eco stage column gives the flow's worst setup at SS and hold at FF after the eco stage.
+
+The plan hung each macro gate on an ungated branch one level above the parent of the capture
+leaf. On this tree that branch lies two buffer levels above the leaf, and the gate and buffer add
+fewer stages than the two levels they skip, so the macro pins arrived 60 ps before the mean of the
+sinks and the skew over them was 86 ps, over the 80 ps bound. We moved the gate onto the leaf net
+that clocks the capture gate, which is ungated as well. With the BUFx6f by the macro's clock pin,
+66 um north of the capture gate at the south end of the channel, the ICGx1 drove that wire, and
+the macro pins were the latest sinks at 344.2 ps, 0.8 ps inside the 345 ps gate. The SLVT root
+buffer of the derivative, taken for the margin, gave a different tree whose latest macro pin came
+at 351.9 ps. With the BUFx6f beside the gate, the buffer drives the wire, as the macro buffer of
+releases 1.0 to 1.4 did, and the pins arrive within the tree's spread.
+
+The first three runs sized their own outline from the power-patched netlist, which is 99 um2
+smaller than release 1.4's, and came out at 243.41 x 162.27 um. Their LEF differed from release
+1.4's in the size and in every pin's place. The floorplan now takes release 1.0's die height for
+this level, which gives release 1.0's outline (243.81 x 162.54 um) at a starting utilization of
+53.7%, and the LEF then equals release 1.4's byte for byte.
+
+The first tree stage also stopped in the scan re-stitch, at a scan net that placement repair had
+driven through a CKINVDCx20 clock inverter, which the walk did not take as a repeater. The walk now
+takes clock inverters too. The older releases have no such cell on a scan path, and their tree
+stages rebuilt byte for byte.
+
+Sign-off
+--------
+
+The first whole run on the working build (``signoff run signoff/anianiau_cfo_lp.toml``) passed
+every check but ``record``, which found no row of the level in ``runs/signoff.csv``. The run with
+``--record`` wrote the rows and passed::
+
+    PASS  rebuilt      5 of 5 items passed, 1 s
+    PASS  lock         3 of 3 items passed, 1 s
+    PASS  size         2 of 2 items passed, 24 s
+    PASS  structure    7 of 7 items passed, 33 s
+    PASS  placement    4 of 4 items passed, 38 s
+    PASS  design       14 of 14 items passed, 83 s
+    PASS  grid         7 of 7 items passed, 88 s
+    PASS  crossings    4 of 4 items passed, 96 s
+    PASS  macros       7 of 7 items passed, 114 s
+    PASS  equiv        6 of 6 items passed, 116 s
+    PASS  bench        16 of 16 items passed, 174 s
+    PASS  coverage     3 of 3 items passed, 178 s
+    PASS  electrical   13 of 13 items passed, 192 s
+    PASS  parasitics   3 of 3 items passed, 193 s
+    PASS  corners      11 of 11 items passed, 201 s
+    PASS  slack        33 of 33 items passed, 201 s
+    PASS  lvs          7 of 7 items passed, 287 s
+    PASS  routing      6 of 6 items passed, 575 s
+    PASS  exceptions   3 of 3 items passed, 585 s
+    PASS  clocks       16 of 16 items passed, 586 s
+    PASS  sdc          21 of 21 items passed, 586 s
+    PASS  constrained  19 of 19 items passed, 588 s
+    PASS  power        4 of 4 items passed, 645 s
+    PASS  gatesim      24 of 24 items passed, 846 s
+    PASS  ir           2 of 2 items passed, 856 s
+    PASS  rtl          7 of 7 items passed, 860 s
+    PASS  drc          3 of 3 items passed, 882 s
+    PASS  mutants      2 of 2 items passed, 974 s
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  faults       6 of 6 items passed, 180 s
+    SIGNOFF PASS anianiau_cfo_lp: 30 passed; not applicable: frozen, antenna, levels, record
+
+Its goals::
+
+    power_mw                22.801 (at most 25)
+    macro_power_mw          14.399 (at most 15)
+    logic_power_mw          8.4023 (at most 10)
+    workload_ns             2.6148e+05 (at least 2.6122e+05, at most 2.6174e+05)
+    bench_loop_turnaround_cycles   23 (at most 32)
+    bench_estimate_latency_cycles  12352 (at most 13440)
+    die_area_um2            39629 (at most 39629)
+
+The six faults were each caught by the bench: the two lane-order faults, release 1.0's bench, the
+two CANCEL_OFF faults of ECO 2 and ``macro_gate_late``, whose macro gates open one cycle after the
+access. The mutant draw caught 30 of 30 and 19 of 20 control mutants; the survivor is the lane's
+``rst || seq_abort`` at ``cfo_lane.sv:362`` stuck at 0, the same one as in release 1.4.
+
+Worst paths
+-----------
+
+Setup at SS is +30.2 ps, from ``u_datapath.g_lane[0].u_lane.stripped_group[1]`` to
+``pilot2_im[12]``: the pilot product of the lane, a 12 by 12 bit multiply in one stage, the
+lane's longest stage in every release. The gates add no stage to it. Hold at FF is +10.05 ps, on
+the scan link from ``g_user[28].work_cfo[7]`` to ``g_user[29].work_cfo[8]``, a link across two
+leaves that the flow pads to its 10 ps hold margin. Hold at SS is +27.6 ps and at TT +16.1 ps.
+
+Clocks, hold cells and spares
+-----------------------------
+
+The own clock check on the final layout gives 312.8 ps of insertion at SS with 31.9 ps of skew
+over every sink, the SRAM clock pins included (284.9 to 312.8 ps), and the ``clk_core`` port
+registers within 17.5 ps of the mean. In shift mode the eight SRAM clock pins take no clock, since
+their gates close with ``scan_en``. Sign-off's port skew is 13.3 ps at SS.
+
+``make hold-cells`` counts 2,007 hold cells on the SRAM inputs, against 1,600 on release 1.4's
+final layout (``make hold-cells DESIGN=anianiau_cfo_eco2``), and 4,942 hold cells in all, against
+5,056. The paths behind the 407 more SRAM input cells were not read.
+
+The spare map passes: 689 spares and 42 tie cells on 42 islands, 100 of them flops, off the
+chains with their clocks held by the tie cells, and every standard cell within 18 um of a spare of
+each kind (the farthest, 17.31 um, from a BUFx2).
+
+Checks of the release
+---------------------
+
+``make own-checks DESIGN=anianiau_cfo_lp`` runs, besides release 1.0's scan, four-state, clock,
+Vt, outline and netlist workload checks:
+
+- the spare map (above);
+- ``check-macro-gates``, which holds every macro clock pin to a buffer and a gate of its own on an
+  ungated branch (DR-30). With one macro moved onto its capture leaf in memory
+  (``MACRO_GATE_FAULT=rehung``) it fails: ``its clock net clknet_leaf_4_u_sram_a0_s1__130_ has
+  other loads``;
+- the scan check with ``--still-macro``, which counts rising edges at the eight macro clock pins
+  while the chains shift: none on release 1.5, 2,112 a macro on release 1.4's netlist, where the
+  check fails (DR-33);
+- ``check-lef``: the LEF equals release 1.4's byte for byte. Against the derivative's LEF it fails;
+- ``power-equivalence``, release 1.4's RTL against release 1.5's (``power_equivalence.rst``,
+  DR-32).
+
+The netlist workload on the final netlist gives a worst turnaround of 23 cycles and a worst
+deadline of 12,404 cycles, as release 1.4. The Vt check counts 8.1% SLVT among the logic cells.
+
+DRC over the die
+----------------
+
+Sign-off's DRC checks a draw of 85 of the die's 425 windows, and a draw favours the windows that
+hold more wiring. The default draw and seeds 1 to 30, drawn only as far as sign-off writes their
+windows, cover 245 windows (``scripts/drc_windows.py --greedy``)::
+
+    draw build/signoff/anianiau_cfo_lp: 85 windows on 85 grid cells, 85 new, 85 so far
+    draw .../seed6: 85 windows on 85 grid cells, 53 new, 138 so far
+    draw .../seed5: 85 windows on 84 grid cells, 31 new, 169 so far
+    draw .../seed20: 85 windows on 85 grid cells, 21 new, 190 so far
+    draw .../seed12: 85 windows on 85 grid cells, 12 new, 202 so far
+    ...
+    draw .../seed25: 85 windows on 84 grid cells, 1 new, 245 so far
+    drc windows: 245 of 425 covered (57.6%), 180 never checked
+    drc windows: 8 fakeram_256x128, 117 of the 180 never checked and 25 of the 245 checked lie more than half over them
+    drc windows: 17 of the 180 never checked hold logic cells, 234 of the 245 checked
+
+The last 20 seeds added 15 windows between them. Of the 180 windows that no draw reached, 117 lie
+more than half over an SRAM and 163 hold no logic cell, only fill and taps. Checking every window
+would take several hundred more seeds, so the whole die is not covered in this release, and the
+item stays open.
+
+Not run
+-------
+
+No build with only some of the power changes was made. Shift-mode equivalence and a timed
+netlist simulation were not run. The equivalence run does not cover the macro gates, the pair copy
+gates, ``pilot_next_q`` and ``user_ok_q`` (``power_equivalence.rst``); the bench does.

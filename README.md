@@ -10,86 +10,86 @@ places four copies. The specification, interface, integration notes, hand-off vi
 review are in [doc/](doc/), and [runs/runs.rst](runs/runs.rst) holds the table of runs with a
 record of each run that decided something.
 
-![release 1.4 layout](runs/layout_eco2.png)
+![release 1.5 layout](runs/layout_lp.png)
 
-Release 1.4 as routed, with the SRAMs along the north edge, ECO 2's wiring in yellow and the
-islands that gave spares labelled with the count taken from each (`make eco2-picture`).
+Release 1.5 as routed, with the SRAMs along the north edge and the logic below them
+(`make layout-picture DESIGN=anianiau_cfo_lp`).
 
-## Release 1.4
+## Release 1.5
 
-The current release is 1.4, commit c5a28d0, level `anianiau_cfo_eco2`. It is release 1.3 after
-ECO 2, which adds `CANCEL_OFF` (`CTRL[1]`). With the bit set, passes 2 and 3 repeat pass 1 and the
-estimates sent are pass 1's. The ID becomes 0x43464F03. The change is wired from 15 of release
-1.3's spare cells, so only metal and via masks change, the LEF is release 1.3's byte for byte and
-the macro replaces release 1.3's in place.
+The current release is 1.5, level `anianiau_cfo_lp`. It implements release 1.4's function again
+from RTL, with ECO 1 and ECO 2 included and the ID 0x43464F03, and takes out the power that the
+workload does not need. Each SRAM macro is clocked through a gate of its own only in its access
+cycles, the read capture registers load through a gate, and 13 gates hold 1,319 idle flops of
+the table, the sequencer and the ingress still. Every mask is new. The outline, pins, registers
+and LEF are release 1.4's, so the macro replaces release 1.4's as it stands, with new scan chains.
+The changes are one patch on top of ECO 2's (`eco/lp/rtl.patch`), so releases 1.0 to 1.4 still
+build byte for byte.
 
-In a fresh clone of c5a28d0, `make signoff DESIGN=anianiau_cfo_eco2` passed in 49 minutes and
-`signoff run signoff/anianiau_cfo_eco2.toml --release` gave `SIGNOFF PASS` with nothing open
-(`runs/release_1_4.rst`). Commit 6897c02 later edited the metal stage and the proof's recipe. The
-clean-checkout build of 6897c02, `make signoff DESIGN=anianiau_cfo_eco2` on a clean checkout of
-that commit, gave the same DEF (f482608d) and GDS (9b2db22e) and `SIGNOFF PASS`.
+`signoff run signoff/anianiau_cfo_lp.toml --record` on the working build gave `SIGNOFF PASS`, and
+its power goals pass (`runs/release_1_5.rst`, `runs/power.rst`).
 
 | target | specification | measured | from |
 | --- | --- | --- | --- |
-| clk_core period, SS, 5% OCV | 893 ps | setup slack +26.9 ps | release run |
-| hold, FF and SS | 0 ps | +10.0 ps at FF | release run |
-| scan shift mode, 100 MHz | met | setup +198.9 ps, hold +10.0 ps | release run |
-| clock insertion delay | at most 350 ps | 292.5 ps mean at SS, 338.5 ps latest with 5% derate | release run, `make check-clocks` |
-| clock skew, both clocks | at most 80 ps | 40.7 ps | release run |
-| port registers from the mean | within 30 ps | 20.1 ps | release run |
-| outline | 3:2, 54% start | 243.81 x 162.54 um (39,629 um2), as release 1.0 | release run `frozen` |
-| static IR drop, SRAMs at 1.5 mW | 2% a rail | 0.62% (estimate) | release run |
-| loop turnaround | at most 32 cycles | 23, with `CANCEL_OFF` clear or set | release run (RTL), `make netlist-workload`, `make netlist-workload-cancel-off` |
-| deadline | at most 13,440 cycles | 12,352 (12,404 with random `est_ready`) | release run (RTL), the same two netlist runs |
-| cells added, removed, resized, moved | 0 | 0, 0, 0, 0 | release run `frozen` |
-| nets re-laid | at most 92, the plan's 37 and an allowance | 45 | release run `frozen` |
-| layers changed | M2 to M7, V1 to V6 (the layer plan) | M2 to M7, V1 to V6 | `make check-masks`, release run `frozen` |
-| DRC windows of the change | all 38 | 38, over four draws | `make check-drc-windows` |
-| power, workload, typical corner | none | 49.4 mW, 37.2 of it in the SRAMs (estimate) | release run |
-| DRC, LVS, routing | clean | 0 in 85 windows, pass, 0 violations | release run |
-| mutants, coverage | sign-off's default bars | 30/30 and 19/20 caught, lines and branches 100% | release run |
+| clk_core period, SS, 5% OCV | 893 ps | setup slack +30.2 ps | sign-off run |
+| hold, FF and SS | 0 ps | +10.05 ps at FF | sign-off run |
+| scan shift mode, 100 MHz | met | setup +177.9 ps, hold +10.05 ps | sign-off run |
+| clock insertion delay | at most 350 ps | 275.0 ps mean at SS, 312.8 ps latest with 5% derate | sign-off run, `make check-clocks` |
+| clock skew, both clocks | at most 80 ps | 25.5 ps (31.9 ps with the SRAM clock pins, derated) | sign-off run, `make check-clocks` |
+| port registers from the mean | within 30 ps | 13.3 ps | sign-off run |
+| outline | 3:2, 54% start | 243.81 x 162.54 um (39,629 um2), 53.7% start, as release 1.0 | sign-off run, `make check-utilization` |
+| LEF | release 1.4's | equal byte for byte | `make check-lef` |
+| static IR drop, SRAMs at 1.5 mW | 2% a rail | 0.47% (estimate) | sign-off run |
+| loop turnaround | at most 32 cycles | 23 | sign-off run (RTL), `make netlist-workload` |
+| deadline | at most 13,440 cycles | 12,352 (12,404 with random `est_ready`) | sign-off run (RTL), `make netlist-workload` |
+| power, workload, typical corner | at most 25.0 mW | 22.8 mW (release 1.4: 49.4) | sign-off run goal |
+| SRAM power, allowance included | at most 15.0 mW | 14.4 mW (release 1.4: 37.2) | sign-off run goal |
+| logic power | at most 10.0 mW | 8.4 mW (release 1.4: 12.2) | sign-off run goal |
+| spare reach, every kind | at most 18 um | 17.31 um | `make check-spares` |
+| DRC, LVS, routing | clean | 0 in 85 windows, pass, 0 violations | sign-off run |
+| DRC windows of the die | all 425 | 245, over the default draw and 30 seeds | `scripts/drc_windows.py` |
+| mutants, coverage | sign-off's default bars | 30/30 and 19/20 caught, lines 100%, branches 99.2% | sign-off run |
 
-Every figure of the table comes from the release build of commit c5a28d0, whose eco DEF and GDS
-are those of the working build. The mask and DRC-window figures come from `make own-checks` in
-that build.
+The power figures rest on the SRAM model and are estimates. The sign-off run is the `--record` run
+on the working build, whose inputs are those of commit 1725063.
 
-Closed in release 1.4:
+Closed in release 1.5:
 
-* The release run passes with nothing in `signoff/pending` or `tb/pending`. Its `frozen` check
-  keeps the base layers and its goals pass.
-* The rewired netlist is proved equal to the resynthesized ECO 2 RTL (`make proof`), and the proof
-  fails with one cut left out (`make proof-fault`).
-* The testbench's runs `cancel_off` and `workload_cancel_off` pass on the RTL and on the
-  synthesized and final netlists, and fail on the two planted faults.
-* DR-25 to DR-29 each have their test or run (`doc/design_review.rst`).
-* Releases 1.0 to 1.3 rebuild byte for byte.
+* Sign-off passes with nothing in `signoff/pending` or `tb/pending`, and the three power goals
+  pass.
+* The locked testbench passes on the RTL and on the synthesized and final netlists.
+* DR-30 to DR-33 each have their test or run (`doc/design_review.rst`).
+* The gates whose enable is their registers' load enable are proved against release 1.4's RTL
+  (`make power-equivalence`, `runs/power_equivalence.rst`).
+* Releases 1.0 to 1.4 rebuild byte for byte.
 
-Open in release 1.4:
+Open in release 1.5:
 
-* The spares that remain miss the 18 um reach around two islands whose only spares of a kind the
-  change took. 544 cells are up to 23.15 um from a `BUFx2` (island 4_1) and 339 up to 22.01 um
-  from an `OAI22` (island 8_1). Release 1.4 reports them as the base for the next change
-  (`runs/eco2_own_checks.rst`).
-* The SRAM has a typical timing view only, so power and IR drop are estimates.
-* Sign-off's DRC covers every window of the change, but not the whole die.
+* Sign-off's DRC reached 245 of the die's 425 windows over 31 draws. The rest lie mostly over the
+  SRAMs or hold only fill and taps, which the command's draw rarely picks.
+* The macro gates, the SRAM pairs' address copies, `pilot_next_q` and `user_ok_q` have new enables
+  and rest on the testbench, not on a proof.
+* The SRAM has a typical timing view only, and its model charges every clock edge, so power and IR
+  drop are estimates.
 * One control mutant of the lane survives in sign-off's draw (19 of 20), as in every release.
+  The testbench is locked in this release.
+* Three branches are not covered, each the hold branch of a register that a gate now clocks only
+  when it changes.
 * Not run: equivalence in shift mode and netlist simulation with timing.
-* The testbench's twelve runs take about 43 s of processor time against the design file's budget
-  of 40 s. Sign-off runs them and passes.
 
 ## Releases
 
 | release | level (`DESIGN`) | commit | content |
 | --- | --- | --- | --- |
+| 1.5 | `anianiau_cfo_lp` | 1725063 | release 1.4's function implemented again with clock gates for power |
 | 1.4 | `anianiau_cfo_eco2` | c5a28d0 | ECO 2, `CANCEL_OFF` wired in metal from release 1.3's spares |
 | 1.3 | `anianiau_cfo_spare` | e03283f | release 1.2 with 42 islands of spare cells for metal-only changes |
 | 1.2 | `anianiau_cfo_eco1` | e64105b | ECO 1 on release 1.0, the `SATURATED_COUNT` register |
 | 1.1 | `anianiau_cfo_l2` | 3b210b5 | the two-lane derivative, with release 1.0 kept as it was |
 | 1.0 | `anianiau_cfo` | af798a9 | the one-lane macro |
 
-Each release's build, sign-off run, results and open items are given in
-[doc/release_history.rst](doc/release_history.rst). Release 1.5 (`anianiau_cfo_lp`), a
-re-implementation of release 1.4 for lower power, is in progress and not signed off.
+The earlier releases' builds, sign-off runs, results and open items are given in
+[doc/release_history.rst](doc/release_history.rst).
 
 ## Building and testing
 
@@ -104,7 +104,7 @@ databases that it starts from where they are missing.
 
 | command | what it does |
 | --- | --- |
-| `make ci` | what CI runs: the model's self-test, the lane's unit testbench, and for releases 1.0 and 1.1 sign-off's lock, design, bench, mutants and coverage, the flow through global placement, the IR feed point check, equivalence of the placed netlist, the early sign-off run and the floorplan and scan check, then lock, design and bench of releases 1.2 and 1.4 on ECO 1's and ECO 2's patched copies, and lock and design of release 1.3 |
+| `make ci` | what CI runs: the model's self-test, the lane's unit testbench, and for releases 1.0 and 1.1 sign-off's lock, design, bench, mutants and coverage, the flow through global placement, the IR feed point check, equivalence of the placed netlist, the early sign-off run and the floorplan and scan check, then lock, design and bench of releases 1.2 and 1.4 on ECO 1's and ECO 2's patched copies, lock and design of release 1.3, and for release 1.5 lock, design and bench on its patched copies with its flow through global placement and the same placed-design checks |
 | `make signoff` | every stage from a clean checkout to the eco stage and its GDS, the views, the whole sign-off and the own checks |
 | `signoff run signoff/NAME.toml --release` | the release run on that build |
 | `make own-checks` | scan shift, four-state reset, clocks, Vt mix, outline, and the workload on the routed netlist with its cycle table |
@@ -115,4 +115,5 @@ databases that it starts from where they are missing.
 | `make model-test`, `cases`, `bench-random`, `bench-lane` | the reference model, its cases and the testbenches |
 | `make spare`, `check-spares`, `spare-sizing`, `spare-picture` | release 1.3's spare stage, map, sizing cases and picture |
 | `make proof`, `proof-fault`, `metal`, `metal-capped` | release 1.4's proof and metal stage, each with its failing variant |
+| `make islands`, `check-macro-gates`, `check-lef`, `power-equivalence`, `power-equivalence-fault` | release 1.5's spare islands, its macro gate and LEF checks and its equivalence with release 1.4 |
 | `make check-masks`, `check-drc-windows`, `netlist-workload-cancel-off`, `eco2-paths`, `eco2-faults`, `eco2-picture` | release 1.4's own checks, paths, faulty RTL runs and picture |
