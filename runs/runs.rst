@@ -89,6 +89,13 @@ l2 at 1.4               eco             +21.5     0         +10.0      0        
 release 1.2 at 1.4      eco             +27.5     0         +10.0      1             0         21,537
 release 1.3 at 1.4      eco             +27.4     0         +10.0      0             0         21,619
 clean checkout 6897c02  eco             +26.9     0         +10.0      not read      0         21,619
+lp gate 2 levels up     cts             +25.8     0         +9.9       not read      not run   not read
+lp pin buffer           cts             +20.4     0         +10.0      not read      not run   not read
+lp pin buffer, SLVT     eco             +41.6     0         +10.1      0             0         not read
+lp buffer by gate       eco             +37.9     0         +10.1      0             0         not read
+lp release 1.0 outline  eco             +30.1     0         +10.1      0             0         not read
+lp first sign-off       eco             +30.2     0         +10.1      0             0         21,641
+lp whole --record       eco             +30.2     0         +10.1      0             0         21,641
 ======================  ==============  ========  ========  =========  ============  ========  ==========
 
 The two sign-off rows are the whole sign-off runs on the same routed database; the
@@ -192,10 +199,18 @@ DESIGN=anianiau_cfo_eco2`` on that commit, which gave ``SIGNOFF PASS`` (``releas
 eco DEF and GDS came out byte for byte as release 1.4's, so the row takes the release 1.4 run's
 sign-off figures, as the rebuild rows do. Its overflow was not read.
 
+The ``lp`` rows are release 1.5 (``release_1_5.rst``). The first two stopped after the tree stage
+and give the flow's estimate there; the next three are the eco stage's own figures (setup at SS,
+hold at FF). They differ in where the SRAM gates hang and where their buffers stand, and the last
+of them in the outline. The two sign-off rows are whole runs on the same database: the first
+failed only ``record``, for want of the level's rows, and the second, with ``--record``, passed.
+Their area is sign-off's cell area plus the SRAMs.
+
 Records: ``derivative_first_pass.rst``, ``lane_order.rst``, ``first_placement.rst``, ``own_checks.rst``, ``routed_one_lane.rst``,
 ``register_clones.rst``, ``signoff_whole.rst``, ``clean_signoff.rst``, ``power_sources.rst``,
 ``hold_cells.rst``, ``flow_correlation.rst``, ``eco_stage.rst``, ``closure_signoff.rst``,
 ``drc_draws.rst``, ``workload_cycles.rst``, ``cancellation_gain.rst``, ``release_1_0.rst``,
 ``ir_drop.rst``, ``vt_counts.rst``, ``pair_order.rst``, ``release_1_1.rst``,
 ``route_overflow.rst``, ``eco1.rst``, ``release_1_2.rst``, ``spare_cells.rst``,
-``release_1_3.rst``, ``eco2.rst``, ``eco2_own_checks.rst``, ``release_1_4.rst``.
+``release_1_3.rst``, ``eco2.rst``, ``eco2_own_checks.rst``, ``release_1_4.rst``, ``power.rst``,
+``power_equivalence.rst``, ``release_1_5.rst``.
