@@ -47,6 +47,32 @@ check-lef: $(OUT)/views/$(TOP).lef
 	  echo "check-lef: FAIL, $< differs from $(LEF_REFERENCE) in $$(grep -c '^[<>]' $(CHECKS)/lef.diff) lines, see $(CHECKS)/lef.diff"; exit 1; \
 	fi
 
+# DRC draws over the die, run at release and not in make signoff or CI.
+# Sign-off's DRC checks a draw of 85 of the die's 425 windows. Seeds 1 to 30
+# were drawn only as far as sign-off writes their windows, and DRC_SEEDS are
+# the first that scripts/drc_windows.py --greedy takes after the default
+# draw (runs/release_1_5.rst). The target reports the windows that the release
+# run's draw and these have checked, and fails while any window of the die is
+# left, since every mask of this release is new.
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+DRC_SEEDS ?= 6 5 20 12 8 7
+DRC_SEED_RUNS := $(foreach seed,$(DRC_SEEDS),build/signoff/lp_drc_seed$(seed)/report.json)
+build/signoff/lp_drc_seed%/report.json: $(BUILD)/eco/$(TOP).gds $(BUILD)/eco/$(TOP).def
+	mkdir -p $(CHECKS)
+	signoff run signoff/anianiau_cfo_lp.toml --only drc --seed $* --out build/signoff/lp_drc_seed$* \
+	  > $(CHECKS)/drc_seed$*.log 2>&1 || { tail -5 $(CHECKS)/drc_seed$*.log; exit 1; }
+	grep -E "^(PASS|FAIL|ERROR) +drc" $(CHECKS)/drc_seed$*.log
+
+.PHONY: drc-draws
+drc-draws: $(DRC_SEED_RUNS) scripts/drc_windows.py
+	test -f build/signoff/anianiau_cfo_lp/drc/window0.gds || { echo "drc-draws: FAIL, no sign-off run of release 1.5 in build/signoff/anianiau_cfo_lp"; exit 1; }
+	$(KLAYOUT_PYTHON) scripts/drc_windows.py --width 243.81 --height 162.54 --columns 25 --rows 17 \
+	  --def $(BUILD)/eco/$(TOP).def --macro fakeram_256x128 --macro-size 16.72 84.0 --gds $(BUILD)/eco/$(TOP).gds \
+	  build/signoff/anianiau_cfo_lp $(patsubst %/report.json,%,$(DRC_SEED_RUNS)) > $(CHECKS)/drc_draws.log 2>&1 || \
+	  { tail -5 $(CHECKS)/drc_draws.log; echo "drc-draws: FAIL"; exit 1; }
+	grep -E "^(draw|drc windows)" $(CHECKS)/drc_draws.log
+	grep -q "^drc windows: 425 of 425 covered" $(CHECKS)/drc_draws.log || { echo "drc-draws: FAIL, not every window of the die is checked"; exit 1; }
+
 # Every macro clock pin driven through a buffer from a gate of its own on an
 # ungated branch. MACRO_GATE_FAULT=rehung moves one macro onto its capture
 # leaf in memory first, to see the check fail.
