@@ -420,6 +420,54 @@ setup slack, read back on the netlist   +27.40 ps     +261.75 ps
 hold slack, read back on the netlist    +22.08 ps     +7.47 ps
 ======================================  ============  ============
 
+Views of release 1.5
+--------------------
+
+Release 1.5 is release 1.4's function implemented again from RTL with clock gates for power, and
+keeps the cell name ``anianiau_cfo``. ``make views DESIGN=anianiau_cfo_lp`` builds its views in
+``build/anianiau_cfo_lp/views`` from its eco stage, with the same checks and arrival step, and
+``make update-views DESIGN=anianiau_cfo_lp`` copies its LEF, both Liberty models and both SDC
+files to ``views/anianiau_cfo_lp/``, where five ``rebuilt`` entries of its sign-off configuration
+hold them. What changes for the baseband:
+
+* Every mask. The design was placed, clocked and routed anew in release 1.0's floorplan.
+* Not the LEF: it is release 1.4's byte for byte (``make check-lef DESIGN=anianiau_cfo_lp``), with
+  the same outline, pins, obstructions and supply straps.
+* Not the registers or the ID (0x43464F03). The function is release 1.4's in every cycle.
+* The scan chains: 15,743 flops in 16 chains, stitched anew by place and tree order, with 100
+  spare flops off the chains. The tester's patterns change.
+* The power: 22.8 mW on the workload at TT against release 1.4's 49.4 mW, 14.4 mW of it in the
+  SRAMs (estimates, the integration notes, section Release 1.5).
+* The Liberty models, the SDC files, the netlist, the SPEF and the GDS.
+
+In a fresh clone of commit ``1725063`` with an empty build folder, ``make signoff
+DESIGN=anianiau_cfo_lp`` built:
+
+==========================================  ===========  ================================================================
+file                                        bytes        SHA-256
+==========================================  ===========  ================================================================
+``anianiau_cfo.synth.v``                    12,466,269   ``ac6bb14eaa84ff4e3567fabee594e4b7fd69d1ba0077c122041ebd112f86e085``
+``anianiau_cfo.def`` (eco)                  102,672,265  ``350c4f659bdef59e7fcedfa8ba4ec9332fc0bad5d54848bd642031ce78f81fe9``
+``anianiau_cfo.gds``                        115,519,486  ``c6e68f226be7d6bb885c38774a5f172a4044e067b7349521e8a5969cbbd28355``
+``anianiau_cfo.v`` (views)                  13,354,679   ``0e6222aab1fb2e01657ffb1bde516d10279c7880ec2dad3ce9dcab735b901bdb``
+==========================================  ===========  ================================================================
+
+The working build of the same flow gave the same files byte for byte, and the clone's LEF,
+Liberty and SDC views equal the committed ones.
+
+======================================  ============  ============
+figure                                  SS            FF
+======================================  ============  ============
+setup slack, writing session            +30.13 ps     +271.85 ps
+hold slack, writing session             +17.44 ps     +8.98 ps
+setup slack, read back on the netlist   +30.20 ps     +271.82 ps
+hold slack, read back on the netlist    +17.31 ps     +8.98 ps
+======================================  ============  ============
+
+The views' SDC has no driver on the inputs, so their FF hold differs from sign-off's +10.05 ps.
+The SS view's delays name ``u_datapath.u_coeff.far_coef[13]`` for ``clk_core``, at a midpoint
+arrival of 263.0 ps, and ``u_axil.request_data[14]`` for ``clk_cfg``, at 272.1 ps.
+
 Views of release 1.4
 --------------------
 
