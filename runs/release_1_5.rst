@@ -8,6 +8,44 @@ and runs the whole flow in release 1.0's outline, pin plan, SRAM places and powe
 release 1.3's spare islands placed before the trees. It draws 22.80 mW on the workload, against
 release 1.4's 49.41 mW (``power.rst``).
 
+Release build
+-------------
+
+Release 1.5 is commit 1725063. We cloned it into a new folder, with ``build/`` linked to a new,
+empty folder, and ran ``make signoff DESIGN=anianiau_cfo_lp``. It built release 1.5's patched
+copies, synthesis, the floorplan, placement, the spare islands, the trees, routing and the eco
+stage, the hand-off views, the whole sign-off run and the own checks, and exited 0 in 26 minutes
+15 seconds, with CI and the older releases' views running beside it::
+
+    SIGNOFF PASS anianiau_cfo_lp: 31 passed; not applicable: frozen, antenna, levels
+    scan check: 16 chains, 15743 flops, order and shift match, 100 spare flops left out, 8 fakeram_256x128 clock pins still
+    four-state check: no unknown control output after reset, bresp and rresp known while valid
+    check-clocks: every figure within its limit in func_SS func_FF shift_SS shift_FF, 100 tie-held clock pins, exactly the spare flops of the map
+    vt check: SLVT at most 25% of the cells
+    die 243.810 x 162.540 um, width/height 1.5000, width +0.000 um from 1.5 times the height (site 0.054 um)  ok
+    floorplan: 55145 instances, 20361 um2 over a core of 37892 um2, starting utilization 53.74% (target 54%, within 1 point)  ok
+    workload cycles: pass, 16 PPDUs, worst turnaround 23 of 32, worst deadline 12404 of 13440 cycles
+    macro gate check: every one of the 8 macro clock pins is driven through a buffer from a gate of its own on an ungated branch
+    power-equivalence: gates opened: macro copy pilot_next user_ok, exit 0
+    check-lef: build/anianiau_cfo_lp/views/anianiau_cfo.lef equals views/anianiau_cfo_eco2/anianiau_cfo.lef byte for byte
+    spare map: 689 spares of 8 kinds on 42 islands, every standard cell within 18.0 um of each kind
+
+Its synthesized netlist, eco DEF and GDS are those of the working build byte for byte
+(``ac6bb14e...``, ``350c4f65...``, ``c6e68f22...``), and its LEF, Liberty and SDC views equal the
+committed ones, so the figures of this record, which come from the working build, are the release
+build's. The checksums are in the hand-off notes, section "Views of release 1.5".
+
+In the working build, with the scripts of this commit, releases 1.0, 1.2, 1.3 and 1.4 were rebuilt
+from the stages whose inputs had changed (the tree stage of release 1.0 onwards, for the clock-tree
+step and the settings) and the derivative from synthesis. Their synthesized netlists, eco DEFs and
+GDS came out as released (``7b375c23...``, ``ebe83d86...``, ``8e64c09b...``; ``d2580c4a...``,
+``30261664...``, ``31a902bf...``; ``c4bb72aa...``, ``30b9f952...``, ``05d96913...``;
+``55212625...``, ``c47546c8...``; ``691cb8c6...``, ``f482608d...``, ``9b2db22e...``), and ``make
+views`` of each gave its committed LEF, Liberty and SDC files byte for byte.
+
+CI, ``.ci/run`` from a fresh clone of commit 97823ef with an empty ``HOME``, passed in 19.1
+minutes on the loaded machine.
+
 Layout runs
 -----------
 
@@ -123,7 +161,23 @@ Clocks, hold cells and spares
 The own clock check on the final layout gives 312.8 ps of insertion at SS with 31.9 ps of skew
 over every sink, the SRAM clock pins included (284.9 to 312.8 ps), and the ``clk_core`` port
 registers within 17.5 ps of the mean. In shift mode the eight SRAM clock pins take no clock, since
-their gates close with ``scan_en``. Sign-off's port skew is 13.3 ps at SS.
+their gates close with ``scan_en``. Sign-off's port skew is 13.3 ps at SS. The SRAM clock pins
+arrive as follows (late arrival with the 5% derate, ``make check-clocks``):
+
+================  =========  =========
+SRAM              SS         FF
+================  =========  =========
+``u_sram_a0_s1``  306.9 ps   205.5 ps
+``u_sram_a0_s2``  308.3 ps   207.2 ps
+``u_sram_a1_s1``  312.8 ps   210.6 ps
+``u_sram_a1_s2``  299.7 ps   199.5 ps
+``u_sram_a2_s1``  293.8 ps   190.9 ps
+``u_sram_a2_s2``  284.9 ps   187.3 ps
+``u_sram_a3_s1``  301.5 ps   199.1 ps
+``u_sram_a3_s2``  301.8 ps   199.5 ps
+================  =========  =========
+
+The mean arrival of all ``clk_core`` sinks is 298.4 ps at SS and 189.9 ps at FF.
 
 ``make hold-cells`` counts 2,007 hold cells on the SRAM inputs, against 1,600 on release 1.4's
 final layout (``make hold-cells DESIGN=anianiau_cfo_eco2``), and 4,942 hold cells in all, against
