@@ -284,3 +284,13 @@ is answered OKAY. A read returns both bits. With ``CANCEL_OFF`` set before a PPD
 passes 2 and 3 cancel nothing and the port sends pass 1's estimates, bit for bit. The bit changes
 no cycle count, no status field and no other register. The specification's section "ECO 2:
 cancellation off (release 1.4)" gives what each swap does with it and when a write takes effect.
+
+Release 1.5
+-----------
+
+Release 1.5 is release 1.4's function implemented again with clock gates for power. Its ports,
+pins, clocks, resets, registers, ID (0x43464F03) and cycle counts are release 1.4's, and every
+port and register shows in every cycle what it shows in release 1.4. The one visible difference is
+in scan shift: no SRAM macro is clocked or written while ``scan_en`` is high, where release 1.4's
+macros took every shift edge and could be written by the shifting enable and write copies. An
+SRAM's contents after a scan load are therefore what they were before it.
