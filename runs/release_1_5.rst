@@ -35,13 +35,15 @@ Its synthesized netlist, eco DEF and GDS are those of the working build byte for
 committed ones, so the figures of this record, which come from the working build, are the release
 build's. The checksums are in the hand-off notes, section "Views of release 1.5".
 
-In the working build, with the scripts of this commit, releases 1.0, 1.2, 1.3 and 1.4 were rebuilt
-from the stages whose inputs had changed (the tree stage of release 1.0 onwards, for the clock-tree
-step and the settings) and the derivative from synthesis. Their synthesized netlists, eco DEFs and
-GDS came out as released (``7b375c23...``, ``ebe83d86...``, ``8e64c09b...``; ``d2580c4a...``,
+In the same clone, after the release build, ``make eco DESIGN=anianiau_cfo_eco2`` built releases
+1.0, 1.2, 1.3 and 1.4 from the empty folder, and ``make eco DESIGN=anianiau_cfo_l2`` the
+derivative. In the working build, with the scripts of this commit, the same levels were rebuilt
+from the stages whose inputs had changed (the tree stage of release 1.0 onwards, for the
+clock-tree step and the settings). In both their synthesized netlists, eco DEFs and GDS came out
+as released (``7b375c23...``, ``ebe83d86...``, ``8e64c09b...``; ``d2580c4a...``,
 ``30261664...``, ``31a902bf...``; ``c4bb72aa...``, ``30b9f952...``, ``05d96913...``;
 ``55212625...``, ``c47546c8...``; ``691cb8c6...``, ``f482608d...``, ``9b2db22e...``), and ``make
-views`` of each gave its committed LEF, Liberty and SDC files byte for byte.
+views`` of each in the working build gave its committed LEF, Liberty and SDC files byte for byte.
 
 CI, ``.ci/run`` from a fresh clone of commit 97823ef with an empty ``HOME``, passed in 19.1
 minutes on the loaded machine.
