@@ -30,6 +30,48 @@ stage, the hand-off views, the whole sign-off run and the own checks, and exited
     check-lef: build/anianiau_cfo_lp/views/anianiau_cfo.lef equals views/anianiau_cfo_eco2/anianiau_cfo.lef byte for byte
     spare map: 689 spares of 8 kinds on 42 islands, every standard cell within 18.0 um of each kind
 
+On the same build we then ran ``signoff run signoff/anianiau_cfo_lp.toml --release``, which runs
+every check and allows nothing open. ``signoff/pending`` and ``tb/pending`` do not exist. It gave
+``SIGNOFF PASS``, 31 passed, not applicable: frozen, antenna, levels, with ``release`` true and
+``not_run`` empty in its report, and ``record`` passed on its 18 figures against the ``--record``
+run. The DRC draws below ran beside it, so its 18 minutes are those of a loaded machine::
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  rebuilt      5 of 5 items passed, 0 s
+    PASS  lock         3 of 3 items passed, 1 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  size         2 of 2 items passed, 36 s
+    PASS  structure    7 of 7 items passed, 37 s
+    PASS  placement    4 of 4 items passed, 38 s
+    PASS  grid         7 of 7 items passed, 60 s
+    PASS  design       14 of 14 items passed, 71 s
+    PASS  equiv        6 of 6 items passed, 128 s
+    PASS  crossings    4 of 4 items passed, 135 s
+    PASS  bench        16 of 16 items passed, 143 s
+    PASS  macros       7 of 7 items passed, 166 s
+    PASS  parasitics   3 of 3 items passed, 172 s
+    PASS  electrical   13 of 13 items passed, 173 s
+    PASS  corners      11 of 11 items passed, 175 s
+    PASS  slack        33 of 33 items passed, 177 s
+    PASS  coverage     3 of 3 items passed, 177 s
+    PASS  lvs          7 of 7 items passed, 274 s
+    PASS  exceptions   3 of 3 items passed, 653 s
+    PASS  clocks       16 of 16 items passed, 654 s
+    PASS  sdc          21 of 21 items passed, 655 s
+    PASS  constrained  19 of 19 items passed, 656 s
+    PASS  routing      6 of 6 items passed, 742 s
+    PASS  power        4 of 4 items passed, 786 s
+    PASS  rtl          7 of 7 items passed, 863 s
+    PASS  gatesim      24 of 24 items passed, 877 s
+    PASS  ir           2 of 2 items passed, 989 s
+    PASS  drc          3 of 3 items passed, 1015 s
+    PASS  mutants      2 of 2 items passed, 1095 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  faults       6 of 6 items passed, 162 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS anianiau_cfo_lp: 31 passed; not applicable: frozen, antenna, levels
+
 Its synthesized netlist, eco DEF and GDS are those of the working build byte for byte
 (``ac6bb14e...``, ``350c4f65...``, ``c6e68f22...``), and its LEF, Liberty and SDC views equal the
 committed ones, so the figures of this record, which come from the working build, are the release

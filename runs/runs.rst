@@ -96,6 +96,7 @@ lp buffer by gate       eco             +37.9     0         +10.1      0        
 lp release 1.0 outline  eco             +30.1     0         +10.1      0             0         not read
 lp first sign-off       eco             +30.2     0         +10.1      0             0         21,641
 lp whole --record       eco             +30.2     0         +10.1      0             0         21,641
+release 1.5 run         eco             +30.2     0         +10.1      0             0         21,641
 ======================  ==============  ========  ========  =========  ============  ========  ==========
 
 The two sign-off rows are the whole sign-off runs on the same routed database; the
@@ -204,7 +205,9 @@ and give the flow's estimate there; the next three are the eco stage's own figur
 hold at FF). They differ in where the SRAM gates hang and where their buffers stand, and the last
 of them in the outline. The two sign-off rows are whole runs on the same database: the first
 failed only ``record``, for want of the level's rows, and the second, with ``--record``, passed.
-Their area is sign-off's cell area plus the SRAMs.
+Their area is sign-off's cell area plus the SRAMs. The ``release 1.5 run`` row is the
+``--release`` run on a fresh clone of commit 1725063 after its ``make signoff
+DESIGN=anianiau_cfo_lp`` (``release_1_5.rst``), whose overflow is its eco stage's.
 
 Records: ``derivative_first_pass.rst``, ``lane_order.rst``, ``first_placement.rst``, ``own_checks.rst``, ``routed_one_lane.rst``,
 ``register_clones.rst``, ``signoff_whole.rst``, ``clean_signoff.rst``, ``power_sources.rst``,

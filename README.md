@@ -26,37 +26,39 @@ and LEF are release 1.4's, so the macro replaces release 1.4's as it stands, wit
 The changes are one patch on top of ECO 2's (`eco/lp/rtl.patch`), so releases 1.0 to 1.4 still
 build byte for byte.
 
-`signoff run signoff/anianiau_cfo_lp.toml --record` on the working build gave `SIGNOFF PASS`, and
-its power goals pass (`runs/release_1_5.rst`, `runs/power.rst`).
+Release 1.5 is commit 1725063. In a fresh clone of it, `make signoff DESIGN=anianiau_cfo_lp` passed
+in 26 minutes and `signoff run signoff/anianiau_cfo_lp.toml --release` gave `SIGNOFF PASS` with
+nothing open. Its power goals pass (`runs/release_1_5.rst`, `runs/power.rst`).
 
 | target | specification | measured | from |
 | --- | --- | --- | --- |
-| clk_core period, SS, 5% OCV | 893 ps | setup slack +30.2 ps | sign-off run |
-| hold, FF and SS | 0 ps | +10.05 ps at FF | sign-off run |
-| scan shift mode, 100 MHz | met | setup +177.9 ps, hold +10.05 ps | sign-off run |
-| clock insertion delay | at most 350 ps | 275.0 ps mean at SS, 312.8 ps latest with 5% derate | sign-off run, `make check-clocks` |
-| clock skew, both clocks | at most 80 ps | 25.5 ps (31.9 ps with the SRAM clock pins, derated) | sign-off run, `make check-clocks` |
-| port registers from the mean | within 30 ps | 13.3 ps | sign-off run |
-| outline | 3:2, 54% start | 243.81 x 162.54 um (39,629 um2), 53.7% start, as release 1.0 | sign-off run, `make check-utilization` |
+| clk_core period, SS, 5% OCV | 893 ps | setup slack +30.2 ps | release run |
+| hold, FF and SS | 0 ps | +10.05 ps at FF | release run |
+| scan shift mode, 100 MHz | met | setup +177.9 ps, hold +10.05 ps | release run |
+| clock insertion delay | at most 350 ps | 275.0 ps mean at SS, 312.8 ps latest with 5% derate | release run, `make check-clocks` |
+| clock skew, both clocks | at most 80 ps | 25.5 ps (31.9 ps with the SRAM clock pins, derated) | release run, `make check-clocks` |
+| port registers from the mean | within 30 ps | 13.3 ps | release run |
+| outline | 3:2, 54% start | 243.81 x 162.54 um (39,629 um2), 53.7% start, as release 1.0 | release run, `make check-utilization` |
 | LEF | release 1.4's | equal byte for byte | `make check-lef` |
-| static IR drop, SRAMs at 1.5 mW | 2% a rail | 0.47% (estimate) | sign-off run |
-| loop turnaround | at most 32 cycles | 23 | sign-off run (RTL), `make netlist-workload` |
-| deadline | at most 13,440 cycles | 12,352 (12,404 with random `est_ready`) | sign-off run (RTL), `make netlist-workload` |
-| power, workload, typical corner | at most 25.0 mW | 22.8 mW (release 1.4: 49.4) | sign-off run goal |
-| SRAM power, allowance included | at most 15.0 mW | 14.4 mW (release 1.4: 37.2) | sign-off run goal |
-| logic power | at most 10.0 mW | 8.4 mW (release 1.4: 12.2) | sign-off run goal |
+| static IR drop, SRAMs at 1.5 mW | 2% a rail | 0.47% (estimate) | release run |
+| loop turnaround | at most 32 cycles | 23 | release run (RTL), `make netlist-workload` |
+| deadline | at most 13,440 cycles | 12,352 (12,404 with random `est_ready`) | release run (RTL), `make netlist-workload` |
+| power, workload, typical corner | at most 25.0 mW | 22.8 mW (release 1.4: 49.4) | release run goal |
+| SRAM power, allowance included | at most 15.0 mW | 14.4 mW (release 1.4: 37.2) | release run goal |
+| logic power | at most 10.0 mW | 8.4 mW (release 1.4: 12.2) | release run goal |
 | spare reach, every kind | at most 18 um | 17.31 um | `make check-spares` |
-| DRC, LVS, routing | clean | 0 in 85 windows, pass, 0 violations | sign-off run |
+| DRC, LVS, routing | clean | 0 in 85 windows, pass, 0 violations | release run |
 | DRC windows of the die | all 425 | 245, over the default draw and 30 seeds | `scripts/drc_windows.py` |
-| mutants, coverage | sign-off's default bars | 30/30 and 19/20 caught, lines 100%, branches 99.2% | sign-off run |
+| mutants, coverage | sign-off's default bars | 30/30 and 19/20 caught, lines 100%, branches 99.2% | release run |
 
-The power figures rest on the SRAM model and are estimates. The sign-off run is the `--record` run
-on the working build, whose inputs are those of commit 1725063.
+Every figure of the table comes from the release build of commit 1725063, whose netlist, eco DEF
+and GDS are those of the working build byte for byte, and the own checks' figures from its `make
+own-checks`. The power figures rest on the SRAM model and are estimates.
 
 Closed in release 1.5:
 
-* Sign-off passes with nothing in `signoff/pending` or `tb/pending`, and the three power goals
-  pass.
+* The release run passes with nothing in `signoff/pending` or `tb/pending`, and the three power
+  goals pass.
 * The locked testbench passes on the RTL and on the synthesized and final netlists.
 * DR-30 to DR-33 each have their test or run (`doc/design_review.rst`).
 * The gates whose enable is their registers' load enable are proved against release 1.4's RTL
