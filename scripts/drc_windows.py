@@ -256,7 +256,9 @@ def main():
                         "named in FILE, one a line, and fail while one of them is not checked")
     parser.add_argument("--greedy", action="store_true", help="order the runs after the first by the windows each adds, "
                         "and leave out those that add none")
-    parser.add_argument("runs", nargs="+", help="sign-off output folders, each with a drc folder")
+    parser.add_argument("--draw-cells", metavar="FILE", help="more draws, as grid cells that --write-draw-cells kept")
+    parser.add_argument("--write-draw-cells", metavar="FILE", help="append the grid cells of each run folder's draw to FILE")
+    parser.add_argument("runs", nargs="*", help="sign-off output folders, each with a drc folder")
     args = parser.parse_args()
 
     pitch_x = args.width / args.columns
@@ -266,12 +268,33 @@ def main():
     if args.gds:
         same_gds(args.gds, args.runs)
     drawn_cells = {}
+    runs = list(args.runs)
+    # Draws kept as their grid cells alone, one line a draw: name, window count, then column,row pairs
+    if args.draw_cells:
+        with open(args.draw_cells) as handle:
+            for number, line in enumerate(handle, 1):
+                fields = line.split()
+                if len(fields) < 3 or not fields[1].isdigit():
+                    sys.exit(f"drc windows: FAIL, {args.draw_cells}:{number}: unparsed line")
+                try:
+                    cells = {tuple(int(part) for part in field.split(",")) for field in fields[2:]}
+                except ValueError:
+                    sys.exit(f"drc windows: FAIL, {args.draw_cells}:{number}: unparsed line")
+                drawn_cells[fields[0]] = (int(fields[1]), cells)
+                runs.append(fields[0])
     for run in args.runs:
         files = sorted(glob.glob(os.path.join(run, "drc", "window*.gds")))
         if not files:
             sys.exit(f"drc windows: FAIL, no windows in {run}/drc")
         drawn_cells[run] = (len(files), {grid_cell(window_box(path), pitch_x, pitch_y, args.columns, args.rows) for path in files})
-    order = list(args.runs)
+    if args.write_draw_cells:
+        with open(args.write_draw_cells, "a") as out:
+            for run in args.runs:
+                count, cells = drawn_cells[run]
+                out.write(f"{run} {count} {' '.join(f'{column},{row}' for column, row in sorted(cells))}\n")
+    if not runs:
+        sys.exit("drc windows: FAIL, no draw given")
+    order = runs
     # With --greedy the first run stays first, and each next one is the run
     # that adds the most windows, which picks the seeds worth drawing whole.
     if args.greedy:
