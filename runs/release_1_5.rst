@@ -255,25 +255,45 @@ deadline of 12,404 cycles, as release 1.4. The Vt check counts 8.1% SLVT among t
 DRC over the die
 ----------------
 
-Sign-off's DRC checks a draw of 85 of the die's 425 windows, and a draw favours the windows that
-hold more wiring. The default draw and seeds 1 to 30, drawn only as far as sign-off writes their
-windows, cover 245 windows (``scripts/drc_windows.py --greedy``)::
+Every mask of this release is new, so every window of the die should be checked. Sign-off's DRC
+checks a draw of 85 of the die's 425 windows of about 10 um, and a draw favours the windows that
+hold more signal wiring. ``--seed N`` draws another 85.
+
+We first drew seeds 1 to 30 only as far as sign-off writes their windows, stopping each run when
+its deck started, and kept each draw's grid cells (``scripts/drc_windows.py
+--write-draw-cells``). With the release run's draw, the greedy order of ``scripts/drc_windows.py
+--greedy`` took seeds 6, 5, 20, 12, 8 and 7 first. We ran those six whole, two at a time beside the
+release run, then drew seeds 31 to 90 the same way and ran the four that added the most to what
+was already checked (38, 21, 72 and 44). ``make drc-draws DESIGN=anianiau_cfo_lp`` runs these ten
+draws where they are missing and counts the windows::
 
     draw build/signoff/anianiau_cfo_lp: 85 windows on 85 grid cells, 85 new, 85 so far
-    draw .../seed6: 85 windows on 85 grid cells, 53 new, 138 so far
-    draw .../seed5: 85 windows on 84 grid cells, 31 new, 169 so far
-    draw .../seed20: 85 windows on 85 grid cells, 21 new, 190 so far
-    draw .../seed12: 85 windows on 85 grid cells, 12 new, 202 so far
-    ...
-    draw .../seed25: 85 windows on 84 grid cells, 1 new, 245 so far
-    drc windows: 245 of 425 covered (57.6%), 180 never checked
-    drc windows: 8 fakeram_256x128, 117 of the 180 never checked and 25 of the 245 checked lie more than half over them
-    drc windows: 17 of the 180 never checked hold logic cells, 234 of the 245 checked
+    draw build/signoff/lp_drc_seed6: 85 windows on 85 grid cells, 53 new, 138 so far
+    draw build/signoff/lp_drc_seed5: 85 windows on 84 grid cells, 31 new, 169 so far
+    draw build/signoff/lp_drc_seed20: 85 windows on 85 grid cells, 21 new, 190 so far
+    draw build/signoff/lp_drc_seed12: 85 windows on 85 grid cells, 12 new, 202 so far
+    draw build/signoff/lp_drc_seed8: 85 windows on 85 grid cells, 8 new, 210 so far
+    draw build/signoff/lp_drc_seed7: 85 windows on 85 grid cells, 6 new, 216 so far
+    draw build/signoff/lp_drc_seed38: 85 windows on 85 grid cells, 4 new, 220 so far
+    draw build/signoff/lp_drc_seed21: 85 windows on 84 grid cells, 5 new, 225 so far
+    draw build/signoff/lp_drc_seed72: 85 windows on 85 grid cells, 5 new, 230 so far
+    draw build/signoff/lp_drc_seed44: 85 windows on 85 grid cells, 5 new, 235 so far
+    drc windows: 235 of 425 covered (55.3%), 190 never checked
+    drc windows: 8 fakeram_256x128, 120 of the 190 never checked and 22 of the 235 checked lie more than half over them
+    drc windows: 23 of the 190 never checked hold logic cells, 228 of the 235 checked
+    drc-draws: FAIL, not every window of the die is checked
 
-The last 20 seeds added 15 windows between them. Of the 180 windows that no draw reached, 117 lie
-more than half over an SRAM and 163 hold no logic cell, only fill and taps. Checking every window
-would take several hundred more seeds, so the whole die is not covered in this release, and the
-item stays open.
+Every one of the ten draws passed its three items, with no marker outside the rules that stock
+blocks break too (``drc          3 of 3 items passed``). The draws read the working build's GDS,
+which is the release build's byte for byte (``c6e68f22...``).
+
+So 235 windows are checked and 190 are not. The 91 draws that we drew as far as their windows
+(the release run's and seeds 1 to 90) reach 264 windows between them: 246 with seeds 1 to 30, 262
+with seeds 1 to 60 and 264 with seeds 1 to 90. The 161 windows that none of them reached hold
+only fill and tap cells but for six, and 110 of them lie more than half over an SRAM, where the
+die holds the macro's pins and little else. A draw reaches such a window so rarely that checking
+them all would take several hundred more seeds, so the whole die stays unchecked in this
+release, and the item stays open.
 
 Not run
 -------

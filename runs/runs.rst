@@ -97,6 +97,7 @@ lp release 1.0 outline  eco             +30.1     0         +10.1      0        
 lp first sign-off       eco             +30.2     0         +10.1      0             0         21,641
 lp whole --record       eco             +30.2     0         +10.1      0             0         21,641
 release 1.5 run         eco             +30.2     0         +10.1      0             0         21,641
+lp DRC draws, 10 seeds  eco             not read  not read  not read   not read      0         not read
 ======================  ==============  ========  ========  =========  ============  ========  ==========
 
 The two sign-off rows are the whole sign-off runs on the same routed database; the
@@ -207,7 +208,8 @@ of them in the outline. The two sign-off rows are whole runs on the same databas
 failed only ``record``, for want of the level's rows, and the second, with ``--record``, passed.
 Their area is sign-off's cell area plus the SRAMs. The ``release 1.5 run`` row is the
 ``--release`` run on a fresh clone of commit 1725063 after its ``make signoff
-DESIGN=anianiau_cfo_lp`` (``release_1_5.rst``), whose overflow is its eco stage's.
+DESIGN=anianiau_cfo_lp`` (``release_1_5.rst``), whose overflow is its eco stage's. The DRC row is
+ten further draws on the same GDS (``make drc-draws``).
 
 Records: ``derivative_first_pass.rst``, ``lane_order.rst``, ``first_placement.rst``, ``own_checks.rst``, ``routed_one_lane.rst``,
 ``register_clones.rst``, ``signoff_whole.rst``, ``clean_signoff.rst``, ``power_sources.rst``,

@@ -48,14 +48,15 @@ check-lef: $(OUT)/views/$(TOP).lef
 	fi
 
 # DRC draws over the die, run at release and not in make signoff or CI.
-# Sign-off's DRC checks a draw of 85 of the die's 425 windows. Seeds 1 to 30
+# Sign-off's DRC checks a draw of 85 of the die's 425 windows. Seeds 1 to 90
 # were drawn only as far as sign-off writes their windows, and DRC_SEEDS are
-# the first that scripts/drc_windows.py --greedy takes after the default
-# draw (runs/release_1_5.rst). The target reports the windows that the release
-# run's draw and these have checked, and fails while any window of the die is
-# left, since every mask of this release is new.
+# those that scripts/drc_windows.py --greedy took first, after the default
+# draw, over seeds 1 to 30 and then over seeds 31 to 90 (runs/release_1_5.rst).
+# The target reports the windows that the release run's draw and these have
+# checked, and fails while any window of the die is left, since every mask of
+# this release is new.
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
-DRC_SEEDS ?= 6 5 20 12 8 7
+DRC_SEEDS ?= 6 5 20 12 8 7 38 21 72 44
 DRC_SEED_RUNS := $(foreach seed,$(DRC_SEEDS),build/signoff/lp_drc_seed$(seed)/report.json)
 build/signoff/lp_drc_seed%/report.json: $(BUILD)/eco/$(TOP).gds $(BUILD)/eco/$(TOP).def
 	mkdir -p $(CHECKS)

@@ -48,7 +48,7 @@ nothing open. Its power goals pass (`runs/release_1_5.rst`, `runs/power.rst`).
 | logic power | at most 10.0 mW | 8.4 mW (release 1.4: 12.2) | release run goal |
 | spare reach, every kind | at most 18 um | 17.31 um | `make check-spares` |
 | DRC, LVS, routing | clean | 0 in 85 windows, pass, 0 violations | release run |
-| DRC windows of the die | all 425 | 245, over the default draw and 30 seeds | `scripts/drc_windows.py` |
+| DRC windows of the die | all 425 | 235, over the release draw and 10 seeds | `make drc-draws` |
 | mutants, coverage | sign-off's default bars | 30/30 and 19/20 caught, lines 100%, branches 99.2% | release run |
 
 Every figure of the table comes from the release build of commit 1725063, whose netlist, eco DEF
@@ -67,8 +67,9 @@ Closed in release 1.5:
 
 Open in release 1.5:
 
-* Sign-off's DRC reached 245 of the die's 425 windows over 31 draws. The rest lie mostly over the
-  SRAMs or hold only fill and taps, which the command's draw rarely picks.
+* Sign-off's DRC has checked 235 of the die's 425 windows, over the release run's draw and ten
+  seeds, all clean. The 161 windows that 91 draws never reached lie mostly over the SRAMs or hold
+  only fill and taps, which sign-off's draw rarely picks (`runs/release_1_5.rst`).
 * The macro gates, the SRAM pairs' address copies, `pilot_next_q` and `user_ok_q` have new enables
   and rest on the testbench, not on a proof.
 * The SRAM has a typical timing view only, and its model charges every clock edge, so power and IR
@@ -117,5 +118,5 @@ databases that it starts from where they are missing.
 | `make model-test`, `cases`, `bench-random`, `bench-lane` | the reference model, its cases and the testbenches |
 | `make spare`, `check-spares`, `spare-sizing`, `spare-picture` | release 1.3's spare stage, map, sizing cases and picture |
 | `make proof`, `proof-fault`, `metal`, `metal-capped` | release 1.4's proof and metal stage, each with its failing variant |
-| `make islands`, `check-macro-gates`, `check-lef`, `power-equivalence`, `power-equivalence-fault` | release 1.5's spare islands, its macro gate and LEF checks and its equivalence with release 1.4 |
+| `make islands`, `check-macro-gates`, `check-lef`, `power-equivalence`, `power-equivalence-fault`, `drc-draws` | release 1.5's spare islands, its macro gate and LEF checks, its equivalence with release 1.4 and its DRC draws over the die |
 | `make check-masks`, `check-drc-windows`, `netlist-workload-cancel-off`, `eco2-paths`, `eco2-faults`, `eco2-picture` | release 1.4's own checks, paths, faulty RTL runs and picture |
