@@ -36,7 +36,7 @@ nothing open. Its power goals pass (`runs/release_1_5.rst`, `runs/power.rst`).
 | hold, FF and SS | 0 ps | +10.05 ps at FF | release run |
 | scan shift mode, 100 MHz | met | setup +177.9 ps, hold +10.05 ps | release run |
 | clock insertion delay | at most 350 ps | 275.0 ps mean at SS, 312.8 ps latest with 5% derate | release run, `make check-clocks` |
-| clock skew, both clocks | at most 80 ps | 25.5 ps (31.9 ps with the SRAM clock pins, derated) | release run, `make check-clocks` |
+| clock skew, both clocks | at most 80 ps | 25.5 ps (31.9 ps late arrivals with the 5% derate, SRAM clock pins included) | release run, `make check-clocks` |
 | port registers from the mean | within 30 ps | 13.3 ps | release run |
 | outline | 3:2, 54% start | 243.81 x 162.54 um (39,629 um2), 53.7% start, as release 1.0 | release run, `make check-utilization` |
 | LEF | release 1.4's | equal byte for byte | `make check-lef` |
