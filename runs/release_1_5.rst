@@ -88,7 +88,8 @@ as released (``7b375c23...``, ``ebe83d86...``, ``8e64c09b...``; ``d2580c4a...``,
 views`` of each in the working build gave its committed LEF, Liberty and SDC files byte for byte.
 
 CI, ``.ci/run`` from a fresh clone of commit 97823ef with an empty ``HOME``, passed in 19.1
-minutes on the loaded machine.
+minutes on the loaded machine, and from a fresh clone of commit 5863e79, after the DRC draws, in
+13.8 minutes on the idle machine. Later commits change only documents and records.
 
 Layout runs
 -----------
