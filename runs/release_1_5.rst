@@ -115,7 +115,7 @@ the same in release 1.0's outline  312.8 ps      32.6 ps    285 to 313    +30.1 
 
 The eco stage column gives the flow's worst setup at SS and hold at FF after the eco stage.
 
-The plan hung each macro gate on an ungated branch one level above the parent of the capture
+The first tree hung each macro gate on an ungated branch one level above the parent of the capture
 leaf. On this tree that branch lies two buffer levels above the leaf, and the gate and buffer add
 fewer stages than the two levels they skip, so the macro pins arrived 60 ps before the mean of the
 sinks and the skew over them was 86 ps, over the 80 ps bound. We moved the gate onto the leaf net
