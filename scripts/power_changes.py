@@ -77,7 +77,7 @@ def main():
             powers.append(1e3 * sum(chosen))
         rows.append([change, part, f"{counts[0]:,}", f"{powers[0]:.2f}", f"{counts[1]:,}", f"{powers[1]:.2f}",
                      f"{powers[0] - powers[1]:.2f}", estimate])
-    header = ["change", "cells", "before", "mW", "after", "mW", "saving mW", "plan's estimate mW"]
+    header = ["change", "cells", "before", "mW", "after", "mW", "saving mW", "estimate mW"]
     widths = [max(len(str(row[i])) for row in rows + [header]) for i in range(len(header))]
     rule = "  ".join("=" * width for width in widths)
     print(rule)
