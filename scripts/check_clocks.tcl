@@ -167,18 +167,19 @@ set skew [expr {[tcl::mathfunc::max {*}$every] - [tcl::mathfunc::min {*}$every]}
 row "skew over the sinks of both clocks" [format %.1f $skew] $max_skew [judge $skew $max_skew]
 
 # SRAM clock pins
-# The macros are no registers to the timer, so their clock pins are taken
-# here, each with its late arrival, and held to the same insertion and skew.
+# The macros' clock pins are sinks above, where the insertion and skew rows
+# take them. Their arrivals are listed here for the record, and in shift mode
+# release 1.5's pins must all be still.
 set sram_times {}
 foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name==$sram_master"] -filter "name==clk"] {
-  if {[get_full_name $pin] in $still_srams} continue
-  set arrival [get_property $pin arrival_max_rise]
-  if {![string is double -strict $arrival]} {
-    error "[get_full_name $pin] has no rising arrival"
+  set name [get_full_name $pin]
+  if {$name in $still_srams} continue
+  if {![dict exists $arrivals clk_core $name]} {
+    error "$name is not a clk_core sink"
   }
-  set edge [get_property [get_property [lindex [get_property $pin clocks] 0] sources] arrival_max_rise]
-  lappend sram_times [expr {$arrival - $edge}]
-  puts [format "sram clock pin %s at %.1f ps" [get_full_name $pin] [expr {$arrival - $edge}]]
+  set time [dict get $arrivals clk_core $name]
+  lappend sram_times $time
+  puts [format "sram clock pin %s at %.1f ps" $name $time]
 }
 if {[llength $sram_times] + [llength $still_srams] != 8} {
   error "expected 8 SRAM clock pins, found [llength $sram_times] clocked and [llength $still_srams] still"
@@ -186,12 +187,8 @@ if {[llength $sram_times] + [llength $still_srams] != 8} {
 if {[llength $still_srams]} {
   row "SRAM clock pins that take no clock" [llength $still_srams] 8 [expr {[llength $still_srams] == 8 ? "ok" : "FAIL"}] ""
 } else {
-  set sram_latest [tcl::mathfunc::max {*}$sram_times]
-  row "SRAM clock pins latest ([llength $sram_times])" [format %.1f $sram_latest] $max_insertion [judge $sram_latest $max_insertion]
+  row "SRAM clock pins latest ([llength $sram_times])" [format %.1f [tcl::mathfunc::max {*}$sram_times]] - -
   row "SRAM clock pins earliest" [format %.1f [tcl::mathfunc::min {*}$sram_times]] - -
-  lappend every {*}$sram_times
-  set skew [expr {[tcl::mathfunc::max {*}$every] - [tcl::mathfunc::min {*}$every]}]
-  row "skew over the sinks and SRAM clock pins" [format %.1f $skew] $max_skew [judge $skew $max_skew]
 }
 
 # Port registers
