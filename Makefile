@@ -267,18 +267,18 @@ ci: model-test
 
 # Release 1.5: the lock, design and locked bench on its patched copies, then
 # the flow through global placement with the checks of the placed design
-.PHONY: ci-lp
+.PHONY: ci-lp ci-placed
 ci-lp:
 	$(MAKE) eco-sources
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench --out $(OUT)/signoff/ci
-	$(MAKE) ci-flow
-	$(MAKE) check-power-sources
-	$(MAKE) equivalence
-	$(MAKE) early EARLY_DEF=$(BUILD)/global_place/$(TOP).def
-	$(MAKE) check-floorplan CHECK_STAGE=global_place
+	$(MAKE) ci-placed
 
 ci-design:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage --out $(OUT)/signoff/ci
+	$(MAKE) ci-placed
+
+# The flow through global placement and the checks of the placed design
+ci-placed:
 	$(MAKE) ci-flow
 	$(MAKE) check-power-sources
 	$(MAKE) equivalence
