@@ -2,9 +2,12 @@
 """Power of the cells that each release 1.5 change touches, before and after, from two sign-off folders."""
 
 import argparse
-import csv
+import os
 import re
 import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from power_breakdown import Failure, read_instances, table
 
 # Cells of each change, by instance name and cell
 FLOP = re.compile(r"^(DFF|SDF)")
@@ -43,20 +46,10 @@ PARTS = [
 
 
 def read_table(folder):
-    path = folder + "/power/instances.tsv"
-    cells = {}
     try:
-        with open(path) as handle:
-            for number, row in enumerate(csv.DictReader(handle, delimiter="\t"), 2):
-                try:
-                    cells[row["instance"]] = (row["cell"], float(row["total_w"]))
-                except (KeyError, TypeError, ValueError):
-                    sys.exit(f"power changes: {path}:{number}: unparsed line")
-    except OSError as error:
+        return {name: (cell, total) for name, cell, _, _, _, total in read_instances(folder + "/power/instances.tsv")}
+    except (Failure, OSError) as error:
         sys.exit(f"power changes: {error}")
-    if not cells:
-        sys.exit(f"power changes: {path} has no cells")
-    return cells
 
 
 def main():
@@ -71,21 +64,13 @@ def main():
     rows = []
     for change, part, estimate, member in PARTS:
         counts, powers = [], []
-        for table in (before, after):
-            chosen = [power for name, (cell, power) in table.items() if member(name, cell)]
+        for level in (before, after):
+            chosen = [power for name, (cell, power) in level.items() if member(name, cell)]
             counts.append(len(chosen))
             powers.append(1e3 * sum(chosen))
         rows.append([change, part, f"{counts[0]:,}", f"{powers[0]:.2f}", f"{counts[1]:,}", f"{powers[1]:.2f}",
                      f"{powers[0] - powers[1]:.2f}", estimate])
-    header = ["change", "cells", "before", "mW", "after", "mW", "saving mW", "estimate mW"]
-    widths = [max(len(str(row[i])) for row in rows + [header]) for i in range(len(header))]
-    rule = "  ".join("=" * width for width in widths)
-    print(rule)
-    print("  ".join(text.ljust(width) for text, width in zip(header, widths)).rstrip())
-    print(rule)
-    for row in rows:
-        print("  ".join(text.ljust(width) for text, width in zip(row, widths)).rstrip())
-    print(rule)
+    print(table(["change", "cells", "before", "mW", "after", "mW", "saving mW", "estimate mW"], rows))
 
 
 if __name__ == "__main__":
