@@ -89,7 +89,9 @@ views`` of each in the working build gave its committed LEF, Liberty and SDC fil
 
 CI, ``.ci/run`` from a fresh clone of commit 97823ef with an empty ``HOME``, passed in 19.1
 minutes on the loaded machine, and from a fresh clone of commit 5863e79, after the DRC draws, in
-13.8 minutes on the idle machine. Later commits change only documents and records.
+13.8 minutes on the idle machine. A last run, on commit 2ccf071, where the CI targets of the
+releases share one target for the placed design, passed in 15.7 minutes. The commit after it
+changes only the script that writes a power table, which CI does not run.
 
 Layout runs
 -----------
