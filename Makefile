@@ -78,8 +78,33 @@ SOURCE_COPY := $(OUT)/src/copied
 BENCH_SOURCE := $(OUT)/src/tb/anianiau_cfo_tb.sv
 VIEWS_FOLDER := views/anianiau_cfo_lp
 export FLOW_SRAM_GATES := 1
+else ifeq ($(DESIGN),anianiau_cfo_lp_eco)
+DESIGN_FILE := design_lp_eco.json
+FEED_POINT_FILE := signoff/power_sources.toml
+OUT := build/anianiau_cfo_lp_eco
+NETLIST_PREFIX :=
+PICTURE_SUFFIX := _lp_eco
+LANES := 1
+SYNTH_PARAMETERS := LANES=$(LANES)
+TOP := anianiau_cfo
+SOURCE_COPY := $(OUT)/src/copied
+BENCH_SOURCE := $(OUT)/src/tb/anianiau_cfo_tb.sv
+VIEWS_FOLDER := views/anianiau_cfo_lp_eco
+export FLOW_SRAM_GATES := 1
+else ifeq ($(DESIGN),anianiau_cfo_l2_eco)
+DESIGN_FILE := design_l2_eco.json
+FEED_POINT_FILE := signoff/power_sources_l2.toml
+OUT := build/anianiau_cfo_l2_eco
+NETLIST_PREFIX := u_cfo.
+PICTURE_SUFFIX := _l2_eco
+LANES := 2
+SYNTH_PARAMETERS :=
+TOP := anianiau_cfo_l2
+SOURCE_COPY := $(OUT)/src/copied
+BENCH_SOURCE := $(OUT)/src/tb/anianiau_cfo_tb.sv
+VIEWS_FOLDER := views/anianiau_cfo_l2_eco
 else
-$(error DESIGN is anianiau_cfo, anianiau_cfo_l2, anianiau_cfo_eco1, anianiau_cfo_spare, anianiau_cfo_eco2 or anianiau_cfo_lp, not $(DESIGN))
+$(error DESIGN is anianiau_cfo, anianiau_cfo_l2, anianiau_cfo_eco1, anianiau_cfo_spare, anianiau_cfo_eco2, anianiau_cfo_lp, anianiau_cfo_lp_eco or anianiau_cfo_l2_eco, not $(DESIGN))
 endif
 BUILD := $(OUT)/flow
 BENCH_SOURCE ?= tb/anianiau_cfo_tb.sv
@@ -123,7 +148,7 @@ endif
 # Release 1.3 does the same with its spare stage on ECO 1's database
 # (flow/spare.mk), and release 1.4 with its metal stage on release 1.3's
 # (flow/eco2.mk).
-ifeq ($(filter $(DESIGN),anianiau_cfo_eco1 anianiau_cfo_spare anianiau_cfo_eco2),)
+ifeq ($(filter $(DESIGN),anianiau_cfo_eco1 anianiau_cfo_spare anianiau_cfo_eco2 anianiau_cfo_lp_eco anianiau_cfo_l2_eco),)
 # Floorplan, pins, power grid and scan swap
 $(BUILD)/floorplan/inputs.sha256: $(BUILD)/synth/$(TOP).synth.v FORCE
 	@$(call stamp,$@,$(BUILD)/synth/$(TOP).synth.v $(SETUP) flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl)
