@@ -350,6 +350,7 @@ clean-flow:
 include eco/eco.mk
 include flow/spare.mk
 include flow/eco2.mk
+include flow/reset_eco.mk
 include scripts/checks.mk
 include tb/bench.mk
 include flow/views.mk

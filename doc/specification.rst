@@ -658,7 +658,7 @@ stage on release 1.0's routed eco-stage database, which ``make`` builds first wh
    simulation of both netlists on the same random state, and each cut is proved by an SMT solver
    before it is taken, since two functions can differ only on one address. Only the gates in
    front of the cuts are copied, and the database's gates that lose their last load are removed.
-4. ``flow/eco1.tcl`` places the copied gates beside what they connect to, with every start cell
+4. ``flow/eco_edits.tcl`` places the copied gates beside what they connect to, with every start cell
    fixed and only the fill under them removed. Each new flop takes the clock leaf, scan enable and
    chain position of the nearest flop that the RTL clocks the same way (two new flops a leaf at
    most), so the block stays full scan and the tree keeps its buffers. The copied logic, which

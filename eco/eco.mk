@@ -66,7 +66,7 @@ start-database:
 $(START_DB) $(START_NETLIST) $(START_CHAINS): start-database
 
 $(PATCH)/inputs.sha256: $(START_DB) $(NEW_NETLIST) FORCE
-	@$(call stamp,$@,$(START_DB) $(START_NETLIST) $(START_CHAINS) $(NEW_NETLIST) $(SETUP) flow/eco_patch.py scripts/liberty_models.py flow/eco1.tcl flow/routed.tcl tools/layout_hooks.tcl tools/eco_compare_job.tcl scripts/write_netlist.tcl)
+	@$(call stamp,$@,$(START_DB) $(START_NETLIST) $(START_CHAINS) $(NEW_NETLIST) $(SETUP) flow/eco_patch.py scripts/liberty_models.py flow/eco_edits.tcl flow/routed.tcl tools/layout_hooks.tcl tools/eco_compare_job.tcl scripts/write_netlist.tcl)
 
 $(BUILD)/route/$(TOP).def: $(PATCH)/inputs.sha256
 	rm -rf $(BUILD)/route $(COMPARE)
@@ -80,7 +80,7 @@ $(BUILD)/route/$(TOP).def: $(PATCH)/inputs.sha256
 	python3 flow/eco_patch.py cones --prover "$(ECO_PROVER)" --start $(PATCH)/start.v --new $(NEW_NETLIST) --points $(COMPARE)/report.json \
 	  --output $(PATCH)/patch.json --report $(PATCH)/patch.rpt --edits $(PATCH)/edits.txt $(EQ_LIBS)
 	ECO_START_DB=$(START_DB) ECO_EDITS=$(PATCH)/edits.txt ECO_START_CHAINS=$(START_CHAINS) \
-	  $(LAYOUT) flow/eco1.tcl > $(BUILD)/route/eco1.log 2>&1 || { tail -20 $(BUILD)/route/eco1.log; rm -f $(BUILD)/route/$(TOP).*; exit 1; }
+	  $(LAYOUT) flow/eco_edits.tcl > $(BUILD)/route/eco1.log 2>&1 || { tail -20 $(BUILD)/route/eco1.log; rm -f $(BUILD)/route/$(TOP).*; exit 1; }
 	grep -E "^(eco1 (patch|fill|branches|repair|hold|changed)|global route|route router)" $(BUILD)/route/eco1.log
 
 patch: $(BUILD)/route/$(TOP).def

@@ -1,8 +1,10 @@
-# ECO 1 on release 1.0's routed database: the gates, flops and connections that
-# flow/eco_patch.py found, placed and routed with every start cell in place
+# Patch stage of an ECO on a routed database: the gates, flops and connections
+# of an edit list (flow/eco_patch.py's for ECO 1, flow/reset_edits.tcl's for
+# the core reset ECO), placed and routed with every start cell in place
 
 source flow/setup.tcl
 source flow/routed.tcl
+set eco_name [expr {[info exists ::env(ECO_NAME)] ? $::env(ECO_NAME) : "eco1"}]
 read_db $::env(ECO_START_DB)
 set block [ord::get_db_block]
 set_routing_layers -signal $signal_layers -clock M5-M6
@@ -21,7 +23,7 @@ proc find_object {kind name} {
     set object [$::block find$kind [escaped $name]]
   }
   if {$object eq "NULL"} {
-    error "eco1: no [string tolower $kind] $name in the database"
+    error "$::eco_name: no [string tolower $kind] $name in the database"
   }
   return $object
 }
@@ -29,7 +31,7 @@ proc find_object {kind name} {
 proc find_master {name} {
   set master [$::db findMaster $name]
   if {$master eq "NULL"} {
-    error "eco1: no master $name"
+    error "$::eco_name: no master $name"
   }
   return $master
 }
@@ -85,7 +87,7 @@ foreach line $edits {
       set inst [odb::dbInst_create $block [find_master $master] [escaped $name]]
       foreach {pin net} $pins {
         if {$net eq "1'b0" || $net eq "1'b1"} {
-          error "eco1: $name pin $pin is tied to a constant"
+          error "$eco_name: $name pin $pin is tied to a constant"
         }
         [$inst findITerm $pin] connect [find_object Net $net]
       }
@@ -102,13 +104,20 @@ foreach line $edits {
     }
   }
 }
-puts "eco1 patch: [llength $removed] cells removed, [llength $added] cells added, [llength $flops] of them flops"
+puts "$eco_name patch: [llength $removed] cells removed, [llength $added] cells added, [llength $flops] of them flops"
 
 # First places: each new cell at the mean of the cells that it connects to,
 # new ones included, so that a chain of new gates spreads between its ends.
 # A new flop goes by its data pin alone and stays beside the logic in front
 # of it, since a flop's output has the whole period to cross the die. Nets of
-# more than 16 pins (selects, enables) say little about a place.
+# more than 16 pins (selects, enables) say little about a place. A cell that
+# the edits put near a start cell takes that cell's place.
+set anchors {}
+foreach line $edits {
+  if {[lindex $line 0] eq "near"} {
+    dict set anchors [find_object Inst [lindex $line 1]] [centre [find_object Inst [lindex $line 2]]]
+  }
+}
 set neighbours {}
 foreach inst $added {
   set list {}
@@ -128,8 +137,12 @@ set place {}
 foreach inst $added {
   dict set place $inst ""
 }
+dict for {inst point} $anchors {
+  dict set place $inst $point
+}
 for {set round 0} {$round < 30} {incr round} {
   foreach inst $added {
+    if {[dict exists $anchors $inst]} continue
     set xs {}
     set ys {}
     foreach other [dict get $neighbours $inst] {
@@ -151,7 +164,7 @@ for {set round 0} {$round < 30} {incr round} {
 }
 foreach inst $added {
   if {[dict get $place $inst] eq ""} {
-    error "eco1: [$inst getName] connects to nothing placed"
+    error "$eco_name: [$inst getName] connects to nothing placed"
   }
 }
 
@@ -159,18 +172,20 @@ foreach inst $added {
 # nearest flop that the RTL clocks in the same way. The new flop goes on that
 # flop's leaf and into its chain just before it, so that the new scan link
 # stays on one leaf. Each load on a leaf delays its clock a little and takes
-# hold slack from the flops there, so a leaf takes two new flops at most.
+# hold slack from the flops there, so a leaf takes two new flops at most. A
+# flop with no scan twin (a synchronizer stage) takes the leaf alone.
 set leaf_loads {}
 set chain_before {}
 foreach line $edits {
   if {[lindex $line 0] ne "peers"} continue
   set flop [find_object Inst [lindex $line 1]]
+  set scan [expr {[$flop findITerm SE] ne "NULL"}]
   lassign [dict get $place $flop] x y
   set best ""
   set best_distance 0
   foreach name [lrange $line 2 end] {
     set peer [find_object Inst $name]
-    if {![string match SDF* [[$peer getMaster] getName]]} continue
+    if {$scan && ![string match SDF* [[$peer getMaster] getName]]} continue
     set leaf [[$peer findITerm CLK] getNet]
     if {[dict exists $leaf_loads $leaf] && [dict get $leaf_loads $leaf] >= 2} continue
     lassign [centre $peer] px py
@@ -181,17 +196,22 @@ foreach line $edits {
     }
   }
   if {$best eq ""} {
-    error "eco1: no scan flop shares the clock of [$flop getName]"
+    error "$eco_name: no scan flop shares the clock of [$flop getName]"
   }
   [$flop findITerm CLK] connect [[$best findITerm CLK] getNet]
   dict incr leaf_loads [[$best findITerm CLK] getNet]
+  if {!$scan} {
+    puts [format "$eco_name flop %s: leaf %s, off the chains, %.1f um from %s" [$flop getName] \
+            [[[$flop findITerm CLK] getNet] getName] [expr {$best_distance / 1000.0}] [$best getName]]
+    continue
+  }
   [$flop findITerm SE] connect [[$best findITerm SE] getNet]
   set scan_in [[$best findITerm SI] getNet]
   [$best findITerm SI] disconnect
   [$best findITerm SI] connect [[$flop findITerm QN] getNet]
   [$flop findITerm SI] connect $scan_in
   dict set chain_before [string map {\\ {}} [$flop getName]] [string map {\\ {}} [$best getName]]
-  puts [format "eco1 flop %s: leaf %s, scan before %s, %.1f um away" [$flop getName] \
+  puts [format "$eco_name flop %s: leaf %s, scan before %s, %.1f um away" [$flop getName] \
           [[[$flop findITerm CLK] getNet] getName] [$best getName] [expr {$best_distance / 1000.0}]]
 }
 
@@ -202,9 +222,12 @@ foreach inst $added {
   $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
   $inst setPlacementStatus PLACED
 }
+# ECO_ROOM widens the window around each place, for edits that put several
+# cells on one start cell.
 set fill_removed {}
-set window_x 1000
-set window_y 135
+set room [expr {[info exists ::env(ECO_ROOM)] ? $::env(ECO_ROOM) : 1}]
+set window_x [expr {int(1000 * $room)}]
+set window_y [expr {int(135 * $room)}]
 set windows {}
 foreach inst $added {
   lassign [dict get $place $inst] x y
@@ -233,7 +256,7 @@ foreach other [$block getInsts] {
     odb::dbInst_destroy $other
   }
 }
-puts "eco1 fill removed: [llength $fill_removed] cells"
+puts "$eco_name fill removed: [llength $fill_removed] cells"
 
 # Legal places for the new cells alone
 set is_added {}
@@ -283,7 +306,7 @@ foreach line $edits {
     }
   }
 }
-puts "eco1 branches: $branches new loads moved to a nearer branch of their buffer tree"
+puts "$eco_name branches: $branches new loads moved to a nearer branch of their buffer tree"
 
 # Electrical and setup repair, which the copied gates need since they come
 # unbuffered from synthesis. Start cells keep their place, size and
@@ -304,7 +327,7 @@ repair_timing -setup -setup_margin $eco_setup_guard -skip_cell_moves -skip_last_
 detailed_placement
 check_placement
 set added [lmap inst [$block getInsts] {expr {[dict exists $start_names [$inst getName]] ? [continue] : $inst}}]
-puts "eco1 repair: [llength $added] cells added in all"
+puts "$eco_name repair: [llength $added] cells added in all"
 
 # Hold on the new paths alone: data and scan inputs of the new and changed
 # flops, and of the flops whose scan input now comes from a new flop
@@ -334,12 +357,12 @@ foreach end $ends {
   if {![llength $paths]} continue
   set slack [sta::time_sta_ui [[lindex $paths 0] slack]]
   if {$slack < $hold_margin} {
-    lappend added [insert_buffer -buffer_cell HB1xp67_ASAP7_75t_L -load_pins $pin -buffer_name eco1_hold -net_name eco1_hold]
+    lappend added [insert_buffer -buffer_cell HB1xp67_ASAP7_75t_L -load_pins $pin -buffer_name ${eco_name}_hold -net_name ${eco_name}_hold]
     incr hold_cells
-    puts [format "eco1 hold: %s at %.1f ps gets a delay cell" $end $slack]
+    puts [format "$eco_name hold: %s at %.1f ps gets a delay cell" $end $slack]
   }
 }
-puts "eco1 hold: $hold_cells delay cells on [llength $ends] new path ends"
+puts "$eco_name hold: $hold_cells delay cells on [llength $ends] new path ends"
 if {$hold_cells > 0} {
   detailed_placement
   check_placement
@@ -351,12 +374,12 @@ dict for {inst old} $status {
 
 # Nets whose pins changed or moved lose their wires and are routed again
 set changed [changed_nets $snapshot]
-puts "eco1 changed: [llength $changed] nets routed again"
+puts "$eco_name changed: [llength $changed] nets routed again"
 destroy_wires $changed
 global_route_overflow -end_incremental
 
 detail_route_edited route
-filler_placement -prefix ECO1_FILLER_ $filler_masters
+filler_placement -prefix [string toupper $eco_name]_FILLER_ $filler_masters
 global_connect
 check_placement
 save_stage route
@@ -398,7 +421,7 @@ foreach line [lrange $lines 1 end] {
   }
 }
 set out [open $flow_dir/route/scan_chains.txt w]
-puts $out "# scan chains of $top after ECO 1, written by flow/eco1.tcl from release 1.0's chains: chain, clock, ports, length, then the flops from scan_in to scan_out; every stage inverts"
+puts $out "# scan chains of $top after the ECO, written by flow/eco_edits.tcl from the start database's chains: chain, clock, ports, length, then the flops from scan_in to scan_out; every stage inverts"
 foreach entry $chains {
   lassign $entry head members
   puts $out "[join [lrange $head 0 4]] [llength $members]"
