@@ -22,21 +22,36 @@ own-checks: check-scan check-four-state check-clocks check-vt check-utilization 
 # scan check also holds every macro clock pin still while the chains shift.
 # The same check on release 1.4's netlist, whose macros take the free clock,
 # fails (make check-scan DESIGN=anianiau_cfo_eco2 STILL_MACRO=fakeram_256x128).
-ifeq ($(DESIGN),anianiau_cfo_lp)
+# The core reset ECO on release 1.5 keeps its gates and these checks.
+ifneq ($(filter $(DESIGN),anianiau_cfo_lp anianiau_cfo_lp_eco),)
 STILL_MACRO ?= fakeram_256x128
 .PHONY: check-macro-gates
 own-checks: check-macro-gates
 
-# Release 1.4's RTL against release 1.5's, the gates with existing enables
-# proved (runs/power_equivalence.rst)
-own-checks: power-equivalence
+# Every macro clock pin driven through a buffer from a gate of its own on an
+# ungated branch. MACRO_GATE_FAULT=rehung moves one macro onto its capture
+# leaf in memory first, to see the check fail.
+MACRO_GATE_FAULT ?=
+check-macro-gates: $(ROUTED) scripts/check_macro_gates.tcl
+	mkdir -p $(CHECKS)
+	$(if $(MACRO_GATE_FAULT),MACRO_GATE_FAULT=$(MACRO_GATE_FAULT)) $(LAYOUT) scripts/check_macro_gates.tcl \
+	  > $(CHECKS)/macro_gates$(MACRO_GATE_FAULT).log 2>&1; status=$$?; \
+	  grep -E "^(macro|Error)" $(CHECKS)/macro_gates$(MACRO_GATE_FAULT).log; \
+	  test $$status -eq 0 && grep -q "^macro gate check:" $(CHECKS)/macro_gates$(MACRO_GATE_FAULT).log || { echo "check-macro-gates: FAIL"; exit 1; }
+endif
 
-# The LEF must equal release 1.4's byte for byte, so the macro stays a drop-in
-# replacement. LEF_REFERENCE can name another LEF, such as the two-lane
+# The LEF of release 1.5 must equal release 1.4's byte for byte, so the macro
+# stays a drop-in replacement, and so must each core reset ECO's LEF its start
+# release's. LEF_REFERENCE can name another LEF, such as the two-lane
 # derivative's, to see the check fail.
+ifneq ($(filter $(DESIGN),anianiau_cfo_lp anianiau_cfo_lp_eco anianiau_cfo_l2_eco),)
 .PHONY: check-lef
 own-checks: check-lef
+ifeq ($(DESIGN),anianiau_cfo_l2_eco)
+LEF_REFERENCE ?= views/anianiau_cfo_l2.lef
+else
 LEF_REFERENCE ?= views/anianiau_cfo_eco2/$(TOP).lef
+endif
 check-lef: $(OUT)/views/$(TOP).lef
 	mkdir -p $(CHECKS)
 	if cmp -s $(LEF_REFERENCE) $<; then \
@@ -46,6 +61,12 @@ check-lef: $(OUT)/views/$(TOP).lef
 	  head -20 $(CHECKS)/lef.diff; \
 	  echo "check-lef: FAIL, $< differs from $(LEF_REFERENCE) in $$(grep -c '^[<>]' $(CHECKS)/lef.diff) lines, see $(CHECKS)/lef.diff"; exit 1; \
 	fi
+endif
+
+ifeq ($(DESIGN),anianiau_cfo_lp)
+# Release 1.4's RTL against release 1.5's, the gates with existing enables
+# proved (runs/power_equivalence.rst)
+own-checks: power-equivalence
 
 # DRC draws over the die, run at release and not in make signoff or CI.
 # Sign-off's DRC checks a draw of 85 of the die's 425 windows. Seeds 1 to 90
@@ -73,17 +94,6 @@ drc-draws: $(DRC_SEED_RUNS) scripts/drc_windows.py
 	  { tail -5 $(CHECKS)/drc_draws.log; echo "drc-draws: FAIL"; exit 1; }
 	grep -E "^(draw|drc windows)" $(CHECKS)/drc_draws.log
 	grep -q "^drc windows: 425 of 425 covered" $(CHECKS)/drc_draws.log || { echo "drc-draws: FAIL, not every window of the die is checked"; exit 1; }
-
-# Every macro clock pin driven through a buffer from a gate of its own on an
-# ungated branch. MACRO_GATE_FAULT=rehung moves one macro onto its capture
-# leaf in memory first, to see the check fail.
-MACRO_GATE_FAULT ?=
-check-macro-gates: $(ROUTED) scripts/check_macro_gates.tcl
-	mkdir -p $(CHECKS)
-	$(if $(MACRO_GATE_FAULT),MACRO_GATE_FAULT=$(MACRO_GATE_FAULT)) $(LAYOUT) scripts/check_macro_gates.tcl \
-	  > $(CHECKS)/macro_gates$(MACRO_GATE_FAULT).log 2>&1; status=$$?; \
-	  grep -E "^(macro|Error)" $(CHECKS)/macro_gates$(MACRO_GATE_FAULT).log; \
-	  test $$status -eq 0 && grep -q "^macro gate check:" $(CHECKS)/macro_gates$(MACRO_GATE_FAULT).log || { echo "check-macro-gates: FAIL"; exit 1; }
 endif
 
 # Release 1.4 wires the spares of used_spares.txt into the logic and adds one
@@ -103,14 +113,17 @@ endif
 # database with a spare wired wrongly (scripts/spare_fault.tcl lists the
 # faults). The scan and clock checks take a planted copy of the list as
 # SPARE_LIST.
-# Release 1.5 places its islands before the trees, in a stage of their own.
+# Release 1.5 places its islands before the trees, in a stage of their own,
+# and its core reset ECO keeps them.
 ifeq ($(DESIGN),anianiau_cfo_lp)
 ISLANDS := $(BUILD)/islands/islands.txt
+else ifeq ($(DESIGN),anianiau_cfo_lp_eco)
+ISLANDS := $(START_BUILD)/islands/islands.txt
 else
 ISLANDS := $(BUILD)/route/islands.txt
 endif
 
-ifneq ($(filter $(DESIGN),anianiau_cfo_spare anianiau_cfo_eco2 anianiau_cfo_lp),)
+ifneq ($(filter $(DESIGN),anianiau_cfo_spare anianiau_cfo_eco2 anianiau_cfo_lp anianiau_cfo_lp_eco),)
 .PHONY: check-spares
 own-checks: check-spares
 
