@@ -278,7 +278,8 @@ ci-flow: global-place
 # CI covers release 1.0 and the derivative, each in its own build folder, the
 # lock, design and patched bench of ECO 1 on its patched copies, the lock and
 # design of release 1.3, which shares those copies, the lock, design and
-# bench of release 1.4 on ECO 2's copies, and release 1.5 through placement.
+# bench of release 1.4 on ECO 2's copies, release 1.5 through placement, and
+# the core reset ECO on release 1.5 and on the derivative.
 ci: model-test
 	$(MAKE) bench-lane
 	$(MAKE) ci-design DESIGN=anianiau_cfo
@@ -289,14 +290,25 @@ ci: model-test
 	$(MAKE) eco-sources DESIGN=anianiau_cfo_eco2
 	signoff run signoff/anianiau_cfo_eco2.toml --only lock,design,bench --out build/anianiau_cfo_eco2/signoff/ci
 	$(MAKE) ci-lp DESIGN=anianiau_cfo_lp
+	$(MAKE) ci-reset DESIGN=anianiau_cfo_lp_eco
+	$(MAKE) ci-reset DESIGN=anianiau_cfo_l2_eco
 
 # Release 1.5: the lock, design and locked bench on its patched copies, then
 # the flow through global placement with the checks of the placed design
-.PHONY: ci-lp ci-placed
+.PHONY: ci-lp ci-placed ci-reset
 ci-lp:
 	$(MAKE) eco-sources
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench --out $(OUT)/signoff/ci
 	$(MAKE) ci-placed
+
+# The core reset ECO: the lock, design and bench on its patched copies, and the
+# early run on its synthesized netlist, since its layout is a patch stage on the
+# start release's routed database
+ci-reset:
+	$(MAKE) eco-sources
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench --out $(OUT)/signoff/ci
+	$(MAKE) synth
+	signoff run signoff/$(DESIGN).toml --early $(BUILD)/synth/$(TOP).synth.v --out $(OUT)/signoff/early
 
 ci-design:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage --out $(OUT)/signoff/ci
