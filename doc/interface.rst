@@ -67,7 +67,8 @@ Control inputs
 ~~~~~~~~~~~~~~
 
 ``ctl_ppdu_start`` and ``ctl_table_commit`` are single-cycle pulses. A pulse that lasts several
-cycles counts once a cycle.
+cycles counts once a cycle. Each is registered at the port and acts in the cycle after the one in
+which it is high.
 
 AXI4-Lite slave
 ~~~~~~~~~~~~~~~
@@ -77,8 +78,8 @@ before the valids. ``axil_awready`` and ``axil_wready`` are high while no write 
 for its response, and fall in the cycle after the address or the data is taken, so address and data
 can come in either order or together. ``axil_arready`` is high while no read is outstanding. The
 response (``BRESP``, ``RRESP``) is OKAY (``00``) or SLVERR (``10``). ``WSTRB`` selects the bytes
-written; a write with no strobe set changes nothing and is answered OKAY. Address bits [1:0] are
-ignored.
+written; a write with no strobe set changes nothing, ``MAP_VALID`` included, and gets the answer
+that the same write with strobes would get. Address bits [1:0] are ignored.
 
 A write and a read are handed to the core in the order in which the slave completed them (address
 and data both taken for a write, the address for a read). When both complete on the same
@@ -107,7 +108,9 @@ offset        name               type  fields
                                        [7:6] PHASE (0 idle, 1 capture, 2 passes),
                                        [9:8] PASS (1 to 3 during passes)
 0x010         CAPTURED_COUNT     RO    [11:0] beats captured in the current or last window, up to
-                                       and including a beat with a misplaced tone_tlast
+                                       and including a beat with a misplaced tone_tlast; cleared
+                                       by a ctl_ppdu_start that opens a window, and left by one
+                                       that fails with cause table
 0x014         TLAST_COUNT        RO    [15:0] failures with cause tlast, saturating
 0x018         ABORT_COUNT        RO    [15:0] failures with cause abort, saturating
 0x01C         OVERRUN_COUNT      RO    [15:0] failures with cause overrun, saturating
@@ -141,9 +144,12 @@ Writes that are refused
 Where requests meet
 -------------------
 
-Shadow write and commit in the same cycle
-  The commit copies the shadow as it was before the write, and the write then lands in the shadow
-  (OKAY). If the commit is held instead, the write lands (OKAY) and the held commit copies it later.
+Shadow write and commit
+  A commit pulsed before the write's execute cycle copies the shadow as it was before the write,
+  and the write then lands in the shadow (OKAY). One pulsed in the execute cycle or later copies
+  the written shadow. The execute cycle follows from the ``clk_cfg`` edge on which the slave
+  completed the write, by the rule of the specification's section "When a write takes effect". If
+  the commit is held instead, the write lands (OKAY) and the held commit copies it later.
   The host cannot place a write on a ``clk_core`` cycle, so it must wait for ``BVALID`` of its last
   shadow write before it pulses ``ctl_table_commit``.
 
@@ -197,10 +203,10 @@ Tone-map write and ``CTRL`` write (release 1.4)
   only with a ``CTRL`` write, so a tone-map write after it leaves the bit set.
 
 Access in the first cycle after a reset
-  After ``rst_cfg_n`` the readies rise once the slave's synchronized reset has ended; the first
-  access is then served. After ``rst_core_n`` the readies rise within two ``clk_cfg`` cycles of the
-  core leaving reset. ``tone_tready`` rises on the first ``clk_core`` edge after the core leaves
-  reset, and a beat in that cycle is accepted (and dropped, since no window is open).
+  After ``rst_cfg_n`` the readies rise on the fourth ``clk_cfg`` edge after the pin rises, so the
+  first access is taken on the fifth. After ``rst_core_n`` the readies rise within two ``clk_cfg``
+  cycles of the core leaving reset. ``tone_tready`` rises on the first ``clk_core`` edge after the
+  core leaves reset, and a beat in that cycle is accepted (and dropped, since no window is open).
 
 Release 1.2
 -----------

@@ -66,8 +66,8 @@ Tone map
   ``11`` is -1, ``10`` is read as 0). It is static for the segment. A tone with ``L[k] = 0`` (DC,
   guard and other null tones, such as subcarriers -3 to +3 inside the center RU26) adds nothing to
   any sum and is never a neighbour or a pilot tone. The map can be written only while no PPDU is
-  busy. Every write to it clears the map-valid flag, and the host sets the flag (``CTRL.MAP_VALID``)
-  once the whole map is loaded.
+  busy. Every write to it with a strobe set clears the map-valid flag, and the host sets the flag
+  (``CTRL.MAP_VALID``) once the whole map is loaded.
 
 User table
   Double-buffered: the host writes the shadow copy, and ``ctl_table_commit`` copies it into the
@@ -214,7 +214,7 @@ and takes the next 2,048 accepted beats. Beat ``b`` is tone ``b mod 1024`` of sy
 ``1 + b / 1024``. ``tone_tlast`` must be high on beats 1023 and 2047 of the window and low on every
 other beat of it. A misplaced ``tone_tlast`` (high elsewhere, or low on beat 1023 or 2047) ends the
 capture at that beat: the PPDU fails with cause *tlast*. ``tone_tlast`` outside a window is
-ignored.
+ignored. A beat accepted in the cycle in which ``ctl_ppdu_start`` is high belongs to no window.
 
 Four consecutive tones of one antenna form one 128-bit SRAM word (tone ``4w + t`` in bits
 ``[32t+31:32t]``, I in the low half), written at address ``w`` of that antenna's SRAM for the
@@ -237,6 +237,10 @@ After pass 3, when the estimate port is idle (no burst sending and no error tran
 output set is loaded with the working estimates and the user count, and the burst starts. If the
 port is not idle the PPDU fails with cause *overrun*; its results are dropped.
 
+Pass 3 ends three cycles before the burst's first transfer can be accepted. A ``ctl_ppdu_start``
+pulsed in that cycle or later no longer aborts the PPDU, and the port counts as idle for the
+overrun check if its last transfer was accepted in that cycle or before.
+
 Estimate port
 ~~~~~~~~~~~~~
 
@@ -246,7 +250,9 @@ stays high and the data stays unchanged until ``est_ready`` is seen high. A fail
 transfer with ``est_error`` and ``est_last`` high and ``est_user``, ``est_cfo`` and ``est_timing``
 zero. PPDUs close in the order in which they started: error transfers that wait behind a burst
 follow it. Up to 255 error transfers can wait, the one offered on the port included. A failure
-that finds 255 waiting is counted in ``LOST_COUNT`` and sends nothing.
+that finds 255 waiting is counted in ``LOST_COUNT`` and sends nothing. A failure counts the
+waiting transfers two cycles after the start pulse or the beat that causes it, so a transfer
+accepted in that cycle or the next frees its place.
 
 Failures
 ~~~~~~~~
@@ -261,8 +267,8 @@ status counter:
   that start, or the map-valid flag is clear; no capture starts;
 * *overrun*: pass 3 ends while the estimate port is not idle.
 
-A PPDU is *busy* from its ``ctl_ppdu_start`` until its pass 3 ends or it fails. Its estimate burst
-is not part of the busy span.
+A PPDU is *busy* from the cycle in which its ``ctl_ppdu_start`` acts, the cycle after the pulse,
+until its pass 3 ends or it fails. Its estimate burst is not part of the busy span.
 
 Abort and reset in the lanes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -912,18 +918,21 @@ value it has. ``SATURATED_COUNT`` keeps its rule and counts the sums that the pa
 When a write takes effect
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A swap takes the bit as the register holds it in the swap's cycle (the cycle in which
-``seq_swap`` is high). A register write is done in the table's execute cycle (``execute_q``
-high), and ``cancel_off_q`` takes the new value on the ``clk_core`` edge that ends that cycle.
-So a write executed in the swap's cycle is not seen by that swap, and acts from the next swap on.
+A swap takes the bit as the register holds it in the swap's cycle (the cycle in which ``seq_swap``
+is high). A register write is done in the table's execute cycle (``execute_q`` high), and
+``cancel_off_q`` takes the new value on the ``clk_core`` edge that ends that cycle. So a write
+executed in the swap's cycle is not seen by that swap, and acts from the next swap on.
 
 The write reaches the core through the capture registers of ``cfo_table``. The slave raises
 ``request`` on a ``clk_cfg`` edge, ``request_seen_q`` takes it on the next ``clk_core`` edge,
-``access_valid_q`` on the second and ``execute_q`` on the third, and ``cancel_off_q`` changes on
-the fourth. The landing rule is therefore that a write changes the bit exactly four ``clk_core``
-edges after the ``clk_cfg`` edge that raised ``request``. Since ``clk_cfg`` rises on every other
-``clk_core`` edge, an execute cycle always starts on a ``clk_core`` edge without a ``clk_cfg``
-edge, and the bit always changes on an edge with one, whatever the host does.
+``access_valid_q`` on the second and ``execute_q`` on the third, and ``cancel_off_q`` changes on the
+fourth. The landing rule is therefore that a write changes the bit exactly four ``clk_core`` edges
+after the ``clk_cfg`` edge that raised ``request``. The slave raises ``request`` on the second
+``clk_cfg`` edge after the one on which it completed the write (address and data both taken), or
+later while an earlier access is still with the core. A write completed on edge H is therefore
+executed in the cycle that ends on ``clk_core`` edge H+8. Since ``clk_cfg`` rises on every other
+``clk_core`` edge, an execute cycle always starts on a ``clk_core`` edge without a ``clk_cfg`` edge,
+and the bit always changes on an edge with one, whatever the host does.
 
 The swap's phase is set by the tone stream instead. The passes start from the last beat
 (beat 2,047) and take a fixed number of cycles for a given table, and the passes of one PPDU take
