@@ -17,6 +17,25 @@ gds = "build/anianiau_cfo_l2_eco/flow/eco/anianiau_cfo_l2.gds"
 [[macro]]
 name = "fakeram_256x128"
 
+# Goals on the frozen figures. No start cell moves, is resized or is removed. The most cells added
+# is the ECO's own figure from its first run (the ten cells of the edit list and four buffers of the repair), set
+# after that run as a bar that holds later rebuilds to it.
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 14
+
 # Hand-off views of the ECO under views/anianiau_cfo_l2_eco/ (make update-views
 # DESIGN=anianiau_cfo_l2_eco), held to the ones that make views builds from its database
 [[rebuilt]]

@@ -17,9 +17,8 @@ gds = "build/anianiau_cfo_lp_eco/flow/eco/anianiau_cfo.gds"
 [[macro]]
 name = "fakeram_256x128"
 
-# Power goals of release 1.5, set from the plan before the first run. Release 1.4 gave 49.41 mW,
-# 37.16 mW of it in the macros (12.00 mW of which is the specification's fixed 1.5 mW a macro) and
-# 12.25 mW in the logic. The workload must be release 1.4's, 261,476.651 ns within 0.1%.
+# Power goals of release 1.5, which the ECO keeps. Release 1.5 gave 22.80 mW, 14.40 mW of it in the
+# macros and 8.40 mW in the logic. The workload must be release 1.4's, 261,476.651 ns within 0.1%.
 [[goal]]
 figure = "power_mw"
 max = 25.0
@@ -38,7 +37,26 @@ figure = "workload_ns"
 min = 261215.2
 max = 261738.1
 
-# Hand-off views of release 1.5 under views/anianiau_cfo_lp_eco/ (make update-views
+# Goals on the frozen figures. No start cell moves, is resized or is removed. The most cells added
+# is the ECO's own figure from its first run (the ten cells of the edit list and one buffer of the repair), set
+# after that run as a bar that holds later rebuilds to it.
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 11
+
+# Hand-off views of the ECO under views/anianiau_cfo_lp_eco/ (make update-views
 # DESIGN=anianiau_cfo_lp), held to the ones that make views builds from its database
 [[rebuilt]]
 committed = "views/anianiau_cfo_lp_eco/anianiau_cfo.lef"
@@ -124,7 +142,7 @@ modes = ["shift"]
 input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 
-# Release 1.4's faults that still apply, planted in release 1.5's copies. Case saturate_order takes
+# Release 1.4's faults that still apply, planted in the ECO's copies. Case saturate_order takes
 # the results of the two-lane set, and the antenna groups of every tone are taken in reverse order.
 [[fault]]
 name = "two_lane_results"
