@@ -114,3 +114,9 @@ fails = "bench"
 patch = "tests/faults/lane_pairs_swapped.patch"
 build = "make eco-sources DESIGN=anianiau_cfo_l2_eco"
 fails = "bench"
+
+# The core reset ECO's fault: the slave without the mend, its readies falling after the core's reset
+[[fault]]
+name = "reset_readies_late"
+build = "rm eco/reset/rtl.patch && make eco-sources DESIGN=anianiau_cfo_l2_eco"
+fails = "bench"

@@ -160,3 +160,9 @@ fails = "bench"
 name = "macro_gate_late"
 build = "cp eco/lp/faults/gate_late.patch eco/lp/rtl.patch && make eco-sources DESIGN=anianiau_cfo_lp_eco"
 fails = "bench"
+
+# The core reset ECO's fault: the slave without the mend, its readies falling after the core's reset
+[[fault]]
+name = "reset_readies_late"
+build = "rm eco/reset/rtl.patch && make eco-sources DESIGN=anianiau_cfo_lp_eco"
+fails = "bench"
