@@ -62,3 +62,22 @@ is another copy whose table settings gate lacks its ``rst`` term, so ``shadow_co
 ``shadow_cfo_scale_q``, ``map_valid_q`` and ``cancel_off_q`` keep their power-up value through
 the reset, and the equivalence of release 1.5 with release 1.4 (``make power-equivalence-fault
 DESIGN=anianiau_cfo_lp``) must find it.
+
+Core reset ECO (release 1.6)
+============================
+
+The core reset ECO holds the core reset's assertion back two ``clk_core`` cycles and closes the
+AXI4-Lite readies before the reset acts (the specification's section "Core reset ECO (release
+1.6)"). It is made on release 1.5 (``anianiau_cfo_lp_eco``) and on the two-lane derivative of
+release 1.1 (``anianiau_cfo_l2_eco``). Its patches in ``reset/`` come after release 1.5's for the
+first and straight on the sources for the second:
+
+``reset/rtl.patch``
+    The held stages and ``reset_ahead`` output of ``cfo_reset_sync``, the ``clk_cfg`` register
+    ``core_reset_ahead_q`` in ``cfo_axil`` and the readies and handshakes gated with it.
+
+``reset/bench.patch``
+    The testbench's ``reset_entry`` run, its check of the readies on every edge at which the core
+    is in reset, and the reset-entry figures of the other reset runs moved by the two cycles.
+
+``flow/reset_eco.mk`` holds the make rules of its patch stage on the start release's database.

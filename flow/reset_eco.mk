@@ -36,6 +36,10 @@ $(BUILD)/route/$(TOP).def: $(PATCH)/inputs.sha256
 
 patch: $(BUILD)/route/$(TOP).def
 
+# Sign-off reads the resynthesized netlist and the patched copies, which the
+# patch stage itself does not need
+signoff: $(BUILD)/synth/$(TOP).synth.v
+
 # The ECO keeps the start's floorplan, which the utilization check reads
 $(BUILD)/floorplan/$(TOP).odb: $(START_BUILD)/floorplan/$(TOP).odb
 	mkdir -p $(dir $@)

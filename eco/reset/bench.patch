@@ -144,7 +144,7 @@
        fail($sformatf("read taken in core reset answered %b with %h", read_response, read_data));
      end
      if (read_taken_core_low == 0 && (read_response !== OKAY || read_data !== ID_VALUE)) begin
-@@ -2054,6 +2081,139 @@
+@@ -2054,6 +2081,143 @@
      check_counters("cfg reset");
    endtask
  
@@ -212,7 +212,7 @@
 +    axil_rready = 1'b0;
 +  endtask
 +
-+  task automatic run_reset_entry();
++  task automatic reset_entry_cases();
 +    logic [11:0] address;
 +    logic [31:0] value;
 +    logic [31:0] read_data;
@@ -223,8 +223,6 @@
 +    string answers;
 +    string label;
 +    string phase_name;
-+    watchdog_cycles = 100000;
-+    power_on(0, 24);
 +    for (int phase = 0; phase < 2; phase++) begin
 +      phase_name = phase == 0 ? "after a clk_cfg edge" : "between clk_cfg edges";
 +      answers = "";
@@ -281,10 +279,16 @@
 +    check_counters("core reset entry");
 +  endtask
 +
++  task automatic run_reset_entry();
++    watchdog_cycles = 100000;
++    power_on(0, 24);
++    reset_entry_cases();
++  endtask
++
    // Each reset swept across every cycle of a transfer, and both resets together
    task automatic run_reset_sweep();
      logic [31:0] old_value;
-@@ -2084,15 +2244,20 @@
+@@ -2084,15 +2248,20 @@
          end
        join
        if (dropped || response === 2'bxx) fail($sformatf("core reset at %0d: write lost", offset));
@@ -308,7 +312,7 @@
                    32'h0, '1, $sformatf("core reset at %0d of a write", offset));
        write_expect(SHADOW_CFO_SCALE_ADDRESS, new_value, OKAY, "after a core reset");
        read_expect(SHADOW_CFO_SCALE_ADDRESS, new_value, '1, "after a core reset");
-@@ -2114,7 +2279,7 @@
+@@ -2114,7 +2283,7 @@
          fail($sformatf("core reset at %0d: read answered %b with %h", offset, read_response,
                         read_data));
        end
@@ -317,7 +321,18 @@
          fail($sformatf("core reset at %0d: read taken in reset answered %b", offset,
                         read_response));
        end
-@@ -2346,6 +2511,7 @@
+@@ -2299,6 +2468,10 @@
+     read_expect(SHADOW_CFO_SCALE_ADDRESS, 32'h0, '1, "core reset in test mode");
+     test_mode = 1'b0;
+     check_counters("test mode");
++
++    // Accesses raised around the entry into a core reset, also runnable alone as reset_entry
++    watchdog_cycles = cycle + 100000;
++    reset_entry_cases();
+   endtask
+ 
+   // Sweep letters: O for OKAY, E for SLVERR, D for dropped, lower case when taken after the reset
+@@ -2346,6 +2519,7 @@
        "commits": run_commits();
        "refusals": run_refusals();
        "axil": run_axil();
