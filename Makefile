@@ -30,6 +30,8 @@ NETLIST_PREFIX := u_cfo.
 PICTURE_SUFFIX := _l2
 LANES := 2
 SYNTH_PARAMETERS :=
+SOURCE_COPY := $(OUT)/src/copied
+BENCH_SOURCE := $(OUT)/src/tb/anianiau_cfo_tb.sv
 else ifeq ($(DESIGN),anianiau_cfo_eco1)
 DESIGN_FILE := design_eco1.json
 FEED_POINT_FILE := signoff/power_sources.toml
@@ -91,20 +93,8 @@ SOURCE_COPY := $(OUT)/src/copied
 BENCH_SOURCE := $(OUT)/src/tb/anianiau_cfo_tb.sv
 VIEWS_FOLDER := views/anianiau_cfo_lp_eco
 export FLOW_SRAM_GATES := 1
-else ifeq ($(DESIGN),anianiau_cfo_l2_eco)
-DESIGN_FILE := design_l2_eco.json
-FEED_POINT_FILE := signoff/power_sources_l2.toml
-OUT := build/anianiau_cfo_l2_eco
-NETLIST_PREFIX := u_cfo.
-PICTURE_SUFFIX := _l2_eco
-LANES := 2
-SYNTH_PARAMETERS :=
-TOP := anianiau_cfo_l2
-SOURCE_COPY := $(OUT)/src/copied
-BENCH_SOURCE := $(OUT)/src/tb/anianiau_cfo_tb.sv
-VIEWS_FOLDER := views/anianiau_cfo_l2_eco
 else
-$(error DESIGN is anianiau_cfo, anianiau_cfo_l2, anianiau_cfo_eco1, anianiau_cfo_spare, anianiau_cfo_eco2, anianiau_cfo_lp, anianiau_cfo_lp_eco or anianiau_cfo_l2_eco, not $(DESIGN))
+$(error DESIGN is anianiau_cfo, anianiau_cfo_l2, anianiau_cfo_eco1, anianiau_cfo_spare, anianiau_cfo_eco2, anianiau_cfo_lp or anianiau_cfo_lp_eco, not $(DESIGN))
 endif
 BUILD := $(OUT)/flow
 BENCH_SOURCE ?= tb/anianiau_cfo_tb.sv
@@ -148,7 +138,7 @@ endif
 # Release 1.3 does the same with its spare stage on ECO 1's database
 # (flow/spare.mk), and release 1.4 with its metal stage on release 1.3's
 # (flow/eco2.mk).
-ifeq ($(filter $(DESIGN),anianiau_cfo_eco1 anianiau_cfo_spare anianiau_cfo_eco2 anianiau_cfo_lp_eco anianiau_cfo_l2_eco),)
+ifeq ($(filter $(DESIGN),anianiau_cfo_eco1 anianiau_cfo_spare anianiau_cfo_eco2 anianiau_cfo_lp_eco),)
 # Floorplan, pins, power grid and scan swap
 $(BUILD)/floorplan/inputs.sha256: $(BUILD)/synth/$(TOP).synth.v FORCE
 	@$(call stamp,$@,$(BUILD)/synth/$(TOP).synth.v $(SETUP) flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl)
@@ -283,6 +273,7 @@ ci-flow: global-place
 ci: model-test
 	$(MAKE) bench-lane
 	$(MAKE) ci-design DESIGN=anianiau_cfo
+	$(MAKE) eco-sources DESIGN=anianiau_cfo_l2
 	$(MAKE) ci-design DESIGN=anianiau_cfo_l2
 	$(MAKE) eco-sources DESIGN=anianiau_cfo_eco1
 	signoff run signoff/anianiau_cfo_eco1.toml --only lock,design,bench --out build/anianiau_cfo_eco1/signoff/ci
@@ -291,7 +282,6 @@ ci: model-test
 	signoff run signoff/anianiau_cfo_eco2.toml --only lock,design,bench --out build/anianiau_cfo_eco2/signoff/ci
 	$(MAKE) ci-lp DESIGN=anianiau_cfo_lp
 	$(MAKE) ci-reset DESIGN=anianiau_cfo_lp_eco
-	$(MAKE) ci-reset DESIGN=anianiau_cfo_l2_eco
 
 # Release 1.5: the lock, design and locked bench on its patched copies, then
 # the flow through global placement with the checks of the placed design

@@ -10,8 +10,9 @@ ECO_PATCHES := $(wildcard $(addprefix eco/,rtl.patch model.patch bench.patch))
 ECO2_PATCHES := $(wildcard $(addprefix eco/eco2/,rtl.patch model.patch bench.patch))
 # Release 1.5 applies its power patch of eco/lp after ECO 2's.
 LP_PATCHES := $(wildcard eco/lp/rtl.patch)
-# The core reset ECO applies its patches of eco/reset after release 1.5's, or
-# straight to the sources for the two-lane derivative.
+# The core reset change applies its patches of eco/reset after release 1.5's
+# for the ECO on release 1.5, and straight to the sources for the two-lane
+# derivative, which is laid out again from them.
 RESET_PATCHES := $(wildcard $(addprefix eco/reset/,rtl.patch bench.patch))
 ifeq ($(DESIGN),anianiau_cfo_eco2)
 SOURCE_PATCHES := $(ECO_PATCHES) $(ECO2_PATCHES)
@@ -19,13 +20,13 @@ else ifeq ($(DESIGN),anianiau_cfo_lp)
 SOURCE_PATCHES := $(ECO_PATCHES) $(ECO2_PATCHES) $(LP_PATCHES)
 else ifeq ($(DESIGN),anianiau_cfo_lp_eco)
 SOURCE_PATCHES := $(ECO_PATCHES) $(ECO2_PATCHES) $(LP_PATCHES) $(RESET_PATCHES)
-else ifeq ($(DESIGN),anianiau_cfo_l2_eco)
+else ifeq ($(DESIGN),anianiau_cfo_l2)
 SOURCE_PATCHES := $(RESET_PATCHES)
 else
 SOURCE_PATCHES := $(ECO_PATCHES)
 endif
 
-ifneq ($(filter $(DESIGN),anianiau_cfo_eco1 anianiau_cfo_eco2 anianiau_cfo_lp anianiau_cfo_lp_eco anianiau_cfo_l2_eco),)
+ifneq ($(filter $(DESIGN),anianiau_cfo_l2 anianiau_cfo_eco1 anianiau_cfo_eco2 anianiau_cfo_lp anianiau_cfo_lp_eco),)
 SOURCE_DIR := $(OUT)/src
 
 $(SOURCE_DIR)/inputs.sha256: FORCE

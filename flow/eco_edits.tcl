@@ -375,6 +375,9 @@ dict for {inst old} $status {
 # Nets whose pins changed or moved lose their wires and are routed again
 set changed [changed_nets $snapshot]
 puts "$eco_name changed: [llength $changed] nets routed again"
+set out [open $flow_dir/route/changed_nets.txt w]
+puts $out [join $changed \n]
+close $out
 destroy_wires $changed
 global_route_overflow -end_incremental
 

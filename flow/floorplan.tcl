@@ -46,8 +46,8 @@ set site_width 0.054
 set core_area [expr {($cell_area + $macro_area) / $utilization}]
 set offset [expr {2 * $core_margin * ($aspect - 1)}]
 set core_height [expr {(sqrt($offset * $offset + 4 * $aspect * $core_area) - $offset) / (2 * $aspect)}]
-if {$sram_gates} {
-  # Release 1.0's outline
+if {$sram_gates || $lanes == 2} {
+  # The outline of release 1.0 or of release 1.1
   set core_height [expr {$frozen_die_height - 2 * $core_margin}]
 }
 set rows [expr {int(round($core_height / $row_height))}]

@@ -53,7 +53,8 @@ set aspect 1.5
 set core_margin 2.16
 # Release 1.5 is a drop-in replacement of release 1.4, so it takes release
 # 1.0's die height, which the outline below follows, instead of sizing its own.
-set frozen_die_height 162.54
+# The derivative, laid out again in release 1.6, takes release 1.1's.
+set frozen_die_height [dict get {1 162.54 2 167.40} $lanes]
 set sram_channel 14.0
 # SRAM pairs from west to east, by antenna. At two lanes lane j reads
 # antennas j and j + 2, so those two pairs stand side by side above it.

@@ -41,13 +41,14 @@ check-macro-gates: $(ROUTED) scripts/check_macro_gates.tcl
 endif
 
 # The LEF of release 1.5 must equal release 1.4's byte for byte, so the macro
-# stays a drop-in replacement, and so must each core reset ECO's LEF its start
-# release's. LEF_REFERENCE can name another LEF, such as the two-lane
-# derivative's, to see the check fail.
-ifneq ($(filter $(DESIGN),anianiau_cfo_lp anianiau_cfo_lp_eco anianiau_cfo_l2_eco),)
+# stays a drop-in replacement, and so must the core reset ECO's LEF release
+# 1.5's and the derivative's new layout the LEF of release 1.1, which stands
+# committed under views/. LEF_REFERENCE can name another LEF, such as the
+# two-lane derivative's, to see the check fail.
+ifneq ($(filter $(DESIGN),anianiau_cfo_l2 anianiau_cfo_lp anianiau_cfo_lp_eco),)
 .PHONY: check-lef
 own-checks: check-lef
-ifeq ($(DESIGN),anianiau_cfo_l2_eco)
+ifeq ($(DESIGN),anianiau_cfo_l2)
 LEF_REFERENCE ?= views/anianiau_cfo_l2.lef
 else
 LEF_REFERENCE ?= views/anianiau_cfo_eco2/$(TOP).lef
@@ -217,23 +218,9 @@ DRC_GDS ?= $(BUILD)/eco/$(TOP).gds
 # changed wiring: sign-off's DRC alone, one seed a folder. Seeds 1 to 20 were
 # drawn, and 9, 12 and 20 are the fewest that cover the 22 windows that the
 # default draw leaves (runs/eco2.rst).
+DRC_LEVEL := eco2
+DRC_DIE := 243.81 162.54
 DRC_SEEDS ?= 9 12 20
-DRC_SEED_RUNS := $(foreach seed,$(DRC_SEEDS),build/signoff/eco2_drc_seed$(seed)/report.json)
-build/signoff/eco2_drc_seed%/report.json: $(DRC_GDS) $(DRC_DEF)
-	mkdir -p $(CHECKS)
-	signoff run signoff/anianiau_cfo_eco2.toml --only drc --seed $* --out build/signoff/eco2_drc_seed$* \
-	  > $(CHECKS)/drc_seed$*.log 2>&1 || { tail -5 $(CHECKS)/drc_seed$*.log; exit 1; }
-	grep -E "^(PASS|FAIL|ERROR) +drc" $(CHECKS)/drc_seed$*.log
-
-check-drc-windows: $(ROUTED) $(DRC_NETS) scripts/drc_windows.py $(DRC_SEED_RUNS)
-	mkdir -p $(CHECKS)
-	test -n "$(DRC_DRAWS)" || { echo "check-drc-windows: FAIL, no DRC draw of release 1.4 under build/signoff"; exit 1; }
-	$(KLAYOUT_PYTHON) scripts/drc_windows.py --width 243.81 --height 162.54 --columns 25 --rows 17 \
-	  --def $(DRC_DEF) --macro fakeram_256x128 --macro-size 16.72 84.0 --gds $(DRC_GDS) --nets $(DRC_NETS) $(DRC_DRAWS) \
-	  > $(CHECKS)/drc_windows.log 2>&1; status=$$?; \
-	  grep -E "^(draw|drc windows)" $(CHECKS)/drc_windows.log; grep -P "\tno\t" $(CHECKS)/drc_windows.log; \
-	  test $$status -eq 0 && grep -q "^drc windows: .* every one of them checked" $(CHECKS)/drc_windows.log || \
-	  { echo "check-drc-windows: FAIL, see $(CHECKS)/drc_windows.log"; exit 1; }
 
 # ECO 2's patched bench, which the patched copies hold
 $(BENCH_SOURCE): $(SOURCE_COPY)
@@ -247,6 +234,46 @@ eco2-picture: $(BUILD)/eco/$(TOP).def $(SPARE_USED) $(DRC_NETS)
 	  QT_QPA_PLATFORM=offscreen timeout 600 openroad -gui -no_init flow/spare_picture.tcl \
 	  > $(CHECKS)/eco2_picture.log 2>&1 || { tail -5 $(CHECKS)/eco2_picture.log; exit 1; }
 	magick runs/layout_eco2.png -colors 16 -strip runs/layout_eco2.png
+endif
+
+# DRC windows of the core reset ECO's changed wiring, as for release 1.4: the
+# nets whose pins or cells the patch stage changed (its changed_nets.txt), and
+# draws of the level's configuration until every window that holds their
+# wiring is checked. Seeds were drawn as far as their windows, and DRC_SEEDS
+# are those that scripts/drc_windows.py --greedy took after the default draw
+# (runs/release_1_6.rst).
+ifeq ($(DESIGN),anianiau_cfo_lp_eco)
+.PHONY: check-drc-windows
+own-checks: check-drc-windows
+
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+DRC_LEVEL := $(patsubst anianiau_cfo_%,%,$(DESIGN))
+DRC_DRAWS ?= $(patsubst %/drc/window0.gds,%,$(wildcard build/signoff/$(DESIGN)/drc/window0.gds build/signoff/$(DRC_LEVEL)_drc_seed*/drc/window0.gds))
+DRC_NETS ?= $(BUILD)/route/changed_nets.txt
+DRC_DEF ?= $(BUILD)/eco/$(TOP).def
+DRC_GDS ?= $(BUILD)/eco/$(TOP).gds
+DRC_DIE := 243.81 162.54
+DRC_SEEDS ?= 23 16
+endif
+
+# The seed draws and the check, for release 1.4 and the core reset ECO
+ifneq ($(filter $(DESIGN),anianiau_cfo_eco2 anianiau_cfo_lp_eco),)
+DRC_SEED_RUNS := $(foreach seed,$(DRC_SEEDS),build/signoff/$(DRC_LEVEL)_drc_seed$(seed)/report.json)
+build/signoff/$(DRC_LEVEL)_drc_seed%/report.json: $(DRC_GDS) $(DRC_DEF)
+	mkdir -p $(CHECKS)
+	signoff run signoff/$(DESIGN).toml --only drc --seed $* --out build/signoff/$(DRC_LEVEL)_drc_seed$* \
+	  > $(CHECKS)/drc_seed$*.log 2>&1 || { tail -5 $(CHECKS)/drc_seed$*.log; exit 1; }
+	grep -E "^(PASS|FAIL|ERROR) +drc" $(CHECKS)/drc_seed$*.log
+
+check-drc-windows: $(ROUTED) $(DRC_NETS) scripts/drc_windows.py $(DRC_SEED_RUNS)
+	mkdir -p $(CHECKS)
+	test -n "$(DRC_DRAWS)" || { echo "check-drc-windows: FAIL, no DRC draw of $(DESIGN) under build/signoff"; exit 1; }
+	$(KLAYOUT_PYTHON) scripts/drc_windows.py --width $(word 1,$(DRC_DIE)) --height $(word 2,$(DRC_DIE)) --columns 25 --rows 17 \
+	  --def $(DRC_DEF) --macro fakeram_256x128 --macro-size 16.72 84.0 --gds $(DRC_GDS) --nets $(DRC_NETS) $(DRC_DRAWS) \
+	  > $(CHECKS)/drc_windows.log 2>&1; status=$$?; \
+	  grep -E "^(draw|drc windows)" $(CHECKS)/drc_windows.log; grep -P "\tno\t" $(CHECKS)/drc_windows.log; \
+	  test $$status -eq 0 && grep -q "^drc windows: .* every one of them checked" $(CHECKS)/drc_windows.log || \
+	  { echo "check-drc-windows: FAIL, see $(CHECKS)/drc_windows.log"; exit 1; }
 endif
 
 # ECO 1's patched bench, which release 1.3 keeps

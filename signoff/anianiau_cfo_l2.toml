@@ -7,6 +7,8 @@ design = "design_l2.json"
 # every other clk_core edge, so the two clocks keep a fixed phase and are timed together.
 related_clocks = [["clk_cfg", "clk_core"]]
 
+# The RTL and the bench are patched copies under the build folder (make eco-sources
+# DESIGN=anianiau_cfo_l2): the sources with the core reset change of eco/reset.
 [files]
 synth = "build/anianiau_cfo_l2/flow/synth/anianiau_cfo_l2.synth.v"
 def = "build/anianiau_cfo_l2/flow/eco/anianiau_cfo_l2.def"
@@ -110,4 +112,11 @@ fails = "bench"
 
 [[fault]]
 patch = "tests/faults/lane_pairs_swapped.patch"
+build = "make eco-sources DESIGN=anianiau_cfo_l2"
+fails = "bench"
+
+# The slave without the core reset change, its readies falling after the core's reset
+[[fault]]
+name = "reset_readies_late"
+build = "rm eco/reset/rtl.patch && make eco-sources DESIGN=anianiau_cfo_l2"
 fails = "bench"
