@@ -46,19 +46,19 @@ anianiau_cfo_eco2,timed_endpoints,66662
 anianiau_cfo_eco2,wire_length_um,376742
 anianiau_cfo_l2,bench_estimate_latency_cycles,6208
 anianiau_cfo_l2,bench_loop_turnaround_cycles,16
-anianiau_cfo_l2,cell_area_um2,11853.2
+anianiau_cfo_l2,cell_area_um2,11955.8
 anianiau_cfo_l2,core_area_um2,40244.9
 anianiau_cfo_l2,die_area_um2,42034.1
 anianiau_cfo_l2,excepted_endpoints,28
 anianiau_cfo_l2,exceptions,11
-anianiau_cfo_l2,hold_slack_ns,0.01002
+anianiau_cfo_l2,hold_slack_ns,0.00992
 anianiau_cfo_l2,max_delays_ns,21.129
 anianiau_cfo_l2,period_ns,0.893
-anianiau_cfo_l2,power_mw,52.0046
-anianiau_cfo_l2,setup_slack_ns,0.021519
-anianiau_cfo_l2,synth_cells,67612
-anianiau_cfo_l2,timed_endpoints,69202
-anianiau_cfo_l2,wire_length_um,507305
+anianiau_cfo_l2,power_mw,52.2423
+anianiau_cfo_l2,setup_slack_ns,0.029323
+anianiau_cfo_l2,synth_cells,67119
+anianiau_cfo_l2,timed_endpoints,69210
+anianiau_cfo_l2,wire_length_um,504815
 anianiau_cfo_lp,bench_estimate_latency_cycles,12352
 anianiau_cfo_lp,bench_loop_turnaround_cycles,23
 anianiau_cfo_lp,cell_area_um2,10405
@@ -75,6 +75,22 @@ anianiau_cfo_lp,setup_slack_ns,0.0302
 anianiau_cfo_lp,synth_cells,55137
 anianiau_cfo_lp,timed_endpoints,64776
 anianiau_cfo_lp,wire_length_um,359990
+anianiau_cfo_lp_eco,bench_estimate_latency_cycles,12352
+anianiau_cfo_lp_eco,bench_loop_turnaround_cycles,23
+anianiau_cfo_lp_eco,cell_area_um2,10406.5
+anianiau_cfo_lp_eco,core_area_um2,37892.1
+anianiau_cfo_lp_eco,die_area_um2,39628.9
+anianiau_cfo_lp_eco,excepted_endpoints,28
+anianiau_cfo_lp_eco,exceptions,11
+anianiau_cfo_lp_eco,hold_slack_ns,0.010053
+anianiau_cfo_lp_eco,logic_power_mw,8.40665
+anianiau_cfo_lp_eco,max_delays_ns,21.129
+anianiau_cfo_lp_eco,period_ns,0.893
+anianiau_cfo_lp_eco,power_mw,22.8056
+anianiau_cfo_lp_eco,setup_slack_ns,0.0302
+anianiau_cfo_lp_eco,synth_cells,54897
+anianiau_cfo_lp_eco,timed_endpoints,64784
+anianiau_cfo_lp_eco,wire_length_um,360115
 anianiau_cfo_spare,bench_estimate_latency_cycles,12352
 anianiau_cfo_spare,bench_loop_turnaround_cycles,23
 anianiau_cfo_spare,cell_area_um2,10382.8
