@@ -105,10 +105,12 @@ every sign-off check named below passes in that run as well. Each case named bel
        the readies ignored the core reset.
      - high
      - The slave answers every accepted, unanswered access with SLVERR and holds its readies low
-       while the core is in reset. The readies are gated by the core's reset through a
-       ``clk_cfg`` register and not by the raw core pin, because the slave keeps running through a
-       core reset and would otherwise take a handshake that the host never saw.
-     - bench runs ``core_reset`` and ``reset_sweep``
+       while the core is in reset. The readies are gated by a ``clk_cfg`` register of the core
+       synchronizer's second stage, and the core's reset acts two ``clk_core`` cycles after that
+       stage, so they are low on every ``clk_cfg`` edge at which the core is in reset. The raw core
+       pin is not used, because the slave keeps running through a core reset and would otherwise
+       take a handshake that the host never saw.
+     - bench runs ``core_reset``, ``reset_sweep`` and ``reset_entry``
    * - R2-5
      - After a core reset the tone map was all zero but commits passed, so every user's sums were
        zero and the estimates left with ``est_error`` low.

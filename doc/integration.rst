@@ -51,7 +51,9 @@ Resets
 ``rst_core_n`` and ``rst_cfg_n`` are active low and can be asserted at any time, without regard to
 the clocks, and released at any time. Both clocks must run while a reset is low. The minimum
 lengths are 8 ``clk_core`` cycles for ``rst_core_n`` and 4 ``clk_cfg`` cycles for ``rst_cfg_n``.
-The block leaves reset two cycles of its own clock after the pin rises. The bench's
+The block leaves reset two cycles of its own clock after the pin rises. From release 1.6 the core
+enters its reset on the fifth ``clk_core`` edge after ``rst_core_n`` falls, and the AXI4-Lite
+readies fall before it. The bench's
 ``reset_sweep`` run applies both resets at these lengths, alone and together, and passes on the RTL
 and on the synthesized and final netlists in the release run.
 
@@ -360,3 +362,17 @@ Clocks
 Scan
   The design has 15,743 flops in 16 chains, stitched anew, so the tester's patterns change. 100
   spare flops stand off the chains with their clocks held.
+
+Release 1.6
+-----------
+
+Release 1.6 replaces release 1.5 with its core reset ECO (``anianiau_cfo_lp_eco``) and release
+1.1's derivative with a new layout of it (``anianiau_cfo_l2``). Each keeps its former release's
+LEF byte for byte, pin places, outline, power grid, feed points, registers and ID, so it replaces
+that macro in place, and firmware does not change. The host sees one difference: no AXI4-Lite
+access is taken on an edge at which the core is in reset. An access raised during a core reset
+waits and is served once the core is out of it.
+
+The one-lane macro's power, clocks and scan are release 1.5's, with one more flop on the chains
+(15,744). The derivative draws 52.2 mW on the workload (estimate), its mean ``clk_core`` arrival
+at the port registers is 275.9 ps at SS, and its 16,376 flops are stitched anew.

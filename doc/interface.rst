@@ -60,7 +60,7 @@ only together with ``est_last``, and then ``est_user``, ``est_cfo`` and ``est_ti
 While ``est_valid`` is low, ``est_user``, ``est_cfo``, ``est_timing``, ``est_last`` and
 ``est_error`` are all zero. The one exception is the entry into a core reset: ``est_valid`` falls
 with the ``rst_core_n`` pin, but the other estimate outputs can keep the values of the transfer
-that was being offered until the core's synchronized reset clears them, at most three ``clk_core``
+that was being offered until the core's synchronized reset clears them, at most five ``clk_core``
 edges after the pin fell.
 
 Control inputs
@@ -185,9 +185,11 @@ Read and write of one register at once
 Access during a core reset
   An access that the slave had accepted and the core had not answered gets SLVERR (a read returns
   zero). A write counts as accepted once its address or its data has been taken, so a write whose
-  other half arrives only after the core reset also gets SLVERR, and nothing of it lands. While
-  the core is in reset the readies are low. The first access after the core leaves reset is served
-  normally.
+  other half arrives only after the core reset also gets SLVERR, and nothing of it lands. The
+  readies fall before the core's reset acts. With ``rst_core_n`` falling just after ``clk_core``
+  edge f, the last access can be taken on the ``clk_cfg`` edge among f+3 and f+4, the core is in
+  reset from edge f+5, and the readies stay low until it has left reset. An access that is held
+  off until then is served normally: OKAY, a write lands and a read returns the register.
 
 ``CTRL`` write and a swap (release 1.4)
   A swap takes ``CANCEL_OFF`` as it stands in the swap's cycle. A ``CTRL`` write whose execute
@@ -300,3 +302,14 @@ port and register shows in every cycle what it shows in release 1.4. The one vis
 in scan shift: no SRAM macro is clocked or written while ``scan_en`` is high, where release 1.4's
 macros took every shift edge and could be written by the shifting enable and write copies. An
 SRAM's contents after a scan load are therefore what they were before it.
+
+Release 1.6
+-----------
+
+Release 1.6 is release 1.5 after the core reset ECO (``anianiau_cfo_lp_eco``) and the two-lane
+derivative of release 1.1 laid out again with the same change (``anianiau_cfo_l2``). Each keeps its
+former release's ports, pins, clocks, registers, ID (0x43464F03 and 0x43464F01) and cycle counts. The entry into a core reset is
+as given above: the readies fall before the core's reset acts, the core is in reset from the fifth
+``clk_core`` edge after ``rst_core_n`` falls, and the other estimate outputs clear by then. In
+releases 1.0 to 1.5 the core takes the reset from the third edge, and the readies stay high on
+the first two ``clk_cfg`` edges of it, where an access is taken and answered with SLVERR.

@@ -3,11 +3,80 @@ Release history
 
 Release 1.0 is the one-lane macro. Release 1.1 adds the two-lane derivative beside it and leaves
 release 1.0 as it was. Release 1.2 is release 1.0 after ECO 1, release 1.3 adds islands of spare
-cells to release 1.2, and release 1.4 wires ECO 2 in metal from those spares. Every release builds
-from the same checkout with its own ``DESIGN`` and signs off with its own configuration.
+cells to release 1.2, and release 1.4 wires ECO 2 in metal from those spares. Release 1.5 implements
+release 1.4's function again with clock gates for power. Every release builds from the same
+checkout with its own ``DESIGN`` and signs off with its own configuration.
 
 The sections, newest first, give each release as it was signed off, so an item listed as open was
 open at that release. The README describes the current release.
+
+Release 1.5: clock gates for power
+----------------------------------
+
+Release 1.5 is level ``anianiau_cfo_lp``. It implements release 1.4's function again
+from RTL, with ECO 1 and ECO 2 included and the ID 0x43464F03, and takes out the power that the
+workload does not need. Each SRAM macro is clocked through a gate of its own only in its access
+cycles, the read capture registers load through a gate, and 13 gates hold 1,319 idle flops of
+the table, the sequencer and the ingress still. Every mask is new. The outline, pins, registers
+and LEF are release 1.4's, so the macro replaces release 1.4's as it stands, with new scan chains.
+The changes are one patch on top of ECO 2's (``eco/lp/rtl.patch``), so releases 1.0 to 1.4 still
+build byte for byte.
+
+Release 1.5 is commit 1725063. In a fresh clone of it, ``make signoff DESIGN=anianiau_cfo_lp`` passed
+in 26 minutes and ``signoff run signoff/anianiau_cfo_lp.toml --release`` gave ``SIGNOFF PASS`` with
+nothing open. Its power goals pass (``runs/release_1_5.rst``, ``runs/power.rst``).
+
+===============================  =======================  ============================================================================  ============================================
+target                           specification            measured                                                                      from
+===============================  =======================  ============================================================================  ============================================
+clk_core period, SS, 5% OCV      893 ps                   setup slack +30.2 ps                                                          release run
+hold, FF and SS                  0 ps                     +10.05 ps at FF                                                               release run
+scan shift mode, 100 MHz         met                      setup +177.9 ps, hold +10.05 ps                                               release run
+clock insertion delay            at most 350 ps           275.0 ps mean at SS, 312.8 ps latest with 5% derate                           release run, ``make check-clocks``
+clock skew, both clocks          at most 80 ps            25.5 ps (31.9 ps late arrivals with the 5% derate, SRAM clock pins included)  release run, ``make check-clocks``
+port registers from the mean     within 30 ps             13.3 ps                                                                       release run
+outline                          3:2, 54% start           243.81 x 162.54 um (39,629 um2), 53.7% start, as release 1.0                  release run, ``make check-utilization``
+LEF                              release 1.4's            equal byte for byte                                                           ``make check-lef``
+static IR drop, SRAMs at 1.5 mW  2% a rail                0.47% (estimate)                                                              release run
+loop turnaround                  at most 32 cycles        23                                                                            release run (RTL), ``make netlist-workload``
+deadline                         at most 13,440 cycles    12,352 (12,404 with random ``est_ready``)                                     release run (RTL), ``make netlist-workload``
+power, workload, typical corner  at most 25.0 mW          22.8 mW (release 1.4: 49.4)                                                   release run goal
+SRAM power, allowance included   at most 15.0 mW          14.4 mW (release 1.4: 37.2)                                                   release run goal
+logic power                      at most 10.0 mW          8.4 mW (release 1.4: 12.2)                                                    release run goal
+spare reach, every kind          at most 18 um            17.31 um                                                                      ``make check-spares``
+DRC, LVS, routing                clean                    0 in 85 windows, pass, 0 violations                                           release run
+DRC windows of the die           all 425                  235, over the release draw and 10 seeds                                       ``make drc-draws``
+mutants, coverage                sign-off's default bars  30/30 and 19/20 caught, lines 100%, branches 99.2%                            release run
+===============================  =======================  ============================================================================  ============================================
+
+Every figure of the table comes from the release build of commit 1725063, whose netlist, eco DEF
+and GDS are those of the working build byte for byte, and the own checks' figures from its `make
+own-checks`. The power figures rest on the SRAM model and are estimates.
+
+Closed in release 1.5:
+
+* The release run passes with nothing in ``signoff/pending`` or ``tb/pending``, and the three power
+  goals pass.
+* The locked testbench passes on the RTL and on the synthesized and final netlists.
+* DR-30 to DR-33 each have their test or run (``doc/design_review.rst``).
+* The gates whose enable is their registers' load enable are proved against release 1.4's RTL
+  (``make power-equivalence``, ``runs/power_equivalence.rst``).
+* Releases 1.0 to 1.4 rebuild byte for byte.
+
+Open in release 1.5:
+
+* Sign-off's DRC has checked 235 of the die's 425 windows, over the release run's draw and ten
+  seeds, all clean. The 161 windows that 91 draws never reached lie mostly over the SRAMs or hold
+  only fill and taps, which sign-off's draw rarely picks (``runs/release_1_5.rst``).
+* The macro gates, the SRAM pairs' address copies, ``pilot_next_q`` and ``user_ok_q`` have new enables
+  and rest on the testbench, not on a proof.
+* The SRAM has a typical timing view only, and its model charges every clock edge, so power and IR
+  drop are estimates.
+* One control mutant of the lane survives in sign-off's draw (19 of 20), as in every release.
+  The testbench is locked in this release.
+* Three branches are not covered, each the hold branch of a register that a gate now clocks only
+  when it changes.
+* Not run: equivalence in shift mode and netlist simulation with timing.
 
 Release 1.4: ECO 2, cancellation off, in metal
 ----------------------------------------------

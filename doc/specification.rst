@@ -378,7 +378,15 @@ Resets
 
 Each reset pin is synchronized in its own clock domain by a two-stage synchronizer
 (``cfo_reset_sync``) that synchronizes both assertion and release, so every internal flop sees a
-reset that changes only at a clock edge. All other flops reset synchronously or not at all. The
+reset that changes only at a clock edge. The core's synchronizer holds the assertion back by two
+more ``clk_core`` stages, and the release is not held back. The AXI4-Lite slave registers the
+second stage on ``clk_cfg`` (``core_reset_ahead_q``) and gates its readies and its own handshakes
+with that register, so the readies fall before the core's reset acts. With ``rst_core_n`` falling
+just after ``clk_core`` edge f, the last access can be taken on edge f+3 or f+4 (the ``clk_cfg``
+edge among them), and the core's flops take the reset from edge f+5 on. With the pin rising just
+after edge r, they run again from edge r+3. The raw pin does not gate the AXI4-Lite readies,
+because the slave keeps running through a core reset and a pin that changes between edges would let
+it take a handshake that the host never saw. All other flops reset synchronously or not at all. The
 raw pins are used in exactly one other place: they gate the ready and valid outputs of their own
 domain at the ports (``tone_tready`` and ``est_valid`` by ``rst_core_n``; ``axil_awready``,
 ``axil_wready`` and ``axil_arready`` by ``rst_cfg_n``), so that no port accepts a transfer once its
@@ -403,9 +411,10 @@ An access whose handshake the host did not see complete (its valid met a ready t
 pin had already pulled low) never reaches the core.
 
 Minimum lengths. ``rst_core_n`` must be held low for at least 8 ``clk_core`` cycles and
-``rst_cfg_n`` for at least 4 ``clk_cfg`` cycles, with both clocks running. That covers the
-two-stage synchronizer, one cycle of internal reset for every synchronously reset flop, and the
-two ``clk_cfg`` cycles in which the slave learns that the core is in reset. Data pipelines without
+``rst_cfg_n`` for at least 4 ``clk_cfg`` cycles, with both clocks running. For the core that covers
+the two-stage synchronizer, the two stages that hold the assertion back, and the two ``clk_cfg``
+cycles in which the slave learns that the core is in reset. A core reset of 8 cycles resets the
+core's flops on six ``clk_core`` edges, and every synchronously reset flop needs one. Data pipelines without
 reset are qualified by valid bits that do reset. The two resets can be asserted and released in any
 order, alone or together. The testbench's ``reset_sweep`` run tests both resets at these lengths,
 alone and together, and passes on the RTL and on the synthesized and final netlists in the release
@@ -621,7 +630,9 @@ The derivative's whole pass called for no RTL change, so its RTL is frozen as of
 ``63147f0``, the commit that added its top, and the shared RTL stays that of release 1.0. Its
 outline is frozen with it: a die of 251.10 by 167.40 um (42,034 um2, 3:2) and a core of 246.78 by
 163.08 um at 54.00% starting utilization. From here on an RTL change of the derivative needs a
-reason from a report, a review or a failing test, named in its commit message.
+reason from a report, a review or a failing test, named in its commit message. Release 1.6 builds
+it with the core reset patch, for the testbench's ``reset_entry`` cases, which fail without it
+(section "Core reset change (release 1.6)").
 
 ECO 1: saturation counter (release 1.2)
 ---------------------------------------
@@ -1115,3 +1126,63 @@ new enable                      ``u_sram_*.u_macro_gate`` (8, the macros' clock)
                                 ``u_sequencer.u_pilot_next_gate``;
                                 ``u_sequencer.g_pair[0..3].u_copy_gate``
 ==============================  ==================================================================
+
+Core reset change (release 1.6)
+-------------------------------
+
+Release 1.6 makes the AXI4-Lite readies low on every ``clk_cfg`` edge at which the core is in
+reset, by the timing given in the section "Resets". The one-lane macro gets the change as an ECO on
+release 1.5's routed database (level ``anianiau_cfo_lp_eco``), and the two-lane derivative is laid
+out again from the changed sources (level ``anianiau_cfo_l2``). Each keeps its former release's
+cell name, ports, pins, LEF, outline, floorplan, clocks, modes, register map, ID and cycle counts,
+so it replaces that macro in place.
+
+Function
+~~~~~~~~
+
+``cfo_reset_sync`` gets two more stages for the core (``HOLD_ASSERTION``). The reset acts once
+stages 2 to 4 are all low and ends as soon as stage 2 is high, so the assertion is held back two
+cycles and the release is not. Its output ``reset_ahead`` is the second stage as it was, which
+``cfo_axil`` registers on ``clk_cfg`` as ``core_reset_ahead_q``. The three readies are the
+registered readies ANDed with the complement of that register, and the same signals feed the
+ports and the slave's own handshake terms, so the host and the slave always agree on a handshake.
+
+The ``clk_cfg`` register takes the second stage and not the first, because a synchronizer's first
+stage may feed nothing but its second (sign-off's reset crossing check holds the chain to that).
+The register is set on the first ``clk_cfg`` edge after the second stage falls, one or two
+``clk_core`` cycles later by the phase of ``clk_cfg``, and the readies are low from the next
+``clk_cfg`` edge on. With one held stage the core's reset would act on a ``clk_cfg`` edge at which
+the readies are still high in one of the phases, so the assertion is held back two cycles. That
+costs two cycles of reset entry, and the minimum reset length of 8 cycles still holds.
+
+How it is made
+~~~~~~~~~~~~~~
+
+The RTL and testbench changes are the patches of ``eco/reset/``, which ``make ... DESIGN=NAME``
+applies to copies under ``build/NAME/src``: after release 1.5's patches for the ECO, and straight
+on the sources for the derivative. The derivative runs its whole flow from those copies, with
+release 1.1's scripts and settings.
+
+Release 1.5's RTL, scripts and database stay as released, and ``make`` builds the database first
+where it is missing. The ECO on it is a stage of its own:
+
+1. The patched RTL is synthesized with release 1.5's script and settings. That netlist is the
+   ECO's reference (``files.synth`` of its sign-off configuration).
+2. ``flow/reset_edits.tcl`` finds the synchronizer, the three registered readies and their loads
+   on the routed database by name and writes the change as an edit list of ten cells: the two
+   held stages (plain flops, off the chains like the other synchronizer flops), an inverter in
+   front of each, the AND3 of the three stages, which takes every load of the old reset, the
+   scan flop ``core_reset_ahead_q`` with its inverter, and an OR2 for each ready, which takes
+   every load of the registered ready but the chain's next scan input.
+3. ECO 1's patch stage (``flow/eco_edits.tcl``) places the held stages and their gates beside the
+   synchronizer and the new register beside ``core_reset_q``, removes the fill around them,
+   hangs the held stages on the synchronizer's clock leaf and the register on ``core_reset_q``'s
+   leaf and into its chain, repairs the new cells with the start cells held, checks hold on the
+   new path ends and routes the changed nets. It also lists those nets, and ``make
+   check-drc-windows`` holds sign-off's DRC draws to every window that their wiring touches.
+4. The eco stage of the releases follows and finds nothing to repair.
+
+Sign-off proves the ECO's final netlist against the resynthesized one and against the RTL, and
+holds every start cell to its place, size and clock leaf (``[frozen]``). The ECO adds 11 cells (the
+ten of the edit list and one buffer of the repair), moves, resizes and removes none, and routes 19
+nets again. The scan chains hold 15,744 flops, one more than release 1.5's.

@@ -63,14 +63,14 @@ is another copy whose table settings gate lacks its ``rst`` term, so ``shadow_co
 the reset, and the equivalence of release 1.5 with release 1.4 (``make power-equivalence-fault
 DESIGN=anianiau_cfo_lp``) must find it.
 
-Core reset ECO (release 1.6)
-============================
+Core reset change (release 1.6)
+===============================
 
-The core reset ECO holds the core reset's assertion back two ``clk_core`` cycles and closes the
-AXI4-Lite readies before the reset acts (the specification's section "Core reset ECO (release
-1.6)"). It is made on release 1.5 (``anianiau_cfo_lp_eco``) and on the two-lane derivative of
-release 1.1 (``anianiau_cfo_l2_eco``). Its patches in ``reset/`` come after release 1.5's for the
-first and straight on the sources for the second:
+The core reset change holds the core reset's assertion back two ``clk_core`` cycles and closes
+the AXI4-Lite readies before the reset acts (the specification's section "Core reset change
+(release 1.6)"). It is an ECO on release 1.5 (``anianiau_cfo_lp_eco``), and the two-lane
+derivative (``anianiau_cfo_l2``) is laid out again with it. Its patches in ``reset/`` come after
+release 1.5's for the ECO and straight on the sources for the derivative:
 
 ``reset/rtl.patch``
     The held stages and ``reset_ahead`` output of ``cfo_reset_sync``, the ``clk_cfg`` register
@@ -80,4 +80,4 @@ first and straight on the sources for the second:
     The testbench's ``reset_entry`` run, its check of the readies on every edge at which the core
     is in reset, and the reset-entry figures of the other reset runs moved by the two cycles.
 
-``flow/reset_eco.mk`` holds the make rules of its patch stage on the start release's database.
+``flow/reset_eco.mk`` holds the make rules of the ECO's patch stage on release 1.5's database.

@@ -98,6 +98,12 @@ lp first sign-off       eco             +30.2     0         +10.1      0        
 lp whole --record       eco             +30.2     0         +10.1      0             0         21,641
 release 1.5 run         eco             +30.2     0         +10.1      0             0         21,641
 lp DRC draws, 10 seeds  eco             not read  not read  not read   not read      0         not read
+lp_eco first sign-off   eco             +30.2     0         +10.1      0             0         21,642
+lp_eco whole --record   eco             +30.2     0         +10.1      0             0         21,642
+lp_eco DRC, 2 seeds     eco             not read  not read  not read   not read      0         not read
+l2_eco sign-off         eco             +21.4     0         +10.0      0             0         23,091
+l2 new, own outline     eco             +15.7     0         +9.8       0             0         not read
+l2 new, --record        eco             +29.3     0         +9.9       0             0         23,192
 ======================  ==============  ========  ========  =========  ============  ========  ==========
 
 The two sign-off rows are the whole sign-off runs on the same routed database; the
@@ -211,6 +217,15 @@ Their area is sign-off's cell area plus the SRAMs. The ``release 1.5 run`` row i
 DESIGN=anianiau_cfo_lp`` (``release_1_5.rst``), whose overflow is its eco stage's. The DRC row is
 ten further draws on the same GDS (``make drc-draws``).
 
+The ``lp_eco`` and ``l2`` rows below them are release 1.6 (``release_1_6.rst``). The ``lp_eco``
+sign-off rows are whole runs on the core reset ECO's database: the first failed only ``record``,
+and the second, with ``--record``, passed. The DRC row is the two seeds that check the windows of
+the ECO's changed wiring (``make check-drc-windows``). The ``l2_eco`` row is the same ECO on
+release 1.1's database, whose whole run failed only ``equiv`` (135 registers undecided). The ``l2
+new`` rows are the derivative laid out again: first in its own outline, which changed the LEF
+(the eco stage's figures), then in release 1.1's, whose whole run with ``--record`` passed. Area
+is sign-off's cell area plus the SRAMs.
+
 Records: ``derivative_first_pass.rst``, ``lane_order.rst``, ``first_placement.rst``, ``own_checks.rst``, ``routed_one_lane.rst``,
 ``register_clones.rst``, ``signoff_whole.rst``, ``clean_signoff.rst``, ``power_sources.rst``,
 ``hold_cells.rst``, ``flow_correlation.rst``, ``eco_stage.rst``, ``closure_signoff.rst``,
@@ -218,4 +233,4 @@ Records: ``derivative_first_pass.rst``, ``lane_order.rst``, ``first_placement.rs
 ``ir_drop.rst``, ``vt_counts.rst``, ``pair_order.rst``, ``release_1_1.rst``,
 ``route_overflow.rst``, ``eco1.rst``, ``release_1_2.rst``, ``spare_cells.rst``,
 ``release_1_3.rst``, ``eco2.rst``, ``eco2_own_checks.rst``, ``release_1_4.rst``, ``power.rst``,
-``power_equivalence.rst``, ``release_1_5.rst``.
+``power_equivalence.rst``, ``release_1_5.rst``, ``release_1_6.rst``.
