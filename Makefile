@@ -4,14 +4,18 @@
 # derivative (anianiau_cfo_l2), ECO 1 on release 1.0 (anianiau_cfo_eco1),
 # release 1.3, spare cells on ECO 1's database (anianiau_cfo_spare), or ECO 2,
 # a metal-only change on release 1.3 (anianiau_cfo_eco2), or release 1.5,
-# release 1.4's function implemented again for power (anianiau_cfo_lp). The
-# last five build in folders of their own. The derivative's flat netlist names every cell
-# under its top's instance u_cfo. ECO 1 keeps release 1.0's top and builds
+# release 1.4's function implemented again for power (anianiau_cfo_lp), or the
+# core reset ECO on release 1.5 (anianiau_cfo_lp_eco). All but release 1.0
+# build in folders of their own. The derivative's flat netlist names every cell
+# under its top's instance u_cfo, and it builds from copies of the sources with
+# the core reset patch (release 1.6). ECO 1 keeps release 1.0's top and builds
 # from patched copies of the sources (eco/eco.mk). Release 1.3 keeps ECO 1's
 # sources and netlist (flow/spare.mk). ECO 2 applies its own patches after
 # ECO 1's, and its synthesized netlist is only the reference of its rewired one.
 # Release 1.5 applies its power patch after ECO 2's and runs the whole flow,
-# with the SRAM clock gates kept on their macros (FLOW_SRAM_GATES).
+# with the SRAM clock gates kept on their macros (FLOW_SRAM_GATES). The core
+# reset ECO applies its patch after release 1.5's and patches release 1.5's
+# database (flow/reset_eco.mk).
 DESIGN ?= anianiau_cfo
 TOP := $(DESIGN)
 ifeq ($(DESIGN),anianiau_cfo)
@@ -132,12 +136,13 @@ $(BUILD)/synth/$(TOP).synth.v: $(BUILD)/synth/inputs.sha256
 synth: $(BUILD)/synth/$(TOP).synth.v
 endif
 
-# The layout stages of releases 1.0 and 1.1. ECO 1 has a patch stage of its
-# own on release 1.0's database instead, which it saves as its route stage
-# (eco/eco.mk), and then takes the eco stage below as the releases do.
-# Release 1.3 does the same with its spare stage on ECO 1's database
-# (flow/spare.mk), and release 1.4 with its metal stage on release 1.3's
-# (flow/eco2.mk).
+# The layout stages of release 1.0, the derivative and release 1.5. ECO 1 has a
+# patch stage of its own on release 1.0's database instead, which it saves as
+# its route stage (eco/eco.mk), and then takes the eco stage below as the
+# releases do. Release 1.3 does the same with its spare stage on ECO 1's
+# database (flow/spare.mk), release 1.4 with its metal stage on release 1.3's
+# (flow/eco2.mk), and the core reset ECO with its patch stage on release 1.5's
+# (flow/reset_eco.mk).
 ifeq ($(filter $(DESIGN),anianiau_cfo_eco1 anianiau_cfo_spare anianiau_cfo_eco2 anianiau_cfo_lp_eco),)
 # Floorplan, pins, power grid and scan swap
 $(BUILD)/floorplan/inputs.sha256: $(BUILD)/synth/$(TOP).synth.v FORCE
@@ -269,7 +274,8 @@ ci-flow: global-place
 # lock, design and patched bench of ECO 1 on its patched copies, the lock and
 # design of release 1.3, which shares those copies, the lock, design and
 # bench of release 1.4 on ECO 2's copies, release 1.5 through placement, and
-# the core reset ECO on release 1.5 and on the derivative.
+# the core reset ECO on release 1.5. The derivative's patched copies come
+# first, since its sign-off run reads them.
 ci: model-test
 	$(MAKE) bench-lane
 	$(MAKE) ci-design DESIGN=anianiau_cfo

@@ -239,15 +239,15 @@ endif
 # DRC windows of the core reset ECO's changed wiring, as for release 1.4: the
 # nets whose pins or cells the patch stage changed (its changed_nets.txt), and
 # draws of the level's configuration until every window that holds their
-# wiring is checked. Seeds were drawn as far as their windows, and DRC_SEEDS
-# are those that scripts/drc_windows.py --greedy took after the default draw
-# (runs/release_1_6.rst).
+# wiring is checked. Seeds 1 to 25 were drawn as far as their windows, and
+# DRC_SEEDS are two that cover, with the default draw, every window of that
+# wiring (runs/release_1_6.rst).
 ifeq ($(DESIGN),anianiau_cfo_lp_eco)
 .PHONY: check-drc-windows
 own-checks: check-drc-windows
 
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
-DRC_LEVEL := $(patsubst anianiau_cfo_%,%,$(DESIGN))
+DRC_LEVEL := lp_eco
 DRC_DRAWS ?= $(patsubst %/drc/window0.gds,%,$(wildcard build/signoff/$(DESIGN)/drc/window0.gds build/signoff/$(DRC_LEVEL)_drc_seed*/drc/window0.gds))
 DRC_NETS ?= $(BUILD)/route/changed_nets.txt
 DRC_DEF ?= $(BUILD)/eco/$(TOP).def
