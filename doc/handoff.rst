@@ -420,6 +420,63 @@ setup slack, read back on the netlist   +27.40 ps     +261.75 ps
 hold slack, read back on the netlist    +22.08 ps     +7.47 ps
 ======================================  ============  ============
 
+Views of release 1.6
+--------------------
+
+Release 1.6 has two macros. The one-lane macro is release 1.5 after the core reset ECO and keeps
+the cell name ``anianiau_cfo``: ``make views DESIGN=anianiau_cfo_lp_eco`` builds its views in
+``build/anianiau_cfo_lp_eco/views``, and ``make update-views DESIGN=anianiau_cfo_lp_eco`` copies
+them to ``views/anianiau_cfo_lp_eco/``. The two-lane derivative is laid out again and keeps the cell
+name ``anianiau_cfo_l2``: its views are built in ``build/anianiau_cfo_l2/views`` and copied to
+``views/`` beside release 1.0's, as release 1.1's were. Five ``rebuilt`` entries of each sign-off
+configuration hold them. What changes for the baseband:
+
+* The AXI4-Lite readies fall before a core reset acts, and the core takes the reset on the fifth
+  ``clk_core`` edge after ``rst_core_n`` falls, two edges later than before (the interface
+  description, section Release 1.6).
+* Not the LEF: each equals its former release's byte for byte (release 1.5's, which is release
+  1.4's, and release 1.1's), with the same outline, pins, obstructions and supply straps.
+* Not the registers, the ID or the cycle counts.
+* The one-lane macro: eleven cells in the metal and base layers of two small areas, by the synchronizer
+  and by the slave, and one more flop on chain 15 (158 flops, 15,744 in all). Every other cell stays
+  where release 1.5 put it.
+* The derivative: every mask, since it is placed, clocked and routed anew in release 1.1's
+  floorplan, and new scan chains (16,376 flops).
+* The Liberty models, the SDC files, the netlist, the SPEF and the GDS of both.
+
+In a fresh clone of commit ``ea0767e`` with an empty build folder, ``make signoff`` of each level
+built:
+
+==============================================  ===========  ================================================================
+file                                            bytes        SHA-256
+==============================================  ===========  ================================================================
+``anianiau_cfo.synth.v`` (one lane, the ECO's)  12,431,054   ``86cd8555f7ca42755679a804835f1ff74b1b536ee4de5a05d2b3a3b26004b27d``
+``anianiau_cfo.def`` (eco)                      102,681,685  ``b0f63eb0e590cf15065d2893a8fb07417f8e896df6f3f0e7b21529a2b0557c35``
+``anianiau_cfo.gds``                            115,533,004  ``ab8668fab0e1513347abdeafb083a708dba8f5e7a4dbf1db1056ce3ce9725fda``
+``anianiau_cfo.v`` (views)                      13,356,711   ``dab787ff15de3e664dfc63d45e986914614400c12f1ec0008c2bc5546dc6dcbe``
+``anianiau_cfo_l2.synth.v``                     17,763,236   ``70684bcbc3aae0f94a57ab3509d11959fe7e2a1965d46a1d2a96b3fd20ec01f5``
+``anianiau_cfo_l2.def`` (eco)                   121,852,297  ``a8a47a1bcb6e1ad9ce3a99543146cf1d8f59cbc804e45b5fcbb495b4bac3eaa2``
+``anianiau_cfo_l2.gds``                         139,826,876  ``0465db530d91d0e76c8032cd463f5dcb5b5b0f62a0c8b973a3b1863e3df66947``
+``anianiau_cfo_l2.v`` (views)                   18,576,921   ``94e3f873cac652ab6b2547d07e70cbc9448f75fe6e17cb24b232073efbb6685e``
+==============================================  ===========  ================================================================
+
+The working build of the same flows gave the same files byte for byte, and the clone's LEF,
+Liberty and SDC views equal the committed ones. The ECO's netlist to hand over is the views'
+``anianiau_cfo.v``, written from its eco stage. The synthesized netlist is the ECO's reference,
+which sign-off proves the final netlist against.
+
+======================================  ==================  ==================
+figure (SS / FF)                        one lane            derivative
+======================================  ==================  ==================
+setup slack, writing session            +30.13 / +271.91    +29.34 / +262.24
+hold slack, writing session             +18.10 / +9.07      +21.01 / +5.79
+setup slack, read back on the netlist   +30.20 / +271.84    +29.32 / +262.23
+hold slack, read back on the netlist    +17.98 / +9.07      +21.01 / +5.79
+======================================  ==================  ==================
+
+The figures are in ps. The views' SDC has no driver on the inputs, so their FF hold differs from
+sign-off's (+10.05 and +9.92 ps).
+
 Views of release 1.5
 --------------------
 

@@ -104,6 +104,8 @@ lp_eco DRC, 2 seeds     eco             not read  not read  not read   not read 
 l2_eco sign-off         eco             +21.4     0         +10.0      0             0         23,091
 l2 new, own outline     eco             +15.7     0         +9.8       0             0         not read
 l2 new, --record        eco             +29.3     0         +9.9       0             0         23,192
+release 1.6 run, lp     eco             +30.2     0         +10.1      0             0         21,642
+release 1.6 run, l2     eco             +29.3     0         +9.9       0             0         23,192
 ======================  ==============  ========  ========  =========  ============  ========  ==========
 
 The two sign-off rows are the whole sign-off runs on the same routed database; the
@@ -224,7 +226,9 @@ the ECO's changed wiring (``make check-drc-windows``). The ``l2_eco`` row is the
 release 1.1's database, whose whole run failed only ``equiv`` (135 registers undecided). The ``l2
 new`` rows are the derivative laid out again: first in its own outline, which changed the LEF
 (the eco stage's figures), then in release 1.1's, whose whole run with ``--record`` passed. Area
-is sign-off's cell area plus the SRAMs.
+is sign-off's cell area plus the SRAMs. The two ``release 1.6 run`` rows are the ``--release`` runs
+on a fresh clone of commit ea0767e after its ``make signoff`` of each level, whose eco DEFs and GDS
+are the working build's byte for byte.
 
 Records: ``derivative_first_pass.rst``, ``lane_order.rst``, ``first_placement.rst``, ``own_checks.rst``, ``routed_one_lane.rst``,
 ``register_clones.rst``, ``signoff_whole.rst``, ``clean_signoff.rst``, ``power_sources.rst``,
