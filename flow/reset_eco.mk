@@ -1,12 +1,13 @@
 # Core reset ECO on release 1.5 (anianiau_cfo_lp_eco), included by the
-# Makefile. The start build is made first where it is missing or out of date. flow/reset_edits.tcl finds
-# the cells that the ECO changes on its routed database, and the patch stage
-# (flow/eco_edits.tcl) places and routes the edits with every start cell in
-# place. The stage is saved as the route stage of this build, so that the eco
-# stage of the releases follows on sign-off's parasitics.
+# Makefile. Release 1.5's build is made first where it is missing or out of
+# date. flow/reset_edits.tcl finds the cells that the ECO changes on its routed
+# database, and the patch stage (flow/eco_edits.tcl) places and routes the
+# edits with every start cell in place. The stage is saved as the route stage
+# of this build, so that the eco stage of the releases follows on sign-off's
+# parasitics.
 
 ifeq ($(DESIGN),anianiau_cfo_lp_eco)
-START_DESIGN := $(patsubst %_eco,%,$(DESIGN))
+START_DESIGN := anianiau_cfo_lp
 START_BUILD := build/$(START_DESIGN)/flow
 START_DB := $(START_BUILD)/eco/$(TOP).odb
 START_CHAINS := $(START_BUILD)/cts/scan_chains.txt
